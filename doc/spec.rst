@@ -1,0 +1,334 @@
+Dunlin-BIA slice specification
+==============================
+
+bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor. It
+takes 16-pixel raster runs of 32 beamlets from the detector readout, places every pixel in a 64 x 32
+pixel mosaic window with sub-pixel accuracy, and sends finished mosaic rows to the frame-store writer.
+Four slices serve a 128-beamlet column. The slice is one flat block in ASAP7 with a 1.0 GHz core clock,
+about 50,000 placed cells and ten SRAM macros. The warp-lane count LANES is the sizing parameter (1 or 2,
+planned 2). With LANES = 1 a slice serves beamlets 0 to 15, the chip carries eight slices, and the
+throughput target halves.
+
+Ports, registers, the ring frame, programming rules and the outcome of every meeting of requests are in
+the interface specification. This document gives the function, the units and the implementation plan.
+
+Data flow
+---------
+
+A beat enters on clk_det, crosses into clk_core through an 8-beat asynchronous FIFO, and is steered to
+its lane's beat queue. The lane issues one pixel a cycle, interpolates the beamlet's distortion grid,
+computes the pixel's sub-pixel mosaic position and splats the pixel into a 2 x 2 footprint with bilinear
+weights scaled by the seam ramp. The crossbar carries up to eight bank updates a cycle into eight tile
+banks. Each bank reads, merges and writes back one word a cycle. The drain reads and clears retired rows,
+normalizes them, and sends them out as 128-bit beats.
+
+Units
+-----
+
+============== ============ ========== =========================================================================
+Unit           Module       Clock      Contents
+============== ============ ========== =========================================================================
+Detector FIFO  det_fifo     clk_det,   8 entries of a beat (154 bits). Gray pointers through two-stage
+                            clk_core   synchronizers; entries written on clk_det and read through a mux on
+                                       clk_core. Halt handshake for the two resets.
+Unpacker       unpacker     clk_core   Pops beats, steers each to its lane's 2-beat queue, drops beamlets of
+                                       16 x LANES or more, tags each beat with its scan, and tells the drain.
+Warp lane      warp_lane    clk_core   Issue gate, grid prefetch into a 6-point buffer, row interpolation per
+               (x LANES)               run, column interpolation per pixel, position, ramp, splat weights,
+                                       contributions, window checks, and a credit-managed footprint queue.
+Distortion     dist_table   clk_core   fakeram_256x64 behind sram_sp_256x64. Grid reads first, ring
+table          (x LANES)               accesses in free cycles.
+Crossbar and   bank_xbar    clk_core   Grants lanes and the drain per bank, steers the held lane on a
+arbiter                                collision, and carries 8 updates a cycle to the banks with one fixed
+                                       latency for every source.
+Tile bank      tile_bank    clk_core   fakeregfile_128x64 behind sram_2p_128x64. Read, merge with forwarding,
+               (x 8)                   masked write back; clear sweep after reset.
+Drain          drain        clk_core   Window and retire tracking, read and clear of retired row pairs,
+                                       normalization of 16 pixels a cycle, beat assembly, output queue.
+Ring node      ring_node    clk_ring,  Frame parser, status insertion, four-phase access handshake into
+                            clk_core   clk_core.
+Configuration  cfg_regs     clk_core   Beamlet and global registers, counters, status, table access path.
+Wrappers       sram_sp_256x64, sram_2p_128x64, clk_gate, clk_mux, sync_bit, reset_sync. Every macro, clock
+               gate, clock multiplexer and synchronizer is instantiated only through these.
+============== ============ ========== =========================================================================
+
+The lane pipeline has no stall input. Its issue stage runs on credits from its own footprint queue, and
+only the queue head waits for the arbiter, so the stall fans out to the queue pops and not to the lane
+registers.
+
+Mosaic addressing
+-----------------
+
+A window pixel (X, Y) has X in 0 to 63. Y is the absolute mosaic row, and the window holds 32 rows,
+circular in Y. Its bank is {Y[0], X[1:0]}, its word {Y[4:1], X[5:3]} and its half X[2] (half 0 is word
+bits 31:0). Each half is one accumulator of 32 bits: a 20-bit weighted sum in bits 31:12 above a 12-bit
+weight in bits 11:0. A 2 x 2 footprint therefore hits four distinct banks, two with Y[0] = 0 and two with
+Y[0] = 1. Positions are carried signed and wide enough for every offset (X in 11 bits, Y in 20 bits)
+before the window checks.
+
+Warp arithmetic
+---------------
+
+Every step is exact integer arithmetic, and the reference model and the RTL agree bit for bit. For a
+pixel p at raster position (u, v) of beamlet b, with u = u0 + i for pixel i of the beat and v the beat's
+line, and with the beamlet's registers:
+
+1. Grid cell. S = 2^su, T = 2^sv, c = u >> su, fu = u - c x S, g = v >> sv, fv = v - g x T.
+2. Control points. Point (r, k) has index n = r x 2^cw + k (no wrap of k into the row). Its table word is
+   a = (((n >> 1) mod 256) & ~mask) | (value & mask), and its half is n mod 2. A point holds dx in bits
+   15:0 and dy in bits 31:16, both signed with 8 fraction bits. P00 = (g, c), P01 = (g, c + 1),
+   P10 = (g + 1, c), P11 = (g + 1, c + 1).
+3. Interpolation, for dx and dy alike. A = P00 (S - fu)(T - fv) + P01 fu (T - fv) + P10 (S - fu) fv +
+   P11 fu fv, and d = (A + 2^(su + sv - 1)) >> (su + sv) with an arithmetic shift. With warp_enable = 0,
+   dx = dy = 0 and no point is fetched.
+4. Position. PX = 256 (origin_x + u) + dx and PY = 256 (origin_y + v x line_step) + dy. X = PX >> 8 and
+   Y = PY >> 8 (arithmetic), fx = PX mod 256 and fy = PY mod 256.
+5. Ramp. With ramp_enable = 0, r = 255. Otherwise r = 0 where u > field_last, else
+   r = min(255, slope x (1 + min(u, field_last - u))).
+6. Weights. wx0 = 256 - fx, wx1 = fx, wy0 = 256 - fy, wy1 = fy, and w_jk = (wx_j x wy_k x r) >> 16 for the
+   footprint pixel (X + j, Y + k), so that every weight lies in 0 to 255.
+7. Contribution. The footprint pixel adds p x w_jk to the sum and w_jk to the weight of its accumulator.
+   The sum saturates at 2^20 - 1 and the weight at 4095; either saturation sets STATUS.saturated.
+   Because every contribution is positive, the result of saturating additions does not depend on their
+   order.
+8. Drops. A footprint pixel with weight 0 is not sent. One with X + j outside 0 to 63 is dropped and
+   counted in DROP_X. One with a row outside the run's reach [ylo, yhi], below 0 or below the window base
+   at the run's issue is dropped and counted in DROP_Y.
+
+A run of 16 pixels with su of 4 or more spans at most two grid cells, so it needs at most the six points
+(g, c0 + k) and (g + 1, c0 + k) for k = 0 to 2, with c0 = u0 >> su. The lane fetches all six for every run,
+during the previous run.
+
+Normalization, for an accumulator of sum s and weight w: the pixel is 0 when w = 0, otherwise
+min(255, floor((s + floor(w / 2)) / w)).
+
+Window, retire and issue
+------------------------
+
+A run of beamlet b on line v can reach the rows ylo = origin_y + v x line_step - D to
+yhi = origin_y + v x line_step + D + 1. The window has a base B (an even row), the lowest row whose
+storage is not yet cleared, so rows B to B + 31 may be live.
+
+Issue gate. A run issues only when its scan is the window's open scan and yhi < B + 32. Its rows then
+cannot meet storage that an older row still holds.
+
+Retire bound. A run is in flight from the pop of its beat from the FIFO until its last footprint has
+reached its banks. With v_pop the line of the scan's newest popped beat and v_old the line of the oldest
+run in flight in each lane, v_min = min(v_pop, v_old of every lane), and R = origin_y_min +
+v_min x line_step - D. No later run can reach a row below R. Row pairs (2k, 2k + 1) retire in ascending
+order while 2k + 1 < R, and each retired pair is read, cleared and sent. B moves to the next pair once a
+pair's last word has been cleared.
+
+Scan end. A scan ends at the beat with det_last, or when the core sees rst_det_n while the scan has
+popped beats. Once no run of the scan is in flight, every pair through the one holding the highest yhi
+of the scan's runs retires. When the last pair has been cleared the window closes, and it opens again
+for the next scan when that scan's first beat is popped, with B0 = max(0, origin_y_min +
+v_first x line_step - D) rounded down to even. The rows that leave for a scan are therefore every pair
+from B0 through the pair holding max(top, origin_y_min + v_last x line_step - D - 1), where top is the
+highest yhi of the scan and v_last its last popped line.
+
+Legal range. The rows that the runs of one line can reach span (max origin_y - origin_y_min) +
+2D + 2 rows, and rows below R stay live until they drain, which is up to line_step rows below the lowest
+reachable row. The whole must fit the 32 rows of the window, which gives the rule (max origin_y -
+origin_y_min) + line_step + 2D + 2 <= 32. The reference workload (spread 7, line_step 8, D 4) uses 25.
+A run of the next line can wait for the drain when the rule is met with little room, and the throughput
+budget assumes no such wait in the reference workload.
+
+Bank pipeline
+-------------
+
+Each bank does one operation a cycle: an update (read, merge, masked write of one half) or a drain
+clear (read the whole word, pass it to the drain, write zeros to both halves).
+
+========= ================================================================================================
+Stage     Work
+========= ================================================================================================
+B1        operation register at the macro's read pins (word, half, contribution, clear flag)
+B2        macro read on the early rclk edge; read data plus the forward register; 20-bit and 12-bit
+          saturating adds; the adder drives wdata_in and wmask_in selects the half
+          (both halves on a clear); wclk writes at the end of the cycle
+========= ================================================================================================
+
+A read and a write of one word on the same edge return the old data, so an update one cycle behind
+another to the same word and half takes the merged value from the forward register, which holds the last
+write. Two or three cycles apart the macro already holds it. The merge loop runs from the macro's read
+data through the 2:1 forward mux and the add into the same macro's write port in one cycle.
+
+After rst_core_n each bank clears its 128 words in 128 cycles, during which det_ready is low.
+
+Crossbar, arbiter and drain
+---------------------------
+
+Every cycle the arbiter looks at the two lanes' queue heads, each a footprint with its bank mask, and at
+the drain's request. A lane is granted when its mask misses the other granted lane's and the drain is
+not taking a whole cycle. When both lanes' masks meet, the lane held is the one that moves the pair
+toward two bank columns apart: with d = (X0 - X1) mod 4 of the heads' X, lane 1 is held for d = 1 and
+lane 0 for d = 3. For d = 0 the held lane alternates between runs. The pair then settles at d = 2 within
+two held cycles. An empty footprint (every pixel dropped) is granted at once.
+
+The drain reads a retired row pair as 64 words, eight in each bank. It takes every bank slot that no
+lane uses, and it takes a whole cycle, holding both lanes, when a retired pair has waited for more than a
+set number of cycles or the issue gate is closed for want of rows. Grants from every source reach the
+banks after the same fixed number of register stages, at most five cycles from the grant, so grants
+from different cycles never meet at one bank.
+
+The drain normalizes 16 pixels a cycle in a pipelined divider array, assembles each 16-pixel beat from
+its eight words, and queues beats for fs_. A full output queue stops the drain, retired pairs then wait,
+the window fills, the issue gate closes, and the stall backs up through the lanes, the beat queues and
+the FIFO to det_ready.
+
+Throughput budget
+-----------------
+
+The target is 1.6 pixels a cycle: 32 beamlets at 50 Mpixel/s on a 1.0 GHz clock. Peak is 2.0, one
+pixel per lane per cycle. Bank slots bind. A pixel costs four slots for its footprint and half a slot for
+the drain (one read and clear for two pixels), so 8 slots a cycle carry at most 8 / 4.5 = 1.78 pixels a
+cycle, and the target uses 90% of every bank's slots.
+
+=============== ==================================================================== =================
+Item            Mechanism                                                            Cost for 32 pixels
+=============== ==================================================================== =================
+Input           16 pixels at 250 MHz is 4 pixels a core cycle. With lane = b mod 2
+                and the detector's beamlet order, beats alternate lanes.             none
+Lane collision  Two lanes collide unless their X differ by 2 mod 4. The arbiter
+                holds the lane that moves the pair toward that phase.               2 single-grant cycles,
+                                                                                     which free 8 slots
+Drain           16 words; collision-freed slots first, then whole cycles on a
+                retired pair (8 words, one from each bank), which keep the lanes'
+                phase.                                                               1 whole cycle
+Grid fetch      6 table reads a run, prefetched during the previous run.             none
+Total           32 pixels in 18 cycles                                               1.78 pixels a cycle
+=============== ==================================================================== =================
+
+A cycle model of the arbiter and drain runs the reference workload (model/cycle_model.py), and the
+testbench's workload run measures the rate on the RTL and prints FIGURE pixels_per_cycle.
+
+Clocks
+------
+
+========= ========= ======= ================== =====================================================
+Clock     Port edge Period  Setup uncertainty  Use
+========= ========= ======= ================== =====================================================
+clk_core  south     1.0 ns  30 ps              all but the ring parser and the FIFO's write side
+clk_det   west      4.0 ns  120 ps             FIFO write side
+clk_ring  north     20 ns   600 ps             ring parser
+clk_scan  south     10 ns   300 ps             scan shift in every domain
+========= ========= ======= ================== =====================================================
+
+Hold uncertainty is 8 ps on every clock. The three functional clocks are asynchronous to each other.
+Every crossing keeps a bound (set_max_delay -ignore_clock_latency with set_false_path -hold), and no
+clock groups are declared. In mode shift (scan_mode = 1, scan_en = 1) the clk_mux at each domain's root
+selects clk_scan. Clock gates, which are ICG cells behind clk_gate with the test enable on scan_en, cover
+the lane pipelines, each bank's merge registers, the drain, the FIFO entries and the configuration
+groups. Each clock gate's enable includes its domain's reset, so gated registers see the reset.
+
+Resets
+------
+
+rst_core_n, rst_det_n and rst_ring_n are active low, asserted asynchronously and released through a
+reset_sync in each domain that they reach. Every other register takes a synchronous reset from a
+reset_sync output, because ASAP7's scan flip-flops have no asynchronous reset. The effect of each reset
+alone and its minimum length are in the interface specification.
+
+FIFO halt. A change of one domain's reset must never reach the other domain's running logic
+asynchronously. Each side of the FIFO is halted while its own reset is active or while it sees the other
+reset through a two-stage synchronizer (both edges). A halted side neither pushes nor pops, and the write
+side holds det_ready low. Each side sends its halt state to the other through a synchronizer, and clears
+its pointer and its copy of the other side's pointer only while both sides are halted, so no pointer
+moves while the other side samples it. A side resumes when it is no longer halted and sees the other
+side no longer halted. The core side also halts while the bank clear runs. The rising edge of the core
+side's view of rst_det_n ends the scan in the core.
+
+Ring handshake. The ring side holds address, write data and a write flag in registers without reset and
+raises a request. The core side sees the request through a synchronizer, copies address and data in the
+first cycle that it sees it, performs the access, holds any read data in a register without reset and
+raises an acknowledge. The ring side, seeing the acknowledge, drops the request, and the core drops the
+acknowledge. A reset of either side clears only its request or acknowledge and its state machine. After
+a reset the ring side waits for the acknowledge to fall before it raises a new request, so an access that
+the core has seen completes, and one it has not seen is never torn.
+
+Scan
+----
+
+Scan is full, in mode shift, with 16 chains from scan_in to scan_out. The chains are kept within one
+clock domain (clk_core, clk_det, clk_ring) and are stitched in placement order after the first global
+placement. The reset synchronizer flip-flops are the only registers outside the chains. No chain ends on
+a synchronizer's first stage. ASAP7's scan flip-flop SDFHx* has only an inverted output, so a chain
+inverts at every stage. scan_en gets its own buffer tree. The scan ports stand in the RTL with scan_out
+tied low, and the layout connects them.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle, fixed at RTL freeze from 53% starting utilization of the synthesized
+area.
+
+====================================== ===============================================================
+Region                                 Contents
+====================================== ===============================================================
+West edge, middle                      det_ pins, clk_det, rst_det_n, the FIFO and unpacker
+North and south edges, west            table 0 flush north and table 1 flush south, about 20 um in from
+                                       the west edge, pins facing east (MY); lane 0 east of table 0,
+                                       lane 1 east of table 1
+East 60%, north edge                   banks 0 to 3 (even rows) flush north in two pairs; each pair
+                                       faces pin to pin (MY, then R0) across a 24 um channel holding
+                                       both banks' merge logic; the pairs stand back to back with the
+                                       gap between them blocked
+East 60%, south edge                   banks 4 to 7 (odd rows) flush south, the same way
+Middle band                            crossbar from the lanes east between the bank rows, drain at its
+                                       east end
+East edge                              fs_ pins
+North edge, west                       ring_ pins, clk_ring, rst_ring_n, ring node
+South edge, between table 1 and banks  clk_core, rst_core_n, clk_scan, scan_ pins
+====================================== ===============================================================
+
+Each macro has a 2 um halo. Channels between macros are at least 14 um wide, so that their rows get well
+taps, or are fully blocked.
+
+Clock structure and skew schedule
+---------------------------------
+
+The insertion cap is 350 ps at every sink. The port buffer, the clock multiplexer, three trunk stages, a
+clock gate and a leaf buffer take about 310 ps at SS in LVT, so clock cells are SLVT, clock nets are
+routed on M5 and M6 with a non-default rule, each clock gate drives its leaves directly and is cloned
+where its fan-out needs it, and the tree's root is at the middle of the die. The planned mean insertion
+is at most 280 ps at SS.
+
+Draft schedule, refined from the trial placement and the trial clock tree before clock tree synthesis:
+
+=========== ============================== =============== ===============================================
+Group       Pins                           Planned offset  Reason
+=========== ============================== =============== ===============================================
+bank_read   rclk of the eight banks        early, 60 ps    more of the cycle for read data through the
+                                                           forward mux and the add into the write port
+bank_write  wclk of the eight banks        at the mean     write data, address and enable come from the
+                                                           merge stage
+bank_loop   forward registers of each bank from placement  the one-cycle loop from read data and the
+                                                           forward register back to both
+=========== ============================== =============== ===============================================
+
+The planned arrival of each group is given at each corner, because an offset built from clock cells
+shrinks at FF. Unscheduled sinks of each clock stay within 80 ps of each other and each scheduled group
+within 15 ps of its plan. An early rclk shortens the read-address path from the crossbar's last register,
+which is therefore placed at the bank's pins.
+
+The merge loop at SS, with 5% OCV and the 10% derate of the typical-only macro view, has 970 ps after
+uncertainty. The macro's read takes about 240 ps and its write setup 55 ps, which leaves 675 ps for the
+pin wires, the forward mux and the add. Figures that rest on the fakeram and fakeregfile views are
+estimates, because those views are typical only.
+
+Power
+-----
+
+The supply is VDD and VSS at 0.7 V (TT) for power and IR drop. The grid has M1 and M2 rails, M5 and M6
+straps, an M8 and M9 mesh fed from the chip's bumps, and M5 straps over each macro's M4 supply pins.
+Signals use M1 to M7. Macros count 3 mW a bank and 1 mW a table. With about 35 mW of logic and clock the
+slice draws about 60 mW, so the 3% limit is 21 mV. The plan assumes flip-chip bumps on a 40 um pitch with
+VDD and VSS alternating, fed over each bump's pad area on M9, and the M8 and M9 straps are sized for about
+2% drop.
+
+Vt plan
+-------
+
+Logic is LVT with RVT where slack allows. SLVT is used for clock cells and for cells on the merge loop and
+other critical paths, within the cap of 32% of cells.
