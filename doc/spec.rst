@@ -93,7 +93,8 @@ line, and with the beamlet's registers:
    order.
 8. Drops. A footprint pixel with weight 0 is not sent. One with X + j outside 0 to 63 is dropped and
    counted in DROP_X. One with a row outside the run's reach [ylo, yhi], below 0 or below the window base
-   at the run's issue is dropped and counted in DROP_Y.
+   at the run's issue is dropped and counted in DROP_Y. A pixel outside in both X and Y counts in DROP_X
+   only.
 
 A run of 16 pixels with su of 4 or more spans at most two grid cells, so it needs at most the six points
 (g, c0 + k) and (g + 1, c0 + k) for k = 0 to 2, with c0 = u0 >> su. The lane fetches all six for every run,
