@@ -113,9 +113,9 @@ storage is not yet cleared, so rows B to B + 31 may be live.
 Issue gate. A run issues only when its scan is the window's open scan and yhi < B + 32. Its rows then
 cannot meet storage that an older row still holds.
 
-Retire bound. A run is in flight from the pop of its beat from the FIFO until its last footprint has
-reached its banks. With v_pop the line of the scan's newest popped beat and v_old the line of the oldest
-run in flight in each lane, v_min = min(v_pop, v_old of every lane), and R = origin_y_min +
+Retire bound. A run is in flight from the pop of its beat from the FIFO until its banks have written its
+last footprint. With v_pop the line of the scan's newest popped beat and v_old the line of the oldest
+run in flight in each lane, v_min = min(v_pop, v_old of every lane), where only runs of the window's scan count, and R = origin_y_min +
 v_min x line_step - D. No later run can reach a row below R. Row pairs (2k, 2k + 1) retire in ascending
 order while 2k + 1 < R, and each retired pair is read, cleared and sent. B moves to the next pair once a
 pair's last word has been cleared.
@@ -123,10 +123,11 @@ pair's last word has been cleared.
 Scan end. A scan ends at the beat with det_last, or when the core sees rst_det_n while the scan has
 popped beats. Once no run of the scan is in flight, every pair through the one holding the highest yhi
 of the scan's runs retires. When the last pair has been cleared the window closes, and it opens again
-for the next scan when that scan's first beat is popped, with B0 = max(0, origin_y_min +
+for the next scan at the later of the close and the pop of that scan's first beat, with B0 = max(0, origin_y_min +
 v_first x line_step - D) rounded down to even. The rows that leave for a scan are therefore every pair
-from B0 through the pair holding max(top, origin_y_min + v_last x line_step - D - 1), where top is the
-highest yhi of the scan and v_last its last popped line.
+from B0 through the pair holding top, the highest yhi of the scan, together with every pair (2k, 2k + 1)
+with 2k + 1 < origin_y_min + v_last x line_step - D, where v_last is its last popped line. The second
+set adds a pair only when the last line's beats were all dropped.
 
 Legal range. The rows that the runs of one line can reach span (max origin_y - origin_y_min) +
 2D + 2 rows, and rows below R stay live until they drain, which is up to line_step rows below the lowest
@@ -152,7 +153,8 @@ B2        macro read on the early rclk edge; read data plus the forward register
 
 A read and a write of one word on the same edge return the old data, so an update one cycle behind
 another to the same word and half takes the merged value from the forward register, which holds the last
-write. Two or three cycles apart the macro already holds it. The merge loop runs from the macro's read
+write (zeros after a clear), and so does a clear one cycle behind an update. Two or three cycles apart
+the macro already holds it. The merge loop runs from the macro's read
 data through the 2:1 forward mux and the add into the same macro's write port in one cycle.
 
 After rst_core_n each bank clears its 128 words in 128 cycles, during which det_ready is low.
@@ -246,7 +248,11 @@ first cycle that it sees it, performs the access, holds any read data in a regis
 raises an acknowledge. The ring side, seeing the acknowledge, drops the request, and the core drops the
 acknowledge. A reset of either side clears only its request or acknowledge and its state machine. After
 a reset the ring side waits for the acknowledge to fall before it raises a new request, so an access that
-the core has seen completes, and one it has not seen is never torn.
+the core has seen completes, and one it has not seen is never torn. This holds because the core completes
+an access within 32 core cycles of first seeing it (a table access waits for at most one run's grid
+fetch), far inside the minimum ring reset of 80 ns, and because each reset outlasts the other side's
+synchronizer. An access open across a core reset can be performed a second time after the release, when
+the core completed it before the reset but the ring side had not yet seen the acknowledge.
 
 Scan
 ----
