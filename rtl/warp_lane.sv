@@ -870,7 +870,18 @@ module warp_lane (
   logic [7:0]  source_mask;
 
   // the source does not wait for fp_pop, which only opens the head's clock
-  assign head_source = buffer_count != 3'd0 ? buffer_entry[read_pointer] : pipe_entry;
+  // read mux without an out-of-range index, since the pointer stops at ENTRIES - 1
+  logic [63:0] buffer_read;
+  always_comb begin
+    buffer_read = buffer_entry[0];
+    for (int e = 1; e < ENTRIES; e++) begin
+      if (read_pointer == 3'(e)) begin
+        buffer_read = buffer_entry[e];
+      end
+    end
+  end
+
+  assign head_source = buffer_count != 3'd0 ? buffer_read : pipe_entry;
   assign source_pixel = head_source[7:0];
   assign source_send = head_source[43:40];
   assign source_column = head_source[45:44];
