@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# every landing: function checks, the flow through placement and its checks, equivalence, early sign-off
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "=== $name"
+  if "$@" > build/ci/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+    tail -n 40 build/ci/$name.log
+  fi
+}
+
+# sign-off's verdict line decides, since a run restricted by --only exits 0 when it is partial
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/bia_slice.toml --out $out "$@" > $out.log 2>&1
+  local status=$?
+  cat $out.log
+  if [ $status -ne 0 ] || ! tail -n 1 $out.log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)'; then
+    return 1
+  fi
+  ! grep -q '^FAIL ' $out.log
+}
+
+# the function checks run beside the flow
+signoff_step build/ci/function --only lock,design,bench,mutants -j 6 > build/ci/function_step.log 2>&1 &
+function_job=$!
+
+step model-tests python3 -m unittest discover -s model -p 'test_*.py'
+step place make place THREADS=8
+step check-place make check-place THREADS=8
+step check-place-selftest make check-place-selftest THREADS=8
+step check-floorplan make check-floorplan
+step check-floorplan-selftest make check-floorplan-selftest
+step equivalence make eqcheck EQ_NETLIST=build/bia_slice/place.v THREADS=8
+step early signoff_step build/ci/early --early build/bia_slice/place.def -j 8
+
+echo "=== function"
+if wait $function_job; then
+  passed=$((passed + 1))
+  echo "PASS function"
+else
+  failed=$((failed + 1))
+  failures="$failures function"
+  echo "FAIL function"
+fi
+cat build/ci/function_step.log
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
