@@ -2,22 +2,25 @@ DESIGN := bia_slice
 BUILD_DIR ?= build/$(DESIGN)
 NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 SDC_FILE ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 OUTLINE_FILE ?= flow/outline.tcl
 THREADS ?= 4
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 -include tools/tools.mk
 include tools/pnr.mk
 
 .DEFAULT_GOAL := place
 
-export BUILD_DIR NETLIST SDC_FILE OUTLINE_FILE
+export BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE OUTLINE_FILE
 
 STAMPS := $(BUILD_DIR)/stamps
+FINAL_DIR := $(BUILD_DIR)/final
 LOGS := $(BUILD_DIR)/logs
 PNR_RUN := $(PNR) -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn stitch place picture check-floorplan check-floorplan-selftest FORCE
+.PHONY: floorplan scan pdn stitch place picture cts-trial cts route final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -25,6 +28,12 @@ pdn: $(BUILD_DIR)/pdn.odb
 stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/reports/place.png
 picture: $(BUILD_DIR)/reports/place.png
+cts-trial: $(BUILD_DIR)/cts_trial.odb $(BUILD_DIR)/reports/cts_trial_clocks.txt
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(BUILD_DIR)/reports/final.png
+gds: $(FINAL_DIR)/$(DESIGN).gds
+clocks: $(BUILD_DIR)/reports/route_clocks.txt
 
 # stage inputs
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(wildcard $(OUTLINE_FILE))
@@ -33,12 +42,20 @@ PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(BUILD_DIR)/scan.odb
 STITCH_INPUTS := flow/settings.tcl flow/scan_domains.tcl flow/scan_stitch.tcl $(BUILD_DIR)/pdn.odb
 PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(SDC_FILE) $(BUILD_DIR)/stitch.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl $(BUILD_DIR)/place.def
+CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE)
+TREE_SCRIPTS := flow/settings.tcl flow/stage_report.tcl flow/clock_tree.tcl
+CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DIR)/place.odb
+CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/cts.tcl $(CONSTRAINTS) $(BUILD_DIR)/place.odb
+ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
+CLOCK_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/clock_report.tcl $(CONSTRAINTS)
+PICTURES_INPUTS := flow/pictures.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
+GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 
 # a stage reruns when the sum of its inputs' contents changes, not their dates.
 # The sum file is rewritten only when it differs, so its date moves with the content.
 define content_sum
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CTS_OPTIONS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -66,6 +83,18 @@ $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/picture.sum: $(PICTURE_INPUTS) FORCE
 	$(content_sum)
+$(STAMPS)/cts_trial.sum: $(CTS_TRIAL_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/pictures.sum: $(PICTURES_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/gds.sum: $(GDS_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/%_clocks.sum: $(CLOCK_INPUTS) $(BUILD_DIR)/%.odb FORCE
+	$(content_sum)
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_stage,floorplan,$(PNR_RUN),floorplan.tcl)
@@ -78,8 +107,55 @@ $(BUILD_DIR)/stitch.odb: $(STAMPS)/stitch.sum
 $(BUILD_DIR)/place.odb: $(STAMPS)/place.sum
 	$(call run_stage,place,$(PNR_RUN),place.tcl)
 
-$(BUILD_DIR)/floorplan.def $(BUILD_DIR)/scan.def $(BUILD_DIR)/pdn.def $(BUILD_DIR)/stitch.def $(BUILD_DIR)/place.def: \
-  $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
+$(BUILD_DIR)/cts_trial.odb: $(STAMPS)/cts_trial.sum
+	$(call run_stage,cts_trial,$(PNR_RUN),cts_trial.tcl)
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,cts,$(PNR_RUN),cts.tcl)
+	@cat $(BUILD_DIR)/reports/cts.txt
+$(BUILD_DIR)/route.odb: $(STAMPS)/route.sum
+	$(call run_stage,route,$(PNR_RUN),route.tcl)
+	@cat $(BUILD_DIR)/reports/route.txt
+
+$(BUILD_DIR)/floorplan.def $(BUILD_DIR)/scan.def $(BUILD_DIR)/pdn.def $(BUILD_DIR)/stitch.def $(BUILD_DIR)/place.def \
+  $(BUILD_DIR)/cts_trial.def $(BUILD_DIR)/cts.def $(BUILD_DIR)/route.def: $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
+$(BUILD_DIR)/cts_hold_buffers.txt: $(BUILD_DIR)/cts.odb ;
+$(BUILD_DIR)/route.v $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb ;
+
+# clocks: one session for each mode and corner, since a pin's arrival is the worst over every scene loaded
+CLOCK_VIEWS := func:SS func:TT func:FF shift:SS shift:FF
+.PRECIOUS: $(STAMPS)/%_clocks.sum
+CLOCK_CHECK := 1
+# the trial tree's wires are estimates, so its report informs the schedule and holds nothing to it
+$(BUILD_DIR)/reports/cts_trial_clocks.txt: CLOCK_CHECK := 0
+$(BUILD_DIR)/reports/%_clocks.txt: $(STAMPS)/%_clocks.sum
+	@mkdir -p $(LOGS)
+	@rm -f $@.new; status=0; for view in $(CLOCK_VIEWS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; tag=$*_clock_$${mode}_$$(echo $$corner | tr A-Z a-z); \
+	  CLOCK_STAGE=$* CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_CHECK=$(CLOCK_CHECK) $(PNR_RUN) flow/clock_report.tcl > $(LOGS)/$$tag.log 2>&1 || status=1; \
+	  { echo "$$mode $$corner"; grep -E '^(PASS|FAIL)' $(BUILD_DIR)/reports/$$tag.txt || echo "FAIL no report, see $(LOGS)/$$tag.log"; } >> $@.new; \
+	done; cat $@.new; mv $@.new $@; exit $$status
+
+# the clock check must fail when the schedule's tolerance is tightened to nothing
+clocks-selftest: $(BUILD_DIR)/cts.odb
+	@if SCHEDULE_TOLERANCE=0.1 CLOCK_STAGE=cts CLOCK_MODE=func CLOCK_CORNER=SS $(PNR_RUN) flow/clock_report.tcl \
+	  > $(LOGS)/clocks_selftest.log 2>&1; then echo "selftest: the clock check passed a tolerance of 0.1 ps"; exit 1; fi
+	@grep "^FAIL bank_" $(LOGS)/clocks_selftest.log
+	@echo "selftest: the clock check failed on a tightened schedule, as it must"
+
+# final views: the routed database as the hand-off DEF, netlist and parasitics
+$(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/route.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(BUILD_DIR)/route.def $@
+	cp $(BUILD_DIR)/route.odb $(FINAL_DIR)/$(DESIGN).odb
+	cp $(BUILD_DIR)/route.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/route.spef $(FINAL_DIR)/$(DESIGN).spef
+
+$(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum
+	$(call run_stage,gds,$(PYTHON_EXE),gds.py)
+
+# layout and routing use, drawn by the layout viewer's library
+$(BUILD_DIR)/reports/final.png: $(STAMPS)/pictures.sum
+	$(call run_stage,pictures,$(PYTHON_EXE),pictures.py)
 
 # the picture needs a window-free renderer: QT offscreen
 $(BUILD_DIR)/reports/place.png: $(STAMPS)/picture.sum
@@ -100,3 +176,5 @@ check-floorplan-selftest: $(BUILD_DIR)/place.def
 	@grep '^FAIL' $(SELFTEST_DIR)/check.log
 	@grep -q '^FAIL macro_orientation: g_bank\\\[1\\\]' $(SELFTEST_DIR)/check.log || { echo "selftest: the rotation was not reported"; exit 1; }
 	@echo "selftest: the check failed on the rotated bank, as it must"
+
+include flow/checks.mk

@@ -109,13 +109,25 @@ set bank_left [snap_down [expr {$core_right - $bank_row_width}] $track]
 if {$bank_left < $die_width * (1.0 - $bank_region_share)} {
   error "bank row starts at $bank_left um, west of the east [expr {round($bank_region_share * 100)}]%"
 }
+
+# the east bank of a pair is the mirror of the west one, and its pins must meet the M5 tracks as the west
+# bank's do, with a track just outside each pin: a track over the bank instead draws the router's vias onto
+# the bank's M4 supply stripes beside the pins
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set west_edge [um [expr {$bank_left + $bank_width}]]
+set outside [expr {$track_origin + int(ceil(($west_edge - $track_origin) / double($track_step))) * $track_step - $west_edge}]
+set east_x [um [expr {$bank_left + $mate_offset}]]
+set east_on_track [expr {$track_origin + $outside + int(ceil(($east_x - $track_origin - $outside) / double($track_step))) * $track_step}]
+set mate_shift [expr {($east_on_track - $east_x) / double($dbu)}]
+
 foreach {row_banks y} [list {0 1 2 3} [snap_down [expr {$core_top - $bank_height}] $track] {4 5 6 7} $core_bottom] {
   foreach {west east} $row_banks pair {0 1} {
     set x [expr {$bank_left + $pair * $pair_pitch}]
     place_fixed [dict get $banks $west] $x $y MY
-    place_fixed [dict get $banks $east] [expr {$x + $mate_offset}] $y R0
+    place_fixed [dict get $banks $east] [expr {$x + $mate_offset + $mate_shift}] $y R0
   }
-  set gap_left [expr {$bank_left + $mate_offset + $bank_width}]
+  set gap_left [expr {$bank_left + $mate_offset + $mate_shift + $bank_width}]
   set gap_right [expr {$bank_left + $pair_pitch}]
   odb::dbBlockage_create $block [um $gap_left] [um $y] [um $gap_right] [um [expr {$y + $bank_height}]]
 }

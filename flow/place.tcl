@@ -6,6 +6,56 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# a buffer at every port but the clocks
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+
+# clk_scan has no clock in this mode, so the port buffering took it for data, and its buffer goes again
+set scan_clock [[$block findBTerm clk_scan] getNet]
+foreach iterm [$scan_clock getITerms] {
+  set buffer [$iterm getInst]
+  if {[[$buffer getMaster] getName] ne $port_buffer} {
+    continue
+  }
+  set buffered [[$buffer findITerm Y] getNet]
+  foreach load [$buffered getITerms] {
+    if {[$load getInst] ne $buffer} {
+      $load disconnect
+      $load connect $scan_clock
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffered
+}
+
+# the port buffering leaves out inputs under case analysis, such as scan_mode, so these get one by hand
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match clk_* [$bterm getName]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set tag port_buffer_[incr port_buffers]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $tag -net_name ${tag}_net
+}
+
+# repair takes out port buffers that it finds of no use, such as the one of rst_ring_n beside its synchronizer
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [string match clk_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
@@ -75,4 +125,5 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/place_hold.rpt
 report_design_area
 
+write_verilog $build_dir/place.v
 save_stage place

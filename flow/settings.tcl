@@ -23,14 +23,19 @@ foreach vt {R L SL} {
 }
 set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_128x64.lef]
 
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# the kit has two fast RVT views of the simple cells, and the older one matches the other corners
+proc cell_libs {corner} {
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+    lappend libs $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  return $libs
 }
-lappend slow_libs $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib]
+set slow_libs [concat [cell_libs SS] $macro_libs]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 
@@ -71,6 +76,7 @@ set scan_en_fanout 24
 
 # placement
 set place_density 0.65
+set port_buffer BUFx2_ASAP7_75t_L
 
 proc read_liberties {} {
   foreach lib $::slow_libs {
@@ -87,3 +93,64 @@ proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
 }
+
+# modes and corners after placement: slow and fast for repair, typical for the schedule
+set shift_sdc_file [env_or SHIFT_SDC_FILE constraints/shift.sdc]
+set mode_sdc [dict create func $sdc_file shift $shift_sdc_file]
+set repair_corners {SS FF}
+
+proc read_mode_constraints {} {
+  dict for {mode file} $::mode_sdc {
+    read_sdc -mode $mode $file
+  }
+}
+
+proc load_scenes {stage modes corners} {
+  read_db $::build_dir/$stage.odb
+  foreach corner $corners {
+    foreach lib [cell_libs $corner] {
+      read_liberty $lib
+    }
+  }
+  foreach lib $::macro_libs {
+    read_liberty $lib
+  }
+  foreach mode $modes {
+    read_sdc -mode $mode [dict get $::mode_sdc $mode]
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_[string tolower $corner] -mode $mode -liberty [concat [cell_libs $corner] $::macro_libs]
+    }
+  }
+}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_tree_layers M5-M6
+set clock_tree_options [env_or CTS_OPTIONS {}]
+# the kit's M5 and M6 have one wire width, so the trunk rule widens the spacing alone
+set clock_ndr_spacing {M5:M6 *2}
+set insertion_limit 350
+set planned_mean_insertion 280
+set unscheduled_skew_limit 80
+set schedule_tolerance 15
+# a scheduled macro clock pin further than this ahead of the mean plus its offset gets a trim buffer
+set schedule_trim 4
+set trim_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# repair after the tree
+set hold_margin 10
+set hold_buffer_share_limit 8
+set slvt_share_limit 32
+
+# routing
+set layer_adjustments {M2 0.45 M3 0.35 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+# each threshold flavour takes fill of its own implant
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set rc_rules $platform/rcx_patterns.rules
