@@ -1,1 +1,5 @@
 PNR ?= laypnr
+
+# the tree builder spends skew on data paths unless a limit bounds it, in ps
+CTS_OPTIONS ?= -max_skew 40
+export CTS_OPTIONS

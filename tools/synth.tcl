@@ -1,4 +1,3 @@
-# usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST [SDC]
 lassign $argv out_dir file_list sdc_file
 if {$sdc_file eq ""} {
   set sdc_file constraints/func.sdc
@@ -6,7 +5,7 @@ if {$sdc_file eq ""} {
 file mkdir $out_dir
 set_thread_count 4
 
-# slow corner libraries, LVT first so that it sets the units and the default flavour
+# slow corner libraries, LVT first, which sets the units
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavour {LVT RVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -19,7 +18,7 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # cells left out
-# DFFHQx4 and DFFLQx4 have no scan twin, and the scan flip-flops and clock gates are placed by hand
+# DFFHQx4 and DFFLQx4 have no scan twin, the layout swaps in the scan flip-flops, and the RTL instantiates every clock gate
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 
 # sources
@@ -52,4 +51,3 @@ report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 10 -group_path_count 10 -format end > $out_dir/endpoints.rpt
 report_checks -path_count 1 > $out_dir/worst_path.rpt
-report_wns -max > $out_dir/wns.rpt
