@@ -301,23 +301,39 @@ routed on M5 and M6 with a non-default rule, each clock gate drives its leaves d
 where its fan-out needs it, and the tree's root is at the middle of the die. The planned mean insertion
 is at most 280 ps at SS.
 
-Draft schedule, refined from the trial placement and the trial clock tree before clock tree synthesis:
+The tree is built for both modes in one pass. In mode shift clk_scan reaches every domain through its
+clk_mux, so the trees of clk_det and clk_ring are balanced against that of clk_core. In mode func they
+arrive earlier than clk_core, which costs nothing, because the three functional clocks are asynchronous.
+Clock cells are SLVT, the clock gates and the AO22 cells of the clock multiplexers included. Clock nets
+are routed on M5 and M6, and the trunk nets above the leaf buffers take twice the spacing. The kit's M5
+and M6 have a single wire width, so the rule does not widen the wires.
 
-=========== ============================== =============== ===============================================
-Group       Pins                           Planned offset  Reason
-=========== ============================== =============== ===============================================
-bank_read   rclk of the eight banks        early, 60 ps    more of the cycle for read data through the
-                                                           forward mux and the add into the write port
-bank_write  wclk of the eight banks        at the mean     write data, address and enable come from the
-                                                           merge stage
-bank_loop   forward registers of each bank from placement  the one-cycle loop from read data and the
-                                                           forward register back to both
-=========== ============================== =============== ===============================================
+The schedule was set from a trial clock tree on the placed design, before clock tree synthesis. With
+every pin of the banks at the mean insertion, the merge loop had 132 ps of setup slack at SS from read
+data through the forward mux and the add into the forward register, and 141 ps into wdata_in. From the
+forward register's own output it had 230 ps, and the read address from the crossbar's last register had
+670 ps. The loop therefore meets without an offset, and every group is planned at the mean insertion of
+clk_core. The early rclk of the first plan is not taken, because no path needs the time that it would
+give, and a late or early offset would only add hold exposure at FF.
 
-The planned arrival of each group is given at each corner, because an offset built from clock cells
-shrinks at FF. Unscheduled sinks of each clock stay within 80 ps of each other and each scheduled group
-within 15 ps of its plan. An early rclk shortens the read-address path from the crossbar's last register,
-which is therefore placed at the bank's pins.
+=========== ===================================== ====== ====== ====== ==============================================
+Group       Pins                                  SS     TT     FF     Reason
+=========== ===================================== ====== ====== ====== ==============================================
+bank_read   rclk of the eight banks               257    198    167    the merge loop meets with read data at the mean
+bank_write  wclk of the eight banks               257    198    167    write data, address and enable come from the
+                                                                       merge stage, clocked at the mean
+bank_loop   forward_data registers of each bank   257    198    167    the loop from the forward register meets with
+                                                                       it at the mean
+=========== ===================================== ====== ====== ====== ==============================================
+
+A planned arrival is the latest rising edge at the pin in ps, with the derates of the constraints, and
+is the mean insertion of clk_core on the trial tree plus the group's offset, which is 0 at every corner.
+The schedule is kept as data in flow/skew_schedule.tcl. The mean of the built tree moves by a few ps from
+one placement to the next, so the mean must land within 15 ps of its plan, and each group within 15 ps
+of the mean that the tree reached plus its offset. The unscheduled sinks of each clock stay within 80 ps
+of each other. The tree builder leaves some banks' clock pins up to 13 ps ahead of the mean, so after the
+tree each scheduled macro clock pin more than 4 ps early gets the one buffer, of four sizes, that brings
+it nearest the mean. The achieved arrivals are in the runs' records.
 
 The merge loop at SS, with 5% OCV and the 10% derate of the typical-only macro view, has 970 ps after
 uncertainty. The macro's read takes about 240 ps and its write setup 55 ps, which leaves 675 ps for the
