@@ -4,7 +4,7 @@ NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 SDC_FILE ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 OUTLINE_FILE ?= flow/outline.tcl
-THREADS ?= 4
+THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
@@ -178,3 +178,4 @@ check-floorplan-selftest: $(BUILD_DIR)/place.def
 	@echo "selftest: the check failed on the rotated bank, as it must"
 
 include flow/checks.mk
+include flow/handoff.mk

@@ -142,7 +142,7 @@ set schedule_trim 4
 set trim_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # repair after the tree
-set hold_margin 10
+set hold_margin 20
 set hold_buffer_share_limit 8
 set slvt_share_limit 32
 
