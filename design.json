@@ -24,29 +24,93 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_det", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_det",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_det_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_det_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bia_slice_tb",
-    "files": ["tb/bia_frame.sv", "tb/bia_model.sv", "tb/bia_scan.sv", "tb/bia_slice_tb.sv"],
+    "files": [
+      "tb/bia_frame.sv",
+      "tb/bia_scan.sv",
+      "tb/bia_random.sv",
+      "tb/bia_grid.sv",
+      "tb/bia_model.sv",
+      "tb/bia_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=det_reset",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=backpressure",
+      "+test=equal_origins",
+      "+test=edges",
+      "+test=word_distance",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bia_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Dynamic Cache Splitting"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Dynamic Cache Splitting"
+    ]
+  }
 }

@@ -1,7 +1,4 @@
 #!/bin/bash
-# Four-state run of the testbench (Poppy): det_ready, fs_valid and ring_out_valid must never be
-# unknown once the resets have acted. With --broken the run uses a copy of the top whose fs_valid
-# comes through a register without reset, and the check must then fail.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/xcheck
@@ -15,6 +12,7 @@ if [ ! -f rtl/bia_slice.sv ]; then
   exit 1
 fi
 
+# --broken wraps the top so that fs_valid passes a register without reset, which the run must catch
 if [ "${1:-}" = "--broken" ]; then
   mkdir -p "$work/rtl"
   sources=()
@@ -66,7 +64,8 @@ EOF
   sources+=("$work/rtl/bia_slice_inner.sv" "$work/rtl/bia_slice.sv")
 fi
 
-printf '%s\n' "${sources[@]}" tb/bia_frame.sv tb/bia_scan.sv tb/bia_model.sv tb/bia_slice_tb.sv > "$work/files.f"
+printf '%s\n' "${sources[@]}" tb/bia_frame.sv tb/bia_scan.sv tb/bia_random.sv tb/bia_grid.sv tb/bia_model.sv \
+  tb/bia_slice_tb.sv > "$work/files.f"
 poppy sim -f "$work/files.f" --top bia_slice_tb --seed 1 +test=xcheck +period_ns=1.0 > "$work/sim.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$work/sim.log"; then
