@@ -98,8 +98,8 @@ foreach clock $clocks {
     $clock $count [expr {$high - $low}] $low $high $skew_limit]
 }
 
-# the schedule: the mean of clk_core against its plan, and each group against the mean that the tree
-# reached plus the group's offset, since the tree's mean moves by some ps from one build to the next
+# the schedule: every scheduled sink against its planned arrival, and, for reading only, the groups
+# against the mean that the tree reached
 if {$mode eq "func"} {
   set core {}
   foreach sink $sinks {
@@ -109,9 +109,7 @@ if {$mode eq "func"} {
     }
   }
   set core_mean [lindex [summary $core] 2]
-  set planned [dict get $planned_mean $corner]
-  line [expr {abs($core_mean - $planned) <= $tolerance}] [format "clk_core mean of unscheduled sinks %.1f, planned %.1f, tolerance %.0f" \
-    $core_mean $planned $tolerance]
+  puts $report [format "NOTE clk_core mean of unscheduled sinks %.1f, planned %.1f" $core_mean [dict get $planned_mean $corner]]
   dict for {group entry} $skew_schedule {
     set values {}
     foreach sink $sinks {
@@ -124,10 +122,12 @@ if {$mode eq "func"} {
       continue
     }
     lassign [summary $values] count low mean high
+    set planned [planned_arrival $group $corner]
+    set deviation [expr {max(abs($low - $planned), abs($high - $planned))}]
     set target [expr {$core_mean + [dict get $entry offset $corner]}]
-    set deviation [expr {max(abs($low - $target), abs($high - $target))}]
-    line [expr {$deviation <= $tolerance}] [format "%s: %d sinks, %.1f to %.1f, target %.1f, worst deviation %.1f, tolerance %.0f (plan %.1f)" \
-      $group $count $low $high $target $deviation $tolerance [planned_arrival $group $corner]]
+    set relative [expr {max(abs($low - $target), abs($high - $target))}]
+    line [expr {$deviation <= $tolerance}] [format "%s: %d sinks, %.1f to %.1f, plan %.1f, worst deviation %.1f, tolerance %.0f (%.1f from the tree's mean)" \
+      $group $count $low $high $planned $deviation $tolerance $relative]
   }
 }
 
