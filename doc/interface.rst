@@ -40,7 +40,7 @@ scan_in        in        16    clk_scan  south  scan chain inputs
 scan_out       out       16    clk_scan  south  scan chain outputs (driven by the chains after scan insertion)
 ============== ========= ===== ========= ====== ==========================================================
 
-A transfer on det_ and fs_ takes place in a cycle in which valid and ready are both high. valid, once
+A transfer on the detector and frame-store ports takes place in a cycle in which valid and ready are both high. valid, once
 raised, holds with its data until the transfer. ready may change at any cycle.
 
 Detector input
@@ -161,7 +161,7 @@ Programming rules
 The slice computes correct images only while these hold. Under a broken rule pixels may be dropped, and
 which are dropped then depends on timing.
 
-- Every offset stays within the distortion bound: |dy| < D rows and the offsets keep X inside the window
+- Every offset stays within the distortion bound: the magnitude of dy stays below D rows and the offsets keep X inside the window
   that the origins intend.
 - origin_y_min is at most every origin_y, and origin_y_min + v x line_step - D is not negative for the
   first line v of a scan.
@@ -188,7 +188,7 @@ Updates to one word 1, 2 or 3 cycles apart          Every update counts. The ban
 A ring access and a grid fetch at one table         The grid fetch goes first; the ring access waits for a free
                                                     table cycle.
 FIFO full                                           det_ready is low; no beat is lost.
-FIFO empty                                          The lanes idle; fs_ continues to drain retired rows.
+FIFO empty                                          The lanes idle; the frame-store port goes on draining retired rows.
 A ring frame during a core reset                    write and read are refused (0x02); fetch returns 0x02 with the
                                                     data unchanged unless data from before the reset is waiting.
 A beat offered in the cycle that rst_det_n asserts  Not taken: det_ready falls with the assertion.

@@ -48,8 +48,9 @@ Drain          drain        clk_core   Window and retire tracking, read and clea
 Ring node      ring_node    clk_ring,  Frame parser, status insertion, four-phase access handshake into
                             clk_core   clk_core.
 Configuration  cfg_regs     clk_core   Beamlet and global registers, counters, status, table access path.
-Wrappers       sram_sp_256x64, sram_2p_128x64, clk_gate, clk_mux, sync_bit, reset_sync. Every macro, clock
-               gate, clock multiplexer and synchronizer is instantiated only through these.
+Wrappers       six modules  any        sram_sp_256x64, sram_2p_128x64, clk_gate, clk_mux, sync_bit,
+                                       reset_sync. Every macro, clock gate, clock multiplexer and
+                                       synchronizer is instantiated only through these.
 ============== ============ ========== =========================================================================
 
 The lane pipeline has no stall input. Its issue stage runs on credits from its own footprint queue, and
@@ -176,7 +177,7 @@ banks after the same fixed number of register stages, at most five cycles from t
 from different cycles never meet at one bank.
 
 The drain normalizes 16 pixels a cycle in a pipelined divider array, assembles each 16-pixel beat from
-its eight words, and queues beats for fs_. A full output queue stops the drain, retired pairs then wait,
+its eight words, and queues beats for the frame-store port. A full output queue stops the drain, retired pairs then wait,
 the window fills, the issue gate closes, and the stall backs up through the lanes, the beat queues and
 the FIFO to det_ready.
 
@@ -194,7 +195,7 @@ Item            Mechanism                                                       
 Input           16 pixels at 250 MHz is 4 pixels a core cycle. With lane = b mod 2
                 and the detector's beamlet order, beats alternate lanes.             none
 Lane collision  Two lanes collide unless their X differ by 2 mod 4. The arbiter
-                holds the lane that moves the pair toward that phase.               2 single-grant cycles,
+                holds the lane that moves the pair toward that phase.                2 single-grant cycles,
                                                                                      which free 8 slots
 Drain           16 words; collision-freed slots first, then whole cycles on a
                 retired pair (8 words, one from each bank), which keep the lanes'
@@ -273,7 +274,7 @@ area.
 ====================================== ===============================================================
 Region                                 Contents
 ====================================== ===============================================================
-West edge, middle                      det_ pins, clk_det, rst_det_n, the FIFO and unpacker
+West edge, middle                      detector pins, clk_det, rst_det_n, the FIFO and unpacker
 North and south edges, west            table 0 flush north and table 1 flush south, about 20 um in from
                                        the west edge, pins facing east (MY); lane 0 east of table 0,
                                        lane 1 east of table 1
@@ -284,9 +285,9 @@ East 60%, north edge                   banks 0 to 3 (even rows) flush north in t
 East 60%, south edge                   banks 4 to 7 (odd rows) flush south, the same way
 Middle band                            crossbar from the lanes east between the bank rows, drain at its
                                        east end
-East edge                              fs_ pins
-North edge, west                       ring_ pins, clk_ring, rst_ring_n, ring node
-South edge, between table 1 and banks  clk_core, rst_core_n, clk_scan, scan_ pins
+East edge                              frame-store pins
+North edge, west                       ring pins, clk_ring, rst_ring_n, ring node
+South edge, between table 1 and banks  clk_core, rst_core_n, clk_scan, scan pins
 ====================================== ===============================================================
 
 Each macro has a 2 um halo. Channels between macros are at least 14 um wide, so that their rows get well

@@ -3,7 +3,8 @@ source flow/settings.tcl
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/place.def
+set picture_stage [env_or PICTURE_STAGE place]
+read_def $build_dir/$picture_stage.def
 
 # the supply mesh hides the cells, and display controls need a window, so the picture goes without it
 foreach net [[ord::get_db_block] getNets] {
@@ -18,4 +19,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.1 $report_dir/place.png
+save_image -resolution [env_or PICTURE_RESOLUTION 0.1] $report_dir/$picture_stage.png

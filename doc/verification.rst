@@ -1,0 +1,127 @@
+Verification
+============
+
+The slice is verified at three levels: a bit-true reference model and two Murphi models written from
+the specification before the RTL, a self-checking testbench at the top level written from the
+specification by an engineer who did not write the RTL, and the project's own checks of the netlist
+and layout. Sign-off runs the testbench on the RTL and on the synthesized and final netlists, measures
+coverage and draws mutants.
+
+Reference model
+---------------
+
+model/bia_model.py gives the expected frame-store beats and counters for any beat stream and
+configuration. It follows the warp arithmetic, the saturating accumulation, the drops and the row rule
+of the specification, and is a function of the input alone. model/test_bia_model.py holds 20
+hand-computed cases (a pixel at an integer position, a half-pixel split, saturation and the 255 clamp,
+a negative X, the row-pair rule, interpolation rounding, the table regions and the staging register).
+Each of six deliberately broken copies of the model failed at least one case.
+
+model/cycle_model.py runs the arbiter and the drain on the reference workload cycle by cycle. It gives
+1.78 pixels a cycle with whole drain cycles after a retired pair has waited 32 cycles, and settles two
+lanes on equal origins at two bank columns apart after two held cycles.
+
+The testbench's scoreboard is a second implementation of the same arithmetic in SystemVerilog. The two
+have not been run side by side on one stream, so their agreement rests on the specification alone.
+
+Model checking
+--------------
+
+Two Murphi models are checked with rumur. ``make model`` translates each to C, compiles it with
+``cc -O2 -mcx16``, runs it on four threads and fails on any error or unreached cover. The runs are
+kept out of continuous integration.
+
+=============================== ======== =========== ======================
+Model                           States   Rules fired Time (4 threads)
+=============================== ======== =========== ======================
+model/murphi/bank_pipeline.m    62,848   311,520     18 s
+model/murphi/ring_handshake.m   8,132    16,579      under 1 s
+=============================== ======== =========== ======================
+
+The bank model advances one clock cycle per rule. In every cycle it chooses whether the FIFO offers a
+beat, which lane is held when the queue heads share a bank, and whether the drain is stopped by its
+output queue, takes the free slots or takes a whole cycle. It checks that every update is counted
+exactly once, that no update is written to a row after its retire, that at most one operation reaches
+a bank in a cycle, and that the drain's read of a word returns every update issued to it. It also
+checks that every scan drains from every reachable state. Its cuts against the design:
+
+=================== ===================================== ==========================================
+Item                Design                                Bank model
+=================== ===================================== ==========================================
+Banks and words     8 banks, 16 words of 2 halves         4 banks {Y[0], X[0]}, 2 words (Y[1]) of 2
+                                                          halves (X[1])
+Window              32 rows by 64 pixels                  4 rows (two pairs) by 4 pixels
+Lanes               runs of 16 pixels                     one run of 2 pixels per line
+Queues              2-beat queues, footprint queue        2-beat queues, footprint queue of 2, lane
+                                                          pipeline of no depth
+Geometry            registers                             line_step 1, D 0, origins 0
+Scans               any                                   2 scans of 4 lines
+Crossbar            one fixed latency                     one register stage
+Arbiter             held lane from the heads' X           either lane may be held
+Drain               64 words a pair                       4 words a pair
+Accumulators        saturating                            update count without saturation
+=================== ===================================== ==========================================
+
+Saturation is left out because saturating additions of positive values commute. Every latency that
+the specification does not state is taken as short as possible, which can only bring requests closer.
+
+The ring model carries the handshake as edges that travel through each receiver's synchronizer, and
+every edge that a state does not expect is an error. It checks that the core copies only stable held
+registers of the request it sees, that the ring side completes each access once and only after the
+core performed it, that the core performs an access at most once between two core resets, and that
+every access closes from every reachable state. It runs three accesses (write, read, write) with up to
+two resets of each side, asserted in any state. Frame parsing, hop counts, the status byte and the
+refusal of frames during a core reset are left out; the bench covers them.
+
+The models showed four gaps that the specification now closes: a run has landed when its banks have
+written it, the forward register holds zeros after a clear, the ring handshake needs the core's
+completion time and each reset's length to outlast the other side's synchronizer, and an access open
+across a core reset may be performed twice.
+
+Testbench
+---------
+
+tb/bia_slice_tb.sv drives the four clocks (clk_det at 4.004 ns and clk_ring at 20.012 ns, so that
+their phases drift against clk_core), the resets, the detector stream, the frame-store ready and a
+ring host, and predicts every frame-store beat with its scoreboard. The twelve runs below passed on the
+RTL in Verilator and in the four-state simulator. Times are wall-clock seconds in Verilator.
+
+================== ===== =====================================================================
+Run                Time  Content
+================== ===== =====================================================================
+workload           0.8   reference workload of 32 beamlets, two scans; FIGURE pixels_per_cycle
+det_reset          0.7   rst_det_n alone in mid-traffic, a beat in the first cycle after it
+core_reset         0.8   rst_core_n alone in mid-traffic, ring frames during it, an access after it
+ring_reset         0.7   rst_ring_n alone at each phase of a frame and of an access
+reset_min          1.6   every reset at its minimum length, alone and together, from random
+                         traffic, swept across the phases of FIFO transfers and ring accesses
+backpressure       0.6   fs_ready low for several line times; det_ready falls, nothing is lost
+equal_origins      0.4   lane pairs on equal origins; the rate must settle near the workload's
+edges              1.0   negative X at the west edge, both accumulators saturated, rows over 4095
+word_distance      0.6   grids that land successive pixels on one word 1, 2 and 3 cycles apart
+ring               0.6   back-to-back writes, refusals, reads and fetch, table staging, broken frames
+random (seed 1)    0.9   random legal configurations and traffic
+random (seed 2)    1.0   random legal configurations and traffic
+================== ===== =====================================================================
+
+Five deliberately broken copies of the RTL (no forwarding, no rounding, no clamp, ring accepting in
+core reset, det_ready not falling) were each caught by at least one run. After rst_det_n the bench
+accepts any prefix of the beats in flight as lost and lets the output choose; every det reset seen so
+far matched exactly one prefix.
+
+tools/xcheck.sh is the four-state check: no control output (det_ready, fs_valid, ring_out_valid) is
+unknown after reset. With ``--broken`` it runs a copy whose fs_valid passes through a register without
+reset, and fails.
+
+The review's M6 (one operation per bank per cycle) is not visible at the ports. It follows from the
+crossbar's structure, which gives each bank one operation port, and the bit-true sums of every run
+would show a lost update. M4 (LANES = 1) is not run, since LANES stays at its planned 2.
+
+Sign-off's function checks
+--------------------------
+
+The figures of the function checks are in the runs' records. One mutant of the 50 drawn at the last
+check survived: the clear of one fill flag of the drain's first column buffer, stuck at 0 (drain.sv,
+the fill flags of the output buffers). Twenty more runs of the random and word_distance tests did not
+catch it. It may be equivalent, if the drain always fills a half-beat's two words in order, but that
+has not been shown, so it stands as a weakness of the bench.
