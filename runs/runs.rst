@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slacks are in ps: setup at SS and hold at the
+worst of SS and FF in both modes, with 5% OCV and the clock uncertainties. Before the clock tree hold
+is with ideal clocks. Area is standard-cell area in um2 without macros, and cells count every placed
+instance but macros. Each row names its record and the commit whose files it ran.
+
+=== ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
+Run Record                    Stage        WNS    TNS   Hold   Overflow DRC count Area   Cells   Commit
+=== ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
+1   first_synthesis.rst       placement    +21.0  0     -4.6   n/a      n/a       9018   50,756  fcd2a08
+2   first_route.rst           routing      +9.0   0     +1.7   0        0         9376   55,349  738e1c9
+2   first_route.rst           sign-off     +14.5  0     -2.5   0        0         9376   55,349  738e1c9
+3   hold_margin.rst           routing      +14.9  0     +11.6  0        0         9668   59,046  537a265
+3   hold_margin.rst           sign-off     +22.0  0     +12.3  0        0         9668   55,349  537a265
+=== ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
