@@ -179,3 +179,6 @@ check-floorplan-selftest: $(BUILD_DIR)/place.def
 
 include flow/checks.mk
 include flow/handoff.mk
+include flow/scan.mk
+
+include flow/signoff.mk
