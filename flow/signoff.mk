@@ -20,7 +20,7 @@ OWN_CHECKS := clocks check-shares check-floorplan scan-shift xcheck handoff
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check (see $(LOGS)/own_$$check.log)"; status=1; fi; \
 	done; exit $$status
 
