@@ -356,3 +356,11 @@ Vt plan
 
 Logic is LVT with RVT where slack allows. SLVT is used for clock cells and for cells on the merge loop and
 other critical paths, within the cap of 32% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ad3b3fb. The outline that 53% starting utilization of its synthesized
+netlist (7,674 um2 of standard cells and 3,652 um2 of macros) gives at 1.4:1 is a die of 173.664 x
+124.032 um, 21,540 um2, with a core of 169.344 x 119.610 um. A later RTL change needs a reason from a
+report, a review or a failing test.

@@ -13,5 +13,8 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 2   first_route.rst           routing      +9.0   0     +1.7   0        0         9376   55,349  738e1c9
 2   first_route.rst           sign-off     +14.5  0     -2.5   0        0         9376   55,349  738e1c9
 3   hold_margin.rst           routing      +14.9  0     +11.6  0        0         9668   59,046  537a265
-3   hold_margin.rst           sign-off     +22.0  0     +12.3  0        0         9668   55,349  537a265
+3   hold_margin.rst           sign-off     +22.0  0     +12.3  0        0         9668   59,046  eb56e37
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
+
+The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
+checks passed; runs/signoff.csv holds its figures and runs/signoff_excerpt.txt its summary lines.
