@@ -20,7 +20,7 @@ FINAL_DIR := $(BUILD_DIR)/final
 LOGS := $(BUILD_DIR)/logs
 PNR_RUN := $(PNR) -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn stitch place picture cts-trial cts route final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
+.PHONY: floorplan scan pdn stitch place picture cts-trial cts route eco final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -31,9 +31,10 @@ picture: $(BUILD_DIR)/reports/place.png
 cts-trial: $(BUILD_DIR)/cts_trial.odb $(BUILD_DIR)/reports/cts_trial_clocks.txt
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(BUILD_DIR)/reports/final.png
 gds: $(FINAL_DIR)/$(DESIGN).gds
-clocks: $(BUILD_DIR)/reports/route_clocks.txt
+clocks: $(BUILD_DIR)/reports/eco_clocks.txt
 
 # stage inputs
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(wildcard $(OUTLINE_FILE))
@@ -47,6 +48,8 @@ TREE_SCRIPTS := flow/settings.tcl flow/stage_report.tcl flow/clock_tree.tcl
 CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DIR)/place.odb
 CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/cts.tcl $(CONSTRAINTS) $(BUILD_DIR)/place.odb
 ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
+ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/eco.tcl $(CONSTRAINTS) \
+  $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
 CLOCK_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/clock_report.tcl $(CONSTRAINTS)
 PICTURES_INPUTS := flow/pictures.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
@@ -89,6 +92,8 @@ $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
 	$(content_sum)
+$(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
+	$(content_sum)
 $(STAMPS)/pictures.sum: $(PICTURES_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/gds.sum: $(GDS_INPUTS) FORCE
@@ -115,11 +120,15 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sum
 $(BUILD_DIR)/route.odb: $(STAMPS)/route.sum
 	$(call run_stage,route,$(PNR_RUN),route.tcl)
 	@cat $(BUILD_DIR)/reports/route.txt
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sum
+	$(call run_stage,eco,$(PNR_RUN),eco.tcl)
+	@cat $(BUILD_DIR)/reports/eco.txt
 
 $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/scan.def $(BUILD_DIR)/pdn.def $(BUILD_DIR)/stitch.def $(BUILD_DIR)/place.def \
   $(BUILD_DIR)/cts_trial.def $(BUILD_DIR)/cts.def $(BUILD_DIR)/route.def: $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 $(BUILD_DIR)/cts_hold_buffers.txt: $(BUILD_DIR)/cts.odb ;
-$(BUILD_DIR)/route.v $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb ;
+$(BUILD_DIR)/route.v $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt: $(BUILD_DIR)/route.odb ;
+$(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.spef $(BUILD_DIR)/eco_hold_buffers.txt: $(BUILD_DIR)/eco.odb ;
 
 # clocks: one session for each mode and corner, since a pin's arrival is the worst over every scene loaded
 CLOCK_VIEWS := func:SS func:TT func:FF shift:SS shift:FF
@@ -142,13 +151,13 @@ clocks-selftest: $(BUILD_DIR)/cts.odb
 	@grep "^FAIL bank_" $(LOGS)/clocks_selftest.log
 	@echo "selftest: the clock check failed on a tightened schedule, as it must"
 
-# final views: the routed database as the hand-off DEF, netlist and parasitics
-$(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/route.odb
+# final views: the database after the clock ECO as the hand-off DEF, netlist and parasitics
+$(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/eco.odb
 	@mkdir -p $(FINAL_DIR)
-	cp $(BUILD_DIR)/route.def $@
-	cp $(BUILD_DIR)/route.odb $(FINAL_DIR)/$(DESIGN).odb
-	cp $(BUILD_DIR)/route.v $(FINAL_DIR)/$(DESIGN).v
-	cp $(BUILD_DIR)/route.spef $(FINAL_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/eco.def $@
+	cp $(BUILD_DIR)/eco.odb $(FINAL_DIR)/$(DESIGN).odb
+	cp $(BUILD_DIR)/eco.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/eco.spef $(FINAL_DIR)/$(DESIGN).spef
 
 $(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum
 	$(call run_stage,gds,$(PYTHON_EXE),gds.py)

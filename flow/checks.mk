@@ -28,7 +28,7 @@ ci:
 	bash flow/ci.sh
 
 # the README's layout picture, from the routed DEF
-layout-picture: $(BUILD_DIR)/route.def
-	PICTURE_STAGE=route PICTURE_RESOLUTION=0.32 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
-	cp $(BUILD_DIR)/reports/route.png doc/images/layout.png
+layout-picture: $(BUILD_DIR)/eco.def
+	PICTURE_STAGE=eco PICTURE_RESOLUTION=0.32 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+	cp $(BUILD_DIR)/reports/eco.png doc/images/layout.png
 	cp $(BUILD_DIR)/reports/congestion.png doc/images/routing_use.png

@@ -12,7 +12,7 @@ if {$view eq "schedule"} {
   puts $table "group,pins,corner,offset_ps,planned_ps,sinks,routed_min_ps,routed_max_ps"
   foreach corner {SS TT FF} {
     set arrivals [dict create]
-    set channel [open $report_dir/route_clock_func_[string tolower $corner].csv]
+    set channel [open $report_dir/eco_clock_func_[string tolower $corner].csv]
     gets $channel
     while {[gets $channel line] >= 0} {
       lassign [split $line ,] pin clock group late

@@ -1,0 +1,173 @@
+source flow/settings.tcl
+source flow/skew_schedule.tcl
+source flow/stage_report.tcl
+set ::clock_tree_built 1
+load_scenes route [dict keys $mode_sdc] $repair_corners
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_tree_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_spef $build_dir/route.spef
+read_spef $route_spef
+set hold_buffers [read_hold_buffers $build_dir/route_hold_buffers.txt]
+report_scene_slack "before the eco"
+
+# the pin property gives the worst over every scene, so the arrival of one scene is read from its report
+proc late_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising clk_core arrival at $pin in $scene"
+  }
+  return $late
+}
+
+proc remove_trim {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc drop_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+set before_eco [instance_names]
+
+# a group must land within tolerance of both its plan and the mean that the tree reached, so the aim is
+# midway between them
+set core {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+  set name [get_full_name $pin]
+  if {[schedule_group $name] eq "" && [lsearch [get_property [get_property $pin clocks] name] clk_core] >= 0} {
+    lappend core [late_arrival $name func_ss]
+  }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core] / [llength $core]}]
+puts [format "clk_core mean of %d unscheduled sinks at SS %.1f ps" [llength $core] $core_mean]
+
+# a bank clock pin more than this many ps ahead of its plan at SS gets the clock buffer that lands it nearest
+# the aim; each trial times the two new nets by placement and the rest by extraction
+set eco_trim 8
+set trims {}
+set trim_lines {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock == 1"] {
+  set name [get_full_name $pin]
+  set group [schedule_group $name]
+  if {$group eq ""} {
+    continue
+  }
+  set planned [planned_arrival $group SS]
+  set aim [expr {($planned + $core_mean + [dict get $skew_schedule $group offset SS]) / 2}]
+  set arrival [late_arrival $name func_ss]
+  if {$arrival >= $planned - $eco_trim} {
+    continue
+  }
+  set best $arrival
+  set chosen ""
+  foreach cell $clock_buffers {
+    set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name eco_trial -net_name eco_trial_net]]
+    set trial [late_arrival $name func_ss]
+    remove_trim $buffer
+    if {abs($trial - $aim) < abs($best - $aim)} {
+      set best $trial
+      set chosen $cell
+    }
+  }
+  read_spef $route_spef
+  lappend trims $name $chosen
+  lappend trim_lines [format "eco trim %s: %s, %.1f ps, estimate %.1f, plan %.1f, aim %.1f" $name \
+    [expr {$chosen eq "" ? "none" : $chosen}] $arrival $best $planned $aim]
+}
+
+# every trial took the wires off its pin's net, so each of those nets is routed again
+set block [ord::get_db_block]
+set touched {}
+foreach {name cell} $trims {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  lappend touched [$iterm getNet]
+  if {$cell ne ""} {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name eco_trim -net_name eco_trim_net
+    lappend touched [$iterm getNet]
+  }
+}
+foreach line $trim_lines {
+  puts $line
+}
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_eco [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+foreach net $touched {
+  drop_wire $net
+}
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer
+global_connect
+
+# the database and the DEF go out ahead of extraction, which drops the router's patches
+save_stage eco
+write_verilog $build_dir/eco.v
+write_hold_buffers $build_dir/eco_hold_buffers.txt $hold_buffers
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+
+set drc_count 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set channel [open $report_dir/eco_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set report [open $report_dir/eco.txt w]
+foreach line $trim_lines {
+  puts $report $line
+}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock == 1"] {
+  set name [get_full_name $pin]
+  if {[schedule_group $name] ne ""} {
+    puts $report [format "%s: %.1f ps at SS after the eco" $name [late_arrival $name func_ss]]
+  }
+}
+report_scene_slack "after the eco" $report
+puts $report "router violations $drc_count"
+report_cell_shares $report $hold_buffers
+close $report
+foreach scene [scene_names] {
+  report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/eco_${scene}_setup.rpt
+  report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/eco_${scene}_hold.rpt
+}
