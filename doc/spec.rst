@@ -329,12 +329,15 @@ bank_loop   forward_data registers of each bank   257    198    167    the loop 
 
 A planned arrival is the latest rising edge at the pin in ps, with the derates of the constraints, and
 is the mean insertion of clk_core on the trial tree plus the group's offset, which is 0 at every corner.
-The schedule is kept as data in flow/skew_schedule.tcl. The mean of the built tree moves by a few ps from
-one placement to the next, so the mean must land within 15 ps of its plan, and each group within 15 ps
-of the mean that the tree reached plus its offset. The unscheduled sinks of each clock stay within 80 ps
-of each other. The tree builder leaves some banks' clock pins up to 13 ps ahead of the mean, so after the
-tree each scheduled macro clock pin more than 4 ps early gets the one buffer, of four sizes, that brings
-it nearest the mean. The achieved arrivals are in the runs' records.
+The schedule is kept as data in flow/skew_schedule.tcl, and every scheduled pin must land within 15 ps
+of its planned arrival at each corner. The unscheduled sinks of each clock stay within 80 ps of each
+other. The tree builder leaves some banks' clock pins up to 13 ps ahead of its mean, so after the tree
+each scheduled macro clock pin more than 4 ps early gets the one buffer, of four sizes, that brings it
+nearest the mean. The routed tree's mean then comes about 11 ps below the trial tree's placement
+estimate at SS, so a clock ECO on the routed database reads every bank clock pin with extracted
+parasitics and puts one more SLVT buffer in front of each pin more than 8 ps early, aiming midway
+between the plan and the routed mean. The achieved arrivals are in the runs' records and the
+integration notes.
 
 The merge loop at SS, with 5% OCV and the 10% derate of the typical-only macro view, has 970 ps after
 uncertainty. The macro's read takes about 240 ps and its write setup 55 ps, which leaves 675 ps for the

@@ -120,7 +120,7 @@ would show a lost update. M4 (LANES = 1) is not run, since LANES stays at its pl
 Sign-off's function checks
 --------------------------
 
-In the whole sign-off run at commit eb56e37 (runs/signoff_excerpt.txt) the twelve runs passed on the
+In the whole sign-off run at commit b2f9788 (runs/signoff_excerpt.txt) the twelve runs passed on the
 RTL and, from three random starts and from all ones, on the synthesized and the final netlists
 (24 gate simulations). Coverage reached 99.4% of lines and 98.1% of branches. Of the mutants, 30 of 30
 over all modules and 19 of 20 in control logic were caught. The survivor is the clear term of the drain's fill flags

@@ -25,4 +25,5 @@ The clock report on this layout (make clocks) put every sink under the 350 ps ca
 clk_scan at SS) and the unscheduled skew at 28.8 ps. The scheduled groups bank_read and bank_write land
 18.6 and 19.2 ps before their planned arrival at SS, outside the 15 ps tolerance, because the routed
 tree's mean (246.3 ps) is 11 ps below the trial tree's placement estimate (257.4 ps), from which the plan
-was taken. At TT and FF every group is within 15 ps of its plan. This miss is open.
+was taken. At TT and FF every group is within 15 ps of its plan. The clock ECO of run 4
+(clock_eco.rst) closed this miss.

@@ -14,7 +14,11 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 2   first_route.rst           sign-off     +14.5  0     -2.5   0        0         9376   55,349  738e1c9
 3   hold_margin.rst           routing      +14.9  0     +11.6  0        0         9668   59,046  537a265
 3   hold_margin.rst           sign-off     +22.0  0     +12.3  0        0         9668   59,046  eb56e37
+4   clock_eco.rst             eco          +14.9  0     +6.6   0        0         9671   59,055  b2f9788
+4   clock_eco.rst             sign-off     +22.0  0     +9.3   0        0         9671   59,055  b2f9788
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
-checks passed; runs/signoff.csv holds its figures and runs/signoff_excerpt.txt its summary lines.
+checks passed, while the project's clock schedule check still failed. The whole run of row 4 (commit
+b2f9788, SO-2) ended SIGNOFF PASS with 28 checks passed and every project check passing;
+runs/signoff.csv holds its figures and runs/signoff_excerpt.txt its summary lines.

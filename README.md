@@ -11,23 +11,24 @@ and sign-off configuration in this repository take it from SystemVerilog to GDS.
 
 ## Targets and results
 
-Figures come from the routed layout of `make final` at commit 537a265 (run 3 in runs/runs.rst) and
-the whole sign-off run on it at commit eb56e37, recorded in runs/signoff.csv (SO-1 below), unless the row
-says otherwise. Excerpts of that run's report are in runs/signoff_excerpt.txt.
+The block is signed off: the whole sign-off run SO-2 at commit b2f9788, on the layout that `make final`
+builds at that commit (run 4 in runs/runs.rst), ended SIGNOFF PASS with 28 checks passed, and every
+check of the project's own passed on the same layout (`make own-checks`). runs/signoff.csv holds that
+run's figures and runs/signoff_excerpt.txt its summary lines.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sustained workload | at least 1.6 pixels a cycle | 1.777 | bench workload, SO-1 | met |
-| Setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +22.0 ps | SO-1 slack | met |
-| Hold, SS and FF 0.77 V 0 C | slack at least 0 | +12.3 ps (shift, FF) | SO-1 slack | met |
-| Insertion delay, every sink of every clock | at most 350 ps | 271.3 ps (clk_scan, SS) | clock report, run 3 | met |
-| Skew among unscheduled sinks | at most 80 ps | 28.8 ps (clk_core, SS) | clock report, run 3 | met |
-| Scheduled sinks against plan | within 15 ps | 19.2 ps (bank_write, SS); 14.4 ps at TT, 13.6 ps at FF | clock report, run 3 | open |
-| Hold buffers | under 8% of cell area | 5.40% | route report, run 3 | met |
-| SLVT share of cells | at most 32% | 7.9% | route report, run 3 | met |
-| Static IR drop per rail | at most 3% | 2.18% (VDD, 15.2 mV at 83.6 mW) | SO-1 ir, bumps aligned as doc/integration.rst states | met |
-| Outline | 1.4:1 from 53% starting utilization | 173.664 x 124.032 um (1.40:1) | floorplan | met |
-| Cells | about 50,000 placed | 59,046 placed, 48,861 synthesized | SO-1 placement, size | at LANES = 2 |
+| Sustained workload | at least 1.6 pixels a cycle | 1.777 | bench workload, SO-2 | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +22.0 ps | SO-2 slack | met |
+| Hold, SS and FF 0.77 V 0 C, both modes | slack at least 0 | +9.3 ps (func, FF) | SO-2 slack | met |
+| Insertion delay, every sink of every clock | at most 350 ps | 271.3 ps (clk_scan, SS) | make clocks, run 4 | met |
+| Skew among unscheduled sinks | at most 80 ps | 28.8 ps (clk_core, SS) | make clocks, run 4 | met |
+| Scheduled sinks against plan | within 15 ps | 9.3 ps (bank_write, SS) | make clocks, run 4 | met |
+| Hold buffers | under 8% of cell area | 5.40% | check-shares, run 4 | met |
+| SLVT share of cells | at most 32% | 7.9% | check-shares, run 4 | met |
+| Static IR drop per rail | at most 3% | 2.18% (VDD, 15.3 mV at 83.7 mW) | SO-2 ir, bumps as doc/integration.rst states | met |
+| Outline | 1.4:1 from 53% starting utilization | 173.664 x 124.032 um (1.400) | check-shares | met |
+| Cells | about 50,000 placed | 59,055 placed, 48,861 synthesized | SO-2 placement, size | at LANES = 2 |
 
 ## What is closed and what is open
 
@@ -35,23 +36,24 @@ The RTL is frozen at commit ad3b3fb, its last change; later RTL changes need a r
 review or a failing test. The outline that 53% starting utilization of that netlist gives at 1.4:1 is a
 die of 173.664 x 124.032 um (21,540 um2), with a core of 169.344 x 119.610 um.
 
-Closed, by the whole sign-off run SO-1, which ended SIGNOFF PASS: lock, design, bench (12 runs), coverage (99.4% of lines and 98.1% of
-branches), mutants (30 of 30 and 19 of 20 in control logic), gate simulation of the synthesized and final netlists, size,
+Closed by SO-2: lock, design, bench (12 runs), coverage (99.4% of lines, 98.1% of branches), mutants
+(30 of 30, and 19 of 20 in control logic), gate simulation of the synthesized and final netlists, size,
 equivalence, RTL match, structure, crossings, placement, macros, grid, routing (no violation), power,
-IR drop, DRC, LVS, corners, parasitics, slack in both modes at SS and FF, clocks, electrical rules,
-constraints, exceptions and goals. The project's own checks pass for insertion delay and skew at SS,
-TT and FF, hold-buffer and SLVT shares, the outline ratio, the floorplan and scan targets, the scan
-shift through all 16 chains, the four-state check and the hand-off views.
+IR drop, DRC, LVS, corners, parasitics, slack in both modes at SS, TT and FF, clocks, electrical rules,
+constraints, exceptions and goals. Closed by the project's own checks: insertion delay, skew and the
+schedule at SS, TT and FF, hold-buffer and SLVT shares, the outline ratio, the floorplan and scan
+targets, the scan shift through all 16 chains, the four-state check and the hand-off views.
+signoff/pending is therefore empty and absent.
 
-Open, and listed in signoff/pending: the scheduled groups bank_read and bank_write land 18.6 and
-19.2 ps before their planned arrival at SS, against a tolerance of 15 ps, because the routed clock tree's
-mean is 11 ps below the placement estimate from which the plan was taken. Two attempts to bring the
-estimate nearer the routed tree (arrivals on global routes, and another clock wire layer for the
-estimate) changed nothing, since the estimator prices clock trunks by their routing layers. Because this own check
-fails, the block is not signed off, although sign-off's own verdict is PASS. Also open, as weaknesses rather than misses: one surviving mutant in the
-drain's fill flags (doc/verification.rst), the power and IR figures rest on typical-only macro views and
-are estimates, and the testbench's scoreboard and the Python reference model have not been run side by
-side on one stream.
+The schedule needed an ECO: the routed clock tree's mean came 11 ps below the trial tree's estimate
+from which the plan was taken, so nine bank clock pins got one buffer each on the routed database
+(runs/clock_eco.rst). The IR figure holds only with the bump grid aligned to the block's edges as the
+integration notes state; shifted by half a pitch it read 3.66%.
+
+Still open, as weaknesses rather than misses: one surviving mutant in the drain's fill flags
+(doc/verification.rst); power and IR rest on typical-only macro views and are estimates; the
+testbench's scoreboard and the Python reference model have not been run side by side on one stream;
+sign-off's DRC ran on 47 of 234 windows, as it does by default.
 
 ## Building
 
@@ -92,4 +94,4 @@ scripts ($FLOW_HOME).
 - doc/verification.rst: the bench runs, the models and what each check covers
 - doc/integration.rst: notes for chip integration and the hand-off views
 - runs/runs.rst: the table of runs and a record of each run that decided something
-- signoff/pending: every miss of the last sign-off run with its figure
+- signoff/pending: every miss of the last sign-off run with its figure (absent while nothing is open)
