@@ -38,7 +38,7 @@ signoff_step() {
 }
 
 # the function checks run beside the flow
-signoff_step build/ci/function --only lock,design,bench,mutants -j 6 > build/ci/function_step.log 2>&1 &
+signoff_step build/ci/function --only lock,design,bench,coverage,mutants -j 6 > build/ci/function_step.log 2>&1 &
 function_job=$!
 
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'

@@ -61,7 +61,7 @@ The block's test command, which continuous integration runs through `.ci/run`, i
 
     make ci
 
-It runs the function checks of sign-off (lock, design, bench, mutants), the flow through placement with
+It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the flow through placement with
 its checks (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and
 scan targets, each seen to fail on a bad input), the equivalence of the placed netlist with the RTL, and
 the early sign-off on the placed DEF. It ends with a line `N passed, N failed`.
