@@ -80,3 +80,7 @@ sim: $(CELL_MODELS)
 GATESIM_NETLIST ?= $(SYNTH_NETLIST)
 gatesim: $(CELL_MODELS) $(GATESIM_NETLIST)
 	poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) -nospecify $(SIM_FLAGS) $(addprefix -v ,$(SIM_MODELS)) $(GATESIM_NETLIST) $(BENCH_FILES)
+
+# the name that the rest of the project uses
+.PHONY: equivalence
+equivalence: eqcheck
