@@ -47,7 +47,7 @@ step check-place make check-place THREADS=8
 step check-place-selftest make check-place-selftest THREADS=8
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
-step equivalence make eqcheck EQ_NETLIST=build/bia_slice/place.v THREADS=8
+step equivalence make equivalence EQ_NETLIST=build/bia_slice/place.v THREADS=8
 step early signoff_step build/ci/early --early build/bia_slice/place.def -j 8
 
 echo "=== function"
