@@ -191,3 +191,5 @@ include flow/handoff.mk
 include flow/scan.mk
 
 include flow/signoff.mk
+
+include model/model.mk

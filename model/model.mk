@@ -4,9 +4,8 @@ MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_NAMES := bank_pipeline ring_handshake
 MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
-VECTORS := tb/vectors
 
-.PHONY: model model-test vectors
+.PHONY: model model-test
 
 # murphi verifiers, run outside CI
 model: $(MODEL_VERIFIERS)
@@ -27,5 +26,3 @@ $(MODEL_VERIFIERS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 model-test:
 	$(PYTHON) -m unittest model/test_bia_model.py
 
-vectors:
-	$(PYTHON) scripts/gen_vectors.py $(VECTORS)
