@@ -127,3 +127,13 @@ over all modules and 19 of 20 in control logic were caught. The survivor is the 
 (``start && column_next[0] == buffer[0]`` stuck at 0 in the reset of u_drain.filled). Twenty more runs of the random and word_distance tests did not
 catch it. It may be equivalent, if the drain always fills a half-beat's two words in order, but that
 has not been shown, so it stands as a weakness of the bench.
+
+Checks that do not apply
+------------------------
+
+The block is one flat level, so flat timing across a hierarchy does not apply, and sign-off's levels
+check has nothing to judge. Sign-off also reports frozen (no frozen start is configured, since the
+clock ECO is a stage of the flow and not a change to a frozen design), antenna (the kit has no antenna
+rules), rebuilt (no committed view) and faults (no project fault) as not applicable. The SDC sets no
+clock-path slew limit, so no own slew measurement is needed; sign-off's clocks check holds the clock
+pins to 60 ps at the typical corner and measured 37 ps.
