@@ -22,3 +22,9 @@ The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended
 checks passed, while the project's clock schedule check still failed. The whole run of row 4 (commit
 b2f9788, SO-2) ended SIGNOFF PASS with 28 checks passed and every project check passing;
 runs/signoff.csv holds its figures and runs/signoff_excerpt.txt its summary lines.
+
+``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about four minutes to a final
+DEF byte-identical with that of row 4, passed every project check (clocks, shares, floorplan, scan shift,
+four-state, hand-off views) and ended SIGNOFF PASS with the record check passing against runs/signoff.csv,
+in 20 min 48 s on this machine. The lock check read not applicable there, because that clone had no
+locked limits beside it; it passed in the runs of rows 3 and 4.

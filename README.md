@@ -14,7 +14,8 @@ and sign-off configuration in this repository take it from SystemVerilog to GDS.
 The block is signed off: the whole sign-off run SO-2 at commit b2f9788, on the layout that `make final`
 builds at that commit (run 4 in runs/runs.rst), ended SIGNOFF PASS with 28 checks passed, and every
 check of the project's own passed on the same layout (`make own-checks`). runs/signoff.csv holds that
-run's figures and runs/signoff_excerpt.txt its summary lines.
+run's figures and runs/signoff_excerpt.txt its summary lines. `make signoff` from a clean clone
+rebuilt the same final DEF byte for byte and passed again in 21 minutes (runs/runs.rst).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
