@@ -86,3 +86,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.6
+
+# outline fixed at RTL freeze: 173.664 x 124.032 um at 1.4:1 from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21540.0
