@@ -17,7 +17,13 @@ SYNTH_SDC ?= constraints/func.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+# synthesis reruns when the content of its inputs changes, not their dates
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of synthesis changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
