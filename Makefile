@@ -191,5 +191,6 @@ include flow/handoff.mk
 include flow/scan.mk
 
 include flow/signoff.mk
+include flow/ir.mk
 
 include model/model.mk
