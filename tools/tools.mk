@@ -60,7 +60,10 @@ eqcheck: $(EQ_NETLIST)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
 
 # simulator, with the kit's cell models copied for every flavour, since the kit has RVT models only
+BENCH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 SIM_SEED ?= 1
+SIM_THREADS ?= 1
 SIM_FLAGS ?=
 MACRO_MODELS ?= $(wildcard rtl/macro_models/*.sv)
 CELL_MODELS := $(BUILD_DIR)/models/asap7_cells.v
@@ -75,11 +78,11 @@ $(CELL_MODELS): $(KIT_MODELS)
 
 .PHONY: sim gatesim
 sim: $(CELL_MODELS)
-	poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_FLAGS) $(addprefix -v ,$(SIM_MODELS)) $(RTL_FILES) $(BENCH_FILES)
+	poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(SIM_FLAGS) $(addprefix -v ,$(SIM_MODELS)) $(RTL_FILES) $(BENCH_FILES)
 
 GATESIM_NETLIST ?= $(SYNTH_NETLIST)
 gatesim: $(CELL_MODELS) $(GATESIM_NETLIST)
-	poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) -nospecify $(SIM_FLAGS) $(addprefix -v ,$(SIM_MODELS)) $(GATESIM_NETLIST) $(BENCH_FILES)
+	poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) -nospecify $(SIM_FLAGS) $(addprefix -v ,$(SIM_MODELS)) $(GATESIM_NETLIST) $(BENCH_FILES)
 
 # the name that the rest of the project uses
 .PHONY: equivalence
