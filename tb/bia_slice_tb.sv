@@ -71,6 +71,10 @@ module bia_slice_tb;
   bia_grid grid;
   real watchdog_ns = 400000.0;
 
+  // +dump prints the stream for the model comparison into the log, because the bench writes no files
+  bit dump_on = 1'b0;
+  longint det_cycles = 0;
+
   // clock edges fall on even picoseconds, stimulus and resets on odd ones
   real core_period = 1.0;
   real core_half = 0.5;
@@ -104,6 +108,7 @@ module bia_slice_tb;
   task automatic core_assert();
     to_odd();
     rst_core_n = 1'b0;
+    if (dump_on) $display("dump reset core");
     core_assert_time = $realtime;
     det_edges_after_core = 0;
     reset_epoch++;
@@ -119,6 +124,7 @@ module bia_slice_tb;
   task automatic det_assert();
     to_odd();
     rst_det_n = 1'b0;
+    if (dump_on) $display("dump reset det");
     det_assert_time = $realtime;
     model.det_reset();
     #0.010;
@@ -175,6 +181,7 @@ module bia_slice_tb;
     bit taken;
     bia_beat_t head;
     @(posedge clk_det);
+    det_cycles++;
     valid = det_valid;
     ready = det_ready;
     if (det_edges_after_core < 1000) det_edges_after_core++;
@@ -189,8 +196,14 @@ module bia_slice_tb;
       if (det_queue.size() == 0) begin
         fail("bench: detector transfer with an empty queue");
       end else begin
-        if (det_edges_after_core <= 3) det_discarded++;
-        else model.accept(det_queue[0]);
+        if (det_edges_after_core <= 3) begin
+          det_discarded++;
+        end else begin
+          model.accept(det_queue[0]);
+          if (dump_on)
+            $display("dump beat %0d %0d %0d %0d %0d %h", det_cycles, det_queue[0].beamlet, det_queue[0].start_x,
+                     det_queue[0].start_y, det_queue[0].last, det_queue[0].data);
+        end
         void'(det_queue.pop_front());
         det_taken++;
       end
@@ -262,6 +275,7 @@ module bia_slice_tb;
       if (valid && ready) begin
         if ($isunknown(beat)) fail("fs beat has unknown bits");
         last_fs_time = $realtime;
+        if (dump_on) $display("dump out %0d %0d %0d %h", core_cycles, fs_row, fs_column, fs_data);
         model.observe(int'(fs_row), int'(fs_column), fs_data);
       end
     end
@@ -430,6 +444,11 @@ module bia_slice_tb;
     repeat (cycles) @(posedge clk_ring);
   endtask
 
+  function automatic void written(bit [15:0] address, bit [31:0] data);
+    model.write(address, data);
+    if (dump_on) $display("dump write 0x%h 0x%h", address, data);
+  endfunction
+
   task automatic host_write(bit [15:0] address, bit [31:0] data);
     byte unsigned status;
     bit [31:0] read_data;
@@ -439,7 +458,7 @@ module bia_slice_tb;
       host_frame(8'h00, 8'h01, address, data, 1'b0, status, read_data);
       if (status == 8'h01) begin
         if (!rst_core_n || $realtime < core_release_time + 4.0 * ring_period) uncertain_address.push_back(address);
-        model.write(address, data);
+        written(address, data);
         last_write_time = $realtime;
         last_write_address = address;
         ring_accesses++;
@@ -551,6 +570,7 @@ module bia_slice_tb;
   task automatic ring_read(bit [15:0] address, output bit [31:0] data);
     host_call(HOST_READ, 8'h0, 8'h0, address, 32'h0, 1'b0);
     data = host_result;
+    if (dump_on) $display("dump read 0x%h 0x%h", address, data);
   endtask
 
   task automatic ring_frame(input byte unsigned hop, input byte unsigned command, input bit [15:0] address,
@@ -762,6 +782,7 @@ module bia_slice_tb;
       $display("bench: %0d grid points read from unwritten table words", model.table_misses);
       total++;
     end
+    if (dump_on) $display("dump end");
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", total);
     $finish(0);
@@ -1241,7 +1262,7 @@ module bia_slice_tb;
     bytes = '{8'h00, 8'h01, 8'h00, 8'd56, 8'h00, 8'h07, 8'h00, 8'h21, 8'h00, 8'h99, 8'h98, 8'h97};
     ring_burst(bytes, 1'b0);
     if (result_forwarded != 12) fail("long frame not forwarded whole");
-    if (result_out[8] == 8'h01) model.write(16'd56, 32'h0007_0021);
+    if (result_out[8] == 8'h01) written(16'd56, 32'h0007_0021);
     else fail($sformatf("long write frame returned status %h", result_out[8]));
     ring_idle(ring_gap);
     check_read(16'd56);
@@ -1620,6 +1641,8 @@ module bia_slice_tb;
     int half_ps;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    dump_on = $test$plusargs("dump");
+    if (dump_on) $display("dump run %s %0d", test_name, seed);
     period = 1.0;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     half_ps = 2 * $rtoi(core_period * 250.0 + 0.5);
