@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# every landing: function checks, the flow through placement and its checks, equivalence, early sign-off
+# every landing: function checks, the model against the bench, the flow through placement and its checks, equivalence, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +42,8 @@ signoff_step build/ci/function --only lock,design,bench,coverage,mutants -j 6 > 
 function_job=$!
 
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
+step model-compare make model-compare
+step model-compare-selftest make model-compare-selftest
 step place make place THREADS=8
 step check-place make check-place THREADS=8
 step check-place-selftest make check-place-selftest THREADS=8
