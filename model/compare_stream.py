@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from bia_model import BEAT_PIXELS, REGISTER_NAMES, Beat, SliceModel, unpack_pixels  # noqa: E402
 
 PAIR_BEATS = 8
+END = 1 << 62
 
 
 class StreamError(Exception):
@@ -112,30 +113,31 @@ def compare_outputs(expected, sent, differences):
     for index in range(max(len(expected), len(sent))):
         if index >= len(sent):
             scan, pair = expected[index][:2]
-            differences.append("rtl sent %d row pairs, the model expects %d: pair %d of scan %d missing"
-                               % (len(sent), len(expected), pair, scan))
+            differences.append((END, "rtl sent %d row pairs, the model expects %d: pair %d of scan %d missing"
+                                % (len(sent), len(expected), pair, scan)))
             return
         pair, beats, line_number = sent[index]
         if index >= len(expected):
-            differences.append("line %d: rtl sent pair %d beyond the %d pairs that the model expects"
-                               % (line_number, pair, len(expected)))
+            differences.append((line_number, "line %d: rtl sent pair %d beyond the %d pairs that the model expects"
+                                % (line_number, pair, len(expected))))
             return
         scan, expected_pair, expected_beats, result = expected[index]
         if pair != expected_pair:
-            differences.append("line %d: rtl sent pair %d where the model expects pair %d of scan %d"
-                               % (line_number, pair, expected_pair, scan))
+            differences.append((line_number, "line %d: rtl sent pair %d where the model expects pair %d of scan %d"
+                                % (line_number, pair, expected_pair, scan)))
             continue
         seen = set()
         for row, column, pixels, beat_line in beats:
             key = (row, column)
             if key in seen:
-                differences.append("line %d: rtl sent row %d column %d twice" % (beat_line, row, column))
+                differences.append((beat_line, "line %d: rtl sent row %d column %d twice" % (beat_line, row, column)))
             seen.add(key)
             if key in expected_beats and pixels != expected_beats[key]:
-                differences.append("line %d: row %d column %d of scan %d differs: %s" % (
-                    beat_line, row, column, scan, pixel_text(row, column, pixels, expected_beats[key], result)))
+                differences.append((beat_line, "line %d: row %d column %d of scan %d differs: %s" % (
+                    beat_line, row, column, scan, pixel_text(row, column, pixels, expected_beats[key], result))))
         for row, column in sorted(set(expected_beats) - seen):
-            differences.append("pair at line %d: row %d column %d of scan %d not sent" % (line_number, row, column, scan))
+            differences.append((line_number, "pair at line %d: row %d column %d of scan %d not sent"
+                                % (line_number, row, column, scan)))
 
 
 def compare(records, lanes):
@@ -163,15 +165,17 @@ def compare(records, lanes):
             reads += 1
             value = model.read(record[1])
             if value != record[2]:
-                differences.append("line %d: read of 0x%04x %s: rtl 0x%08x model 0x%08x" % (
-                    line_number, record[1], REGISTER_NAMES.get(record[1], ""), record[2], value))
+                differences.append((line_number, "line %d: read of 0x%04x %s: rtl 0x%08x model 0x%08x" % (
+                    line_number, record[1], REGISTER_NAMES.get(record[1], ""), record[2], value)))
         elif model.scan is not None:
             expected.extend(expected_pairs(model.close_scan(closed=False), scans))
             scans += 1
     sent = sent_pairs(outputs)
     compare_outputs(expected, sent, differences)
-    summary = "%s: %d fs beats in %d row pairs of %d scans, %d reads" % (name, len(outputs), len(sent), scans, reads)
-    return summary, differences, model.warnings
+    summary = "%s: %d fs beats in %d row pairs of %s, %d reads" % (
+        name, len(outputs), len(sent), "1 scan" if scans == 1 else "%d scans" % scans, reads)
+    differences.sort(key=lambda difference: difference[0])
+    return summary, [text for line_number, text in differences], model.warnings
 
 
 def main(arguments=None):
