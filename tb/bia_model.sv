@@ -20,6 +20,7 @@ class bia_model;
   int cnt_drop_x;
   int cnt_drop_x_zero;
   int cnt_drop_y;
+  int cnt_drop_y_negative;
   bit cnt_sat;
   bit cnt_sat_max;
 
@@ -71,6 +72,7 @@ class bia_model;
     cnt_drop_x = 0;
     cnt_drop_x_zero = 0;
     cnt_drop_y = 0;
+    cnt_drop_y_negative = 0;
     cnt_sat = 1'b0;
     cnt_sat_max = 1'b0;
     // tables are rewritten after a core reset, since no rule says what they keep
@@ -345,6 +347,7 @@ class bia_model;
             f.drop_x++;
           end else if (yy < ylo || yy > yhi || yy < 0) begin
             f.drop_y++;
+            if (yy < 0) f.drop_y_negative++;
           end else begin
             f.add(yy, xx, p, w);
           end
@@ -426,6 +429,7 @@ class bia_model;
     cnt_drop_x += f.drop_x;
     cnt_drop_x_zero += f.drop_x_zero;
     cnt_drop_y += f.drop_y;
+    cnt_drop_y_negative += f.drop_y_negative;
     if (f.saturated) cnt_sat = 1'b1;
     if (f.touched_max) cnt_sat_max = 1'b1;
   endfunction

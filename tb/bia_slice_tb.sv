@@ -1105,6 +1105,37 @@ module bia_slice_tb;
     wait_drained(40000.0);
     if (model.highest_row < 4100) fail("bench: rows above 4095 were not reached");
     check_counters();
+    clear_counters();
+
+    test_top_edge();
+  endtask
+
+  // origin_y_min below D, so that runs of line 0 reach rows above the mosaic's top. The scan runs
+  // past row 31 to drain the storage that rows -2 and -1 would wrap to.
+  task automatic test_top_edge();
+    bia_beat_t beats[$];
+    int dropped;
+    for (int b = 0; b < 32; b++) begin
+      want_origin[b] = {16'(1 + b % 3), 8'h0, 8'(8 + 16 * (b % 3))};
+      want_grid[b] = grid_value(4, 3, 2, 0, 0);
+      want_ramp[b] = 32'h0;
+    end
+    want_scan = scan_value(2, 3, 1'b1, 1'b0);
+    want_origin_min = 32'd1;
+    grid.pattern = PATTERN_RANDOM;
+    grid.random_dx = 96;
+    apply_config();
+    for (int v = 0; v < 18; v++) begin
+      for (int b = 0; b < 6; b++) beats.push_back(rng.beat(b, 0, v, v == 17 && b == 5));
+    end
+    prepare_tables(beats);
+    dropped = model.cnt_drop_y_negative;
+    send(beats);
+    wait_drained(40000.0);
+    dropped = model.cnt_drop_y_negative - dropped;
+    $display("top edge: %0d footprint pixels above row 0 dropped", dropped);
+    if (dropped == 0) fail("bench: no footprint pixel reached a row above row 0");
+    check_counters();
   endtask
 
   task automatic test_word_distance();
@@ -1691,6 +1722,7 @@ module bia_slice_tb;
       "backpressure": test_backpressure();
       "equal_origins": test_equal_origins();
       "edges": test_edges();
+      "top_edge": test_top_edge();
       "word_distance": test_word_distance();
       "ring": test_ring();
       "random": test_random();
