@@ -29,8 +29,9 @@ model-test:
 
 # bench streams against the reference model
 COMPARE_DIR ?= $(MODEL_BUILD)/compare
-COMPARE_RUNS := workload random_1 random_2
+COMPARE_RUNS := workload random_1 random_2 edges
 COMPARE_ARGS_workload := +test=workload
+COMPARE_ARGS_edges := +test=edges
 COMPARE_ARGS_random_1 := +test=random +seed=1
 COMPARE_ARGS_random_2 := +test=random +seed=2
 COMPARE_STREAMS := $(foreach run,$(COMPARE_RUNS),$(COMPARE_DIR)/$(run).txt)
