@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
-power plans, and the design's own hazards. A second review of the plan added the cases S1 to S3. Each
+power plans, and the design's own hazards. A second review of the plan added the cases S1 to S4. Each
 finding below has the failing case, its severity, the fix in the specification, and the test or run that
 covers it. Bench runs are named by their +test argument.
 
@@ -126,3 +126,8 @@ covers it. Bench runs are named by their +test argument.
      - The legal range ignores the spread of origin_y, so an allowed configuration deadlocks a lane.
      - The rule is (max origin_y - origin_y_min) + line_step + 2D + 2 <= 32, a programming rule of the interface.
      - bench random (legal configurations)
+   * - S4
+     - minor
+     - A run at line 0 reaches rows above the mosaic's top (negative Y) when origin_y_min is below D. In the circular window row -1 falls on the storage of row 31 and adds into a row that is still to come.
+     - The programming rule keeps origin_y_min + v x line_step - D at 0 or above for the first line v of a scan. Where it is broken, the window starts at row 0, footprint pixels below row 0 are dropped and counted in DROP_Y, and every row from row 0 leaves as usual.
+     - bench edges (last scan, alone with +test=top_edge): 140 footprint pixels above row 0 dropped, DROP_Y and rows 0 to 41 checked; make model-compare

@@ -21,8 +21,46 @@ model/cycle_model.py runs the arbiter and the drain on the reference workload cy
 1.78 pixels a cycle with whole drain cycles after a retired pair has waited 32 cycles, and settles two
 lanes on equal origins at two bank columns apart after two held cycles.
 
-The testbench's scoreboard is a second implementation of the same arithmetic in SystemVerilog. The two
-have not been run side by side on one stream, so their agreement rests on the specification alone.
+The testbench's scoreboard is a second implementation of the same arithmetic in SystemVerilog. With
+``+dump`` the bench prints its stream into the log, one record a line: every register write and detector
+beat that the slice accepted, every frame-store beat and every ring read. ``make model-compare`` runs the
+workload, both random runs and the edges run in the simulator with ``+dump``, and
+model/compare_stream.py feeds each stream's writes and beats to the model in their order. It checks
+every ring read against the model's registers and counters, and every frame-store beat against the
+model's, row pair by row pair with a free order inside a pair. It fails on any difference, and on a
+stream that is missing, empty, cut short, or holds a reset or a line that it cannot parse. The model
+follows no reset, so the runs with resets are not compared. ``make model-compare-selftest`` flips one
+bit of one frame-store beat of the workload's stream and must see the comparison fail.
+model/test_compare_stream.py shows each of the other failures. Both targets run in continuous
+integration and take about 9 s and 3 s.
+
+The first comparison found no difference between the model and the RTL, so none between the model
+and the scoreboard either, which passed every run compared:
+
+==================== ========= ========= ===== ===========
+Stream               fs beats  Row pairs Reads Differences
+==================== ========= ========= ===== ===========
+workload             1,232     154       5     0
+random (seed 1)      680       85        17    0
+random (seed 2)      448       56        16    0
+edges                712       89        21    0
+==================== ========= ========= ===== ===========
+
+The streams of backpressure, equal_origins, word_distance and ring_reset, of random with seeds 3 to 40,
+of seeds 2 to 5 of the workload, edges, word_distance and backpressure, and of the workload and both
+random runs in Verilator matched as well. Three differences between the model and the scoreboard
+remain by design, and no legal stream reaches them:
+
+- The model drops a footprint pixel below the scan's first row B0 and counts it in DROP_Y. The
+  scoreboard fails the run instead, because only an offset of D rows or more reaches such a row.
+- The scoreboard also accepts STATUS.saturated where an accumulator reached its maximum exactly. The
+  model and the RTL set it only on an overflow.
+- The scoreboard follows a reset by trying every prefix of the beats in flight. The model has no reset.
+
+The local simulator and Verilator evaluate the function calls of one concatenation or one argument list
+in different orders, which the language leaves open. One seed therefore draws other pixels and grids in
+each, and the streams of the two simulators differ while both match the model. The comparison runs in
+the local simulator.
 
 Model checking
 --------------
@@ -97,15 +135,23 @@ reset_min          1.6   every reset at its minimum length, alone and together, 
                          traffic, swept across the phases of FIFO transfers and ring accesses
 backpressure       0.6   fs_ready low for several line times; det_ready falls, nothing is lost
 equal_origins      0.4   lane pairs on equal origins; the rate must settle near the workload's
-edges              1.0   negative X at the west edge, both accumulators saturated, rows over 4095
+edges              1.4   negative X at the west edge, both accumulators saturated, rows over 4095,
+                         rows above row 0 from line 0 (alone with +test=top_edge)
 word_distance      0.6   grids that land successive pixels on one word 1, 2 and 3 cycles apart
 ring               0.6   back-to-back writes, refusals, reads and fetch, table staging, broken frames
 random (seed 1)    0.9   random legal configurations and traffic
 random (seed 2)    1.0   random legal configurations and traffic
 ================== ===== =====================================================================
 
-Five deliberately broken copies of the RTL (no forwarding, no rounding, no clamp, ring accepting in
-core reset, det_ready not falling) were each caught by at least one run. After rst_det_n the bench
+The last scan of edges breaks the rule on origin_y_min + v x line_step - D on purpose (origin_y_min 1,
+D 3, line 0), because no legal stream reaches a row above row 0. It drops 140 footprint pixels above
+row 0, checks DROP_Y and checks every row through row 41, which holds the storage that rows -2 and -1
+would wrap to.
+
+Six deliberately broken copies of the RTL (no forwarding, no rounding, no clamp, ring accepting in
+core reset, det_ready not falling, a lane that ignores the window base) were each caught by at least
+one run. The last one fails the edges run with DROP_Y 0 where 140 were expected and with wrong pixels in
+rows 30 and 31. After rst_det_n the bench
 accepts any prefix of the beats in flight as lost and lets the output choose; every det reset seen so
 far matched exactly one prefix.
 

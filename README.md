@@ -52,8 +52,7 @@ from which the plan was taken, so nine bank clock pins got one buffer each on th
 integration notes state; shifted by half a pitch it read 3.66%.
 
 Still open, as weaknesses rather than misses: one surviving mutant in the drain's fill flags
-(doc/verification.rst); power and IR rest on typical-only macro views and are estimates; the
-testbench's scoreboard and the Python reference model have not been run side by side on one stream;
+(doc/verification.rst); power and IR rest on typical-only macro views and are estimates;
 sign-off's DRC ran on 47 of 234 windows, as it does by default.
 
 ## Building
@@ -62,7 +61,8 @@ The block's test command, which continuous integration runs through `.ci/run`, i
 
     make ci
 
-It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the flow through placement with
+It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the comparison of the
+reference model with the bench's streams, the flow through placement with
 its checks (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and
 scan targets, each seen to fail on a bad input), the equivalence of the placed netlist with the RTL, and
 the early sign-off on the placed DEF. It ends with a line `N passed, N failed`.
@@ -76,6 +76,8 @@ the early sign-off on the placed DEF. It ends with a line `N passed, N failed`.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and the schedule |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
+| `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
+| `make model-compare-selftest` | the comparison on a stream with one bit of one beat flipped, which must fail |
 
 Each stage reruns only when the content of its inputs changes. build/ may be a link to a cache folder.
 
