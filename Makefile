@@ -39,7 +39,7 @@ clocks: $(BUILD_DIR)/reports/eco_clocks.txt
 # stage inputs
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(wildcard $(OUTLINE_FILE))
 SCAN_INPUTS := flow/settings.tcl flow/scan_swap.tcl $(BUILD_DIR)/floorplan.odb
-PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(BUILD_DIR)/scan.odb
+PDN_INPUTS := flow/settings.tcl flow/pdn.tcl flow/pdn_grid.tcl $(BUILD_DIR)/scan.odb
 STITCH_INPUTS := flow/settings.tcl flow/scan_domains.tcl flow/scan_stitch.tcl $(BUILD_DIR)/pdn.odb
 PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(SDC_FILE) $(BUILD_DIR)/stitch.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl $(BUILD_DIR)/place.def
