@@ -10,7 +10,9 @@ VIEW_READER := $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/$(DESIGN).lef \
+HANDOFF_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS := $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_DIR)/$(view).sdc)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).lef \
   $(HANDOFF_LIBS) $(HANDOFF_DIR)/skew_schedule.csv
 VIEW_SDC := $(HANDOFF_WORK)/func_views.sdc
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
@@ -26,13 +28,10 @@ $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$(@F) $@
 
-# constraints of both modes
-$(HANDOFF_DIR)/func.sdc: $(SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
+# plain constraints of both modes, one file a corner, since each corner resolves its own reference registers.
+# They are written in the open timer because the router's session picked other registers than sign-off's.
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: flow/settings.tcl flow/handoff_sdc.tcl $(CONSTRAINTS) $(FINAL_DIR)/$(DESIGN).def
+	$(call run_stage,handoff_sdc_$*,HANDOFF_SDC=$* $(VIEW_READER),handoff_sdc.tcl)
 
 # the timing views come from constraints without the port driver, which would count into every arc
 $(VIEW_SDC): $(SDC_FILE)
