@@ -16,10 +16,12 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).lef 
   $(HANDOFF_LIBS) $(HANDOFF_DIR)/skew_schedule.csv
 VIEW_SDC := $(HANDOFF_WORK)/func_views.sdc
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
+SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc
+SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(view)_project.txt)
 
 .PHONY: handoff handoff-selftest
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt
 
 # layout, netlist and parasitics of the routed run
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -57,6 +59,21 @@ $(HANDOFF_WORK)/check.txt: scripts/check_views.tcl $(HANDOFF_VIEWS)
 	  VIEW_CHECK=$$view VIEW_SLOWER=$$slower $(VIEW_READER) scripts/check_views.tcl > $(LOGS)/check_views_$$view.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(LOGS)/check_views_$$view.log >> $@.new || { echo "FAIL $$view: no result, see $(LOGS)/check_views_$$view.log" >> $@.new; status=1; }; \
 	done; cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else echo "view checks failed, see $(LOGS)/check_views_*.log"; exit 1; fi
+
+# boundary timing under the project's constraints, against which the hand-off constraints are read back
+$(SDC_PROJECT_TIMING): $(SDC_CHECK_DIR)/%_project.txt: scripts/check_sdc.tcl flow/settings.tcl $(CONSTRAINTS) \
+  $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
+	@mkdir -p $(LOGS)
+	@SDC_VIEW=$* SDC_SIDE=project $(VIEW_READER) scripts/check_sdc.tcl > $(LOGS)/check_sdc_$*_project.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/check_sdc_$*_project.log; echo "project timing of $* failed, see $(LOGS)/check_sdc_$*_project.log"; exit 1; }
+
+# every hand-off constraint file read back on the routed netlist, without the sign-off install
+$(HANDOFF_WORK)/sdc_check.txt: scripts/check_sdc.tcl $(HANDOFF_SDCS) $(SDC_PROJECT_TIMING)
+	@mkdir -p $(HANDOFF_WORK) $(LOGS)
+	@rm -f $@ $@.new; status=0; for view in $(HANDOFF_SDC_VIEWS); do \
+	  SDC_VIEW=$$view SDC_REFERENCE=$(SDC_CHECK_DIR)/$${view}_project.txt $(VIEW_READER) scripts/check_sdc.tcl > $(LOGS)/check_sdc_$$view.log 2>&1 || status=1; \
+	  { echo "$$view"; grep -E '^(PASS|FAIL)' $(LOGS)/check_sdc_$$view.log || echo "FAIL no result, see $(LOGS)/check_sdc_$$view.log"; } >> $@.new; \
+	done; cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else echo "constraint checks failed, see $(LOGS)/check_sdc_*.log"; exit 1; fi
 
 # the check must fail on a slow view that lacks the pin det_valid
 handoff-selftest: $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v
