@@ -19,7 +19,7 @@ HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
 SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc
 SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(view)_project.txt)
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt
 
@@ -74,6 +74,24 @@ $(HANDOFF_WORK)/sdc_check.txt: scripts/check_sdc.tcl $(HANDOFF_SDCS) $(SDC_PROJE
 	  SDC_VIEW=$$view SDC_REFERENCE=$(SDC_CHECK_DIR)/$${view}_project.txt $(VIEW_READER) scripts/check_sdc.tcl > $(LOGS)/check_sdc_$$view.log 2>&1 || status=1; \
 	  { echo "$$view"; grep -E '^(PASS|FAIL)' $(LOGS)/check_sdc_$$view.log || echo "FAIL no result, see $(LOGS)/check_sdc_$$view.log"; } >> $@.new; \
 	done; cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else echo "constraint checks failed, see $(LOGS)/check_sdc_*.log"; exit 1; fi
+
+# the constraint check must fail on a copy that sources a file, one that names a missing pin and one
+# whose port delays count from the clock port
+SDC_SELFTEST := $(HANDOFF_WORK)/selftest
+handoff-sdc-selftest: $(HANDOFF_DIR)/func_SS.sdc $(SDC_CHECK_DIR)/func_SS_project.txt
+	@mkdir -p $(SDC_SELFTEST) $(LOGS)
+	{ echo 'source $(SDC_FILE)'; cat $<; } > $(SDC_SELFTEST)/sourcing.sdc
+	sed -e '0,/-reference_pin \[get_pins {\([^}]*\)}\]/s//-reference_pin [get_pins {\1_missing}]/' $< > $(SDC_SELFTEST)/missing_pin.sdc
+	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//g' $< > $(SDC_SELFTEST)/no_reference.sdc
+	@status=0; for case in sourcing:sdc_plain missing_pin:sdc_read no_reference:sdc_timing; do \
+	  name=$${case%:*}; expected=$${case#*:}; log=$(LOGS)/check_sdc_selftest_$$name.log; \
+	  if cmp -s $< $(SDC_SELFTEST)/$$name.sdc; then echo "selftest: $$name.sdc is not changed"; status=1; continue; fi; \
+	  if SDC_VIEW=func_SS SDC_CHECKED=$(SDC_SELFTEST)/$$name.sdc SDC_TIMING=$(SDC_SELFTEST)/$$name.txt \
+	    SDC_REFERENCE=$(SDC_CHECK_DIR)/func_SS_project.txt $(VIEW_READER) scripts/check_sdc.tcl > $$log 2>&1; then \
+	    echo "selftest: the constraint check passed $$name.sdc"; status=1; continue; fi; \
+	  grep '^FAIL' $$log | cut -c 1-240; \
+	  grep -q "^FAIL $$expected:" $$log || { echo "selftest: $$name.sdc did not fail $$expected"; status=1; }; \
+	done; if [ $$status = 0 ]; then echo "selftest: the constraint check failed on each bad copy, as it must"; fi; exit $$status
 
 # the check must fail on a slow view that lacks the pin det_valid
 handoff-selftest: $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v
