@@ -71,8 +71,9 @@ proc line {pass text} {
 }
 puts $report "# $stage, mode $mode, corner $corner: latest rising arrival at each sink in ps, derates included"
 
-# insertion and skew by clock
-set clocks [lsort -unique [lmap sink $sinks {lindex $sink 1}]]
+# insertion and skew by clock, for every clock of the mode
+set clocks [lsort -unique [concat [lmap clock [all_clocks] {get_name $clock}] [lmap sink $sinks {lindex $sink 1}]]]
+set unscheduled_mean [dict create]
 foreach clock $clocks {
   set all {}
   set unscheduled {}
@@ -86,6 +87,10 @@ foreach clock $clocks {
       lappend unscheduled $late
     }
   }
+  if {![llength $all]} {
+    line 0 "$clock reaches no sink"
+    continue
+  }
   lassign [summary $all] count low mean high
   line [expr {$high <= $insertion_limit}] [format "%s insertion: %d sinks, min %.1f mean %.1f max %.1f, limit %.0f" \
     $clock $count $low $mean $high $insertion_limit]
@@ -93,42 +98,52 @@ foreach clock $clocks {
     line [expr {$mean <= $planned_mean_insertion}] [format "%s mean insertion %.1f, plan at most %.0f" \
       $clock $mean $planned_mean_insertion]
   }
+  if {![llength $unscheduled]} {
+    continue
+  }
   lassign [summary $unscheduled] count low mean high
+  dict set unscheduled_mean $clock $mean
   line [expr {$high - $low <= $skew_limit}] [format "%s skew among %d unscheduled sinks: %.1f (%.1f to %.1f), limit %.0f" \
     $clock $count [expr {$high - $low}] $low $high $skew_limit]
 }
 
-# the schedule: every scheduled sink against its planned arrival, and, for reading only, the groups
-# against the mean that the tree reached
-if {$mode eq "func"} {
-  set core {}
-  foreach sink $sinks {
-    lassign $sink name clock group late
-    if {$clock eq "clk_core" && $group eq ""} {
-      lappend core $late
-    }
+# the schedule in every mode: each scheduled sink against its planned arrival, whichever clock reaches it,
+# and, for reading only, against the mean that its clock's tree reached
+set scheduled_clocks {}
+foreach sink $sinks {
+  if {[lindex $sink 2] ne ""} {
+    lappend scheduled_clocks [lindex $sink 1]
   }
-  set core_mean [lindex [summary $core] 2]
-  puts $report [format "NOTE clk_core mean of unscheduled sinks %.1f, planned %.1f" $core_mean [dict get $planned_mean $corner]]
-  dict for {group entry} $skew_schedule {
-    set values {}
-    foreach sink $sinks {
-      if {[lindex $sink 2] eq $group} {
-        lappend values [lindex $sink 3]
+}
+foreach clock [lsort -unique $scheduled_clocks] {
+  if {![dict exists $unscheduled_mean $clock]} {
+    continue
+  }
+  puts $report [format "NOTE %s mean of unscheduled sinks %.1f, planned %.1f" \
+    $clock [dict get $unscheduled_mean $clock] [dict get $planned_mean $corner]]
+}
+dict for {group entry} $skew_schedule {
+  set values {}
+  set relative 0.0
+  foreach sink $sinks {
+    lassign $sink name clock sink_group late
+    if {$sink_group eq $group} {
+      lappend values $late
+      if {[dict exists $unscheduled_mean $clock]} {
+        set target [expr {[dict get $unscheduled_mean $clock] + [dict get $entry offset $corner]}]
+        set relative [expr {max($relative, abs($late - $target))}]
       }
     }
-    if {[llength $values] == 0} {
-      line 0 "$group: no sink matches [dict get $entry pins]"
-      continue
-    }
-    lassign [summary $values] count low mean high
-    set planned [planned_arrival $group $corner]
-    set deviation [expr {max(abs($low - $planned), abs($high - $planned))}]
-    set target [expr {$core_mean + [dict get $entry offset $corner]}]
-    set relative [expr {max(abs($low - $target), abs($high - $target))}]
-    line [expr {$deviation <= $tolerance}] [format "%s: %d sinks, %.1f to %.1f, plan %.1f, worst deviation %.1f, tolerance %.0f (%.1f from the tree's mean)" \
-      $group $count $low $high $planned $deviation $tolerance $relative]
   }
+  if {[llength $values] == 0} {
+    line 0 "$group: no sink matches [dict get $entry pins]"
+    continue
+  }
+  lassign [summary $values] count low mean high
+  set planned [planned_arrival $group $corner]
+  set deviation [expr {max(abs($low - $planned), abs($high - $planned))}]
+  line [expr {$deviation <= $tolerance}] [format "%s: %d sinks, %.1f to %.1f, plan %.1f, worst deviation %.1f, tolerance %.0f (%.1f from the tree's mean)" \
+    $group $count $low $high $planned $deviation $tolerance $relative]
 }
 
 puts $report "failures $failures"
