@@ -131,7 +131,10 @@ $(BUILD_DIR)/route.v $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
 $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.spef $(BUILD_DIR)/eco_hold_buffers.txt: $(BUILD_DIR)/eco.odb ;
 
 # clocks: one session for each mode and corner, since a pin's arrival is the worst over every scene loaded
-CLOCK_VIEWS := func:SS func:TT func:FF shift:SS shift:FF
+CLOCK_VIEWS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
+# the stage sums hold THREADS, so the clock report takes a count of its own
+CLOCK_THREADS ?= $(THREADS)
+CLOCK_RUN := $(PNR) -threads $(CLOCK_THREADS) -exit
 .PRECIOUS: $(STAMPS)/%_clocks.sum
 CLOCK_CHECK := 1
 # the trial tree's wires are estimates, so its report informs the schedule and holds nothing to it
@@ -140,16 +143,18 @@ $(BUILD_DIR)/reports/%_clocks.txt: $(STAMPS)/%_clocks.sum
 	@mkdir -p $(LOGS)
 	@rm -f $@.new; status=0; for view in $(CLOCK_VIEWS); do \
 	  mode=$${view%:*}; corner=$${view#*:}; tag=$*_clock_$${mode}_$$(echo $$corner | tr A-Z a-z); \
-	  CLOCK_STAGE=$* CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_CHECK=$(CLOCK_CHECK) $(PNR_RUN) flow/clock_report.tcl > $(LOGS)/$$tag.log 2>&1 || status=1; \
+	  CLOCK_STAGE=$* CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_CHECK=$(CLOCK_CHECK) $(CLOCK_RUN) flow/clock_report.tcl > $(LOGS)/$$tag.log 2>&1 || status=1; \
 	  { echo "$$mode $$corner"; grep -E '^(PASS|FAIL)' $(BUILD_DIR)/reports/$$tag.txt || echo "FAIL no report, see $(LOGS)/$$tag.log"; } >> $@.new; \
 	done; cat $@.new; mv $@.new $@; exit $$status
 
-# the clock check must fail when the schedule's tolerance is tightened to nothing
+# the clock check must fail in both modes when the schedule's tolerance is tightened to nothing
 clocks-selftest: $(BUILD_DIR)/cts.odb
-	@if SCHEDULE_TOLERANCE=0.1 CLOCK_STAGE=cts CLOCK_MODE=func CLOCK_CORNER=SS $(PNR_RUN) flow/clock_report.tcl \
-	  > $(LOGS)/clocks_selftest.log 2>&1; then echo "selftest: the clock check passed a tolerance of 0.1 ps"; exit 1; fi
-	@grep "^FAIL bank_" $(LOGS)/clocks_selftest.log
-	@echo "selftest: the clock check failed on a tightened schedule, as it must"
+	@for mode in func shift; do \
+	  if SCHEDULE_TOLERANCE=0.1 CLOCK_STAGE=cts CLOCK_MODE=$$mode CLOCK_CORNER=SS $(CLOCK_RUN) flow/clock_report.tcl \
+	    > $(LOGS)/clocks_selftest_$$mode.log 2>&1; then echo "selftest: the clock check passed a tolerance of 0.1 ps in $$mode"; exit 1; fi; \
+	  grep "^FAIL bank_" $(LOGS)/clocks_selftest_$$mode.log || { echo "selftest: no schedule failure in $$mode"; exit 1; }; \
+	done
+	@echo "selftest: the clock check failed on a tightened schedule in both modes, as it must"
 
 # final views: the database after the clock ECO as the hand-off DEF, netlist and parasitics
 $(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/eco.odb
