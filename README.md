@@ -73,7 +73,7 @@ the early sign-off on the placed DEF. It ends with a line `N passed, N failed`.
 | `make place` | floorplan, scan swap, power grid, scan stitching, placement, each saved as a database |
 | `make final` | clock tree, routing, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
 | `make clocks` | insertion, skew and schedule report of every clock at SS, TT and FF in each mode |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and the schedule |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner and the schedule, each read back |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 
