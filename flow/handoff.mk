@@ -10,14 +10,18 @@ VIEW_READER := $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/$(DESIGN).lef \
+HANDOFF_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS := $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_DIR)/$(view).sdc)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).lef \
   $(HANDOFF_LIBS) $(HANDOFF_DIR)/skew_schedule.csv
 VIEW_SDC := $(HANDOFF_WORK)/func_views.sdc
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
+SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc
+SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(view)_project.txt)
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt
 
 # layout, netlist and parasitics of the routed run
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -26,13 +30,10 @@ $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$(@F) $@
 
-# constraints of both modes
-$(HANDOFF_DIR)/func.sdc: $(SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
+# plain constraints of both modes, one file a corner, since each corner resolves its own reference registers.
+# They are written in the open timer because the router's session picked other registers than sign-off's.
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: flow/settings.tcl flow/handoff_sdc.tcl $(CONSTRAINTS) $(FINAL_DIR)/$(DESIGN).def
+	$(call run_stage,handoff_sdc_$*,HANDOFF_SDC=$* $(VIEW_READER),handoff_sdc.tcl)
 
 # the timing views come from constraints without the port driver, which would count into every arc
 $(VIEW_SDC): $(SDC_FILE)
@@ -58,6 +59,39 @@ $(HANDOFF_WORK)/check.txt: scripts/check_views.tcl $(HANDOFF_VIEWS)
 	  VIEW_CHECK=$$view VIEW_SLOWER=$$slower $(VIEW_READER) scripts/check_views.tcl > $(LOGS)/check_views_$$view.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(LOGS)/check_views_$$view.log >> $@.new || { echo "FAIL $$view: no result, see $(LOGS)/check_views_$$view.log" >> $@.new; status=1; }; \
 	done; cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else echo "view checks failed, see $(LOGS)/check_views_*.log"; exit 1; fi
+
+# boundary timing under the project's constraints, against which the hand-off constraints are read back
+$(SDC_PROJECT_TIMING): $(SDC_CHECK_DIR)/%_project.txt: scripts/check_sdc.tcl flow/settings.tcl $(CONSTRAINTS) \
+  $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
+	@mkdir -p $(LOGS)
+	@SDC_VIEW=$* SDC_SIDE=project $(VIEW_READER) scripts/check_sdc.tcl > $(LOGS)/check_sdc_$*_project.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/check_sdc_$*_project.log; echo "project timing of $* failed, see $(LOGS)/check_sdc_$*_project.log"; exit 1; }
+
+# every hand-off constraint file read back on the routed netlist, without the sign-off install
+$(HANDOFF_WORK)/sdc_check.txt: scripts/check_sdc.tcl $(HANDOFF_SDCS) $(SDC_PROJECT_TIMING)
+	@mkdir -p $(HANDOFF_WORK) $(LOGS)
+	@rm -f $@ $@.new; status=0; for view in $(HANDOFF_SDC_VIEWS); do \
+	  SDC_VIEW=$$view SDC_REFERENCE=$(SDC_CHECK_DIR)/$${view}_project.txt $(VIEW_READER) scripts/check_sdc.tcl > $(LOGS)/check_sdc_$$view.log 2>&1 || status=1; \
+	  { echo "$$view"; grep -E '^(PASS|FAIL)' $(LOGS)/check_sdc_$$view.log || echo "FAIL no result, see $(LOGS)/check_sdc_$$view.log"; } >> $@.new; \
+	done; cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else echo "constraint checks failed, see $(LOGS)/check_sdc_*.log"; exit 1; fi
+
+# the constraint check must fail on a copy that sources a file, one that names a missing pin and one
+# whose port delays count from the clock port
+SDC_SELFTEST := $(HANDOFF_WORK)/selftest
+handoff-sdc-selftest: $(HANDOFF_DIR)/func_SS.sdc $(SDC_CHECK_DIR)/func_SS_project.txt
+	@mkdir -p $(SDC_SELFTEST) $(LOGS)
+	{ echo 'source $(SDC_FILE)'; cat $<; } > $(SDC_SELFTEST)/sourcing.sdc
+	sed -e '0,/-reference_pin \[get_pins {\([^}]*\)}\]/s//-reference_pin [get_pins {\1_missing}]/' $< > $(SDC_SELFTEST)/missing_pin.sdc
+	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//g' $< > $(SDC_SELFTEST)/no_reference.sdc
+	@status=0; for case in sourcing:sdc_plain missing_pin:sdc_read no_reference:sdc_timing; do \
+	  name=$${case%:*}; expected=$${case#*:}; log=$(LOGS)/check_sdc_selftest_$$name.log; \
+	  if cmp -s $< $(SDC_SELFTEST)/$$name.sdc; then echo "selftest: $$name.sdc is not changed"; status=1; continue; fi; \
+	  if SDC_VIEW=func_SS SDC_CHECKED=$(SDC_SELFTEST)/$$name.sdc SDC_TIMING=$(SDC_SELFTEST)/$$name.txt \
+	    SDC_REFERENCE=$(SDC_CHECK_DIR)/func_SS_project.txt $(VIEW_READER) scripts/check_sdc.tcl > $$log 2>&1; then \
+	    echo "selftest: the constraint check passed $$name.sdc"; status=1; continue; fi; \
+	  grep '^FAIL' $$log | cut -c 1-240; \
+	  grep -q "^FAIL $$expected:" $$log || { echo "selftest: $$name.sdc did not fail $$expected"; status=1; }; \
+	done; if [ $$status = 0 ]; then echo "selftest: the constraint check failed on each bad copy, as it must"; fi; exit $$status
 
 # the check must fail on a slow view that lacks the pin det_valid
 handoff-selftest: $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v
