@@ -36,7 +36,12 @@ foreach pin $sink_pins {
     continue
   }
   dict set seen $name 1
-  foreach clock [get_property [get_property $pin clocks] name] {
+  # a spare flop's clock pin is tied low and carries no clock
+  set clocks [get_property $pin clocks]
+  if {$clocks eq ""} {
+    continue
+  }
+  foreach clock [get_property $clocks name] {
     lappend sinks [list $name $clock [schedule_group $name] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
 }

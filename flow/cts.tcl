@@ -14,7 +14,9 @@ proc core_mean {} {
   set sum 0.0
   set count 0
   foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-    if {[lsearch [get_property [get_property $pin clocks] name] clk_core] >= 0 && [schedule_group [get_full_name $pin]] eq ""} {
+    # a spare flop's clock pin is tied low and carries no clock
+    set clocks [get_property $pin clocks]
+    if {$clocks ne "" && [lsearch [get_property $clocks name] clk_core] >= 0 && [schedule_group [get_full_name $pin]] eq ""} {
       set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
       incr count
     }

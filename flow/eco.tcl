@@ -56,7 +56,9 @@ set before_eco [instance_names]
 set core {}
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
   set name [get_full_name $pin]
-  if {[schedule_group $name] eq "" && [lsearch [get_property [get_property $pin clocks] name] clk_core] >= 0} {
+  # a spare flop's clock pin is tied low and carries no clock
+  set clocks [get_property $pin clocks]
+  if {[schedule_group $name] eq "" && $clocks ne "" && [lsearch [get_property $clocks name] clk_core] >= 0} {
     lappend core [late_arrival $name func_ss]
   }
 }
