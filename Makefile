@@ -20,13 +20,14 @@ FINAL_DIR := $(BUILD_DIR)/final
 LOGS := $(BUILD_DIR)/logs
 PNR_RUN := $(PNR) -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn stitch place picture cts-trial cts route eco final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
+.PHONY: floorplan scan pdn stitch place spares picture cts-trial cts route eco final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/reports/place.png
+spares: $(BUILD_DIR)/spares.odb
 picture: $(BUILD_DIR)/reports/place.png
 cts-trial: $(BUILD_DIR)/cts_trial.odb $(BUILD_DIR)/reports/cts_trial_clocks.txt
 cts: $(BUILD_DIR)/cts.odb
@@ -42,11 +43,12 @@ SCAN_INPUTS := flow/settings.tcl flow/scan_swap.tcl $(BUILD_DIR)/floorplan.odb
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(BUILD_DIR)/scan.odb
 STITCH_INPUTS := flow/settings.tcl flow/scan_domains.tcl flow/scan_stitch.tcl $(BUILD_DIR)/pdn.odb
 PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(SDC_FILE) $(BUILD_DIR)/stitch.odb
+SPARES_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/spares.tcl $(BUILD_DIR)/place.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl $(BUILD_DIR)/place.def
 CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE)
 TREE_SCRIPTS := flow/settings.tcl flow/stage_report.tcl flow/clock_tree.tcl
-CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DIR)/place.odb
-CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/cts.tcl $(CONSTRAINTS) $(BUILD_DIR)/place.odb
+CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb
+CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/cts.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb
 ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
 ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/eco.tcl $(CONSTRAINTS) \
   $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
@@ -84,6 +86,8 @@ $(STAMPS)/stitch.sum: $(STITCH_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
 	$(content_sum)
+$(STAMPS)/spares.sum: $(SPARES_INPUTS) FORCE
+	$(content_sum)
 $(STAMPS)/picture.sum: $(PICTURE_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/cts_trial.sum: $(CTS_TRIAL_INPUTS) FORCE
@@ -111,6 +115,9 @@ $(BUILD_DIR)/stitch.odb: $(STAMPS)/stitch.sum
 	$(call run_stage,stitch,$(PNR_RUN),scan_stitch.tcl)
 $(BUILD_DIR)/place.odb: $(STAMPS)/place.sum
 	$(call run_stage,place,$(PNR_RUN),place.tcl)
+$(BUILD_DIR)/spares.odb: $(STAMPS)/spares.sum
+	$(call run_stage,spares,$(PNR_RUN),spares.tcl)
+	@cat $(BUILD_DIR)/reports/spares.txt
 
 $(BUILD_DIR)/cts_trial.odb: $(STAMPS)/cts_trial.sum
 	$(call run_stage,cts_trial,$(PNR_RUN),cts_trial.tcl)
@@ -125,7 +132,7 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sum
 	@cat $(BUILD_DIR)/reports/eco.txt
 
 $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/scan.def $(BUILD_DIR)/pdn.def $(BUILD_DIR)/stitch.def $(BUILD_DIR)/place.def \
-  $(BUILD_DIR)/cts_trial.def $(BUILD_DIR)/cts.def $(BUILD_DIR)/route.def: $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
+  $(BUILD_DIR)/spares.def $(BUILD_DIR)/cts_trial.def $(BUILD_DIR)/cts.def $(BUILD_DIR)/route.def: $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 $(BUILD_DIR)/cts_hold_buffers.txt: $(BUILD_DIR)/cts.odb ;
 $(BUILD_DIR)/route.v $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt: $(BUILD_DIR)/route.odb ;
 $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.spef $(BUILD_DIR)/eco_hold_buffers.txt: $(BUILD_DIR)/eco.odb ;

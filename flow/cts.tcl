@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/skew_schedule.tcl
 source flow/stage_report.tcl
-load_scenes place [dict keys $mode_sdc] $repair_corners
+load_scenes spares [dict keys $mode_sdc] $repair_corners
 source flow/clock_tree.tcl
 
 set ::clock_tree_built 1
