@@ -474,15 +474,19 @@ if {![file exists $chain_file]} {
       check scan_coverage 0 "$name in $count chains"
     }
   }
+  # spare flops join a chain only when an ECO puts them to use
+  set spare_flops 0
   foreach inst $placed_cells {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
       incr scan_flops
       if {![dict exists $seen [string map {\\ {}} [$inst getName]]] && ![dict exists $seen [$inst getName]]} {
         incr missing
       }
     }
   }
-  check scan_coverage [expr {$missing == 0}] "$scan_flops scan flops, $missing in no chain"
+  check scan_coverage [expr {$missing == 0}] "$scan_flops scan flops, $missing in no chain, $spare_flops spares left out"
   foreach clock $functional_clocks {
     check scan_domains [expr {[lsearch -exact $domains_with_chains $clock] >= 0}] \
       "[llength [lsearch -all -exact $domains_with_chains $clock]] chains in $clock"

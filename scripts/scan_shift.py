@@ -111,7 +111,9 @@ def check_report(chains, cells):
             elif not cells[name].startswith("SDF"):
                 problems.append("chain %d position %d: %s is a %s, not a scan flop" % (chain.index, position, name, cells[name]))
             listed.add(name)
-    unlisted = sorted(name for name, cell in cells.items() if cell.startswith("SDF") and name not in listed)
+    # spare flops join a chain only when an ECO puts them to use
+    unlisted = sorted(name for name, cell in cells.items()
+                      if cell.startswith("SDF") and name not in listed and not name.startswith("spare_"))
     for name in unlisted[:10]:
         problems.append("scan flop %s is in no chain" % name)
     if len(unlisted) > 10:
