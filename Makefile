@@ -177,12 +177,12 @@ $(BUILD_DIR)/reports/final.png: $(STAMPS)/pictures.sum
 $(BUILD_DIR)/reports/place.png: $(STAMPS)/picture.sum
 	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit,picture.tcl)
 
-check-floorplan: $(BUILD_DIR)/place.odb
+check-floorplan: $(BUILD_DIR)/spares.odb
 	$(PNR) -exit scripts/check_floorplan.tcl
 
 # the check must fail on a layout with one bank rotated
 SELFTEST_DIR := $(BUILD_DIR)/selftest
-check-floorplan-selftest: $(BUILD_DIR)/place.def
+check-floorplan-selftest: $(BUILD_DIR)/spares.def
 	@mkdir -p $(SELFTEST_DIR)
 	sed -e '/^ *- g_bank\\\[1\\\]\.u_bank\.u_ram\.u_macro / s/ ) N / ) S /' $< > $(SELFTEST_DIR)/rotated.def
 	@if cmp -s $< $(SELFTEST_DIR)/rotated.def; then echo "selftest: no macro was rotated"; exit 1; fi

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage place
+load_stage spares
 set mode [env_or CHECK_MODE func]
 set failures 0
 

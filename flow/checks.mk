@@ -1,11 +1,11 @@
-# checks of the placed design, and the continuous-integration run
+# checks of the placed design with its spare cells, and the continuous-integration run
 
 .PHONY: check-place check-place-selftest place-netlist ci
 
 place-netlist: $(BUILD_DIR)/place.odb
 
 # constraints that match nothing, unconstrained endpoints, illegal macros and open supplies
-check-place: $(BUILD_DIR)/place.odb
+check-place: $(BUILD_DIR)/spares.odb
 	@mkdir -p $(LOGS)
 	@status=0; for mode in func shift; do \
 	  CHECK_MODE=$$mode $(PNR_RUN) flow/check_place.tcl > $(LOGS)/check_place_$$mode.log 2>&1 || status=1; \
@@ -13,7 +13,7 @@ check-place: $(BUILD_DIR)/place.odb
 	done; exit $$status
 
 # the check must fail on a func constraint set without clk_ring and with an unmatched port
-check-place-selftest: $(BUILD_DIR)/place.odb
+check-place-selftest: $(BUILD_DIR)/spares.odb
 	@mkdir -p $(BUILD_DIR)/selftest
 	@sed -e '/^create_clock -name clk_ring/d' -e '/clk_ring 600/d' -e 's/at_mean_arrival clk_ring/at_mean_arrival clk_core/' \
 	  -e 's/{clk_det clk_ring}/clk_det/' -e 's/{clk_core clk_ring}/clk_core/' -e 's/-to \[get_clocks clk_ring\]/-to [get_clocks clk_det]/' \

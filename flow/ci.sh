@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# every landing: function checks, the flow through placement and its checks, equivalence, early sign-off
+# every landing: function checks, the flow through the spare cells and its checks, equivalence, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -43,12 +43,13 @@ function_job=$!
 
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step place make place THREADS=8
+step spares make spares THREADS=8
 step check-place make check-place THREADS=8
 step check-place-selftest make check-place-selftest THREADS=8
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step equivalence make equivalence EQ_NETLIST=build/bia_slice/place.v THREADS=8
-step early signoff_step build/ci/early --early build/bia_slice/place.def -j 8
+step early signoff_step build/ci/early --early build/bia_slice/spares.def -j 8
 
 echo "=== function"
 if wait $function_job; then

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/scan_domains.tcl
 
-set input [env_or CHECK_INPUT $build_dir/place.odb]
+set input [env_or CHECK_INPUT $build_dir/spares.odb]
 set chain_file [env_or CHAIN_FILE $build_dir/scan_chains.txt]
 set floorplan_report [env_or FLOORPLAN_REPORT $report_dir/floorplan.txt]
 
