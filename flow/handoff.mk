@@ -15,7 +15,7 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.
 VIEW_SDC := $(HANDOFF_WORK)/func_views.sdc
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest spares-list
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt
 
@@ -49,6 +49,11 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def $(
 
 $(HANDOFF_DIR)/skew_schedule.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(BUILD_DIR)/reports/eco_clocks.txt
 	$(call run_stage,handoff_schedule,HANDOFF_VIEW=schedule $(HANDOFF_RUN),handoff.tcl)
+
+# spare cells of the routed block, for metal-only ECOs
+spares-list: $(HANDOFF_DIR)/spare_cells.csv
+$(HANDOFF_DIR)/spare_cells.csv: flow/settings.tcl flow/spare_list.tcl $(FINAL_DIR)/$(DESIGN).def
+	$(call run_stage,spare_list,$(HANDOFF_RUN),spare_list.tcl)
 
 # every view read back by the open tools, the fast corner against the slow one
 $(HANDOFF_WORK)/check.txt: scripts/check_views.tcl $(HANDOFF_VIEWS)
