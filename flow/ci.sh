@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# every landing: function checks, the model against the bench, the flow through placement and its checks, equivalence, early sign-off
+# every landing: function checks, the model against the bench, the flow through the spare cells and its checks,
+# equivalence, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,12 +46,13 @@ step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step model-compare make model-compare
 step model-compare-selftest make model-compare-selftest
 step place make place THREADS=8
+step spares make spares THREADS=8
 step check-place make check-place THREADS=8
 step check-place-selftest make check-place-selftest THREADS=8
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step equivalence make equivalence EQ_NETLIST=build/bia_slice/place.v THREADS=8
-step early signoff_step build/ci/early --early build/bia_slice/place.def -j 8
+step early signoff_step build/ci/early --early build/bia_slice/spares.def -j 8
 
 echo "=== function"
 if wait $function_job; then

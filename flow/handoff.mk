@@ -19,7 +19,7 @@ HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
 SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc
 SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(view)_project.txt)
 
-.PHONY: handoff handoff-selftest handoff-sdc-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest spares-list
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt
 
@@ -50,6 +50,11 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def $(
 
 $(HANDOFF_DIR)/skew_schedule.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(BUILD_DIR)/reports/eco_clocks.txt
 	$(call run_stage,handoff_schedule,HANDOFF_VIEW=schedule $(HANDOFF_RUN),handoff.tcl)
+
+# spare cells of the routed block, for metal-only ECOs
+spares-list: $(HANDOFF_DIR)/spare_cells.csv
+$(HANDOFF_DIR)/spare_cells.csv: flow/settings.tcl flow/spare_list.tcl $(FINAL_DIR)/$(DESIGN).def
+	$(call run_stage,spare_list,$(HANDOFF_RUN),spare_list.tcl)
 
 # every view read back by the open tools, the fast corner against the slow one
 $(HANDOFF_WORK)/check.txt: scripts/check_views.tcl $(HANDOFF_VIEWS)
