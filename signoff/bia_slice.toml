@@ -104,3 +104,6 @@ reason = "held read data, sent by the ring side only once the synchronized ackno
 [power]
 mode = "func"
 workload = "test=workload"
+# sustained traffic only, without the ring programming ahead of it
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -798,6 +798,8 @@ module bia_slice_tb;
     int taken_end;
     real rate;
     longint traffic_start;
+    realtime steady_start;
+    realtime steady_end;
     workload_config();
     apply_config();
     add_workload_lines(beats, 0, 23, 1'b1);
@@ -811,13 +813,18 @@ module bia_slice_tb;
     wait_det_count(32 * 4, 20000.0);
     cycles_start = core_cycles;
     taken_start = det_taken;
+    steady_start = $realtime;
     wait_det_count(32 * 20, 40000.0);
     cycles_end = core_cycles;
     taken_end = det_taken;
+    steady_end = $realtime;
     rate = 16.0 * (taken_end - taken_start) / real'(cycles_end - cycles_start);
     wait_drained(40000.0);
     $display("FIGURE pixels_per_cycle %.3f", rate);
     $display("FIGURE cycles %0d", core_cycles - traffic_start);
+    // the window of sustained traffic, which gives the activity for power
+    $display("FIGURE steady_start_ns %.1f", steady_start);
+    $display("FIGURE steady_end_ns %.1f", steady_end);
     if (model.highest_row < 180) fail("workload: the first scan's rows did not all leave");
     check_counters();
   endtask
