@@ -19,6 +19,26 @@ foreach inst [$block getInsts] {
 }
 puts "clock cells moved to SLVT: $swapped"
 
+# a gate in front of a macro's clock pin drives its 25 fF alone, which ICGx1 does with over 300 ps of slew at SS
+set macro_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster [$db findMaster $macro_clock_gate]
+      incr macro_gates
+      break
+    }
+  }
+}
+puts "macro clock gates sized up: $macro_gates"
+
 # the tree sees both modes, so clk_scan reaches every domain through its clk_mux with the same insertion
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$clock_tree_options
 

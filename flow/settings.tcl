@@ -128,6 +128,7 @@ proc load_scenes {stage modes corners} {
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_gate ICGx4_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_tree_layers M5-M6
 set clock_tree_options [env_or CTS_OPTIONS {}]
