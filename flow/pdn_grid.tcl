@@ -5,12 +5,13 @@ set m5_pitch [env_or GRID_M5_PITCH 5.376]
 set m6_width [env_or GRID_M6_WIDTH 0.288]
 set m6_pitch [env_or GRID_M6_PITCH 5.376]
 set m7_width [env_or GRID_M7_WIDTH 0.544]
-set m7_pitch [env_or GRID_M7_PITCH 8.64]
-set mesh_width [env_or GRID_MESH_WIDTH 1.6]
-set mesh_pitch [env_or GRID_MESH_PITCH 5.76]
+set m7_pitch [env_or GRID_M7_PITCH 4.32]
+# M8 and M9 at their widest (2.0 um) with the 1.0 um spacing that wide metal needs
+set mesh_width [env_or GRID_MESH_WIDTH 2.0]
+set mesh_pitch [env_or GRID_MESH_PITCH 6.0]
 set macro_m5_width [env_or GRID_MACRO_M5_WIDTH 0.12]
 set macro_m5_pitch [env_or GRID_MACRO_M5_PITCH 2.16]
-set macro_m6_width [env_or GRID_MACRO_M6_WIDTH 0]
+set macro_m6_width [env_or GRID_MACRO_M6_WIDTH 0.288]
 set macro_m6_pitch [env_or GRID_MACRO_M6_PITCH 2.688]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
