@@ -16,12 +16,16 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 3   hold_margin.rst           sign-off     +22.0  0     +12.3  0        0         9668   59,046  eb56e37
 4   clock_eco.rst             eco          +14.9  0     +6.6   0        0         9671   59,055  b2f9788
 4   clock_eco.rst             sign-off     +22.0  0     +9.3   0        0         9671   59,055  b2f9788
+5   spares.rst                eco          +13.8  0     +8.3   0        0         9810   60,098  3b91eaf
+5   spares.rst                sign-off     +18.5  0     +10.3  0        0         9810   60,098  3b91eaf
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
 checks passed, while the project's clock schedule check still failed. The whole run of row 4 (commit
 b2f9788, SO-2) ended SIGNOFF PASS with 28 checks passed and every project check passing;
 runs/signoff.csv holds its figures and runs/signoff_excerpt.txt its summary lines.
+Row 5 adds the spare cells. Its sign-off row is a run of the twelve checks that spares can
+disturb (SIGNOFF PARTIAL, all passed), not a whole run.
 
 ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about four minutes to a final
 DEF byte-identical with that of row 4, passed every project check (clocks, shares, floorplan, scan shift,
