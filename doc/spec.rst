@@ -293,6 +293,95 @@ South edge, between table 1 and banks  clk_core, rst_core_n, clk_scan, scan pins
 Each macro has a 2 um halo. Channels between macros are at least 14 um wide, so that their rows get well
 taps, or are fully blocked.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells for metal-only ECOs. They are placed after global placement
+and before the clock tree, over the units where a late fix is likeliest: the two warp lanes, which hold
+most of the arithmetic, and the crossbar, the drain and the ring node, whose arbitration, window and
+handshake rules drew findings R1 to R4, R6 and R7 of the design review. Every group holds the same
+cells, all LVT, because a fix lands on 1 GHz paths and a metal change cannot alter a cell's threshold.
+
+======== ==================== ========= ====== =================================================
+Kind     Cell                 Per group Total  Use
+======== ==================== ========= ====== =================================================
+nand2    NAND2x1_ASAP7_75t_L  8         128    product terms
+nor2     NOR2x1_ASAP7_75t_L   8         128    product terms
+aoi22    AOI22x1_ASAP7_75t_L  4         64     two-level terms
+oai22    OAI22x1_ASAP7_75t_L  4         64     two-level terms
+xor2     XOR2x2_ASAP7_75t_L   4         64     compare and parity bits
+ao22     AO22x1_ASAP7_75t_L   4         64     2:1 multiplexer, with a spare inverter on the select
+inv      INVx2_ASAP7_75t_L    8         128    inversion, multiplexer select
+buf      BUFx4_ASAP7_75t_L    4         64     drive for a long ECO wire
+sdfh     SDFHx1_ASAP7_75t_L   8         128    register stages and flags
+tielo    TIELOx1_ASAP7_75t_L  6         96     ties, one for each 24 inputs of the group
+======== ==================== ========= ====== =================================================
+
+A group is sized for two fixes of a few product terms each (a changed grant, hold or retire condition),
+each with two compare bits, two multiplexers and up to four register stages or flags. The kit has no 2:1
+multiplexer cell, so an AO22 with an inverter serves, as in the clock multiplexers.
+
+Placement
+~~~~~~~~~
+
+Synthesis keeps hierarchical names on registers only, so a unit's region is found from its registers.
+The region is the set of 10 um tiles that hold at least five of the unit's registers, and the unit gets
+one group for each 1,600 um2 of region (a 40 um square), rounded up. The groups are placed at the
+k-means centres of the unit's registers, each anchored at the register nearest its centre so that it
+lands in a row beside the unit's logic. The detailed placer then legalizes the spares with every other
+cell locked, so the design's own placement does not change. Distances in the table are measured along
+and across the rows from each register to the nearest group of its unit.
+
+====== ================= ========= ============= ====== =============== ==========
+Region Unit              Registers Region (um2)  Groups Median distance 90% within
+====== ================= ========= ============= ====== =============== ==========
+lane0  g_lane[0].u_lane  2,492     5,700         4      13.8 um         25.9 um
+lane1  g_lane[1].u_lane  2,478     6,100         4      14.0 um         30.0 um
+xbar   u_xbar            549       2,300         2      27.8 um         38.8 um
+drain  u_drain           2,412     6,600         5      17.4 um         35.2 um
+ring   u_ring            161       700           1      14.3 um         24.1 um
+====== ================= ========= ============= ====== =============== ==========
+
+A 40 um ECO wire adds about 7 fF, the load of seven x1 gate inputs. The FIFO, the unpacker, the
+configuration registers and the banks have no group of their own, and a fix there takes the nearest
+group of a lane, the crossbar or the drain, over a longer wire.
+
+The 16 groups hold 832 spare cells and 96 tie cells, 124.6 um2 in all. That is 1.39% of the placed
+standard-cell area (8,966 um2) and 1.27% of the routed block's (9,810 um2), near the low end of the 1
+to 3% commonly kept for spares, because placement then fills 63.4% of the core against the floorplan's
+cap of 70%, and the clock tree, hold repair and routing add three more points.
+
+Ties, names and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied low through a tie cell of its own group, and every output is left
+unconnected, so an unused spare draws only leakage. Instances are named spare_REGION_GROUP_KIND_INDEX
+(spare_lane0_2_nand2_5) and tie cells spare_REGION_GROUP_tielo_INDEX, whose output nets end in _net,
+so that a frozen check of a later ECO can except spare*. ``make spares-list`` writes
+the spares of the routed block with kind, master and origin to
+build/bia_slice/handoff/spare_cells.csv.
+
+The gates, inverters, buffers and tie cells are dont_touch, so repair neither resizes nor removes them.
+The flip-flops are not, because a dont_touch flip-flop stops the tree builder. They are scan flip-flops
+with CLK, D, SI and SE tied low, so they have no clock and launch nothing, and neither the tree builder
+nor repair touches them. They stay outside the scan chains, whose checks leave out instances named
+spare_*. An ECO that uses one connects its clock pin to a nearby leaf clock net and, where it must be
+scanned, its SI and SE into a chain.
+
+The later stages keep every spare with its master. Legalization after the clock tree and after repair
+on the global routes moves some of them by up to 4.3 um, and fill goes around them.
+
+Sign-off
+~~~~~~~~
+
+The sign-off checks that spares can disturb (placement, structure, size, equivalence, RTL match,
+constraints, electrical rules, slack, clocks, routing, grid and IR drop) pass on the layout with its
+spares, and every kind of spare is kept. The equivalence, RTL and clock checks count 13,497 registers
+and 13,507 clock pins, the design's own, so they leave the 128 spare flip-flops out as logic that
+reaches no output. The configuration's allow list covers latches, loops, constant outputs, unread
+inputs, undriven nets and fighting drivers, none of which the spares show, so it names no spare. The
+figures of this section come from the spares stage report and from run 5 of the runs table.
+
 Clock structure and skew schedule
 ---------------------------------
 

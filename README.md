@@ -51,10 +51,16 @@ from which the plan was taken, so nine bank clock pins got one buffer each on th
 (runs/clock_eco.rst). The IR figure holds only with the bump grid aligned to the block's edges as the
 integration notes state; shifted by half a pitch it read 3.66%.
 
+The layout now carries 928 spare cells for metal-only ECOs, 1.3% of the routed cell area (doc/spec.rst,
+Spare cells). The twelve sign-off checks that they can disturb passed on it, with setup at +18.5 ps, hold
+at +10.3 ps and 2.18% of IR drop (runs/spares.rst, run 5). The table above still gives the figures of
+SO-2, on the layout without spares.
+
 Still open, as weaknesses rather than misses: one surviving mutant in the drain's fill flags
 (doc/verification.rst); power and IR rest on typical-only macro views and are estimates; the
 testbench's scoreboard and the Python reference model have not been run side by side on one stream;
-sign-off's DRC ran on 47 of 234 windows, as it does by default.
+sign-off's DRC ran on 47 of 234 windows, as it does by default; the layout with spare cells has not yet
+had a whole sign-off run.
 
 ## Building
 
@@ -62,18 +68,20 @@ The block's test command, which continuous integration runs through `.ci/run`, i
 
     make ci
 
-It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the flow through placement with
+It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the flow through the spare cells with
 its checks (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and
 scan targets, each seen to fail on a bad input), the equivalence of the placed netlist with the RTL, and
-the early sign-off on the placed DEF. It ends with a line `N passed, N failed`.
+the early sign-off on the placed DEF with the spare cells. It ends with a line `N passed, N failed`.
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist in build/bia_slice/synth |
 | `make place` | floorplan, scan swap, power grid, scan stitching, placement, each saved as a database |
+| `make spares` | spare cells for metal-only ECOs over the lanes, crossbar, drain and ring node (doc/spec.rst, Spare cells) |
 | `make final` | clock tree, routing, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
 | `make clocks` | insertion, skew and schedule report at SS, TT and FF in both modes |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and the schedule |
+| `make spares-list` | the routed block's spare cells with kind, master and origin, in build/bia_slice/handoff |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 
@@ -89,7 +97,7 @@ scripts ($FLOW_HOME).
 
 ## Documents
 
-- doc/spec.rst: the specification, with the floorplan, clocking, skew schedule and power plan
+- doc/spec.rst: the specification, with the floorplan, spare cells, clocking, skew schedule and power plan
 - doc/interface.rst: ports, registers, the ring frame, programming rules and every meeting of requests
 - doc/design_review.rst: the review findings and the test or run that covers each
 - doc/verification.rst: the bench runs, the models and what each check covers
