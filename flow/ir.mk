@@ -1,9 +1,10 @@
 # static IR drop over offsets of the bump grid, one sign-off ir run an offset
 
 IR_STUDY_DIR := $(BUILD_DIR)/ir_study
-# x and y offsets in um over one 40 um pitch; a 40 um shift in x swaps the nets, and both nets are judged
-IR_STEPS ?= 0 10 20 30
-IR_OFFSETS ?= $(foreach dx,$(IR_STEPS),$(foreach dy,$(IR_STEPS),$(dx)_$(dy)))
+# x and y offsets in um: a 40 um shift swaps the nets, so the distinct offsets fill 80 um by 40 um
+IR_X_STEPS ?= 0 10 20 30 40 50 60 70
+IR_Y_STEPS ?= 0 10 20 30
+IR_OFFSETS ?= $(foreach dx,$(IR_X_STEPS),$(foreach dy,$(IR_Y_STEPS),$(dx)_$(dy)))
 IR_JOBS ?= 2
 IR_RUNS := $(addprefix $(IR_STUDY_DIR)/,$(addsuffix /report.json,$(IR_OFFSETS)))
 
