@@ -224,7 +224,8 @@ Every crossing keeps a bound (set_max_delay -ignore_clock_latency with set_false
 clock groups are declared. In mode shift (scan_mode = 1, scan_en = 1) the clk_mux at each domain's root
 selects clk_scan. Clock gates, which are ICG cells behind clk_gate with the test enable on scan_en, cover
 the lane pipelines, each bank's merge registers, the drain, the FIFO entries and the configuration
-groups. Each clock gate's enable includes its domain's reset, so gated registers see the reset.
+groups. Each macro port's clock has a gate of its own in the macro's wrapper, with the test enable tied
+low (Power). Each clock gate's enable includes its domain's reset, so gated registers see the reset.
 
 Resets
 ------
@@ -395,8 +396,8 @@ The tree is built for both modes in one pass. In mode shift clk_scan reaches eve
 clk_mux, so the trees of clk_det and clk_ring are balanced against that of clk_core. In mode func they
 arrive earlier than clk_core, which costs nothing, because the three functional clocks are asynchronous.
 Clock cells are SLVT, the clock gates and the AO22 cells of the clock multiplexers included. Clock nets
-are routed on M5 and M6, and the trunk nets above the leaf buffers take twice the spacing. The kit's M5
-and M6 have a single wire width, so the rule does not widen the wires.
+are routed on M5 and M6, and the trunk nets above the leaf buffers take twice the spacing. Clock nets keep
+the minimum width, because a wider wire on M5 or M6 needs 0.072 um of spacing.
 
 The schedule was set from a trial clock tree on the placed design, before clock tree synthesis. With
 every pin of the banks at the mean insertion, the merge loop had 132 ps of setup slack at SS from read
@@ -436,12 +437,71 @@ estimates, because those views are typical only.
 Power
 -----
 
-The supply is VDD and VSS at 0.7 V (TT) for power and IR drop. The grid has M1 and M2 rails, M5 and M6
-straps, an M8 and M9 mesh fed from the chip's bumps, and M5 straps over each macro's M4 supply pins.
-Signals use M1 to M7. Macros count 3 mW a bank and 1 mW a table. With about 35 mW of logic and clock the
-slice draws about 60 mW, so the 3% limit is 21 mV. The plan assumes flip-chip bumps on a 40 um pitch with
-VDD and VSS alternating, fed over each bump's pad area on M9, and the M8 and M9 straps are sized for about
-2% drop.
+The supply is VDD and VSS at 0.7 V (TT) for power and IR drop. Power and IR drop are taken from the
+steady traffic of the workload run, between the FIGURE lines steady_start_ns and steady_end_ns that it
+prints, so that the ring programming ahead of the traffic does not dilute the activity.
+
+The plan assumed about 60 mW: 26 mW for the macros (3 mW a bank and 1 mW a table, as the requirements
+state for IR analysis) and about 35 mW of logic and clock. The first signed-off layout read 83.7 mW over
+the whole workload run and 91.4 mW over its steady traffic, split as follows (steady traffic, layout of
+the first full pass).
+
+=============================================== ========= =================================================
+Part                                            Power     Source
+=============================================== ========= =================================================
+Macro clock pins (18 pins)                      48.4 mW   the kit's macro views charge 1.345 pJ on each
+                                                          clock edge, whether or not the port is enabled
+Macros, the requirements' figures               26.0 mW   added by sign-off to each macro's own view
+Macro leakage and data pins                     1.4 mW    the macro views
+Standard cells                                  15.6 mW   clock network, registers and logic
+=============================================== ========= =================================================
+
+The logic came in at less than half of the plan's estimate and the macros at three times the plan,
+because the macro views draw their clock energy on every edge and sign-off adds the requirements'
+figures on top of the views. The second part is therefore counted twice against the requirements'
+intent, which errs on the safe side for IR drop. In steady traffic each bank's read and write ports are
+busy in about 97% of the cycles, and each table in about 30% (6% over the whole run). Each macro port's
+clock is gated by the port's enable in its wrapper (sram_2p_128x64 gates rclk by the read enable and wclk
+by the write enable, sram_sp_256x64 gates clk by the enable), with an ICG behind clk_gate whose test
+enable is tied low. The gate that drives a macro clock pin is an ICGx4 in SLVT, since an ICGx1 would
+drive the pin's 25 fF with over 300 ps of slew at SS. Unlike the other clock gates, these enables do not
+include the reset, because the macros have none and the bank clear runs through the write enable. The
+macros are not part of the scan chains, so in mode shift their clocks run only in cycles where the
+shifted enables happen to be set, and their contents are not kept across a scan test. The gates save
+little in steady traffic (about 5 mW, mostly the tables), and about 40 mW whenever the slice is idle.
+
+The limit is 3% per rail, 21 mV at 0.7 V, counted from the bump pads. The slice takes the whole limit,
+because the bumps land on its own M9, and the chip's drop up to the bumps is the chip's own. The bumps are
+assumed on a 40 um pitch with VDD and VSS alternating in both directions and a 16 um pad, each fed over its
+pad onto the M9 straps of its net. Four slices abut at a pitch of 173.664 um, which is not a multiple of
+40 um, so no placement of the bump grid can be required of the chip. The grid must hold the limit at every
+offset of the bumps. A shift of 40 um in one direction swaps the nets, so the distinct offsets fill 80 um
+in x by 40 um in y, and sign-off is run at the worst offset that the offset study finds (integration
+notes).
+
+Power grid
+----------
+
+=========== ================================ ==========================================================
+Layer       Straps (each net)                Use
+=========== ================================ ==========================================================
+M1, M2      rails, 0.018 um                  cell rows
+M5          0.12 um every 5.376 um           from the rails up; over the macros 0.12 um every 2.16 um
+                                             onto their M4 supply pins
+M6          0.288 um every 5.376 um          over the macros 0.288 um every 2.688 um
+M7          0.544 um every 4.32 um
+M8, M9      2.0 um every 6.0 um              the mesh under the bumps; the pins of the block are the
+                                             M9 straps
+=========== ================================ ==========================================================
+
+The drop builds in two places: along the mesh from the nearest bump of the net to the bank rows, which
+draw 80% of the current, and from the mesh down into each bank. M8 and M9 carry no signals, so they are
+at their widest (2.0 um) with the 1.0 um spacing that wide metal needs, which puts VDD and VSS straps
+3.0 um apart on both layers. A 16 um pad therefore always covers at least two straps of its net, at any
+offset. M7 straps were doubled, and each macro has M6 straps of its own over its M5 straps. On the layout
+of the first full pass, at the worst of four offsets (20 um by 20 um), these took the drop from 3.76% to
+2.16% (grid trials in the runs records). M7 keeps about 67% of its tracks for signals and M6 about 65%
+over the macros, since a signal wire keeps 0.072 um from a wide strap.
 
 Vt plan
 -------

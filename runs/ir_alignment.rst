@@ -1,0 +1,76 @@
+IR drop at every bump offset
+============================
+
+Four slices abut at a pitch of 173.664 um, which is not a multiple of the 40 um bump pitch, so at most
+two of them can be aligned to the bump grid as the first integration notes required. Sign-off's 2.18% of
+run 4 rested on that alignment. This record follows the drop to its cause, the changes made for it, and
+the study of bump offsets that sets the feed points of the sign-off configuration.
+
+Each figure below is sign-off's ir check (``signoff run ... --only ir``, its own --out for each run), with
+feed points from ``scripts/bump_sources.py --offset DX DY``. An offset moves the whole bump grid by DX
+and DY from the grid centred on the die. The drop is that of the worse rail unless both are given.
+
+First full pass
+---------------
+
+Layout of run 4 (commit b2f9788), activity over the whole workload run, study at commit 1c8b0c2.
+
+========== ========= ========= ==========
+Offset um  VDD       VSS       Power
+========== ========= ========= ==========
+0, 0       2.18%     1.49%     83.7 mW
+0, 20      1.97%     1.93%     83.7 mW
+20, 0      2.71%     1.73%     83.7 mW
+20, 20     3.66%     1.67%     83.7 mW
+========== ========= ========= ==========
+
+At 20 um by 20 um the east banks stand 20 to 45 um from the nearest VDD bump. The worst nodes were the
+supply nodes of banks 7 and 3 at the east edge (25.7 and 23.7 mV), 9 mV below the cells around them,
+and the cells of the east banks and the crossbar (16 to 18 mV). ``scripts/ir_map.py`` splits a result by
+unit. The drop therefore builds in two places: along the M8 and M9 mesh from the bump to the bank rows,
+and from the mesh down into each bank.
+
+Power split
+-----------
+
+``power/instances.tsv`` of sign-off run SO-2 gives 49.7 mW for the ten macro views, of which 48.4 mW is
+the clock pins' internal energy (1.345 pJ an edge on each of 18 clock pins at 1 GHz, charged whether or
+not the port is enabled), 1.3 mW leakage and the rest their data pins. Sign-off adds the requirements'
+3 mW a bank and 1 mW a table to each view (26.0 mW), so the macros came to 75.7 mW of 83.7 mW. The
+standard cells drew 8.0 mW: 3.1 mW clock network, 3.9 mW registers, 1.0 mW combinational logic, and the
+6,732 hold buffers 0.13 mW of it. Hold buffers, Vt and cell leakage (0.1 mW) therefore cannot move the drop
+by a measurable amount, and were left as they are.
+
+The activity covered the whole workload run, three quarters of which is ring programming at 50 MHz. The
+workload run now prints the start and end of its steady traffic, and power and IR take that window
+alone. There the banks' ports are busy in 97% of the cycles (25% over the whole run), the tables in 30%,
+and the first-pass layout drew 91.4 mW, with 3.76% on VDD at 20 um by 20 um (run of commit b21a7c4's
+configuration). The macro port clock gates (commit ca48170) save about 5 mW of that in steady traffic,
+mostly in the tables.
+
+Grid trials
+-----------
+
+``flow/grid_trial.tcl`` rebuilds the supply straps of the routed block from ``flow/pdn_grid.tcl`` with
+sizes from the environment and writes a DEF for the ir check alone; with the flow's sizes it reproduces
+the routed DEF's supply wires and pins exactly. All trials are on the first-pass layout in steady traffic
+(91.4 mW) at 20 um by 20 um.
+
+===== ======================================================================= ======= =======
+Trial Grid                                                                    VDD     VSS
+===== ======================================================================= ======= =======
+v0    first pass: M7 0.544 um every 8.64 um, M8 and M9 1.6 um every 5.76 um    3.76%   1.73%
+v1    v0, macro grid M5 0.216 um every 1.08 um and M6 0.288 um every 2.688 um  3.15%   1.66%
+v2    v0, M8 and M9 2.0 um every 6.0 um                                        3.23%   1.57%
+v3    v1 and v2, M7 every 4.32 um                                              2.08%   1.29%
+v4    v2, M7 every 4.32 um                                                     2.34%   1.34%
+v5    v4, macro M6 0.288 um every 2.688 um                                     2.16%   1.31%
+===== ======================================================================= ======= =======
+
+v5 was taken (commit cd80105). It keeps the macro grid's M5 straps as they were, which leaves the
+macros' pin access and the over-macro M5 tracks unchanged, for 0.08 points more than v3.
+
+Offset study on the re-closed layout
+------------------------------------
+
+OFFSET_STUDY_TABLE
