@@ -13,13 +13,13 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(c
 HANDOFF_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS := $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_DIR)/$(view).sdc)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).lef \
-  $(HANDOFF_LIBS) $(HANDOFF_DIR)/skew_schedule.csv
+  $(HANDOFF_LIBS) $(HANDOFF_DIR)/skew_schedule.csv $(HANDOFF_DIR)/skew_schedule_summary.csv
 VIEW_SDC := $(HANDOFF_WORK)/func_views.sdc
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
 SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc
 SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(view)_project.txt)
 
-.PHONY: handoff handoff-selftest handoff-sdc-selftest spares-list
+.PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-schedule-selftest spares-list
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt
 
@@ -48,8 +48,31 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def $(VIEW_SDC)
 	$(call run_stage,handoff_$*,HANDOFF_VIEW=$* VIEW_SDC=$(VIEW_SDC) $(HANDOFF_RUN),handoff.tcl)
 
-$(HANDOFF_DIR)/skew_schedule.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(BUILD_DIR)/reports/eco_clocks.txt
+# arrivals of the scheduled pins, one session a corner, then the schedule against its plan
+SCHEDULE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/schedule_$(corner).csv)
+$(SCHEDULE_ARRIVALS): $(HANDOFF_WORK)/schedule_%.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(SDC_FILE) $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(@D)
+	$(call run_stage,handoff_schedule_$*,HANDOFF_VIEW=schedule_$* $(HANDOFF_RUN),handoff.tcl)
+
+$(HANDOFF_DIR)/skew_schedule.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(SCHEDULE_ARRIVALS)
 	$(call run_stage,handoff_schedule,HANDOFF_VIEW=schedule $(HANDOFF_RUN),handoff.tcl)
+	@grep -E '^(PASS|FAIL)' $(LOGS)/handoff_schedule.log
+$(HANDOFF_DIR)/skew_schedule_summary.csv: $(HANDOFF_DIR)/skew_schedule.csv ;
+
+# the schedule check must fail on FF arrivals with one read clock pin 20 ps late
+SCHEDULE_SELFTEST := $(HANDOFF_WORK)/selftest/schedule
+handoff-schedule-selftest: $(SCHEDULE_ARRIVALS)
+	@mkdir -p $(SCHEDULE_SELFTEST) $(LOGS)
+	cp $(HANDOFF_WORK)/schedule_SS.csv $(HANDOFF_WORK)/schedule_TT.csv $(SCHEDULE_SELFTEST)/
+	awk -F, -v OFS=, '!done && $$1 == "bank_read" { $$3 = sprintf("%.1f", $$3 + 20); done = 1 } { print }' \
+	  $(HANDOFF_WORK)/schedule_FF.csv > $(SCHEDULE_SELFTEST)/schedule_FF.csv
+	@if cmp -s $(HANDOFF_WORK)/schedule_FF.csv $(SCHEDULE_SELFTEST)/schedule_FF.csv; then echo "selftest: no arrival was moved"; exit 1; fi
+	@if HANDOFF_VIEW=schedule SCHEDULE_WORK=$(SCHEDULE_SELFTEST) HANDOFF_DIR=$(SCHEDULE_SELFTEST) $(HANDOFF_RUN) flow/handoff.tcl \
+	  > $(LOGS)/handoff_schedule_selftest.log 2>&1; then echo "selftest: the schedule check passed a pin 20 ps late"; exit 1; fi
+	@grep '^FAIL' $(LOGS)/handoff_schedule_selftest.log
+	@grep -q '^FAIL bank_read FF' $(LOGS)/handoff_schedule_selftest.log || { echo "selftest: the late pin was not reported"; exit 1; }
+	@if [ -e $(SCHEDULE_SELFTEST)/skew_schedule.csv ]; then echo "selftest: a failing schedule was written as the hand-off file"; exit 1; fi
+	@echo "selftest: the schedule check failed on a read clock pin 20 ps late, as it must"
 
 # spare cells of the routed block, for metal-only ECOs
 spares-list: $(HANDOFF_DIR)/spare_cells.csv

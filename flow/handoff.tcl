@@ -5,32 +5,102 @@ set handoff_dir [env_or HANDOFF_DIR $build_dir/handoff]
 set final_dir $build_dir/final
 file mkdir $handoff_dir
 
-# skew schedule with the routed arrivals of each group
-if {$view eq "schedule"} {
+if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
+  # routed arrival of every scheduled pin at one corner, under the project's constraints of mode func
   source flow/skew_schedule.tcl
-  set table [open $handoff_dir/skew_schedule.csv w]
-  puts $table "group,pins,corner,offset_ps,planned_ps,sinks,routed_min_ps,routed_max_ps"
+  read_db $final_dir/$design.odb
+  foreach lib [concat [cell_libs $corner] $macro_libs] {
+    read_liberty $lib
+  }
+  read_spef $final_dir/$design.spef
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getName]
+    }
+  }
+  set pins [get_pins -hierarchical -filter "is_register_clock == 1"]
+  lappend pins {*}[get_pins -of_objects [get_cells $macros] -filter "is_clock == 1"]
+  set rows {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set group [schedule_group $name]
+    if {$group ne ""} {
+      lappend rows [list $group $name [get_property $pin arrival_max_rise]]
+    }
+  }
+  set rows [lsort -unique -index 1 $rows]
+  set table [open [env_or SCHEDULE_WORK $build_dir/handoff_work]/schedule_$corner.csv w]
+  puts $table "group,pin,achieved_ps"
+  foreach row $rows {
+    lassign $row group name arrival
+    puts $table [format "%s,%s,%.1f" $group $name $arrival]
+  }
+  close $table
+  puts "$corner: [llength $rows] scheduled pins"
+} elseif {$view eq "schedule"} {
+  # every scheduled pin against its plan at each corner, and the worst deviation of each group
+  source flow/skew_schedule.tcl
+  set tolerance [env_or SCHEDULE_TOLERANCE $schedule_tolerance]
+  set input_dir [env_or SCHEDULE_WORK $build_dir/handoff_work]
+  set pins [open $handoff_dir/skew_schedule.csv.new w]
+  set summary [open $handoff_dir/skew_schedule_summary.csv.new w]
+  puts $pins "group,pin,corner,planned_ps,achieved_ps,deviation_ps"
+  puts $summary "group,corner,pins,planned_ps,earliest_ps,latest_ps,worst_deviation_ps,worst_pin,tolerance_ps,result"
+  set failures 0
   foreach corner {SS TT FF} {
-    set arrivals [dict create]
-    set channel [open $report_dir/eco_clock_func_[string tolower $corner].csv]
+    set channel [open $input_dir/schedule_$corner.csv]
     gets $channel
+    set rows [dict create]
     while {[gets $channel line] >= 0} {
-      lassign [split $line ,] pin clock group late
-      if {$group ne ""} {
-        dict lappend arrivals $group $late
-      }
+      lassign [split $line ,] group name arrival
+      dict lappend rows $group [list $name $arrival]
     }
     close $channel
     dict for {group entry} $skew_schedule {
-      if {![dict exists $arrivals $group]} {
-        error "no routed sink of $group at $corner"
+      set planned [planned_arrival $group $corner]
+      if {![dict exists $rows $group]} {
+        puts "FAIL $group $corner: no pin matches [dict get $entry pins]"
+        incr failures
+        continue
       }
-      set values [lsort -real [dict get $arrivals $group]]
-      puts $table [join [list $group "\"[dict get $entry pins]\"" $corner [dict get $entry offset $corner] \
-        [planned_arrival $group $corner] [llength $values] [lindex $values 0] [lindex $values end]] ,]
+      set arrivals {}
+      set worst 0.0
+      set worst_pin ""
+      foreach row [lsort -dictionary -index 0 [dict get $rows $group]] {
+        lassign $row name arrival
+        set deviation [expr {$arrival - $planned}]
+        puts $pins [format "%s,%s,%s,%.1f,%.1f,%.1f" $group $name $corner $planned $arrival $deviation]
+        lappend arrivals $arrival
+        if {$worst_pin eq "" || abs($deviation) > abs($worst)} {
+          set worst $deviation
+          set worst_pin $name
+        }
+      }
+      set pass [expr {abs($worst) <= $tolerance}]
+      if {!$pass} {
+        incr failures
+      }
+      set result [expr {$pass ? "PASS" : "FAIL"}]
+      puts $summary [format "%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s,%g,%s" $group $corner [llength $arrivals] $planned \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $worst $worst_pin $tolerance $result]
+      puts [format "%s %s %s: %d pins, %.1f to %.1f ps, plan %.1f, worst deviation %+.1f ps at %s, tolerance %g" \
+        $result $group $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        $planned $worst $worst_pin $tolerance]
     }
   }
-  close $table
+  close $pins
+  close $summary
+
+  # a schedule that misses its plan is kept beside the hand-off under .new, for reading only
+  if {$failures} {
+    error "$failures groups missed the schedule's tolerance of $tolerance ps"
+  }
+  file rename -force $handoff_dir/skew_schedule.csv.new $handoff_dir/skew_schedule.csv
+  file rename -force $handoff_dir/skew_schedule_summary.csv.new $handoff_dir/skew_schedule_summary.csv
 } elseif {$view eq "abstract"} {
   # abstract of the routed block
   read_db $final_dir/$design.odb
