@@ -46,8 +46,8 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def
 	$(call run_stage,handoff_lef,HANDOFF_VIEW=abstract $(HANDOFF_RUN),handoff.tcl)
 
 # one session a corner, since with several loaded the fast view gets the slow delays
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def $(VIEW_SDC)
-	$(call run_stage,handoff_$*,HANDOFF_VIEW=$* VIEW_SDC=$(VIEW_SDC) $(HANDOFF_RUN),handoff.tcl)
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(VIEW_HOOK) $(FINAL_DIR)/$(DESIGN).def $(VIEW_SDC)
+	$(call run_stage,handoff_$*,HANDOFF_VIEW=$* VIEW_SDC=$(VIEW_SDC) VIEW_HOOK=$(VIEW_HOOK) $(HANDOFF_RUN),handoff.tcl)
 
 # arrivals of the scheduled pins, one session a corner, then the schedule against its plan
 SCHEDULE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/schedule_$(corner).csv)

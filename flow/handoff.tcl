@@ -171,6 +171,12 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
   set ::clock_tree_built 1
   read_sdc [env_or VIEW_SDC $build_dir/handoff_work/func_views.sdc]
   read_spef $final_dir/$design.spef
+
+  # the router's timer must time the views as sign-off does, and its own settings for that are kept with the tools
+  set hook [env_or VIEW_HOOK ""]
+  if {$hook ne ""} {
+    source $hook
+  }
   report_checks -path_delay min_max -format end
   write_timing_model -library_name ${design}_$view $handoff_dir/${design}_$view.lib
 }
