@@ -10,12 +10,13 @@ VIEW_READER := $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_shift_$(corner).lib)
 HANDOFF_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS := $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_DIR)/$(view).sdc)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).lef \
-  $(HANDOFF_LIBS) $(HANDOFF_DIR)/skew_schedule.csv $(HANDOFF_DIR)/skew_schedule_summary.csv \
+  $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/skew_schedule.csv $(HANDOFF_DIR)/skew_schedule_summary.csv \
   $(HANDOFF_DIR)/spare_cells.csv
-VIEW_SDC := $(HANDOFF_WORK)/func_views.sdc
+VIEW_SDCS := $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_WORK)/shift_views.sdc
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
 SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc
 SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(view)_project.txt)
@@ -37,17 +38,23 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: flow/settings.tcl flow/handoff_sdc.tcl $(
 	$(call run_stage,handoff_sdc_$*,HANDOFF_SDC=$* $(VIEW_READER),handoff_sdc.tcl)
 
 # the timing views come from constraints without the port driver, which would count into every arc
-$(VIEW_SDC): $(SDC_FILE)
+$(HANDOFF_WORK)/func_views.sdc: $(SDC_FILE)
+$(HANDOFF_WORK)/shift_views.sdc: $(SHIFT_SDC_FILE)
+$(VIEW_SDCS):
 	@mkdir -p $(@D)
-	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed -e '/^[[:space:]]*set_driving_cell/d' $(filter %.sdc,$^) > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def
 	$(call run_stage,handoff_lef,HANDOFF_VIEW=abstract $(HANDOFF_RUN),handoff.tcl)
 
-# one session a corner, since with several loaded the fast view gets the slow delays
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(VIEW_HOOK) $(FINAL_DIR)/$(DESIGN).def $(VIEW_SDC)
-	$(call run_stage,handoff_$*,HANDOFF_VIEW=$* VIEW_SDC=$(VIEW_SDC) VIEW_HOOK=$(VIEW_HOOK) $(HANDOFF_RUN),handoff.tcl)
+# one session a mode and corner, since with several corners loaded the fast view gets the slow delays
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(VIEW_HOOK) $(FINAL_DIR)/$(DESIGN).def \
+  $(HANDOFF_WORK)/func_views.sdc
+	$(call run_stage,handoff_$*,HANDOFF_VIEW=$* VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc VIEW_HOOK=$(VIEW_HOOK) $(HANDOFF_RUN),handoff.tcl)
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(HANDOFF_SCRIPTS) $(VIEW_HOOK) $(FINAL_DIR)/$(DESIGN).def \
+  $(HANDOFF_WORK)/shift_views.sdc
+	$(call run_stage,handoff_shift_$*,HANDOFF_VIEW=shift_$* VIEW_SDC=$(HANDOFF_WORK)/shift_views.sdc VIEW_HOOK=$(VIEW_HOOK) $(HANDOFF_RUN),handoff.tcl)
 
 # arrivals of the scheduled pins, one session a corner, then the schedule against its plan
 SCHEDULE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/schedule_$(corner).csv)

@@ -162,14 +162,15 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
   close $input
   close $output
   file delete $raw_lef
-} else {
-  # timing model of one corner, with only that corner's cells loaded
+} elseif {[regexp {^(?:(shift)_)?(SS|TT|FF)$} $view -> mode corner]} {
+  # timing model of one mode and corner, with only that corner's cells loaded
+  set name [expr {$mode eq "" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
   read_db $final_dir/$design.odb
-  foreach lib [concat [cell_libs $view] $macro_libs] {
+  foreach lib [concat [cell_libs $corner] $macro_libs] {
     read_liberty $lib
   }
   set ::clock_tree_built 1
-  read_sdc [env_or VIEW_SDC $build_dir/handoff_work/func_views.sdc]
+  read_sdc [env_or VIEW_SDC $build_dir/handoff_work/[expr {$mode eq "" ? "func" : $mode}]_views.sdc]
   read_spef $final_dir/$design.spef
 
   # the router's timer must time the views as sign-off does, and its own settings for that are kept with the tools
@@ -178,5 +179,7 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
     source $hook
   }
   report_checks -path_delay min_max -format end
-  write_timing_model -library_name ${design}_$view $handoff_dir/${design}_$view.lib
+  write_timing_model -library_name $name $handoff_dir/$name.lib
+} else {
+  error "no hand-off view $view"
 }
