@@ -21,9 +21,9 @@ HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
 SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc
 SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(view)_project.txt)
 
-.PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-schedule-selftest spares-list
+.PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-schedule-selftest handoff-abstract-selftest spares-list
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt $(HANDOFF_WORK)/abstract_check.txt
 
 # layout, netlist and parasitics of the routed run
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -86,6 +86,48 @@ handoff-schedule-selftest: $(SCHEDULE_ARRIVALS)
 spares-list: $(HANDOFF_DIR)/spare_cells.csv
 $(HANDOFF_DIR)/spare_cells.csv: flow/settings.tcl flow/spare_list.tcl $(FINAL_DIR)/$(DESIGN).def
 	$(call run_stage,spare_list,$(HANDOFF_RUN),spare_list.tcl)
+
+# the block's own boundary timing at each mode and corner, flat on the routed netlist, against which the
+# abstract is read
+ABSTRACT_DIR := $(HANDOFF_WORK)/abstract
+ABSTRACT_BLOCK := $(foreach view,$(HANDOFF_SDC_VIEWS),$(ABSTRACT_DIR)/$(view)_block.txt)
+$(ABSTRACT_BLOCK): $(ABSTRACT_DIR)/%_block.txt: scripts/check_abstract.tcl flow/settings.tcl $(CONSTRAINTS) \
+  $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
+	@mkdir -p $(@D) $(LOGS)
+	@ABSTRACT_VIEW=$* ABSTRACT_SIDE=block $(VIEW_READER) scripts/check_abstract.tcl > $(LOGS)/check_abstract_$*_block.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/check_abstract_$*_block.log; echo "block timing of $* failed, see $(LOGS)/check_abstract_$*_block.log"; exit 1; }
+
+# the block as a macro from the abstract and each Liberty view, under the hand-off constraints
+$(HANDOFF_WORK)/abstract_check.txt: scripts/check_abstract.tcl $(ABSTRACT_BLOCK) $(HANDOFF_DIR)/$(DESIGN).lef \
+  $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SDCS)
+	@mkdir -p $(ABSTRACT_DIR) $(LOGS)
+	@rm -f $@ $@.new; status=0; for view in $(HANDOFF_SDC_VIEWS); do \
+	  ABSTRACT_VIEW=$$view $(VIEW_READER) scripts/check_abstract.tcl > $(LOGS)/check_abstract_$$view.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(LOGS)/check_abstract_$$view.log >> $@.new || { echo "FAIL $$view: no result, see $(LOGS)/check_abstract_$$view.log" >> $@.new; status=1; }; \
+	done; cat $@.new; \
+	{ head -n 1 $(ABSTRACT_DIR)/func_SS_summary.csv; for view in $(HANDOFF_SDC_VIEWS); do tail -n +2 $(ABSTRACT_DIR)/$${view}_summary.csv; done; } \
+	  > $(HANDOFF_WORK)/abstract_summary.csv; \
+	if [ $$status = 0 ]; then mv $@.new $@; else echo "abstract checks failed, see $(LOGS)/check_abstract_*.log"; exit 1; fi
+
+# the abstract check must fail on a fast view written with the slow cells loaded as well, and on a slow
+# view written with the router's timer left to time a gate's inputs on one net as switching together.
+# That timer takes a cell's delays from the library read last, so the slow cells are read after the fast.
+ABSTRACT_SELFTEST := $(HANDOFF_WORK)/selftest/abstract
+SLOW_CELLS_VIEW := HANDOFF_VIEW=FF VIEW_CORNERS='FF SS' HANDOFF_DIR=$(ABSTRACT_SELFTEST)/slow VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc VIEW_HOOK=$(VIEW_HOOK)
+TOGETHER_VIEW := HANDOFF_VIEW=SS HANDOFF_DIR=$(ABSTRACT_SELFTEST)/together VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc VIEW_HOOK=
+handoff-abstract-selftest: $(ABSTRACT_DIR)/func_FF_block.txt $(ABSTRACT_DIR)/func_SS_block.txt $(HANDOFF_DIR)/func_FF.sdc \
+  $(HANDOFF_DIR)/func_SS.sdc $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_SCRIPTS) $(VIEW_HOOK)
+	@mkdir -p $(ABSTRACT_SELFTEST)/slow $(ABSTRACT_SELFTEST)/together $(LOGS)
+	$(call run_stage,handoff_selftest_slow,$(SLOW_CELLS_VIEW) $(HANDOFF_RUN),handoff.tcl)
+	$(call run_stage,handoff_selftest_together,$(TOGETHER_VIEW) $(HANDOFF_RUN),handoff.tcl)
+	@status=0; for case in slow:FF together:SS; do \
+	  name=$${case%:*}; corner=$${case#*:}; log=$(LOGS)/check_abstract_selftest_$$name.log; \
+	  if ABSTRACT_VIEW=func_$$corner ABSTRACT_LIB=$(ABSTRACT_SELFTEST)/$$name/$(DESIGN)_$$corner.lib ABSTRACT_WORK=$(ABSTRACT_SELFTEST)/$$name \
+	    ABSTRACT_BLOCK=$(ABSTRACT_DIR)/func_$${corner}_block.txt $(VIEW_READER) scripts/check_abstract.tcl > $$log 2>&1; then \
+	    echo "selftest: the abstract check passed the $$name view"; status=1; continue; fi; \
+	  echo "$$name view at $$corner:"; grep '^FAIL' $$log | cut -c 1-200; \
+	  grep -q "^FAIL func_$$corner" $$log || { echo "selftest: the $$name view gave no failing figure"; status=1; }; \
+	done; if [ $$status = 0 ]; then echo "selftest: the abstract check failed on both wrongly written views, as it must"; fi; exit $$status
 
 # every view read back by the open tools, the fast corner against the slow one
 $(HANDOFF_WORK)/check.txt: scripts/check_views.tcl $(HANDOFF_VIEWS)

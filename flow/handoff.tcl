@@ -166,7 +166,12 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
   # timing model of one mode and corner, with only that corner's cells loaded
   set name [expr {$mode eq "" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
   read_db $final_dir/$design.odb
-  foreach lib [concat [cell_libs $corner] $macro_libs] {
+  foreach loaded [env_or VIEW_CORNERS $corner] {
+    foreach lib [cell_libs $loaded] {
+      read_liberty $lib
+    }
+  }
+  foreach lib $macro_libs {
     read_liberty $lib
   }
   set ::clock_tree_built 1
