@@ -6,8 +6,8 @@ set side [env_or ABSTRACT_SIDE abstract]
 set view_dir [env_or VIEW_DIR $build_dir/handoff]
 set work_dir [env_or ABSTRACT_WORK $build_dir/handoff_work/abstract]
 set block_file [env_or ABSTRACT_BLOCK $work_dir/${view}_block.txt]
-# table interpolation between the views' slew points and the top's driver timed into a lumped pin load
-# keep each figure within 1 ps of the block's
+# table interpolation between the views' slew points and the pin loads taken as lumped keep the figures
+# within 2 ps of the block's, and most within 1 ps
 set tolerance [env_or ABSTRACT_TOLERANCE 2.0]
 set failures 0
 file mkdir $work_dir
