@@ -79,7 +79,7 @@ the early sign-off on the placed DEF with the spare cells. It ends with a line `
 | `make spares` | spare cells for metal-only ECOs over the lanes, crossbar, drain and ring node (doc/spec.rst, Spare cells) |
 | `make final` | clock tree, routing, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
 | `make clocks` | insertion, skew and schedule report of every clock at SS, TT and FF in each mode |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner and the schedule, each read back |
+| `make handoff` | GDS, LEF, Liberty and plain SDC of both modes at SS, TT and FF, netlist, SPEF, the skew schedule and the spare cells, each read back, and the abstract timed against the routed block |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 | `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
