@@ -10,18 +10,20 @@ VIEW_READER := $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_shift_$(corner).lib)
 HANDOFF_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS := $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_DIR)/$(view).sdc)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).lef \
-  $(HANDOFF_LIBS) $(HANDOFF_DIR)/skew_schedule.csv
-VIEW_SDC := $(HANDOFF_WORK)/func_views.sdc
+  $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/skew_schedule.csv $(HANDOFF_DIR)/skew_schedule_summary.csv \
+  $(HANDOFF_DIR)/spare_cells.csv
+VIEW_SDCS := $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_WORK)/shift_views.sdc
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff.tcl
 SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc
 SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(view)_project.txt)
 
-.PHONY: handoff handoff-selftest handoff-sdc-selftest spares-list
+.PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-schedule-selftest handoff-abstract-selftest spares-list
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt $(HANDOFF_WORK)/abstract_check.txt
 
 # layout, netlist and parasitics of the routed run
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -36,25 +38,96 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: flow/settings.tcl flow/handoff_sdc.tcl $(
 	$(call run_stage,handoff_sdc_$*,HANDOFF_SDC=$* $(VIEW_READER),handoff_sdc.tcl)
 
 # the timing views come from constraints without the port driver, which would count into every arc
-$(VIEW_SDC): $(SDC_FILE)
+$(HANDOFF_WORK)/func_views.sdc: $(SDC_FILE)
+$(HANDOFF_WORK)/shift_views.sdc: $(SHIFT_SDC_FILE)
+$(VIEW_SDCS):
 	@mkdir -p $(@D)
-	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed -e '/^[[:space:]]*set_driving_cell/d' $(filter %.sdc,$^) > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def
 	$(call run_stage,handoff_lef,HANDOFF_VIEW=abstract $(HANDOFF_RUN),handoff.tcl)
 
-# one session a corner, since with several loaded the fast view gets the slow delays
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(FINAL_DIR)/$(DESIGN).def $(VIEW_SDC)
-	$(call run_stage,handoff_$*,HANDOFF_VIEW=$* VIEW_SDC=$(VIEW_SDC) $(HANDOFF_RUN),handoff.tcl)
+# one session a mode and corner, since with several corners loaded the fast view gets the slow delays
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRIPTS) $(VIEW_HOOK) $(FINAL_DIR)/$(DESIGN).def \
+  $(HANDOFF_WORK)/func_views.sdc
+	$(call run_stage,handoff_$*,HANDOFF_VIEW=$* VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc VIEW_HOOK=$(VIEW_HOOK) $(HANDOFF_RUN),handoff.tcl)
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(HANDOFF_SCRIPTS) $(VIEW_HOOK) $(FINAL_DIR)/$(DESIGN).def \
+  $(HANDOFF_WORK)/shift_views.sdc
+	$(call run_stage,handoff_shift_$*,HANDOFF_VIEW=shift_$* VIEW_SDC=$(HANDOFF_WORK)/shift_views.sdc VIEW_HOOK=$(VIEW_HOOK) $(HANDOFF_RUN),handoff.tcl)
 
-$(HANDOFF_DIR)/skew_schedule.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(BUILD_DIR)/reports/eco_clocks.txt
+# arrivals of the scheduled pins, one session a corner, then the schedule against its plan
+SCHEDULE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/schedule_$(corner).csv)
+$(SCHEDULE_ARRIVALS): $(HANDOFF_WORK)/schedule_%.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(SDC_FILE) $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(@D)
+	$(call run_stage,handoff_schedule_$*,HANDOFF_VIEW=schedule_$* $(HANDOFF_RUN),handoff.tcl)
+
+$(HANDOFF_DIR)/skew_schedule.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(SCHEDULE_ARRIVALS)
 	$(call run_stage,handoff_schedule,HANDOFF_VIEW=schedule $(HANDOFF_RUN),handoff.tcl)
+	@grep -E '^(PASS|FAIL)' $(LOGS)/handoff_schedule.log
+$(HANDOFF_DIR)/skew_schedule_summary.csv: $(HANDOFF_DIR)/skew_schedule.csv ;
+
+# the schedule check must fail on FF arrivals with one read clock pin 20 ps late
+SCHEDULE_SELFTEST := $(HANDOFF_WORK)/selftest/schedule
+handoff-schedule-selftest: $(SCHEDULE_ARRIVALS)
+	@mkdir -p $(SCHEDULE_SELFTEST) $(LOGS)
+	cp $(HANDOFF_WORK)/schedule_SS.csv $(HANDOFF_WORK)/schedule_TT.csv $(SCHEDULE_SELFTEST)/
+	awk -F, -v OFS=, '!done && $$1 == "bank_read" { $$3 = sprintf("%.1f", $$3 + 20); done = 1 } { print }' \
+	  $(HANDOFF_WORK)/schedule_FF.csv > $(SCHEDULE_SELFTEST)/schedule_FF.csv
+	@if cmp -s $(HANDOFF_WORK)/schedule_FF.csv $(SCHEDULE_SELFTEST)/schedule_FF.csv; then echo "selftest: no arrival was moved"; exit 1; fi
+	@if HANDOFF_VIEW=schedule SCHEDULE_WORK=$(SCHEDULE_SELFTEST) HANDOFF_DIR=$(SCHEDULE_SELFTEST) $(HANDOFF_RUN) flow/handoff.tcl \
+	  > $(LOGS)/handoff_schedule_selftest.log 2>&1; then echo "selftest: the schedule check passed a pin 20 ps late"; exit 1; fi
+	@grep '^FAIL' $(LOGS)/handoff_schedule_selftest.log
+	@grep -q '^FAIL bank_read FF' $(LOGS)/handoff_schedule_selftest.log || { echo "selftest: the late pin was not reported"; exit 1; }
+	@if [ -e $(SCHEDULE_SELFTEST)/skew_schedule.csv ]; then echo "selftest: a failing schedule was written as the hand-off file"; exit 1; fi
+	@echo "selftest: the schedule check failed on a read clock pin 20 ps late, as it must"
 
 # spare cells of the routed block, for metal-only ECOs
 spares-list: $(HANDOFF_DIR)/spare_cells.csv
 $(HANDOFF_DIR)/spare_cells.csv: flow/settings.tcl flow/spare_list.tcl $(FINAL_DIR)/$(DESIGN).def
 	$(call run_stage,spare_list,$(HANDOFF_RUN),spare_list.tcl)
+
+# the block's own boundary timing at each mode and corner, flat on the routed netlist, against which the
+# abstract is read
+ABSTRACT_DIR := $(HANDOFF_WORK)/abstract
+ABSTRACT_BLOCK := $(foreach view,$(HANDOFF_SDC_VIEWS),$(ABSTRACT_DIR)/$(view)_block.txt)
+$(ABSTRACT_BLOCK): $(ABSTRACT_DIR)/%_block.txt: scripts/check_abstract.tcl flow/settings.tcl $(CONSTRAINTS) \
+  $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
+	@mkdir -p $(@D) $(LOGS)
+	@ABSTRACT_VIEW=$* ABSTRACT_SIDE=block $(VIEW_READER) scripts/check_abstract.tcl > $(LOGS)/check_abstract_$*_block.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/check_abstract_$*_block.log; echo "block timing of $* failed, see $(LOGS)/check_abstract_$*_block.log"; exit 1; }
+
+# the block as a macro from the abstract and each Liberty view, under the hand-off constraints
+$(HANDOFF_WORK)/abstract_check.txt: scripts/check_abstract.tcl $(ABSTRACT_BLOCK) $(HANDOFF_DIR)/$(DESIGN).lef \
+  $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SDCS)
+	@mkdir -p $(ABSTRACT_DIR) $(LOGS)
+	@rm -f $@ $@.new; status=0; for view in $(HANDOFF_SDC_VIEWS); do \
+	  ABSTRACT_VIEW=$$view $(VIEW_READER) scripts/check_abstract.tcl > $(LOGS)/check_abstract_$$view.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(LOGS)/check_abstract_$$view.log >> $@.new || { echo "FAIL $$view: no result, see $(LOGS)/check_abstract_$$view.log" >> $@.new; status=1; }; \
+	done; cat $@.new; \
+	{ head -n 1 $(ABSTRACT_DIR)/func_SS_summary.csv; for view in $(HANDOFF_SDC_VIEWS); do tail -n +2 $(ABSTRACT_DIR)/$${view}_summary.csv; done; } \
+	  > $(HANDOFF_WORK)/abstract_summary.csv; \
+	if [ $$status = 0 ]; then mv $@.new $@; else echo "abstract checks failed, see $(LOGS)/check_abstract_*.log"; exit 1; fi
+
+# the abstract check must fail on a fast view written with the slow cells loaded as well, and on a slow
+# view written with the router's timer left to time a gate's inputs on one net as switching together.
+# That timer takes a cell's delays from the library read last, so the slow cells are read after the fast.
+ABSTRACT_SELFTEST := $(HANDOFF_WORK)/selftest/abstract
+SLOW_CELLS_VIEW := HANDOFF_VIEW=FF VIEW_CORNERS='FF SS' HANDOFF_DIR=$(ABSTRACT_SELFTEST)/slow VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc VIEW_HOOK=$(VIEW_HOOK)
+TOGETHER_VIEW := HANDOFF_VIEW=SS HANDOFF_DIR=$(ABSTRACT_SELFTEST)/together VIEW_SDC=$(HANDOFF_WORK)/func_views.sdc VIEW_HOOK=
+handoff-abstract-selftest: $(ABSTRACT_DIR)/func_FF_block.txt $(ABSTRACT_DIR)/func_SS_block.txt $(HANDOFF_DIR)/func_FF.sdc \
+  $(HANDOFF_DIR)/func_SS.sdc $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_SCRIPTS) $(VIEW_HOOK)
+	@mkdir -p $(ABSTRACT_SELFTEST)/slow $(ABSTRACT_SELFTEST)/together $(LOGS)
+	$(call run_stage,handoff_selftest_slow,$(SLOW_CELLS_VIEW) $(HANDOFF_RUN),handoff.tcl)
+	$(call run_stage,handoff_selftest_together,$(TOGETHER_VIEW) $(HANDOFF_RUN),handoff.tcl)
+	@status=0; for case in slow:FF together:SS; do \
+	  name=$${case%:*}; corner=$${case#*:}; log=$(LOGS)/check_abstract_selftest_$$name.log; \
+	  if ABSTRACT_VIEW=func_$$corner ABSTRACT_LIB=$(ABSTRACT_SELFTEST)/$$name/$(DESIGN)_$$corner.lib ABSTRACT_WORK=$(ABSTRACT_SELFTEST)/$$name \
+	    ABSTRACT_BLOCK=$(ABSTRACT_DIR)/func_$${corner}_block.txt $(VIEW_READER) scripts/check_abstract.tcl > $$log 2>&1; then \
+	    echo "selftest: the abstract check passed the $$name view"; status=1; continue; fi; \
+	  echo "$$name view at $$corner:"; grep '^FAIL' $$log | cut -c 1-200; \
+	  grep -q "^FAIL func_$$corner" $$log || { echo "selftest: the $$name view gave no failing figure"; status=1; }; \
+	done; if [ $$status = 0 ]; then echo "selftest: the abstract check failed on both wrongly written views, as it must"; fi; exit $$status
 
 # every view read back by the open tools, the fast corner against the slow one
 $(HANDOFF_WORK)/check.txt: scripts/check_views.tcl $(HANDOFF_VIEWS)
