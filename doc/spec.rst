@@ -306,16 +306,16 @@ cells, all LVT, because a fix lands on 1 GHz paths and a metal change cannot alt
 ======== ==================== ========= ====== =================================================
 Kind     Cell                 Per group Total  Use
 ======== ==================== ========= ====== =================================================
-nand2    NAND2x1_ASAP7_75t_L  8         128    product terms
-nor2     NOR2x1_ASAP7_75t_L   8         128    product terms
-aoi22    AOI22x1_ASAP7_75t_L  4         64     two-level terms
-oai22    OAI22x1_ASAP7_75t_L  4         64     two-level terms
-xor2     XOR2x2_ASAP7_75t_L   4         64     compare and parity bits
-ao22     AO22x1_ASAP7_75t_L   4         64     2:1 multiplexer, with a spare inverter on the select
-inv      INVx2_ASAP7_75t_L    8         128    inversion, multiplexer select
-buf      BUFx4_ASAP7_75t_L    4         64     drive for a long ECO wire
-sdfh     SDFHx1_ASAP7_75t_L   8         128    register stages and flags
-tielo    TIELOx1_ASAP7_75t_L  6         96     ties, one for each 24 inputs of the group
+nand2    NAND2x1_ASAP7_75t_L  8         120    product terms
+nor2     NOR2x1_ASAP7_75t_L   8         120    product terms
+aoi22    AOI22x1_ASAP7_75t_L  4         60     two-level terms
+oai22    OAI22x1_ASAP7_75t_L  4         60     two-level terms
+xor2     XOR2x2_ASAP7_75t_L   4         60     compare and parity bits
+ao22     AO22x1_ASAP7_75t_L   4         60     2:1 multiplexer, with a spare inverter on the select
+inv      INVx2_ASAP7_75t_L    8         120    inversion, multiplexer select
+buf      BUFx4_ASAP7_75t_L    4         60     drive for a long ECO wire
+sdfh     SDFHx1_ASAP7_75t_L   8         120    register stages and flags
+tielo    TIELOx1_ASAP7_75t_L  6         90     ties, one for each 24 inputs of the group
 ======== ==================== ========= ====== =================================================
 
 A group is sized for two fixes of a few product terms each (a changed grant, hold or retire condition),
@@ -336,21 +336,21 @@ and across the rows from each register to the nearest group of its unit.
 ====== ================= ========= ============= ====== =============== ==========
 Region Unit              Registers Region (um2)  Groups Median distance 90% within
 ====== ================= ========= ============= ====== =============== ==========
-lane0  g_lane[0].u_lane  2,492     5,700         4      13.8 um         25.9 um
-lane1  g_lane[1].u_lane  2,478     6,100         4      14.0 um         30.0 um
-xbar   u_xbar            549       2,300         2      27.8 um         38.8 um
-drain  u_drain           2,412     6,600         5      17.4 um         35.2 um
-ring   u_ring            161       700           1      14.3 um         24.1 um
+lane0  g_lane[0].u_lane  2,493     6,300         4      17.6 um         30.7 um
+lane1  g_lane[1].u_lane  2,478     6,400         4      16.2 um         30.7 um
+xbar   u_xbar            549       2,300         2      19.1 um         30.0 um
+drain  u_drain           2,412     6,200         4      20.6 um         38.6 um
+ring   u_ring            161       400           1      6.6 um          10.3 um
 ====== ================= ========= ============= ====== =============== ==========
 
 A 40 um ECO wire adds about 7 fF, the load of seven x1 gate inputs. The FIFO, the unpacker, the
 configuration registers and the banks have no group of their own, and a fix there takes the nearest
 group of a lane, the crossbar or the drain, over a longer wire.
 
-The 16 groups hold 832 spare cells and 96 tie cells, 124.6 um2 in all. That is 1.39% of the placed
-standard-cell area (8,966 um2) and 1.27% of the routed block's (9,810 um2), near the low end of the 1
-to 3% commonly kept for spares, because placement then fills 63.4% of the core against the floorplan's
-cap of 70%, and the clock tree, hold repair and routing add three more points.
+The 15 groups hold 780 spare cells and 90 tie cells, 116.8 um2 in all. That is 1.30% of the placed
+standard-cell area (8,956 um2) and 1.19% of the routed block's (9,812 um2), near the low end of the 1
+to 3% commonly kept for spares, because placement then fills 62.7% of the core against the floorplan's
+cap of 70%, and the clock tree, hold repair and routing add four more points.
 
 Ties, names and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,11 +377,12 @@ Sign-off
 
 The sign-off checks that spares can disturb (placement, structure, size, equivalence, RTL match,
 constraints, electrical rules, slack, clocks, routing, grid and IR drop) pass on the layout with its
-spares, and every kind of spare is kept. The equivalence, RTL and clock checks count 13,497 registers
-and 13,507 clock pins, the design's own, so they leave the 128 spare flip-flops out as logic that
+spares, and every kind of spare is kept. The equivalence, RTL and clock checks count the design's own
+registers and clock pins, so they leave the spare flip-flops out as logic that
 reaches no output. The configuration's allow list covers latches, loops, constant outputs, unread
 inputs, undriven nets and fighting drivers, none of which the spares show, so it names no spare. The
-figures of this section come from the spares stage report and from run 5 of the runs table.
+figures of this section come from the spares stage report (build/bia_slice/reports/spares.txt) of the
+re-closed layout, run 6 of the runs table.
 
 Clock structure and skew schedule
 ---------------------------------
@@ -461,14 +462,16 @@ because the macro views draw their clock energy on every edge and sign-off adds 
 figures on top of the views. The second part is therefore counted twice against the requirements'
 intent, which errs on the safe side for IR drop. In steady traffic each bank's read and write ports are
 busy in about 97% of the cycles, and each table in about 30% (6% over the whole run). Each macro port's
-clock is gated by the port's enable in its wrapper (sram_2p_128x64 gates rclk by the read enable and wclk
-by the write enable, sram_sp_256x64 gates clk by the enable), with an ICG behind clk_gate whose test
-enable is tied low. The gate that drives a macro clock pin is an ICGx4 in SLVT, since an ICGx1 would
-drive the pin's 25 fF with over 300 ps of slew at SS. Unlike the other clock gates, these enables do not
-include the reset, because the macros have none and the bank clear runs through the write enable. The
-macros are not part of the scan chains, so in mode shift their clocks run only in cycles where the
-shifted enables happen to be set, and their contents are not kept across a scan test. The gates save
-little in steady traffic (about 5 mW, mostly the tables), and about 40 mW whenever the slice is idle.
+clock is gated by the port's enable in its wrapper (sram_2p_128x64 gates rclk by the read enable and
+wclk by the write enable, sram_sp_256x64 gates clk by the enable), with an ICG behind clk_gate whose
+test enable is tied low. The gate that drives a macro clock pin is an ICGx4 in SLVT, since an ICGx1
+would drive the pin's 25 fF with over 300 ps of slew at SS. Unlike the other clock gates, these enables
+do not include the reset, because the macros have none and the bank clear runs through the write enable.
+The macros are not part of the scan chains, so in mode shift their clocks run only in cycles where the
+shifted enables happen to be set, and their contents are not kept across a scan test. In steady traffic
+the re-closed layout draws 87.2 mW (sign-off run SO-3), 4.2 mW less than the first layout. At 30% duty
+the table gates account for about 3.8 mW of it, by the views' energy an edge. While the slice is idle
+the gates stop every macro clock pin.
 
 The limit is 3% per rail, 21 mV at 0.7 V, counted from the bump pads. The slice takes the whole limit,
 because the bumps land on its own M9, and the chip's drop up to the bumps is the chip's own. The bumps are
@@ -502,6 +505,11 @@ offset. M7 straps were doubled, and each macro has M6 straps of its own over its
 of the first full pass, at the worst of four offsets (20 um by 20 um), these took the drop from 3.76% to
 2.16% (grid trials in the runs records). M7 keeps about 67% of its tracks for signals and M6 about 65%
 over the macros, since a signal wire keeps 0.072 um from a wide strap.
+
+On the re-closed layout the offset study (runs records, IR drop at every bump offset) found the worst
+offset at 50 um in x by 33.1 um in y, where VSS drops 2.91% (20.4 mV) at the south-east bank. The worst
+offsets lie just short of the points where a bump row or column outside the die starts to feed the
+straps along the block's edges.
 
 Vt plan
 -------

@@ -166,9 +166,9 @@ would show a lost update. M4 (LANES = 1) is not run, since LANES stays at its pl
 Sign-off's function checks
 --------------------------
 
-In the whole sign-off run at commit b2f9788 (runs/signoff_excerpt.txt) the twelve runs passed on the
-RTL and, from three random starts and from all ones, on the synthesized and the final netlists
-(24 gate simulations). Coverage reached 99.4% of lines and 98.1% of branches. Of the mutants, 30 of 30
+In the whole sign-off run SO-3 at commit 5b635b1 (runs/signoff_excerpt.txt) the twelve runs passed on
+the RTL and, from three random starts and from all ones, on the synthesized and the final netlists
+(24 gate simulations). Coverage reached 99.4% of lines and 98.3% of branches. Of the mutants, 30 of 30
 over all modules and 19 of 20 in control logic were caught. The survivor is the clear term of the drain's fill flags
 (``start && column_next[0] == buffer[0]`` stuck at 0 in the reset of u_drain.filled). Twenty more runs of the random and word_distance tests did not
 catch it. It may be equivalent, if the drain always fills a half-beat's two words in order, but that

@@ -73,4 +73,55 @@ macros' pin access and the over-macro M5 tracks unchanged, for 0.08 points more 
 Offset study on the re-closed layout
 ------------------------------------
 
-OFFSET_STUDY_TABLE
+Layout of run 6 (commit cd80105), steady traffic, ``make ir-study`` with the offsets of ``flow/ir.mk``
+at commit 5b635b1: 51 runs of the ir check, six at a time on two threads each, about 11 minutes a run.
+The 10 um grid covers the 80 um by 40 um of distinct offsets (a shift of 40 um swaps the nets, and both
+rails are judged in every run). The table gives the worse rail, DY down and DX across, in %.
+
+====== ===== ===== ===== ===== ===== ===== ===== =====
+DY, DX 0     10    20    30    40    50    60    70
+====== ===== ===== ===== ===== ===== ===== ===== =====
+0      1.15  1.61  1.58  1.26  1.14  1.67  1.49  1.24 
+10     1.73  1.46  2.46  1.99  1.58  2.74  2.30  1.90 
+20     1.58  1.31  2.16  1.74  1.44  2.56  2.10  1.74 
+30     1.80  1.51  2.52  2.04  1.65  2.79  2.34  1.96 
+====== ===== ===== ===== ===== ===== ===== ===== =====
+
+The drop is worst where the south-east bank (bank 7) is furthest from a bump of its rail, with VSS at
+DX = 50 um: there the nearest VSS bump column east of the banks sits off the die, and its pad covers no
+VSS strap. Around that point the study went on at 5 um, and then at the offsets just short of the
+points where a bump row or column starts to feed the straps along the block's edges: a feed point lies
+2 um apart along a strap, so a bump row 8 um or less outside the die feeds the edge straps from
+DY = 33.135 um (south edge) and up to DY = 6.763 um (north edge), and a VSS column reaches the east
+VSS strap up to DX = 47.33 um (10.33 um for VDD).
+
+============ ======= =======
+Offset um    VDD     VSS
+============ ======= =======
+10.4, 6.8    2.73%   1.51%
+10.4, 33.1   2.79%   1.49%
+45, 25       1.41%   1.36%
+45, 30       1.52%   1.50%
+45, 35       1.09%   1.00%
+47.4, 6.8    1.50%   2.80%
+47.4, 10     1.46%   2.72%
+47.4, 30     1.52%   2.77%
+47.4, 33.1   1.66%   2.89%
+48.5, 33.1   1.70%   2.89%
+50, 6.8      1.56%   2.82%
+50, 25       1.43%   2.59%
+50, 33.1     1.70%   2.91%
+50, 35       1.12%   1.81%
+51.5, 33.1   1.60%   2.81%
+53, 33.1     1.60%   2.81%
+55, 25       1.40%   2.36%
+55, 30       1.51%   2.55%
+55, 35       1.61%   1.62%
+============ ======= =======
+
+The worst offset found is 50 um by 33.1 um, 2.91% (20.4 mV) on VSS at the supply node of bank 7, with
+0.09 points of margin to the limit. ``make bumps`` wrote its feed points into
+``signoff/bia_slice.bumps.toml``, which the whole sign-off run reads. The worst VDD offset,
+10.4 um by 33.1 um, read 2.79%. Offsets between the samples were not run. The drop moves by up to one point
+over 5 um where a bump row starts or stops feeding, so the samples were put just short of every such
+point that the geometry gives.

@@ -18,6 +18,8 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 4   clock_eco.rst             sign-off     +22.0  0     +9.3   0        0         9671   59,055  b2f9788
 5   spares.rst                eco          +13.8  0     +8.3   0        0         9810   60,098  3b91eaf
 5   spares.rst                sign-off     +18.5  0     +10.3  0        0         9810   60,098  3b91eaf
+6   reclose.rst               eco          +11.2  0     +5.2   0        0         9812   60,008  cd80105
+6   reclose.rst               sign-off     +23.4  0     +6.0   0        0         9812   60,008  5b635b1
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -25,7 +27,12 @@ checks passed, while the project's clock schedule check still failed. The whole 
 b2f9788, SO-2) ended SIGNOFF PASS with 28 checks passed and every project check passing;
 runs/signoff.csv holds its figures and runs/signoff_excerpt.txt its summary lines.
 Row 5 adds the spare cells. Its sign-off row is a run of the twelve checks that spares can
-disturb (SIGNOFF PARTIAL, all passed), not a whole run.
+disturb (SIGNOFF PARTIAL, all passed), not a whole run. Row 6 is the re-closed layout: the macro port
+clock gates, the wider grid and the spare cells, from synthesis on. Its whole sign-off run SO-3 (commit
+5b635b1, with the feed points of the worst bump offset of runs/ir_alignment.rst) ended SIGNOFF PASS with
+28 checks passed, and every project check passed on the same layout; runs/signoff.csv now holds its
+figures and runs/signoff_excerpt.txt its summary lines. runs/ir_alignment.rst records the IR drop at every
+bump offset: the first-pass study, the power split, the grid trials and the offset study of row 6.
 
 ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about four minutes to a final
 DEF byte-identical with that of row 4, passed every project check (clocks, shares, floorplan, scan shift,

@@ -1,64 +1,70 @@
 # Dunlin-BIA slice
 
 bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor: 32
-beamlets, two warp lanes, ten SRAM macros and about 59,000 placed cells in ASAP7 at a 1.0 GHz core clock.
+beamlets, two warp lanes, ten SRAM macros and about 60,000 placed cells in ASAP7 at a 1.0 GHz core clock.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
-and sign-off configuration in this repository take it from SystemVerilog to GDS.
+and sign-off configuration in this repository take it from SystemVerilog to GDS and to the views that
+chip integration takes.
 
 ![Routed layout: tables at the west, banks north and south in pin-to-pin pairs](doc/images/layout.png)
 
-## Targets and results
+## Release 1.0
 
-The block is signed off: the whole sign-off run SO-2 at commit b2f9788, on the layout that `make final`
-builds at that commit (run 4 in runs/runs.rst), ended SIGNOFF PASS with 28 checks passed, and every
-check of the project's own passed on the same layout (`make own-checks`). runs/signoff.csv holds that
-run's figures and runs/signoff_excerpt.txt its summary lines. `make signoff` from a clean clone
-rebuilt the same final DEF byte for byte and passed again in 21 minutes (runs/runs.rst).
+Release 1.0 is the layout that `make final` builds at commit cd80105 and every later commit of this
+release, whose flow inputs are the same. Its figures come from the whole sign-off run SO-3 at commit
+5b635b1 (runs/signoff_excerpt.txt, runs/signoff.csv) and from the project's own checks on the same
+layout (run 6 in runs/runs.rst). The release run from a clean clone is recorded in runs/release.rst, and
+doc/release.rst lists what the release holds and its known limitations.
+
+## Targets and results
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sustained workload | at least 1.6 pixels a cycle | 1.777 | bench workload, SO-2 | met |
-| Setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +22.0 ps | SO-2 slack | met |
-| Hold, SS and FF 0.77 V 0 C, both modes | slack at least 0 | +9.3 ps (func, FF) | SO-2 slack | met |
-| Insertion delay, every sink of every clock | at most 350 ps | 271.3 ps (clk_scan, SS) | make clocks, run 4 | met |
-| Skew among unscheduled sinks | at most 80 ps | 28.8 ps (clk_core, SS) | make clocks, run 4 | met |
-| Scheduled sinks against plan | within 15 ps | 9.3 ps (bank_write, SS) | make clocks, run 4 | met |
-| Hold buffers | under 8% of cell area | 5.40% | check-shares, run 4 | met |
-| SLVT share of cells | at most 32% | 7.9% | check-shares, run 4 | met |
-| Static IR drop per rail | at most 3% | 2.18% (VDD, 15.3 mV at 83.7 mW) | SO-2 ir, bumps as doc/integration.rst states | met |
-| Outline | 1.4:1 from 53% starting utilization | 173.664 x 124.032 um (1.400) | check-shares | met |
-| Cells | about 50,000 placed | 59,055 placed, 48,861 synthesized | SO-2 placement, size | at LANES = 2 |
+| Sustained workload | at least 1.6 pixels a cycle | 1.777 | bench workload, SO-3 | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +23.4 ps | SO-3 slack | met |
+| Hold, SS, TT and FF, both modes | slack at least 0 | +6.0 ps (shift, FF) | SO-3 slack | met |
+| Insertion delay, every sink of every clock | at most 350 ps | 274.6 ps (clk_scan, SS) | make clocks, run 6 | met |
+| Skew among unscheduled sinks | at most 80 ps | 31.7 ps (SS) | make clocks, run 6 | met |
+| Scheduled sinks against plan | within 15 ps | 13.5 ps (bank_loop, shift, SS) | make clocks, run 6 | met |
+| Hold buffers | under 8% of cell area | 5.44% | check-shares, run 6 | met |
+| SLVT share of cells | at most 32% | 8.7% | check-shares, run 6 | met |
+| Static IR drop per rail, every bump offset | at most 3% | 2.91% (VSS, 20.4 mV, worst of 51 offsets) | SO-3 ir; runs/ir_alignment.rst | met |
+| Outline | 1.4:1, at most 21,540 um2 | 173.664 x 124.032 um (1.400, 21,540 um2) | SO-3 placement, goals | met |
+| Cells | about 50,000 placed | 60,008 placed, 48,680 synthesized | SO-3 placement, size | at LANES = 2 |
+
+Power in steady traffic is 87.2 mW at TT (SO-3 power), 71.3 mW of it in the macros, whose views are
+estimates (doc/integration.rst, Power).
 
 ## What is closed and what is open
 
-The RTL is frozen at commit ad3b3fb, its last change; later RTL changes need a reason from a report, a
-review or a failing test. The outline that 53% starting utilization of that netlist gives at 1.4:1 is a
-die of 173.664 x 124.032 um (21,540 um2), with a core of 169.344 x 119.610 um.
+Closed by SO-3 (SIGNOFF PASS, 28 checks): lock, design, bench (12 runs), coverage (99.4% of lines, 98.3%
+of branches), mutants (30 of 30, and 19 of 20 in control logic), gate simulation of the synthesized and
+final netlists, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing (no
+violation), power, IR drop at the worst bump offset, DRC, LVS, corners, parasitics, slack in both modes
+at SS, TT and FF, clocks, electrical rules, constraints, exceptions and goals. Closed by the project's
+own checks (`make own-checks`, run 6): insertion delay, skew and the schedule of every clock at SS, TT
+and FF in both modes, the hold-buffer and SLVT shares, the outline ratio, the floorplan and scan
+targets, the scan shift through all 16 chains, the four-state check, and the hand-off views with their
+stand-alone constraints and the abstract against the block. signoff/pending is empty and absent.
 
-Closed by SO-2: lock, design, bench (12 runs), coverage (99.4% of lines, 98.1% of branches), mutants
-(30 of 30, and 19 of 20 in control logic), gate simulation of the synthesized and final netlists, size,
-equivalence, RTL match, structure, crossings, placement, macros, grid, routing (no violation), power,
-IR drop, DRC, LVS, corners, parasitics, slack in both modes at SS, TT and FF, clocks, electrical rules,
-constraints, exceptions and goals. Closed by the project's own checks: insertion delay, skew and the
-schedule at SS, TT and FF, hold-buffer and SLVT shares, the outline ratio, the floorplan and scan
-targets, the scan shift through all 16 chains, the four-state check and the hand-off views.
-signoff/pending is therefore empty and absent.
+Changes since the first signed-off layout (SO-2): the IR limit now holds at every offset of the bump grid,
+not only at an aligned one, through a wider M7 to M9 grid and M6 straps over the macros; each macro
+port's clock is gated by its enable; power is taken from the steady traffic; the layout carries 870
+spare cells (780 spares and 90 ties) for metal-only ECOs; the hand-off constraints are plain SDC; and
+the reference model and the bench's scoreboard are compared in CI. The reviews of these changes are rows
+P1 to P6 and G1 to G6 of doc/design_review.rst.
 
-The schedule needed an ECO: the routed clock tree's mean came 11 ps below the trial tree's estimate
-from which the plan was taken, so nine bank clock pins got one buffer each on the routed database
-(runs/clock_eco.rst). The IR figure holds only with the bump grid aligned to the block's edges as the
-integration notes state; shifted by half a pitch it read 3.66%.
-
-The layout now carries 928 spare cells for metal-only ECOs, 1.3% of the routed cell area (doc/spec.rst,
-Spare cells). The twelve sign-off checks that they can disturb passed on it, with setup at +18.5 ps, hold
-at +10.3 ps and 2.18% of IR drop (runs/spares.rst, run 5). The table above still gives the figures of
-SO-2, on the layout without spares.
-
-Still open, as weaknesses rather than misses: one surviving mutant in the drain's fill flags
-(doc/verification.rst); power and IR rest on typical-only macro views and are estimates;
-sign-off's DRC ran on 47 of 234 windows, as it does by default.
+Open, as weaknesses rather than misses:
+- One control mutant survives (the clear term of the drain's fill flags, rtl/drain.sv line 390); see
+  doc/verification.rst.
+- Power and IR rest on typical-only macro views, with the requirements' macro figures added on top.
+- The IR study sampled 51 offsets, not every one; the worst leaves 0.09 points of margin.
+- Sign-off's DRC ran on 47 of the die's 234 windows, as it does by default.
+- Shift-mode power is not measured, because no bench run toggles clk_scan.
+- The simulators draw different stimulus from one seed, so the local and sign-off runs differ in their
+  random inputs (doc/verification.rst).
 
 ## Building
 
@@ -67,40 +73,40 @@ The block's test command, which continuous integration runs through `.ci/run`, i
     make ci
 
 It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the comparison of the
-reference model with the bench's streams, the flow through the spare cells with
-its checks (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and
-scan targets, each seen to fail on a bad input), the equivalence of the placed netlist with the RTL, and
-the early sign-off on the placed DEF with the spare cells. It ends with a line `N passed, N failed`.
+reference model with the bench's streams, the flow through the spare cells with its checks (constraints
+that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, each seen
+to fail on a bad input), the equivalence of the placed netlist with the RTL, and the early sign-off on
+the placed DEF with the spare cells. It ends with a line `N passed, N failed`.
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist in build/bia_slice/synth |
 | `make place` | floorplan, scan swap, power grid, scan stitching, placement, each saved as a database |
-| `make spares` | spare cells for metal-only ECOs over the lanes, crossbar, drain and ring node (doc/spec.rst, Spare cells) |
-| `make final` | clock tree, routing, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
-| `make clocks` | insertion, skew and schedule report of every clock at SS, TT and FF in each mode |
-| `make handoff` | GDS, LEF, Liberty and plain SDC of both modes at SS, TT and FF, netlist, SPEF, the skew schedule and the spare cells, each read back, and the abstract timed against the routed block |
+| `make spares` | spare cells for metal-only ECOs over the lanes, crossbar, drain and ring node |
+| `make final` | clock tree, routing, the clock ECO, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
+| `make clocks` | insertion, skew and schedule of every clock at SS, TT and FF in each mode |
+| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner, the schedule with its achieved arrivals and the spare-cell list, each checked |
 | `make signoff` | the whole sign-off run and the project's own checks |
+| `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 | `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
-| `make model-compare-selftest` | the comparison on a stream with one bit of one beat flipped, which must fail |
 
 Each stage reruns only when the content of its inputs changes. build/ may be a link to a cache folder.
 
 ## Tools
 
 The project needs `signoff`, the sign-off command, which judges what the flow builds; only its verdict
-SIGNOFF PASS is sign-off. Synthesis, place and route, simulation and equivalence run on the tools
-that tools/README.rst names, with their versions; every file that names them is kept in tools/.
-OpenROAD, KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the installed flow
-scripts ($FLOW_HOME).
+SIGNOFF PASS is sign-off. Synthesis, place and route, simulation and equivalence run on the tools that
+tools/README.rst names, with their versions; every file that names them is kept in tools/. OpenROAD,
+KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the installed flow scripts
+($FLOW_HOME).
 
 ## Documents
 
-- doc/spec.rst: the specification, with the floorplan, spare cells, clocking, skew schedule and power plan
+- doc/spec.rst: the specification, with the floorplan, spare cells, clocking, skew schedule, power and grid
 - doc/interface.rst: ports, registers, the ring frame, programming rules and every meeting of requests
 - doc/design_review.rst: the review findings and the test or run that covers each
 - doc/verification.rst: the bench runs, the models and what each check covers
 - doc/integration.rst: notes for chip integration and the hand-off views
+- doc/release.rst: release 1.0, its figures and its known limitations
 - runs/runs.rst: the table of runs and a record of each run that decided something
-- signoff/pending: every miss of the last sign-off run with its figure (absent while nothing is open)
