@@ -58,9 +58,9 @@ det_ready is low while the FIFO of 8 beats is full, while either rst_det_n or rs
 Frame-store output
 ------------------
 
-Every row of a scan from its first row B0 (see the specification, Window) to its last row leaves as four
-beats, one per fs_column. Row pairs (2k, 2k+1) leave in ascending order. The eight beats of one row pair
-leave in a free order. A pixel value is the normalized accumulator: round(sum / weight), clamped to 255,
+Every row of a scan from its first row B0 (specification, section Window, retire and issue) to its last
+row leaves as four beats, one per fs_column. Row pairs (2k, 2k+1) leave in ascending order. The eight
+beats of one row pair leave in a free order. A pixel value is the normalized accumulator: round(sum / weight), clamped to 255,
 and 0 where the weight is 0. Each row is cleared as it is read, so a later scan starts from zero. fs_valid
 stays low while rst_core_n is in effect.
 
