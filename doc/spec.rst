@@ -400,13 +400,14 @@ Clock cells are SLVT, the clock gates and the AO22 cells of the clock multiplexe
 are routed on M5 and M6, and the trunk nets above the leaf buffers take twice the spacing. Clock nets keep
 the minimum width, because a wider wire on M5 or M6 needs 0.072 um of spacing.
 
-The schedule was set from a trial clock tree on the placed design, before clock tree synthesis. With
-every pin of the banks at the mean insertion, the merge loop had 132 ps of setup slack at SS from read
-data through the forward mux and the add into the forward register, and 141 ps into wdata_in. From the
-forward register's own output it had 230 ps, and the read address from the crossbar's last register had
-670 ps. The loop therefore meets without an offset, and every group is planned at the mean insertion of
-clk_core. The early rclk of the first plan is not taken, because no path needs the time that it would
-give, and a late or early offset would only add hold exposure at FF.
+The schedule is taken from a trial clock tree on the placed design, ahead of clock tree synthesis. On the
+trial tree of the run 3 placement (``make cts-trial``, build/bia_slice/reports/cts_trial_loop.rpt), with
+the bank pins near the mean insertion, the merge loop has 100.7 ps of setup slack at SS from read data
+through the forward mux and the add into the forward register, and 112.1 ps into wdata_in. From the
+forward register's own output it has 196.8 ps, and the read address from the crossbar's last register
+has 682.8 ps. The loop therefore meets without an offset, and every group is planned at the mean
+insertion of clk_core. No group is planned early, because no path needs the time that an early rclk
+would give, and a late or early offset would only add hold exposure at FF.
 
 =========== ===================================== ====== ====== ====== ==============================================
 Group       Pins                                  SS     TT     FF     Reason
@@ -422,13 +423,13 @@ A planned arrival is the latest rising edge at the pin in ps, with the derates o
 is the mean insertion of clk_core on the trial tree plus the group's offset, which is 0 at every corner.
 The schedule is kept as data in flow/skew_schedule.tcl, and every scheduled pin must land within 15 ps
 of its planned arrival at each corner. The unscheduled sinks of each clock stay within 80 ps of each
-other. The tree builder leaves some banks' clock pins up to 13 ps ahead of its mean, so after the tree
-each scheduled macro clock pin more than 4 ps early gets the one buffer, of four sizes, that brings it
-nearest the mean. The routed tree's mean then comes about 11 ps below the trial tree's placement
-estimate at SS, so a clock ECO on the routed database reads every bank clock pin with extracted
-parasitics and puts one more SLVT buffer in front of each pin more than 8 ps early, aiming midway
-between the plan and the routed mean. The achieved arrivals are in the runs' records and the
-integration notes.
+other. The tree builder can leave a bank's clock pin ahead of its mean, so after the tree each scheduled
+macro clock pin more than 4 ps early gets the one buffer, of four sizes, that brings it nearest the mean.
+The routed tree's mean can also come below the trial tree's placement estimate (by 11 ps at SS on the
+layout of run 3, runs/clock_eco.rst), so a clock ECO on the routed database reads every bank clock pin
+with extracted parasitics and puts one more SLVT buffer in front of each pin more than 8 ps early, aiming
+midway between the plan and the routed mean. The achieved arrivals of the current layout are in the
+integration notes, section Clocks.
 
 The merge loop at SS, with 5% OCV and the 10% derate of the typical-only macro view, has 970 ps after
 uncertainty. The macro's read takes about 240 ps and its write setup 55 ps, which leaves 675 ps for the
