@@ -443,36 +443,40 @@ The supply is VDD and VSS at 0.7 V (TT) for power and IR drop. Power and IR drop
 steady traffic of the workload run, between the FIGURE lines steady_start_ns and steady_end_ns that it
 prints, so that the ring programming ahead of the traffic does not dilute the activity.
 
-The plan assumed about 60 mW: 26 mW for the macros (3 mW a bank and 1 mW a table, as the requirements
-state for IR analysis) and about 35 mW of logic and clock. The first signed-off layout read 83.7 mW over
-the whole workload run and 91.4 mW over its steady traffic, split as follows (steady traffic, layout of
-the first full pass).
+The plan allows about 60 mW: 26 mW for the macros (3 mW a bank and 1 mW a table, as the requirements
+state for IR analysis) and about 35 mW of logic and clock. The macro views decide the real figure. They
+charge 1.345 pJ on each edge of a macro clock pin, whether or not the port is enabled, which comes to
+48.4 mW on the 18 macro clock pins at 1 GHz when every clock runs. Sign-off adds the requirements'
+figures on top of each macro's own view, so that part is counted twice against the requirements' intent,
+which errs on the safe side for IR drop. The standard cells therefore draw less than half of the plan's
+estimate and the macros about three times as much. In steady traffic each bank's read and write ports
+are busy in about 97% of the cycles, and each table in about 30% (6% over the whole run), as measured
+on the layout of run 4 (runs/ir_alignment.rst, Power split).
 
-=============================================== ========= =================================================
-Part                                            Power     Source
-=============================================== ========= =================================================
-Macro clock pins (18 pins)                      48.4 mW   the kit's macro views charge 1.345 pJ on each
-                                                          clock edge, whether or not the port is enabled
-Macros, the requirements' figures               26.0 mW   added by sign-off to each macro's own view
-Macro leakage and data pins                     1.4 mW    the macro views
-Standard cells                                  15.6 mW   clock network, registers and logic
-=============================================== ========= =================================================
+Each macro port's clock is gated by the port's enable in its wrapper (sram_2p_128x64 gates rclk by the
+read enable and wclk by the write enable, sram_sp_256x64 gates clk by the enable), with an ICG behind
+clk_gate whose test enable is tied low. The gate that drives a macro clock pin is an ICGx4 in SLVT,
+since an ICGx1 would drive the pin's 25 fF with over 300 ps of slew at SS. Unlike the other clock gates,
+these enables do not include the reset, because the macros have none and the bank clear runs through the
+write enable. The macros are not part of the scan chains, so in mode shift their clocks run only in
+cycles where the shifted enables happen to be set, and their contents are not kept across a scan test.
+While the slice is idle the gates stop every macro clock pin.
 
-The logic came in at less than half of the plan's estimate and the macros at three times the plan,
-because the macro views draw their clock energy on every edge and sign-off adds the requirements'
-figures on top of the views. The second part is therefore counted twice against the requirements'
-intent, which errs on the safe side for IR drop. In steady traffic each bank's read and write ports are
-busy in about 97% of the cycles, and each table in about 30% (6% over the whole run). Each macro port's
-clock is gated by the port's enable in its wrapper (sram_2p_128x64 gates rclk by the read enable and
-wclk by the write enable, sram_sp_256x64 gates clk by the enable), with an ICG behind clk_gate whose
-test enable is tied low. The gate that drives a macro clock pin is an ICGx4 in SLVT, since an ICGx1
-would drive the pin's 25 fF with over 300 ps of slew at SS. Unlike the other clock gates, these enables
-do not include the reset, because the macros have none and the bank clear runs through the write enable.
-The macros are not part of the scan chains, so in mode shift their clocks run only in cycles where the
-shifted enables happen to be set, and their contents are not kept across a scan test. In steady traffic
-the re-closed layout draws 87.2 mW (sign-off run SO-3), 4.2 mW less than the first layout. At 30% duty
-the table gates account for about 3.8 mW of it, by the views' energy an edge. While the slice is idle
-the gates stop every macro clock pin.
+The table compares the steady traffic of the layout of run 4, whose macro clocks run on every cycle
+(sign-off's ir check of runs/ir_alignment.rst, Power split, read from its power/instances.tsv), with
+the re-closed layout of run 6 (sign-off run SO-3, split as in the integration notes, section Power).
+
+=============================================== ============ ============ =================================
+Part                                            Run 4        Run 6, SO-3  Source
+=============================================== ============ ============ =================================
+Macro views                                     49.8 mW      45.3 mW      clock pins, data pins and leakage
+Macros, the requirements' figures               26.0 mW      26.0 mW      added by sign-off to each view
+Standard cells                                  15.6 mW      15.8 mW      clock network, registers, logic
+Total                                           91.4 mW      87.2 mW
+=============================================== ============ ============ =================================
+
+The port clock gates take 4.5 mW off the macro views. By the views' energy an edge, about 3.8 mW of that
+is saved at the two tables, which run in about 30% of the cycles.
 
 The limit is 3% per rail, 21 mV at 0.7 V, counted from the bump pads. The slice takes the whole limit,
 because the bumps land on its own M9, and the chip's drop up to the bumps is the chip's own. The bumps are
@@ -481,7 +485,7 @@ pad onto the M9 straps of its net. Four slices abut at a pitch of 173.664 um, wh
 40 um, so no placement of the bump grid can be required of the chip. The grid must hold the limit at every
 offset of the bumps. A shift of 40 um in one direction swaps the nets, so the distinct offsets fill 80 um
 in x by 40 um in y, and sign-off is run at the worst offset that the offset study finds (integration
-notes).
+notes, section Supply).
 
 Power grid
 ----------
@@ -502,15 +506,16 @@ The drop builds in two places: along the mesh from the nearest bump of the net t
 draw 80% of the current, and from the mesh down into each bank. M8 and M9 carry no signals, so they are
 at their widest (2.0 um) with the 1.0 um spacing that wide metal needs, which puts VDD and VSS straps
 3.0 um apart on both layers. A 16 um pad therefore always covers at least two straps of its net, at any
-offset. M7 straps were doubled, and each macro has M6 straps of its own over its M5 straps. On the layout
-of the first full pass, at the worst of four offsets (20 um by 20 um), these took the drop from 3.76% to
-2.16% (grid trials in the runs records). M7 keeps about 67% of its tracks for signals and M6 about 65%
-over the macros, since a signal wire keeps 0.072 um from a wide strap.
+offset. Each macro has M6 straps of its own over its M5 straps. On the layout of run 4 at a bump offset
+of 20 um by 20 um, this grid reads 2.16%, against 3.76% for a grid with M8 and M9 straps of 1.6 um every
+5.76 um, M7 straps every 8.64 um and no M6 straps over the macros (runs/ir_alignment.rst, Grid trials).
+M7 keeps about 67% of its tracks for signals and M6 about 65% over the macros, since a signal wire keeps
+0.072 um from a wide strap.
 
-On the re-closed layout the offset study (runs records, IR drop at every bump offset) found the worst
-offset at 50 um in x by 33.1 um in y, where VSS drops 2.91% (20.4 mV) at the south-east bank. The worst
-offsets lie just short of the points where a bump row or column outside the die starts to feed the
-straps along the block's edges.
+On the re-closed layout the offset study (runs/ir_alignment.rst, Offset study on the re-closed layout)
+found the worst offset at 50 um in x by 33.1 um in y, where VSS drops 2.91% (20.4 mV) at the south-east
+bank. The worst offsets lie just short of the points where a bump row or column outside the die starts
+to feed the straps along the block's edges.
 
 Vt plan
 -------
