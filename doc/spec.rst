@@ -225,7 +225,8 @@ clock groups are declared. In mode shift (scan_mode = 1, scan_en = 1) the clk_mu
 selects clk_scan. Clock gates, which are ICG cells behind clk_gate with the test enable on scan_en, cover
 the lane pipelines, each bank's merge registers, the drain, the FIFO entries and the configuration
 groups. Each macro port's clock has a gate of its own in the macro's wrapper, with the test enable tied
-low (Power). Each clock gate's enable includes its domain's reset, so gated registers see the reset.
+low (section Power). Every other clock gate's enable includes its domain's reset, so gated registers see
+the reset, with the exception of the FIFO entries, which have no reset.
 
 Resets
 ------
