@@ -5,7 +5,7 @@ bia_slice is one slice of the beamlet image assembler of a multi-beam inspection
 takes 16-pixel raster runs of 32 beamlets from the detector readout, places every pixel in a 64 x 32
 pixel mosaic window with sub-pixel accuracy, and sends finished mosaic rows to the frame-store writer.
 Four slices serve a 128-beamlet column. The slice is one flat block in ASAP7 with a 1.0 GHz core clock,
-about 50,000 placed cells and ten SRAM macros. The warp-lane count LANES is the sizing parameter (1 or 2,
+planned at about 50,000 placed cells, and ten SRAM macros. The warp-lane count LANES is the sizing parameter (1 or 2,
 planned 2). With LANES = 1 a slice serves beamlets 0 to 15, the chip carries eight slices, and the
 throughput target halves.
 
@@ -270,8 +270,8 @@ tied low, and the layout connects them.
 Floorplan
 ---------
 
-The outline is a 1.4:1 rectangle, fixed at RTL freeze from 53% starting utilization of the synthesized
-area.
+The outline is a 1.4:1 rectangle at 53% starting utilization of the synthesized area (section RTL
+freeze).
 
 ====================================== ===============================================================
 Region                                 Contents
@@ -371,7 +371,9 @@ spare_*. An ECO that uses one connects its clock pin to a nearby leaf clock net 
 scanned, its SI and SE into a chain.
 
 The later stages keep every spare with its master. Legalization after the clock tree and after repair
-on the global routes moves some of them by up to 4.3 um, and fill goes around them.
+on the global routes moves some of them, and fill goes around them. In run 6, 314 of the 870 spares lie
+in the final DEF up to 4.9 um (along and across the rows) from where the spares stage put them
+(build/bia_slice/spares.def).
 
 Sign-off
 ~~~~~~~~
@@ -527,7 +529,8 @@ other critical paths, within the cap of 32% of cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ad3b3fb. The outline that 53% starting utilization of its synthesized
-netlist (7,674 um2 of standard cells and 3,652 um2 of macros) gives at 1.4:1 is a die of 173.664 x
-124.032 um, 21,540 um2, with a core of 169.344 x 119.610 um. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit ca48170, which gates the macro port clocks. The floorplan stage takes the
+outline from the synthesized netlist at 53% starting utilization and 1.4:1. For the netlist of run 6,
+7,763.4 um2 of standard cells and 3,651.6 um2 of macros (build/bia_slice/reports/floorplan.txt), this
+gives a die of 173.664 x 124.032 um, 21,540 um2, with a core of 169.344 x 119.610 um. A later RTL change
+needs a reason from a report, a design review finding or a failing test.
