@@ -47,14 +47,17 @@ were read from the special nets and pins of ``bia_slice.def``.
 
 The grid assumes flip-chip bumps on a 40 um pitch, VDD and VSS alternating in both directions, each with
 a 16 um pad that lands on the M9 straps of its net under it. No alignment of the bump grid to the block
-is required: a pad always covers at least two straps of its net, and the drop was judged at every
-offset of the bump grid. A shift of 40 um swaps the nets, so the distinct offsets fill 80 um in x by
-40 um in y. Sign-off's ir check ran at each offset of a 10 um grid over that area and at 5 um around its
-worst point (runs/ir_alignment.rst). The worst offset found, 50 um in x by 33.1 um in y, read 2.91% (20.4 mV) on VSS at the south-east bank. The sign-off
-configuration feeds the grid at that offset (``signoff/bia_slice.bumps.toml``, written by
-``scripts/bump_sources.py`` through ``make bumps``), and the whole sign-off run SO-3 read 2.91% (20.4 mV) there,
-against the limit of 3% (21 mV at 0.7 V). The four slices of a row stand at offsets 13.664 um apart
-(modulo 80 um), and every one of them is covered.
+is required, because a pad always covers at least two straps of its net and the drop was judged over the
+whole range of bump offsets. A shift of 40 um swaps the nets, so the distinct offsets fill 80 um in x by
+40 um in y. Sign-off's ir check ran at 51 offsets of that area: each point of a 10 um grid, and 19 more
+at 5 um around the worst point and just short of the offsets where a bump row or column starts to feed
+the edge straps (runs/ir_alignment.rst, Offset study on the re-closed layout). Offsets between these
+samples were not run. The worst offset found, 50 um in x by 33.1 um in y, read 2.91% (20.4 mV) on VSS at
+the south-east bank. The sign-off configuration feeds the grid at that offset
+(``signoff/bia_slice.bumps.toml``, written by ``scripts/bump_sources.py`` through ``make bumps``), and
+the whole sign-off run SO-3 read 2.91% (20.4 mV) there, against the limit of 3% (21 mV at 0.7 V). The
+four slices of a row stand at offsets 13.664 um apart (modulo 80 um), all within the range that the
+study samples.
 
 The limit counts from the bump pads. No part of the chip's on-die grid lies between a bump and the
 slice, because the bumps land on the slice's own M9, so the on-die limit is the slice's alone. The drop
@@ -88,7 +91,8 @@ Logic                              4.0 mW    combinational cells, hold buffers i
 Sign-off measures power in mode func only, because no testbench run toggles clk_scan. Shift-mode power
 is therefore not measured, and it is not part of the IR figure of section Supply. While no beat arrives
 and the ring makes no table access, the port clock gates stop every macro clock pin, so the macro views
-draw their leakage alone. That idle figure follows from the views' 1.345 pJ an edge and was not run.
+draw their leakage alone. This follows from the views, which charge their clock energy on clock edges
+only, and no idle run was measured.
 
 Clocks
 ------
