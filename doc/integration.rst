@@ -303,23 +303,24 @@ project's file, in the order in which sign-off reads them. The hand-off files di
 Every other command and comment is copied unchanged. The reference pins are clock pins of the routed
 netlist, so the files serve where the chip times the block flat with ``bia_slice.v`` and
 ``bia_slice.spef``. They must be written again after any change to the layout, because the registers
-nearest the mean change with it. On this layout, with the scripts of commit 2ba9834, the registers are:
+nearest the mean change with it. On the layout of run 6 the registers are these, as the comments of the
+hand-off files in ``build/bia_slice/handoff/`` give them:
 
 ======== ===== ====== ========================================================== ==============
 Clock    Mode  Corner Reference register                                         Arrival (ps)
 ======== ===== ====== ========================================================== ==============
-clk_core func  SS     g_lane[1].u_lane.g_entry[1].stored[58]$_DFF_P_             206.3 to 247.7
-clk_core func  TT     u_cfg.g_beamlet[22].origin_q[2]$_SDFF_PP0_                 160.0 to 189.8
-clk_core func  FF     u_drain.g_lane[1].u_runs.g_entry[0].stored_line[5]$_DFF_P_ 134.8 to 160.3
-clk_det  func  SS     u_fifo.g_entry[1].beat[61]$_DFF_P_                         144.9 to 175.7
-clk_det  func  TT     u_fifo.g_entry[5].beat[22]$_DFF_P_                         110.7 to 133.1
-clk_det  func  FF     u_fifo.g_entry[4].beat[51]$_DFF_P_                         92.6 to 110.7
-clk_ring func  SS     u_ring.hold_addr[0]$_DFFE_PP_                              121.3 to 142.1
-clk_ring func  TT     u_ring.position[2]$_DFFE_PP_                               93.8 to 109.2
-clk_ring func  FF     u_ring.hold_wdata[8]$_DFFE_PP_                             78.6 to 91.6
-clk_scan shift SS     g_lane[1].u_lane.run_yhi[13]$_DFFE_PP_                     213.2 to 250.7
-clk_scan shift TT     u_unpacker.g_queue[0].head[143]$_SDFFE_PP0P_               164.5 to 192.5
-clk_scan shift FF     u_drain.base[0]$_SDFFE_PP0P_                               139.1 to 161.5
+clk_core func  SS     g_bank[6].u_bank.clr_data[14]$_DFF_P_                      208.2 to 249.7
+clk_core func  TT     g_lane[0].u_lane.active_u0[5]$_DFF_P_                      162.8 to 191.7
+clk_core func  FF     g_lane[1].u_lane.active_reach_high[5]$_DFF_P_              138.0 to 162.1
+clk_det  func  SS     u_fifo.g_entry[6].beat[148]$_DFF_P_                        138.2 to 168.5
+clk_det  func  TT     u_fifo.g_entry[5].beat[129]$_DFF_P_                        106.4 to 128.9
+clk_det  func  FF     u_fifo.g_entry[2].beat[70]$_DFF_P_                         90.0 to 108.5
+clk_ring func  SS     u_ring.hold_we$_DFFE_PP_                                   98.7 to 116.7
+clk_ring func  TT     u_ring.hold_wdata[19]$_DFFE_PP_                            75.9 to 89.2
+clk_ring func  FF     u_ring.hold_addr[13]$_DFFE_PP_                             63.8 to 74.7
+clk_scan shift SS     u_drain.base[4]$_SDFFE_PP0P_                               212.7 to 251.3
+clk_scan shift TT     u_drain.dr_word[22]$_DFF_P_                                166.0 to 193.5
+clk_scan shift FF     u_unpacker.g_queue[1].tail[140]$_SDFFE_PP0P_               140.9 to 163.5
 ======== ===== ====== ========================================================== ==============
 
 The reference pin is the register's CLK pin, and the arrival runs from the early to the late rising edge
@@ -330,10 +331,10 @@ routed netlist, the Liberty of its corner and the SPEF, in which ``source`` fail
 if a line sources a file, if reading it gives any warning or error, or if a clock, the worst setup or
 hold slack of a port that is not a clock source, or the design's worst slack differs by more than 0.01 ps
 from a session on the project's constraints. The results are in
-``build/bia_slice/handoff_work/sdc_check.txt``, and every file of this run agreed to 0.000 ps (701
-slacks in mode func and 63 in mode shift). In mode shift both sessions leave most scan ports untimed,
-because the timer passes no rising edge through a clock gate whose SE is held at 1. Sign-off times those
-chains in its own way. ``make handoff-sdc-selftest`` shows the check failing on three copies of
+``build/bia_slice/handoff_work/sdc_check.txt``, and on the layout of run 6 every file agreed to
+0.000 ps (701 slacks in mode func and 59 in mode shift). In mode shift both sessions leave most scan
+ports untimed, because the timer passes no rising edge through a clock gate whose SE is held at 1.
+Sign-off times those chains in its own way. ``make handoff-sdc-selftest`` shows the check failing on three copies of
 ``func_SS.sdc``: one with a ``source`` line added, one whose first reference pin is renamed and one
 without its reference pins.
 
