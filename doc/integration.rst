@@ -334,9 +334,9 @@ from a session on the project's constraints. The results are in
 ``build/bia_slice/handoff_work/sdc_check.txt``, and on the layout of run 6 every file agreed to
 0.000 ps (701 slacks in mode func and 59 in mode shift). In mode shift both sessions leave most scan
 ports untimed, because the timer passes no rising edge through a clock gate whose SE is held at 1.
-Sign-off times those chains in its own way. ``make handoff-sdc-selftest`` shows the check failing on three copies of
-``func_SS.sdc``: one with a ``source`` line added, one whose first reference pin is renamed and one
-without its reference pins.
+Sign-off times those chains in its own way. ``make handoff-sdc-selftest`` shows the check failing on
+three copies of ``func_SS.sdc``: one with a ``source`` line added, one whose first reference pin is
+renamed and one without its reference pins.
 
 Hand-off views
 --------------
@@ -344,9 +344,9 @@ Hand-off views
 ``make final`` writes the routed database, DEF, netlist, parasitics and GDS to ``build/bia_slice/final/``.
 ``make handoff`` writes the views below to ``build/bia_slice/handoff/`` and then reads each back in a
 fresh session. The stage checksums include the thread count, so ``make handoff`` must be given the
-``THREADS`` of the routed run (8 for this one) or it rebuilds the layout first. ``HANDOFF_THREADS`` sets
+``THREADS`` of the routed run (8 for run 6) or it rebuilds the layout first. ``HANDOFF_THREADS`` sets
 the view sessions' own thread count. The figures of this section come from ``make handoff`` on the layout
-of commit cb577b1, with the scripts of commit 61caa62.
+of run 6 (commit cd80105), with the scripts of commit 61caa62.
 
 ========================== =================================================================================
 File                       Contents
