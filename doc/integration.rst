@@ -376,7 +376,7 @@ Timing models
 Each timing model is written in a session of its own with only its corner's cells loaded, because with
 several corners in one session the fast view can get slow delays. The models are written from a copy of
 the mode's constraints without set_driving_cell. The router's model writer leaves the port drivers out
-in any case, and a view written with them was the same file. The router's timer must time the inputs of
+in any case, so a view written with them is the same file. The router's timer must time the inputs of
 a gate that carry one net one by one, as OpenROAD and sign-off do, and the tools' own setting for this
 is described in ``tools/README.rst``. Exceptions with -to, such as the bound on scan_out, are not carried
 into the models, so the top must set them again. The macros' views are typical only, so figures that
@@ -449,35 +449,37 @@ timer passes these clocks, so the models have the arcs.
 
 Every figure must lie within 2 ps of the block's. Table interpolation between the views' slew points and
 the pin loads taken as lumped keep the figures within that, and every figure of mode func within 0.6 ps.
-The largest of the others is 1.8 ps, at scan_out[13] at SS, whose net inside the block is long. At an input whose pin load in the view exceeds 5 fF the driver's delay into that lumped load
-differs from its delay into the routed net, so such inputs are allowed 8 ps. These are scan_in[10],
+The largest of the others is 1.8 ps, at scan_out[13] at SS, whose net inside the block is long. At an
+input whose pin load in the view exceeds 5 fF the driver's delay into that lumped load differs from its
+delay into the routed net, so such inputs are allowed 8 ps. These are scan_in[10],
 [11], [12] and [15] (11.8 to 17.2 fF), whose port buffers stand far from their pins. The view reads
 their setup worse and their hold better than the block by up to 6.1 ps, and the chip must keep that
 margin on the scan hold at these inputs.
 
-These figures lay outside the tolerance, or had no counterpart, in the first runs of the check and in
-the views as they were written before. Each cause is now removed or allowed for.
+The check allows for these effects of the views and the timers:
 
 =========================================== =========== ===========================================================
-Figures                                     Difference  Cause and remedy
+Figures                                     Difference  Cause and handling
 =========================================== =========== ===========================================================
-hold of ring_in_data[2] to [7] and          -4.8 to     The router's timer took two inputs of one gate on one net as
-det_valid, setup of fs_ready, at SS         -9.7 ps     switching together (an AO32 with A2 and A3 on net162 read
-                                                        33 ps in place of 50). The views are now written with that
-                                                        off.
-every port in mode shift                    no arcs     The views were written in mode func only, where clk_scan
-                                                        is no clock. Views of mode shift are now written.
-clock insertion, earliest and latest        +3 to +11,  The model's clock tree figures are nominal. They are
-                                            -3 to -13   compared with the derates applied.
+hold of ring_in_data[2] to [7] and          -4.8 to     By default the router's timer takes two inputs of one gate on
+det_valid, setup of fs_ready, at SS         -9.7 ps     one net as switching together (an AO32 with A2 and A3 on
+                                                        net162 reads 33 ps in place of 50). The views are written
+                                                        with that setting off.
+every port in mode shift                    no arcs     clk_scan is no clock in mode func, so a view of mode func
+                                            in a func   has no arcs against it. Mode shift has views of its own.
+                                            view
+clock insertion, earliest and latest,       +1.4 to     The model's clock tree figures are nominal. They are
+nominal                                     +7.6, -6.2  compared with the derates applied.
+                                            to -18.0
 most scan and functional ports in shift     untimed in  The open timer's clock gate limit above. The flat session
                                             the block   holds SE at 0.
 setup and hold of scan_in[10], [11], [12]   up to 6.1   The lumped pin load above. These inputs are allowed 8 ps.
 and [15] in shift                           ps
 =========================================== =========== ===========================================================
 
-The two faults known from such views elsewhere, a port driver counted into every arc and a fast view
-with slow delays, were not seen. Views written with the port driver kept are the same files, and each
-view is written with one corner loaded.
+Two faults that such views can carry, a port driver counted into every arc and a fast view with slow
+delays, do not occur here. Views written with the port driver kept are the same files, and each view is
+written with one corner loaded.
 
 The results are in ``build/bia_slice/handoff_work/abstract_check.txt``, ``abstract_summary.csv`` and
 ``abstract/*_compare.csv``. Each cell gives the worst figure of the interface at the block and at the
