@@ -56,7 +56,7 @@ covers it. Bench runs are named by their +test argument.
      - serious
      - Port buffer, clock multiplexer, trunk, gate and leaf exceed the 350 ps insertion cap in RVT and nearly in LVT.
      - SLVT clock cells, M5/M6 clock routing with a spacing rule, root at the die's middle, planned mean 280 ps.
-     - trial clock tree; clock report after routing (271 ps worst, 246 ps mean at SS)
+     - trial clock tree; make clocks on the layout of run 6 (274.6 ps worst, on clk_scan, and 248.7 ps mean of clk_core at SS)
    * - R9
      - serious
      - 12 um pin-side channels between banks get no well taps.
@@ -140,7 +140,7 @@ covers it. Bench runs are named by their +test argument.
    * - P2
      - serious
      - The port use behind the power estimate (banks 25%, tables 6%) contradicts the throughput target, which keeps every bank busy in about 90% of the cycles. The activity covered the whole workload run, three quarters of which is ring programming.
-     - Power and IR take the activity of the steady traffic alone (FIGURE steady_start_ns and steady_end_ns of the workload run). Measured there, banks are busy in 97% of the cycles and tables in 30%, and the gates save about 5 mW.
+     - Power and IR take the activity of the steady traffic alone (FIGURE steady_start_ns and steady_end_ns of the workload run). Measured there, banks are busy in 97% of the cycles and tables in 30%. The re-closed layout with the gates draws 87.2 mW in steady traffic (SO-3), 4.2 mW less than the layout of run 4 without them.
      - sign-off power and ir (power.from_ns and to_ns); bench workload
    * - P3
      - serious
@@ -161,7 +161,7 @@ covers it. Bench runs are named by their +test argument.
      - minor
      - The plan does not say how the IR limit is shared between the slice and the chip.
      - The slice takes the whole 3% from the bump pads, since the bumps land on its own M9; the chip's drop up to the bumps is the chip's.
-     - integration notes (bump assumption)
+     - integration notes, section Supply
    * - G1
      - serious
      - The slice takes the whole 3% of IR drop, so any drop on the chip's side, such as 0.3 ohm a bump, puts the total over the limit.
@@ -186,7 +186,7 @@ covers it. Bench runs are named by their +test argument.
      - minor
      - The slice's strap positions at its edges are not stated, so abutted slices could put straps of both nets within 1.0 um of each other, and a pad across the boundary may cover no strap of its net.
      - The M9 straps run from 3.16 um to 170.16 um, so abutted slices leave 6.66 um between their outer straps. A pad across the boundary feeds only the straps under it on the slice, as the study models it, which errs on the safe side.
-     - integration notes (supply)
+     - integration notes, section Supply
    * - G6
      - minor
      - The specification says that the kit's M5 and M6 have a single wire width, which its width tables contradict.
