@@ -122,25 +122,26 @@ Testbench
 tb/bia_slice_tb.sv drives the four clocks (clk_det at 4.004 ns and clk_ring at 20.012 ns, so that
 their phases drift against clk_core), the resets, the detector stream, the frame-store ready and a
 ring host, and predicts every frame-store beat with its scoreboard. The twelve runs below passed on the
-RTL in Verilator and in the four-state simulator. Times are wall-clock seconds in Verilator.
+RTL in Verilator and in the four-state simulator. Times are the wall-clock seconds that Verilator
+reported in the bench check of the sign-off run SO-3 (its logs in build/signoff/bia_slice/bench).
 
 ================== ===== =====================================================================
 Run                Time  Content
 ================== ===== =====================================================================
-workload           0.8   reference workload of 32 beamlets, two scans; FIGURE pixels_per_cycle
-det_reset          0.7   rst_det_n alone in mid-traffic, a beat in the first cycle after it
-core_reset         0.8   rst_core_n alone in mid-traffic, ring frames during it, an access after it
-ring_reset         0.7   rst_ring_n alone at each phase of a frame and of an access
-reset_min          1.6   every reset at its minimum length, alone and together, from random
+workload           1.3   reference workload of 32 beamlets, two scans; FIGURE pixels_per_cycle
+det_reset          1.2   rst_det_n alone in mid-traffic, a beat in the first cycle after it
+core_reset         1.1   rst_core_n alone in mid-traffic, ring frames during it, an access after it
+ring_reset         1.9   rst_ring_n alone at each phase of a frame and of an access
+reset_min          3.2   every reset at its minimum length, alone and together, from random
                          traffic, swept across the phases of FIFO transfers and ring accesses
-backpressure       0.6   fs_ready low for several line times; det_ready falls, nothing is lost
-equal_origins      0.4   lane pairs on equal origins; the rate must settle near the workload's
-edges              1.4   negative X at the west edge, both accumulators saturated, rows over 4095,
+backpressure       1.4   fs_ready low for several line times; det_ready falls, nothing is lost
+equal_origins      0.9   lane pairs on equal origins; the rate must settle near the workload's
+edges              3.0   negative X at the west edge, both accumulators saturated, rows over 4095,
                          rows above row 0 from line 0 (alone with +test=top_edge)
-word_distance      0.6   grids that land successive pixels on one word 1, 2 and 3 cycles apart
-ring               0.6   back-to-back writes, refusals, reads and fetch, table staging, broken frames
-random (seed 1)    0.9   random legal configurations and traffic
-random (seed 2)    1.0   random legal configurations and traffic
+word_distance      1.2   grids that land successive pixels on one word 1, 2 and 3 cycles apart
+ring               1.2   back-to-back writes, refusals, reads and fetch, table staging, broken frames
+random (seed 1)    1.4   random legal configurations and traffic
+random (seed 2)    2.1   random legal configurations and traffic
 ================== ===== =====================================================================
 
 The last scan of edges breaks the rule on origin_y_min + v x line_step - D on purpose (origin_y_min 1,
@@ -181,5 +182,5 @@ The block is one flat level, so flat timing across a hierarchy does not apply, a
 check has nothing to judge. Sign-off also reports frozen (no frozen start is configured, since the
 clock ECO is a stage of the flow and not a change to a frozen design), antenna (the kit has no antenna
 rules), rebuilt (no committed view) and faults (no project fault) as not applicable. The SDC sets no
-clock-path slew limit, so no own slew measurement is needed; sign-off's clocks check holds the clock
-pins to 60 ps at the typical corner and measured 37 ps.
+clock-path slew limit, so no own slew measurement is needed. Sign-off's clocks check holds the clock
+pins to 60 ps at the typical corner and measured 27.4 ps in SO-3.
