@@ -47,20 +47,26 @@ at SS, TT and FF, clocks, electrical rules, constraints, exceptions and goals. C
 own checks (`make own-checks`, run 6): insertion delay, skew and the schedule of every clock at SS, TT
 and FF in both modes, the hold-buffer and SLVT shares, the outline ratio, the floorplan and scan
 targets, the scan shift through all 16 chains, the four-state check, and the hand-off views with their
-stand-alone constraints and the abstract against the block. signoff/pending is empty and absent.
+stand-alone constraints and the abstract against the block. No check is pending (signoff/pending does
+not exist).
 
-Changes since the first signed-off layout (SO-2): the IR limit now holds at every offset of the bump grid,
-not only at an aligned one, through a wider M7 to M9 grid and M6 straps over the macros; each macro
-port's clock is gated by its enable; power is taken from the steady traffic; the layout carries 870
-spare cells (780 spares and 90 ties) for metal-only ECOs; the hand-off constraints are plain SDC; and
-the reference model and the bench's scoreboard are compared in CI. The reviews of these changes are rows
-P1 to P6 and G1 to G6 of doc/design_review.rst.
+Release 1.0 differs from the first signed-off layout (SO-2) in these points:
+- The IR limit holds at each of the 51 bump offsets of the study, which sample the whole range of
+  offsets, not only at an aligned one. The M8 and M9 straps are wider, the M7 straps twice as dense, and
+  each macro has M6 straps of its own.
+- Each macro port's clock is gated by its enable.
+- Power and IR drop are taken from the steady traffic of the workload run.
+- The layout carries 870 spare cells (780 spares and 90 ties) for metal-only ECOs.
+- The hand-off constraints are plain SDC.
+- The reference model and the bench's scoreboard are compared in CI.
+
+Rows P1 to P6 and G1 to G6 of doc/design_review.rst give the findings behind these points.
 
 Open, as weaknesses rather than misses:
 - One control mutant survives (the clear term of the drain's fill flags, rtl/drain.sv line 390); see
   doc/verification.rst.
 - Power and IR rest on typical-only macro views, with the requirements' macro figures added on top.
-- The IR study sampled 51 offsets, not every one; the worst leaves 0.09 points of margin.
+- The IR study sampled 51 offsets, not every one, and the worst leaves 0.09 points of margin.
 - Sign-off's DRC ran on 47 of the die's 234 windows, as it does by default.
 - Shift-mode power is not measured, because no bench run toggles clk_scan.
 - The simulators draw different stimulus from one seed, so the local and sign-off runs differ in their
