@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of bia_slice is the layout that ``make final`` builds at commit cd80105 and at every later
 commit of the release, whose flow inputs are the same. Its figures come from the whole sign-off run SO-3
 at commit 5b635b1 and from the project's own checks on that layout (run 6 of the runs table). The run
-of the release from a clean clone is recorded in runs/release.rst.
+of the release from a clean clone is described in runs/release.rst, which records no result yet.
 
 Contents
 --------

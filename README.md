@@ -15,8 +15,8 @@ chip integration takes.
 Release 1.0 is the layout that `make final` builds at commit cd80105 and every later commit of this
 release, whose flow inputs are the same. Its figures come from the whole sign-off run SO-3 at commit
 5b635b1 (runs/signoff_excerpt.txt, runs/signoff.csv) and from the project's own checks on the same
-layout (run 6 in runs/runs.rst). The release run from a clean clone is recorded in runs/release.rst, and
-doc/release.rst lists what the release holds and its known limitations.
+layout (run 6 in runs/runs.rst). runs/release.rst gives the release run from a clean clone, of which no
+result is recorded yet, and doc/release.rst lists what the release holds and its known limitations.
 
 ## Targets and results
 
