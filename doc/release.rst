@@ -27,19 +27,20 @@ stated tolerance.
 Figures
 -------
 
-=============================================== ======================================================
-Figure                                          Release 1.0
-=============================================== ======================================================
-Outline                                         173.664 x 124.032 um (21,540 um2)
-Cells                                           60,008 placed, 48,680 synthesized, 870 spare and tie
-Setup and hold slack                            +23.4 ps at SS, +6.0 ps (shift, FF)
-Sustained workload                              1.777 pixels a cycle
-Power in steady traffic, TT                     87.2 mW
-Static IR drop at the worst bump offset         2.91% (VSS, 50 um by 33.1 um)
-Clock insertion, worst sink                     274.6 ps (clk_scan, SS)
-Coverage, lines and branches                    99.4%, 98.3%
-Mutants caught, all and control                 30 of 30, 19 of 20
-=============================================== ======================================================
+======================================= ========================================= ===========================
+Figure                                  Release 1.0                               Source
+======================================= ========================================= ===========================
+Outline                                 173.664 x 124.032 um (21,540 um2)         SO-3 placement
+Cells                                   60,008 placed, 48,680 synthesized         SO-3 placement and size
+Spare and tie cells                     870                                       spares stage, run 6
+Setup and hold slack                    +23.4 ps at SS, +6.0 ps (shift, FF)       SO-3 slack
+Sustained workload                      1.777 pixels a cycle                      SO-3 bench
+Power in steady traffic, TT             87.2 mW                                   SO-3 power
+Static IR drop at the worst bump offset 2.91% (VSS, 50 um by 33.1 um)             SO-3 ir
+Clock insertion, worst sink             274.6 ps (clk_scan, SS)                   make clocks, run 6
+Coverage, lines and branches            99.4%, 98.3%                              SO-3 coverage
+Mutants caught, all and control         30 of 30, 19 of 20                        SO-3 mutants
+======================================= ========================================= ===========================
 
 Known limitations
 -----------------
