@@ -24,18 +24,18 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
 checks passed, while the project's clock schedule check still failed. The whole run of row 4 (commit
-b2f9788, SO-2) ended SIGNOFF PASS with 28 checks passed and every project check passing;
-runs/signoff.csv holds its figures and runs/signoff_excerpt.txt its summary lines.
+b2f9788, SO-2) ended SIGNOFF PASS with 28 checks passed and every project check passing, and
+runs/signoff.csv and runs/signoff_excerpt.txt held its figures and summary lines until SO-3.
 Row 5 adds the spare cells. Its sign-off row is a run of the twelve checks that spares can
 disturb (SIGNOFF PARTIAL, all passed), not a whole run. Row 6 is the re-closed layout: the macro port
 clock gates, the wider grid and the spare cells, from synthesis on. Its whole sign-off run SO-3 (commit
 5b635b1, with the feed points of the worst bump offset of runs/ir_alignment.rst) ended SIGNOFF PASS with
-28 checks passed, and every project check passed on the same layout; runs/signoff.csv now holds its
-figures and runs/signoff_excerpt.txt its summary lines. runs/ir_alignment.rst records the IR drop at every
-bump offset: the first-pass study, the power split, the grid trials and the offset study of row 6.
+28 checks passed, and every project check passed on the same layout. runs/signoff.csv holds its
+figures and runs/signoff_excerpt.txt its summary lines. runs/ir_alignment.rst records the IR drop over
+the bump offsets: the first-pass study, the power split, the grid trials and the offset study of row 6.
 
-``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about four minutes to a final
-DEF byte-identical with that of row 4, passed every project check (clocks, shares, floorplan, scan shift,
-four-state, hand-off views) and ended SIGNOFF PASS with the record check passing against runs/signoff.csv,
-in 20 min 48 s on this machine. The lock check read not applicable there, because that clone had no
+On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
+four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,
+shares, floorplan, scan shift, four-state, hand-off views) and ended SIGNOFF PASS with the record check
+passing against the SO-2 figures of runs/signoff.csv, in 20 min 48 s on this machine. The lock check read not applicable there, because that clone had no
 locked limits beside it; it passed in the runs of rows 3 and 4.
