@@ -3,11 +3,12 @@ Re-closed layout
 
 Run 6 rebuilt the block from synthesis with three changes: each macro port's clock gated by its enable
 (commit ca48170), the wider grid of the grid trials (commit cd80105), and the spare cells of run 5. Its
-synthesis and layout ran at commit cd80105; no later commit changes a flow input. ``make final`` took
-about five minutes on eight threads.
+synthesis and layout ran at commit cd80105, and no later commit changes an input of ``make final``.
+``make final`` took about five minutes on eight threads.
 
-Synthesis gave 48,690 cells (48,871 at run 4) with 18 more clock gates, one for each macro port. The
-tree stage sized the 18 gates up to ICGx4 in SLVT. The stage reports gave:
+Synthesis gave 48,690 cells with the ten macros (48,871 at run 4), or 48,680 without them (sign-off's
+synth_cells), with 18 more clock gates, one for each macro port. The tree stage sized the 18 gates up to
+ICGx4 in SLVT. The stage reports gave:
 
 ================================== ============== ==============
 Figure                             Run 4          Run 6
@@ -28,9 +29,9 @@ left to repair as before (runs/ir_alignment.rst, Power split). The routed tree p
 pin within the schedule's tolerance without a trim buffer, so the clock ECO stage changed nothing and
 the final DEF equals the routed one.
 
-The whole sign-off run SO-3 (``signoff run signoff/bia_slice.toml --record -j 8`` at commit 5b635b1, 26
-minutes) ended SIGNOFF PASS with 28 checks passed, with the feed points of the worst bump offset. Every
-project check passed on the same layout (``make own-checks``: clocks, shares, floorplan, scan shift,
+The whole sign-off run SO-3 (``signoff run signoff/bia_slice.toml --record -j 8`` at commit 5b635b1,
+about 23 minutes, the last check ending 1351 s from the start) ended SIGNOFF PASS with 28 checks
+passed, with the feed points of the worst bump offset. Every project check passed on the same layout (``make own-checks``: clocks, shares, floorplan, scan shift,
 four-state and hand-off views).
 
 ================================== ============== ==============
