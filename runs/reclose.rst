@@ -50,4 +50,5 @@ Clock slew, worst                  37.0 ps        27.4 ps
 
 The SO-2 column's steady-traffic power and worst-offset drop come from the ir runs of
 runs/ir_alignment.rst on the run 4 layout, since SO-2 itself took the whole run's activity and the
-aligned bumps. The survivor of the mutant check is the same as in SO-2 (doc/verification.rst).
+aligned bumps. The run 6 column's drop at aligned bumps comes from the offset study of the same record,
+since SO-3 took the worst offset. The survivor of the mutant check is the same as in SO-2 (doc/verification.rst).
