@@ -45,8 +45,8 @@ The activity covered the whole workload run, three quarters of which is ring pro
 workload run now prints the start and end of its steady traffic, and power and IR take that window
 alone. There the banks' ports are busy in 97% of the cycles (25% over the whole run), the tables in 30%,
 and the first-pass layout drew 91.4 mW, with 3.76% on VDD at 20 um by 20 um (run of commit b21a7c4's
-configuration). The macro port clock gates (commit ca48170) save about 5 mW of that in steady traffic,
-mostly in the tables.
+configuration). By the views' energy an edge, the macro port clock gates (commit ca48170) save about
+5 mW of that in steady traffic, mostly in the tables.
 
 Grid trials
 -----------

@@ -2,9 +2,9 @@ Spare cells
 ===========
 
 The spares stage (flow/spares.tcl, commit 3b91eaf) adds 16 groups of spare cells after placement, over
-the registers of the two lanes, the crossbar, the drain and the ring node, as the specification's
-section Spare cells describes. Only the spares were legalized, so the placement of run 4 is unchanged
-beneath them. The stage report gave:
+the registers of the two lanes, the crossbar, the drain and the ring node, by the rules of the
+specification's section Spare cells (the same rules give 15 groups on the layout of run 6). Only the
+spares were legalized, so the placement of run 4 is unchanged beneath them. The stage report gave:
 
 ``spare cells 928, 124.6 um2, 1.39% of the design's 8965.8 um2 of standard cells``
 
