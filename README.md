@@ -42,12 +42,13 @@ estimates (doc/integration.rst, Power).
 Closed by SO-3 (SIGNOFF PASS, 28 checks): lock, design, bench (12 runs), coverage (99.4% of lines, 98.3%
 of branches), mutants (30 of 30, and 19 of 20 in control logic), gate simulation of the synthesized and
 final netlists, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing (no
-violation), power, IR drop at the worst bump offset, DRC, LVS, corners, parasitics, slack in both modes
-at SS, TT and FF, clocks, electrical rules, constraints, exceptions and goals. Closed by the project's
-own checks (`make own-checks`, run 6): insertion delay, skew and the schedule of every clock at SS, TT
-and FF in both modes, the hold-buffer and SLVT shares, the outline ratio, the floorplan and scan
-targets, the scan shift through all 16 chains, the four-state check, and the hand-off views with their
-stand-alone constraints and the abstract against the block. No check is pending (signoff/pending does
+violation), power, IR drop at the worst bump offset, DRC, LVS (metal and vias traced to the cells' pins,
+since the kit has no LVS deck), corners, parasitics, slack in both modes at SS, TT and FF, clocks,
+electrical rules, constraints, the SDC, exceptions and goals. Closed by the project's own checks
+(`make own-checks`, run 6): insertion delay, skew and the schedule of every clock at SS, TT and FF in
+both modes, the hold-buffer and SLVT shares, the outline ratio, the floorplan and scan targets, the scan
+shift through all 16 chains, the four-state check, and the hand-off views with their stand-alone
+constraints and the abstract against the block. No check is pending (signoff/pending does
 not exist).
 
 Release 1.0 differs from the first signed-off layout (SO-2) in these points:
@@ -68,6 +69,8 @@ Open, as weaknesses rather than misses:
 - Power and IR rest on typical-only macro views, with the requirements' macro figures added on top.
 - The IR study sampled 51 offsets, not every one, and the worst leaves 0.09 points of margin.
 - Sign-off's DRC ran on 47 of the die's 234 windows, as it does by default.
+- The equivalence and RTL match checks compare mode func only, and the RTL match rests 381 of its 41,984
+  compare points on 20,000 random cycles rather than a proof (notes of the equiv and rtl checks in SO-3).
 - Shift-mode power is not measured, because no bench run toggles clk_scan.
 - The simulators draw different stimulus from one seed, so the local and sign-off runs differ in their
   random inputs (doc/verification.rst).
