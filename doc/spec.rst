@@ -262,9 +262,9 @@ Scan
 
 Scan is full, in mode shift, with 16 chains from scan_in to scan_out. The chains are kept within one
 clock domain (clk_core, clk_det, clk_ring) and are stitched in placement order after the first global
-placement. The reset synchronizer flip-flops are the only registers outside the chains. No chain ends on
-a synchronizer's first stage. ASAP7's scan flip-flop SDFHx* has only an inverted output, so a chain
-inverts at every stage. scan_en gets its own buffer tree. The scan ports stand in the RTL with scan_out
+placement. The reset synchronizer flip-flops and the spare flip-flops (section Spare cells) are the only
+registers outside the chains. No chain ends on a synchronizer's first stage. ASAP7's scan flip-flop
+SDFHx* has only an inverted output, so a chain inverts at every stage. scan_en gets its own buffer tree. The scan ports stand in the RTL with scan_out
 tied low, and the layout connects them.
 
 Floorplan
