@@ -451,8 +451,8 @@ state for IR analysis) and about 35 mW of logic and clock. The macro views decid
 charge 1.345 pJ on each edge of a macro clock pin, whether or not the port is enabled, which comes to
 48.4 mW on the 18 macro clock pins at 1 GHz when every clock runs. Sign-off adds the requirements'
 figures on top of each macro's own view, so that part is counted twice against the requirements' intent,
-which errs on the safe side for IR drop. The standard cells therefore draw less than half of the plan's
-estimate and the macros about three times as much. In steady traffic each bank's read and write ports
+which errs on the safe side for IR drop. Against the plan, the standard cells draw less than half of
+the estimate and the macros about three times as much. In steady traffic each bank's read and write ports
 are busy in about 97% of the cycles, and each table in about 30% (6% over the whole run), as measured
 on the layout of run 4 (runs/ir_alignment.rst, Power split).
 
