@@ -193,3 +193,4 @@ include flow/scan.mk
 include flow/signoff.mk
 
 include model/model.mk
+include formal/formal.mk
