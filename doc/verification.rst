@@ -125,8 +125,78 @@ RTL and, from three random starts and from all ones, on the synthesized and the 
 (24 gate simulations). Coverage reached 99.4% of lines and 98.1% of branches. Of the mutants, 30 of 30
 over all modules and 19 of 20 in control logic were caught. The survivor is the clear term of the drain's fill flags
 (``start && column_next[0] == buffer[0]`` stuck at 0 in the reset of u_drain.filled). Twenty more runs of the random and word_distance tests did not
-catch it. It may be equivalent, if the drain always fills a half-beat's two words in order, but that
-has not been shown, so it stands as a weakness of the bench.
+catch it. It is equivalent in the drain's context, as the fill-flag proof below shows, so no bench run
+can catch it. Sign-off still counts it as a survivor, because its own proof of the mutant stops
+undecided after about a minute.
+
+Fill-flag proof
+---------------
+
+Mutant 100 removes the clear at a column's start from one fill flag. In sign-off's mutated netlist its
+select feeds the clear of u_drain.filled[0][9] alone, the flag of slot 9 of buffer 0, which holds the
+first word (word parity 0) of bank 5 for the second beat of a column. Once set, the mutant's flag stays
+set until reset. It changes an output only if the beat's other seven flags are set while slot 9 still
+waits for its word, which needs bank 5's second word (slot 13) to arrive before its first. The drain
+requests a bank's first word before its second, and a bank returns its words in grant order after one
+fixed latency, so that state is never reached. The same argument holds for the flag of every bank's
+first word (slots 0 to 3 and 8 to 11 of both buffers), but only the drawn flag was proven.
+
+``make formal`` runs formal/drain_filled.sby with SymbiYosys. The model holds the drain, the crossbar
+and bank 5 as written, and the clock gates' cell model becomes flop enables (formalff -declockgate).
+formal/drain_filled.sv keeps a second copy of the flag as the mutant would, cleared by reset alone, and
+asserts that the beat's ready bit is the same with this copy in place of the design's flag, in every
+cycle after the first. The flag is read by that ready bit alone, so wherever the assertion holds the
+mutant's next state equals the design's apart from the flag, and by induction the mutant's outputs
+equal the design's in every cycle. A miter of two whole drains, data paths included, did not finish in
+15 minutes, which is why the ready bit is compared instead.
+
+The one assumption is a reset in the first cycle. Every other input is free in every cycle. The table
+gives what else the model leaves free or leaves out. Each free value admits every behaviour of the part
+that it replaces, so the proof holds for the block as built.
+
+============================== ============================================ ==========================================
+Part                           In the model                                 Reason
+============================== ============================================ ==========================================
+Lanes, unpacker, ring,         footprints, tracking events, run issue and   covers every behaviour of the units that
+configuration, frame store     reach, registers, fs_ready and scan_en free  drive these inputs
+Banks 0 to 4, 6 and 7          read-out valid, word and data free           slot 9's flag takes only bank 5's words
+Register file of bank 5        read data free                               no word's content reaches a flag or grant
+Retire decisions               retire_current and retire_next free          a pair may retire in any cycle; with the
+                                                                            row arithmetic kept, the proof did not
+                                                                            finish in 15 minutes
+Sweep after reset              bank 5's sweep counter free                  the sweep may end in any cycle, which
+                                                                            shortens the traces
+Run-queue overflow check       removed                                      it is checked by the bench and constrains
+                                                                            nothing
+============================== ============================================ ==========================================
+
+No assumption is needed on the unpacker during the banks' sweep after reset. A clear granted during the
+sweep returns no word, but the mutant's flag is then still clear from the reset, like the design's.
+
+The cover and the two runs that must fail show that the proof is not vacuous and would see a live
+mutant of the same kind. No run can fail on mutant 100 itself, since it is equivalent.
+
+=========== ================ ============================================================= =========
+Task        Engine           Result                                                        Time
+=========== ================ ============================================================= =========
+proof       abc pdr          proved in 4 s of ABC time                                     7 to 9 s
+reach       smtbmc z3,       cover reached at step 19: the mutant's flag set, the
+            depth 30         design's flag clear, the other banks' six words of the beat
+                             written                                                       16 to 22 s
+second_word abc pdr          counterexample in 29 to 35 steps for the same change on slot
+                             13's flag, whose word comes last, so the mutant's beat leaves
+                             before it                                                     16 to 50 s
+swapped     abc pdr          counterexample in 33 to 55 steps on a copy of rtl/drain.sv
+                             whose requests carry the inverted word parity, so each bank's
+                             words fill slots 9 and 13 in the other order                  17 to 25 s
+=========== ================ ============================================================= =========
+
+The lengths of the counterexamples differ between runs, since pdr's traces are not the shortest, and
+the times are those of three runs. ``make formal`` fails unless proof and reach pass and second_word
+and swapped fail with a trace, and a time-out (600 s a task) or a run that gives no status also fails
+it. It took 1.5 minutes on one thread
+with SymbiYosys 0.68, Yosys 0.69 with its slang frontend, ABC 1.01 (yosys-abc) and z3 4.13.3. The run
+is kept out of continuous integration.
 
 Checks that do not apply
 ------------------------

@@ -38,7 +38,7 @@ review or a failing test. The outline that 53% starting utilization of that netl
 die of 173.664 x 124.032 um (21,540 um2), with a core of 169.344 x 119.610 um.
 
 Closed by SO-2: lock, design, bench (12 runs), coverage (99.4% of lines, 98.1% of branches), mutants
-(30 of 30, and 19 of 20 in control logic), gate simulation of the synthesized and final netlists, size,
+(30 of 30, and 19 of 20 in control logic, the survivor proven equivalent by `make formal`), gate simulation of the synthesized and final netlists, size,
 equivalence, RTL match, structure, crossings, placement, macros, grid, routing (no violation), power,
 IR drop, DRC, LVS, corners, parasitics, slack in both modes at SS, TT and FF, clocks, electrical rules,
 constraints, exceptions and goals. Closed by the project's own checks: insertion delay, skew and the
@@ -51,8 +51,7 @@ from which the plan was taken, so nine bank clock pins got one buffer each on th
 (runs/clock_eco.rst). The IR figure holds only with the bump grid aligned to the block's edges as the
 integration notes state; shifted by half a pitch it read 3.66%.
 
-Still open, as weaknesses rather than misses: one surviving mutant in the drain's fill flags
-(doc/verification.rst); power and IR rest on typical-only macro views and are estimates; the
+Still open, as weaknesses rather than misses: power and IR rest on typical-only macro views and are estimates; the
 testbench's scoreboard and the Python reference model have not been run side by side on one stream;
 sign-off's DRC ran on 47 of 234 windows, as it does by default.
 
@@ -76,6 +75,7 @@ the early sign-off on the placed DEF. It ends with a line `N passed, N failed`.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and the schedule |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
+| `make formal` | the proof that the drain's surviving fill-flag mutant is equivalent (needs SymbiYosys and Yosys's slang frontend) |
 
 Each stage reruns only when the content of its inputs changes. build/ may be a link to a cache folder.
 
