@@ -206,3 +206,4 @@ include flow/signoff.mk
 include flow/ir.mk
 
 include model/model.mk
+include formal/formal.mk

@@ -64,8 +64,9 @@ Release 1.0 differs from the first signed-off layout (SO-2) in these points:
 Rows P1 to P6 and G1 to G6 of doc/design_review.rst give the findings behind these points.
 
 Open, as weaknesses rather than misses:
-- One control mutant survives (the clear term of the drain's fill flags, rtl/drain.sv line 390); see
-  doc/verification.rst.
+- One control mutant survives sign-off's draw (the clear term of the drain's fill flags, rtl/drain.sv line
+  390). `make formal` proves it equivalent in the drain's context (doc/verification.rst), which sign-off's
+  own proof leaves undecided, so sign-off still counts 19 of 20.
 - Power and IR rest on typical-only macro views, with the requirements' macro figures added on top.
 - The IR study sampled 51 offsets, not every one, and the worst leaves 0.09 points of margin.
 - Sign-off's DRC ran on 47 of the die's 234 windows, as it does by default.
@@ -97,6 +98,7 @@ the placed DEF with the spare cells. It ends with a line `N passed, N failed`.
 | `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner, the schedule with its achieved arrivals and the spare-cell list, each checked |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
+| `make formal` | the proof that the surviving control mutant changes no output of the drain (SymbiYosys) |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 | `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
 
