@@ -2,11 +2,11 @@ Dunlin-BIA slice integration notes
 ==================================
 
 bia_slice is delivered to chip integration as a hard block in ASAP7, one of the four slices (eight with
-LANES = 1) of the image processor. Unless a section names another run, the figures in these notes come
-from the layout that ``make final`` builds at commit cd80105, with macro port clock gates, a wider supply
-grid and spare cells. Its results are in ``build/bia_slice/final/``, and the flow files that
-``make final`` reads are unchanged in later commits. Each section names the files that its figures were
-read from.
+LANES = 1) of the image processor. These notes describe release 1.0, commit 361d484. Unless a section
+names another run, their figures come from the layout that ``make final`` builds at commit cd80105 and
+at the release commit, whose flow files are the same (the final DEFs are byte-identical), and from the
+whole sign-off run SO-3 on that layout. Its results are in ``build/bia_slice/final/``. Each section
+names the files that its figures were read from.
 
 Outline and pins
 ----------------

@@ -3,8 +3,10 @@ Release 1.0
 
 Release 1.0 of bia_slice is the layout that ``make final`` builds at commit cd80105 and at every later
 commit of the release, whose flow inputs are the same. Its figures come from the whole sign-off run SO-3
-at commit 5b635b1 and from the project's own checks on that layout (run 6 of the runs table). The run
-of the release from a clean clone is described in runs/release.rst, which records no result yet.
+at commit 5b635b1 and from the project's own checks on that layout (run 6 of the runs table). From a
+clean clone of the release commit, 361d484, ``make signoff`` rebuilt a byte-identical final DEF and
+passed, ``signoff run --release`` ended SIGNOFF PASS with nothing pending, and ``make handoff`` built and
+checked every view (runs/release.rst).
 
 Contents
 --------

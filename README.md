@@ -12,11 +12,14 @@ chip integration takes.
 
 ## Release 1.0
 
-Release 1.0 is the layout that `make final` builds at commit cd80105 and every later commit of this
-release, whose flow inputs are the same. Its figures come from the whole sign-off run SO-3 at commit
-5b635b1 (runs/signoff_excerpt.txt, runs/signoff.csv) and from the project's own checks on the same
-layout (run 6 in runs/runs.rst). runs/release.rst gives the release run from a clean clone, of which no
-result is recorded yet, and doc/release.rst lists what the release holds and its known limitations.
+Release 1.0 is commit 361d484. Its layout is the one that `make final` builds at commit cd80105, whose
+flow inputs the release keeps. Its figures come from the whole sign-off run SO-3 at commit 5b635b1
+(runs/signoff_excerpt.txt, runs/signoff.csv) and from the project's own checks on the same layout (run 6
+in runs/runs.rst). From a clean clone of the release commit, `make signoff` rebuilt a byte-identical
+final DEF and passed every project check and sign-off (SIGNOFF PASS), `signoff run --release` ended
+SIGNOFF PASS with nothing pending, and `make handoff` built and checked every view (runs/release.rst).
+Later commits add records, documents and the fill-flag proof (`make formal`), and change no flow input.
+doc/release.rst lists what the release holds and its known limitations.
 
 ## Targets and results
 
