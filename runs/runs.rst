@@ -39,3 +39,8 @@ four minutes to a final DEF byte-identical with that of row 4, passed every proj
 shares, floorplan, scan shift, four-state, hand-off views) and ended SIGNOFF PASS with the record check
 passing against the SO-2 figures of runs/signoff.csv, in 20 min 48 s on this machine. The lock check read not applicable there, because that clone had no
 locked limits beside it; it passed in the runs of rows 3 and 4.
+
+On the re-closed layout, ``make signoff`` from a clean clone of the release commit 361d484 rebuilt a final
+DEF byte-identical with that of row 6, passed every project check and ended SIGNOFF PASS with the record
+check passing against the SO-3 figures, in 48 min 28 s; ``signoff run --release`` then ended SIGNOFF PASS
+with nothing pending (runs/release.rst).
