@@ -76,6 +76,9 @@ Open, as weaknesses rather than misses:
 - The equivalence and RTL match checks compare mode func only, and the RTL match rests 381 of its 41,984
   compare points on 20,000 random cycles rather than a proof (notes of the equiv and rtl checks in SO-3).
 - Shift-mode power is not measured, because no bench run toggles clk_scan.
+- In mode shift at FF, timed flat with the clock gates' test enables opened, scan_in[12] has -1.3 ps of
+  hold against its 0 ps minimum input delay; sign-off's slack check passes shift at +6.0 ps, and the
+  timing view reads +1.2 ps there (doc/integration.rst, Hand-off views).
 - The simulators draw different stimulus from one seed, so the local and sign-off runs differ in their
   random inputs (doc/verification.rst).
 
