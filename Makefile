@@ -46,10 +46,11 @@ PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(SDC_FILE) $(BUILD_DIR)/stitch
 SPARES_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/spares.tcl $(BUILD_DIR)/place.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl $(BUILD_DIR)/place.def
 CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE)
-TREE_SCRIPTS := flow/settings.tcl flow/stage_report.tcl flow/clock_tree.tcl
+TREE_SCRIPTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/clock_tree.tcl
 CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb
-CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/cts.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb
-ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
+CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/scan_domains.tcl flow/scan_restitch.tcl flow/cts.tcl $(CONSTRAINTS) \
+  $(BUILD_DIR)/spares.odb $(BUILD_DIR)/scan_chains.txt
+ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
 ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/eco.tcl $(CONSTRAINTS) \
   $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
 CLOCK_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/clock_report.tcl $(CONSTRAINTS)
@@ -133,7 +134,8 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sum
 
 $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/scan.def $(BUILD_DIR)/pdn.def $(BUILD_DIR)/stitch.def $(BUILD_DIR)/place.def \
   $(BUILD_DIR)/spares.def $(BUILD_DIR)/cts_trial.def $(BUILD_DIR)/cts.def $(BUILD_DIR)/route.def: $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
-$(BUILD_DIR)/cts_hold_buffers.txt: $(BUILD_DIR)/cts.odb ;
+$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/stitch.odb ;
+$(BUILD_DIR)/cts_hold_buffers.txt $(BUILD_DIR)/cts_scan_chains.txt: $(BUILD_DIR)/cts.odb ;
 $(BUILD_DIR)/route.v $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt: $(BUILD_DIR)/route.odb ;
 $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.spef $(BUILD_DIR)/eco_hold_buffers.txt: $(BUILD_DIR)/eco.odb ;
 
@@ -204,6 +206,7 @@ include flow/scan.mk
 
 include flow/signoff.mk
 include flow/ir.mk
+include flow/census.mk
 
 include model/model.mk
 include formal/formal.mk

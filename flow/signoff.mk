@@ -16,11 +16,11 @@ check-shares-selftest: $(BUILD_DIR)/eco.odb
 xcheck:
 	bash tools/xcheck.sh
 
-OWN_CHECKS := clocks check-shares check-floorplan scan-shift xcheck handoff
+OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck handoff
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BUILD_DIR)/cts_scan_chains.txt > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check (see $(LOGS)/own_$$check.log)"; status=1; fi; \
 	done; exit $$status
 

@@ -1,0 +1,46 @@
+# hold-buffer census, slack correlation, flat timing of the tester's condition, and the worst paths
+
+.PHONY: hold-census flat-timing flat-timing-selftest worst-paths cell-kinds
+
+CENSUS_DIR := $(BUILD_DIR)/reports/census_eco
+# a sign-off run's folder for the correlation; empty leaves the correlation out
+CENSUS_SIGNOFF ?=
+CENSUS_LABEL ?= the routed layout
+
+# facts of the routed layout in the router's timer, then the tables
+hold-census: $(BUILD_DIR)/eco.odb
+	@mkdir -p $(LOGS)
+	CENSUS_DIR=$(CENSUS_DIR) $(PNR_RUN) scripts/hold_census.tcl > $(LOGS)/hold_census.log 2>&1 || { tail -n 20 $(LOGS)/hold_census.log; exit 1; }
+	$(PYTHON_EXE) scripts/hold_census.py --census $(CENSUS_DIR) --label "$(CENSUS_LABEL)" \
+	  $(if $(CENSUS_SIGNOFF),--signoff $(CENSUS_SIGNOFF)) > $(BUILD_DIR)/reports/hold_census.txt
+	cat $(BUILD_DIR)/reports/hold_census.txt
+
+# every mode and corner in the open timer, one session each, with the clock gates' SE held at 0 in shift, as
+# the timing views and the tester read the block: no setup or hold slack under FLAT_MIN_SLACK ps
+FLAT_VIEWS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+FLAT_DIR := $(BUILD_DIR)/reports/flat
+FLAT_MIN_SLACK ?= 0
+flat-timing: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(LOGS) $(FLAT_DIR)
+	@status=0; for view in $(FLAT_VIEWS); do \
+	  FLAT_VIEW=$$view FLAT_OUT=$(FLAT_DIR) FLAT_MIN_SLACK=$(FLAT_MIN_SLACK) $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+	    scripts/flat_timing.tcl > $(LOGS)/flat_$$view.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(LOGS)/flat_$$view.log || { echo "FAIL $$view: no result, see $(LOGS)/flat_$$view.log"; status=1; }; \
+	done; exit $$status
+
+# the check must fail when it asks for 10 ps of slack everywhere
+flat-timing-selftest: $(FINAL_DIR)/$(DESIGN).def
+	@if $(MAKE) --no-print-directory flat-timing FLAT_MIN_SLACK=10 FLAT_DIR=$(BUILD_DIR)/selftest/flat > $(LOGS)/flat_selftest.log 2>&1; then \
+	  echo "selftest: the flat timing check passed a bar of 10 ps"; exit 1; fi
+	@grep -q '^FAIL shift_FF: hold' $(LOGS)/flat_selftest.log || { echo "selftest: no shift hold failure"; exit 1; }
+	@echo "selftest: the flat timing check failed on a bar of 10 ps, as it must"
+
+# the worst paths of a sign-off run, from its reports
+WORST_RUN ?= build/signoff/$(DESIGN)
+worst-paths:
+	$(PYTHON_EXE) scripts/worst_paths.py --run $(WORST_RUN) --label "$(CENSUS_LABEL)"
+
+# placed cells by kind, at synthesis and after routing
+cell-kinds: $(BUILD_DIR)/eco.odb
+	@echo "synthesis"; $(PYTHON_EXE) scripts/cell_kinds.py $(NETLIST)
+	@echo "routed"; $(PYTHON_EXE) scripts/cell_kinds.py $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco_hold_buffers.txt
