@@ -1,11 +1,18 @@
 source flow/settings.tcl
 source flow/skew_schedule.tcl
 source flow/stage_report.tcl
+source flow/hold_margins.tcl
 load_scenes spares [dict keys $mode_sdc] $repair_corners
 source flow/clock_tree.tcl
+source flow/scan_restitch.tcl
 
 set ::clock_tree_built 1
 read_mode_constraints
+apply_hold_margins
+estimate_parasitics -placement
+# the new scan nets, some of them between leaves, within the slew and capacitance limits
+repair_design
+detailed_placement
 estimate_parasitics -placement
 
 # scheduled macro clock pins against their plan, taken from the mean of the other clk_core sinks so that the

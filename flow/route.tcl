@@ -1,7 +1,9 @@
 source flow/settings.tcl
 source flow/stage_report.tcl
+source flow/hold_margins.tcl
 set ::clock_tree_built 1
 load_scenes cts [dict keys $mode_sdc] $repair_corners
+apply_hold_margins
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_tree_layers

@@ -142,8 +142,9 @@ set schedule_tolerance 15
 set schedule_trim 4
 set trim_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# repair after the tree
-set hold_margin 20
+# repair after the tree: hold margins from the correlation with sign-off and the open timer (flow/hold_margins.tcl)
+set hold_margin 5
+set shift_port_hold_margin 6
 set hold_buffer_share_limit 8
 set slvt_share_limit 32
 
