@@ -51,7 +51,7 @@ CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DI
 CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/scan_domains.tcl flow/scan_restitch.tcl flow/cts.tcl $(CONSTRAINTS) \
   $(BUILD_DIR)/spares.odb $(BUILD_DIR)/scan_chains.txt
 ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
-ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/eco.tcl $(CONSTRAINTS) \
+ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/eco.tcl $(CONSTRAINTS) \
   $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
 CLOCK_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/clock_report.tcl $(CONSTRAINTS)
 PICTURES_INPUTS := flow/pictures.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds

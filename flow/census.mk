@@ -6,13 +6,15 @@ CENSUS_DIR := $(BUILD_DIR)/reports/census_eco
 # a sign-off run's folder for the correlation; empty leaves the correlation out
 CENSUS_SIGNOFF ?=
 CENSUS_LABEL ?= the routed layout
+# the open timer's flat tables for the correlation (make flat-timing writes them); empty leaves them out
+CENSUS_FLAT ?=
 
 # facts of the routed layout in the router's timer, then the tables
 hold-census: $(BUILD_DIR)/eco.odb
 	@mkdir -p $(LOGS)
 	CENSUS_DIR=$(CENSUS_DIR) $(PNR_RUN) scripts/hold_census.tcl > $(LOGS)/hold_census.log 2>&1 || { tail -n 20 $(LOGS)/hold_census.log; exit 1; }
 	$(PYTHON_EXE) scripts/hold_census.py --census $(CENSUS_DIR) --label "$(CENSUS_LABEL)" \
-	  $(if $(CENSUS_SIGNOFF),--signoff $(CENSUS_SIGNOFF)) > $(BUILD_DIR)/reports/hold_census.txt
+	  $(if $(CENSUS_SIGNOFF),--signoff $(CENSUS_SIGNOFF)) $(if $(CENSUS_FLAT),--flat $(CENSUS_FLAT)) > $(BUILD_DIR)/reports/hold_census.txt
 	cat $(BUILD_DIR)/reports/hold_census.txt
 
 # every mode and corner in the open timer, one session each, with the clock gates' SE held at 0 in shift, as

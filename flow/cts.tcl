@@ -85,12 +85,11 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 report_scene_slack "after the tree"
 
 # setup, then hold
-repair_timing -setup
+set before_repair [instance_names]
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin
-set hold_buffers [new_instances $before_hold]
+set hold_buffers [repair_hold $before_repair]
 # hold buffers on long wires can break the slew limit
 repair_design
 detailed_placement

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/skew_schedule.tcl
 source flow/stage_report.tcl
+source flow/hold_margins.tcl
 set ::clock_tree_built 1
 load_scenes route [dict keys $mode_sdc] $repair_corners
 source $platform/setRC.tcl
@@ -11,6 +12,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set route_spef $build_dir/route.spef
 read_spef $route_spef
+apply_hold_margins
 set hold_buffers [read_hold_buffers $build_dir/route_hold_buffers.txt]
 report_scene_slack "before the eco"
 
@@ -113,6 +115,21 @@ foreach {name cell} $trims {
 foreach line $trim_lines {
   puts $line
 }
+
+# hold on the extracted wires: the route stage pads hold on global routes, and detailed routing moves it by a
+# few ps, most on the input-port paths whose margin the open timer's reading sets. Resizing keeps each cell's
+# footprint, since every old cell stays where it stands.
+report_scene_slack "before the hold eco"
+set eco_hold [repair_hold [instance_names] -match_cell_footprint]
+lappend hold_buffers {*}$eco_hold
+foreach name $eco_hold {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+puts "hold buffers of the eco: [llength $eco_hold]"
 
 # only the new cells move
 set locked {}

@@ -51,3 +51,21 @@ proc apply_hold_margins {} {
   read_sdc -mode shift $file
   puts "hold margin $::hold_margin ps; $::shift_port_hold_margin ps more on [llength $pins] registers fed from input ports in shift"
 }
+
+# hold repair, with the kit's delay cells, which the flow's list of barred cells keeps from every other repair.
+# Returns every hold buffer made since the instances in $before: the setup repair pads hold too, by its own
+# margin, and its hold buffers count as well.
+proc repair_hold {before args} {
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  if {$::hold_delay_cells ne "" && [llength $delay_cells] == 0} {
+    error "no library cell matches $::hold_delay_cells"
+  }
+  if {[llength $delay_cells]} {
+    unset_dont_use $delay_cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin {*}$args
+  if {[llength $delay_cells]} {
+    set_dont_use $delay_cells
+  }
+  return [lsearch -all -inline -glob [new_instances $before] hold*]
+}

@@ -19,10 +19,9 @@ report_scene_slack "after global route"
 
 # repair on the global routes
 global_route -start_incremental
-repair_timing -setup
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin
-lappend hold_buffers {*}[new_instances $before_hold]
+set before_repair [instance_names]
+repair_timing -setup -setup_margin $setup_margin
+lappend hold_buffers {*}[repair_hold $before_repair]
 # hold buffers on long wires can break the slew limit
 repair_design
 detailed_placement

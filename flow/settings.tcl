@@ -145,6 +145,11 @@ set trim_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 # repair after the tree: hold margins from the correlation with sign-off and the open timer (flow/hold_margins.tcl)
 set hold_margin 5
 set shift_port_hold_margin 6
+# the kit's hold cells: one of them holds as much delay as two or three buffers
+set hold_delay_cells [env_or HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+# setup repair after the tree aims this far past 0 ps: sign-off read setup at least 3.9 ps (release 1.0) and
+# 4.3 ps (run 7) above the flow on every endpoint within 100 ps of failing, so the flow need not aim past 0
+set setup_margin [env_or SETUP_MARGIN -4]
 set hold_buffer_share_limit 8
 set slvt_share_limit 32
 

@@ -6,8 +6,9 @@ sign-off run (OUT/timing/MODE/CORNER/sta.tsv), and prints reStructuredText table
 
 - hold buffers by the path that each repairs, with the scene that needed it and the slack that its end had
   with every hold buffer taken out (placement wires);
-- for every endpoint that both timers report, sign-off's slack minus the flow's, by kind of endpoint, and the
-  hold and setup margins that the difference calls for.
+- for every endpoint that both timers report, sign-off's slack minus the flow's (and the open timer's, from
+  scripts/flat_timing.tcl, if given), by kind of path, and the hold and setup margins that the difference calls
+  for.
 
 A missing or unreadable input, or an empty class of the correlation, ends the script with an error.
 """
@@ -206,11 +207,8 @@ def census(args):
 
 
 def correlation(args):
+    """Sign-off's slack, and the open timer's if its flat tables are given, minus the flow's, by kind of path."""
     pairs = [("func_ss", "func", "SS"), ("func_ff", "func", "FF"), ("shift_ss", "shift", "SS"), ("shift_ff", "shift", "FF")]
-    kinds = [("scan inputs (SI)", lambda name: name.endswith("/SI")),
-             ("register data (D)", lambda name: name.endswith("/D")),
-             ("macro inputs", lambda name: "u_macro/" in name),
-             ("output ports", lambda name: "/" not in name)]
     rows = []
     margins = {}
     for scene, mode, corner in pairs:
@@ -218,29 +216,38 @@ def correlation(args):
         for delay, check in (("min", "hold"), ("max", "setup")):
             flow = read_end_report(os.path.join(args.census, f"routed_{scene}_{delay}.txt"))
             signoff = read_signoff(table, delay)
-            for kind, test in kinds:
-                near = args.near_hold if delay == "min" else args.near_setup
-                diffs = [signoff[name][0] - flow[name] for name in flow if name in signoff and test(name) and flow[name] < near]
-                if not diffs:
-                    if mode == "shift" and kind != "scan inputs (SI)" and delay == "max":
+            references = [("sign-off", {name: value[0] for name, value in signoff.items()})]
+            if args.flat:
+                references.append(("open timer", read_end_report(os.path.join(args.flat, f"flat_{scene}_{delay}.txt"))))
+
+            def from_port(name):
+                return name in signoff and "/" not in signoff[name][1]
+            kinds = [("from input ports", from_port),
+                     ("scan inputs (SI)", lambda name: name.endswith("/SI") and not from_port(name)),
+                     ("register data (D)", lambda name: name.endswith("/D") and not from_port(name)),
+                     ("macro inputs", lambda name: "u_macro/" in name and not from_port(name)),
+                     ("output ports", lambda name: "/" not in name)]
+            near = args.near_hold if delay == "min" else args.near_setup
+            for reference, slacks in references:
+                for kind, test in kinds:
+                    diffs = sorted(slacks[name] - flow[name] for name in flow
+                                   if name in slacks and test(name) and flow[name] < near)
+                    if not diffs:
                         continue
-                    rows.append((check, scene, kind, "0", "-", "-", "-", "-"))
-                    continue
-                diffs.sort()
-                low = diffs[0]
-                rows.append((check, scene, kind, str(len(diffs)), f"{statistics.mean(diffs):+.1f}", f"{low:+.1f}",
-                             f"{diffs[len(diffs) // 100]:+.1f}", f"{diffs[-1]:+.1f}"))
-                key = (check, kind)
-                margins[key] = max(margins.get(key, 0.0), -low)
-    lines = [f"Sign-off's slack minus the flow's on {args.label}, endpoints within {args.near_hold:.0f} ps of hold "
-             f"and {args.near_setup:.0f} ps of setup in the flow, in ps:", ""]
-    lines.extend(rst_table(("Check", "Scene", "Endpoints", "Count", "Mean", "Least", "1st percentile", "Most"), rows))
+                    rows.append((reference, check, scene, kind, str(len(diffs)), f"{statistics.mean(diffs):+.1f}",
+                                 f"{diffs[0]:+.1f}", f"{diffs[len(diffs) // 100]:+.1f}", f"{diffs[-1]:+.1f}"))
+                    key = (reference, check, kind)
+                    margins[key] = max(margins.get(key, 0.0), -diffs[0])
+    lines = [f"Slack minus the flow's on {args.label}, endpoints within {args.near_hold:.0f} ps of hold "
+             f"and {args.near_setup:.0f} ps of setup in the flow, in ps; kinds with no such endpoint are left out:", ""]
+    lines.extend(rst_table(("Timer", "Check", "Scene", "Endpoints", "Count", "Mean", "Least", "1st percentile", "Most"), rows))
     lines.append("")
-    lines.append("Margin that the correlation calls for (the most by which sign-off reads less slack than the flow, "
+    lines.append("Margin that the correlation calls for (the most by which the timer reads less slack than the flow, "
                  "rounded up to 1 ps):")
     lines.append("")
-    rows = [(check, kind, f"{math.ceil(max(0.0, value)):.0f}") for (check, kind), value in sorted(margins.items())]
-    lines.extend(rst_table(("Check", "Endpoints", "Margin, ps"), rows))
+    rows = [(reference, check, kind, f"{math.ceil(max(0.0, value)):.0f}")
+            for (reference, check, kind), value in sorted(margins.items())]
+    lines.extend(rst_table(("Timer", "Check", "Endpoints", "Margin, ps"), rows))
     return lines
 
 
@@ -258,6 +265,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--census", required=True, help="folder that scripts/hold_census.tcl wrote")
     parser.add_argument("--signoff", help="a sign-off run's folder, for the correlation")
+    parser.add_argument("--flat", help="folder of the open timer's flat tables (scripts/flat_timing.tcl)")
     parser.add_argument("--label", default="the layout")
     parser.add_argument("--near-hold", type=float, default=40.0, help="endpoints under this flow hold slack, ps")
     parser.add_argument("--near-setup", type=float, default=100.0, help="endpoints under this flow setup slack, ps")
