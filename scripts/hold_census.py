@@ -181,10 +181,12 @@ def census(args):
 
     lines = []
     total = sum(entry["buffers"] for entry in classes.values())
-    lines.append(f"Hold buffers of {args.label}: {total} in all.")
+    lines.append(f"Hold buffers of {args.label}: {total} in all. Ends: the endpoints that the buffers repair; before: "
+                 "the ends' hold slack in ps with every hold buffer taken out (placement wires), in the scene that "
+                 "reads least.")
     lines.append("")
-    header = ("Class", "Buffers", "Of them after route", "Ends", "Scene that needed most",
-              "Before repair, worst", "Before repair, median", "Ends at or above 0 ps before repair")
+    header = ("Class", "Buffers", "Not in tree list", "Ends", "Scenes needing most", "Worst before", "Median before",
+              "Ends >= 0 before")
     rows = []
     for name, entry in sorted(classes.items(), key=lambda item: -item[1]["buffers"]):
         worst_scene = {}

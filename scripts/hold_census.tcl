@@ -35,7 +35,18 @@ if {$flat ne ""} {
 }
 load_scenes $stage [dict keys $mode_sdc] $repair_corners
 read_spef $build_dir/$stage.spef
+# the stage's list, and every other hold buffer by its name, since a list written before the setup repair's own
+# hold pass was counted missed those
 set hold_buffers [read_hold_buffers $build_dir/${stage}_hold_buffers.txt]
+set listed [dict create]
+foreach name $hold_buffers {
+  dict set listed $name 1
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]] && ![dict exists $listed [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
 set first_hold_buffers [read_hold_buffers $build_dir/cts_hold_buffers.txt]
 
 proc dump_endpoints {prefix delays} {

@@ -70,6 +70,7 @@ def parse(path):
             "capture_arrival": capture_arrival, "data_cells": max(0, len(data) - 1),
             "arrival": float(arrival.group(1)) if arrival else None,
             "first": data[0] if data else None,
+            "end_pin": data[-1][0] if data else end,
         })
     if not paths:
         fail(f"{path} holds no path")
@@ -96,7 +97,7 @@ def main():
                       if item["launch_arrival"] is not None else "-")
             print(f"  {rank}. slack {ps(item['slack'])} ps, group {item['group']}")
             print(f"     from {item['start']}")
-            print(f"     to   {item['end']}")
+            print(f"     to   {item['end_pin']}")
             print(f"     launch clock {launch}; capture clock {item['capture_stages']} stages, "
                   f"{ps(item['capture_arrival'])} ps; {item['data_cells']} cells on the data path, "
                   f"first step {ps(first[2]) if first else '-'} ps; data arrival {ps(item['arrival'])} ps")

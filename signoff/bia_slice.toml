@@ -4,6 +4,8 @@ design = "design.json"
 [vars]
 build = "build/bia_slice"
 bumps = "signoff/bia_slice.bumps.toml"
+# the power check's corner; make leakage-ss sets SS
+power_corner = "TT"
 
 [files]
 synth = "$build/synth/bia_slice.v"
@@ -103,6 +105,7 @@ reason = "held read data, sent by the ring side only once the synchronized ackno
 # feed points of the assumed bumps are in the included bump file
 [power]
 mode = "func"
+corner = "$power_corner"
 workload = "test=workload"
 # sustained traffic only, without the ring programming ahead of it
 from_ns = "steady_start_ns"
