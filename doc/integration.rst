@@ -2,11 +2,17 @@ Dunlin-BIA slice integration notes
 ==================================
 
 bia_slice is delivered to chip integration as a hard block in ASAP7, one of the four slices (eight with
-LANES = 1) of the image processor. These notes describe release 1.0, commit 361d484. Unless a section
-names another run, their figures come from the layout that ``make final`` builds at commit cd80105 and
-at the release commit, whose flow files are the same (the final DEFs are byte-identical), and from the
-whole sign-off run SO-3 on that layout. Its results are in ``build/bia_slice/final/``. Each section
-names the files that its figures were read from.
+LANES = 1) of the image processor. These notes describe release 1.1. Unless a section names another
+run, their figures come from the layout that ``make final`` builds at commit d12b587 and at the release
+commit, whose flow files are the same (run 8 of runs/runs.rst), and from the whole sign-off run SO-4 on
+that layout. Its results are in ``build/bia_slice/final/``. Each section names the files that its
+figures were read from.
+
+Release 1.1 changes no RTL, port, pin, outline, supply or constraint of release 1.0. It re-orders the scan
+chains along the clock tree, repairs hold with measured margins, and has 5,716 hold buffers fewer
+(doc/release.rst). Release 1.0 is still built from its own commit: in a clone checked out at commit
+361d484, ``make signoff`` and ``make handoff`` rebuild its layout, byte-identical with that of its
+sign-off run, and its views.
 
 Outline and pins
 ----------------
@@ -69,11 +75,10 @@ Power
 Power is given for mode func at TT (0.70 V, 25 C) with clk_core at 1.0 GHz. The activity comes from the
 workload run of the testbench on the final netlist, between the FIGURE lines steady_start_ns and
 steady_end_ns that it prints (28,996 to 33,604 ns), so the ring programming ahead of the traffic is left
-out (``signoff/bia_slice.toml``, section power). The figures are those of sign-off run SO-3 (commit
-5b635b1, layout of commit cd80105): its power_mw gives the total and its figures and
-``power/instances.tsv`` the split.
+out (``signoff/bia_slice.toml``, section power). The figures are those of sign-off run SO-4 (layout of
+run 8): its power_mw gives the total and its figures and ``power/instances.tsv`` the split.
 
-In mode func the block draws 87.2 mW.
+In mode func the block draws 87.0 mW.
 
 ================================== ========= ==================================================
 Part                               Power     Contents
@@ -85,8 +90,11 @@ Macros, the requirements' figures  26.0 mW   3 mW for each of the 8 banks and 1 
                                              (``signoff/bia_slice.limits.toml``)
 Clock network                      4.4 mW    clock buffers, multiplexers and clock gates
 Registers                          7.4 mW    flip-flops
-Logic                              4.0 mW    combinational cells, hold buffers included
+Logic                              3.8 mW    combinational cells, hold buffers included
 ================================== ========= ==================================================
+
+Leakage is 1.4 mW at TT, 1.3 mW of it in the macro views, and 2.1 mW at SS (0.8 mW in the cells), from
+``make leakage-ss``, which runs sign-off's power check with the slow corner.
 
 Sign-off measures power in mode func only, because no testbench run toggles clk_scan. Shift-mode power
 is therefore not measured, and it is not part of the IR figure of section Supply. While no beat arrives
@@ -108,10 +116,10 @@ which exists in mode shift only, from ``eco_clock_shift_ss.txt``, ``_tt.txt`` an
 ======== ===== ====== ======================= ======================= =======================
 Clock    Mode  Sinks  SS (min / mean / max)   TT (min / mean / max)   FF (min / mean / max)
 ======== ===== ====== ======================= ======================= =======================
-clk_core func  12182  230.8 / 248.7 / 262.5   179.5 / 192.1 / 202.9   150.5 / 162.3 / 172.8
-clk_det  func  1256   163.7 / 168.0 / 170.3   124.2 / 128.6 / 131.8   103.0 / 108.4 / 112.4
-clk_ring func  77     114.5 / 116.3 / 116.9   87.8 / 89.0 / 89.7      73.6 / 74.6 / 75.4
-clk_scan shift 13515  242.9 / 261.3 / 274.6   188.5 / 201.2 / 211.9   157.8 / 169.5 / 180.1
+clk_core func  12182  229.5 / 247.8 / 261.9   178.3 / 191.2 / 202.5   149.4 / 161.4 / 171.9
+clk_det  func  1256   164.0 / 168.5 / 171.2   124.5 / 129.0 / 132.3   103.4 / 108.7 / 112.9
+clk_ring func  77     114.9 / 116.5 / 117.2   88.1 / 89.2 / 89.8      73.9 / 74.6 / 75.4
+clk_scan shift 13515  241.6 / 260.5 / 274.0   187.3 / 200.4 / 211.6   156.7 / 168.7 / 179.2
 ======== ===== ====== ======================= ======================= =======================
 
 The skew schedule of ``flow/skew_schedule.tcl`` has three groups on the tile banks, all planned at the
@@ -119,26 +127,26 @@ mean insertion of clk_core on the trial clock tree (257, 198 and 167 ps at SS, T
 of 0 ps. The reasons are given in the specification, section Clock structure and skew schedule. Each
 scheduled pin must land within 15 ps of its plan at every corner. The tree stage buffers a scheduled
 macro clock pin that lands more than 4 ps ahead of the mean of clk_core, and the clock ECO one that lands
-more than 8 ps ahead of its plan at SS. The routed mean of the unscheduled clk_core sinks is 248.6 ps at
-SS, 8.4 ps below the plan, and no macro clock pin was early enough for either, so neither stage inserted
+more than 8 ps ahead of its plan at SS. The routed mean of the unscheduled clk_core sinks is 247.7 ps at
+SS, 9.3 ps below the plan, and no macro clock pin was early enough for either, so neither stage inserted
 a buffer (``build/bia_slice/logs/cts.log`` and ``eco.log``). The achieved arrivals in ps, read from the same
 reports, are:
 
 =========== ======================== ====== ===== ============== ============== ==============
 Group       Pins                     Sinks  Mode  SS             TT             FF
 =========== ======================== ====== ===== ============== ============== ==============
-bank_read   rclk of every bank       8      func  250.2 to 257.1 193.3 to 200.9 163.2 to 171.7
-bank_write  wclk of every bank       8      func  249.1 to 257.0 192.2 to 200.7 162.1 to 171.3
-bank_loop   forward_data registers   256    func  250.9 to 258.4 193.1 to 199.8 162.1 to 169.7
-bank_read   rclk of every bank       8      shift 262.3 to 269.2 202.3 to 209.9 170.5 to 179.0
-bank_write  wclk of every bank       8      shift 261.2 to 269.1 201.2 to 209.8 169.4 to 178.6
-bank_loop   forward_data registers   256    shift 263.0 to 270.5 202.1 to 208.9 169.4 to 177.0
+bank_read   rclk of every bank       8      func  249.2 to 255.2 192.2 to 199.1 162.2 to 169.9
+bank_write  wclk of every bank       8      func  248.0 to 255.2 191.2 to 199.0 161.2 to 169.6
+bank_loop   forward_data registers   256    func  250.2 to 257.8 193.7 to 198.1 162.9 to 168.0
+bank_read   rclk of every bank       8      shift 261.3 to 267.3 201.2 to 208.1 169.5 to 177.2
+bank_write  wclk of every bank       8      shift 260.1 to 267.3 200.2 to 208.0 168.5 to 176.9
+bank_loop   forward_data registers   256    shift 262.3 to 269.9 202.8 to 207.1 170.2 to 175.3
 =========== ======================== ====== ===== ============== ============== ==============
 
-In mode func the worst pin lies 7.9 ps from its plan (bank_write at SS). In mode shift clk_scan reaches
+In mode func the worst pin lies 9.0 ps from its plan (bank_write at SS). In mode shift clk_scan reaches
 the same pins through the clock multiplexers, and the report holds them to the same plans. Its mean
-insertion lies 12.6, 9.1 and 7.2 ps above that of clk_core at SS, TT and FF, so the scheduled pins land
-later there, at most 13.5 ps from the plan (bank_loop at SS).
+insertion lies 12.7, 9.2 and 7.3 ps above that of clk_core at SS, TT and FF, so the scheduled pins land
+later there, at most 12.9 ps from the plan (bank_loop at SS).
 
 Port budgets
 ------------
@@ -210,8 +218,14 @@ where the shifted port enable happens to be set, and the macros' contents are no
 test (specification, section Power).
 
 Scan has 16 chains, chain i running from scan_in[i] to scan_out[i]. Each chain stays within one clock
-domain. The chains and their order, flop by flop, were read from ``build/bia_slice/scan_chains.txt``,
-which the stitch stage writes.
+domain. The chains and their order, flop by flop, were read from ``build/bia_slice/cts_scan_chains.txt``,
+which the clock-tree stage writes: once the tree is built, each domain's flip-flops are ordered by a walk
+of its clock tree, so that flip-flops under one leaf buffer follow one another and the leaves of one clock
+gate come together (``flow/scan_restitch.tcl``). 12,726 of the 13,475 scan steps join two flip-flops under
+one leaf buffer, 482 two under one clock gate, and 267 cross gate branches or units. No lockup latch is
+used: the 10 ns shift period leaves setup to spare, and a step whose clocks differ gets a hold cell on its
+SI pin alone, so no hold cell lies on a functional path (runs/hold_census.rst). The placement-order chains
+of ``build/bia_slice/scan_chains.txt`` are only the stitch stage's, before the tree.
 
 ========================= ======== ======
 Chains                    Domain   Length
@@ -256,10 +270,10 @@ The centre of a group below is the mean origin of its cells, in um from the bloc
 ====== ================= ====== ===== ==========================================================
 Region Unit              Groups Cells Group centres (um)
 ====== ================= ====== ===== ==========================================================
-lane0  g_lane[0].u_lane  4      232   (24.1, 64.2), (58.7, 106.5), (102.5, 68.8), (103.8, 114.2)
-lane1  g_lane[1].u_lane  4      232   (21.5, 60.8), (54.2, 18.0), (78.0, 39.4), (107.4, 49.1)
-xbar   u_xbar            2      116   (125.8, 39.3), (129.5, 80.1)
-drain  u_drain           4      232   (74.3, 32.4), (111.0, 95.4), (152.0, 52.2), (148.6, 93.7)
+lane0  g_lane[0].u_lane  4      232   (24.1, 64.1), (58.7, 106.6), (102.5, 68.8), (103.8, 114.2)
+lane1  g_lane[1].u_lane  4      232   (21.5, 60.8), (54.2, 18.0), (77.9, 39.4), (107.5, 49.1)
+xbar   u_xbar            2      116   (125.8, 39.3), (129.5, 80.2)
+drain  u_drain           4      232   (74.3, 32.4), (111.0, 95.4), (152.0, 52.3), (148.6, 93.7)
 ring   u_ring            1      58    (20.4, 69.8)
 Total                    15     870
 ====== ================= ====== ===== ==========================================================
@@ -303,25 +317,25 @@ project's file, in the order in which sign-off reads them. The hand-off files di
 Every other command and comment is copied unchanged. The reference pins are clock pins of the routed
 netlist, so the files serve where the chip times the block flat with ``bia_slice.v`` and
 ``bia_slice.spef``. They must be written again after any change to the layout, because the registers
-nearest the mean change with it. On the layout of run 6 the registers are these, as the comments of the
+nearest the mean change with it. On the layout of run 8 the registers are these, as the comments of the
 hand-off files in ``build/bia_slice/handoff/`` give them:
 
-======== ===== ====== ========================================================== ==============
-Clock    Mode  Corner Reference register                                         Arrival (ps)
-======== ===== ====== ========================================================== ==============
-clk_core func  SS     g_bank[6].u_bank.clr_data[14]$_DFF_P_                      208.2 to 249.7
-clk_core func  TT     g_lane[0].u_lane.active_u0[5]$_DFF_P_                      162.8 to 191.7
-clk_core func  FF     g_lane[1].u_lane.active_reach_high[5]$_DFF_P_              138.0 to 162.1
-clk_det  func  SS     u_fifo.g_entry[6].beat[148]$_DFF_P_                        138.2 to 168.5
-clk_det  func  TT     u_fifo.g_entry[5].beat[129]$_DFF_P_                        106.4 to 128.9
-clk_det  func  FF     u_fifo.g_entry[2].beat[70]$_DFF_P_                         90.0 to 108.5
-clk_ring func  SS     u_ring.hold_we$_DFFE_PP_                                   98.7 to 116.7
-clk_ring func  TT     u_ring.hold_wdata[19]$_DFFE_PP_                            75.9 to 89.2
-clk_ring func  FF     u_ring.hold_addr[13]$_DFFE_PP_                             63.8 to 74.7
-clk_scan shift SS     u_drain.base[4]$_SDFFE_PP0P_                               212.7 to 251.3
-clk_scan shift TT     u_drain.dr_word[22]$_DFF_P_                                166.0 to 193.5
-clk_scan shift FF     u_unpacker.g_queue[1].tail[140]$_SDFFE_PP0P_               140.9 to 163.5
-======== ===== ====== ========================================================== ==============
+======== ===== ====== =========================================================================== ==============
+Clock    Mode  Corner Reference register                                                          Arrival (ps)
+======== ===== ====== =========================================================================== ==============
+clk_core func  SS     u_drain.g_norm[3].u_normalizer.g_half[1].g_step[2].step_dividend[0]$_DFF_P_ 207.3 to 248.9
+clk_core func  TT     g_lane[0].u_lane.g_component[1].u_multiply.product_low[11]$_DFF_P_          161.3 to 191.6
+clk_core func  FF     g_lane[0].u_lane.accumulated[0][7]$_DFF_P_                                  136.9 to 161.6
+clk_det  func  SS     u_fifo.g_entry[4].beat[77]$_DFF_P_                                          138.6 to 169.1
+clk_det  func  TT     u_fifo.g_entry[6].beat[71]$_DFF_P_                                          106.9 to 129.2
+clk_det  func  FF     u_fifo.g_entry[2].beat[63]$_DFF_P_                                          90.3 to 108.9
+clk_ring func  SS     u_ring.hold_wdata[29]$_DFFE_PP_                                             98.8 to 117.0
+clk_ring func  TT     u_ring.u_sync_core_rst.stage[1]$_DFF_P_                                     76.1 to 89.4
+clk_ring func  FF     u_ring.position[3]$_DFFE_PP_                                                63.9 to 74.8
+clk_scan shift SS     u_xbar.stage_last[1][1]$_SDFF_PP0_                                          211.8 to 250.4
+clk_scan shift TT     u_xbar.stage_data[1][93]$_DFF_P_                                            164.7 to 193.1
+clk_scan shift FF     u_xbar.stage_data[0][220]$_DFF_P_                                           140.2 to 162.5
+======== ===== ====== =========================================================================== ==============
 
 The reference pin is the register's CLK pin, and the arrival runs from the early to the late rising edge
 with the derates of the constraints.
@@ -331,8 +345,8 @@ routed netlist, the Liberty of its corner and the SPEF, in which ``source`` fail
 if a line sources a file, if reading it gives any warning or error, or if a clock, the worst setup or
 hold slack of a port that is not a clock source, or the design's worst slack differs by more than 0.01 ps
 from a session on the project's constraints. The results are in
-``build/bia_slice/handoff_work/sdc_check.txt``, and on the layout of run 6 every file agreed to
-0.000 ps (701 slacks in mode func and 59 in mode shift). In mode shift both sessions leave most scan
+``build/bia_slice/handoff_work/sdc_check.txt``, and on the layout of run 8 every file agreed to
+0.000 ps (701 slacks in mode func and 63 in mode shift). In mode shift both sessions leave most scan
 ports untimed, because the timer passes no rising edge through a clock gate whose SE is held at 1.
 Sign-off times those chains in its own way. ``make handoff-sdc-selftest`` shows the check failing on
 three copies of ``func_SS.sdc``: one with a ``source`` line added, one whose first reference pin is
@@ -344,9 +358,9 @@ Hand-off views
 ``make final`` writes the routed database, DEF, netlist, parasitics and GDS to ``build/bia_slice/final/``.
 ``make handoff`` writes the views below to ``build/bia_slice/handoff/`` and then reads each back in a
 fresh session. The stage checksums include the thread count, so ``make handoff`` must be given the
-``THREADS`` of the routed run (8 for run 6) or it rebuilds the layout first. ``HANDOFF_THREADS`` sets
+``THREADS`` of the routed run (8 for run 8) or it rebuilds the layout first. ``HANDOFF_THREADS`` sets
 the view sessions' own thread count. The figures of this section come from ``make handoff`` on the layout
-of run 6 (commit cd80105), with the scripts of commit 61caa62.
+of run 8 (commit d12b587).
 
 ========================== =================================================================================
 File                       Contents
@@ -399,9 +413,9 @@ clock-to-output includes the block's own insertion delay.
 ====== =========================== ================= ================
 Corner fs_valid clock-to-output    det_valid setup   det_valid hold
 ====== =========================== ================= ================
-SS     419.4 ps                    238.7 ps          38.0 ps
-TT     303.9 ps                    153.4 ps          40.2 ps
-FF     239.9 ps                    107.6 ps          40.3 ps
+SS     415.3 ps                    237.4 ps          37.6 ps
+TT     300.4 ps                    152.6 ps          40.1 ps
+FF     236.7 ps                    106.9 ps          40.3 ps
 ====== =========================== ================= ================
 
 Skew schedule
@@ -416,9 +430,9 @@ hand-off under ``.new``. The worst deviations are:
 =========== ====== ============= ============= =============
 Group       Pins   SS (ps)       TT (ps)       FF (ps)
 =========== ====== ============= ============= =============
-bank_read   8      -6.8          -4.7          +4.7
-bank_write  8      -7.9          -5.8          -4.9
-bank_loop   256    -6.1          -4.9          -4.9
+bank_read   8      -7.8          -5.8          -4.8
+bank_write  8      -9.0          -6.8          -5.8
+bank_loop   256    -6.8          -4.3          -4.1
 =========== ====== ============= ============= =============
 
 ``make handoff-schedule-selftest`` moves the first rclk of the FF arrivals 20 ps later and shows the
@@ -449,11 +463,11 @@ timer passes these clocks, so the models have the arcs.
 
 Every figure must lie within 2 ps of the block's. Table interpolation between the views' slew points and
 the pin loads taken as lumped keep the figures within that, and every figure of mode func within 0.6 ps.
-The largest of the others is 1.8 ps, at scan_out[13] at SS, whose net inside the block is long. At an
+The largest of the others is 1.15 ps, at scan_in[14] at SS. At an
 input whose pin load in the view exceeds 5 fF the driver's delay into that lumped load differs from its
-delay into the routed net, so such inputs are allowed 8 ps. These are scan_in[10],
-[11], [12] and [15] (11.8 to 17.2 fF), whose port buffers stand far from their pins. The view reads
-their setup worse and their hold better than the block by up to 6.1 ps, and the chip must keep that
+delay into the routed net, so such inputs are allowed 8 ps. These are scan_in[10], [11], [12], [13] and
+[15], whose port buffers stand far from their pins. The view reads their setup worse and their hold
+better than the block by up to 6.2 ps, and the chip must keep that
 margin on the scan hold at these inputs.
 
 The check allows for these effects of the views and the timers:
@@ -473,8 +487,8 @@ nominal                                     +7.6, -6.2  compared with the derate
                                             to -18.0
 most scan and functional ports in shift     untimed in  The open timer's clock gate limit above. The flat session
                                             the block   holds SE at 0.
-setup and hold of scan_in[10], [11], [12]   up to 6.1   The lumped pin load above. These inputs are allowed 8 ps.
-and [15] in shift                           ps
+setup and hold of scan_in[10] to [13] and   up to 6.2   The lumped pin load above. These inputs are allowed 8 ps.
+[15] in shift                               ps
 =========================================== =========== ===========================================================
 
 Two faults that such views can carry, a port driver counted into every arc and a fast view with slow
@@ -484,44 +498,42 @@ written with one corner loaded.
 The results are in ``build/bia_slice/handoff_work/abstract_check.txt``, ``abstract_summary.csv`` and
 ``abstract/*_compare.csv``. Each cell gives the worst figure of the interface at the block and at the
 top, in ps. The last column gives the largest difference of any figure of the interface, top less
-block, with that of the four long scan inputs in parentheses.
+block, with that of the five long scan inputs in parentheses.
 
 Mode func:
 
-====== =========== ================= =========== =============== =============== ==========
-Corner Interface   Setup             Hold        Clock-to-output Clock-to-output Largest
-                                                 latest          earliest        difference
-====== =========== ================= =========== =============== =============== ==========
-SS     Detector    1674.1 / 1674.3   60.8 / 61.2 582.5 / 582.7   358.0 / 358.2   +0.5
-SS     Frame store 182.3 / 182.4     81.4 / 81.9 475.1 / 474.7   346.6 / 346.6   +0.5
-SS     Ring        9865.2 / 9864.8   61.5 / 61.8 482.0 / 482.0   273.3 / 273.3   -0.5
-TT     Detector    1798.6 / 1798.7   37.4 / 37.5 402.1 / 402.0   253.6 / 253.6   +0.3
-TT     Frame store 306.8 / 306.9     49.3 / 49.4 342.1 / 342.2   256.9 / 256.8   +0.1
-TT     Ring        10040.0 / 10039.7 39.5 / 39.7 330.5 / 330.5   193.6 / 193.5   -0.4
-FF     Detector    1864.9 / 1865.0   21.4 / 21.5 301.0 / 301.0   195.7 / 195.8   +0.2
-FF     Frame store 369.2 / 369.4     30.5 / 30.5 269.2 / 269.4   207.3 / 207.5   +0.2
-FF     Ring        10136.2 / 10135.9 27.7 / 27.7 245.3 / 245.3   148.5 / 148.5   -0.3
-====== =========== ================= =========== =============== =============== ==========
+====== =========== ================= =========== ============= ============= =======
+Corner Interface   Setup             Hold        C2O latest    C2O earliest  Largest
+====== =========== ================= =========== ============= ============= =======
+SS     Detector    1674.7 / 1674.9   86.0 / 86.4 553.5 / 553.4 363.6 / 363.9 +0.5
+SS     Frame store 182.3 / 182.4     83.1 / 83.6 465.4 / 465.2 344.3 / 344.3 +0.5
+SS     Ring        9805.2 / 9805.2   89.3 / 89.7 480.1 / 480.0 274.5 / 274.5 +0.3
+TT     Detector    1798.9 / 1799.2   54.8 / 55.0 383.3 / 383.2 257.5 / 257.5 +0.3
+TT     Frame store 304.8 / 304.9     50.5 / 50.7 335.0 / 335.0 255.0 / 255.0 +0.2
+TT     Ring        10000.3 / 10000.4 59.0 / 59.2 328.9 / 328.9 194.6 / 194.5 +0.2
+FF     Detector    1865.1 / 1865.3   34.8 / 34.8 288.9 / 288.9 198.5 / 198.5 +0.2
+FF     Frame store 368.3 / 368.4     31.7 / 31.6 264.0 / 264.1 205.7 / 205.8 -0.2
+FF     Ring        10107.7 / 10107.7 41.8 / 42.0 244.3 / 244.3 149.5 / 149.6 +0.2
+====== =========== ================= =========== ============= ============= =======
 
 Mode shift:
 
-====== =========== =============== =========== =============== =============== ===========
-Corner Interface   Setup           Hold        Clock-to-output Clock-to-output Largest
-                                               latest          earliest        difference
-====== =========== =============== =========== =============== =============== ===========
-SS     Detector    5298.9 / 5299.1 37.4 / 38.0 680.4 / 680.7   445.7 / 445.5   +0.7
-SS     Frame store 5322.1 / 5322.1 73.6 / 74.3 487.4 / 486.8   358.0 / 357.9   +0.7
-SS     Ring        5158.2 / 5157.7 33.0 / 33.4 624.5 / 624.9   400.9 / 400.9   -0.5
-SS     Scan        5474.1 / 5473.7 16.5 / 20.0 613.6 / 613.3   405.9 / 406.0   -1.8 (+6.1)
-TT     Detector    5420.5 / 5420.5 22.8 / 23.2 476.2 / 476.3   320.1 / 320.0   +0.5
-TT     Frame store 5443.6 / 5443.6 43.3 / 43.5 351.2 / 351.2   265.5 / 265.5   +0.3
-TT     Ring        5332.4 / 5332.0 21.9 / 22.1 438.2 / 438.4   290.2 / 290.3   -0.5
-TT     Scan        5549.0 / 5548.6 4.9 / 7.6   441.1 / 441.0   303.6 / 303.7   -0.8 (-5.3)
-FF     Detector    5484.7 / 5484.7 11.5 / 11.7 361.8 / 361.9   250.5 / 250.3   +0.3
-FF     Frame store 5505.0 / 5505.0 26.0 / 26.1 276.6 / 276.7   214.4 / 214.4   -0.2
-FF     Ring        5426.7 / 5426.4 16.6 / 16.7 333.5 / 333.6   227.9 / 227.8   -0.4
-FF     Scan        5588.3 / 5587.9 -1.3 / 1.2  345.0 / 345.0   241.2 / 240.9   +0.5 (-4.4)
-====== =========== =============== =========== =============== =============== ===========
+====== =========== =============== =========== ============= ============= ===========
+Corner Interface   Setup           Hold        C2O latest    C2O earliest  Largest
+====== =========== =============== =========== ============= ============= ===========
+SS     Detector    5300.9 / 5301.1 61.6 / 62.0 651.1 / 650.8 451.2 / 450.9 +0.6
+SS     Frame store 5322.2 / 5322.3 75.3 / 76.0 477.7 / 477.3 355.7 / 355.6 +0.7
+SS     Ring        5098.9 / 5098.9 60.3 / 60.8 622.1 / 622.4 401.6 / 401.7 +0.5
+SS     Scan        5439.5 / 5439.7 32.0 / 38.1 623.7 / 622.8 406.4 / 406.3 +1.1 (+6.2)
+TT     Detector    5421.4 / 5421.5 38.7 / 39.0 457.2 / 457.3 323.9 / 323.8 +0.4
+TT     Frame store 5441.9 / 5442.0 44.8 / 45.1 344.1 / 344.0 263.6 / 263.6 +0.3
+TT     Ring        5292.9 / 5293.0 40.2 / 40.5 436.3 / 436.5 290.9 / 290.9 +0.3
+TT     Scan        5525.1 / 5525.1 25.6 / 30.0 452.7 / 452.2 299.8 / 299.7 +0.8 (+4.9)
+FF     Detector    5486.2 / 5486.3 24.0 / 24.1 349.5 / 349.6 253.2 / 253.0 +0.2
+FF     Frame store 5504.4 / 5504.5 27.6 / 27.6 271.4 / 271.4 212.8 / 212.7 -0.2
+FF     Ring        5399.1 / 5399.1 30.3 / 30.5 332.2 / 332.3 228.7 / 228.5 -0.3
+FF     Scan        5575.0 / 5575.1 17.2 / 17.3 360.9 / 360.6 241.0 / 240.8 +0.6 (-4.2)
+====== =========== =============== =========== ============= ============= ===========
 
 The clock figures are the earliest, mean and latest arrival at the registers in the block, the model's
 clock tree figures with the top's driver ahead of the pin, nominal and with the 5% derates applied, and
@@ -530,23 +542,25 @@ the difference of the derated model from the block at the earliest and the lates
 ======== ====== ====================== ============== ============== ===========
 Clock    Corner Block min / mean / max Model, nominal Model, derated Difference
 ======== ====== ====================== ============== ============== ===========
-clk_core SS     195.0 / 249.3 / 263.1  202.2 to 246.0 195.2 to 262.7 +0.2 / -0.4
-clk_core TT     152.2 / 192.3 / 203.1  157.9 to 190.3 152.3 to 203.0 +0.1 / 0.0
-clk_core FF     128.3 / 162.4 / 172.9  133.2 to 162.3 128.4 to 172.9 +0.1 / 0.0
-clk_det  SS     135.6 / 168.5 / 170.8  139.4 to 157.9 135.8 to 170.5 +0.2 / -0.2
-clk_det  TT     103.0 / 128.8 / 132.1  106.0 to 122.4 103.3 to 132.0 +0.2 / -0.1
-clk_det  FF     85.7 / 108.5 / 112.5   88.3 to 104.6  85.8 to 112.5  +0.2 / 0.0
-clk_ring SS     97.7 / 116.7 / 117.3   99.5 to 107.0  98.0 to 117.2  +0.2 / -0.2
-clk_ring TT     75.3 / 89.2 / 89.9     76.7 to 82.2   75.5 to 89.9   +0.2 / 0.0
-clk_ring FF     63.1 / 74.7 / 75.5     64.5 to 69.3   63.3 to 75.5   +0.2 / 0.0
-clk_scan SS     206.4 / 262.1 / 275.4  214.0 to 257.4 206.5 to 274.8 +0.1 / -0.5
-clk_scan TT     160.8 / 201.5 / 212.2  166.8 to 198.8 160.8 to 212.1 +0.1 / -0.1
-clk_scan FF     135.4 / 169.7 / 180.3  140.5 to 169.2 135.4 to 180.2 0.0 / -0.1
+clk_core SS     193.6 / 248.5 / 262.5  200.8 to 245.4 193.8 to 262.1 +0.2 / -0.4
+clk_core TT     151.2 / 191.5 / 202.8  156.9 to 189.9 151.3 to 202.7 +0.2 / -0.1
+clk_core FF     127.2 / 161.5 / 171.9  132.2 to 161.4 127.4 to 172.0 +0.2 / 0.0
+clk_det  SS     136.2 / 169.1 / 171.8  140.0 to 158.7 136.4 to 171.4 +0.2 / -0.4
+clk_det  TT     103.3 / 129.3 / 132.5  106.3 to 122.8 103.6 to 132.4 +0.2 / -0.1
+clk_det  FF     85.9 / 108.9 / 113.0   88.5 to 105.1  86.1 to 113.0  +0.2 / 0.0
+clk_ring SS     98.1 / 117.0 / 117.6   99.8 to 107.1  98.3 to 117.4  +0.3 / -0.2
+clk_ring TT     75.6 / 89.4 / 90.0     77.0 to 82.3   75.7 to 90.0   +0.2 / 0.0
+clk_ring FF     63.4 / 74.8 / 75.6     64.7 to 69.3   63.5 to 75.6   +0.2 / 0.0
+clk_scan SS     205.1 / 261.3 / 274.8  212.6 to 256.8 205.2 to 274.2 +0.1 / -0.6
+clk_scan TT     159.8 / 200.8 / 211.9  165.7 to 198.4 159.9 to 211.7 +0.1 / -0.2
+clk_scan FF     134.3 / 168.9 / 179.3  139.5 to 168.2 134.4 to 179.3 +0.1 / 0.0
 ======== ====== ====================== ============== ============== ===========
 
-With the clock gates opened as above, the block's own hold slack at scan_in[12] in mode shift at FF is
--1.3 ps (chain 12, against the 0 ps minimum input delay of the budget), and the view reads +1.2 ps
-there. Sign-off times those chains in its own way.
+With the clock gates opened as above, the block's own worst hold slack at a scan input in mode shift at
+FF is +17.2 ps (scan_in[11]; scan_in[12] reads +19.4 ps), and the view reads +17.3 ps. Release 1.0 read
+-1.3 ps at scan_in[12] there: the flow now keeps 11 ps on input-port paths in shift, since the open timer
+reads them up to 10 ps under the router's timer (runs/hold_census.rst), and ``make flat-timing`` holds
+every mode and corner of this reading to 0 ps.
 
 ``make handoff-abstract-selftest`` writes two views wrongly and shows the check failing on both. An FF
 view written with the SS cells read after the FF ones, whose delays the router's timer then takes, is

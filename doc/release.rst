@@ -1,5 +1,86 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is an area and power recovery of release 1.0. It changes no RTL, port, pin, outline,
+supply, constraint or bench run. Its layout is the one that ``make final`` builds at commit d12b587 and at
+every later commit of the release, whose flow inputs are the same (run 8 of the runs table); its figures
+come from the whole sign-off run SO-4 at commit d12b587 and the project's own checks on that layout. The
+clean-clone runs of the release commit are in runs/release.rst.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 carried 7,124 hold buffers, 5.58% of the cell area. The census of runs/hold_census.rst found
+77% of them on scan steps whose ends met hold with no buffer at all: the chains had been stitched from
+global placement, before the clock tree existed, so half the steps crossed clock-gate branches or units,
+and one 20 ps margin covered every path in every scene.
+
+- Scan order from the clock tree. The clock-tree stage re-stitches each domain's chains by a walk of its
+  tree (flow/scan_restitch.tcl). Ports, chain count, lengths and domains stay as they were; 12,726 of the
+  13,475 scan steps now join flip-flops under one leaf buffer (5,601 before), and 267 cross gate branches
+  or units (6,904 before). No lockup latch is needed at the 10 ns shift period; a step whose clocks differ
+  gets a hold cell at its SI pin alone, and no hold cell lies on a functional path.
+- Hold margins from a correlation. Sign-off read hold at most 4.2 ps under the flow, so repair keeps 5 ps;
+  the open timer, which writes the timing views and reads the block as the tester does, read input-port
+  paths in mode shift up to 10 ps under the flow, so those get 11 ps. This closes the -1.3 ps that release
+  1.0 showed at scan_in[12] in the flat shift-mode reading at FF (+17.2 ps at the worst scan input now).
+- The kit's hold cells (HB1xp67 to HB4xp67) for hold repair, and a hold ECO on the extracted wires in
+  the eco stage, since detailed routing moved input-port paths under their margin.
+- Setup repair after the tree aims at -4 ps: sign-off read setup at least 3.9 ps above the flow on every
+  near-critical endpoint.
+- The hold-buffer count takes every hold buffer, those of the setup repair's own hold pass too; release
+  1.0's list gave 6,959 of its 7,124.
+- New checks and records: ``make flat-timing`` (every mode and corner in the open timer with the clock
+  gates opened, a project check), ``make hold-census``, ``make worst-paths``, ``make cell-kinds`` and
+  ``make leakage-ss``; runs/hold_census.rst and runs/worst_paths.rst.
+
+Figures
+~~~~~~~
+
+======================================= ============================ ============================ ==================
+Figure                                  Release 1.1 (SO-4, run 8)    Release 1.0 (SO-3, run 6)    Source
+======================================= ============================ ============================ ==================
+Hold buffers                            1,408, 0.97% of cell area    7,124, 5.58%                 make cell-kinds
+Placed cells                            54,282                       60,008                       placement
+Cell area                               9,355.5 um2                  9,811.8 um2                  placement
+SLVT share of cells                     10.8%                        8.7%                         check-shares
+Setup slack, SS, mode func              +22.8 ps                     +23.4 ps                     slack
+Hold slack, worst corner and mode       +6.9 ps (FF)                 +6.0 ps (shift, FF)          slack
+Flat shift hold at the scan inputs, FF  +17.2 ps (scan_in[11])       -1.3 ps (scan_in[12])        make flat-timing,
+                                                                                                  abstract check
+Power in steady traffic, TT             87.0 mW                      87.2 mW                      power
+Leakage at TT, at SS                    1.41 mW, 2.11 mW             1.40 mW, 2.12 mW             power, leakage-ss
+Static IR drop at the worst offset      2.91% (VSS, 50 um by 33.1)   2.91%                        ir
+Clock insertion, worst sink             274.0 ps (clk_scan, SS)      274.6 ps                     make clocks
+Skew among unscheduled sinks            32.4 ps (SS)                 31.7 ps                      make clocks
+Scheduled sinks against plan            12.9 ps (bank_loop, shift)   13.5 ps                      make clocks
+Outline                                 173.664 x 124.032 um         the same                     placement, goals
+Sustained workload                      1.777 pixels a cycle         1.777                        bench
+Coverage, lines and branches            99.4%, 98.3%                 99.4%, 98.3%                 coverage
+Mutants caught, all and control         30 of 30, 19 of 20           30 of 30, 19 of 20           mutants
+======================================= ============================ ============================ ==================
+
+Power and leakage barely move: the hold buffers drew 0.13 mW in release 1.0 and leak 0.01 mW at SS, and the
+macro views draw 71.3 mW of the 87 mW. The SLVT share rose by 2.1 points, from the repairs of the new
+layout; cell leakage at SS is 0.82 mW in both.
+
+Limitations
+~~~~~~~~~~~
+
+- Placed cells are 54,282 against the requirements' about 50,000. The synthesized netlist already has
+  48,680; spares (870), clock tree (982 buffers), port buffers (359), the repairs (1,951 logic cells) and
+  1,408 hold buffers add the rest (runs/hold_census.rst). The remaining hold buffers repair real misses at
+  the input ports in mode shift and at the macros' input pins, or paths within 5 ps on the routed wires.
+- The limitations of release 1.0 below stand: typical-only macro views, no glitch or shift-mode power, the
+  IR study's sampled offsets, DRC on a sample of windows, the surviving control mutant.
+- The IR drop at the worst offset was re-run with the cells of release 1.1 at that offset and 13 around it
+  (runs/ir_alignment.rst), not over the whole study.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of bia_slice is the layout that ``make final`` builds at commit cd80105 and at every later
 commit of the release, whose flow inputs are the same. Its figures come from the whole sign-off run SO-3
@@ -9,7 +90,7 @@ passed, ``signoff run --release`` ended SIGNOFF PASS with nothing pending, and `
 checked every view (runs/release.rst).
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes these views into build/bia_slice/handoff, and the integration notes describe
 each of them:
@@ -27,7 +108,7 @@ timing views with the block's own timing at each corner, and fails on any differ
 stated tolerance.
 
 Figures
--------
+~~~~~~~
 
 ======================================= ========================================= ===========================
 Figure                                  Release 1.0                               Source
@@ -45,7 +126,7 @@ Mutants caught, all and control         30 of 30, 19 of 20                      
 ======================================= ========================================= ===========================
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The macro views are typical only, so timing through the macros is derated twice as much as the cells,
   and power and IR drop count the views' own power with the requirements' figures added on top.

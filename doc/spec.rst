@@ -261,8 +261,11 @@ Scan
 ----
 
 Scan is full, in mode shift, with 16 chains from scan_in to scan_out. The chains are kept within one
-clock domain (clk_core, clk_det, clk_ring) and are stitched in placement order after the first global
-placement. The reset synchronizer flip-flops and the spare flip-flops (section Spare cells) are the only
+clock domain (clk_core, clk_det, clk_ring). They are stitched in placement order after the first global
+placement, and once the clock tree is built each domain's chains are stitched again in the order of a
+walk of its tree, with the same ports, lengths and domains, so that scan neighbours share a leaf buffer
+or a clock gate wherever they can. A scan step whose two clocks arrive apart is padded at its SI pin, and
+no lockup latch is used at the 10 ns shift period. The reset synchronizer flip-flops and the spare flip-flops (section Spare cells) are the only
 registers outside the chains. No chain ends on a synchronizer's first stage. ASAP7's scan flip-flop
 SDFHx* has only an inverted output, so a chain inverts at every stage. scan_en gets its own buffer tree. The scan ports stand in the RTL with scan_out
 tied low, and the layout connects them.

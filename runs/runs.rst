@@ -20,6 +20,10 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 5   spares.rst                sign-off     +18.5  0     +10.3  0        0         9810   60,098  3b91eaf
 6   reclose.rst               eco          +11.2  0     +5.2   0        0         9812   60,008  cd80105
 6   reclose.rst               sign-off     +23.4  0     +6.0   0        0         9812   60,008  5b635b1
+7   hold_census.rst           eco          +13.5  0     +6.4   0        0         9426   54,606  64c3760
+7   hold_census.rst           sign-off     +25.4  0     +6.4   0        0         9426   54,606  64c3760
+8   hold_census.rst           eco          +14.1  0     +7.0   0        0         9356   54,282  d12b587
+8   hold_census.rst           sign-off     +22.8  0     +6.9   0        0         9356   54,282  d12b587
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -33,6 +37,13 @@ clock gates, the wider grid and the spare cells, from synthesis on. Its whole si
 28 checks passed, and every project check passed on the same layout. runs/signoff.csv holds its
 figures and runs/signoff_excerpt.txt its summary lines. runs/ir_alignment.rst records the IR drop over
 the bump offsets: the first-pass study, the power split, the grid trials and the offset study of row 6.
+
+Rows 7 and 8 are the hold recovery of release 1.1 (runs/hold_census.rst): row 7 re-stitches the scan
+chains along the clock tree and repairs hold with the margins of the correlation; row 8 adds the kit's
+hold cells, a hold ECO on the extracted wires and the setup aim of -4 ps. Each sign-off row is a whole
+run (SIGNOFF PASS, 28 checks); that of row 8 is SO-4, whose figures runs/signoff.csv and
+runs/signoff_excerpt.txt now hold, and every project check passed on its layout. runs/worst_paths.rst
+gives the worst paths of rows 6 and 8.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,

@@ -1,7 +1,7 @@
 # Dunlin-BIA slice
 
 bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor: 32
-beamlets, two warp lanes, ten SRAM macros and about 60,000 placed cells in ASAP7 at a 1.0 GHz core clock.
+beamlets, two warp lanes, ten SRAM macros and about 54,000 placed cells in ASAP7 at a 1.0 GHz core clock.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
@@ -10,75 +10,87 @@ chip integration takes.
 
 ![Routed layout: tables at the west, banks north and south in pin-to-pin pairs](doc/images/layout.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 361d484. Its layout is the one that `make final` builds at commit cd80105, whose
-flow inputs the release keeps. Its figures come from the whole sign-off run SO-3 at commit 5b635b1
-(runs/signoff_excerpt.txt, runs/signoff.csv) and from the project's own checks on the same layout (run 6
-in runs/runs.rst). From a clean clone of the release commit, `make signoff` rebuilt a byte-identical
-final DEF and passed every project check and sign-off (SIGNOFF PASS), `signoff run --release` ended
-SIGNOFF PASS with nothing pending, and `make handoff` built and checked every view (runs/release.rst).
-Later commits add records, documents and the fill-flag proof (`make formal`), and change no flow input.
-doc/release.rst lists what the release holds and its known limitations.
+Release 1.1 is the hold and area recovery of release 1.0: the scan chains follow the clock tree, hold is
+repaired with margins measured against sign-off and the open timer, and the hold buffers fell from 7,124
+to 1,408. It changes no RTL, port, outline, supply or constraint. Its layout is the one that `make final`
+builds at commit d12b587 (run 8 in runs/runs.rst); its figures come from the whole sign-off run SO-4 at
+that commit (runs/signoff_excerpt.txt, runs/signoff.csv) and from the project's own checks on the same
+layout. runs/release.rst records the clean-clone runs of the release commit (`make signoff`,
+`signoff run --release`, `make handoff`). doc/release.rst gives what changed and why, the figures beside
+release 1.0's, and the limitations.
+
+Release 1.0 is commit 361d484, built and checked from a clean clone of that commit (runs/release.rst,
+SO-3); a clone checked out there still builds it.
 
 ## Targets and results
 
-| Target | Limit | Measured | Source | Status |
+| Target | Limit | Release 1.1 (SO-4, run 8) | Release 1.0 (SO-3, run 6) | Status |
 |---|---|---|---|---|
-| Sustained workload | at least 1.6 pixels a cycle | 1.777 | bench workload, SO-3 | met |
-| Setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +23.4 ps | SO-3 slack | met |
-| Hold, SS, TT and FF, both modes | slack at least 0 | +6.0 ps (shift, FF) | SO-3 slack | met |
-| Insertion delay, every sink of every clock | at most 350 ps | 274.6 ps (clk_scan, SS) | make clocks, run 6 | met |
-| Skew among unscheduled sinks | at most 80 ps | 31.7 ps (SS) | make clocks, run 6 | met |
-| Scheduled sinks against plan | within 15 ps | 13.5 ps (bank_loop, shift, SS) | make clocks, run 6 | met |
-| Hold buffers | under 8% of cell area | 5.44% | check-shares, run 6 | met |
-| SLVT share of cells | at most 32% | 8.7% | check-shares, run 6 | met |
-| Static IR drop per rail, every bump offset | at most 3% | 2.91% (VSS, 20.4 mV, worst of 51 offsets) | SO-3 ir; runs/ir_alignment.rst | met |
-| Outline | 1.4:1, at most 21,540 um2 | 173.664 x 124.032 um (1.400, 21,540 um2) | SO-3 placement, goals | met |
-| Cells | about 50,000 placed | 60,008 placed, 48,680 synthesized | SO-3 placement, size | at LANES = 2 |
+| Sustained workload | at least 1.6 pixels a cycle | 1.777 | 1.777 | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +22.8 ps | +23.4 ps | met |
+| Hold, SS, TT and FF, both modes | slack at least 0 | +6.9 ps (FF) | +6.0 ps (shift, FF) | met |
+| Hold, flat, clock gates opened, every mode and corner (make flat-timing) | slack at least 0 | +6.9 ps; +17.2 ps at the scan inputs | -1.3 ps at scan_in[12] | met in 1.1 |
+| Insertion delay, every sink of every clock (make clocks) | at most 350 ps | 274.0 ps (clk_scan, SS) | 274.6 ps | met |
+| Skew among unscheduled sinks (make clocks) | at most 80 ps | 32.4 ps (SS) | 31.7 ps | met |
+| Scheduled sinks against plan (make clocks) | within 15 ps | 12.9 ps (bank_loop, shift, SS) | 13.5 ps | met |
+| Hold buffers, release 1.1 target | at most 2,000 and under 2% of cell area | 1,408, 0.97% | 7,124, 5.58% | met |
+| Hold buffers, flow limit (check-shares) | under 8% of cell area | 0.97% | 5.58% | met |
+| SLVT share of cells (check-shares) | at most 32% | 10.8% | 8.7% | met |
+| Static IR drop per rail, worst bump offset | at most 3% | 2.91% (VSS, 20.3 mV) | 2.91% (VSS, 20.4 mV) | met |
+| Outline | 1.4:1, at most 21,540 um2 | 173.664 x 124.032 um (1.400, 21,540 um2) | the same | met |
+| Cells | about 50,000 placed | 54,282 placed, 48,680 synthesized | 60,008 placed | at LANES = 2 |
 
-Power in steady traffic is 87.2 mW at TT (SO-3 power), 71.3 mW of it in the macros, whose views are
-estimates (doc/integration.rst, Power).
+Release 1.0's hold-buffer count takes all 7,124 of its hold buffers; its flow list gave 6,959 (5.44%),
+missing those of the setup repair's own hold pass (runs/hold_census.rst). Power in steady traffic is
+87.0 mW at TT (87.2 in release 1.0), 71.3 mW of it in the macros, whose views are estimates; leakage is
+1.41 mW at TT and 2.11 mW at SS (doc/integration.rst, Power).
 
 ## What is closed and what is open
 
-Closed by SO-3 (SIGNOFF PASS, 28 checks): lock, design, bench (12 runs), coverage (99.4% of lines, 98.3%
+Closed by SO-4 (SIGNOFF PASS, 28 checks): lock, design, bench (12 runs), coverage (99.4% of lines, 98.3%
 of branches), mutants (30 of 30, and 19 of 20 in control logic), gate simulation of the synthesized and
 final netlists, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing (no
 violation), power, IR drop at the worst bump offset, DRC, LVS (metal and vias traced to the cells' pins,
 since the kit has no LVS deck), corners, parasitics, slack in both modes at SS, TT and FF, clocks,
 electrical rules, constraints, the SDC, exceptions and goals. Closed by the project's own checks
-(`make own-checks`, run 6): insertion delay, skew and the schedule of every clock at SS, TT and FF in
+(`make own-checks`, run 8): insertion delay, skew and the schedule of every clock at SS, TT and FF in
 both modes, the hold-buffer and SLVT shares, the outline ratio, the floorplan and scan targets, the scan
-shift through all 16 chains, the four-state check, and the hand-off views with their stand-alone
-constraints and the abstract against the block. No check is pending (signoff/pending does
+shift through all 16 chains in their clock-tree order, the flat timing of every mode and corner in the
+open timer with the clock gates opened, the four-state check, and the hand-off views with their
+stand-alone constraints and the abstract against the block. No check is pending (signoff/pending does
 not exist).
 
-Release 1.0 differs from the first signed-off layout (SO-2) in these points:
-- The IR limit holds at each of the 51 bump offsets of the study, which sample the whole range of
-  offsets, not only at an aligned one. The M8 and M9 straps are wider, the M7 straps twice as dense, and
-  each macro has M6 straps of its own.
-- Each macro port's clock is gated by its enable.
-- Power and IR drop are taken from the steady traffic of the workload run.
-- The layout carries 870 spare cells (780 spares and 90 ties) for metal-only ECOs.
-- The hand-off constraints are plain SDC.
-- The reference model and the bench's scoreboard are compared in CI.
+Release 1.1 differs from release 1.0 in these points (runs/hold_census.rst, runs/worst_paths.rst):
+- The scan chains are re-stitched along the clock tree after it is built: 12,726 of 13,475 scan steps
+  within one leaf buffer, 267 across gate branches or units. A step across branches is padded at its SI pin
+  alone, and no hold cell lies on a functional path.
+- Hold repair keeps 5 ps, and 11 ps on input-port paths in mode shift, from the correlation of the flow's
+  slack with sign-off's and the open timer's; the eco stage repairs hold again on the extracted wires.
+- Hold repair uses the kit's hold cells, and setup repair after the tree aims at -4 ps.
 
-Rows P1 to P6 and G1 to G6 of doc/design_review.rst give the findings behind these points.
+Release 1.0 differs from the first signed-off layout (SO-2) in the IR limit at every bump offset (wider
+M8 and M9 straps, denser M7, M6 over each macro), the macro port clock gates, power from steady traffic,
+870 spare cells, plain SDC hand-off constraints and the model comparison in CI; rows P1 to P6 and G1 to
+G6 of doc/design_review.rst give the findings behind these points.
 
 Open, as weaknesses rather than misses:
+- Placed cells are 54,282 against about 50,000. The synthesized netlist has 48,680; spares, the clock
+  tree, port buffers, repairs and 1,408 hold buffers add the rest, each held by a requirement, a check or a
+  real hold miss (runs/hold_census.rst, Cells by kind).
 - One control mutant survives sign-off's draw (the clear term of the drain's fill flags, rtl/drain.sv line
   390). `make formal` proves it equivalent in the drain's context (doc/verification.rst), which sign-off's
   own proof leaves undecided, so sign-off still counts 19 of 20.
 - Power and IR rest on typical-only macro views, with the requirements' macro figures added on top.
-- The IR study sampled 51 offsets, not every one, and the worst leaves 0.09 points of margin.
+- The IR study sampled 51 offsets on release 1.0's layout, not every one; release 1.1 was re-run at the
+  worst of them and 13 around it (runs/ir_alignment.rst), and the worst leaves 0.09 points of margin.
 - Sign-off's DRC ran on 47 of the die's 234 windows, as it does by default.
 - The equivalence and RTL match checks compare mode func only, and the RTL match rests 381 of its 41,984
-  compare points on 20,000 random cycles rather than a proof (notes of the equiv and rtl checks in SO-3).
+  compare points on 20,000 random cycles rather than a proof (notes of the equiv and rtl checks).
 - Shift-mode power is not measured, because no bench run toggles clk_scan.
-- In mode shift at FF, timed flat with the clock gates' test enables opened, scan_in[12] has -1.3 ps of
-  hold against its 0 ps minimum input delay; sign-off's slack check passes shift at +6.0 ps, and the
-  timing view reads +1.2 ps there (doc/integration.rst, Hand-off views).
+- The setup aim of -4 ps rests on sign-off reading setup at least 3.6 ps above the flow on run 8 (3.9 on
+  release 1.0); the flow's own setup slack after the eco is +14.1 ps, so no endpoint is near that edge.
 - The simulators draw different stimulus from one seed, so the local and sign-off runs differ in their
   random inputs (doc/verification.rst).
 
@@ -104,6 +116,9 @@ the placed DEF with the spare cells. It ends with a line `N passed, N failed`.
 | `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner, the schedule with its achieved arrivals and the spare-cell list, each checked |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
+| `make hold-census` | hold buffers by class, with the slack correlation against a sign-off run (`CENSUS_SIGNOFF`) and the open timer (`CENSUS_FLAT`) |
+| `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
+| `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
 | `make formal` | the proof that the surviving control mutant changes no output of the drain (SymbiYosys) |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 | `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
@@ -125,5 +140,5 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
 - doc/design_review.rst: the review findings and the test or run that covers each
 - doc/verification.rst: the bench runs, the models and what each check covers
 - doc/integration.rst: notes for chip integration and the hand-off views
-- doc/release.rst: release 1.0, its figures and its known limitations
+- doc/release.rst: releases 1.1 and 1.0, their figures and their known limitations
 - runs/runs.rst: the table of runs and a record of each run that decided something
