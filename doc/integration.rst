@@ -61,7 +61,8 @@ the edge straps (runs/ir_alignment.rst, Offset study on the re-closed layout). O
 samples were not run. The worst offset found, 50 um in x by 33.1 um in y, read 2.91% (20.4 mV) on VSS at
 the south-east bank. The sign-off configuration feeds the grid at that offset
 (``signoff/bia_slice.bumps.toml``, written by ``scripts/bump_sources.py`` through ``make bumps``), and
-the whole sign-off run SO-3 read 2.91% (20.4 mV) there, against the limit of 3% (21 mV at 0.7 V). The
+the whole sign-off run SO-4 read 2.91% (20.3 mV) there on release 1.1's layout, against the limit of 3%
+(21 mV at 0.7 V), and 13 offsets around it read less (runs/ir_alignment.rst, Release 1.1). The
 four slices of a row stand at offsets 13.664 um apart (modulo 80 um), all within the range that the
 study samples.
 

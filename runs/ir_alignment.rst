@@ -125,3 +125,37 @@ The worst offset found is 50 um by 33.1 um, 2.91% (20.4 mV) on VSS at the supply
 10.4 um by 33.1 um, read 2.79%. Offsets between the samples were not run. The drop moves by up to one point
 over 5 um where a bump row starts or stops feeding, so the samples were put just short of every such
 point that the geometry gives.
+
+Release 1.1: the worst offset and its neighbours
+------------------------------------------------
+
+The cells moved in release 1.1 (run 8, commit d12b587: the scan order from the clock tree and 5,716 hold
+buffers fewer), so the drop was measured again with ``make ir-study`` on the layout of run 8, at the worst
+offset of the study above and at 13 offsets around it: 5 um on either side in x and the offsets just short
+of the edge-feed transitions in x, each at the worst row (DY 33.1 um) and at DY 30 and 35 um. Sign-off's
+ir check, its own --out for each offset, steady traffic, 87.0 mW.
+
+============ ======= =======
+Offset um    VDD     VSS
+============ ======= =======
+45, 30       1.52%   1.50%
+45, 33.1     1.66%   1.52%
+45, 35       1.05%   1.00%
+47.4, 30     1.52%   2.76%
+47.4, 33.1   1.66%   2.88%
+48.5, 33.1   1.70%   2.88%
+50, 30       1.55%   2.78%
+50, 33.1     1.70%   2.90%
+50, 35       1.09%   1.81%
+51.5, 33.1   1.60%   2.81%
+53, 33.1     1.60%   2.81%
+55, 30       1.50%   2.55%
+55, 33.1     1.68%   2.67%
+55, 35       1.61%   1.62%
+============ ======= =======
+
+The worst is again 50 um by 33.1 um, 2.905% (20.3 mV) on VSS, which the whole sign-off run SO-4 read as
+well; every neighbour reads less, and each figure lies within 0.04 points of release 1.0's at the same
+offset. The drop is set by the macros' supply nodes and the bump geometry, which release 1.1 leaves as they
+were, and the hold buffers drew 0.13 mW of release 1.0's power, so the change in cells cannot move it by a
+measurable amount. The rest of the 51 offsets was not re-run on release 1.1.
