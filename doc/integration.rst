@@ -4,7 +4,7 @@ Dunlin-BIA slice integration notes
 bia_slice is delivered to chip integration as a hard block in ASAP7, one of the four slices (eight with
 LANES = 1) of the image processor. These notes describe release 1.1. Unless a section names another
 run, their figures come from the layout that ``make final`` builds at commit d12b587 and at the release
-commit, whose flow files are the same (run 8 of runs/runs.rst), and from the whole sign-off run SO-4 on
+commit 3c17bfc, whose flow files are the same (run 8 of runs/runs.rst), and from the whole sign-off run SO-4 on
 that layout. Its results are in ``build/bia_slice/final/``. Each section names the files that its
 figures were read from.
 

@@ -8,7 +8,9 @@ Release 1.1 is an area and power recovery of release 1.0. It changes no RTL, por
 supply, constraint or bench run. Its layout is the one that ``make final`` builds at commit d12b587 and at
 every later commit of the release, whose flow inputs are the same (run 8 of the runs table); its figures
 come from the whole sign-off run SO-4 at commit d12b587 and the project's own checks on that layout. The
-clean-clone runs of the release commit are in runs/release.rst.
+release commit is 3c17bfc. From a clean clone of it, ``make signoff`` rebuilt a byte-identical final DEF
+and passed (45 min), ``signoff run --release`` ended SIGNOFF PASS with nothing pending (17 min), and
+``make handoff`` had every view built and checked (runs/release.rst).
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

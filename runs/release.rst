@@ -1,3 +1,40 @@
+Release 1.1 from a clean clone
+==============================
+
+Release 1.1 is commit 3c17bfc. It was cloned into a folder beside the project's locked limits with an
+empty build folder, and run in the same order as release 1.0: ``make signoff``, then ``signoff run
+signoff/bia_slice.toml --release``, then ``make handoff``. Sign-off's lock check ran and passed in both
+runs.
+
+======================================== ============ ==========================================================
+Step                                     Time         Result
+======================================== ============ ==========================================================
+``make signoff``                         45 min 24 s  every project check passed (clocks, check-shares,
+                                                      check-floorplan, scan-shift, flat-timing, xcheck, handoff);
+                                                      SIGNOFF PASS, 29 checks, record 20 of 20 within their
+                                                      bounds of SO-4
+``signoff run ... --release -j 8``       16 min 57 s  SIGNOFF PASS, 29 checks, release true, nothing pending
+``make handoff``                         1 s          every view up to date from the handoff check of
+                                                      ``make signoff``, which built and checked them
+======================================== ============ ==========================================================
+
+The final DEF of the clean build is byte-identical to the one that SO-4 judged (SHA-256 8c99baa3...), and
+the hand-off views' abstract comparison equals that of run 8 to the byte (``abstract_summary.csv``). The
+hand-off checks of that build: the view check passed 17 items; the six plain constraint files passed 24
+items, their 701 (func) and 63 (shift) boundary slacks within 0.000 ps of the project's constraints; the
+abstract check passed 96 items, the largest difference 1.15 ps (scan_in[14]) against a tolerance of 2 ps,
+and 6.2 ps on the five long scan inputs, which are allowed 8 ps (doc/integration.rst); the skew schedule
+summary has every group within 9.0 ps of its plan at SS, TT and FF; spare_cells.csv lists 870 cells.
+Lines from the --release run:
+
+``PASS  lock         3 of 3 items passed, 0 s``
+
+``PASS  ir           2 of 2 items passed, 814 s``
+
+``PASS  record       20 of 20 items passed, 0 s``
+
+``SIGNOFF PASS bia_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+
 Release 1.0 from a clean clone
 ==============================
 

@@ -12,14 +12,17 @@ chip integration takes.
 
 ## Releases
 
-Release 1.1 is the hold and area recovery of release 1.0: the scan chains follow the clock tree, hold is
-repaired with margins measured against sign-off and the open timer, and the hold buffers fell from 7,124
-to 1,408. It changes no RTL, port, outline, supply or constraint. Its layout is the one that `make final`
-builds at commit d12b587 (run 8 in runs/runs.rst); its figures come from the whole sign-off run SO-4 at
-that commit (runs/signoff_excerpt.txt, runs/signoff.csv) and from the project's own checks on the same
-layout. runs/release.rst records the clean-clone runs of the release commit (`make signoff`,
-`signoff run --release`, `make handoff`). doc/release.rst gives what changed and why, the figures beside
-release 1.0's, and the limitations.
+Release 1.1 is commit 3c17bfc, the hold and area recovery of release 1.0: the scan chains follow the
+clock tree, hold is repaired with margins measured against sign-off and the open timer, and the hold
+buffers fell from 7,124 to 1,408. It changes no RTL, port, outline, supply or constraint. Its layout is
+the one that `make final` builds at commit d12b587 and at the release commit (run 8 in runs/runs.rst);
+its figures come from the whole sign-off run SO-4 at commit d12b587 (runs/signoff_excerpt.txt,
+runs/signoff.csv) and from the project's own checks on the same layout. From a clean clone of the release
+commit, `make signoff` rebuilt a byte-identical final DEF, passed every project check and ended SIGNOFF
+PASS, `signoff run --release` ended SIGNOFF PASS with nothing pending, and `make handoff` had every view
+built and checked (runs/release.rst). Later commits add records and documents (the IR drop of release 1.1
+at the worst bump offset and around it) and change no flow input. doc/release.rst gives what changed and
+why, the figures beside release 1.0's, and the limitations.
 
 Release 1.0 is commit 361d484, built and checked from a clean clone of that commit (runs/release.rst,
 SO-3); a clone checked out there still builds it.
