@@ -35,6 +35,9 @@ Lines from the --release run:
 
 ``SIGNOFF PASS bia_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
 
+Continuous integration (``.ci/run`` with an empty HOME) on a clean clone of commit ea8c59c, which adds
+the IR record and these records to the release commit, ended ``12 passed, 0 failed`` in 191 s.
+
 Release 1.0 from a clean clone
 ==============================
 
