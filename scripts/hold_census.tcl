@@ -14,6 +14,8 @@
 # scripts/hold_census.py makes the tables from these and from a sign-off run's timing tables.
 source flow/settings.tcl
 source flow/stage_report.tcl
+# driver_of, which the scan stages share
+source flow/scan_domains.tcl
 set stage [env_or CENSUS_STAGE eco]
 set out [env_or CENSUS_DIR $report_dir/census_$stage]
 file mkdir $out
@@ -73,20 +75,6 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
-proc net_driver {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list pin $iterm]
-    }
-  }
-  return {}
-}
-
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -112,7 +100,7 @@ foreach inst [$block getInsts] {
   set path {}
   set walk $net
   for {set depth 0} {$depth < 40 && $walk ne "NULL"} {incr depth} {
-    set driver [net_driver $walk]
+    set driver [driver_of $walk]
     if {[lindex $driver 0] eq "port"} {
       lappend path "port:[lindex $driver 1]"
       break
@@ -179,7 +167,7 @@ foreach name $hold_buffers {
   set walk $inst
   set driver ""
   while {$driver eq ""} {
-    set source [net_driver [[$walk findITerm A] getNet]]
+    set source [driver_of [[$walk findITerm A] getNet]]
     if {[lindex $source 0] eq "port"} {
       set driver [lindex $source 1]
     } elseif {[lindex $source 0] eq "pin"} {
