@@ -1,14 +1,16 @@
 #!/bin/bash
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/xcheck
 cd "$root"
+# XCHECK_SOURCES names a copy that holds rtl/ and tb/, such as an ECO's patched copy
+src=${XCHECK_SOURCES:-.}
+work=${XCHECK_WORK:-$root/build/xcheck}
 rm -rf "$work"
 mkdir -p "$work"
 
-sources=(rtl/*.sv rtl/macro_models/*.sv rtl/cell_models/*.v)
-if [ ! -f rtl/bia_slice.sv ]; then
-  echo "xcheck: FAIL (rtl/bia_slice.sv missing)"
+sources=($src/rtl/*.sv $src/rtl/macro_models/*.sv $src/rtl/cell_models/*.v)
+if [ ! -f $src/rtl/bia_slice.sv ]; then
+  echo "xcheck: FAIL ($src/rtl/bia_slice.sv missing)"
   exit 1
 fi
 
@@ -16,10 +18,10 @@ fi
 if [ "${1:-}" = "--broken" ]; then
   mkdir -p "$work/rtl"
   sources=()
-  for file in rtl/*.sv rtl/macro_models/*.sv rtl/cell_models/*.v; do
-    [ "$file" = rtl/bia_slice.sv ] || sources+=("$file")
+  for file in $src/rtl/*.sv $src/rtl/macro_models/*.sv $src/rtl/cell_models/*.v; do
+    [ "$file" = $src/rtl/bia_slice.sv ] || sources+=("$file")
   done
-  sed 's/^module bia_slice\b/module bia_slice_inner/' rtl/bia_slice.sv > "$work/rtl/bia_slice_inner.sv"
+  sed 's/^module bia_slice\b/module bia_slice_inner/' $src/rtl/bia_slice.sv > "$work/rtl/bia_slice_inner.sv"
   cat > "$work/rtl/bia_slice.sv" <<'EOF'
 module bia_slice #(parameter int LANES = 2) (
   input  logic         clk_core,
@@ -64,13 +66,13 @@ EOF
   sources+=("$work/rtl/bia_slice_inner.sv" "$work/rtl/bia_slice.sv")
 fi
 
-printf '%s\n' "${sources[@]}" tb/bia_frame.sv tb/bia_scan.sv tb/bia_random.sv tb/bia_grid.sv tb/bia_model.sv \
-  tb/bia_slice_tb.sv > "$work/files.f"
+printf '%s\n' "${sources[@]}" $src/tb/bia_frame.sv $src/tb/bia_scan.sv $src/tb/bia_random.sv $src/tb/bia_grid.sv \
+  $src/tb/bia_model.sv $src/tb/bia_slice_tb.sv > "$work/files.f"
 poppy sim -f "$work/files.f" --top bia_slice_tb --seed 1 +test=xcheck +period_ns=1.0 > "$work/sim.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$work/sim.log"; then
   grep -m 5 -E 'unknown|ERROR|rror' "$work/sim.log"
-  echo "xcheck: FAIL (exit $status, log in build/xcheck/sim.log)"
+  echo "xcheck: FAIL (exit $status, log in $work/sim.log)"
   exit 1
 fi
 echo "xcheck: PASS"
