@@ -20,7 +20,7 @@ FINAL_DIR := $(BUILD_DIR)/final
 LOGS := $(BUILD_DIR)/logs
 PNR_RUN := $(PNR) -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn stitch place spares picture cts-trial cts route eco final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
+.PHONY: floorplan scan pdn stitch place spares picture cts-trial cts route clock-eco final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -32,7 +32,7 @@ picture: $(BUILD_DIR)/reports/place.png
 cts-trial: $(BUILD_DIR)/cts_trial.odb $(BUILD_DIR)/reports/cts_trial_clocks.txt
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
-eco: $(BUILD_DIR)/eco.odb
+clock-eco: $(BUILD_DIR)/eco.odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(BUILD_DIR)/reports/final.png
 gds: $(FINAL_DIR)/$(DESIGN).gds
 clocks: $(BUILD_DIR)/reports/eco_clocks.txt
@@ -210,3 +210,4 @@ include flow/census.mk
 
 include model/model.mk
 include formal/formal.mk
+include eco/eco1.mk

@@ -74,7 +74,13 @@ def read_netlist(path, top):
             cells[name.lstrip("\\")] = cell
             if not empty:
                 connected.add(cell)
-    return ports, widths, cells, connected
+    # a spare flop is free while its clock pin sits on a tie cell's net
+    tied = set(re.findall(r"^\s*TIE(?:LO|HI)\w*\s+\S+\s*\(\s*\.[HL]\(([^()]+)\)", body, re.MULTILINE))
+    free_spares = set()
+    for cell, name, clock in re.findall(r"^\s*(SDF\w+)\s+(spare_\w+)\s*\([^;]*?\.CLK\(([^()]+)\)", body, re.MULTILINE):
+        if clock.strip() in tied:
+            free_spares.add(name)
+    return ports, widths, cells, connected, free_spares
 
 
 # cells without pins (taps, fillers, decaps) have no kit model, so they get an empty one
@@ -91,7 +97,7 @@ def write_physical_cells(cells, connected, model_files, work):
     return path
 
 
-def check_report(chains, cells):
+def check_report(chains, cells, free_spares):
     problems = []
     listed = set()
     for index, chain in enumerate(chains):
@@ -113,7 +119,7 @@ def check_report(chains, cells):
             listed.add(name)
     # spare flops join a chain only when an ECO puts them to use
     unlisted = sorted(name for name, cell in cells.items()
-                      if cell.startswith("SDF") and name not in listed and not name.startswith("spare_"))
+                      if cell.startswith("SDF") and name not in listed and name not in free_spares)
     for name in unlisted[:10]:
         problems.append("scan flop %s is in no chain" % name)
     if len(unlisted) > 10:
@@ -274,7 +280,7 @@ def main():
     (work / "scan_out.txt").unlink(missing_ok=True)
 
     chains = read_chains(options.chains)
-    ports, widths, cells, connected = read_netlist(options.netlist, options.top)
+    ports, widths, cells, connected, free_spares = read_netlist(options.netlist, options.top)
     for name in ("clk_scan", "scan_en", "scan_mode", "scan_in", "scan_out"):
         if name not in widths:
             raise SystemExit("FAIL %s has no port %s" % (options.netlist, name))
@@ -282,7 +288,7 @@ def main():
         if widths[name] != len(chains):
             raise SystemExit("FAIL %s has %d bits for %d chains" % (name, widths[name], len(chains)))
 
-    problems = check_report(chains, cells)
+    problems = check_report(chains, cells, free_spares)
     for problem in problems:
         print("FAIL report: %s" % problem)
 
