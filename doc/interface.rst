@@ -144,11 +144,19 @@ Address Name        Bits      Field
 0x0102  STATUS      0         saturated: an accumulator saturated (sticky; write 1 to clear)
                     1         scan_active (read only)
                     2         clear_busy: the bank clear after reset is running (read only)
+                    3         dropped: a beat or pixel was dropped (sticky; write 1 to clear)
 0x0103  DROP_BEAT   15:0      beats dropped for their beamlet number (saturating; any write clears)
 0x0104  DROP_X      15:0      footprint pixels dropped for X outside 0 to 63 (saturating; any write clears)
 0x0105  DROP_Y      15:0      footprint pixels dropped for Y outside the run's reach (saturating; any write clears)
 0x0106  PIXELS      31:0      pixels issued by the lanes (wrapping; any write clears)
 ======= =========== ========= =======================================================================
+
+STATUS.dropped is new in release 1.2, and release 1.1 reads bit 3 as 0. The flag is set in the cycle
+after a beat is dropped for its beamlet number or a footprint pixel is dropped for X or Y, whether or
+not DROP_BEAT, DROP_X or DROP_Y is saturated, and whether or not a write clears that counter in the same
+cycle. It holds until a write of 1 to bit 3 or rst_core_n. A write of 0 to bit 3 leaves it, and so does
+a write of 1 to bit 0 alone, which clears saturated only. With LANES = 2 every beamlet number has a
+lane, so only drops for X and Y set it.
 
 Distortion tables, at 0x8000 + 0x200 x l + 2 x word + half, for lane l, word 0 to 255 and half 0 or 1.
 Half 0 is bits 31:0 of the table word and half 1 bits 63:32. A write of half 0 is held in a staging
@@ -195,6 +203,10 @@ A beat offered in the cycle that rst_det_n asserts  Not taken: det_ready falls w
 A beat offered just after rst_core_n asserts        Beats taken in the first three clk_det cycles after the
                                                     assertion are discarded with the FIFO; det_ready is low after.
 A ring frame while an access is open                Refused (0x02); the host retries.
+A drop in the cycle of a write of 1 to STATUS bit 3 The drop wins and STATUS.dropped stays set, as saturated does
+                                                    when an accumulator saturates in the cycle of its clearing write.
+A drop in the cycle of a write to its counter       The counter clears and misses the drop's step. STATUS.dropped is
+                                                    set all the same.
 =================================================== ================================================================
 
 Resets

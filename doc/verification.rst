@@ -245,6 +245,91 @@ it. It took 1.5 minutes on one thread
 with SymbiYosys 0.68, Yosys 0.69 with its slang frontend, ABC 1.01 (yosys-abc) and z3 4.13.3. The run
 is kept out of continuous integration.
 
+Release 1.2: STATUS.dropped
+---------------------------
+
+Release 1.2 adds STATUS.dropped by a metal-only ECO. The frozen RTL, bench and model stay as release 1.1
+has them, and the changes are patches in eco/eco1/ that ``make eco-src`` applies to a copy in
+build/bia_slice_eco1/src/. rtl.patch adds the flag, bench.patch adds the checks below, and model.patch
+adds the flag to the reference model with six unit cases, one of them a beat dropped with LANES = 1.
+model/compare_stream.py needs no change, since it compares whole STATUS reads. The workload, edges and
+both random streams of the patched copy matched the patched model.
+
+The scoreboard expects STATUS.dropped wherever it checks the counters, set by any counted drop and
+cleared by a write of 1 to bit 3 or by rst_core_n. The edges run also writes 8 to STATUS after its
+saturation case and checks that saturated stays set. The other checks stand at the end of the ring run,
+and every read goes through the ring:
+
+============================== =========================================================================
+Check                          Content
+============================== =========================================================================
+After reset                    STATUS reads 0 at the start of the run, before any drop.
+One kind alone                 One pixel dropped for X, then one for Y, each from a cleared flag, sets
+                               the flag, while the other two counters read 0.
+Writes that leave the flag     Writes of 0 and of 1 to STATUS and a write to DROP_X leave it set.
+Clear                          A write of 8 to STATUS clears it.
+Counter cleared with a drop    A sweep of a write to DROP_X across a drop. The flag reads 1 in every
+                               trial.
+Flag cleared with a drop       The same sweep with a write of 8 to STATUS. The flag reads 0 before the
+                               trial in which drop and write meet, and 1 from that trial on.
+Held                           Thirty-two beats without a drop leave the flag set.
+rst_core_n in mid-traffic      The flag reads 0 after the reset and the rest of the scan.
+============================== =========================================================================
+
+A drop and a ring write cross different synchronizers, so no fixed delay between them puts them in one
+core cycle. The bench drives every clock and so knows each edge in advance. A trial starts the write
+frame on a ring edge and has a beat of beamlet 0 taken on a chosen detector edge, both at least 0.15
+core cycles away from a core edge. Each synchronizer then takes the frame and the beat on a known core
+edge, and the drift of 12 ps a ring cycle and 4 ps a detector cycle cannot move them across one during
+the trial. The beat drops only its pixel p for X, which the lane issues p cycles after its first pixel.
+The trial's offset is the count of core edges between the two clock edges plus p, so the drop's cycle
+less the write's cycle is the offset less a constant of the design. Both sweeps run the offsets 155 to
+161. With the write to DROP_X, the counter reads 0 up to the offset at which drop and write meet and 1
+after it. The bench takes that offset from the counter, fails unless the sweep shows a 0 beside a 1, and
+holds the STATUS sweep to it. The meeting offset was 158 in the local simulator and in Verilator.
+
+Nine wrong-rule copies of cfg_regs.sv in eco/eco1/faults/ each failed the ring run with the check in
+the table, in the local simulator and in Verilator, and the clean copy passed it.
+``make eco-bench-faults`` (eco/eco1_checks.mk) plants each in its own copy under
+build/bia_slice_eco1/faults/ and repeats this in the local simulator in about 10 s with six jobs.
+
+=================== ===================================================== ========================================
+Variant             Wrong rule                                            Failing check
+=================== ===================================================== ========================================
+ignores_x           the flag ignores the step of DROP_X                   one kind alone (X)
+ignores_y           the flag ignores the step of DROP_Y                   one kind alone (Y)
+not_sticky          the flag follows the drops of the last cycle          one kind alone (X)
+any_write_clears    any write to STATUS clears the flag                   writes that leave the flag
+bit0_clears         bit 0 instead of bit 3 clears the flag                writes that leave the flag
+clear_wins          the clear wins over a drop in its cycle               flag cleared with a drop, offset 158
+counter_clear_loses a drop in the cycle of its counter's clear is lost    counter cleared with a drop, offset 158
+no_reset            rst_core_n leaves the flag                            rst_core_n in mid-traffic
+wrong_bit           the flag reads on bit 4                               one kind alone (X)
+=================== ===================================================== ========================================
+
+The bench has these limits:
+
+- With LANES = 2 every five-bit beamlet number has a lane, so no beat can be dropped, and the DROP_BEAT
+  term of the flag is out of reach at the ports. A tenth variant, ignores_beat, passes every run.
+  ``make eco-bench-faults`` runs it and reports it as unseen. The model's case with LANES = 1 covers
+  the rule.
+- Only DROP_X is swept against its clearing write. Writes to DROP_Y and DROP_BEAT in the cycle of a
+  drop are not tried.
+- The sweeps find the meeting offset only between 155 and 160. A change in the latency of the ring
+  write or of the lane that moves it outside fails the ring run, so it cannot pass unchecked.
+- The model takes writes and beats in the order of the stream, not by cycle, so it cannot give the
+  outcome of a meeting. The ring run, which the stream comparison leaves out, holds those cases.
+
+The new checks add 69 µs of simulated time to the ring run, which now ends at 121 µs. In the sign-off
+bench check the twelve runs took 16.6 s of Verilator wall-clock time together before the change, and
+16.6 s and 22.3 s in two runs after it on a loaded machine. The ring run took 1.2 s before and 1.8 s
+and 2.8 s after.
+
+In the sign-off function checks of the patched copy (lock, design, bench, coverage and mutants) every
+check passed. Coverage reached 99.4% of lines and 98.3% of branches, and the new logic was covered in
+full. Of the mutants, 30 of 30 over all modules and 19 of 20 in control logic were caught. No mutant
+was drawn in the new logic, and the survivor is mutant 100 of the drain, as in release 1.1.
+
 Checks that do not apply
 ------------------------
 
