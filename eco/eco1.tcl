@@ -61,7 +61,7 @@ foreach flop $step_flops {
 set op_index_1_n [pin_net {u_cfg.op_index[1]$_SDFFE_PP0P_} QN]
 set status_select_n [expect_driver [$block findNet _018792_] OR4x1_* [list B _018791_ C _016683_ D [$op_index_1_n getName]]]
 set op_we_n [expect_driver [$block findNet net505] INVx1_* {A _014405_}]
-set op_we [expect_driver [$block findNet _014405_] INVx2_* [list A [[pin_net {u_cfg.op_we$_SDFFE_PP0P_} QN] getName]]]
+expect_driver [$block findNet _014405_] INVx2_* [list A [[pin_net {u_cfg.op_we$_SDFFE_PP0P_} QN] getName]]
 # the core reset as the saturated flag's next state takes it, and acc_wdata[3] gated by it, the data of
 # the registers that a write loads
 set core_reset [pin_net _085598_ C]
@@ -165,7 +165,6 @@ proc spare {kind output inputs {sinks {}}} {
     attach [$best findITerm $out] [net_of $output]
   }
   $best setDoNotTouch [expr {![string match SDF* [[$best getMaster] getName]]}]
-  puts [format "%-28s %-8s at %6.1f %6.1f, %4.1f um from the mean of its cells" [$best getName] $kind {*}[center $best] $best_distance]
   return $best
 }
 
@@ -241,18 +240,38 @@ close $channel
 set changed_nets [lsort -unique $changed_nets]
 set cut_nets [lsort -unique $cut_nets]
 set channel [open $eco_dir/changed_nets.txt w]
+set lengths [open $eco_dir/reports/eco1_release_lengths.txt w]
 foreach net $changed_nets {
-  if {[lsearch -exact $cut_nets $net] >= 0 && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  puts $lengths [format "%s %.1f" [$net getName] [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]]
+  if {[lsearch -exact $cut_nets $net] >= 0 && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
   puts $channel [$net getName]
 }
 close $channel
+close $lengths
 
-# the spares' placement stays as release 1.1 has it
+# the spares in use, where release 1.1 placed them, and the farthest cell that each one talks to
 set channel [open $eco_dir/reports/eco1_spares.txt w]
 foreach inst $used {
-  puts $channel [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] {*}[center $inst]]
+  lassign [center $inst] x y
+  set farthest 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet_* [$net getName]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [$other isOutputSignal] != [$iterm isOutputSignal]} {
+        lassign [center [$other getInst]] ox oy
+        set farthest [expr {max($farthest, abs($ox - $x) + abs($oy - $y))}]
+      }
+    }
+  }
+  set output [[lindex [lsearch -inline -all -not [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}] NULL] 0] getName]
+  puts $channel [format "%-24s %-22s %-20s at %6.1f %6.1f um, farthest cell %5.1f um" [$inst getName] [[$inst getMaster] getName] \
+    $output $x $y $farthest]
 }
 close $channel
 puts "spares used: [llength $used], nets to route: [llength $changed_nets], of them routed anew: [llength $cut_nets]"

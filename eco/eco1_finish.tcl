@@ -48,6 +48,20 @@ write_spef $final_dir/$design.spef
 file copy -force $final_dir/$design.spef $eco_dir/eco1.spef
 read_spef $final_dir/$design.spef
 
+# routed length of each changed net, before and after
+set lengths [open $eco_dir/reports/eco1_release_lengths.txt]
+set table [open $eco_dir/reports/eco1_nets.txt w]
+puts $table "net pins release_um eco_um"
+foreach line [split [string trim [read $lengths]] "\n"] {
+  lassign $line name before
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  puts $table [format "%s %d %.1f %.1f" $name [llength [$net getITerms]] $before \
+    [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]]
+}
+close $lengths
+close $table
+
 # the new paths in every scene: into the flag, out of it, and into the read of bit 3
 set report [open $eco_dir/reports/eco1.txt w]
 puts $report "router violations over the block $drc_count"

@@ -27,9 +27,10 @@ step() {
 
 # sign-off's verdict line decides, since a run restricted by --only exits 0 when it is partial
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/bia_slice.toml --out $out "$@" > $out.log 2>&1
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run $config --out $out "$@" > $out.log 2>&1
   local status=$?
   cat $out.log
   if [ $status -ne 0 ] || ! tail -n 1 $out.log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)'; then
@@ -38,8 +39,16 @@ signoff_step() {
   ! grep -q '^FAIL ' $out.log
 }
 
-# the function checks run beside the flow
-signoff_step build/ci/function --only lock,design,bench,coverage,mutants -j 6 > build/ci/function_step.log 2>&1 &
+# the function checks run beside the flow: release 1.1's sources, then the ECO's patched copy
+{
+  signoff_step signoff/bia_slice.toml build/ci/function --only lock,design,bench,coverage,mutants -j 6 \
+    > build/ci/function_step.log 2>&1
+  echo $? > build/ci/function_status
+  make eco-src > build/ci/eco_src.log 2>&1 &&
+    signoff_step signoff/bia_slice_eco1.toml build/ci/eco_function --only lock,design,bench,coverage,mutants -j 6 \
+    > build/ci/eco_function_step.log 2>&1
+  echo $? > build/ci/eco_function_status
+} &
 function_job=$!
 
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
@@ -52,18 +61,21 @@ step check-place-selftest make check-place-selftest THREADS=8
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step equivalence make equivalence EQ_NETLIST=build/bia_slice/place.v THREADS=8
-step early signoff_step build/ci/early --early build/bia_slice/spares.def -j 8
+step early signoff_step signoff/bia_slice.toml build/ci/early --early build/bia_slice/spares.def -j 8
 
-echo "=== function"
-if wait $function_job; then
-  passed=$((passed + 1))
-  echo "PASS function"
-else
-  failed=$((failed + 1))
-  failures="$failures function"
-  echo "FAIL function"
-fi
-cat build/ci/function_step.log
+wait $function_job
+for name in function eco_function; do
+  echo "=== $name"
+  if [ "$(cat build/ci/${name}_status 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name"
+  fi
+  cat build/ci/${name}_step.log 2>/dev/null || echo "no log of $name"
+done
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
