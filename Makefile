@@ -212,3 +212,4 @@ include model/model.mk
 include formal/formal.mk
 include eco/eco1.mk
 include eco/eco1_checks.mk
+include eco/eco1_unit.mk

@@ -330,6 +330,37 @@ check passed. Coverage reached 99.4% of lines and 98.3% of branches, and the new
 full. Of the mutants, 30 of 30 over all modules and 19 of 20 in control logic were caught. No mutant
 was drawn in the new logic, and the survivor is mutant 100 of the drain, as in release 1.1.
 
+The unit bench tb/cfg_regs_dropped_tb.sv, which unit.patch adds, drives the ports of cfg_regs alone,
+cnt_drop_beat included, and so reaches the beat kind that the ring run cannot. cnt_drop_* and acc_valid
+each pass one register before they act, so a drop and a write driven in one cycle meet, and the bench
+checks each meeting at its exact cycle for all three kinds without a sweep. It also reads STATUS in
+consecutive cycles, which the ring never does, to see the flag set at the edge at which the counter
+takes the step. For each kind it checks the drop alone, the flag held for 80 cycles, the writes that
+leave or clear it, a write of 8 to STATUS and a write to the kind's counter from two cycles before the
+drop's step to two cycles after it, and the flag on a saturated counter (DROP_BEAT after 65,534 beats).
+It checks as well that rst clears the flag and that bits 0 to 2 read as before.
+
+``make eco-unit`` (eco/eco1_unit.mk) runs the bench on the patched copy, which passed in 76,732 cycles
+and 0.7 s in the local simulator and passed in Verilator too. ``make eco-unit-faults`` runs it on a copy
+of each variant under build/bia_slice_eco1/unit_faults/ and passes only when the clean copy passes and
+each variant fails first at its check. Every variant failed, ignores_beat included. The eleven runs took
+8.2 s one at a time and 2.0 s with six jobs.
+
+=================== ==========================================
+Variant             First failing check of the unit bench
+=================== ==========================================
+ignores_beat        drop alone (beat)
+ignores_x           drop alone (X)
+ignores_y           drop alone (Y)
+not_sticky          held (beat)
+any_write_clears    write of 0 to STATUS (beat)
+bit0_clears         write of 1 to STATUS bit 0 (beat)
+clear_wins          clear meets drop (beat), offset 0
+counter_clear_loses counter clear meets drop (beat), offset 0
+no_reset            reset, the flag reads unknown
+wrong_bit           read back, STATUS reads 0x17 for 0xf
+=================== ==========================================
+
 Checks that do not apply
 ------------------------
 

@@ -84,7 +84,7 @@ endif
 # the project's own checks on the ECO'd layout. A sub-make on the ECO's folder takes its final views as
 # they are (-o), so that it never reaches for the release flow's stages there.
 ECO1_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_FINAL)/$(DESIGN).def -o $(ECO1_FINAL)/$(DESIGN).gds
-ECO1_OWN_CHECKS := eco-clocks eco-check-shares eco-scan-shift eco-scan-shift-selftest eco-flat-timing eco-xcheck eco-handoff
+ECO1_OWN_CHECKS := eco-unit eco-unit-faults eco-bench-faults eco-clocks eco-check-shares eco-scan-shift eco-scan-shift-selftest eco-flat-timing eco-xcheck eco-handoff
 
 .PHONY: eco-own-checks $(ECO1_OWN_CHECKS)
 
