@@ -79,6 +79,9 @@ $(ECO1_DIR)/stamps/gds.sum: flow/gds.py $(ECO1_FINAL)/$(DESIGN).def FORCE
 $(ECO1_FINAL)/$(DESIGN).gds: $(ECO1_DIR)/stamps/gds.sum
 	BUILD_DIR=$(ECO1_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO1_LOGS)/eco1_gds.log 2>&1 || { tail -20 $(ECO1_LOGS)/eco1_gds.log; exit 1; }
 
+# the hand-off views of release 1.2 come with release 1.1's
+handoff: eco-handoff
+
 endif
 
 # the project's own checks on the ECO'd layout. A sub-make on the ECO's folder takes its final views as
@@ -135,3 +138,14 @@ eco-signoff: eco
 	@status=0; $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run signoff/bia_slice_eco1.toml -j $(THREADS) || status=1; \
 	exit $$status
+
+# the picture of the ECO's region for runs/eco1.rst: cells, the changed nets' wires kept from release
+# 1.1, added and taken away, and the spares in use
+.PHONY: eco-picture
+eco-picture: $(ECO1_DIR)/eco1.odb
+	SHAPES_DB=$(ECO1_RELEASE)/final/$(DESIGN).odb SHAPES_FILE=$(ECO1_DIR)/reports/eco1_release_shapes.txt \
+	  $(ECO1_ENV) $(PNR) -exit eco/eco1_shapes.tcl > $(ECO1_LOGS)/eco1_shapes_release.log 2>&1
+	$(ECO1_ENV) $(PNR) -exit eco/eco1_shapes.tcl > $(ECO1_LOGS)/eco1_shapes.log 2>&1
+	$(PYTHON_EXE) eco/eco1_picture.py $(ECO1_DIR)/reports/eco1_release_shapes.txt $(ECO1_DIR)/reports/eco1_shapes.txt \
+	  $(ECO1_DIR)/reports/eco1_spares.txt $(ECO1_DIR)/reports/eco1.png 58 34 94 62
+	cp $(ECO1_DIR)/reports/eco1.png doc/images/eco1.png
