@@ -2,17 +2,63 @@ Dunlin-BIA slice integration notes
 ==================================
 
 bia_slice is delivered to chip integration as a hard block in ASAP7, one of the four slices (eight with
-LANES = 1) of the image processor. These notes describe release 1.1. Unless a section names another
-run, their figures come from the layout that ``make final`` builds at commit d12b587 and at the release
-commit 3c17bfc, whose flow files are the same (run 8 of runs/runs.rst), and from the whole sign-off run SO-4 on
-that layout. Its results are in ``build/bia_slice/final/``. Each section names the files that its
-figures were read from.
+LANES = 1) of the image processor. These notes describe release 1.2, a metal-only ECO of release 1.1
+that adds bit 3 of STATUS (section Release 1.2). The ECO changes wires and vias on M1 to M6 and nothing
+else, so the outline, pins, supply, placement, clock tree and port budgets are those of release 1.1.
+Unless a section names release 1.2, its figures come from release 1.1's layout, the one that ``make
+final`` builds at commit d12b587, at the release commit 3c17bfc and at every later commit (run 8 of
+runs/runs.rst), and from the whole sign-off run SO-4 on that layout. Its results are in
+``build/bia_slice/final/``, and release 1.2's in ``build/bia_slice_eco1/final/``. Each section names the
+files that its figures were read from.
 
 Release 1.1 changes no RTL, port, pin, outline, supply or constraint of release 1.0. It re-orders the scan
 chains along the clock tree, repairs hold with measured margins, and has 5,716 hold buffers fewer
 (doc/release.rst). Release 1.0 is still built from its own commit: in a clone checked out at commit
 361d484, ``make signoff`` and ``make handoff`` rebuild its layout, byte-identical with that of its
 sign-off run, and its views.
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bit 3, ``dropped``, a sticky flag set by any drop that the three drop counters
+count, and cleared by a write of 1 to the bit (doc/interface.rst, Global registers). Release 1.1 reads
+the bit as 0. No port, pin, clock, constraint, outline or supply changes, and the block's timing at the
+ports is that of release 1.1 within 0.8 ps: the worst slack of every interface, mode and corner in the
+hand-off abstract checks of the two releases (``handoff_work/abstract_summary.csv``) differs by at most
+0.8 ps, at the detector's hold in mode shift at SS. The record of the ECO is runs/eco1.rst.
+
+The change is made from spare cells of group spare_lane1_2 on release 1.1's routed database: 15 gates and
+one scan flip-flop, spare_lane1_2_sdfh_4, which holds the flag. No cell is added, removed, resized or
+moved. These masks change:
+
+========================= ===============================================================================
+Layers                    Release 1.2
+========================= ===============================================================================
+base layers (wells,       unchanged, the same cells in the same places, fill included
+diffusion, poly, M0, V0)
+M1 to M6, V1 to V5        changed: wires and vias of 37 nets, new and rerouted, around the spare group
+                          and u_cfg's status registers (x 33 to 92 um, y 36 to 60 um)
+M7, M8, M9, V6 to V8      unchanged
+========================= ===============================================================================
+
+The grid's shapes, the pins and the components are the same as release 1.1's line for line in the DEF.
+
+The flag's flip-flop is clocked from clknet_leaf_91 of clk_core and joins scan chain 4 after
+g_lane[1].u_lane.active_low[0], so chain 4 has 936 flip-flops in release 1.2, and every chain of clk_core
+935 or 936 (section Modes and scan). The number of shift cycles of a scan load is unchanged, but the
+chain 4 vectors gain a bit after position 250, chain 4 no longer inverts from scan_in[4] to scan_out[4],
+and the test patterns must be generated again, since the capture logic of STATUS changed too.
+
+The releases are built as follows:
+
+- Release 1.2: ``make eco`` builds release 1.1's layout (``make final``) if needed, applies the ECO to
+  it and writes ``build/bia_slice_eco1/final/``; ``make eco-handoff`` writes the views to
+  ``build/bia_slice_eco1/handoff/`` and checks them; ``make eco-signoff`` runs the ECO's own checks and
+  the sign-off of signoff/bia_slice_eco1.toml. ``make signoff`` runs release 1.1's sign-off and then
+  release 1.2's.
+- Release 1.1: ``make final``, ``make handoff`` and ``make signoff`` at this commit rebuild its layout,
+  byte-identical with that of SO-4, and its views in ``build/bia_slice/``.
+- Release 1.0: a clone checked out at commit 361d484, as above.
 
 Outline and pins
 ----------------
@@ -237,6 +283,10 @@ Chains                    Domain   Length
 15                        clk_ring 75
 ========================= ======== ======
 
+In release 1.2 chain 4 holds 936 flip-flops: the flag STATUS.dropped (spare_lane1_2_sdfh_4) follows
+g_lane[1].u_lane.active_low[0] at position 251, and the chains hold 13,492 flip-flops. Its chains are
+listed in ``build/bia_slice_eco1/cts_scan_chains.txt``, which the ECO stage writes.
+
 Every stage of a chain inverts, because ASAP7's scan flip-flop has only an inverted output. A bit
 shifted in at scan_in therefore leaves scan_out complemented from the chains of odd length (935, 627 and
 75 flops) and unchanged from those of 936. The chains hold 13,491 flip-flops. The six reset synchronizer
@@ -283,10 +333,14 @@ The spares take 116.8 um2, 1.30% of the 8,956.3 um2 of the design's own standard
 (``build/bia_slice/reports/spares.txt``). Instances are named spare_REGION_GROUP_KIND_INDEX
 (spare_lane0_2_nand2_5). Every input of a spare is tied low through a tie cell of its own group, whose
 output net is named spare_REGION_GROUP_tielo_INDEX_net, and every output is left unconnected, so an
-unused spare draws only leakage. The spare flip-flops have CLK, D, SI and SE tied low and are on no
+unused spare draws only leakage. The free spare flip-flops have CLK, D, SI and SE tied low and are on no
 scan chain. ``make spares-list`` writes the list of the routed block to
-``build/bia_slice/handoff/spare_cells.csv``, one line for each cell with its name, kind, master and
-origin in um (columns name, kind, master, x_um and y_um).
+``build/bia_slice/handoff/spare_cells.csv``, one line for each cell with its name, kind, master, origin
+in um and whether it is still free (columns name, kind, master, x_um, y_um and free).
+
+Release 1.2 uses 16 spares of group spare_lane1_2 (6 NAND2, 6 NOR2, 2 AO22, 1 INV and 1 SDFH; runs/eco1.rst
+lists them), and 854 stay free; its list is ``build/bia_slice_eco1/handoff/spare_cells.csv``. That group
+keeps 2 NAND2, 2 NOR2, 2 AO22, 7 INV, 7 SDFH and all its AOI22, OAI22, XOR2 and BUF cells.
 
 A metal-only ECO takes the spares of the group nearest its fix. It disconnects the inputs that it needs
 from their tie net and wires them and the outputs into the design's nets. A spare flip-flop also needs
@@ -361,7 +415,8 @@ Hand-off views
 fresh session. The stage checksums include the thread count, so ``make handoff`` must be given the
 ``THREADS`` of the routed run (8 for run 8) or it rebuilds the layout first. ``HANDOFF_THREADS`` sets
 the view sessions' own thread count. The figures of this section come from ``make handoff`` on the layout
-of run 8 (commit d12b587).
+of run 8 (commit d12b587). ``make eco-handoff``, which ``make handoff`` runs too, writes and checks the
+same views of release 1.2 in ``build/bia_slice_eco1/handoff/``.
 
 ========================== =================================================================================
 File                       Contents
@@ -382,7 +437,8 @@ skew_schedule.csv          every scheduled pin at SS, TT and FF with its planned
                            the deviation, in ps
 skew_schedule_summary.csv  each group at each corner with its pin count, plan, earliest and latest arrival,
                            worst deviation and its pin, the tolerance and the result
-spare_cells.csv            name, kind, master and origin in um of each of the 870 spare cells
+spare_cells.csv            name, kind, master, origin in um and whether it is free, of each of the 870 spare
+                           cells
 ========================== =================================================================================
 
 Timing models

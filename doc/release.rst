@@ -1,6 +1,69 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bit 3, ``dropped``, by a metal-only ECO on release 1.1's routed database
+(runs/eco1.rst). The flag is sticky and summarizes the three drop counters, so that one read of STATUS
+after a scan tells whether anything was dropped: it is set in the cycle in which any of DROP_BEAT,
+DROP_X and DROP_Y takes the step of a drop, whether the counter saturates or a write clears it in that
+cycle, and a write of 1 to bit 3 clears it unless a drop comes in the same cycle (doc/interface.rst).
+Release 1.1 reads bit 3 as 0. No port, pin, clock, constraint, outline or supply changes.
+
+The frozen RTL, bench, model and flow stay as release 1.1 has them, and ``make final`` still builds
+release 1.1's final DEF byte for byte. The change is the patch set of eco/eco1/, which ``make eco-src``
+applies to a copy of the sources, and ``make eco`` applies the ECO to release 1.1's final database and
+writes build/bia_slice_eco1/final/. signoff/bia_slice_eco1.toml is its sign-off configuration, with a
+[frozen] table against release 1.1's final DEF and its own goals. Its figures come from the whole
+sign-off run SO-5 and the project's own checks on that layout (run 9 of the runs table).
+
+What changed
+~~~~~~~~~~~~
+
+- 15 spare gates and one spare scan flip-flop of group spare_lane1_2 build the flag and its read; no
+  cell is added, removed, resized or moved.
+- The flag's flip-flop joins clknet_leaf_91 of clk_core and scan chain 4, which grows from 935 to 936
+  flip-flops, the length of the longest chains; the shift length of a scan load is unchanged.
+- 37 nets are routed: 16 new ones, 15 that gain pins and keep their wires, and six that are routed anew
+  (four tie nets and two nets that lost a pin).
+- The masks M1 to M6 and V1 to V5 change. The base layers, M7 to M9 and V6 to V8 do not.
+
+Figures
+~~~~~~~
+
+======================================= ============================ ============================ ==================
+Figure                                  Release 1.2 (SO-5, run 9)    Release 1.1 (SO-4, run 8)    Source
+======================================= ============================ ============================ ==================
+Cells added, removed, resized, moved    0, 0, 0, 0                   n/a                          frozen, goals
+Nets rerouted                           37                           n/a                          frozen
+Spares in use                           16 of 870                    none                         make eco
+Setup slack, SS, mode func              +22.8 ps                     +22.8 ps                     slack
+Hold slack, worst corner and mode       +6.9 ps (FF)                 +6.9 ps (FF)                 slack
+Flat shift hold at the scan inputs, FF  +16.9 ps (scan_in[11])       +17.2 ps (scan_in[11])       abstract check
+Clock insertion, worst sink             274.5 ps (clk_scan, SS)      274.0 ps                     make eco-clocks
+Skew among unscheduled sinks            32.5 ps (SS)                 32.4 ps                      make eco-clocks
+Scheduled sinks against plan            13.3 ps (bank_loop, shift)   12.9 ps                      make eco-clocks
+Hold buffers, SLVT share                1,408 (0.97%), 10.8%         the same                     check-shares
+Power in steady traffic, TT             86.98 mW                     86.98 mW                     power
+Static IR drop at the worst offset      2.91% (VSS, 20.3 mV)         2.91%                        ir
+Coverage, lines and branches            99.4%, 98.3%                 99.4%, 98.3%                 coverage
+Mutants caught, all and control         30 of 30, 19 of 20           30 of 30, 19 of 20           mutants
+======================================= ============================ ============================ ==================
+
+Limitations
+~~~~~~~~~~~
+
+- The router adds the branches on M1 to M6: it routes anew any net whose wires lie above its top layer,
+  and the nets that the flag taps reach M6, so M4 to M6 could not be held out of the change (four
+  attempts in runs/eco1.rst).
+- With LANES = 2 no beat can be dropped for its beamlet number, so the beat term of the flag is out of
+  reach at the block's ports. The unit bench of cfg_regs (``make eco-unit``) checks it.
+- The test patterns must be generated again for release 1.2; the scan shift through the new chain 4 is
+  simulated, the patterns are not.
+- Sign-off's DRC checks a sample of windows; the router's own check covered the whole block.
+- The limitations of release 1.1 below stand.
+
 Release 1.1
 -----------
 

@@ -265,8 +265,9 @@ clock domain (clk_core, clk_det, clk_ring). They are stitched in placement order
 placement, and once the clock tree is built each domain's chains are stitched again in the order of a
 walk of its tree, with the same ports, lengths and domains, so that scan neighbours share a leaf buffer
 or a clock gate wherever they can. A scan step whose two clocks arrive apart is padded at its SI pin, and
-no lockup latch is used at the 10 ns shift period. The reset synchronizer flip-flops and the spare flip-flops (section Spare cells) are the only
-registers outside the chains. No chain ends on a synchronizer's first stage. ASAP7's scan flip-flop
+no lockup latch is used at the 10 ns shift period. The reset synchronizer flip-flops and the free spare flip-flops (section Spare
+cells) are the only registers outside the chains. A spare flip-flop that an ECO puts to use joins a chain
+next to a flip-flop of its own clock leaf (release 1.2: the flag STATUS.dropped in chain 4). No chain ends on a synchronizer's first stage. ASAP7's scan flip-flop
 SDFHx* has only an inverted output, so a chain inverts at every stage. scan_en gets its own buffer tree. The scan ports stand in the RTL with scan_out
 tied low, and the layout connects them.
 
@@ -363,15 +364,15 @@ Every input of a spare is tied low through a tie cell of its own group, and ever
 unconnected, so an unused spare draws only leakage. Instances are named spare_REGION_GROUP_KIND_INDEX
 (spare_lane0_2_nand2_5) and tie cells spare_REGION_GROUP_tielo_INDEX, whose output nets end in _net,
 so that a frozen check of a later ECO can except spare*. ``make spares-list`` writes
-the spares of the routed block with kind, master and origin to
+the spares of the routed block with kind, master, origin and whether each is still free to
 build/bia_slice/handoff/spare_cells.csv.
 
 The gates, inverters, buffers and tie cells are dont_touch, so repair neither resizes nor removes them.
 The flip-flops are not, because a dont_touch flip-flop stops the tree builder. They are scan flip-flops
 with CLK, D, SI and SE tied low, so they have no clock and launch nothing, and neither the tree builder
-nor repair touches them. They stay outside the scan chains, whose checks leave out instances named
-spare_*. An ECO that uses one connects its clock pin to a nearby leaf clock net and, where it must be
-scanned, its SI and SE into a chain.
+nor repair touches them. They stay outside the scan chains, whose check leaves out a spare flip-flop only
+while its clock pin is still tied. An ECO that uses one connects its clock pin to a nearby leaf clock net
+and its SI and SE into a chain, and lists the chain again for the scan shift check.
 
 The later stages keep every spare with its master. Legalization after the clock tree and after repair
 on the global routes moves some of them, and fill goes around them. In run 6, 314 of the 870 spares lie

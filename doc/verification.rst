@@ -311,10 +311,10 @@ The bench has these limits:
 
 - With LANES = 2 every five-bit beamlet number has a lane, so no beat can be dropped, and the DROP_BEAT
   term of the flag is out of reach at the ports. A tenth variant, ignores_beat, passes every run.
-  ``make eco-bench-faults`` runs it and reports it as unseen. The model's case with LANES = 1 covers
-  the rule.
-- Only DROP_X is swept against its clearing write. Writes to DROP_Y and DROP_BEAT in the cycle of a
-  drop are not tried.
+  ``make eco-bench-faults`` runs it and reports it as unseen. The model's case with LANES = 1 and the
+  unit bench below cover the rule.
+- Only DROP_X is swept against its clearing write at the ports. Writes to DROP_Y and DROP_BEAT in the
+  cycle of a drop are tried by the unit bench alone.
 - The sweeps find the meeting offset only between 155 and 160. A change in the latency of the ring
   write or of the lane that moves it outside fails the ring run, so it cannot pass unchecked.
 - The model takes writes and beats in the order of the stream, not by cycle, so it cannot give the
@@ -365,8 +365,11 @@ Checks that do not apply
 ------------------------
 
 The block is one flat level, so flat timing across a hierarchy does not apply, and sign-off's levels
-check has nothing to judge. Sign-off also reports frozen (no frozen start is configured, since the
-clock ECO is a stage of the flow and not a change to a frozen design), antenna (the kit has no antenna
-rules), rebuilt (no committed view) and faults (no project fault) as not applicable. The SDC sets no
+check has nothing to judge. For release 1.1's configuration, sign-off also reports frozen (no frozen
+start is configured, since the clock ECO is a stage of the flow and not a change to a frozen design),
+antenna (the kit has no antenna rules), rebuilt (no committed view) and faults (no project fault) as
+not applicable. The ECO's configuration, signoff/bia_slice_eco1.toml, judges frozen against release
+1.1's final DEF and plants the ten wrong-rule variants as faults: nine must fail the bench, and
+ignores_beat must fail ``make eco-unit``. The SDC sets no
 clock-path slew limit, so no own slew measurement is needed. Sign-off's clocks check holds the clock
 pins to 60 ps at the typical corner and measured 27.4 ps in SO-3.

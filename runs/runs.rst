@@ -24,6 +24,8 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 7   hold_census.rst           sign-off     +25.4  0     +6.4   0        0         9426   54,606  64c3760
 8   hold_census.rst           eco          +14.1  0     +7.0   0        0         9356   54,282  d12b587
 8   hold_census.rst           sign-off     +22.8  0     +6.9   0        0         9356   54,282  d12b587
+9   eco1.rst                  eco1         +14.1  0     +7.0   0        0         9356   54,282  5c91f3e
+9   eco1.rst                  sign-off     +22.8  0     +6.9   0        0         9356   54,282  5c91f3e
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -44,6 +46,11 @@ hold cells, a hold ECO on the extracted wires and the setup aim of -4 ps. Each s
 run (SIGNOFF PASS, 28 checks); that of row 8 is SO-4, whose figures runs/signoff.csv and
 runs/signoff_excerpt.txt now hold, and every project check passed on its layout. runs/worst_paths.rst
 gives the worst paths of rows 6 and 8.
+
+Row 9 is release 1.2, the metal-only ECO of STATUS.dropped on the layout of row 8 (runs/eco1.rst). Its
+eco1 row is the ECO stage's own timing on its extraction, and its sign-off row the whole run SO-5 of
+signoff/bia_slice_eco1.toml (SIGNOFF PASS, 30 checks), whose figures runs/signoff.csv holds under
+bia_slice-eco1 and whose summary lines are in runs/signoff_excerpt_eco1.txt.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,

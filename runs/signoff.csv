@@ -17,3 +17,21 @@ bia_slice,setup_slack_ns,0.022834
 bia_slice,synth_cells,48680
 bia_slice,timed_endpoints,57404
 bia_slice,wire_length_um,336032
+bia_slice-eco1,bench_cycles,10750
+bia_slice-eco1,bench_equal_origins_pixels_per_cycle,1.777
+bia_slice-eco1,bench_pixels_per_cycle,1.777
+bia_slice-eco1,bench_steady_end_ns,33604.5
+bia_slice-eco1,bench_steady_start_ns,28995.5
+bia_slice-eco1,cell_area_um2,9355.55
+bia_slice-eco1,core_area_um2,20255.2
+bia_slice-eco1,die_area_um2,21539.9
+bia_slice-eco1,excepted_endpoints,1474
+bia_slice-eco1,exceptions,14
+bia_slice-eco1,hold_slack_ns,0.006943
+bia_slice-eco1,max_delays_ns,1
+bia_slice-eco1,period_ns,1
+bia_slice-eco1,power_mw,86.9795
+bia_slice-eco1,setup_slack_ns,0.022834
+bia_slice-eco1,synth_cells,50478
+bia_slice-eco1,timed_endpoints,57408
+bia_slice-eco1,wire_length_um,336330
