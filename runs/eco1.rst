@@ -18,9 +18,10 @@ steps of the three drop counters (drop_beat_step, drop_x_step, drop_y_step), so 
 in which a counter takes the step of a drop, whether the counter saturates or a write clears it in that
 cycle. Its clear is a write of STATUS with bit 3 set, and a drop in the cycle of that write wins.
 
-Synthesis of the patched copy (``make eco-synth``) gives 50,488 cells against release 1.1's 48,690. The
-difference is spread over every cell type of the block: synthesis restructures the whole netlist when
-one register is added, and that netlist only serves the ECO's equivalence check as files.synth. The
+Synthesis of the patched copy (``make eco-synth``) gives 50,478 cells against release 1.1's 48,680
+(sign-off's size figures). The difference is spread over every cell type of the block: synthesis
+restructures the whole netlist when one register is added, and that netlist only serves the ECO's
+equivalence check as files.synth. The
 change itself was read from the patched netlist's cone of u_cfg.dropped and of bit 3 of the global read,
 and expressed against release 1.1's routed netlist, which already has most of the terms:
 
