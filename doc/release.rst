@@ -16,7 +16,11 @@ release 1.1's final DEF byte for byte. The change is the patch set of eco/eco1/,
 applies to a copy of the sources, and ``make eco`` applies the ECO to release 1.1's final database and
 writes build/bia_slice_eco1/final/. signoff/bia_slice_eco1.toml is its sign-off configuration, with a
 [frozen] table against release 1.1's final DEF and its own goals. Its figures come from the whole
-sign-off run SO-5 and the project's own checks on that layout (run 9 of the runs table).
+sign-off run SO-5 and the project's own checks on that layout (run 9 of the runs table). The release
+commit is 7559243. From a clean clone of it, ``make signoff`` rebuilt both final DEFs byte-identical and
+passed both configurations (106 min), ``signoff run signoff/bia_slice_eco1.toml --release`` ended SIGNOFF
+PASS with nothing pending (24 min), and ``make handoff`` had every view built and checked
+(runs/release.rst).
 
 What changed
 ~~~~~~~~~~~~

@@ -239,3 +239,9 @@ Not checked
 - The ring run finds the meeting of a drop and a write from the timing, for DROP_X and STATUS only. The
   unit bench checks the meeting for every kind at its exact cycle.
 - The test patterns of release 1.2 have not been generated; only the scan shift was simulated.
+- No mutant of sign-off's draw fell in the new logic. Two more draws of the mutants check alone (seeds 2
+  and 3) put none there either. Both passed the bars (27 of 30 and 16 of 20 in control logic with seed
+  2, 27 of 30 and 17 of 20 with seed 3), and their 13 survivors lie in the drain, the lanes, the
+  normalizer, the FIFO, the banks, the ring node, the clock multiplexer, a table's address and the core
+  reset synchronizer. They are weaknesses of release 1.1's bench under other draws, not of the ECO, and
+  have not been answered with tests.

@@ -1,3 +1,39 @@
+Release 1.2 from a clean clone
+==============================
+
+Release 1.2 is commit 7559243. It was cloned into a folder beside the project's locked limits with an
+empty build folder, and run in this order: ``make signoff``, which builds release 1.1's layout and its
+checks and sign-off and then release 1.2's ECO, its checks and its sign-off, then ``signoff run
+signoff/bia_slice_eco1.toml --release``, then ``make handoff``. Sign-off's lock check ran and passed in
+every run.
+
+======================================== ============ ==========================================================
+Step                                     Time         Result
+======================================== ============ ==========================================================
+``make signoff``                         105 min 39 s release 1.1: every project check passed, SIGNOFF PASS, 29
+                                                      checks, record 20 of 20; release 1.2: every project check
+                                                      passed (eco-unit, eco-unit-faults, eco-bench-faults,
+                                                      clocks, shares, scan shift and its selftest, flat timing,
+                                                      xcheck, handoff), SIGNOFF PASS, 31 checks, record 20 of 20
+``signoff run ... --release -j 8``       24 min 17 s  SIGNOFF PASS, 31 checks, release true, nothing pending
+``make handoff``                         2 s          every view of both releases up to date from ``make
+                                                      signoff``, which built and checked them
+======================================== ============ ==========================================================
+
+Release 1.1's final DEF of the clean build is byte-identical to the one that SO-4 judged (SHA-256
+8c99baa3...), and release 1.2's to the one that SO-5 judged (SHA-256 46ac64ac...). Release 1.2's
+hand-off checks passed 17 items for the views, 24 for the plain constraints and 96 for the abstract, and
+its abstract summary equals that of run 9 to the byte; its spare_cells.csv lists 870 cells, 16 of them in
+use. Lines from the --release run:
+
+``PASS  frozen       13 of 13 items passed, 198 s``
+
+``PASS  faults       10 of 10 items passed, 257 s``
+
+``PASS  record       20 of 20 items passed, 0 s``
+
+``SIGNOFF PASS bia_slice-eco1: 31 passed; not applicable: antenna, rebuilt, levels``
+
 Release 1.1 from a clean clone
 ==============================
 

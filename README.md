@@ -12,14 +12,18 @@ chip integration takes.
 
 ## Releases
 
-Release 1.2 adds STATUS bit 3, `dropped`, a sticky summary of the three drop counters, as a metal-only
+Release 1.2 is commit 7559243. It adds STATUS bit 3, `dropped`, a sticky summary of the three drop counters, as a metal-only
 ECO on release 1.1's routed database: 16 spare cells of one group and 37 nets on M1 to M6, with no cell
 added, removed, resized or moved, and the base layers, M7 to M9 and the grid unchanged. The frozen RTL,
 bench, model and flow stay as release 1.1 has them; the functional change is the patch set of eco/eco1/,
 and `make eco` builds the ECO'd layout in build/bia_slice_eco1/. Its figures come from the whole sign-off
 run SO-5 of signoff/bia_slice_eco1.toml at commit 5c91f3e (runs/signoff_excerpt_eco1.txt, runs/signoff.csv)
 and from the project's own checks on the same layout (run 9 in runs/runs.rst); runs/eco1.rst records the
-ECO, and doc/release.rst gives the change, the masks that change and the limitations.
+ECO, and doc/release.rst gives the change, the masks that change and the limitations. From a clean clone
+of the release commit, `make signoff` rebuilt both final DEFs byte-identical and ended SIGNOFF PASS for
+both configurations with every project check passing, `signoff run signoff/bia_slice_eco1.toml
+--release` ended SIGNOFF PASS with nothing pending, and `make handoff` had every view of both releases
+built and checked (runs/release.rst). Later commits add records only.
 
 Release 1.1 is commit 3c17bfc, the hold and area recovery of release 1.0: the scan chains follow the
 clock tree, hold is repaired with margins measured against sign-off and the open timer, and the hold
@@ -104,6 +108,8 @@ Open, as weaknesses rather than misses:
 - With LANES = 2 no beat is dropped for its beamlet number, so the block's bench cannot reach the beat
   term of STATUS.dropped; the unit bench of cfg_regs checks it (doc/verification.rst).
 - Release 1.2's test patterns are not generated; the scan shift through its chains is simulated.
+- Two more draws of sign-off's mutants check on release 1.2 (seeds 2 and 3) passed the bars but left 13
+  survivors in release 1.1's logic, none in the new logic; they are not answered yet (runs/eco1.rst).
 - Placed cells are 54,282 against about 50,000. The synthesized netlist has 48,680; spares, the clock
   tree, port buffers, repairs and 1,408 hold buffers add the rest, each held by a requirement, a check or a
   real hold miss (runs/hold_census.rst, Cells by kind).
