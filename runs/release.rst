@@ -34,6 +34,10 @@ use. Lines from the --release run:
 
 ``SIGNOFF PASS bia_slice-eco1: 31 passed; not applicable: antenna, rebuilt, levels``
 
+Continuous integration (``.ci/run`` with an empty HOME) on a clean clone of commit 34593c8, which adds
+these records to the release commit, ended ``13 passed, 0 failed`` in 443 s, the function checks of
+release 1.2's configuration on the patched copy among them.
+
 Release 1.1 from a clean clone
 ==============================
 
