@@ -210,6 +210,4 @@ include flow/census.mk
 
 include model/model.mk
 include formal/formal.mk
-include eco/eco1.mk
-include eco/eco1_checks.mk
-include eco/eco1_unit.mk
+include tests/tests.mk

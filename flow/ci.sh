@@ -39,15 +39,11 @@ signoff_step() {
   ! grep -q '^FAIL ' $out.log
 }
 
-# the function checks run beside the flow: release 1.1's sources, then the ECO's patched copy
+# the function checks run beside the flow
 {
   signoff_step signoff/bia_slice.toml build/ci/function --only lock,design,bench,coverage,mutants -j 6 \
     > build/ci/function_step.log 2>&1
   echo $? > build/ci/function_status
-  make eco-src > build/ci/eco_src.log 2>&1 &&
-    signoff_step signoff/bia_slice_eco1.toml build/ci/eco_function --only lock,design,bench,coverage,mutants -j 6 \
-    > build/ci/eco_function_step.log 2>&1
-  echo $? > build/ci/eco_function_status
 } &
 function_job=$!
 
@@ -64,7 +60,7 @@ step equivalence make equivalence EQ_NETLIST=build/bia_slice/place.v THREADS=8
 step early signoff_step signoff/bia_slice.toml build/ci/early --early build/bia_slice/spares.def -j 8
 
 wait $function_job
-for name in function eco_function; do
+for name in function; do
   echo "=== $name"
   if [ "$(cat build/ci/${name}_status 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))

@@ -24,10 +24,9 @@ own-checks:
 	  else echo "FAIL $$check (see $(LOGS)/own_$$check.log)"; status=1; fi; \
 	done; exit $$status
 
-# release 1.1's layout and then the ECOs on it, one whole sign-off run at a time
+# the layout from a clean checkout, then one whole sign-off run
 signoff: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(LOGS)
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/bia_slice.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -108,6 +108,7 @@ class SliceModel:
         self.scan_register = 0
         self.origin_min = 0
         self.saturated = False
+        self.dropped = False
         self.drop_beat = 0
         self.drop_x = 0
         self.drop_y = 0
@@ -137,6 +138,8 @@ class SliceModel:
         elif address == STATUS:
             if data & 1:
                 self.saturated = False
+            if data & 8:
+                self.dropped = False
         elif address == DROP_BEAT:
             self.drop_beat = 0
         elif address == DROP_X:
@@ -164,7 +167,7 @@ class SliceModel:
         if address == ORIGIN_MIN:
             return self.origin_min
         if address == STATUS:
-            return int(self.saturated) | (int(self.scan is not None) << 1)
+            return int(self.saturated) | (int(self.scan is not None) << 1) | (int(self.dropped) << 3)
         if address == DROP_BEAT:
             return self.drop_beat
         if address == DROP_X:
@@ -246,6 +249,7 @@ class SliceModel:
 
         if beat.beamlet >= 16 * self.lanes:
             self.drop_beat = min(COUNTER_MAX, self.drop_beat + 1)
+            self.dropped = True
         else:
             self.run(beat, scan_config)
 
@@ -288,8 +292,10 @@ class SliceModel:
                     column, row = x + j, y + k
                     if not 0 <= column < WINDOW_COLUMNS:
                         self.drop_x = min(COUNTER_MAX, self.drop_x + 1)
+                        self.dropped = True
                     elif row < low or row > high or row < 0 or row < scan.base:
                         self.drop_y = min(COUNTER_MAX, self.drop_y + 1)
+                        self.dropped = True
                     else:
                         self.accumulate(row, column, pixel, weight)
 

@@ -11,3 +11,58 @@ power_corner = "TT"
 synth = "$build/synth/bia_slice.v"
 def = "$build/final/bia_slice.def"
 gds = "$build/final/bia_slice.gds"
+
+# each wrong rule of STATUS.dropped must fail the bench
+
+[[fault]]
+name = "dropped_ignores_x"
+patch = "tests/cases/dropped/ignores_x.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_ignores_y"
+patch = "tests/cases/dropped/ignores_y.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_not_sticky"
+patch = "tests/cases/dropped/not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_any_write_clears"
+patch = "tests/cases/dropped/any_write_clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_bit0_clears"
+patch = "tests/cases/dropped/bit0_clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_clear_wins"
+patch = "tests/cases/dropped/clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_counter_clear_loses"
+patch = "tests/cases/dropped/counter_clear_loses.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_no_reset"
+patch = "tests/cases/dropped/no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_wrong_bit"
+patch = "tests/cases/dropped/wrong_bit.patch"
+fails = "bench"
+
+# no run of the block can drop a beat for its beamlet number with LANES = 2, so the unit bench of
+# cfg_regs catches this one
+[[fault]]
+name = "dropped_ignores_beat"
+patch = "tests/cases/dropped/ignores_beat.patch"
+command = "make unit"
+says = "UNIT FAIL"

@@ -23,6 +23,7 @@ class bia_model;
   int cnt_drop_y_negative;
   bit cnt_sat;
   bit cnt_sat_max;
+  bit cnt_dropped;
 
   int errors;
   int beats_checked;
@@ -75,6 +76,7 @@ class bia_model;
     cnt_drop_y_negative = 0;
     cnt_sat = 1'b0;
     cnt_sat_max = 1'b0;
+    cnt_dropped = 1'b0;
     // tables are rewritten after a core reset, since no rule says what they keep
     for (int l = 0; l < 2; l++) begin
       for (int a = 0; a < 256; a++) table_known[l][a] = 1'b0;
@@ -102,6 +104,7 @@ class bia_model;
         cnt_sat = 1'b0;
         cnt_sat_max = 1'b0;
       end
+      if (data[3]) cnt_dropped = 1'b0;
     end else if (address == 16'h0104) begin
       cnt_drop_x = 0;
       cnt_drop_x_zero = 0;
@@ -432,6 +435,7 @@ class bia_model;
     cnt_drop_y_negative += f.drop_y_negative;
     if (f.saturated) cnt_sat = 1'b1;
     if (f.touched_max) cnt_sat_max = 1'b1;
+    if (f.drop_x > 0 || f.drop_y > 0) cnt_dropped = 1'b1;
   endfunction
 
   function bit start_pair(int pair);
@@ -543,10 +547,11 @@ class bia_model;
   function void check_counters(bit [31:0] status, bit [31:0] drop_beat, bit [31:0] drop_x,
                                bit [31:0] drop_y, bit [31:0] pixels);
     int expected_x;
-    if (status[31:3] != 0 || status[1] || status[2])
+    if (status[31:4] != 0 || status[1] || status[2])
       fail($sformatf("STATUS %h with the slice idle", status));
     if (status[0] != cnt_sat && !(status[0] && cnt_sat_max))
       fail($sformatf("STATUS.saturated %0d, expected %0d", status[0], cnt_sat));
+    if (status[3] != cnt_dropped) fail($sformatf("STATUS.dropped %0d, expected %0d", status[3], cnt_dropped));
     if (drop_beat != 0) fail($sformatf("DROP_BEAT %0d, expected 0", drop_beat));
     // a footprint pixel of weight 0 is not sent, so it is not counted either
     expected_x = cnt_drop_x > 65535 ? 65535 : cnt_drop_x;

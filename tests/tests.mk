@@ -1,0 +1,150 @@
+# wrong-rule variants of STATUS.dropped, against the block bench and the unit bench of cfg_regs
+
+DROPPED_FAULTS_DIR := tests/cases/dropped
+DROPPED_VARIANTS := $(sort $(basename $(notdir $(wildcard $(DROPPED_FAULTS_DIR)/*.patch))))
+FAULT_WORK := build/faults
+DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# block bench: the ring run at one core period
+FAULT_PERIOD ?= 1.0
+BENCH_FAULT_DIR := $(FAULT_WORK)/bench_$(FAULT_PERIOD)
+BENCH_FAULT_RUN := +test=ring +period_ns=$(FAULT_PERIOD)
+
+# the failing check that must catch each variant
+BENCH_CATCH_ignores_x := a drop for X alone
+BENCH_CATCH_ignores_y := a drop for Y alone
+BENCH_CATCH_not_sticky := a drop for X alone
+BENCH_CATCH_any_write_clears := a write of 0 to STATUS
+BENCH_CATCH_bit0_clears := a write of 1 to STATUS.saturated
+BENCH_CATCH_clear_wins := STATUS sweep at offset
+BENCH_CATCH_counter_clear_loses := DROP_X sweep at offset
+BENCH_CATCH_no_reset := rst_core_n in mid-traffic
+BENCH_CATCH_wrong_bit := a drop for X alone
+BENCH_FAULTS := ignores_x ignores_y not_sticky any_write_clears bit0_clears clear_wins counter_clear_loses no_reset wrong_bit
+
+# With LANES = 2 no beat is dropped for its beamlet number, so no run can tell this variant from the
+# design. It runs to show that, and fails the target only if its run does not finish.
+BENCH_UNSEEN_FAULTS := ignores_beat
+
+.PHONY: bench-faults unit unit-faults
+
+# a failing run still leaves its log, which the verdict below reads
+$(BENCH_FAULT_DIR)/clean/ring.log: design.json FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	$(MAKE) --no-print-directory sim BUILD_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/,$(DESIGN_RTL))" \
+	  SIM_FLAGS='$(BENCH_FAULT_RUN)' > $@ 2>&1 || true
+
+$(BENCH_FAULT_DIR)/%/ring.log: $(DROPPED_FAULTS_DIR)/%.patch design.json FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -p1 --no-backup-if-mismatch -s -d $(@D) < $<
+	$(MAKE) --no-print-directory sim BUILD_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/,$(DESIGN_RTL))" \
+	  SIM_FLAGS='$(BENCH_FAULT_RUN)' > $@ 2>&1 || true
+
+# a variant is caught when its run ends in BENCH FAIL with the named check among the errors
+define bench_caught
+	log=$(BENCH_FAULT_DIR)/$(1)/ring.log; \
+	line=$$(grep '^ERROR' $$log | grep -m 1 -F '$(BENCH_CATCH_$(1))' | sed 's/^.*\.sv:[0-9]*: //'); \
+	if grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then echo "caught   $(1): $$line"; \
+	else echo "missed   $(1): no failure of '$(BENCH_CATCH_$(1))', see $$log"; status=1; fi;
+endef
+
+define bench_unseen
+	log=$(BENCH_FAULT_DIR)/$(1)/ring.log; \
+	if grep -q '^BENCH PASS' $$log; then echo "unseen   $(1): the run passes, as no run can drop a beat with LANES = 2"; \
+	elif grep -q '^BENCH FAIL' $$log; then echo "caught   $(1): $$(grep -m 1 '^ERROR' $$log | sed 's/^.*\.sv:[0-9]*: //')"; \
+	else echo "FAIL     $(1): the run did not finish, see $$log"; status=1; fi;
+endef
+
+bench-faults: $(foreach name,clean $(BENCH_FAULTS) $(BENCH_UNSEEN_FAULTS),$(BENCH_FAULT_DIR)/$(name)/ring.log)
+	@status=0; \
+	for name in $(DROPPED_VARIANTS); do \
+	  case " $(BENCH_FAULTS) $(BENCH_UNSEEN_FAULTS) " in *" $$name "*) ;; \
+	    *) echo "FAIL     $$name is in neither list of variants"; status=1;; esac; \
+	done; \
+	log=$(BENCH_FAULT_DIR)/clean/ring.log; \
+	if [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e '^BENCH FAIL' -e '^ERROR' $$log; then \
+	  echo "passes   clean copy: $$(grep '^STATUS.dropped' $$log)"; \
+	else echo "FAIL     clean copy: the ring run did not pass, see $$log"; status=1; fi; \
+	$(foreach name,$(BENCH_FAULTS),$(call bench_caught,$(name))) \
+	$(foreach name,$(BENCH_UNSEEN_FAULTS),$(call bench_unseen,$(name))) \
+	if [ $$status = 0 ]; then echo "bench-faults at $(FAULT_PERIOD) ns: all $(words $(BENCH_FAULTS)) variants caught, the clean copy passes"; \
+	else echo "bench-faults at $(FAULT_PERIOD) ns: FAIL"; fi; \
+	exit $$status
+
+# unit bench of cfg_regs
+UNIT_TOP := cfg_regs_dropped_tb
+UNIT_BENCH := tb/cfg_regs_dropped_tb.sv
+UNIT_DIR := build/unit
+UNIT_FAULT_DIR := $(FAULT_WORK)/unit
+
+# the check that must fail first on each variant
+UNIT_CATCH_ignores_beat := drop alone (beat)
+UNIT_CATCH_ignores_x := drop alone (X)
+UNIT_CATCH_ignores_y := drop alone (Y)
+UNIT_CATCH_not_sticky := held (beat)
+UNIT_CATCH_any_write_clears := write of 0 to STATUS
+UNIT_CATCH_bit0_clears := write of 1 to STATUS bit 0
+UNIT_CATCH_clear_wins := clear meets drop (beat, offset 0)
+UNIT_CATCH_counter_clear_loses := counter clear meets drop (beat, offset 0)
+UNIT_CATCH_no_reset := reset
+UNIT_CATCH_wrong_bit := read back
+
+# cfg_regs needs its clock gate and the gate's cell alone, and the simulator takes the cell from the
+# kit's models. $(1) holds rtl/, $(2) is the work folder, which receives unit.log and unit.rc.
+define unit_run
+$(MAKE) --no-print-directory sim BUILD_DIR=$(2) RTL_FILES="$(1)rtl/clk_gate.sv $(1)rtl/cfg_regs.sv" \
+  BENCH_FILES=$(UNIT_BENCH) BENCH_TOP=$(UNIT_TOP) MACRO_MODELS= SIM_FLAGS= > $(2)/unit.log 2>&1; \
+  echo $$? > $(2)/unit.rc
+endef
+
+# a pass is UNIT PASS with no error and a clean exit
+define unit_passes
+[ "$$(cat $(1)/unit.rc)" = 0 ] && [ "$$(grep '^UNIT' $(1)/unit.log | tail -n 1)" = "UNIT PASS" ] && ! grep -q '^ERROR' $(1)/unit.log
+endef
+
+unit:
+	rm -rf $(UNIT_DIR)
+	mkdir -p $(UNIT_DIR)
+	$(call unit_run,,$(UNIT_DIR))
+	@grep -e '^ERROR' -e '^unit:' -e '^UNIT' -e '^watchdog' $(UNIT_DIR)/unit.log; \
+	if $(call unit_passes,$(UNIT_DIR)); then echo "unit: PASS"; \
+	else echo "unit: FAIL, see $(UNIT_DIR)/unit.log"; exit 1; fi
+
+$(UNIT_FAULT_DIR)/clean/unit.log: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	$(call unit_run,$(@D)/,$(@D))
+
+# a variant that does not apply leaves a log without a verdict, which counts as missed
+$(UNIT_FAULT_DIR)/%/unit.log: $(DROPPED_FAULTS_DIR)/%.patch FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	if patch -p1 --no-backup-if-mismatch -s -d $(@D) < $< > $(@D)/patch.log 2>&1; then \
+	  $(call unit_run,$(@D)/,$(@D)); \
+	else cp $(@D)/patch.log $@; fi
+
+# a variant is caught when its run ends in UNIT FAIL and its first error is the named check
+define unit_caught
+	log=$(UNIT_FAULT_DIR)/$(1)/unit.log; \
+	first=$$(grep -m 1 '^ERROR' $$log | sed 's/^.*\.sv:[0-9]*: //'); \
+	case "$$first" in "$(UNIT_CATCH_$(1))"*) named=1;; *) named=0;; esac; \
+	if [ -z "$(UNIT_CATCH_$(1))" ]; then echo "FAIL     $(1): no check is named to catch it"; status=1; \
+	elif ! grep -q '^UNIT' $$log; then echo "missed   $(1): the run did not finish, see $$log"; status=1; \
+	elif grep -q '^UNIT FAIL' $$log && [ $$named = 1 ]; then echo "caught   $(1): $$first"; \
+	else echo "missed   $(1): the first failure is not '$(UNIT_CATCH_$(1))', see $$log"; status=1; fi;
+endef
+
+unit-faults: $(foreach name,clean $(DROPPED_VARIANTS),$(UNIT_FAULT_DIR)/$(name)/unit.log)
+	@status=0; \
+	if $(call unit_passes,$(UNIT_FAULT_DIR)/clean); then echo "passes   clean copy: $$(grep '^unit:' $(UNIT_FAULT_DIR)/clean/unit.log)"; \
+	else echo "FAIL     clean copy: the unit run did not pass, see $(UNIT_FAULT_DIR)/clean/unit.log"; status=1; fi; \
+	$(foreach name,$(DROPPED_VARIANTS),$(call unit_caught,$(name))) \
+	if [ $$status = 0 ]; then echo "unit-faults: all $(words $(DROPPED_VARIANTS)) variants caught, the clean copy passes"; \
+	else echo "unit-faults: FAIL"; fi; \
+	exit $$status
