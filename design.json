@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "clk_det",

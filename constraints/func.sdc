@@ -1,5 +1,6 @@
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+set core_period 833
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_det -period 4000 [get_ports clk_det]
 create_clock -name clk_ring -period 20000 [get_ports clk_ring]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
@@ -60,24 +61,24 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # clock crossings
 # words enter clk_core from clk_det and clk_ring only through two-stage synchronizers or held behind one, so each crossing is bounded to one core period, the shortest of the three
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_det clk_ring}] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_det clk_ring}] -to [get_clocks clk_core]
 # the three functional clocks are asynchronous, so a hold check across them has no meaning
 set_false_path -hold -from [get_clocks {clk_det clk_ring}] -to [get_clocks clk_core]
 # crossings into clk_det get the same bound
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_ring}] -to [get_clocks clk_det]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core clk_ring}] -to [get_clocks clk_det]
 # asynchronous clocks, no hold check
 set_false_path -hold -from [get_clocks {clk_core clk_ring}] -to [get_clocks clk_det]
 # crossings into clk_ring get the same bound
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_det}] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core clk_det}] -to [get_clocks clk_ring]
 # asynchronous clocks, no hold check
 set_false_path -hold -from [get_clocks {clk_core clk_det}] -to [get_clocks clk_ring]
 
 # resets
 # the resets are asserted asynchronously and released through reset_sync, so they are bounded to one core period in place of an input delay
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_det_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_det_n rst_ring_n}]
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_core_n rst_det_n rst_ring_n}]
 
 # scan outputs
 # scan_out is read only in shift, so in func it is bounded like a static output in place of an output delay
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out[*]]
