@@ -4,7 +4,8 @@
 
 place-netlist: $(BUILD_DIR)/place.odb
 
-# constraints that match nothing, unconstrained endpoints, illegal macros and open supplies
+# constraints that match nothing, unconstrained endpoints, bounds longer than the core period, illegal macros and
+# open supplies
 check-place: $(BUILD_DIR)/spares.odb
 	@mkdir -p $(LOGS)
 	@status=0; for mode in func shift; do \
@@ -12,17 +13,45 @@ check-place: $(BUILD_DIR)/spares.odb
 	  grep -E '^(PASS|FAIL|NOTE)' $(LOGS)/check_place_$$mode.log || { echo "FAIL check_place $$mode gave no result"; status=1; }; \
 	done; exit $$status
 
-# the check must fail on a func constraint set without clk_ring and with an unmatched port
+# one bad constraint set: the check must fail and print exactly the given line
+define place_selftest_case
+	@if CHECK_MODE=$(1) $(2) $(PNR_RUN) flow/check_place.tcl > $(LOGS)/check_place_selftest_$(3).log 2>&1; then \
+	  echo "FAIL check-place passed $(3)"; exit 1; fi
+	@grep -qxF '$(4)' $(LOGS)/check_place_selftest_$(3).log || { echo "FAIL check-place gave no line '$(4)' on $(3)"; exit 1; }
+	@echo "$(4)"
+endef
+
+# the check must fail on a func constraint set without clk_ring and with an unmatched port. The sets after it
+# pin the core period to 833 ps so that their failure lines stay fixed: a crossing into clk_core bounded by an
+# expression of 1000 ps, a shift reset bound of 1000 ps, a func set without clk_core and a constraint that
+# the check does not know.
+PLACE_SELFTEST := $(BUILD_DIR)/selftest
 check-place-selftest: $(BUILD_DIR)/spares.odb
-	@mkdir -p $(BUILD_DIR)/selftest
+	@mkdir -p $(PLACE_SELFTEST) $(LOGS)
 	@sed -e '/^create_clock -name clk_ring/d' -e '/clk_ring 600/d' -e 's/at_mean_arrival clk_ring/at_mean_arrival clk_core/' \
 	  -e 's/{clk_det clk_ring}/clk_det/' -e 's/{clk_core clk_ring}/clk_core/' -e 's/-to \[get_clocks clk_ring\]/-to [get_clocks clk_det]/' \
-	  $(SDC_FILE) > $(BUILD_DIR)/selftest/func_no_ring.sdc
-	@echo 'set_false_path -from [get_ports no_such_port]' >> $(BUILD_DIR)/selftest/func_no_ring.sdc
-	@if CHECK_MODE=func SDC_FILE=$(BUILD_DIR)/selftest/func_no_ring.sdc $(PNR_RUN) flow/check_place.tcl > $(LOGS)/check_place_selftest.log 2>&1; then \
+	  $(SDC_FILE) > $(PLACE_SELFTEST)/func_no_ring.sdc
+	@echo 'set_false_path -from [get_ports no_such_port]' >> $(PLACE_SELFTEST)/func_no_ring.sdc
+	@if CHECK_MODE=func SDC_FILE=$(PLACE_SELFTEST)/func_no_ring.sdc $(PNR_RUN) flow/check_place.tcl > $(LOGS)/check_place_selftest.log 2>&1; then \
 	  echo "FAIL check-place passed a constraint set without clk_ring"; exit 1; fi
 	@grep -q 'FAIL func: [1-9][0-9]* unconstrained' $(LOGS)/check_place_selftest.log && grep -q 'FAIL func: [1-9][0-9]* constraints match nothing' $(LOGS)/check_place_selftest.log \
-	  && echo "PASS check-place fails on the bad constraint set"
+	  && echo "PASS check-place fails on the constraint set without clk_ring"
+	@sed -e 's/^set core_period .*/set core_period 833/' $(SDC_FILE) > $(PLACE_SELFTEST)/func_833.sdc
+	@sed -e 's/^set core_period .*/set core_period 833/' -e 's/^set_max_delay \$$core_period -ignore_clock_latency -from \[get_ports/set_max_delay 1000 -ignore_clock_latency -from [get_ports/' \
+	  $(SHIFT_SDC_FILE) > $(PLACE_SELFTEST)/shift_long_reset.sdc
+	@sed -e 's/^set_max_delay \$$core_period \(.* -to \[get_clocks clk_core\]\)$$/set_max_delay [expr {$$core_period + 167}] \1/' \
+	  $(PLACE_SELFTEST)/func_833.sdc > $(PLACE_SELFTEST)/func_long_crossing.sdc
+	@sed -e '/^create_clock -name clk_core/d' $(PLACE_SELFTEST)/func_833.sdc > $(PLACE_SELFTEST)/func_no_core.sdc
+	@{ cat $(PLACE_SELFTEST)/func_833.sdc; echo 'set_max_time_borrow 100 [get_clocks clk_core]'; } > $(PLACE_SELFTEST)/func_unknown.sdc
+	@grep -qx 'set core_period 833' $(PLACE_SELFTEST)/func_833.sdc && grep -qx 'set core_period 833' $(PLACE_SELFTEST)/shift_long_reset.sdc \
+	  || { echo "FAIL no core_period line to pin in $(SDC_FILE) or $(SHIFT_SDC_FILE)"; exit 1; }
+	@grep -q '^set_max_delay 1000 ' $(PLACE_SELFTEST)/shift_long_reset.sdc && grep -q '^set_max_delay \[expr ' $(PLACE_SELFTEST)/func_long_crossing.sdc \
+	  && ! grep -q '^create_clock -name clk_core' $(PLACE_SELFTEST)/func_no_core.sdc || { echo "FAIL a bad constraint set is left unchanged"; exit 1; }
+	$(call place_selftest_case,func,SDC_FILE=$(PLACE_SELFTEST)/func_long_crossing.sdc,long_crossing,FAIL func: set_max_delay of 1000 ps from clk_det clk_ring to clk_core exceeds the clk_core period of func (833 ps))
+	$(call place_selftest_case,shift,SDC_FILE=$(PLACE_SELFTEST)/func_833.sdc SHIFT_SDC_FILE=$(PLACE_SELFTEST)/shift_long_reset.sdc,long_reset,FAIL shift: set_max_delay of 1000 ps from rst_core_n rst_det_n rst_ring_n exceeds the clk_core period of func (833 ps))
+	$(call place_selftest_case,func,SDC_FILE=$(PLACE_SELFTEST)/func_no_core.sdc,no_core,FAIL func: no clock clk_core in $(PLACE_SELFTEST)/func_no_core.sdc)
+	$(call place_selftest_case,func,SDC_FILE=$(PLACE_SELFTEST)/func_unknown.sdc,unknown,FAIL func: 1 constraints written by the timer not understood)
+	@echo "PASS check-place fails on every bad constraint set"
 
 ci:
 	bash flow/ci.sh

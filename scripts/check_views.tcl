@@ -31,6 +31,39 @@ proc finish {} {
   }
 }
 
+# clock periods of a constraint file, which runs in a safe interpreter where create_clock is recorded and every
+# other command does nothing, so that a period given by a variable or an expression counts as read_sdc takes it
+proc constraint_periods {file} {
+  set reader [interp create -safe]
+  $reader eval {
+    set ::periods {}
+    proc create_clock {args} {
+      set name ""
+      set period ""
+      for {set index 0} {$index < [llength $args]} {incr index} {
+        switch -- [lindex $args $index] {
+          -name { set name [lindex $args [incr index]] }
+          -period { set period [lindex $args [incr index]] }
+          -waveform { incr index }
+        }
+      }
+      if {$name ne "" && [string is double -strict $period]} {
+        dict set ::periods $name $period
+      }
+    }
+    proc unknown {args} {}
+  }
+  set channel [open $file]
+  set status [catch {$reader eval [read $channel]} message]
+  close $channel
+  set periods [$reader eval {set ::periods}]
+  interp delete $reader
+  if {$status} {
+    error "$file does not run: $message"
+  }
+  return $periods
+}
+
 # ports of the routed netlist, by bit
 set declarations {}
 set ports {}
@@ -177,10 +210,21 @@ if {$view eq "lef"} {
   }
   check lib_pins [expr {![llength $missing]}] "[expr {[llength $ports] - [llength $missing]}] of [llength $ports] port bits are pins of the linked instance[listed $missing]"
 
-  # each port against its own clock, propagated at the top so that the model's own insertion counts
-  set clock_periods {clk_core 1000 clk_det 4000 clk_ring 20000}
-  dict for {clock period} $clock_periods {
-    create_clock -name $clock -period $period [get_ports $clock]
+  # each port against its own clock at the period of the project's constraints, propagated at the top so that
+  # the model's own insertion counts
+  set clock_periods [constraint_periods $sdc_file]
+  set missing_clocks {}
+  foreach clock {clk_core clk_det clk_ring} {
+    if {![dict exists $clock_periods $clock]} {
+      lappend missing_clocks $clock
+    }
+  }
+  check lib_clocks [expr {![llength $missing_clocks]}] "clk_core, clk_det and clk_ring have a period in $sdc_file[listed $missing_clocks]"
+  if {[llength $missing_clocks]} {
+    finish
+  }
+  foreach clock {clk_core clk_det clk_ring} {
+    create_clock -name $clock -period [dict get $clock_periods $clock] [get_ports $clock]
   }
   set_propagated_clock [all_clocks]
   set port_clocks {det_* clk_det fs_* clk_core ring_* clk_ring rst_core_n clk_core rst_det_n clk_det rst_ring_n clk_ring}
