@@ -210,4 +210,5 @@ include flow/census.mk
 
 include model/model.mk
 include formal/formal.mk
+include flow/grade.mk
 include tests/tests.mk
