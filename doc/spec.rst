@@ -538,3 +538,137 @@ outline from the synthesized netlist at 53% starting utilization and 1.4:1. For 
 7,763.4 um2 of standard cells and 3,651.6 um2 of macros (build/bia_slice/reports/floorplan.txt), this
 gives a die of 173.664 x 124.032 um, 21,540 um2, with a core of 169.344 x 119.610 um. A later RTL change
 needs a reason from a report, a design review finding or a failing test.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade runs clk_core at 833 ps, still 20 times the beamlet pixel clock, which then runs at
+60 MHz. 1.6 pixels a cycle then serve 32 beamlets at 60 Mpixel/s, so the throughput target in pixels a
+cycle is unchanged. The grade is a drop-in for the chip: the same outline (173.664 x 124.032 um), the same
+signal pins in the same places, the same ports, register map and bump pattern, and release 1.2's function.
+It is a new implementation from the RTL, not an ECO, and every target of the releases holds at 833 ps. The
+constraints of both modes take clk_core's period from one variable, and every bound that stands for one
+core period reads it.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The trial of runs/grade_trial.rst took the RTL with release 1.2's function, unchanged otherwise, through
+synthesis, placement and a trial clock tree at 833 ps. Placed timing at SS, with ideal clocks and the bank
+groups at the mean, is +13.6 ps with no endpoint under 0 and 21 under +20 ps. On the trial tree the same
+endpoints lose 14 to 29 ps, and 24 fail (WNS -8.7 ps, TNS -70.3 ps). Synthesis took more SLVT cells for the
+shorter period (19.2% of the cells, against 10.8% in release 1.1).
+
+============================== ============================================ ====== ==========
+Unit                           Worst path                                   Placed Trial tree
+============================== ============================================ ====== ==========
+drain, normalizers             division step 2 to step 5                    +13.6  -8.7
+drain, row buffer              division step 5 to the row buffer            +14.6  -5.2
+lanes                          footprint queue to ``head_contribution``     +15.5  -7.0
+drain, retire bound            run queue to ``bound_line``                  +22.2  -1.4
+drain, retire bound            ``bound_line`` to ``bound_product``          +50.5  +21.6
+banks                          macro read data to ``forward_data``          +40.3  +27.0
+configuration                  ``pixel_count`` increment                    +44.6  +25.0
+configuration to drain         SCAN register to ``bound``                   +75.3  +70.6
+============================== ============================================ ====== ==========
+
+Retiming
+~~~~~~~~
+
+The changes are made in this order, which is that of the trial tree's figures. Each keeps every port's
+protocol, the order of every stream and the register map, and an update still reaches its bank within 5
+cycles of leaving its lane.
+
+1. Normalizers. Each normalizer's eight division steps stand in three register stages, with three steps
+   between the registers ahead of steps 2 and 5. The grade adds a fourth stage, with registers ahead of
+   steps 2, 4 and 6 (CUT = 8'b0101_0100), so that two steps stand between registers and the row buffer
+   takes the output of steps 6 and 7. The normalized word of a drained pair reaches the row buffer one
+   cycle later, and each beat leaves on fs_* one core cycle later than in release 1.2. A row buffer must
+   therefore stay reserved until the last normalized word of its pair is written. The stage adds about 560
+   flip-flops (the remainder, dividend, divisor and flags of 16 halves). A carry-save remainder, which
+   keeps three stages, is the alternative if that area is needed elsewhere.
+2. Lanes. The four products of a footprint are formed today between the footprint queue's read and the
+   head register. The grade registers the pixel and the four weights in the head register and forms the
+   products behind it, on the way into the crossbar's first stage, whose paths keep 229 ps at placement.
+   The number of register stages from the queue to the bank is unchanged, so no latency changes anywhere.
+3. Retire bound. The run queue's oldest line reaches ``bound_line`` through the minimum over the lanes'
+   queue heads in one cycle. The grade adds one register stage ahead of ``bound_line``, so that the bound
+   takes four stages instead of three. A bound that lags the queues is only lower, so no pair retires
+   early, and a retired pair leaves at most one cycle later. ``bound_product`` keeps +21.6 ps on the trial
+   tree and is changed only if it falls under +10 ps after the tree, by splitting the 12 x 6 bit product
+   over the new stage.
+4. The configuration's SCAN register into the drain's ``bound`` keeps +70 ps and needs no change. The
+   configuration's own ``pixel_count`` increment keeps +25 ps on the trial tree.
+
+Together the first and third changes make a retired pair's beats leave fs_* at most two core cycles later
+than in release 1.2, which the frame-store writer sees only as latency. The throughput budget is unchanged,
+because no change adds a cycle to a bank slot or to the lanes' issue.
+
+Merge loop
+~~~~~~~~~~
+
+The merge loop stays at one cycle, as the architecture fixes it. It runs from the macro's read data
+through the 2:1 forward mux and the 20-bit and 12-bit saturating adds into the write port and into the
+forward register. The merge logic is placed at the bank macros' pin edge. At 833 ps the loop's worst end
+is the forward register, not the write port:
+
+============================= ============ ============ ============ ============
+Path, SS                      Placed       Trial tree   Planned      Planned
+                                                        offset, SS   trial tree
+============================= ============ ============ ============ ============
+read data to forward register +40.3        +27.0        -40 ps rclk  about +67
+read data to write port       +52.9        +44.7        -40 ps rclk  about +85
+forward register to write     +150.8       +144.2       none         +144.2
+port
+read address into the macro   +517.1       +491.4       -40 ps rclk  about +451
+============================= ============ ============ ============ ============
+
+The schedule clocks the read group early and leaves the other groups at the mean. An early rclk moves the
+launch of read data, so it gives its time to both ends of the loop one for one, and costs only the read
+address, which keeps over 450 ps. 40 ps at SS takes the banks out of the limiting units and covers what
+the routed loop lost against the trial tree in release 1.1 (100.7 ps on the trial tree, 86 ps at SO-3)
+with the 15 ps schedule tolerance on top. At FF the loop's hold from the read data falls from +170.4 ps on
+the trial tree to about +144 ps, and the read address's hold improves, so the early group needs no hold
+cell. A late wclk would help only the write-port end, which is not the worst, and 20 ps of it would cost
+164 to 263 hold cells at the write-port pins (runs/grade_trial.rst, Write-port hold), so the write group
+stays at the mean. A late forward-register group would take time from the forward path and give the
+scan neighbours of 256 forward registers hold exposure at FF, for what the read group gives alone, so it
+stays at the mean too.
+
+=========== ================================ ========== ========== ========== ===============================
+Group       Pins                             SS         TT         FF         Reason
+=========== ================================ ========== ========== ========== ===============================
+bank_read   rclk of the eight banks          217 (-40)  167 (-31)  141 (-26)  read data leaves early for the
+                                                                              merge loop
+bank_write  wclk of the eight banks          257 (0)    198 (0)    167 (0)    write-port hold
+bank_loop   forward_data registers           257 (0)    198 (0)    167 (0)    forward path and scan hold
+=========== ================================ ========== ========== ========== ===============================
+
+The planned arrivals are the trial tree's mean insertion of clk_core (256.9, 198.3 and 167.5 ps) plus the
+offset, scaled at TT and FF by the ratio of their means to that at SS, all under the 350 ps cap. The early
+group needs the eight rclk gates fed one trunk stage above the leaf buffers, which the grade's clock tree
+script provides in place of the buffer that release 1.2 puts in front of an early pin.
+
+Exit rule
+~~~~~~~~~
+
+The RTL work of the grade ends when ``make placed-timing`` gives a placed WNS at SS of at least 0 ps, aiming
+at +10 ps, with the schedule's offsets applied as clock latencies, before the clock tree is built. Because
+the trial tree took up to 29 ps from the limiting units, the trial tree's WNS at SS (``make placed-trial``)
+must be at least 0 ps as well before the tree is built.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the groups of section Spare cells and adds one of the same kinds for the configuration
+registers, placed among u_cfg's global, status and access registers (about 230 registers, every register
+of u_cfg but the beamlet and staging registers). Release 1.2's STATUS change had to take its cells 15 to
+20 um away, from a lane's group.
+
+A spare near the logic shortens the new wires, but it does not by itself lower the number of masks that a
+metal ECO changes. The router routes anew every net that the ECO taps if that net has wires above the top
+layer given to the ECO, and nets that cross a unit reach M4 to M6. A metal ECO therefore changes every
+metal and via layer from M1 up to the highest layer of the nets that it taps or reroutes: M1 to M6 and V1
+to V5 in release 1.2. Only a change whose tapped nets are local to the group (M1 to M3) keeps to M1 to M3
+and V1 and V2. The base layers never change in a metal ECO, and M7 to M9 change only where a tapped net
+reaches M7.

@@ -2,12 +2,12 @@
 # derates of the constraints
 set planned_mean {SS 257 TT 198 FF 167}
 
-# each group's planned arrival is the mean plus its offset; every offset is 0, because the merge loop meets
-# with all its pins at the mean
+# each group's planned arrival is the mean plus its offset. The read group is early so that read data leaves
+# early for the merge loop, whose worst end is the forward register; the offset scales with the mean at TT and FF.
 set skew_schedule {
   bank_read {
     pins {^g_bank\[[0-9]+\]\.u_bank\.u_ram\.u_macro/rclk$}
-    offset {SS 0 TT 0 FF 0}
+    offset {SS -40 TT -31 FF -26}
   }
   bank_write {
     pins {^g_bank\[[0-9]+\]\.u_bank\.u_ram\.u_macro/wclk$}
