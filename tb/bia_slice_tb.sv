@@ -737,7 +737,7 @@ module bia_slice_tb;
     end
     forever begin
       @(posedge clk_core);
-      if (model.settled($realtime - last_fs_time > 3000.0)) break;
+      if (model.settled($realtime - last_fs_time > 3000.0 * core_period)) break;
       if ($realtime - start > limit_ns) begin
         fail($sformatf("frame-store rows missing: %s", model.pending_text()));
         model.abandon();
@@ -1018,7 +1018,8 @@ module bia_slice_tb;
     repeat (1200) @(posedge clk_core);
     if (det_taken != taken_before)
       fail($sformatf("detector kept taking beats (%0d) with fs_ready low for %0d cycles", det_taken - taken_before, 2700));
-    if (det_stall_edges < 250) fail("det_ready did not stay low while the frame store stalled");
+    // the window holds 300 detector edges at 1.0 ns and 250 at 0.833 ns
+    if (det_stall_edges < 250.0 * core_period) fail("det_ready did not stay low while the frame store stalled");
     fs_hold_low = 1'b0;
 
     // uneven frame store afterwards
@@ -1365,10 +1366,18 @@ module bia_slice_tb;
 
   // STATUS.dropped
 
-  // sweep offsets in core cycles after the frame's first edge, around the 158 at which write and drop meet
-  localparam int DROP_GAP_NS = 148;
-  localparam int DROP_FIRST = 155;
-  localparam int DROP_LAST = 161;
+  // Sweep offsets count core cycles after the frame's first edge. The ring side raises its request on
+  // the edge that takes the frame's ninth byte, so the sweep is placed from that edge, 25 to 19 cycles
+  // before it (155 to 161 at 1.0 ns, where write and drop meet at 158).
+  localparam int FRAME_RING_EDGES = 9;
+  localparam int DROP_FIRST_BEFORE = 25;
+  localparam int DROP_LAST_BEFORE = 19;
+  localparam int DROP_LEAD = 7;
+  longint request_ps = 0;
+  int request_cycles = 0;
+  int drop_first = 0;
+  int drop_last = 0;
+  longint drop_gap_ps = 0;
   longint det_edge_ps = 0;
 
   initial forever begin
@@ -1426,14 +1435,28 @@ module bia_slice_tb;
     apply_config();
   endtask
 
+  // the beat is taken at least DROP_LEAD cycles ahead of the sweep's first offset
+  function automatic void plan_drop_sweep();
+    longint period;
+    period = longint'(core_half * 1000.0) * 2;
+    request_ps = FRAME_RING_EDGES * longint'(ring_period * 1000.0);
+    request_cycles = int'((request_ps + period / 2) / period);
+    drop_first = request_cycles - DROP_FIRST_BEFORE;
+    drop_last = request_cycles - DROP_LAST_BEFORE;
+    drop_gap_ps = (drop_first - DROP_LEAD) * period;
+    $display("drop sweep: offsets %0d to %0d, request %0d core cycles after the frame's first edge",
+             drop_first, drop_last, request_cycles);
+  endfunction
+
   function automatic bia_beat_t drop_x_beat(int position);
     return rng.beat(0, 16 - position, 1, 1'b1);
   endfunction
 
   // A write and a beat whose dropped pixel is offset core cycles later than the frame's first edge, up
   // to a constant of the design that the sweeps find. Every synchronizer samples on the first core edge
-  // after its source edge, so the frame's and the beat's edges are taken at least 0.15 core cycles away
-  // from a core edge, and the drift of the ring and detector clocks cannot move them across one.
+  // after its source edge, so the frame's edge, its request edge and the beat's edge are taken at least
+  // 0.15 core cycles away from a core edge, and the drift of the ring and detector clocks cannot move
+  // them across one. Every trial has the same count of core edges between frame and request.
   task automatic drop_trial(int offset, bit [15:0] address, bit [31:0] data, string when);
     longint period;
     longint frame;
@@ -1455,8 +1478,10 @@ module bia_slice_tb;
       end
       @(posedge clk_ring);
       frame = now_ps();
-      if (core_phase(frame) < 0.15 || core_phase(frame) > 0.6) continue;
-      take = det_edge_ps + period * ((frame + 1000 * DROP_GAP_NS - det_edge_ps + period - 1) / period);
+      if (core_phase(frame) < 0.15 || core_phase(frame) > 0.85) continue;
+      if (core_phase(frame + request_ps) < 0.15 || core_phase(frame + request_ps) > 0.85) continue;
+      if (core_edges(frame + request_ps) - core_edges(frame) != request_cycles) continue;
+      take = det_edge_ps + period * ((frame + drop_gap_ps - det_edge_ps + period - 1) / period);
       for (int k = 0; k < 5 && !planned; k++) begin
         position = offset - int'(core_edges(take) - core_edges(frame));
         if (position >= 0 && position < 16 && core_phase(take) >= 0.15 && core_phase(take) <= 0.85) planned = 1'b1;
@@ -1491,6 +1516,7 @@ module bia_slice_tb;
     int coincident;
     det_gap_percent = 0;
     fs_ready_percent = 100;
+    plan_drop_sweep();
     drop_config();
 
     // a drop for X alone
@@ -1524,7 +1550,7 @@ module bia_slice_tb;
     drop_config();
 
     // a write that clears DROP_X, swept across the drop
-    for (int offset = DROP_FIRST; offset <= DROP_LAST; offset++) begin
+    for (int offset = drop_first; offset <= drop_last; offset++) begin
       drop_trial(offset, 16'h0104, 32'h0, "DROP_X sweep");
       ring_read(16'h0104, count);
       ring_read(16'h0102, status);
@@ -1534,17 +1560,17 @@ module bia_slice_tb;
       ring_write(16'h0104, 32'h0);
       ring_write(16'h0102, 32'h8);
     end
-    coincident = DROP_FIRST - 1;
-    for (int offset = DROP_FIRST; offset < DROP_LAST; offset++) begin
+    coincident = drop_first - 1;
+    for (int offset = drop_first; offset < drop_last; offset++) begin
       if (counted[offset] && !counted[offset + 1])
         fail($sformatf("DROP_X sweep: the step counts at offset %0d, not at %0d", offset, offset + 1));
       if (!counted[offset] && counted[offset + 1]) coincident = offset;
     end
-    if (coincident < DROP_FIRST) fail("bench: the DROP_X sweep did not reach the write's cycle");
+    if (coincident < drop_first) fail("bench: the DROP_X sweep did not reach the write's cycle");
     $display("STATUS.dropped: a drop at offset %0d meets the write", coincident);
 
     // a write of 1 to STATUS.dropped, swept across the drop
-    for (int offset = DROP_FIRST; offset <= DROP_LAST; offset++) begin
+    for (int offset = drop_first; offset <= drop_last; offset++) begin
       drop_trial(offset, 16'h0102, 32'h8, "STATUS sweep");
       ring_read(16'h0104, count);
       ring_read(16'h0102, status);
@@ -1717,7 +1743,7 @@ module bia_slice_tb;
       send(beats);
       wait_det_count(started + 10 + rng.range(0, 6), 20000.0);
       wait_det_transfer();
-      #(0.011 + 0.75 * phase);
+      #(0.011 + 0.75 * core_period * phase);
       det_assert();
       @(posedge clk_det);
       next.delete();
@@ -1736,7 +1762,7 @@ module bia_slice_tb;
       send(beats);
       wait_det_count(started + 8 + rng.range(0, 6), 20000.0);
       wait_det_transfer();
-      #(0.011 + 0.75 * phase);
+      #(0.011 + 0.75 * core_period * phase);
       fork
         begin
           core_assert();

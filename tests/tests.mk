@@ -26,7 +26,11 @@ BENCH_FAULTS := ignores_x ignores_y not_sticky any_write_clears bit0_clears clea
 # design. It runs to show that, and fails the target only if its run does not finish.
 BENCH_UNSEEN_FAULTS := ignores_beat
 
-.PHONY: bench-faults unit unit-faults
+# both grades of the core clock, 1.0 ns and design.json's
+DESIGN_CORE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_FAULT_PERIODS ?= 1.0 $(DESIGN_CORE_PERIOD)
+
+.PHONY: bench-faults bench-faults-periods unit unit-faults
 
 # a failing run still leaves its log, which the verdict below reads
 $(BENCH_FAULT_DIR)/clean/ring.log: design.json FORCE
@@ -73,6 +77,17 @@ bench-faults: $(foreach name,clean $(BENCH_FAULTS) $(BENCH_UNSEEN_FAULTS),$(BENC
 	$(foreach name,$(BENCH_UNSEEN_FAULTS),$(call bench_unseen,$(name))) \
 	if [ $$status = 0 ]; then echo "bench-faults at $(FAULT_PERIOD) ns: all $(words $(BENCH_FAULTS)) variants caught, the clean copy passes"; \
 	else echo "bench-faults at $(FAULT_PERIOD) ns: FAIL"; fi; \
+	exit $$status
+
+# every period runs even when an earlier one fails
+bench-faults-periods:
+	@if [ $(words $(BENCH_FAULT_PERIODS)) -lt 2 ]; then echo "bench-faults-periods: FAIL, fewer than two periods in '$(BENCH_FAULT_PERIODS)'"; exit 1; fi; \
+	status=0; \
+	for period in $(BENCH_FAULT_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-faults FAULT_PERIOD=$$period || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "bench-faults-periods: every variant caught at $(BENCH_FAULT_PERIODS) ns"; \
+	else echo "bench-faults-periods: FAIL"; fi; \
 	exit $$status
 
 # unit bench of cfg_regs
