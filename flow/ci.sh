@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# every landing: function checks, the model against the bench, the flow through the spare cells and its checks,
-# equivalence, early sign-off
+# every landing: function checks, the model against the bench, the wrong-rule variants at both core periods, the
+# flow through the spare cells and its checks, equivalence, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -48,6 +48,9 @@ signoff_step() {
 function_job=$!
 
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
+step unit make unit
+step unit-faults make -j 3 unit-faults
+step bench-faults-periods make -j 3 bench-faults-periods
 step model-compare make model-compare
 step model-compare-selftest make model-compare-selftest
 step place make place THREADS=8
