@@ -144,6 +144,14 @@ random (seed 1)    1.4   random legal configurations and traffic
 random (seed 2)    2.1   random legal configurations and traffic
 ================== ===== =====================================================================
 
+The bench takes the core period from +period_ns, which sign-off adds from design.json (0.833 ns for the
+1.2 GHz grade), and rounds it to whole picoseconds (832 ps). Every step that counts core cycles does so in
+core periods, not in ns: the drop sweep of the ring run, the backpressure run's count of stalled detector
+edges (250 core periods of a 1,200-cycle window), the drain's quiet window of 3,000 core cycles and the
+phase steps of reset_min (runs/bench_periods.rst lists each place). Reset lengths, the ring and detector
+windows, time-outs and watchdogs stay in ns. All twelve runs pass at 1.0 and at 0.833 ns, in the local
+simulator and in Verilator.
+
 The last scan of edges breaks the rule on origin_y_min + v x line_step - D on purpose (origin_y_min 1,
 D 3, line 0), because no legal stream reaches a row above row 0. It drops 140 footprint pixels above
 row 0, checks DROP_Y and checks every row through row 41, which holds the storage that rows -2 and -1
@@ -245,15 +253,14 @@ it. It took 1.5 minutes on one thread
 with SymbiYosys 0.68, Yosys 0.69 with its slang frontend, ABC 1.01 (yosys-abc) and z3 4.13.3. The run
 is kept out of continuous integration.
 
-Release 1.2: STATUS.dropped
----------------------------
+STATUS.dropped
+--------------
 
-Release 1.2 adds STATUS.dropped by a metal-only ECO. The frozen RTL, bench and model stay as release 1.1
-has them, and the changes are patches in eco/eco1/ that ``make eco-src`` applies to a copy in
-build/bia_slice_eco1/src/. rtl.patch adds the flag, bench.patch adds the checks below, and model.patch
-adds the flag to the reference model with six unit cases, one of them a beat dropped with LANES = 1.
+STATUS.dropped came in release 1.2 as a metal-only ECO, whose RTL, bench and model patches now stand in
+rtl/, tb/ and model/ (release 1.2 itself is built from its release commit, doc/integration.rst). The
+reference model has the flag with six unit cases, one of them a beat dropped with LANES = 1.
 model/compare_stream.py needs no change, since it compares whole STATUS reads. The workload, edges and
-both random streams of the patched copy matched the patched model.
+both random streams matched the model.
 
 The scoreboard expects STATUS.dropped wherever it checks the counters, set by any counted drop and
 cleared by a write of 1 to bit 3 or by rst_core_n. The edges run also writes 8 to STATUS after its
@@ -283,15 +290,19 @@ core cycles away from a core edge. Each synchronizer then takes the frame and th
 edge, and the drift of 12 ps a ring cycle and 4 ps a detector cycle cannot move them across one during
 the trial. The beat drops only its pixel p for X, which the lane issues p cycles after its first pixel.
 The trial's offset is the count of core edges between the two clock edges plus p, so the drop's cycle
-less the write's cycle is the offset less a constant of the design. Both sweeps run the offsets 155 to
-161. With the write to DROP_X, the counter reads 0 up to the offset at which drop and write meet and 1
-after it. The bench takes that offset from the counter, fails unless the sweep shows a 0 beside a 1, and
-holds the STATUS sweep to it. The meeting offset was 158 in the local simulator and in Verilator.
+less the write's cycle is the offset less a constant of the design. Each sweep runs seven offsets,
+planned in core cycles from the ring edge that raises the write request, 25 to 19 cycles before it: 155
+to 161 at 1.0 ns and 191 to 197 at 0.833 ns. Every trial must keep the same count of core edges between
+the frame edge and the request edge. With the write to DROP_X, the counter reads 0 up to the offset at
+which drop and write meet and 1 after it. The bench takes that offset from the counter, fails unless the
+sweep shows a 0 beside a 1, and holds the STATUS sweep to it. The meeting offset was 158 at 1.0 ns and
+194 at 0.833 ns, in the local simulator and in Verilator.
 
-Nine wrong-rule copies of cfg_regs.sv in eco/eco1/faults/ each failed the ring run with the check in
-the table, in the local simulator and in Verilator, and the clean copy passed it.
-``make eco-bench-faults`` (eco/eco1_checks.mk) plants each in its own copy under
-build/bia_slice_eco1/faults/ and repeats this in the local simulator in about 10 s with six jobs.
+Nine wrong-rule copies of cfg_regs.sv (tests/cases/dropped/) each failed the ring run with the check in
+the table, at 1.0 and at 0.833 ns, and the clean copy passed it. ``make bench-faults FAULT_PERIOD=P``
+plants each in its own copy under build/faults/ and runs the ring run at period P, and ``make
+bench-faults-periods`` does so at 1.0 ns and at design.json's period (runs/bench_periods.rst). Sign-off
+plants the same variants as the faults of signoff/bia_slice.toml.
 
 =================== ===================================================== ========================================
 Variant             Wrong rule                                            Failing check
@@ -301,8 +312,8 @@ ignores_y           the flag ignores the step of DROP_Y                   one ki
 not_sticky          the flag follows the drops of the last cycle          one kind alone (X)
 any_write_clears    any write to STATUS clears the flag                   writes that leave the flag
 bit0_clears         bit 0 instead of bit 3 clears the flag                writes that leave the flag
-clear_wins          the clear wins over a drop in its cycle               flag cleared with a drop, offset 158
-counter_clear_loses a drop in the cycle of its counter's clear is lost    counter cleared with a drop, offset 158
+clear_wins          the clear wins over a drop in its cycle               flag cleared with a drop, offset 158/194
+counter_clear_loses a drop in the cycle of its counter's clear is lost    counter cleared with a drop, offset 158/194
 no_reset            rst_core_n leaves the flag                            rst_core_n in mid-traffic
 wrong_bit           the flag reads on bit 4                               one kind alone (X)
 =================== ===================================================== ========================================
@@ -311,12 +322,16 @@ The bench has these limits:
 
 - With LANES = 2 every five-bit beamlet number has a lane, so no beat can be dropped, and the DROP_BEAT
   term of the flag is out of reach at the ports. A tenth variant, ignores_beat, passes every run.
-  ``make eco-bench-faults`` runs it and reports it as unseen. The model's case with LANES = 1 and the
+  ``make bench-faults`` runs it and reports it as unseen. The model's case with LANES = 1 and the
   unit bench below cover the rule.
 - Only DROP_X is swept against its clearing write at the ports. Writes to DROP_Y and DROP_BEAT in the
   cycle of a drop are tried by the unit bench alone.
-- The sweeps find the meeting offset only between 155 and 160. A change in the latency of the ring
-  write or of the lane that moves it outside fails the ring run, so it cannot pass unchecked.
+- The sweeps find the meeting offset only within their seven offsets. A change in the latency of the
+  ring write or of the lane that moves it outside fails the ring run, so it cannot pass unchecked.
+- The catch lines of clear_wins and counter_clear_loses name the sweep, not the meeting offset, so a
+  sweep that failed for another reason would also count as a catch. Only the clean copy's pass rules
+  that out, as it did with the bench before it followed the core period, whose sweep failed at 0.833 ns
+  on the clean copy too.
 - The model takes writes and beats in the order of the stream, not by cycle, so it cannot give the
   outcome of a meeting. The ring run, which the stream comparison leaves out, holds those cases.
 
@@ -330,7 +345,7 @@ check passed. Coverage reached 99.4% of lines and 98.3% of branches, and the new
 full. Of the mutants, 30 of 30 over all modules and 19 of 20 in control logic were caught. No mutant
 was drawn in the new logic, and the survivor is mutant 100 of the drain, as in release 1.1.
 
-The unit bench tb/cfg_regs_dropped_tb.sv, which unit.patch adds, drives the ports of cfg_regs alone,
+The unit bench tb/cfg_regs_dropped_tb.sv drives the ports of cfg_regs alone,
 cnt_drop_beat included, and so reaches the beat kind that the ring run cannot. cnt_drop_* and acc_valid
 each pass one register before they act, so a drop and a write driven in one cycle meet, and the bench
 checks each meeting at its exact cycle for all three kinds without a sweep. It also reads STATUS in
@@ -340,9 +355,9 @@ leave or clear it, a write of 8 to STATUS and a write to the kind's counter from
 drop's step to two cycles after it, and the flag on a saturated counter (DROP_BEAT after 65,534 beats).
 It checks as well that rst clears the flag and that bits 0 to 2 read as before.
 
-``make eco-unit`` (eco/eco1_unit.mk) runs the bench on the patched copy, which passed in 76,732 cycles
-and 0.7 s in the local simulator and passed in Verilator too. ``make eco-unit-faults`` runs it on a copy
-of each variant under build/bia_slice_eco1/unit_faults/ and passes only when the clean copy passes and
+``make unit`` (tests/tests.mk) runs the bench, which passed in 76,732 cycles and 0.7 s in the local
+simulator and passed in Verilator too. ``make unit-faults`` runs it on a copy of each variant under
+build/faults/unit/ and passes only when the clean copy passes and
 each variant fails first at its check. Every variant failed, ignores_beat included. The eleven runs took
 8.2 s one at a time and 2.0 s with six jobs.
 
@@ -365,11 +380,10 @@ Checks that do not apply
 ------------------------
 
 The block is one flat level, so flat timing across a hierarchy does not apply, and sign-off's levels
-check has nothing to judge. For release 1.1's configuration, sign-off also reports frozen (no frozen
-start is configured, since the clock ECO is a stage of the flow and not a change to a frozen design),
-antenna (the kit has no antenna rules), rebuilt (no committed view) and faults (no project fault) as
-not applicable. The ECO's configuration, signoff/bia_slice_eco1.toml, judges frozen against release
-1.1's final DEF and plants the ten wrong-rule variants as faults: nine must fail the bench, and
-ignores_beat must fail ``make eco-unit``. The SDC sets no
+check has nothing to judge. Sign-off also reports frozen (no frozen start is
+configured, since the clock ECO is a stage of the flow and not a change to a frozen design), antenna
+(the kit has no antenna rules) and rebuilt (no committed view) as not applicable. Its faults check plants
+the ten wrong-rule variants of STATUS.dropped: nine must fail the bench, and ignores_beat must fail
+``make unit``. The SDC sets no
 clock-path slew limit, so no own slew measurement is needed. Sign-off's clocks check holds the clock
 pins to 60 ps at the typical corner and measured 27.4 ps in SO-3.
