@@ -6,16 +6,16 @@ LANES = 1) of the image processor. These notes describe release 1.2, a metal-onl
 that adds bit 3 of STATUS (section Release 1.2). The ECO changes wires and vias on M1 to M6 and nothing
 else, so the outline, pins, supply, placement, clock tree and port budgets are those of release 1.1.
 Unless a section names release 1.2, its figures come from release 1.1's layout, the one that ``make
-final`` builds at commit d12b587, at the release commit 3c17bfc and at every later commit (run 8 of
-runs/runs.rst), and from the whole sign-off run SO-4 on that layout. Its results are in
-``build/bia_slice/final/``, and release 1.2's in ``build/bia_slice_eco1/final/``. Each section names the
-files that its figures were read from.
+final`` builds at commit d12b587 and at the release commit 3c17bfc (run 8 of runs/runs.rst), and from
+the whole sign-off run SO-4 on that layout. Each section names the files that its figures were read from.
 
 Release 1.1 changes no RTL, port, pin, outline, supply or constraint of release 1.0. It re-orders the scan
 chains along the clock tree, repairs hold with measured margins, and has 5,716 hold buffers fewer
-(doc/release.rst). Release 1.0 is still built from its own commit: in a clone checked out at commit
-361d484, ``make signoff`` and ``make handoff`` rebuild its layout, byte-identical with that of its
-sign-off run, and its views.
+(doc/release.rst).
+
+Every release is built from its own release commit (section Building a release). Later commits hold the
+1.2 GHz grade in preparation (section 1.2 GHz grade), whose sources carry release 1.2's function in the
+RTL itself and whose constraints run clk_core at 833 ps, so they build no released layout.
 
 Release 1.2
 -----------
@@ -49,16 +49,23 @@ g_lane[1].u_lane.active_low[0], so chain 4 has 936 flip-flops in release 1.2, an
 chain 4 vectors gain a bit after position 250, chain 4 no longer inverts from scan_in[4] to scan_out[4],
 and the test patterns must be generated again, since the capture logic of STATUS changed too.
 
-The releases are built as follows:
+Building a release
+~~~~~~~~~~~~~~~~~~
 
-- Release 1.2: ``make eco`` builds release 1.1's layout (``make final``) if needed, applies the ECO to
-  it and writes ``build/bia_slice_eco1/final/``; ``make eco-handoff`` writes the views to
-  ``build/bia_slice_eco1/handoff/`` and checks them; ``make eco-signoff`` runs the ECO's own checks and
-  the sign-off of signoff/bia_slice_eco1.toml. ``make signoff`` runs release 1.1's sign-off and then
-  release 1.2's.
-- Release 1.1: ``make final``, ``make handoff`` and ``make signoff`` at this commit rebuild its layout,
-  byte-identical with that of SO-4, and its views in ``build/bia_slice/``.
-- Release 1.0: a clone checked out at commit 361d484, as above.
+Each release is built in a clone checked out at its release commit, with ``build/`` empty:
+
+======= ======= ===================================================================================
+Release Commit  Commands and results
+======= ======= ===================================================================================
+1.2     7559243 ``make eco`` builds release 1.1's layout (``make final``) if needed, applies the ECO to
+                it and writes ``build/bia_slice_eco1/final/``; ``make handoff`` writes and checks the
+                views of both layouts; ``make signoff`` runs the sign-off of release 1.1 and then that of
+                signoff/bia_slice_eco1.toml with the ECO's own checks
+1.1     3c17bfc ``make final``, ``make handoff`` and ``make signoff`` rebuild its layout, byte-identical
+                with that of SO-4, and its views in ``build/bia_slice/``
+1.0     361d484 ``make signoff`` and ``make handoff`` rebuild its layout, byte-identical with that of
+                SO-3, and its views
+======= ======= ===================================================================================
 
 Outline and pins
 ----------------

@@ -1,6 +1,10 @@
 Releases
 ========
 
+Each release is built in a clean clone of its release commit (doc/integration.rst, Building a release).
+The commands below are those of that commit. Later commits hold the 1.2 GHz grade in preparation, with
+release 1.2's function in the RTL itself and clk_core at 833 ps, and build none of these layouts.
+
 Release 1.2
 -----------
 

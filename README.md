@@ -1,7 +1,8 @@
 # Dunlin-BIA slice
 
 bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor: 32
-beamlets, two warp lanes, ten SRAM macros and about 54,000 placed cells in ASAP7 at a 1.0 GHz core clock.
+beamlets, two warp lanes, ten SRAM macros and about 54,000 placed cells in ASAP7, released at a 1.0 GHz
+core clock, with a 1.2 GHz grade in preparation.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
@@ -10,37 +11,49 @@ chip integration takes.
 
 ![Routed layout: tables at the west, banks north and south in pin-to-pin pairs](doc/images/layout.png)
 
-## Releases
+## Releases and what main holds
 
-Release 1.2 is commit 7559243. It adds STATUS bit 3, `dropped`, a sticky summary of the three drop counters, as a metal-only
-ECO on release 1.1's routed database: 16 spare cells of one group and 37 nets on M1 to M6, with no cell
-added, removed, resized or moved, and the base layers, M7 to M9 and the grid unchanged. The frozen RTL,
-bench, model and flow stay as release 1.1 has them; the functional change is the patch set of eco/eco1/,
-and `make eco` builds the ECO'd layout in build/bia_slice_eco1/. Its figures come from the whole sign-off
-run SO-5 of signoff/bia_slice_eco1.toml at commit 5c91f3e (runs/signoff_excerpt_eco1.txt, runs/signoff.csv)
-and from the project's own checks on the same layout (run 9 in runs/runs.rst); runs/eco1.rst records the
-ECO, and doc/release.rst gives the change, the masks that change and the limitations. From a clean clone
-of the release commit, `make signoff` rebuilt both final DEFs byte-identical and ended SIGNOFF PASS for
-both configurations with every project check passing, `signoff run signoff/bia_slice_eco1.toml
---release` ended SIGNOFF PASS with nothing pending, and `make handoff` had every view of both releases
-built and checked (runs/release.rst). Later commits add records only.
+| Release | Commit | What it is | Figures |
+|---|---|---|---|
+| 1.2 | 7559243 | STATUS bit 3, `dropped`, as a metal-only ECO on release 1.1's routed database (16 spares, 37 nets on M1 to M6) | SO-5 at 5c91f3e, run 9 |
+| 1.1 | 3c17bfc | hold and area recovery of release 1.0 (1,408 hold buffers instead of 7,124) | SO-4 at d12b587, run 8 |
+| 1.0 | 361d484 | the first release | SO-3 at 5b635b1, run 6 |
 
-Release 1.1 is commit 3c17bfc, the hold and area recovery of release 1.0: the scan chains follow the
-clock tree, hold is repaired with margins measured against sign-off and the open timer, and the hold
-buffers fell from 7,124 to 1,408. It changes no RTL, port, outline, supply or constraint. Its layout is
-the one that `make final` builds at commit d12b587 and at the release commit (run 8 in runs/runs.rst);
-its figures come from the whole sign-off run SO-4 at commit d12b587 (runs/signoff_excerpt.txt,
-runs/signoff.csv) and from the project's own checks on the same layout. From a clean clone of the release
-commit, `make signoff` rebuilt a byte-identical final DEF, passed every project check and ended SIGNOFF
-PASS, `signoff run --release` ended SIGNOFF PASS with nothing pending, and `make handoff` had every view
-built and checked (runs/release.rst). Later commits add records and documents (the IR drop of release 1.1
-at the worst bump offset and around it) and change no flow input. doc/release.rst gives what changed and
-why, the figures beside release 1.0's, and the limitations.
+Each release is built from its own release commit in a clean clone (doc/integration.rst, Building a
+release); runs/release.rst records those builds, each of which rebuilt its final DEF byte-identical, passed
+every project check and ended SIGNOFF PASS, with `signoff run --release` passing with nothing pending.
+doc/release.rst gives each release's changes, figures and limitations.
 
-Release 1.0 is commit 361d484, built and checked from a clean clone of that commit (runs/release.rst,
-SO-3); a clone checked out there still builds it.
+Main now holds the first part of the 1.2 GHz grade, which is not a release and is not signed off:
+release 1.2's function folded into the RTL, bench and model; constraints and design.json at 833 ps, with
+every bound of one core period following the period and a placement check that fails on a longer one; a
+bench that holds at 1.0 and 0.833 ns; the trial of the grade at 833 ps (run 10, runs/grade_trial.rst);
+the grade's plan in doc/spec.rst (section 1.2 GHz grade) with its review rows in doc/design_review.rst;
+the grid trials of the grade (runs/grid_grade.rst); and the answers to the extra mutant draws
+(runs/mutants_seeds.rst). `make signoff` on main builds and judges the grade's layout, which has not been
+closed yet, so its run is not part of this state.
 
-## Targets and results
+### The 1.2 GHz grade at 833 ps
+
+Figures of the trial (run 10, commit 0c4e7de, runs/grade_trial.rst) and of the bench and sign-off
+function checks on main; no layout of the grade was routed.
+
+| Target | Limit | Grade, trial | Status |
+|---|---|---|---|
+| Sustained workload | at least 1.6 pixels a cycle | 1.777 at 0.833 ns (sign-off's bench check) | met in simulation |
+| Setup at SS, placed, with the schedule's offsets (`make placed-timing`) | WNS at least 0 ps, aim +10 ps | +13.6 ps, no endpoint under 0 | met before retiming |
+| Setup at SS on the trial tree (`make placed-trial`) | WNS at least 0 ps | -8.7 ps, 24 endpoints under 0 (normalizers, drain, lanes) | open, the retiming of the plan |
+| Merge loop at SS, trial tree, groups at the mean | at least 0 ps at one cycle | +27.0 ps (+67 with the planned early read group) | met in the trial |
+| Hold, trial tree before repair | at least 0 ps | -35.4 ps (shift SS) | open, no repair run |
+| Insertion delay, trial tree | at most 350 ps | 282.7 ps (clk_scan, SS) | met in the trial |
+| SLVT share of cells, trial tree | at most 32% | 21.1% | met in the trial |
+| Static IR drop per rail, worst bump offset | at most 3% | IR_GRADE_ROW | IR_GRADE_STATUS |
+| Outline and pins | release 1.2's | unchanged (the same floorplan scripts) | met |
+| Cells | about 50,000 placed | 55,357 after the trial tree, 50,957 synthesized | at LANES = 2 |
+
+## Targets and results of the releases
+
+Figures of each release, from the sign-off run and the runs named in the header.
 
 | Target | Limit | Release 1.2 (SO-5, run 9) | Release 1.1 (SO-4, run 8) | Release 1.0 (SO-3, run 6) | Status |
 |---|---|---|---|---|---|
@@ -69,11 +82,17 @@ missing those of the setup repair's own hold pass (runs/hold_census.rst). Power 
 
 ## What is closed and what is open
 
+The releases are closed, and the grade is open. For the grade, everything after the trial stays open:
+the retiming of the plan (normalizers, lanes, retire bound), the clock tree with the early read group,
+hold repair, routing, the grid of the grade in the flow, a whole sign-off run and the project's checks on
+its layout. Its part 1 is closed by CI (`make ci`, which now holds the grade's bench and constraints)
+and by the runs named above.
+
 Release 1.2 is closed by SO-5 (SIGNOFF PASS, 30 checks: those of SO-4 below, and frozen against release
 1.1's final DEF and the ten faults of the flag's wrong-rule variants) and by the project's own checks on
-its layout (`make eco-own-checks`, run 9): the unit bench of cfg_regs and the caught variants of both
-benches, the clocks, shares, the scan shift through release 1.2's chains, flat timing, the four-state
-check on the patched sources and the hand-off views.
+its layout (`make eco-own-checks` at its release commit, run 9): the unit bench of cfg_regs and the caught
+variants of both benches, the clocks, shares, the scan shift through release 1.2's chains, flat timing,
+the four-state check on the patched sources and the hand-off views.
 
 Release 1.1 is closed by SO-4 (SIGNOFF PASS, 28 checks): lock, design, bench (12 runs), coverage (99.4% of lines, 98.3%
 of branches), mutants (30 of 30, and 19 of 20 in control logic), gate simulation of the synthesized and
@@ -108,8 +127,7 @@ Open, as weaknesses rather than misses:
 - With LANES = 2 no beat is dropped for its beamlet number, so the block's bench cannot reach the beat
   term of STATUS.dropped; the unit bench of cfg_regs checks it (doc/verification.rst).
 - Release 1.2's test patterns are not generated; the scan shift through its chains is simulated.
-- Two more draws of sign-off's mutants check on release 1.2 (seeds 2 and 3) passed the bars but left 13
-  survivors in release 1.1's logic, none in the new logic; they are not answered yet (runs/eco1.rst).
+- MUTANT_ROW
 - Placed cells are 54,282 against about 50,000. The synthesized netlist has 48,680; spares, the clock
   tree, port buffers, repairs and 1,408 hold buffers add the rest, each held by a requirement, a check or a
   real hold miss (runs/hold_census.rst, Cells by kind).
@@ -135,12 +153,13 @@ The block's test command, which continuous integration runs through `.ci/run`, i
 
     make ci
 
-It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the comparison of the
+It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the unit bench of
+cfg_regs and the wrong-rule variants of STATUS.dropped at 1.0 and 0.833 ns, the comparison of the
 reference model with the bench's streams, the flow through the spare cells with its checks (constraints
-that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, each seen
-to fail on a bad input), the equivalence of the placed netlist with the RTL, and the early sign-off on
-the placed DEF with the spare cells, and the same function checks of release 1.2's configuration on
-the patched copy of the sources. It ends with a line `N passed, N failed`.
+that match nothing, unconstrained endpoints, bounds longer than the core period, macros, supplies, the
+floorplan and scan targets, each seen to fail on a bad input), the equivalence of the placed netlist with
+the RTL, and the early sign-off on the placed DEF with the spare cells. It ends with a line `N passed, N
+failed`.
 
 | Target | Result |
 |---|---|
@@ -149,13 +168,11 @@ the patched copy of the sources. It ends with a line `N passed, N failed`.
 | `make spares` | spare cells for metal-only ECOs over the lanes, crossbar, drain and ring node |
 | `make final` | clock tree, routing, the clock ECO, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
 | `make clocks` | insertion, skew and schedule of every clock at SS, TT and FF in each mode |
-| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner, the schedule with its achieved arrivals and the spare-cell list, each checked, for release 1.1 and (`make eco-handoff`) release 1.2 |
-| `make signoff` | the whole sign-off run and the project's own checks, of release 1.1 and then of release 1.2 |
-| `make eco-src`, `make eco-synth` | the patched copy of the sources for release 1.2 in build/bia_slice_eco1/src, and its synthesis |
-| `make eco` | release 1.2: the ECO of STATUS.dropped on release 1.1's final database, with its views in build/bia_slice_eco1/final |
-| `make eco-own-checks`, `make eco-signoff` | the project's checks on release 1.2, and those with the sign-off run of signoff/bia_slice_eco1.toml |
-| `make eco-unit`, `make eco-unit-faults`, `make eco-bench-faults` | the unit bench of the flag, and the wrong-rule variants that it and the block's bench must catch |
-| `make eco-picture` | the picture of the ECO's region (doc/images/eco1.png) |
+| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner, the schedule with its achieved arrivals and the spare-cell list, each checked |
+| `make signoff` | the whole sign-off run and the project's own checks |
+| `make placed-timing`, `make placed-trial` | placed timing at SS with the schedule's offsets as clock latencies (the grade's exit rule), and the trial tree by unit |
+| `make placed-sweep`, `make trial-timing`, `make stage-cells` | the bank offsets' sweep, the write-port hold with a late wclk, cells by kind |
+| `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
 | `make hold-census` | hold buffers by class, with the slack correlation against a sign-off run (`CENSUS_SIGNOFF`) and the open timer (`CENSUS_FLAT`) |
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
@@ -183,4 +200,5 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
 - doc/integration.rst: notes for chip integration and the hand-off views
 - doc/release.rst: releases 1.2, 1.1 and 1.0, their figures and their known limitations
 - runs/runs.rst: the table of runs and a record of each run that decided something; runs/eco1.rst
-  records release 1.2's ECO
+  records release 1.2's ECO, runs/grade_trial.rst, runs/bench_periods.rst and runs/grid_grade.rst the
+  grade's first part
