@@ -4,6 +4,7 @@ NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 SDC_FILE ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 OUTLINE_FILE ?= flow/outline.tcl
+PINS_FILE ?= flow/pins.tcl
 THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -13,7 +14,7 @@ include tools/pnr.mk
 
 .DEFAULT_GOAL := place
 
-export BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE OUTLINE_FILE
+export BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE OUTLINE_FILE PINS_FILE
 
 STAMPS := $(BUILD_DIR)/stamps
 FINAL_DIR := $(BUILD_DIR)/final
@@ -38,7 +39,7 @@ gds: $(FINAL_DIR)/$(DESIGN).gds
 clocks: $(BUILD_DIR)/reports/eco_clocks.txt
 
 # stage inputs
-FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(wildcard $(OUTLINE_FILE))
+FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(wildcard $(OUTLINE_FILE)) $(wildcard $(PINS_FILE))
 SCAN_INPUTS := flow/settings.tcl flow/scan_swap.tcl $(BUILD_DIR)/floorplan.odb
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl flow/pdn_grid.tcl $(BUILD_DIR)/scan.odb
 STITCH_INPUTS := flow/settings.tcl flow/scan_domains.tcl flow/scan_stitch.tcl $(BUILD_DIR)/pdn.odb

@@ -125,7 +125,7 @@ foreach clock [lsort -unique $scheduled_clocks] {
     continue
   }
   puts $report [format "NOTE %s mean of unscheduled sinks %.1f, planned %.1f" \
-    $clock [dict get $unscheduled_mean $clock] [dict get $planned_mean $corner]]
+    $clock [dict get $unscheduled_mean $clock] [dict get $planned_mean $mode $corner]]
 }
 dict for {group entry} $skew_schedule {
   set values {}
@@ -145,7 +145,7 @@ dict for {group entry} $skew_schedule {
     continue
   }
   lassign [summary $values] count low mean high
-  set planned [planned_arrival $group $corner]
+  set planned [planned_arrival $group $corner $mode]
   set deviation [expr {max(abs($low - $planned), abs($high - $planned))}]
   line [expr {$deviation <= $tolerance}] [format "%s: %d sinks, %.1f to %.1f, plan %.1f, worst deviation %.1f, tolerance %.0f (%.1f from the tree's mean)" \
     $group $count $low $high $planned $deviation $tolerance $relative]

@@ -173,7 +173,13 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no side"
   }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# a released block's pins stay where they are; the sides above must still hold them
+if {[file exists $pins_file]} {
+  source $pins_file
+  puts "pins from $pins_file"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # summary
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]

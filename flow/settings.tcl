@@ -12,6 +12,7 @@ set build_dir [env_or BUILD_DIR build/$design]
 set netlist [env_or NETLIST $build_dir/synth/$design.v]
 set sdc_file [env_or SDC_FILE constraints/func.sdc]
 set outline_file [env_or OUTLINE_FILE flow/outline.tcl]
+set pins_file [env_or PINS_FILE flow/pins.tcl]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

@@ -1,6 +1,10 @@
-# planned mean insertion of clk_core in ps at each corner, from the trial tree: the latest rising edge with the
-# derates of the constraints
-set planned_mean {SS 257 TT 198 FF 167}
+# planned mean insertion in ps for each mode and corner, from the trial tree on the released outline: the latest
+# rising edge with the derates of the constraints. clk_scan reaches the same pins through the clock multiplexers
+# and arrives later, so mode shift has a mean of its own.
+set planned_mean {
+  func {SS 263 TT 204 FF 172}
+  shift {SS 276 TT 212 FF 179}
+}
 
 # each group's planned arrival is the mean plus its offset. The read group is early so that read data leaves
 # early for the merge loop, whose worst end is the forward register; the offset scales with the mean at TT and FF.
@@ -28,6 +32,6 @@ proc schedule_group {pin} {
   return ""
 }
 
-proc planned_arrival {group corner} {
-  return [expr {[dict get $::planned_mean $corner] + [dict get $::skew_schedule $group offset $corner]}]
+proc planned_arrival {group corner {mode func}} {
+  return [expr {[dict get $::planned_mean $mode $corner] + [dict get $::skew_schedule $group offset $corner]}]
 }
