@@ -200,6 +200,14 @@ check-floorplan-selftest: $(BUILD_DIR)/spares.def
 	@grep '^FAIL' $(SELFTEST_DIR)/check.log
 	@grep -q '^FAIL macro_orientation: g_bank\\\[1\\\]' $(SELFTEST_DIR)/check.log || { echo "selftest: the rotation was not reported"; exit 1; }
 	@echo "selftest: the check failed on the rotated bank, as it must"
+	sed -e '/^    - fs_valid + NET fs_valid /,/PLACED/ s/+ PLACED ( \([0-9]*\) \([0-9]*\) )/+ PLACED ( \1 1\2 )/' $< > $(SELFTEST_DIR)/moved_pin.def
+	@if cmp -s $< $(SELFTEST_DIR)/moved_pin.def; then echo "selftest: no pin was moved"; exit 1; fi
+	@if CHECK_INPUT=$(SELFTEST_DIR)/moved_pin.def $(PNR) -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check_pin.log 2>&1; then \
+	  echo "selftest: the check passed a moved pin"; exit 1; \
+	fi
+	@grep '^FAIL released_pins' $(SELFTEST_DIR)/check_pin.log
+	@grep -q '^FAIL released_pins: .*moved: fs_valid' $(SELFTEST_DIR)/check_pin.log || { echo "selftest: the moved pin was not reported"; exit 1; }
+	@echo "selftest: the check failed on the moved pin, as it must"
 
 include flow/checks.mk
 include flow/handoff.mk

@@ -373,6 +373,51 @@ foreach {patterns side low high} $rules {
     "$good pins of {$patterns} on the $side edge within $span[expr {[llength $bad] ? ", misplaced: [lrange $bad 0 4]" : ""}]"
 }
 
+# released pins
+# The grade is a drop-in for the released block, so every signal pin must be where the pin file that the
+# floorplan read puts it, to the database unit.
+if {[file exists $pins_file]} {
+  set planned_pins [dict create]
+  set channel [open $pins_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^place_pin -pin_name \{([^\}]+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}} $line -> name layer x y width height]} {
+      check pin_file 0 "line not understood in [file tail $pins_file]: $line"
+      continue
+    }
+    dict set planned_pins $name [list $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+  close $channel
+  set moved {}
+  set found 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $planned_pins $name]} {
+      lappend moved "$name (not in the file)"
+      continue
+    }
+    incr found
+    lassign [dict get $planned_pins $name] layer x y
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        lappend shapes [list [[$shape getTechLayer] getName] [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      }
+    }
+    if {[llength $shapes] != 1 || [lindex $shapes 0] ne [list $layer $x $y]} {
+      lappend moved $name
+    }
+  }
+  set missing [expr {[dict size $planned_pins] - $found}]
+  check released_pins [expr {[llength $moved] == 0 && $missing == 0}] \
+    "$found of [dict size $planned_pins] signal pins where [file tail $pins_file] puts them[expr {[llength $moved] ? ", moved: [lrange $moved 0 4]" : ""}][expr {$missing ? ", $missing missing" : ""}]"
+}
+
 # scan chains
 proc through_buffers {net} {
   set inversions 0
