@@ -415,7 +415,7 @@ if {[file exists $pins_file]} {
   }
   set missing [expr {[dict size $planned_pins] - $found}]
   check released_pins [expr {[llength $moved] == 0 && $missing == 0}] \
-    "$found of [dict size $planned_pins] signal pins where [file tail $pins_file] puts them[expr {[llength $moved] ? ", moved: [lrange $moved 0 4]" : ""}][expr {$missing ? ", $missing missing" : ""}]"
+    "[expr {$found - [llength $moved]}] of [dict size $planned_pins] signal pins where [file tail $pins_file] puts them[expr {[llength $moved] ? ", moved: [lrange $moved 0 4]" : ""}][expr {$missing ? ", $missing missing" : ""}]"
 }
 
 # scan chains
