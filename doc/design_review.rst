@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second review of the plan added the cases S1 to S4. The power plan of the re-closed layout (macro
-clock gates, the bump assumption and the grid) was reviewed the same way, with the rows P1 to P6 and G1 to G6. Each
+clock gates, the bump assumption and the grid) was reviewed the same way, with the rows P1 to P6 and G1 to G6, and so was the plan of the 1.2 GHz grade
+(specification, section 1.2 GHz grade), with the rows F1 to F15, by a reviewer with no part in it. Each
 finding below has the failing case, its severity, the fix in the specification, and the test or run that
 covers it. Bench runs are named by their +test argument.
 
@@ -192,3 +193,78 @@ covers it. Bench runs are named by their +test argument.
      - The specification says that the kit's M5 and M6 have a single wire width, which its width tables contradict.
      - Corrected: clock nets keep the minimum width, because a wider wire on M5 or M6 needs 0.072 um of spacing, and the trunk rule doubles the spacing alone.
      - none needed (text)
+   * - F1
+     - serious
+     - A lane path that no planned change touches fails on the trial tree: the run setup into point_index_high (from capture_su) reads -7.0 ps, placed +28.3 ps, and the plan gave that figure to head_contribution.
+     - The plan's table gives each lane path its own figure. On the released outline the run setup keeps +42.4 ps, and the change that registers grid_column, column_next_row and row_start one setup step earlier (13 to 14 of the run's 16 cycles) is held in reserve for a trial tree that puts it under +15 ps.
+     - make placed-trial (the exit rule) after the retiming
+   * - F2
+     - serious
+     - The planned fourth normalizer stage keeps the first stage as it is: from the bank's clr_data register across the die through the rounding add, the saturate compare and steps 0 and 1, -6.1 ps on the trial tree.
+     - The rounding add and the saturate compare move into tile_bank ahead of clr_data, where the read data has the time, so the first stage holds two division steps like the others and no cycle is added.
+     - make placed-trial; bench edges (rounding, saturation, the 255 clamp); make model-compare
+   * - F3
+     - serious
+     - The plan had no power or IR step, while release 1.1 left 0.09 points of margin and the faster clock scales the macro views and the cells by 1.2: about 3.3% against 3%.
+     - The grid of the grade is found by trials on release 1.2's layout at the grade's activity (specification, section 1.2 GHz grade, Power grid of the grade).
+     - runs/grid_grade.rst; sign-off ir at the worst offset
+   * - F4
+     - serious
+     - The schedule had one plan for both modes, but clk_scan reaches the bank pins about 13 ps after clk_core, and the trial tree already missed the 15 ps tolerance in mode shift (bank_loop 16.5 ps).
+     - flow/skew_schedule.tcl plans a mean for each mode (func 263, 204, 172 ps; shift 276, 212, 179 ps at SS, TT and FF, from the trial tree on the released outline), and the clock report takes the mode's plan.
+     - make clocks, both modes at SS, TT and FF
+   * - F5
+     - serious
+     - One more stage ahead of bound_line with bound_valid left at three bits opens a window from first_line = 0xfff: the base lands near row 32,760 and the whole scan drops into DROP_Y.
+     - The change is held in reserve (bound_line keeps +100.5 ps on the released outline's trial tree); if it is taken, bound_valid grows to four stages with the bound, each cleared by flush, so no bound is used before its line is valid.
+     - bench workload (two scans), det_reset and core_reset (an open after a close and after reset)
+   * - F6
+     - moderate
+     - Feeding the rclk gates one trunk stage above the leaves removes one leaf buffer, about 26 ps at SS, not 40.
+     - The early group's gates take their clock ahead of the leaf buffer and lose the buffer behind the ICGx4 as well (about 51 ps at SS), and the tree stage trims each pin to its plan. A trial tree with that edit is built before the tree.
+     - make placed-trial on a trial tree with the edit; make clocks
+   * - F7
+     - moderate
+     - The exit rule's second bar was not held: make placed-trial reported the trial tree's -8.7 ps and passed, and the trial tree is built without the schedule.
+     - make placed-trial fails under +15 ps of trial-tree WNS and under +41 ps of loop slack with the read group's offset; it fails now, as the retiming is not done.
+     - make placed-trial
+   * - F8
+     - moderate
+     - The loop's loss from trial tree to sign-off compared the forward-register end on the trial tree (100.7 ps) with the write-data end at SO-3 (86 ps); end for end the loss was 26.1 ps (112.1 to 86).
+     - The plan takes 26 ps of loss and the 15 ps tolerance: the forward end must keep +41 ps on the trial tree with the offset.
+     - make placed-trial (loop bar)
+   * - F9
+     - moderate
+     - Moving the products behind the head register cites the crossbar's 229 ps, which is its grant path; the products take about 396 ps, and the data leg into stage_data[0] was not timed.
+     - Timed on the trial: the products behind the head register would leave -42 to -11 ps on the trial tree, so the lanes read the queue one cycle ahead into a next-head register, which takes the queue read mux (273 to 283 ps) out of the multiply's path.
+     - runs/grade_trial.rst; make placed-trial
+   * - F10
+     - moderate
+     - The trial let the floorplan size the die from the 833 ps netlist (175.392 x 125.184 um), not the drop-in outline, so its pins and macros stood elsewhere.
+     - flow/outline.tcl and flow/pins.tcl hold release 1.2's outline and every signal pin, the floorplan takes them, and the trial was repeated on them.
+     - check-floorplan (outline_fixed, released_pins, in CI)
+   * - F11
+     - minor
+     - The grade has no configuration of its own at 833 ps, and documents still give 1.0 GHz figures (the loop's 970 ps, 4 pixels a core cycle at the input).
+     - The grade is the project's configuration: design.json and both SDCs give 833 ps, and the locked 1.0 ns is a longest period. The grade's figures stand in its own section, and the documents name the grade where a figure differs.
+     - sign-off sdc and design (target_ns met); CI
+   * - F12
+     - minor
+     - The configuration's spare group was given about 230 registers and 15 + 1 groups; u_cfg has 262 registers outside the beamlet and staging registers, the unit rule selects by prefix alone, and the trial already has 16 groups.
+     - The grade's spares stage is to take a unit with excluded prefixes, which gives 17 groups; the stage is changed with the grade's flow work, after the trial.
+     - make spares report
+   * - F13
+     - minor
+     - The mask statement let M7 to M9 change with a net on M7, while M8 and M9 carry only the grid, and a spare flip-flop taps a leaf clock net on M5 or M6.
+     - Corrected: a metal ECO never changes M8, M9, V7 or V8; a tapped net on M7 adds M7 and V6; an ECO that uses a spare flip-flop changes M1 to M6.
+     - none needed (text)
+   * - F14
+     - minor
+     - One register ahead of bound_line could be placed after the minimum, which leaves the -1.4 ps path whole, and bound_product's split was left until after the tree while the exit rule ends before it.
+     - The register goes on each lane's head line and flag ahead of the minimum, and bound_product's split is decided with the exit rule.
+     - make placed-trial
+   * - F15
+     - minor
+     - The plan gives no hold-buffer estimate for the grade against the release 1.1 target (at most 2,000 and under 2%).
+     - The tree stage with repair was run on the trial (runs/grade_trial.rst): 571 hold buffers, 0.42% of the cell area, before routing and its own repair.
+     - runs/grade_trial.rst

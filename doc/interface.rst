@@ -11,7 +11,7 @@ Ports
 ============== ========= ===== ========= ====== ==========================================================
 Port           Direction Width Clock     Edge   Meaning
 ============== ========= ===== ========= ====== ==========================================================
-clk_core       in        1     (clock)   south  core clock, 1.0 GHz
+clk_core       in        1     (clock)   south  core clock, 1.0 GHz (1.2 GHz in the 1.2 GHz grade)
 clk_det        in        1     (clock)   west   detector readout clock, 250 MHz, asynchronous
 clk_ring       in        1     (clock)   north  register ring clock, 50 MHz, asynchronous
 clk_scan       in        1     (clock)   south  scan shift clock, 100 MHz, used only when scan_mode = 1

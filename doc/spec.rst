@@ -187,7 +187,8 @@ Throughput budget
 The target is 1.6 pixels a cycle: 32 beamlets at 50 Mpixel/s on a 1.0 GHz clock. Peak is 2.0, one
 pixel per lane per cycle. Bank slots bind. A pixel costs four slots for its footprint and half a slot for
 the drain (one read and clear for two pixels), so 8 slots a cycle carry at most 8 / 4.5 = 1.78 pixels a
-cycle, and the target uses 90% of every bank's slots.
+cycle, and the target uses 90% of every bank's slots. The budget is in core cycles, so it holds for the
+1.2 GHz grade too, whose input brings 3.33 pixels a core cycle.
 
 =============== ==================================================================== =================
 Item            Mechanism                                                            Cost for 32 pixels
@@ -219,7 +220,8 @@ clk_ring  north     20 ns   600 ps             ring parser
 clk_scan  south     10 ns   300 ps             scan shift in every domain
 ========= ========= ======= ================== =====================================================
 
-Hold uncertainty is 8 ps on every clock. The three functional clocks are asynchronous to each other.
+Hold uncertainty is 8 ps on every clock. The three functional clocks are asynchronous to each other. The
+1.2 GHz grade runs clk_core at 0.833 ns with the same uncertainties (section 1.2 GHz grade).
 Every crossing keeps a bound (set_max_delay -ignore_clock_latency with set_false_path -hold), and no
 clock groups are declared. In mode shift (scan_mode = 1, scan_en = 1) the clk_mux at each domain's root
 selects clk_scan. Clock gates, which are ICG cells behind clk_gate with the test enable on scan_en, cover
@@ -554,121 +556,147 @@ Starting point
 ~~~~~~~~~~~~~~
 
 The trial of runs/grade_trial.rst took the RTL with release 1.2's function, unchanged otherwise, through
-synthesis, placement and a trial clock tree at 833 ps. Placed timing at SS, with ideal clocks and the bank
-groups at the mean, is +13.6 ps with no endpoint under 0 and 21 under +20 ps. On the trial tree the same
-endpoints lose 14 to 29 ps, and 24 fail (WNS -8.7 ps, TNS -70.3 ps). Synthesis took more SLVT cells for the
-shorter period (19.2% of the cells, against 10.8% in release 1.1).
+synthesis, placement, a trial clock tree and the tree stage with repair at 833 ps, on release 1.2's outline
+and pins. Placed timing at SS, with ideal clocks and the bank groups at the mean, is +10.0 ps with no
+endpoint under 0 and 80 under +20 ps. On the trial tree the same endpoints lose up to 25 ps, and 44 fail
+(WNS -14.7 ps, TNS -320.2 ps): 37 in the drain's row buffer, 2 in the normalizers and 5 in the lanes. The
+tree stage's own repair brings setup back to +14.4 ps with 571 hold buffers (0.42% of the cell area).
 
 ============================== ============================================ ====== ==========
 Unit                           Worst path                                   Placed Trial tree
 ============================== ============================================ ====== ==========
-drain, normalizers             division step 2 to step 5                    +13.6  -8.7
-drain, row buffer              division step 5 to the row buffer            +14.6  -5.2
-lanes                          footprint queue to ``head_contribution``     +15.5  -7.0
-drain, retire bound            run queue to ``bound_line``                  +22.2  -1.4
-drain, retire bound            ``bound_line`` to ``bound_product``          +50.5  +21.6
-banks                          macro read data to ``forward_data``          +40.3  +27.0
-configuration                  ``pixel_count`` increment                    +44.6  +25.0
-configuration to drain         SCAN register to ``bound``                   +75.3  +70.6
+drain, row buffer              division step 5 to the row buffer            +10.0  -14.7
+drain, normalizers             division step 2 to step 5                    +11.7  -3.0
+drain, normalizers             the bank's ``clr_data`` to step 2            +19.6  -3.7
+lanes                          queue read to ``head_contribution``          +12.1  -4.6
+lanes                          run setup into ``point_index_high``          +65.7  +42.4
+drain, retire bound            run queue to ``bound_line``                  +106.6 +100.5
+drain, retire bound            into ``bound_product``                       +86.0  +66.6
+banks                          macro read data to ``forward_data``          +92.3  +81.6
+configuration                  ``pixel_count`` increment                    +133.7 +111.0
 ============================== ============================================ ====== ==========
+
+The same netlist placed on a die 1.7 um wider and 1.2 um taller (the first trial, whose floorplan sized the
+die from the netlist) gave the lanes' run setup -7.0 ps, ``bound_line`` -1.4 ps and the merge loop +27.0 ps
+on its trial tree. Slack at this period moves by up to 55 ps between placements, so the plan keeps a change
+in reserve for each path that fell short in either trial, and its bars leave that margin.
 
 Retiming
 ~~~~~~~~
 
 The changes are made in this order, which is that of the trial tree's figures. Each keeps every port's
 protocol, the order of every stream and the register map, and an update still reaches its bank within 5
-cycles of leaving its lane.
+cycles of leaving its lane (two crossbar stages and the merge stage, three cycles).
 
-1. Normalizers. Each normalizer's eight division steps stand in three register stages, with three steps
-   between the registers ahead of steps 2 and 5. The grade adds a fourth stage, with registers ahead of
-   steps 2, 4 and 6 (CUT = 8'b0101_0100), so that two steps stand between registers and the row buffer
-   takes the output of steps 6 and 7. The normalized word of a drained pair reaches the row buffer one
-   cycle later, and each beat leaves on fs_* one core cycle later than in release 1.2. A row buffer must
-   therefore stay reserved until the last normalized word of its pair is written. The stage adds about 560
-   flip-flops (the remainder, dividend, divisor and flags of 16 halves). A carry-save remainder, which
-   keeps three stages, is the alternative if that area is needed elsewhere.
-2. Lanes. The four products of a footprint are formed today between the footprint queue's read and the
-   head register. The grade registers the pixel and the four weights in the head register and forms the
-   products behind it, on the way into the crossbar's first stage, whose paths keep 229 ps at placement.
-   The number of register stages from the queue to the bank is unchanged, so no latency changes anywhere.
-3. Retire bound. The run queue's oldest line reaches ``bound_line`` through the minimum over the lanes'
-   queue heads in one cycle. The grade adds one register stage ahead of ``bound_line``, so that the bound
-   takes four stages instead of three. A bound that lags the queues is only lower, so no pair retires
-   early, and a retired pair leaves at most one cycle later. ``bound_product`` keeps +21.6 ps on the trial
-   tree and is changed only if it falls under +10 ps after the tree, by splitting the 12 x 6 bit product
-   over the new stage.
-4. The configuration's SCAN register into the drain's ``bound`` keeps +70 ps and needs no change. The
-   configuration's own ``pixel_count`` increment keeps +25 ps on the trial tree.
+1. Normalizers and row buffer. Each normalizer's eight division steps stand in three register stages, with
+   three steps between the registers ahead of steps 2 and 5, and the row buffer takes the output of steps
+   5 to 7. The grade adds a fourth stage, with registers ahead of steps 2, 4 and 6 (CUT = 8'b0101_0100),
+   so that two steps stand between registers and the row buffer takes steps 6 and 7 alone. The rounding
+   add and the saturate compare move into tile_bank ahead of ``clr_data``, whose leg from the bank keeps
+   +147 ps on the trial tree, so that the first stage holds steps 0 and 1 alone. A drained pair's beats
+   leave fs_* one core cycle later than in release 1.2. The row buffers need no change, because a buffer
+   is released only after both its beats are sent, and a beat is sent only when all its words are written.
+   The stage adds about 570 flip-flops (the remainder, dividend, divisor and flags of 16 halves, and each
+   normalizer's valid and slot) and 8 clock gates, about 210 um2.
+2. Lanes. The four products of a footprint are formed between the footprint queue's read and the head
+   register, and the queue's read multiplexer takes 273 to 283 ps of the path before the multiply's 430 to
+   460 ps. Moving the products behind the head register would leave the crossbar's first stage -42 to -11
+   ps on the trial tree, so the grade reads the queue one cycle ahead instead: a next-head register holds
+   the entry that the head takes next, and the products are formed from it through the 2:1 choice between
+   that register and the pipe entry. The head register keeps its place in the pipeline, so no latency
+   changes.
+3. In reserve, the lanes' run setup. If ``point_index_high`` falls under +15 ps on a trial tree,
+   ``grid_column``, ``column_next_row`` and ``row_start`` are registered one setup step earlier, which takes
+   the run setup from 13 to 14 of the run's 16 cycles. No latency changes.
+4. In reserve, the retire bound. If ``bound_line`` falls under +15 ps on a trial tree, one register stage is
+   added on each lane's head line and head flag ahead of the minimum, and ``bound_valid`` grows to four
+   stages, each cleared by flush, so that a window never opens on a bound taken before its line was valid.
+   A bound that lags the queues is only lower within a live window, so no pair retires early, and a retired
+   pair leaves at most one cycle later. ``bound_product`` keeps +66.6 ps and is split over the same stage
+   only if it falls under +15 ps; the choice is made with the exit rule, before the tree.
 
-Together the first and third changes make a retired pair's beats leave fs_* at most two core cycles later
-than in release 1.2, which the frame-store writer sees only as latency. The throughput budget is unchanged,
-because no change adds a cycle to a bank slot or to the lanes' issue.
+With the first change, and the fourth if it is taken, a retired pair's beats leave fs_* one or two core
+cycles later than in release 1.2, which the frame-store writer sees only as latency. The throughput budget
+is unchanged, because no change adds a cycle to a bank slot or to the lanes' issue.
 
 Merge loop
 ~~~~~~~~~~
 
 The merge loop stays at one cycle, as the architecture fixes it. It runs from the macro's read data
 through the 2:1 forward mux and the 20-bit and 12-bit saturating adds into the write port and into the
-forward register. The merge logic is placed at the bank macros' pin edge. At 833 ps the loop's worst end
-is the forward register, not the write port:
+forward register, and at 833 ps it has 803 ps after the setup uncertainty. The merge logic is placed at the
+bank macros' pin edge. The loop's worst end is the forward register, not the write port:
 
-============================= ============ ============ ============ ============
-Path, SS                      Placed       Trial tree   Planned      Planned
-                                                        offset, SS   trial tree
-============================= ============ ============ ============ ============
-read data to forward register +40.3        +27.0        -40 ps rclk  about +67
-read data to write port       +52.9        +44.7        -40 ps rclk  about +85
-forward register to write     +150.8       +144.2       none         +144.2
+============================= ============ ============ ============
+Path, SS                      Placed       Trial tree   Trial tree,
+                                                        read group
+                                                        40 ps early
+============================= ============ ============ ============
+read data to forward register +92.3        +81.6        +121.6
+read data to write port       +104.1       +86.8        +126.8
+forward register to write     +198.3       +176.5       +176.5
 port
-read address into the macro   +517.1       +491.4       -40 ps rclk  about +451
-============================= ============ ============ ============ ============
+read address into the macro   +525.7       +503.4       +463.4
+============================= ============ ============ ============
 
-The schedule clocks the read group early and leaves the other groups at the mean. An early rclk moves the
-launch of read data, so it gives its time to both ends of the loop one for one, and costs only the read
-address, which keeps over 450 ps. 40 ps at SS takes the banks out of the limiting units and covers what
-the routed loop lost against the trial tree in release 1.1 (100.7 ps on the trial tree, 86 ps at SO-3)
-with the 15 ps schedule tolerance on top. At FF the loop's hold from the read data falls from +170.4 ps on
-the trial tree to about +144 ps, and the read address's hold improves, so the early group needs no hold
-cell. A late wclk would help only the write-port end, which is not the worst, and 20 ps of it would cost
-164 to 263 hold cells at the write-port pins (runs/grade_trial.rst, Write-port hold), so the write group
-stays at the mean. A late forward-register group would take time from the forward path and give the
-scan neighbours of 256 forward registers hold exposure at FF, for what the read group gives alone, so it
-stays at the mean too.
+The loop lost 26 ps from the trial tree to sign-off in release 1.0 (112.1 ps into the write port on the
+trial tree, 86 ps at SO-3), and a scheduled pin may stand 15 ps from its plan, so the loop must keep +41 ps
+on the trial tree. It keeps that at the mean on this placement, but kept only +27.0 ps on the first trial's,
+so the schedule does not rest on the placement. The read group is clocked 40 ps early at SS. An early rclk
+moves the launch of read data, so it gives its time to both ends of the loop one for one, and costs only the
+read address, which keeps over 460 ps. With it the loop keeps +67 ps even at the first trial's figure. At
+FF the loop's hold from the read data falls from +172.0 ps on the trial tree to about +146 ps, and the read
+address's hold improves, so the early group needs no hold cell. A late wclk would help only the write-port
+end, which is not the worst, and 20 ps of it costs 164 to 263 hold cells at the write-port pins on the first
+trial's tree (runs/grade_trial.rst), so the write group stays at the mean. A late forward-register group
+would take time from the forward path and give the scan neighbours of 256 forward registers hold exposure
+at FF, for what the read group gives alone, so it stays at the mean too.
 
 =========== ================================ ========== ========== ========== ===============================
 Group       Pins                             SS         TT         FF         Reason
 =========== ================================ ========== ========== ========== ===============================
-bank_read   rclk of the eight banks          217 (-40)  167 (-31)  141 (-26)  read data leaves early for the
+bank_read   rclk of the eight banks          223 (-40)  173 (-31)  146 (-26)  read data leaves early for the
                                                                               merge loop
-bank_write  wclk of the eight banks          257 (0)    198 (0)    167 (0)    write-port hold
-bank_loop   forward_data registers           257 (0)    198 (0)    167 (0)    forward path and scan hold
+bank_write  wclk of the eight banks          263 (0)    204 (0)    172 (0)    write-port hold
+bank_loop   forward_data registers           263 (0)    204 (0)    172 (0)    forward path and scan hold
 =========== ================================ ========== ========== ========== ===============================
 
-The planned arrivals are the trial tree's mean insertion of clk_core (256.9, 198.3 and 167.5 ps) plus the
-offset, scaled at TT and FF by the ratio of their means to that at SS, all under the 350 ps cap. The early
-group needs the eight rclk gates fed one trunk stage above the leaf buffers, which the grade's clock tree
-script provides in place of the buffer that release 1.2 puts in front of an early pin.
+The table gives the planned arrivals in mode func, the trial tree's mean insertion of clk_core (263, 204
+and 172 ps) plus the offset, scaled at TT and FF by the ratio of their means to that at SS. clk_scan
+reaches the same pins through the clock multiplexers about 12 ps later, so mode shift has its own mean
+(276, 212 and 179 ps) with the same offsets. Every planned arrival lies under the 350 ps cap. The tree
+builder cannot make a pin early, so the eight rclk gates take their clock ahead of the leaf buffer, and the
+buffer that the tree puts behind each ICGx4 is left out, which gives about 51 ps at SS (a leaf buffer of
+26.5 ps and the gate's buffer of 24.9 ps on the first trial's tree). The tree stage then trims each rclk pin
+to its plan with the one buffer that brings it nearest, as it does today for a pin that lands early. The
+trial tree is built with that edit before the tree itself.
 
 Exit rule
 ~~~~~~~~~
 
-The RTL work of the grade ends when ``make placed-timing`` gives a placed WNS at SS of at least 0 ps, aiming
-at +10 ps, with the schedule's offsets applied as clock latencies, before the clock tree is built. Because
-the trial tree took up to 29 ps from the limiting units, the trial tree's WNS at SS (``make placed-trial``)
-must be at least 0 ps as well before the tree is built.
+The RTL work of the grade ends when, before the clock tree is built:
+
+- ``make placed-timing`` gives a placed WNS at SS of at least 0 ps, aiming at +10 ps, with the schedule's
+  offsets applied as clock latencies;
+- ``make placed-trial`` passes: the trial tree's WNS at SS is at least +15 ps, and the merge loop's
+  forward-register end keeps at least +41 ps with the read group's offset. Endpoints lost up to 35 ps from
+  placement to the trial tree in the trials, so the placed aim alone does not hold the tree.
 
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade keeps the groups of section Spare cells and adds one of the same kinds for the configuration
-registers, placed among u_cfg's global, status and access registers (about 230 registers, every register
-of u_cfg but the beamlet and staging registers). Release 1.2's STATUS change had to take its cells 15 to
-20 um away, from a lane's group.
+registers, placed among u_cfg's 262 global, status and access registers (every register of u_cfg but the
+beamlet and staging registers). The spares stage selects a unit by the name prefix of its registers, so it
+takes u_cfg with the beamlet and staging prefixes left out. With the drain's five groups of the trial
+placement, the grade has 17 groups, about 990 cells and 132 um2. Release 1.2's STATUS change had to take
+its cells 15 to 20 um away, from a lane's group.
 
 A spare near the logic shortens the new wires, but it does not by itself lower the number of masks that a
 metal ECO changes. The router routes anew every net that the ECO taps if that net has wires above the top
-layer given to the ECO, and nets that cross a unit reach M4 to M6. A metal ECO therefore changes every
-metal and via layer from M1 up to the highest layer of the nets that it taps or reroutes: M1 to M6 and V1
-to V5 in release 1.2. Only a change whose tapped nets are local to the group (M1 to M3) keeps to M1 to M3
-and V1 and V2. The base layers never change in a metal ECO, and M7 to M9 change only where a tapped net
-reaches M7.
+layer given to the ECO, and nets that cross a unit reach M4 to M6. A metal ECO therefore changes every metal
+and via layer from M1 up to the highest layer of the nets that it taps or reroutes: M1 to M6 and V1 to V5 in
+release 1.2. A tapped net on M7 adds M7 and V6. M8, M9, V7 and V8 carry only the grid and never change in a
+metal ECO, and neither do the base layers. Only a change whose tapped nets are local to the group (M1 to
+M3) keeps to M1 to M3, V1 and V2, and one that uses a spare flip-flop taps a leaf clock net on M5 or M6, so
+it changes M1 to M6.
