@@ -28,6 +28,9 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 9   eco1.rst                  sign-off     +22.8  0     +6.9   0        0         9356   54,282  5c91f3e
 10  grade_trial.rst           placement    +13.6  0     +24.3  n/a      n/a       9277   54,364  0c4e7de
 10  grade_trial.rst           trial tree   -8.7   -70.3 -35.4  n/a      n/a       9476   55,357  0c4e7de
+11  grade_trial.rst           placement    +10.0  0     +23.4  n/a      n/a       9300   54,399  ac5cd07
+11  grade_trial.rst           trial tree   -14.7  -320  -45.6  n/a      n/a       9479   55,285  ac5cd07
+11  grade_trial.rst           tree stage   +14.4  0     +6.1   n/a      n/a       9542   55,888  ac5cd07
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -54,10 +57,12 @@ eco1 row is the ECO stage's own timing on its extraction, and its sign-off row t
 signoff/bia_slice_eco1.toml (SIGNOFF PASS, 30 checks), whose figures runs/signoff.csv holds under
 bia_slice-eco1 and whose summary lines are in runs/signoff_excerpt_eco1.txt.
 
-Row 10 is the trial of the 1.2 GHz grade (runs/grade_trial.rst): the RTL with release 1.2's function at
-833 ps through synthesis, placement, the spare cells and the trial clock tree, with no retiming. Its
-placement row has ideal clocks and its hold the func SS scene; its trial tree row has propagated clocks
-before any repair, and its hold is the worst scene (shift SS). No sign-off check ran on it.
+Rows 10 and 11 are the trials of the 1.2 GHz grade (runs/grade_trial.rst): the RTL with release 1.2's
+function at 833 ps through synthesis, placement, the spare cells and the trial clock tree, with no
+retiming. Row 10 let the floorplan size the die from the netlist; row 11 holds release 1.2's outline and
+pins, and adds the tree stage with its repair. A placement row has ideal clocks and its hold the func SS
+scene; a trial tree row has propagated clocks before any repair, and its hold is the worst scene (shift
+SS). Row 11's TNS is -320.2 ps. No sign-off check ran on either.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,
