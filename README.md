@@ -27,7 +27,8 @@ doc/release.rst gives each release's changes, figures and limitations.
 Main now holds the first part of the 1.2 GHz grade, which is not a release and is not signed off:
 release 1.2's function folded into the RTL, bench and model; constraints and design.json at 833 ps, with
 every bound of one core period following the period and a placement check that fails on a longer one; a
-bench that holds at 1.0 and 0.833 ns; the trial of the grade at 833 ps (run 10, runs/grade_trial.rst);
+bench that holds at 1.0 and 0.833 ns; the trials of the grade at 833 ps, the second on release
+1.2's outline and pins (runs 10 and 11, runs/grade_trial.rst);
 the grade's plan in doc/spec.rst (section 1.2 GHz grade) with its review rows in doc/design_review.rst;
 the grid trials of the grade (runs/grid_grade.rst); and the answers to the extra mutant draws
 (runs/mutants_seeds.rst). `make signoff` on main builds and judges the grade's layout, which has not been
@@ -35,21 +36,23 @@ closed yet, so its run is not part of this state.
 
 ### The 1.2 GHz grade at 833 ps
 
-Figures of the trial (run 10, commit 0c4e7de, runs/grade_trial.rst) and of the bench and sign-off
-function checks on main; no layout of the grade was routed.
+Figures of the trial on release 1.2's outline and pins (run 11, commit ac5cd07, runs/grade_trial.rst), of
+the grid trials (runs/grid_grade.rst) and of the bench and sign-off function checks on main; no layout of
+the grade was routed.
 
 | Target | Limit | Grade, trial | Status |
 |---|---|---|---|
 | Sustained workload | at least 1.6 pixels a cycle | 1.777 at 0.833 ns (sign-off's bench check) | met in simulation |
-| Setup at SS, placed, with the schedule's offsets (`make placed-timing`) | WNS at least 0 ps, aim +10 ps | +13.6 ps, no endpoint under 0 | met before retiming |
-| Setup at SS on the trial tree (`make placed-trial`) | WNS at least 0 ps | -8.7 ps, 24 endpoints under 0 (normalizers, drain, lanes) | open, the retiming of the plan |
-| Merge loop at SS, trial tree, groups at the mean | at least 0 ps at one cycle | +27.0 ps (+67 with the planned early read group) | met in the trial |
-| Hold, trial tree before repair | at least 0 ps | -35.4 ps (shift SS) | open, no repair run |
-| Insertion delay, trial tree | at most 350 ps | 282.7 ps (clk_scan, SS) | met in the trial |
-| SLVT share of cells, trial tree | at most 32% | 21.1% | met in the trial |
+| Setup at SS, placed, with the schedule's offsets (`make placed-timing`) | WNS at least 0 ps, aim +10 ps | +10.0 ps, no endpoint under 0 | met before retiming |
+| Setup at SS on the trial tree (`make placed-trial`) | WNS at least +15 ps (the grade's exit rule) | -14.7 ps, 44 endpoints under 0 (row buffer, normalizers, lanes) | open, the retiming of the plan |
+| Merge loop at SS on the trial tree (`make placed-trial`) | at least +41 ps at one cycle | +81.6 ps at the mean, +121.6 ps with the read group 40 ps early | met in the trial |
+| Setup and hold after the tree stage's repair | at least 0 ps | +14.4 ps setup, +6.1 ps hold (FF) | met before routing |
+| Hold buffers after the tree stage | at most 2,000 and under 2% of cell area | 571, 0.42% | met before routing |
+| Insertion delay, trial tree | at most 350 ps | 286.2 ps (clk_scan, SS) | met in the trial |
+| SLVT share of cells, trial tree | at most 32% | 15.8% | met in the trial |
 | Static IR drop per rail, worst bump offset | at most 3% | IR_GRADE_ROW | IR_GRADE_STATUS |
-| Outline and pins | release 1.2's | unchanged (the same floorplan scripts) | met |
-| Cells | about 50,000 placed | 55,357 after the trial tree, 50,957 synthesized | at LANES = 2 |
+| Outline and pins (`make check-floorplan`) | release 1.2's | 173.664 x 124.032 um, 363 of 363 pins in place | met |
+| Cells | about 50,000 placed | 55,888 after the tree stage, 50,957 synthesized | at LANES = 2 |
 
 ## Targets and results of the releases
 
