@@ -66,3 +66,10 @@ name = "dropped_ignores_beat"
 patch = "tests/cases/dropped/ignores_beat.patch"
 command = "make unit"
 says = "UNIT FAIL"
+
+# the survivors of the mutant draws with seeds 2 and 3 that the block's bench does not reach
+# (runs/mutants_seeds.rst)
+[[extra_bench]]
+top = "bia_extra_tb"
+files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_model.sv", "tb/bia_extra_tb.sv"]
+plusargs = ["+test=tables", "+test=high_rows", "+test=late_retire", "+test=shift_mode"]
