@@ -253,6 +253,22 @@ it. It took 1.5 minutes on one thread
 with SymbiYosys 0.68, Yosys 0.69 with its slang frontend, ABC 1.01 (yosys-abc) and z3 4.13.3. The run
 is kept out of continuous integration.
 
+Extra bench
+-----------
+
+tb/bia_extra_tb.sv is a second bench of the block, which signoff/bia_slice.toml declares as an extra
+bench, so it counts for coverage and mutants but not at a release. It answers the survivors of two more
+mutant draws (seeds 2 and 3) that change an output the block's bench never brings into view, and it
+predicts every frame-store beat and counter with the model of tb/bia_model.sv. Its four runs pass at 1.0
+and 0.833 ns: tables (every address bit of both tables, and two pixels whose weights show a lost bit of
+fy), high_rows (rows above 65535 with the issue gate closed), late_retire (runs that land in the next
+pair after the scan's last beat, at 32 delays) and shift_mode (clk_scan on every domain, det_ready
+exactly 135 clk_scan edges after rst_core_n, ring frames, register access and one short scan). It is the
+only bench that toggles clk_scan. ``make formal-seeds`` proves three more survivors equivalent, each
+beside a variant that must fail with a trace, and runs/mutants_seeds.rst gives the table of all 13 and
+the written arguments for the last four. With it, seed 2 catches 29 of 30 and 17 of 20, and seed 3 30
+of 30 and 17 of 20, and the survivors left are the seven that change no output.
+
 STATUS.dropped
 --------------
 

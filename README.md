@@ -130,7 +130,10 @@ Open, as weaknesses rather than misses:
 - With LANES = 2 no beat is dropped for its beamlet number, so the block's bench cannot reach the beat
   term of STATUS.dropped; the unit bench of cfg_regs checks it (doc/verification.rst).
 - Release 1.2's test patterns are not generated; the scan shift through its chains is simulated.
-- MUTANT_ROW
+- Two more draws of sign-off's mutants check (seeds 2 and 3) left 13 survivors in release 1.1's logic.
+  The extra bench tb/bia_extra_tb.sv catches six of them, `make formal-seeds` proves three equivalent and
+  runs/mutants_seeds.rst argues the last four in writing; sign-off still counts those seven as survivors,
+  since its own proofs stop undecided, and the four written arguments are checked by no tool.
 - Placed cells are 54,282 against about 50,000. The synthesized netlist has 48,680; spares, the clock
   tree, port buffers, repairs and 1,408 hold buffers add the rest, each held by a requirement, a check or a
   real hold miss (runs/hold_census.rst, Cells by kind).
@@ -180,7 +183,7 @@ failed`.
 | `make hold-census` | hold buffers by class, with the slack correlation against a sign-off run (`CENSUS_SIGNOFF`) and the open timer (`CENSUS_FLAT`) |
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
 | `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
-| `make formal` | the proof that the surviving control mutant changes no output of the drain (SymbiYosys) |
+| `make formal`, `make formal-seeds` | the proofs that the surviving control mutant, and three survivors of the draws with seeds 2 and 3, change no output (SymbiYosys) |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 | `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
 
