@@ -33,3 +33,52 @@ $(IR_STUDY_DIR)/study.txt: scripts/ir_table.py $(IR_RUNS)
 bumps: $(IR_STUDY_DIR)/study.txt
 	$(PYTHON_EXE) scripts/bump_sources.py --offset $$(awk '/^worst/ {print $$2, $$3}' $<) $(FINAL_DIR)/$(DESIGN).def \
 	  > signoff/bia_slice.bumps.toml
+
+# the 1.2 GHz grade: a grid set rebuilt on a routed block, and sign-off's ir check around the worst offset
+# with the macro figures scaled to the clock; a study of the ir check, never a sign-off
+IR_GRADE_DIR := $(BUILD_DIR)/grid_grade
+IR_GRADE_SOURCE ?= $(FINAL_DIR)/$(DESIGN).odb
+IR_GRADE_GRID ?= grade
+IR_GRADE_SCALE ?= 1.2
+IR_GRADE_THREADS ?= 2
+IR_GRADE_RUN := $(PNR) -threads $(IR_GRADE_THREADS) -exit
+IR_GRADE_OFFSETS ?= 45_30 45_33.1 45_35 47.4_30 47.4_33.1 48.5_33.1 50_30 50_33.1 50_35 51.5_33.1 53_33.1 \
+  55_30 55_33.1 55_35
+IR_GRADE_DEF := $(IR_GRADE_DIR)/layout/final/$(DESIGN).def
+IR_GRADE_REPORTS := $(addprefix $(IR_GRADE_DIR)/,$(addsuffix /report.json,$(IR_GRADE_OFFSETS)))
+
+.PHONY: grade-grid grade-ir grade-ir-locked
+
+grade-grid: $(IR_GRADE_DEF)
+grade-ir: $(IR_GRADE_DIR)/study.txt
+grade-ir-locked: $(IR_GRADE_DIR)/locked/report.json
+
+# the source database has no rule here, so that a study never starts the flow that built it
+$(IR_GRADE_DEF): flow/settings.tcl flow/pdn_grid.tcl flow/grid_trial.tcl
+	@test -f $(IR_GRADE_SOURCE) || { echo "no routed database $(IR_GRADE_SOURCE)"; exit 1; }
+	@mkdir -p $(IR_GRADE_DIR)/layout/synth
+	cp $(NETLIST) $(IR_GRADE_DIR)/layout/synth/$(DESIGN).v
+	GRID_SET=$(IR_GRADE_GRID) TRIAL_SOURCE=$(IR_GRADE_SOURCE) TRIAL_DIR=$(IR_GRADE_DIR)/layout \
+	  $(IR_GRADE_RUN) flow/grid_trial.tcl > $(IR_GRADE_DIR)/grid_trial.log 2>&1 \
+	  || { tail -n 20 $(IR_GRADE_DIR)/grid_trial.log; exit 1; }
+
+$(IR_GRADE_DIR)/grade_ir.toml: scripts/ir_grade_config.py signoff/bia_slice.limits.toml signoff/bia_slice.toml
+	@mkdir -p $(IR_GRADE_DIR)
+	$(PYTHON_EXE) scripts/ir_grade_config.py --scale $(IR_GRADE_SCALE) > $@.new
+	mv $@.new $@
+
+$(IR_GRADE_DIR)/%/report.json: scripts/bump_sources.py $(IR_GRADE_DIR)/grade_ir.toml $(IR_GRADE_DEF)
+	$(PYTHON_EXE) scripts/bump_sources.py --offset $(subst _, ,$*) $(IR_GRADE_DEF) > $(IR_GRADE_DIR)/bumps_$*.toml
+	-signoff run $(IR_GRADE_DIR)/grade_ir.toml -D build=$(IR_GRADE_DIR)/layout -D bumps=$(IR_GRADE_DIR)/bumps_$*.toml \
+	  --only ir --out $(IR_GRADE_DIR)/$* -j $(IR_JOBS) > $(IR_GRADE_DIR)/$*.log 2>&1
+	@test -f $@ || { tail -n 5 $(IR_GRADE_DIR)/$*.log; exit 1; }
+
+$(IR_GRADE_DIR)/study.txt: scripts/ir_table.py $(IR_GRADE_REPORTS)
+	$(PYTHON_EXE) scripts/ir_table.py $(IR_GRADE_REPORTS) | tee $@.new
+	mv $@.new $@
+
+# the locked macro figures at the worst offset of the sign-off configuration
+$(IR_GRADE_DIR)/locked/report.json: signoff/bia_slice.bumps.toml $(IR_GRADE_DEF)
+	-signoff run signoff/bia_slice.toml -D build=$(IR_GRADE_DIR)/layout --only ir --out $(IR_GRADE_DIR)/locked \
+	  -j $(IR_JOBS) > $(IR_GRADE_DIR)/locked.log 2>&1
+	@test -f $@ || { tail -n 5 $(IR_GRADE_DIR)/locked.log; exit 1; }
