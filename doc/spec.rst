@@ -682,6 +682,39 @@ The RTL work of the grade ends when, before the clock tree is built:
   forward-register end keeps at least +41 ps with the read group's offset. Endpoints lost up to 35 ps from
   placement to the trial tree in the trials, so the placed aim alone does not hold the tree.
 
+Power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Static IR drop is the grade's largest risk. On release 1.2's layout at the grade's activity the block draws
+99.1 mW with the requirements' macro figures and 104 mW with those figures scaled to the clock (3.6 mW a
+bank, 1.2 mW a table), and the released grid drops 3.298% and 3.488% on VSS at the worst bump offset, at
+the supply node of the south-east bank (runs/grid_grade.rst). About 19 mV of the 24.4 mV build up before
+the bank's edge, in the M8 and M9 mesh, M7 and the via stacks, and the rest inside the bank's own grid.
+
+The grade's own target is 3% with the scaled figures at the worst offset and its 13 neighbours, and
+sign-off's check with the requirements' figures must pass too. The grade takes this grid, with M8, M9 and
+the bump pattern unchanged:
+
+=========== ====================================== =================================================
+Layer       Release 1.2                            1.2 GHz grade
+=========== ====================================== =================================================
+M5, macros  0.12 um every 2.16 um                  0.12 um every 1.08 um
+M6, macros  0.288 um every 2.688 um                0.544 um every 2.688 um
+M7          0.544 um every 4.32 um                 0.544 um every 2.16 um
+=========== ====================================== =================================================
+
+On release 1.2's layout it reads at most 2.855% (20.0 mV) on VSS over the 14 offsets with the scaled
+figures, and 2.700% with the requirements' figures, at the cost of the tracks in the table of
+runs/grid_grade.rst: the M7 straps take 61 to 65% of its tracks instead of 30 to 33%, and the macro
+M5 straps take half the M5 tracks over the banks. Even with every strap of the trials added, 14.8 mV remain
+at the bank's edge, set by the M8 and M9 mesh, which is at the kit's widest strap and tightest pitch, and
+by the distance of 64 to 72 um from the bank to the nearest VSS bump. The set stands in flow/grid_trial.tcl
+(GRID_SET=grade). The flow takes it with the grade's first routed run, which must show the banks' M4 pins
+reached under the denser M5 and M7 routed within the tracks left; 8.4 mm of release 1.2's M7 wire and 916
+um of its M5 wire lie on tracks that the new straps take. The grid generator leaves out 24 M6 to M7 via
+arrays at x = 84.888 um, where an M7 strap overlaps the end of a bank's M6 straps by 8 nm, which the flow's
+grid must avoid by moving that strap.
+
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

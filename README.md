@@ -50,7 +50,7 @@ the grade was routed.
 | Hold buffers after the tree stage | at most 2,000 and under 2% of cell area | 571, 0.42% | met before routing |
 | Insertion delay, trial tree | at most 350 ps | 286.2 ps (clk_scan, SS) | met in the trial |
 | SLVT share of cells, trial tree | at most 32% | 15.8% | met in the trial |
-| Static IR drop per rail, worst bump offset | at most 3% | IR_GRADE_ROW | IR_GRADE_STATUS |
+| Static IR drop per rail, worst bump offset | at most 3% | 2.855% (VSS) with macro figures scaled to 1.2 GHz and the grade's grid, over the worst offset and 13 neighbours; 2.700% with the locked figures; release 1.2's grid reads 3.488% and 3.298% | met in the study, not yet routed |
 | Outline and pins (`make check-floorplan`) | release 1.2's | 173.664 x 124.032 um, 363 of 363 pins in place | met |
 | Cells | about 50,000 placed | 55,888 after the tree stage, 50,957 synthesized | at LANES = 2 |
 
