@@ -123,7 +123,19 @@ M8 and M9 straps, denser M7, M6 over each macro), the macro port clock gates, po
 870 spare cells, plain SDC hand-off constraints and the model comparison in CI; rows P1 to P6 and G1 to
 G6 of doc/design_review.rst give the findings behind these points.
 
-Open, as weaknesses rather than misses:
+Open in the grade's first part, as weaknesses:
+- The trial's figures come from placement and the tree stage, without routing; the grade's grid was
+  judged on release 1.2's routed layout for the ir check alone, and no routing under its straps was tried.
+- The early read group's clock-tree edit is planned but not built, so the trial trees clock the banks at
+  the mean and the clock report of the tree stage misses the read group's plan.
+- Slack moved by up to 55 ps between the two trial placements, so the plan keeps the run setup and retire
+  bound changes in reserve.
+- The bench-fault catch lines of clear_wins and counter_clear_loses name the sweep, not the meeting offset
+  (doc/verification.rst).
+- The sign-off faults check passed its ten faults at 0.833 ns in copies that lacked 748 built files over
+  1 MB, which none of the faults reads.
+
+Open in the releases, as weaknesses rather than misses:
 - Release 1.2's router adds its branches on M1 to M6, since it routes anew a net with wires above its
   top layer and the nets that the flag taps reach M6; four attempts to hold it lower failed
   (runs/eco1.rst). M7 to M9 and the base layers are unchanged.
@@ -147,7 +159,8 @@ Open, as weaknesses rather than misses:
   seeds drew five windows over the ECO's wires, and the router's own check covered the whole block.
 - The equivalence and RTL match checks compare mode func only, and the RTL match rests 381 of its 41,984
   compare points on 20,000 random cycles rather than a proof (notes of the equiv and rtl checks).
-- Shift-mode power is not measured, because no bench run toggles clk_scan.
+- Shift-mode power is not measured, because no run of the block's bench toggles clk_scan (the extra bench's
+  shift_mode run does, but sign-off's power check takes the workload run).
 - The setup aim of -4 ps rests on sign-off reading setup at least 3.6 ps above the flow on run 8 (3.9 on
   release 1.0); the flow's own setup slack after the eco is +14.1 ps, so no endpoint is near that edge.
 - The simulators draw different stimulus from one seed, so the local and sign-off runs differ in their
