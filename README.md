@@ -133,7 +133,7 @@ Open in the grade's first part, as weaknesses:
 - The bench-fault catch lines of clear_wins and counter_clear_loses name the sweep, not the meeting offset
   (doc/verification.rst).
 - The sign-off faults check passed its ten faults at 0.833 ns in copies that lacked 748 built files over
-  1 MB, which none of the faults reads.
+  1 MB; each fault runs the bench or the unit bench, which build from the sources.
 
 Open in the releases, as weaknesses rather than misses:
 - Release 1.2's router adds its branches on M1 to M6, since it routes anew a net with wires above its
