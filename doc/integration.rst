@@ -422,7 +422,7 @@ Hand-off views
 fresh session. The stage checksums include the thread count, so ``make handoff`` must be given the
 ``THREADS`` of the routed run (8 for run 8) or it rebuilds the layout first. ``HANDOFF_THREADS`` sets
 the view sessions' own thread count. The figures of this section come from ``make handoff`` on the layout
-of run 8 (commit d12b587). ``make eco-handoff``, which ``make handoff`` runs too, writes and checks the
+of run 8 (commit d12b587). At release 1.2's commit, ``make eco-handoff``, which ``make handoff`` runs too, writes and checks the
 same views of release 1.2 in ``build/bia_slice_eco1/handoff/``.
 
 ========================== =================================================================================
