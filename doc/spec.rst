@@ -573,7 +573,7 @@ lanes                          run setup into ``point_index_high``          +65.
 drain, retire bound            run queue to ``bound_line``                  +106.6 +100.5
 drain, retire bound            into ``bound_product``                       +86.0  +66.6
 banks                          macro read data to ``forward_data``          +92.3  +81.6
-configuration                  ``pixel_count`` increment                    +133.7 +111.0
+configuration                  ``pixel_count`` increment                    +133.7 +111.3
 ============================== ============================================ ====== ==========
 
 The same netlist placed on a die 1.7 um wider and 1.2 um taller (the first trial, whose floorplan sized the
@@ -647,8 +647,8 @@ moves the launch of read data, so it gives its time to both ends of the loop one
 read address, which keeps over 460 ps. With it the loop keeps +67 ps even at the first trial's figure. At
 FF the loop's hold from the read data falls from +172.0 ps on the trial tree to about +146 ps, and the read
 address's hold improves, so the early group needs no hold cell. A late wclk would help only the write-port
-end, which is not the worst, and 20 ps of it costs 164 to 263 hold cells at the write-port pins on the first
-trial's tree (runs/grade_trial.rst), so the write group stays at the mean. A late forward-register group
+end, which is not the worst, and 20 ps of it costs 195 to 305 hold cells at the write-port pins on the
+trial tree (runs/grade_trial.rst), so the write group stays at the mean. A late forward-register group
 would take time from the forward path and give the scan neighbours of 256 forward registers hold exposure
 at FF, for what the read group gives alone, so it stays at the mean too.
 
