@@ -41,15 +41,7 @@ proc clean_name {object} {
 }
 
 # group pins by the schedule's patterns, over the register and macro clock pins
-set bank_macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^g_bank\[[0-9]+\]\.u_bank\.u_ram\.u_macro$} [string map {\\ {}} [$inst getName]]]} {
-    lappend bank_macros [$inst getName]
-  }
-}
-if {[llength $bank_macros] != 8} {
-  fail "[llength $bank_macros] tile-bank macros found, 8 expected"
-}
+source scripts/bank_pins.tcl
 set clock_pins [get_pins -hierarchical -filter "is_register_clock == 1"]
 lappend clock_pins {*}[get_pins -of_objects [get_cells $bank_macros] -filter "is_clock == 1"]
 set group_pins [dict create bank_read {} bank_write {} bank_loop {}]
@@ -68,30 +60,6 @@ dict for {group pins} $group_pins {
   }
 }
 
-proc macro_pins {pattern} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_cells $::bank_macros]] {
-    if {[regexp $pattern [get_property $pin lib_pin_name]]} {
-      lappend pins $pin
-    }
-  }
-  if {![llength $pins]} {
-    fail "no bank macro pin matches $pattern"
-  }
-  return $pins
-}
-
-# merge loop: read data and the forward register into the write port and the forward register
-set read_data [macro_pins {^rdata_out}]
-set write_port [macro_pins {^(wen_in|waddr_in|wdata_in|wmask_in)}]
-set read_port [macro_pins {^(ren_in|raddr_in)}]
-set forward_registers [get_cells -hierarchical -filter "ref_name =~ SDF*" g_bank*forward_data*]
-set forward_outputs [get_pins -of_objects $forward_registers -filter "direction == output"]
-set forward_inputs [get_pins -of_objects $forward_registers -filter "lib_pin_name == D"]
-set loop_ends [concat $write_port $forward_inputs]
-if {[llength $write_port] != 8 * 136 || [llength $forward_inputs] != 8 * 32} {
-  fail "[llength $write_port] write-port pins and [llength $forward_inputs] forward inputs, [expr {8 * 136}] and [expr {8 * 32}] expected"
-}
 puts "merge loop: [llength $read_data] read data pins, [llength $forward_outputs] forward outputs, [llength $loop_ends] ends"
 
 proc worst_path {args} {
