@@ -5,6 +5,8 @@ SDC_FILE ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 OUTLINE_FILE ?= flow/outline.tcl
 PINS_FILE ?= flow/pins.tcl
+# the supply grid's named set of strap sizes in flow/pdn_grid.tcl
+GRID_SET ?= release
 THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -14,7 +16,7 @@ include tools/pnr.mk
 
 .DEFAULT_GOAL := place
 
-export BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE OUTLINE_FILE PINS_FILE
+export BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE OUTLINE_FILE PINS_FILE GRID_SET
 
 STAMPS := $(BUILD_DIR)/stamps
 FINAL_DIR := $(BUILD_DIR)/final
@@ -62,8 +64,17 @@ GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 # The sum file is rewritten only when it differs, so its date moves with the content.
 define content_sum
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CTS_OPTIONS)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CTS_OPTIONS) $(GRID_SET)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+# a via array that the grid generator leaves out (PDN-0110) leaves a strap with no connection below,
+# so a grid stage fails on one and removes its output
+define check_grid_log
+	@count=$$(grep -c 'PDN-0110' $(1)); \
+	if [ "$$count" != 0 ]; then \
+	  grep -m 3 'PDN-0110' $(1); echo "$$count via arrays left out of grid set $(2)"; rm -f $@; exit 1; \
+	fi
 endef
 
 # run a stage script, keep its log and time
@@ -113,6 +124,7 @@ $(BUILD_DIR)/scan.odb: $(STAMPS)/scan.sum
 	$(call run_stage,scan,$(PNR_RUN),scan_swap.tcl)
 $(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn.sum
 	$(call run_stage,pdn,$(PNR_RUN),pdn.tcl)
+	$(call check_grid_log,$(LOGS)/pdn.log,$(GRID_SET))
 $(BUILD_DIR)/stitch.odb: $(STAMPS)/stitch.sum
 	$(call run_stage,stitch,$(PNR_RUN),scan_stitch.tcl)
 $(BUILD_DIR)/place.odb: $(STAMPS)/place.sum

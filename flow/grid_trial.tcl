@@ -15,22 +15,6 @@ foreach net {VDD VSS} {
   }
 }
 
-# named sets of strap sizes for flow/pdn_grid.tcl; a size given in the environment still wins
-set grid_sets {
-  release {}
-  grade {GRID_M7_PITCH 2.16 GRID_MACRO_M5_PITCH 1.08 GRID_MACRO_M6_WIDTH 0.544}
-}
-set grid_set [env_or GRID_SET release]
-if {![dict exists $grid_sets $grid_set]} {
-  error "unknown grid set $grid_set, not one of [dict keys $grid_sets]"
-}
-dict for {name value} [dict get $grid_sets $grid_set] {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    set ::env($name) $value
-  }
-}
-puts "grid set $grid_set"
-
 source flow/pdn_grid.tcl
 
 set trial_dir [env_or TRIAL_DIR $build_dir/grid_trial]

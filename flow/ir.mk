@@ -42,8 +42,10 @@ IR_GRADE_GRID ?= grade
 IR_GRADE_SCALE ?= 1.2
 IR_GRADE_THREADS ?= 2
 IR_GRADE_RUN := $(PNR) -threads $(IR_GRADE_THREADS) -exit
+# VSS is worst around 50 um by 33.1 um and VDD around 10.4 um by 33.1 um
 IR_GRADE_OFFSETS ?= 45_30 45_33.1 45_35 47.4_30 47.4_33.1 48.5_33.1 50_30 50_33.1 50_35 51.5_33.1 53_33.1 \
-  55_30 55_33.1 55_35
+  55_30 55_33.1 55_35 \
+  10.4_30 10.4_33.1 10.4_35 12_30 12_33.1 12_35 15_30 15_33.1 15_35 10.4_6.8 10.4_10
 IR_GRADE_DEF := $(IR_GRADE_DIR)/layout/final/$(DESIGN).def
 IR_GRADE_REPORTS := $(addprefix $(IR_GRADE_DIR)/,$(addsuffix /report.json,$(IR_GRADE_OFFSETS)))
 
@@ -61,6 +63,7 @@ $(IR_GRADE_DEF): flow/settings.tcl flow/pdn_grid.tcl flow/grid_trial.tcl
 	GRID_SET=$(IR_GRADE_GRID) TRIAL_SOURCE=$(IR_GRADE_SOURCE) TRIAL_DIR=$(IR_GRADE_DIR)/layout \
 	  $(IR_GRADE_RUN) flow/grid_trial.tcl > $(IR_GRADE_DIR)/grid_trial.log 2>&1 \
 	  || { tail -n 20 $(IR_GRADE_DIR)/grid_trial.log; exit 1; }
+	$(call check_grid_log,$(IR_GRADE_DIR)/grid_trial.log,$(IR_GRADE_GRID))
 
 $(IR_GRADE_DIR)/grade_ir.toml: scripts/ir_grade_config.py signoff/bia_slice.limits.toml signoff/bia_slice.toml
 	@mkdir -p $(IR_GRADE_DIR)

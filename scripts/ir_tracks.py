@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
-"""Share of the routing tracks that the supply straps take on M5, M6 and M7, over the banks and elsewhere.
+"""Share of the routing tracks that the supply straps take on M5, M6 and M7, over the banks, over the tables
+and elsewhere.
 
 usage: ir_tracks.py DEF [DEF ...]
+       ir_tracks.py --bins DEF
 
 A track is taken along the length where a strap of either supply net, widened by the wide-metal spacing
-and half a minimum wire, covers its centre line. The banks are the footprints of the tile bank macros;
-elsewhere is the rest of the die, the tables included. Each DEF gives one row, with the length of the
-DEF's signal wires that lie on taken tracks (hit), which a routing under that grid would have to move.
+and half a minimum wire, covers its centre line. The banks and tables are the footprints of their macros,
+and elsewhere is the rest of the die. Each DEF gives one row, with the length of the DEF's signal wires
+that lie on taken tracks (hit), which a routing under that grid would have to move.
+
+With --bins the DEF's M7 signal wire length in each 10 um by 10 um bin is divided by the length of M7
+track that the straps leave free in that bin, and the map is printed north row first.
 """
 import bisect
 import os
@@ -15,8 +20,8 @@ import sys
 
 # preferred direction, minimum wire width and the spacing to a wire wider than 0.033 um, in um
 LAYERS = {"M5": ("X", 0.024, 0.072), "M6": ("Y", 0.032, 0.072), "M7": ("X", 0.032, 0.072)}
-BANK_MASTER = "fakeregfile_128x64"
-BANK_SIZE = (8.360, 33.600)
+MACROS = {"banks": ("fakeregfile_128x64", (8.360, 33.600)), "tables": ("fakeram_256x64", (16.720, 42.000))}
+BIN = 10.0
 STRIPE = re.compile(r"(?:ROUTED|NEW) (M[567]) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 
 
@@ -42,8 +47,10 @@ def read(path):
     for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (\d+) DO (\d+) STEP (\d+) LAYER (M[567]) ;", text, re.M):
         if LAYERS[layer][0] == axis:
             tracks[layer] = [(int(start) + k * int(step)) / dbu for k in range(int(count))]
-    banks = [(int(x) / dbu, int(y) / dbu) for x, y in
-             re.findall(r"^\s*- \S+ " + BANK_MASTER + r" \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text, re.M)]
+    macros = {}
+    for region, (master, size) in MACROS.items():
+        macros[region] = [(int(x) / dbu, int(y) / dbu, int(x) / dbu + size[0], int(y) / dbu + size[1]) for x, y in
+                          re.findall(r"^\s*- \S+ " + master + r" \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text, re.M)]
     if "\nSPECIALNETS" not in text or "\nEND NETS" not in text:
         sys.exit(f"{path}: no supply or signal nets")
     section = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
@@ -57,9 +64,9 @@ def read(path):
             straps[layer].append(("X", x1, width, min(y1, y2), max(y1, y2)))
         elif y1 == y2:
             straps[layer].append(("Y", y1, width, min(x1, x2), max(x1, x2)))
-    if len(tracks) != len(LAYERS) or not banks:
-        sys.exit(f"{path}: tracks of {sorted(tracks)} and {len(banks)} banks")
-    return die, tracks, banks, straps, signal_wires(text, dbu)
+    if len(tracks) != len(LAYERS) or not all(macros.values()):
+        sys.exit(f"{path}: tracks of {sorted(tracks)}, {len(macros['banks'])} banks and {len(macros['tables'])} tables")
+    return die, tracks, macros, straps, signal_wires(text, dbu)
 
 
 def signal_wires(text, dbu):
@@ -77,17 +84,15 @@ def signal_wires(text, dbu):
     return wires
 
 
-def shares(die, tracks, banks, straps, layer):
+def shares(die, tracks, macros, straps, layer):
     axis, min_width, spacing = LAYERS[layer]
     along = (die[1], die[3]) if axis == "X" else (die[0], die[2])
     lines = sorted((centre, width, low, high) for direction, centre, width, low, high in straps[layer] if direction == axis)
-    if not lines:
-        return 0.0, 0.0, {}
-    centres = [line[0] for line in lines]
-    reach = max(line[1] for line in lines) / 2 + spacing + min_width / 2
     coverage = {}
-    taken = {"banks": 0.0, "elsewhere": 0.0}
-    total = {"banks": 0.0, "elsewhere": 0.0}
+    taken = {region: 0.0 for region in ("banks", "tables", "elsewhere")}
+    total = dict(taken)
+    centres = [line[0] for line in lines]
+    reach = max((line[1] for line in lines), default=0.0) / 2 + spacing + min_width / 2
     for position in tracks[layer]:
         covered = []
         for index in range(bisect.bisect_left(centres, position - reach), bisect.bisect_right(centres, position + reach)):
@@ -96,19 +101,62 @@ def shares(die, tracks, banks, straps, layer):
                 covered.append((low, high))
         covered = merge(covered)
         coverage[round(position, 3)] = covered
-        if axis == "X":
-            over = merge([(y, y + BANK_SIZE[1]) for x, y in banks if x <= position <= x + BANK_SIZE[0]])
-        else:
-            over = merge([(x, x + BANK_SIZE[0]) for x, y in banks if y <= position <= y + BANK_SIZE[1]])
-        bank_length = overlap(over, *along)
         blocked = overlap(covered, *along)
-        blocked_banks = sum(overlap(covered, low, high) for low, high in over)
-        total["banks"] += bank_length
-        total["elsewhere"] += along[1] - along[0] - bank_length
-        taken["banks"] += blocked_banks
-        taken["elsewhere"] += blocked - blocked_banks
-    return (100 * taken["banks"] / total["banks"] if total["banks"] else 0.0,
-            100 * taken["elsewhere"] / total["elsewhere"], coverage)
+        outside = along[1] - along[0]
+        for region, boxes in macros.items():
+            if axis == "X":
+                over = merge([(y1, y2) for x1, y1, x2, y2 in boxes if x1 <= position <= x2])
+            else:
+                over = merge([(x1, x2) for x1, y1, x2, y2 in boxes if y1 <= position <= y2])
+            length = overlap(over, *along)
+            blocked_over = sum(overlap(covered, low, high) for low, high in over)
+            total[region] += length
+            taken[region] += blocked_over
+            outside -= length
+            blocked -= blocked_over
+        total["elsewhere"] += outside
+        taken["elsewhere"] += blocked
+    percent = {region: 100 * taken[region] / total[region] for region in taken}
+    return percent, coverage
+
+
+def clip(x1, y1, x2, y2, box):
+    low_x, low_y, high_x, high_y = box
+    if x1 == x2:
+        if not low_x <= x1 < high_x:
+            return 0.0
+        return max(0.0, min(max(y1, y2), high_y) - max(min(y1, y2), low_y))
+    if not low_y <= y1 < high_y:
+        return 0.0
+    return max(0.0, min(max(x1, x2), high_x) - max(min(x1, x2), low_x))
+
+
+def bins(path, layer="M7"):
+    die, tracks, macros, straps, wires = read(path)
+    axis = LAYERS[layer][0]
+    if axis != "X":
+        sys.exit(f"{layer}: only a vertical layer is binned")
+    coverage = shares(die, tracks, macros, straps, layer)[1]
+    columns = int(-(-die[2] // BIN))
+    rows = int(-(-die[3] // BIN))
+    print(f"{layer} signal wire over free track per {BIN:g} um bin, {os.path.abspath(path)}")
+    print("y \\ x  " + "".join(f"{column * BIN:>6.0f}" for column in range(columns)))
+    worst = []
+    for row in reversed(range(rows)):
+        line = f"{row * BIN:>6.0f}  "
+        for column in range(columns):
+            box = (column * BIN, row * BIN, min((column + 1) * BIN, die[2]), min((row + 1) * BIN, die[3]))
+            free = 0.0
+            for position in tracks[layer]:
+                if box[0] <= position < box[2]:
+                    free += box[3] - box[1] - overlap(coverage[round(position, 3)], box[1], box[3])
+            demand = sum(clip(*wire, box) for wire in wires[layer])
+            ratio = 100 * demand / free if free else float("inf")
+            worst.append((ratio, box, demand, free))
+            line += f"{ratio:>5.0f}%"
+        print(line)
+    for ratio, box, demand, free in sorted(worst, reverse=True)[:5]:
+        print(f"bin x {box[0]:g}-{box[2]:g} y {box[1]:g}-{box[3]:g}: {demand:.0f} um of wire on {free:.0f} um of free track, {ratio:.0f}%")
 
 
 def displaced(wires, tracks, coverage, layer):
@@ -128,19 +176,25 @@ def displaced(wires, tracks, coverage, layer):
     return length
 
 
-def main(paths):
-    if not paths:
+def main(arguments):
+    if arguments[:1] == ["--bins"] and len(arguments) == 2:
+        bins(arguments[1])
+        return
+    if not arguments or arguments[0].startswith("-"):
         sys.exit(__doc__)
-    header = "".join(f" {layer + ' banks':>9s} {layer + ' else':>8s} {layer + ' hit um':>9s}" for layer in LAYERS)
-    print(f"{'grid':24s}{header}")
-    for path in paths:
-        die, tracks, banks, straps, wires = read(path)
+    regions = ("banks", "tables", "else")
+    header = "".join(f" {layer + ' ' + region:>10s}" for layer in LAYERS for region in regions)
+    print(f"{'grid':24s}{header}" + "".join(f" {layer + ' hit um':>9s}" for layer in LAYERS))
+    for path in arguments:
+        die, tracks, macros, straps, wires = read(path)
         row = ""
+        hits = ""
         for layer in LAYERS:
-            banks_pct, else_pct, coverage = shares(die, tracks, banks, straps, layer)
-            row += f" {banks_pct:8.1f}% {else_pct:7.1f}% {displaced(wires, tracks, coverage, layer):9.0f}"
+            percent, coverage = shares(die, tracks, macros, straps, layer)
+            row += "".join(f" {percent[region]:9.1f}%" for region in ("banks", "tables", "elsewhere"))
+            hits += f" {displaced(wires, tracks, coverage, layer):9.0f}"
         name = os.path.basename(os.path.dirname(os.path.dirname(os.path.abspath(path))))
-        print(f"{name:24s}{row}")
+        print(f"{name:24s}{row}{hits}")
 
 
 if __name__ == "__main__":
