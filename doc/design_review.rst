@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work, by working co
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second review of the plan added the cases S1 to S4. The power plan of the re-closed layout (macro
 clock gates, the bump assumption and the grid) was reviewed the same way, with the rows P1 to P6 and G1 to G6, and so was the plan of the 1.2 GHz grade
-(specification, section 1.2 GHz grade), with the rows F1 to F15, by a reviewer with no part in it. Each
+(specification, section 1.2 GHz grade), with the rows F1 to F15, by a reviewer with no part in it. A
+second reviewer with no part in it then took the grade's power grid (specification, section Power grid of
+the grade, and runs/grid_grade.rst) through the trial DEFs, the grid generator's log and the routing
+tracks, with the rows W1 to W8. Each
 finding below has the failing case, its severity, the fix in the specification, and the test or run that
 covers it. Bench runs are named by their +test argument.
 
@@ -268,3 +271,43 @@ covers it. Bench runs are named by their +test argument.
      - The plan gives no hold-buffer estimate for the grade against the release 1.1 target (at most 2,000 and under 2%).
      - The tree stage with repair was run on the trial (runs/grade_trial.rst): 571 hold buffers, 0.42% of the cell area, before routing and its own repair.
      - runs/grade_trial.rst
+   * - W1
+     - serious
+     - The chosen grid's figure was read on a grid with unconnected straps: at M7 every 2.16 um the grid generator leaves out 24 M6 to M7 arrays (PDN-0110), 12 at x = 84.888 um and 12 at 117.288 um, all on VDD, where an M7 edge overlaps the ends of the core M6 straps west of banks 0 and 1 by 8 and 24 nm. The record gave 24 at one place.
+     - The grade's dense M7 starts at an offset (79.196 um) that puts each VDD strap there wholly over the M6 ends; no array is left out. The flow's grid stage and make grade-grid fail on any PDN-0110 and remove their output, seen to fail on the old M7 pitch (24 arrays).
+     - make grade-grid; flow stage pdn; runs/grid_grade.rst, After the review
+   * - W2
+     - moderate
+     - The denser macro grid went on the tables as well as the banks: it gains nothing at the worst node, in the south-east bank, and it takes half the M5 tracks over the tables, where 547 of the 916 um of M5 wire that it displaces lie.
+     - The tables keep the released macro grid in a grid of their own. The banks' M5 is 0.216 um wide at the released 2.16 um pitch instead of 0.12 um at 1.08 um, which reads lower and takes 36% of the M5 tracks over the banks instead of 50% (202 um of M5 wire displaced instead of 916).
+     - runs/grid_grade.rst, trials v14 and v15
+   * - W3
+     - serious
+     - M7 every 2.16 um over the whole die leaves too little M7 beside the tables: with release 1.2's wires the 10 um bins at x = 30 to 40 um, y = 50 to 80 um ask 119 to 129% of the M7 track that the straps leave free.
+     - The dense M7 runs only east of x = 79.2 um, over and between the banks, where the drop is; the west keeps the released 4.32 um pitch, and the worst bin asks 61%, as in release 1.2.
+     - scripts/ir_tracks.py --bins; runs/grid_grade.rst, After the review
+   * - W4
+     - moderate
+     - VDD is worst at another offset than VSS: 10.4 um by 33.1 um read 2.777% on VDD with the scaled figures, and none of the 14 offsets of the target lies near it.
+     - The grade's IR run covers the worst VDD offset and ten neighbours as well as the 14 offsets of VSS, 25 offsets in all.
+     - make grade-ir
+   * - W5
+     - minor
+     - The record held M8 at its limit while the LEF allows a strap under 0.5 um wide at 0.04 um of spacing, which would fill more of the layer.
+     - Not taken: the flow's ASAP7 DRC deck asks 1.0 um between M8 edges 1.0 um long or more, whatever their width (M8.S.8), so 2.0 um every 6.0 um for the two nets is the most that M8 can carry. Stated in flow/pdn_grid.tcl.
+     - none needed (text)
+   * - W6
+     - moderate
+     - Release 1.2 routes 3,539 um of clock wire on M7, and 1,258 um of it lies on tracks that the M7 straps at 2.16 um take (995 um under the grid that the grade takes), so the tree's wires move and its insertion and skew may change.
+     - The grade's first routed run is judged on the clock report as well (insertion, skew and scheduled pins within the plan at SS, TT and FF in both modes), not only on routing and timing.
+     - make clocks on the grade's first routed run
+   * - W7
+     - minor
+     - The named grid sets stood in the trial script alone, so the flow could not build the grade's grid, and a change of set would not rerun the grid stage.
+     - The sets stand in flow/pdn_grid.tcl, which the flow and the trial script both source; make's GRID_SET picks one (release by default) and enters every stage's input sum.
+     - make pdn GRID_SET=grade (part 2); make grade-grid
+   * - W8
+     - minor
+     - The plan quoted the write-port hold-cell count and the configuration's slack from the first trial, not from the trial repeated on the released outline.
+     - Corrected to the repeated trial: 195 to 305 hold cells for 20 ps of late wclk, and +111.3 ps for the pixel_count increment.
+     - none needed (text)

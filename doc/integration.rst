@@ -663,10 +663,11 @@ Bank schedule                every group at the mean                bank_read 40
                                                                     FF, the other groups at the mean
 Power, mode func, TT         87.0 mW (SO-4)                         99.1 mW on release 1.2's layout at 833 ps, the
                                                                     requirements' macro figures included
-Static IR drop, worst offset 2.91% (SO-4)                           2.700% with the grade's grid (2.855% with the
+Static IR drop, worst offset 2.91% (SO-4)                           2.679% with the grade's grid (2.832% with the
                                                                     macro figures scaled to the clock); the grade
-                                                                    adds M7 and macro M5 and M6 straps, and the
-                                                                    M8 and M9 pins and bumps are unchanged
+                                                                    adds M7 straps east of x = 79.2 um and wider
+                                                                    M5 and M6 straps over the banks, and the M8
+                                                                    and M9 pins and bumps are unchanged
 ============================ ====================================== ==============================================
 
 The trial figures of runs/grade_trial.rst come from the flow up to the tree stage, without routing, and

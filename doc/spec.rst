@@ -691,29 +691,39 @@ bank, 1.2 mW a table), and the released grid drops 3.298% and 3.488% on VSS at t
 the supply node of the south-east bank (runs/grid_grade.rst). About 19 mV of the 24.4 mV build up before
 the bank's edge, in the M8 and M9 mesh, M7 and the via stacks, and the rest inside the bank's own grid.
 
-The grade's own target is 3% with the scaled figures at the worst offset and its 13 neighbours, and
-sign-off's check with the requirements' figures must pass too. The grade takes this grid, with M8, M9 and
-the bump pattern unchanged:
+The grade's own target is 3% with the scaled figures at the worst offset and its 13 neighbours, and at the
+worst offset of VDD (10.4 um by 33.1 um) and its ten neighbours, and sign-off's check with the
+requirements' figures must pass too. The grade takes this grid, with M8, M9 and the bump pattern unchanged:
 
-=========== ====================================== =================================================
-Layer       Release 1.2                            1.2 GHz grade
-=========== ====================================== =================================================
-M5, macros  0.12 um every 2.16 um                  0.12 um every 1.08 um
-M6, macros  0.288 um every 2.688 um                0.544 um every 2.688 um
-M7          0.544 um every 4.32 um                 0.544 um every 2.16 um
-=========== ====================================== =================================================
+=================== ====================================== =================================================
+Layer               Release 1.2                            1.2 GHz grade
+=================== ====================================== =================================================
+M5, banks           0.12 um every 2.16 um                  0.216 um every 2.16 um
+M6, banks           0.288 um every 2.688 um                0.544 um every 2.688 um
+M7, east of 79.2 um 0.544 um every 4.32 um                 0.544 um every 2.16 um
+=================== ====================================== =================================================
 
-On release 1.2's layout it reads at most 2.855% (20.0 mV) on VSS over the 14 offsets with the scaled
-figures, and 2.700% with the requirements' figures, at the cost of the tracks in the table of
-runs/grid_grade.rst: the M7 straps take 61 to 65% of its tracks instead of 30 to 33%, and the macro
-M5 straps take half the M5 tracks over the banks. Even with every strap of the trials added, 14.8 mV remain
-at the bank's edge, set by the M8 and M9 mesh, which is at the kit's widest strap and tightest pitch, and
-by the distance of 64 to 72 um from the bank to the nearest VSS bump. The set stands in flow/grid_trial.tcl
-(GRID_SET=grade). The flow takes it with the grade's first routed run, which must show the banks' M4 pins
-reached under the denser M5 and M7 routed within the tracks left; 8.4 mm of release 1.2's M7 wire and 916
-um of its M5 wire lie on tracks that the new straps take. The grid generator leaves out 24 M6 to M7 via
-arrays at x = 84.888 um, where an M7 strap overlaps the end of a bank's M6 straps by 8 nm, which the flow's
-grid must avoid by moving that strap.
+The tables' macro grid, M7 west of x = 79.2 um, core M5 and M6, M8 and M9 stay as released. M8 and M9 are
+at the kit's widest strap, 2.0 um, and the flow's DRC deck asks 1.0 um between long M8 or M9 edges of any
+width, so 6.0 um is the tightest pitch for the two nets. The dense M7 starts where each VDD strap lies
+wholly over the ends of the core M6 straps west of banks 0 and 1, so that the grid generator places every
+M6 to M7 array; the grid stage fails on any array left out.
+
+On release 1.2's layout, with the scaled figures, the grid reads at most 2.832% (19.8 mV) on VSS, at the
+worst offset, and at most 2.775% on VDD over the 25 offsets, and sign-off's own check with the
+requirements' figures passes at 2.679% on VSS and 1.465% on VDD (runs/grid_grade.rst, Offsets of the
+grade's grid). About 16.5 mV of
+the drop at the worst node builds up before bank 7's edge, carried by the M8 and M9 mesh and the 64 to 72 um
+from the bank to the nearest VSS bump, and even with every strap of the trials added 14.8 mV remain there.
+
+The cost is in the tracks of the table of runs/grid_grade.rst: east of x = 79.2 um the M7 straps take 66%
+of the M7 tracks over the banks instead of 33% and 46% elsewhere instead of 30%, and the banks' M5 straps
+36% of the M5 tracks over the banks instead of 27%. Of release 1.2's wires, 4.7 mm on M7, 736 um on M6 and
+202 um on M5 lie on tracks that the new straps take, and 995 um of the M7 wire is clock. The set stands in
+flow/pdn_grid.tcl (make's GRID_SET=grade). The flow takes it with the grade's first routed run, which must
+show the banks' M4 pins reached under the wider M5, M7 routed within the tracks left, and the clock report
+(insertion, skew and the scheduled pins within the plan at SS, TT and FF in both modes) met with the tree's
+M7 wires moved.
 
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~

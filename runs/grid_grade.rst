@@ -137,28 +137,22 @@ signal wires today run in the gaps of the 4.32 um pitch, so 8.4 mm of them must 
 at 1.08 um is the costly part: 916 um of the 1,277 um of M5 wire over the banks, the approach to the
 banks' M4 pins, lies on tracks that it takes.
 
-Chosen grid
------------
+First choice
+------------
 
-Trial v10 is the grade's grid: M7 0.544 um every 2.16 um, and over each macro M5 0.12 um every 1.08 um and
-M6 0.544 um every 2.688 um, with the rest as released. ``flow/grid_trial.tcl`` holds it as the named set
-``grade`` (``GRID_SET=grade``), which sets
+The first round chose trial v10: M7 0.544 um every 2.16 um, and over each macro, tables and banks alike,
+M5 0.12 um every 1.08 um and M6 0.544 um every 2.688 um, with the rest as released. The trial script then
+held it as a named set; section After the review replaces it.
 
-::
+The record first said that at M7 every 2.16 um pdngen leaves out 24 M6 to M7 arrays at x = 84.888 um. The
+grid generator's log of v10, rebuilt after the review, gives 12 arrays at x = 84.888 um and 12 at
+x = 117.288 um, all on VDD (PDN-0110), where the edge of an M7 strap overlaps the ends of the core M6
+straps west of banks 0 and 1 by 8 and 24 nm. They are left out of v6, v9, v10 and v13 alike, so the
+figures of those trials, and the offsets below, were read on a grid with those VDD straps unconnected
+there.
 
-  GRID_M7_PITCH=2.16 GRID_MACRO_M5_PITCH=1.08 GRID_MACRO_M6_WIDTH=0.544
-
-ahead of flow/pdn_grid.tcl, unless the environment gives a size itself. The set ``release``, the default,
-sets nothing. With ``GRID_SET=grade`` the script writes v10's DEF byte for byte (SHA-256 f00ee214...), and
-an unknown set stops it with an error. flow/pdn_grid.tcl and flow/pdn.tcl are unchanged, so the flow
-builds the released grid until it is given these sizes.
-
-At M7 every 2.16 um pdngen leaves out 24 M6 to M7 arrays (PDN-0110) at x = 84.888 um, where the edge of an
-M7 strap overlaps the end of bank 0's macro M6 straps by 8 nm. They are left out of v6, v9, v10 and v13
-alike.
-
-Offsets
--------
+Offsets of the first choice
+---------------------------
 
 ``make grade-ir grade-ir-locked BUILD_DIR=build/h4/rel12 IR_JOBS=1`` rebuilt the grade's grid on release
 1.2's database and ran the 14 offsets with the scaled figures, and the worst offset with the locked figures
@@ -205,6 +199,136 @@ by 33.1 um, with the scaled figures on the grade's grid, read 2.777% (19.4 mV) o
 beside bank 7 (hold5387 at 160.8, 18.6 um) and 1.46% on VSS, against 2.79% on VDD for release 1.0 at
 1 GHz. It passes, with 0.22 points of margin.
 
+After the review
+----------------
+
+A review of the grid (doc/design_review.rst, rows W1 to W8) found that v10's figures were read with 24 VDD
+arrays left out (above), that its macro grid took tracks over the tables for nothing, since the worst node
+lies at bank 7, that M7 every 2.16 um left too little M7 beside the tables, and that VDD is worst at an
+offset outside the 14 of the target. This round answers those rows.
+
+Release 1.2 was rebuilt from commit 7559243 in a fresh build folder (``make eco``), and its final DEF came
+out byte for byte as before (SHA-256 46ac64ac...). ``flow/grid_trial.tcl`` with no size and with v10's sizes
+wrote the DEFs of release 1.2 and of v10 byte for byte again (46ac64ac... and f00ee214...). The named sets
+now stand in flow/pdn_grid.tcl, which the trial script and the flow both source, and the tables and the
+banks get macro grids of their own, so that each can keep or change its sizes. Every trial of this round
+keeps the released M7 pitch west of x = 79.2 um and the released macro grid over the tables, and puts M7
+every 2.16 um from there east, at an offset where each VDD strap lies wholly over the ends of the core M6
+straps west of banks 0 and 1; the grid generator left out no array in any of them.
+
+===== ================================================== ======== ======== ============= ==================
+Trial Grid (change from release 1.2)                     VSS at   VDD at   VSS edge,     M5 tracks at banks,
+                                                         50, 33.1 10.4,    inside mV     M5 wire displaced
+                                                                  33.1
+===== ================================================== ======== ======== ============= ==================
+v14   M7 every 2.16 um east; bank M5 every 1.08 um,       2.838%   2.777%   16.5, 3.4     50%, 369 um
+      bank M6 0.544 um
+v15   M7 every 2.16 um east; bank M5 0.216 um every       2.832%   2.770%   16.5, 3.4     36%, 202 um
+      2.16 um, bank M6 0.544 um
+v16   M7 every 2.16 um east                               2.994%   2.861%   16.7, 4.2     27%, 0 um
+v17   as v15 with bank M5 0.312 um                        2.843%   2.768%   16.5, 3.4     45%, 368 um
+===== ================================================== ======== ======== ============= ==================
+
+The figures are the scaled ones at the worst VSS offset (50 um by 33.1 um) and at the worst VDD offset
+(10.4 um by 33.1 um); at each the other rail reads 1.43 to 1.69%. v14 is v10 with the tables' grid and the
+west's M7 as released: it reads 0.017 points below v10 on VSS, so the tables' dense grid and the west's M7
+gave nothing at the worst node. Over the banks a wider M5 at the released pitch (v15) reads as well as a
+halved pitch (v14), with 36% of the M5 tracks over the banks taken instead of 50% and 202 um of M5 wire
+displaced instead of 369 um, since the V4 and V5 arrays gain cuts either way; a still wider M5 (v17) adds
+nothing. M7 alone (v16) passes by 0.006 points only.
+
+Tracks taken by the straps, over the banks, over the tables and elsewhere, and release 1.2's signal wire
+that lies on them (``scripts/ir_tracks.py``):
+
+======== =================== =================== =================== ========= ========= =========
+Trial    M5 banks/tables/    M6 banks/tables/    M7 banks/tables/    M5 wire   M6 wire   M7 wire
+         else                else                else                displaced displaced displaced
+======== =================== =================== =================== ========= ========= =========
+release  27% / 26% / 9%      28% / 30% / 14%     33% / 33% / 30%     0 um      0 um      0 um
+v10      50% / 51% / 9%      49% / 50% / 14%     65% / 67% / 61%     916 um    1,198 um  8,425 um
+v14      50% / 26% / 9%      48% / 30% / 14%     66% / 33% / 46%     369 um    720 um    4,673 um
+v15      36% / 26% / 9%      47% / 30% / 14%     66% / 33% / 46%     202 um    736 um    4,673 um
+v16      27% / 26% / 9%      30% / 30% / 14%     66% / 33% / 46%     0 um      57 um     4,673 um
+v17      45% / 26% / 9%      47% / 30% / 14%     66% / 33% / 46%     368 um    741 um    4,673 um
+======== =================== =================== =================== ========= ========= =========
+
+``scripts/ir_tracks.py --bins`` divides release 1.2's M7 signal wire in each 10 um bin by the M7 track that
+a grid leaves free there. With release 1.2's grid the worst bin, x = 30 to 40 um and y = 60 to 70 um beside
+the tables, asks 61%; with v10 the bins from y = 50 to 80 um there ask 119 to 129%, more than the free
+track; with v15 they ask what they did in release 1.2 (61% at worst), and the worst bin east of x = 79.2 um
+asks 41% (x = 80 to 90 um, y = 70 to 80 um).
+
+Release 1.2 routes 3,539 um of clock wire on M7. Of it 1,258 um lies on tracks that v10's straps take, and
+995 um on those of v15, so the grade's tree wires must move, and the grade's first routed run is judged on
+the clock report too (specification, section Power grid of the grade).
+
+The grade's grid is v15, the set ``grade`` of flow/pdn_grid.tcl:
+
+::
+
+  GRID_M7_EAST_OFFSET=79.196 GRID_M7_EAST_PITCH=2.16 GRID_BANK_M5_WIDTH=0.216 GRID_BANK_M6_WIDTH=0.544
+
+A size given in the environment still wins over the set, and an unknown set stops the script. make's
+GRID_SET (release by default) picks the set for the flow and enters every stage's input sum. The flow's
+grid stage and ``make grade-grid`` fail on any array that the grid generator leaves out, and remove their
+output: ``make grade-grid`` with M7 every 2.16 um over the whole die (GRID_M7_EAST_OFFSET=0
+GRID_M7_PITCH=2.16) stopped with "24 via arrays left out of grid set grade".
+
+Offsets of the grade's grid
+---------------------------
+
+``make -j 13 grade-ir grade-ir-locked BUILD_DIR=build/rel12 IR_JOBS=1`` rebuilt the set ``grade`` on
+release 1.2's rebuilt database (the same DEF as trial v15, SHA-256 5af15200...) and ran sign-off's ir check
+with the scaled figures at 25 offsets, the 14 of the target around the worst VSS offset and 11 around the
+worst VDD offset, and with the locked figures and sign-off's own bump file, 13 runs at a time on one thread
+each (about 25 minutes a run). The table is the output of ``scripts/ir_table.py`` as written into
+build/rel12/grid_grade/study.txt:
+
+::
+
+   dx um  dy um  drop %  drop mV  ir     VDD %   VSS %  worst node
+    10.4    6.8   2.775    19.43  pass   2.775   1.538  clkbuf_0__014329_, VDD
+    10.4     10   2.688    18.82  pass   2.688   1.454  clkbuf_0__014329_, VDD
+    10.4     30   2.726    19.08  pass   2.726   1.441  hold5387, VDD
+    10.4   33.1   2.770    19.39  pass   2.770   1.427  hold5387, VDD
+    10.4     35   1.802    12.61  pass   1.802   1.433  clkbuf_0__014329_, VDD
+      12     30   2.726    19.08  pass   2.726   1.501  hold5387, VDD
+      12   33.1   2.770    19.39  pass   2.770   1.486  hold5387, VDD
+      12     35   1.802    12.61  pass   1.802   1.475  clkbuf_0__014329_, VDD
+      15     30   2.640    18.48  pass   2.640   1.434  hold5387, VDD
+      15   33.1   2.701    18.90  pass   2.701   1.455  hold5387, VDD
+      15     35   1.897    13.28  pass   1.897   1.289  clkbuf_0__014316_, VDD
+      45     30   1.400     9.80  pass   1.360   1.400  g_bank[6].u_bank.u_ram.u_macro, VSS
+      45   33.1   1.465    10.26  pass   1.465   1.429  hold5387, VDD
+      45     35   1.158     8.10  pass   1.158   0.946  clkbuf_0__014316_, VDD
+    47.4     30   2.684    18.79  pass   1.360   2.684  g_bank[7].u_bank.u_ram.u_macro, VSS
+    47.4   33.1   2.812    19.68  pass   1.464   2.812  g_bank[7].u_bank.u_ram.u_macro, VSS
+    48.5   33.1   2.812    19.68  pass   1.516   2.812  g_bank[7].u_bank.u_ram.u_macro, VSS
+      50     30   2.703    18.92  pass   1.389   2.703  g_bank[7].u_bank.u_ram.u_macro, VSS
+      50   33.1   2.832    19.83  pass   1.516   2.832  g_bank[7].u_bank.u_ram.u_macro, VSS
+      50     35   1.719    12.03  pass   1.176   1.719  g_bank[3].u_bank.u_ram.u_macro, VSS
+    51.5   33.1   2.744    19.21  pass   1.423   2.744  g_bank[7].u_bank.u_ram.u_macro, VSS
+      53   33.1   2.744    19.21  pass   1.421   2.744  g_bank[7].u_bank.u_ram.u_macro, VSS
+      55     30   2.423    16.96  pass   1.366   2.423  g_bank[7].u_bank.u_ram.u_macro, VSS
+      55   33.1   2.551    17.86  pass   1.519   2.551  g_bank[7].u_bank.u_ram.u_macro, VSS
+      55     35   1.496    10.47  pass   1.465   1.496  g_bank[3].u_bank.u_ram.u_macro, VSS
+  rail VDD at 10.4 6.8: 2.775
+  rail VSS at 50 33.1: 2.832
+  worst 50 33.1 2.832 19.83
+
+Every offset passes on both rails. VSS is worst at 50 um by 33.1 um, 2.832% (19.8 mV) at bank 7, with
+0.168 points of margin, and reads 0.02 to 0.04 points below v10 at the 14 offsets of the target. VDD is
+worst at 10.4 um by 6.8 um, 2.775% (19.4 mV) at a clock buffer of the west, and at 10.4 um by 33.1 um it
+reads 2.770% at hold buffer hold5387 beside bank 7, with 0.225 points of margin.
+
+With the locked figures and signoff/bia_slice.bumps.toml, sign-off's own configuration passes at 99.1 mW:
+
+::
+
+  PASS  ir           2 of 2 items passed, 1776 s
+  drop/VDD 1.4649 % (at most 3), 10.3 mV at hold5387 (160.812, 18.63)
+  drop/VSS 2.6786 % (at most 3), 18.8 mV at g_bank[7].u_bank.u_ram.u_macro (167.3, 18.72)
+
 Commands
 --------
 
@@ -229,16 +353,35 @@ each trial's sizes in the environment. build/h4/rel12 holds copies of release 1.
 synthesized netlist. The two runs on release 1.2 took two threads each, and every later run one thread,
 four at a time.
 
+After the review, with release 1.2 rebuilt in a clone at commit 7559243 (``make eco THREADS=8``) and its
+final views (build/bia_slice_eco1/final) and synthesized netlist copied into build/rel12::
+
+  BUILD_DIR=build/rel12 TRIAL_SOURCE=build/rel12/final/bia_slice.odb TRIAL_DIR=build/gt/v15 \
+    GRID_M7_EAST_OFFSET=79.196 GRID_M7_EAST_PITCH=2.16 GRID_BANK_M5_WIDTH=0.216 GRID_BANK_M6_WIDTH=0.544 \
+    $(IR_GRADE_RUN) flow/grid_trial.tcl
+  python3 scripts/ir_grade_config.py --scale 1.2 > build/gt/grade_ir.toml
+  python3 scripts/bump_sources.py --offset 50 33.1 build/gt/v15/final/bia_slice.def > build/gt/v15/bumps_50_33.1.toml
+  signoff run build/gt/grade_ir.toml -D build=build/gt/v15 -D bumps=build/gt/v15/bumps_50_33.1.toml \
+    --only ir --out build/gt/v15/ir_grade_ir_50_33.1 -j 1
+  python3 scripts/ir_tracks.py build/gt/{release,v10,v14,v15,v16,v17}/final/bia_slice.def
+  python3 scripts/ir_tracks.py --bins build/gt/v15/final/bia_slice.def
+  GRID_M7_EAST_OFFSET=0 GRID_M7_PITCH=2.16 make grade-grid BUILD_DIR=build/rel12 IR_GRADE_DIR=build/gt/grid_fail
+  make -j 13 grade-ir grade-ir-locked BUILD_DIR=build/rel12 IR_JOBS=1
+
+v14, v16 and v17 ran the same way with their sizes, and the release grid and v10 with none and with
+GRID_M7_PITCH=2.16 GRID_BANK_M5_PITCH=1.08 GRID_BANK_M6_WIDTH=0.544 GRID_TABLE_M5_PITCH=1.08
+GRID_TABLE_M6_WIDTH=0.544. The trials' ir runs took one or two threads each, eight at a time. The clock
+wire on M7 is ``scripts/ir_tracks.py --clock`` on the DEFs of release 1.2, v10 and v15.
+
 Not run or not checked
 ----------------------
 
 - No layout was routed under the grade's grid. The trial DEFs keep release 1.2's signal wires, which the
   new straps overlap, so they serve the ir check alone; routing, DRC and timing under the new straps are
-  not known, nor whether the 916 um of M5 wire at the banks' pins reroute without detours.
-- A macro M5 strap wider than 0.12 um at the released 2.16 um pitch, which would add cuts to the V4 and V5
-  arrays with fewer M5 tracks taken than v10, was not tried.
-- Only the 14 offsets above and 10.4 um by 33.1 um were run on the grade's grid. The rest of the 51 offsets
-  of the study were not, nor were the offsets around 10.4 um by 33.1 um, where VDD is worst.
+  not known, nor whether the 202 um of M5 wire at the banks' pins and the 4.7 mm of M7 wire, 995 um of it
+  clock, reroute without detours. The M7 bin map reads release 1.2's wires, not a routing's demand.
+- The offsets around 10.4 um by 6.8 um, where VDD reads 2.775%, were run only at 10.4 um by 10 um; the rest
+  of the 51 offsets of the study were not run on the grade's grid.
 - The split of the drop rests on the ring cells standing for the grid at the macro's edge; it is a reading
   of sign-off's node voltages, not a separate solution of the grid.
 - Power and IR rest on the typical macro views with the added macro figures, as in every earlier record.

@@ -4,6 +4,7 @@ and elsewhere.
 
 usage: ir_tracks.py DEF [DEF ...]
        ir_tracks.py --bins DEF
+       ir_tracks.py --clock DEF [DEF ...]
 
 A track is taken along the length where a strap of either supply net, widened by the wide-metal spacing
 and half a minimum wire, covers its centre line. The banks and tables are the footprints of their macros,
@@ -12,6 +13,9 @@ that lie on taken tracks (hit), which a routing under that grid would have to mo
 
 With --bins the DEF's M7 signal wire length in each 10 um by 10 um bin is divided by the length of M7
 track that the straps leave free in that bin, and the map is printed north row first.
+
+With --clock each DEF gives the length of its M7 wire on nets marked USE CLOCK, and the part of it that lies
+on tracks that its own straps take.
 """
 import bisect
 import os
@@ -176,9 +180,28 @@ def displaced(wires, tracks, coverage, layer):
     return length
 
 
+def clock(path, layer="M7"):
+    die, tracks, macros, straps, wires = read(path)
+    text = open(path).read()
+    section = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    nets = [net for net in re.split(r"\n\s*- ", section) if re.search(r"\+ USE CLOCK\b", net)]
+    if not nets:
+        sys.exit(f"{path}: no net marked USE CLOCK")
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    clock_wires = signal_wires("\nNETS\n" + "\n".join(nets) + "\nEND NETS\n", dbu)
+    total = sum(abs(x2 - x1) + abs(y2 - y1) for x1, y1, x2, y2 in clock_wires[layer])
+    coverage = shares(die, tracks, macros, straps, layer)[1]
+    print(f"{os.path.abspath(path)}: {len(nets)} clock nets, {total:.0f} um on {layer}, "
+          f"{displaced(clock_wires, tracks, coverage, layer):.0f} um of it on taken tracks")
+
+
 def main(arguments):
     if arguments[:1] == ["--bins"] and len(arguments) == 2:
         bins(arguments[1])
+        return
+    if arguments[:1] == ["--clock"] and len(arguments) >= 2:
+        for path in arguments[1:]:
+            clock(path)
         return
     if not arguments or arguments[0].startswith("-"):
         sys.exit(__doc__)

@@ -50,7 +50,7 @@ the grade was routed.
 | Hold buffers after the tree stage | at most 2,000 and under 2% of cell area | 571, 0.42% | met before routing |
 | Insertion delay, trial tree | at most 350 ps | 286.2 ps (clk_scan, SS) | met in the trial |
 | SLVT share of cells, trial tree | at most 32% | 15.8% | met in the trial |
-| Static IR drop per rail, worst bump offset | at most 3% | 2.855% (VSS) with macro figures scaled to 1.2 GHz and the grade's grid, over the worst offset and 13 neighbours; 2.700% with the locked figures; release 1.2's grid reads 3.488% and 3.298% | met in the study, not yet routed |
+| Static IR drop per rail, worst bump offset | at most 3% | 2.832% (VSS) and 2.775% (VDD) with macro figures scaled to 1.2 GHz and the grade's grid (v15), over the worst offsets of both rails and 23 neighbours; 2.679% with the locked figures; release 1.2's grid reads 3.488% and 3.298% | met in the study, not yet routed |
 | Outline and pins (`make check-floorplan`) | release 1.2's | 173.664 x 124.032 um, 363 of 363 pins in place | met |
 | Cells | about 50,000 placed | 55,888 after the tree stage, 50,957 synthesized | at LANES = 2 |
 
@@ -126,6 +126,11 @@ G6 of doc/design_review.rst give the findings behind these points.
 Open in the grade's first part, as weaknesses:
 - The trial's figures come from placement and the tree stage, without routing; the grade's grid was
   judged on release 1.2's routed layout for the ir check alone, and no routing under its straps was tried.
+  Of release 1.2's wires, 4.7 mm on M7 (995 um of it clock), 736 um on M6 and 202 um on M5 lie on tracks
+  that the grade's straps take (runs/grid_grade.rst, After the review).
+- The grade's grid figures before the review (2.855%) were read with 24 VDD via arrays left out; the
+  figures above are of the grid that replaced it. The offsets around 10.4 um by 6.8 um, where VDD reads
+  2.775%, were run only at 10.4 um by 10 um.
 - The early read group's clock-tree edit is planned but not built, so the trial trees clock the banks at
   the mean and the clock report of the tree stage misses the read group's plan.
 - Slack moved by up to 55 ps between the two trial placements, so the plan keeps the run setup and retire
@@ -193,6 +198,7 @@ failed`.
 | `make placed-sweep`, `make trial-timing`, `make stage-cells` | the bank offsets' sweep, the write-port hold with a late wclk, cells by kind |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
+| `make grade-grid`, `make grade-ir`, `make grade-ir-locked` | the grade's grid (`GRID_SET=grade`, flow/pdn_grid.tcl) rebuilt on a routed release 1.2 database given as `BUILD_DIR`, and sign-off's ir check at its 25 offsets with the macro figures scaled to 1.2 GHz, and with the locked figures; a study, never a sign-off |
 | `make hold-census` | hold buffers by class, with the slack correlation against a sign-off run (`CENSUS_SIGNOFF`) and the open timer (`CENSUS_FLAT`) |
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
 | `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
