@@ -7,6 +7,8 @@ OUTLINE_FILE ?= flow/outline.tcl
 PINS_FILE ?= flow/pins.tcl
 # the supply grid's named set of strap sizes in flow/pdn_grid.tcl
 GRID_SET ?= release
+# the set and any strap size given in the environment (GRID_M7_PITCH and the like) enter every stage's sum
+STRAP_SIZES = $(foreach name,$(sort $(filter GRID_%,$(.VARIABLES))),$(name)=$($(name)))
 THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -64,7 +66,7 @@ GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 # The sum file is rewritten only when it differs, so its date moves with the content.
 define content_sum
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CTS_OPTIONS) $(GRID_SET)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CTS_OPTIONS) $(STRAP_SIZES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
