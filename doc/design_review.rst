@@ -274,7 +274,7 @@ covers it. Bench runs are named by their +test argument.
    * - W1
      - serious
      - The chosen grid's figure was read on a grid with unconnected straps: at M7 every 2.16 um the grid generator leaves out 24 M6 to M7 arrays (PDN-0110), 12 at x = 84.888 um and 12 at 117.288 um, all on VDD, where an M7 edge overlaps the ends of the core M6 straps west of banks 0 and 1 by 8 and 24 nm. The record gave 24 at one place.
-     - The grade's dense M7 starts at an offset (79.196 um) that puts each VDD strap there wholly over the M6 ends; no array is left out. The flow's grid stage and make grade-grid fail on any PDN-0110 and remove their output, seen to fail on the old M7 pitch (24 arrays).
+     - The grade's dense M7 starts at an offset (79.196 um) that puts each VDD strap there wholly over the M6 ends; no array is left out. The flow's grid stage and make grade-grid fail on any PDN-0110 and remove their output; both were seen to fail with the old M7 pitch (24 arrays).
      - make grade-grid; flow stage pdn; runs/grid_grade.rst, After the review
    * - W2
      - moderate
@@ -304,8 +304,8 @@ covers it. Bench runs are named by their +test argument.
    * - W7
      - minor
      - The named grid sets stood in the trial script alone, so the flow could not build the grade's grid, and a change of set would not rerun the grid stage.
-     - The sets stand in flow/pdn_grid.tcl, which the flow and the trial script both source; make's GRID_SET picks one (release by default) and enters every stage's input sum.
-     - make pdn GRID_SET=grade (part 2); make grade-grid
+     - The sets stand in flow/pdn_grid.tcl, which the flow and the trial script both source; make's GRID_SET picks one (release by default), and it and any strap size given in the environment enter every stage's input sum. On the grade's floorplan make pdn GRID_SET=grade builds the grid with no array left out, and fails with M7 every 2.16 um over the whole die (24 arrays).
+     - make pdn GRID_SET=grade; make grade-grid
    * - W8
      - minor
      - The plan quoted the write-port hold-cell count and the configuration's slack from the first trial, not from the trial repeated on the released outline.

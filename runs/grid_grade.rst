@@ -269,10 +269,12 @@ The grade's grid is v15, the set ``grade`` of flow/pdn_grid.tcl:
   GRID_M7_EAST_OFFSET=79.196 GRID_M7_EAST_PITCH=2.16 GRID_BANK_M5_WIDTH=0.216 GRID_BANK_M6_WIDTH=0.544
 
 A size given in the environment still wins over the set, and an unknown set stops the script. make's
-GRID_SET (release by default) picks the set for the flow and enters every stage's input sum. The flow's
-grid stage and ``make grade-grid`` fail on any array that the grid generator leaves out, and remove their
-output: ``make grade-grid`` with M7 every 2.16 um over the whole die (GRID_M7_EAST_OFFSET=0
-GRID_M7_PITCH=2.16) stopped with "24 via arrays left out of grid set grade".
+GRID_SET (release by default) picks the set for the flow, and it and any ``GRID_`` size in the environment
+enter every stage's input sum. The flow's grid stage and ``make grade-grid`` fail on any array that the
+grid generator leaves out, and remove their output: with M7 every 2.16 um over the whole die
+(GRID_M7_EAST_OFFSET=0 GRID_M7_PITCH=2.16) each stopped with "24 via arrays left out of grid set grade".
+On main's floorplan of the grade (synthesis at 833 ps, release 1.2's outline and pins), ``make pdn
+GRID_SET=grade BUILD_DIR=build/gg THREADS=4`` built the grade's grid with no array left out.
 
 Offsets of the grade's grid
 ---------------------------
