@@ -170,7 +170,7 @@ module bia_slice #(
 
   logic [7:0]          clr_valid;
   logic [8*7-1:0]      clr_word;
-  logic [8*64-1:0]     clr_data;
+  logic [8*66-1:0]     clr_data;
   logic [7:0]          sat_pulse;
 
   assign clear_busy = |sweep_busy;
@@ -315,7 +315,7 @@ module bia_slice #(
       .op_weight  (op_weight[k*8 +: 8]),
       .clr_valid  (clr_valid[k]),
       .clr_word   (clr_word[k*7 +: 7]),
-      .clr_data   (clr_data[k*64 +: 64]),
+      .clr_data   (clr_data[k*66 +: 66]),
       .sat_pulse  (sat_pulse[k]),
       .sweep_busy (sweep_busy[k])
     );

@@ -27,7 +27,7 @@ module drain #(
   input  logic [LANES-1:0]    land_last,
   input  logic [7:0]          clr_valid,
   input  logic [8*7-1:0]      clr_word,
-  input  logic [8*64-1:0]     clr_data,
+  input  logic [8*66-1:0]     clr_data,
   output logic                fs_valid,
   input  logic                fs_ready,
   output logic [127:0]        fs_data,
@@ -355,7 +355,7 @@ module drain #(
       .scan_en    (scan_en),
       .in_valid   (clr_valid[bank]),
       .in_slot    (clr_word[bank*7 +: 2]),
-      .in_data    (clr_data[bank*64 +: 64]),
+      .in_data    (clr_data[bank*66 +: 66]),
       .out_valid  (norm_valid[bank]),
       .out_slot   (norm_slot[bank]),
       .out_pixels (norm_pixels[bank])

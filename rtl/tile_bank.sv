@@ -10,7 +10,7 @@ module tile_bank (
   input  logic [7:0]  op_weight,
   output logic        clr_valid,
   output logic [6:0]  clr_word,
-  output logic [63:0] clr_data,
+  output logic [65:0] clr_data,
   output logic        sat_pulse,
   output logic        sweep_busy
 );
@@ -152,10 +152,22 @@ module tile_bank (
     .gated_clk   (report_clock)
   );
 
+  // the normalizer's rounding add stands ahead of the report register, where the read data leaves slack, so that
+  // the normalizer's first stage starts from a register
+  for (genvar half = 0; half < 2; half++) begin : g_report
+    logic [31:0] word;
+    logic [20:0] rounded;
+
+    assign word    = (half == 0 ? hit_low : hit_high) ? forward_data : read_data[half*32 +: 32];
+    assign rounded = {1'b0, word[31:12]} + {10'd0, word[11:1]};
+
+    always_ff @(posedge report_clock) begin
+      clr_data[half*33 +: 33] <= {rounded, word[11:0]};
+    end
+  end
+
   always_ff @(posedge report_clock) begin
-    clr_word        <= merge_word;
-    clr_data[63:32] <= hit_high ? forward_data : read_data[63:32];
-    clr_data[31:0]  <= hit_low ? forward_data : read_data[31:0];
+    clr_word <= merge_word;
   end
 
 endmodule

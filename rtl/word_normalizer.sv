@@ -1,12 +1,12 @@
 module word_normalizer #(
-  parameter logic [7:0] CUT = 8'b0010_0100
+  parameter logic [7:0] CUT = 8'b0101_0100
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [1:0]  in_slot,
-  input  logic [63:0] in_data,
+  input  logic [65:0] in_data,
   output logic        out_valid,
   output logic [1:0]  out_slot,
   output logic [15:0] out_pixels
@@ -57,9 +57,8 @@ module word_normalizer #(
   assign out_slot  = step_slot[8];
 
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [19:0] sum;
-    logic [11:0] weight;
     logic [20:0] rounded;
+    logic [11:0] weight;
 
     logic [11:0] remainder [9];
     logic [7:0]  dividend  [9];
@@ -67,10 +66,9 @@ module word_normalizer #(
     logic        saturate  [9];
     logic        empty     [9];
 
-    // rounded dividend s + floor(w / 2), and 255 once the quotient would need a ninth bit
-    assign sum          = in_data[half*32 + 12 +: 20];
-    assign weight       = in_data[half*32 +: 12];
-    assign rounded      = {1'b0, sum} + {10'd0, weight[11:1]};
+    // the bank gives the rounded dividend s + floor(w / 2), and 255 once the quotient would need a ninth bit
+    assign weight       = in_data[half*33 +: 12];
+    assign rounded      = in_data[half*33 + 12 +: 21];
     assign remainder[0] = rounded[19:8];
     assign dividend[0]  = rounded[7:0];
     assign divisor[0]   = weight;
