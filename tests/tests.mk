@@ -163,3 +163,26 @@ unit-faults: $(foreach name,clean $(DROPPED_VARIANTS),$(UNIT_FAULT_DIR)/$(name)/
 	if [ $$status = 0 ]; then echo "unit-faults: all $(words $(DROPPED_VARIANTS)) variants caught, the clean copy passes"; \
 	else echo "unit-faults: FAIL"; fi; \
 	exit $$status
+
+# every run of the block's bench and of the extra bench at both core periods, each in a folder of its own
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+EXTRA_RUNS := +test=tables +test=high_rows +test=late_retire +test=shift_mode
+EXTRA_FILES := tb/bia_frame.sv tb/bia_scan.sv tb/bia_random.sv tb/bia_model.sv tb/bia_extra_tb.sv
+PERIOD_WORK := build/bench_periods
+PERIOD_JOBS ?= 8
+
+.PHONY: bench-periods
+bench-periods:
+	@rm -rf $(PERIOD_WORK); mkdir -p $(PERIOD_WORK)
+	@for period in $(BENCH_FAULT_PERIODS); do \
+	  for run in $(BENCH_RUNS); do echo "block $$period $$run"; done; \
+	  for run in $(EXTRA_RUNS); do echo "extra $$period $$run"; done; \
+	done | xargs -P $(PERIOD_JOBS) -L 1 sh -c 'bench=$$0; period=$$1; run=$$2; \
+	  tag=$${bench}_$${period}_$$(echo $$run | tr -c "a-z0-9\n" _); dir=$(PERIOD_WORK)/$$tag; \
+	  if [ $$bench = extra ]; then extra="BENCH_TOP=bia_extra_tb"; files="$(EXTRA_FILES)"; else extra=; files="$(BENCH_FILES)"; fi; \
+	  $(MAKE) --no-print-directory sim BUILD_DIR=$$dir $$extra BENCH_FILES="$$files" \
+	    SIM_FLAGS="$$(echo $$run | tr : " ") +period_ns=$$period" > $$dir.log 2>&1; \
+	  echo "$$bench $$period $$run: $$(grep -E "^BENCH (PASS|FAIL)" $$dir.log | tail -n 1)"' | sort > $(PERIOD_WORK)/summary.txt
+	@cat $(PERIOD_WORK)/summary.txt
+	@total=$$(wc -l < $(PERIOD_WORK)/summary.txt); passed=$$(grep -c ': BENCH PASS$$' $(PERIOD_WORK)/summary.txt); \
+	echo "bench-periods: $$passed of $$total runs pass"; [ "$$total" -gt 0 ] && [ "$$passed" = "$$total" ]
