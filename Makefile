@@ -6,7 +6,7 @@ SHIFT_SDC_FILE ?= constraints/shift.sdc
 OUTLINE_FILE ?= flow/outline.tcl
 PINS_FILE ?= flow/pins.tcl
 # the supply grid's named set of strap sizes in flow/pdn_grid.tcl
-GRID_SET ?= release
+GRID_SET ?= grade
 # the set and any strap size given in the environment (GRID_M7_PITCH and the like) enter every stage's sum
 STRAP_SIZES = $(foreach name,$(sort $(filter GRID_%,$(.VARIABLES))),$(name)=$($(name)))
 THREADS ?= 8
@@ -52,8 +52,8 @@ SPARES_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/spares.tcl $(BUILD
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl $(BUILD_DIR)/place.def
 CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE)
 TREE_SCRIPTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/clock_tree.tcl
-CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb
-CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/scan_domains.tcl flow/scan_restitch.tcl flow/cts.tcl $(CONSTRAINTS) \
+CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/read_group.tcl flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb
+CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/read_group.tcl flow/scan_domains.tcl flow/scan_restitch.tcl flow/cts.tcl $(CONSTRAINTS) \
   $(BUILD_DIR)/spares.odb $(BUILD_DIR)/scan_chains.txt
 ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
 ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/eco.tcl $(CONSTRAINTS) \

@@ -42,6 +42,65 @@ puts "macro clock gates sized up: $macro_gates"
 # the tree sees both modes, so clk_scan reaches every domain through its clk_mux with the same insertion
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$clock_tree_options
 
+# the read group of the skew schedule runs early, which the tree builder cannot do: each bank's read gate takes its
+# clock from the input of its leaf buffer and drives rclk without the buffer that the tree put behind it
+proc clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set read_gate_list {}
+foreach inst [$block getInsts] {
+  if {[string match {g_bank*.u_bank.u_ram.u_read_gate.u_icg} [$inst getName]]} {
+    lappend read_gate_list $inst
+  }
+}
+set read_gates 0
+foreach inst $read_gate_list {
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    set buffer [$iterm getInst]
+    if {$buffer eq $inst || ![clock_buffer $buffer]} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $gated
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+
+  set clock_pin [$inst findITerm CLK]
+  set leaf_output [$clock_pin getNet]
+  set leaf [net_driver $leaf_output]
+  if {$leaf eq "" || ![clock_buffer $leaf]} {
+    error "read gate [$inst getName] has no leaf buffer ahead of it"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm A] getNet]
+  if {[llength [$leaf_output getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_output
+  }
+  incr read_gates
+}
+if {$read_gates != 8} {
+  error "read gates moved ahead of their leaf buffers: $read_gates of 8"
+}
+puts "read gates moved ahead of their leaf buffers: $read_gates"
+
 # double spacing on the trunk, not on the nets that reach the registers
 create_ndr -name clock_trunk -spacing $clock_ndr_spacing
 set trunk_nets 0

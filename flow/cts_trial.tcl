@@ -1,11 +1,15 @@
 source flow/settings.tcl
 source flow/stage_report.tcl
+source flow/skew_schedule.tcl
 load_scenes spares [dict keys $mode_sdc] $repair_corners
 source flow/clock_tree.tcl
 
 set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
+source flow/read_group.tcl
+raise_read_gates
+trim_scheduled_pins
 
 # merge loop and read address of every bank at the slow corner
 set read_data [get_pins -hierarchical */rdata_out*]

@@ -60,7 +60,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 
 detailed_placement
 check_placement

@@ -77,6 +77,9 @@ set scan_en_fanout 24
 
 # placement
 set place_density 0.65
+# setup repair at placement aims past 0 ps, since endpoints lost up to 35 ps from placement to the trial trees
+# at 833 ps and the trial tree must keep +15 ps
+set place_setup_margin 40
 set port_buffer BUFx2_ASAP7_75t_L
 
 proc read_liberties {} {
@@ -141,7 +144,10 @@ set unscheduled_skew_limit 80
 set schedule_tolerance 15
 # a scheduled macro clock pin further than this ahead of the mean plus its offset gets a trim buffer
 set schedule_trim 4
-set trim_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# a read gate is raised a tree level only while rclk stays within this many ps early of its plan, about the
+# largest delay of one trim buffer at SS
+set read_raise_floor 25
 
 # repair after the tree: hold margins from the correlation with sign-off and the open timer (flow/hold_margins.tcl)
 set hold_margin 5

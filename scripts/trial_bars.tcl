@@ -1,5 +1,3 @@
-source flow/skew_schedule.tcl
-
 lassign $argv report wns_bar loop_bar check
 if {$check eq ""} {
   puts "usage: trial_bars.tcl REPORT WNS_BAR LOOP_BAR CHECK"
@@ -27,16 +25,13 @@ if {[llength $found] != 1} {
 }
 lassign [lindex $found 0] forward wns
 
-# an early rclk moves only the launch of read data, so its offset adds to the loop's slack one for one
-set offset [dict get $skew_schedule bank_read offset SS]
-set planned [expr {$forward - $offset}]
-
 set failures 0
 set wns_pass [expr {$wns >= $wns_bar}]
-set loop_pass [expr {$planned >= $loop_bar}]
+set loop_pass [expr {$forward >= $loop_bar}]
 puts [format "%s trial tree WNS at SS: %+.1f ps, bar %+g ps" [expr {$wns_pass ? "PASS" : "FAIL"}] $wns $wns_bar]
-puts [format "%s merge loop into the forward register: %+.1f ps propagated, %+.1f ps with bank_read at %+g ps, bar %+g ps" \
-  [expr {$loop_pass ? "PASS" : "FAIL"}] $forward $planned $offset $loop_bar]
+# the trial tree carries the read group's edit, so its arrivals hold the early rclk
+puts [format "%s merge loop into the forward register: %+.1f ps on the trial tree with the read group's edit, bar %+g ps" \
+  [expr {$loop_pass ? "PASS" : "FAIL"}] $forward $loop_bar]
 incr failures [expr {!$wns_pass + !$loop_pass}]
 if {!$check} {
   puts "trial bars reported, not held: $failures failing"
