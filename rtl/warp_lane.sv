@@ -807,6 +807,7 @@ module warp_lane (
   logic [2:0]  buffer_count;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
+  logic [2:0]  read_pointer_step;
   logic [63:0] buffer_entry [ENTRIES];
   logic        head_valid;
   logic        pop;
@@ -822,6 +823,7 @@ module warp_lane (
   assign load_pipe = head_free && buffer_count == 3'd0 && emit;
   assign head_load = load_buffer || load_pipe;
   assign write_buffer = emit && !load_pipe;
+  assign read_pointer_step = read_pointer == 3'(ENTRIES - 1) ? 3'd0 : read_pointer + 3'd1;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic        clk_entry;
@@ -854,11 +856,39 @@ module warp_lane (
         write_pointer <= write_pointer == 3'(ENTRIES - 1) ? 3'd0 : write_pointer + 3'd1;
       end
       if (load_buffer) begin
-        read_pointer <= read_pointer == 3'(ENTRIES - 1) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= read_pointer_step;
       end
       head_valid <= head_load || (head_valid && !pop);
       outstanding <= outstanding + 4'(issue) - 4'(pop) - 4'(discard);
     end
+  end
+
+  // next head: the ring entry at the read pointer, read one cycle ahead
+  logic        clk_next_head;
+  logic [63:0] next_head;
+  logic [63:0] buffer_read;
+
+  // read mux without an out-of-range index, since the pointer stops at ENTRIES - 1
+  always_comb begin
+    buffer_read = buffer_entry[0];
+    for (int e = 1; e < ENTRIES; e++) begin
+      if (read_pointer_step == 3'(e)) begin
+        buffer_read = buffer_entry[e];
+      end
+    end
+  end
+
+  clk_gate u_gate_next_head (
+    .clk         (clk),
+    .enable      (load_buffer || (write_buffer && buffer_count == 3'd0) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_next_head)
+  );
+
+  // with one entry or none in the ring, the next head is the entry written in this cycle, which reaches the
+  // ring only at the clock edge, so it is taken from the pipe entry
+  always_ff @(posedge clk_next_head) begin
+    next_head <= buffer_count > 3'd1 ? buffer_read : pipe_entry;
   end
 
   // head: contributions and bank mask
@@ -870,18 +900,7 @@ module warp_lane (
   logic [7:0]  source_mask;
 
   // the source does not wait for fp_pop, which only opens the head's clock
-  // read mux without an out-of-range index, since the pointer stops at ENTRIES - 1
-  logic [63:0] buffer_read;
-  always_comb begin
-    buffer_read = buffer_entry[0];
-    for (int e = 1; e < ENTRIES; e++) begin
-      if (read_pointer == 3'(e)) begin
-        buffer_read = buffer_entry[e];
-      end
-    end
-  end
-
-  assign head_source = buffer_count != 3'd0 ? buffer_read : pipe_entry;
+  assign head_source = buffer_count != 3'd0 ? next_head : pipe_entry;
   assign source_pixel = head_source[7:0];
   assign source_send = head_source[43:40];
   assign source_column = head_source[45:44];
