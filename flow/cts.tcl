@@ -16,7 +16,7 @@ detailed_placement
 estimate_parasitics -placement
 
 source flow/read_group.tcl
-raise_read_gates
+raise_late_gates
 
 trim_scheduled_pins
 report_scene_slack "after the tree"

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
 source flow/read_group.tcl
-raise_read_gates
+raise_late_gates
 trim_scheduled_pins
 
 # merge loop and read address of every bank at the slow corner

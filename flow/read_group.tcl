@@ -19,43 +19,78 @@ proc deviation {pin group} {
   return [expr {[get_property [get_pins $pin] arrival_max_rise] - [core_mean] - $offset}]
 }
 
-# a read gate that still lands late takes its clock one tree level higher while rclk stays within one trim
-# buffer of its plan, which the trim then takes up
-proc raise_read_gates {} {
-  set block [ord::get_db_block]
-  foreach pin [get_pins -hierarchical */rclk] {
-    set name [get_full_name $pin]
-    if {[schedule_group $name] ne "bank_read"} {
-      continue
-    }
-    set gate [$block findInst [string map {\[ \\\[ \] \\\] u_macro/rclk u_read_gate.u_icg} $name]]
-    if {$gate eq "NULL"} {
-      error "no read gate ahead of $name"
-    }
-    set clock_pin [$gate findITerm CLK]
-    set best [deviation $name bank_read]
-    set levels 0
-    while {$best > 0} {
-      set current [$clock_pin getNet]
-      set driver [net_driver $current]
-      if {$driver eq "" || ![clock_buffer $driver]} {
-        break
-      }
-      $clock_pin disconnect
-      $clock_pin connect [[$driver findITerm A] getNet]
-      estimate_parasitics -placement
-      set trial [deviation $name bank_read]
-      if {$trial >= $best || $trial < -$::read_raise_floor} {
-        $clock_pin disconnect
-        $clock_pin connect $current
-        estimate_parasitics -placement
-        break
-      }
-      set best $trial
-      incr levels
-    }
-    puts [format "read gate %s: %d levels up, %.1f ps from plan" [$gate getName] $levels $best]
+# the clock gate of each bank's scheduled pins
+set schedule_gates {
+  bank_read u_ram.u_read_gate.u_icg
+  bank_write u_ram.u_write_gate.u_icg
+  bank_loop u_forward_gate.u_icg
+}
+
+proc group_deviation {pins group mean} {
+  set latest -Inf
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
+  return [expr {$latest - $mean - [dict get $::skew_schedule $group offset SS]}]
+}
+
+# a bank's gate whose pins land more than a third of the tolerance late takes its clock one tree level higher
+# while that brings them nearer their plan
+proc raise_late_gates {} {
+  set block [ord::get_db_block]
+  set mean [core_mean]
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+    set name [get_full_name $pin]
+    set group [schedule_group $name]
+    if {$group ne "" && [regexp {^(g_bank\[[0-9]+\])\.} $name -> bank]} {
+      dict lappend groups "$group $bank" $pin
+    }
+  }
+  # a raised gate loads the net above it, which moves the banks already done, so the banks are taken again
+  # until none moves
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set moved 0
+    dict for {key pins} $groups {
+      incr moved [raise_gate $block $key $pins $mean $pass]
+    }
+    if {!$moved} {
+      break
+    }
+  }
+}
+
+proc raise_gate {block key pins mean pass} {
+  lassign $key group bank
+  set gate_path [dict get $::schedule_gates $group]
+  set gate [$block findInst [string map {\[ \\\[ \] \\\]} "$bank.u_bank.$gate_path"]]
+  if {$gate eq "NULL"} {
+    error "no gate $gate_path in $bank for $group"
+  }
+  set clock_pin [$gate findITerm CLK]
+  set best [group_deviation $pins $group $mean]
+  set levels 0
+  while {$best > $::schedule_tolerance / 3.0} {
+    set current [$clock_pin getNet]
+    set driver [net_driver $current]
+    if {$driver eq "" || ![clock_buffer $driver]} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set trial [group_deviation $pins $group $mean]
+    if {abs($trial) >= abs($best)} {
+      $clock_pin disconnect
+      $clock_pin connect $current
+      estimate_parasitics -placement
+      break
+    }
+    set best $trial
+    incr levels
+  }
+  puts [format "pass %d, %s gate of %s: %d levels up, %.1f ps from plan" $pass $group $bank $levels $best]
+  return [expr {$levels > 0}]
 }
 
 proc remove_trim {name} {

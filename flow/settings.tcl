@@ -145,9 +145,6 @@ set schedule_tolerance 15
 # a scheduled macro clock pin further than this ahead of the mean plus its offset gets a trim buffer
 set schedule_trim 4
 set trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-# a read gate is raised a tree level only while rclk stays within this many ps early of its plan, about the
-# largest delay of one trim buffer at SS
-set read_raise_floor 25
 
 # repair after the tree: hold margins from the correlation with sign-off and the open timer (flow/hold_margins.tcl)
 set hold_margin 5
@@ -157,7 +154,9 @@ set hold_delay_cells [env_or HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7
 # setup repair after the tree aims this far past 0 ps: sign-off read setup at least 3.9 ps (release 1.0) and
 # 4.3 ps (run 7) above the flow on every endpoint within 100 ps of failing, so the flow need not aim past 0
 set setup_margin [env_or SETUP_MARGIN -4]
-set hold_buffer_share_limit 8
+# the grade's hold-buffer target: at most 2,000 cells and under 2% of the cell area
+set hold_buffer_share_limit 2
+set hold_buffer_count_limit 2000
 set slvt_share_limit 32
 
 # routing
