@@ -3,6 +3,7 @@ source flow/stage_report.tcl
 set stage [env_or SHARES_STAGE route]
 read_db $build_dir/$stage.odb
 set hold_buffer_share_limit [env_or HOLD_BUFFER_LIMIT $hold_buffer_share_limit]
+set hold_buffer_count_limit [env_or HOLD_BUFFER_COUNT_LIMIT $hold_buffer_count_limit]
 set slvt_share_limit [env_or SLVT_LIMIT $slvt_share_limit]
 
 # outline ratio and utilization of the routed block

@@ -90,8 +90,9 @@ proc report_cell_shares {channel hold_buffers} {
   set slvt_share [expr {100.0 * $slvt / $cells}]
   puts $channel [format "cells %d, cell area %.1f um2, core utilization %.1f%%" $cells $area \
     [expr {100.0 * ($area + $macro_area) / $core_area}]]
-  puts $channel [format "%s hold buffers: %d cells, %.1f um2, %.2f%% of cell area, limit %.0f%%" \
-    [expr {$hold_share < $::hold_buffer_share_limit ? "PASS" : "FAIL"}] $hold_count $hold_area $hold_share $::hold_buffer_share_limit]
+  set hold_ok [expr {$hold_share < $::hold_buffer_share_limit && $hold_count <= $::hold_buffer_count_limit}]
+  puts $channel [format "%s hold buffers: %d cells, %.1f um2, %.2f%% of cell area, limits %d cells and %.0f%%" \
+    [expr {$hold_ok ? "PASS" : "FAIL"}] $hold_count $hold_area $hold_share $::hold_buffer_count_limit $::hold_buffer_share_limit]
   puts $channel [format "%s SLVT: %d of %d cells, %.1f%%, limit %.0f%%" \
     [expr {$slvt_share <= $::slvt_share_limit ? "PASS" : "FAIL"}] $slvt $cells $slvt_share $::slvt_share_limit]
 }
