@@ -5,13 +5,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# units where fixes are likeliest, by the name prefix that synthesis keeps on their registers
+# units where fixes are likeliest, by the name prefix that synthesis keeps on their registers and the
+# prefixes left out. The configuration group serves the global, status and access registers, not the
+# beamlet and staging registers that fill most of u_cfg.
 set spare_units {
-  lane0 g_lane[0].u_lane.
-  lane1 g_lane[1].u_lane.
-  xbar u_xbar.
-  drain u_drain.
-  ring u_ring.
+  lane0 g_lane[0].u_lane. {}
+  lane1 g_lane[1].u_lane. {}
+  xbar u_xbar. {}
+  drain u_drain. {}
+  ring u_ring. {}
+  cfg u_cfg. {u_cfg.g_beamlet u_cfg.g_staging}
 }
 
 # one group: product terms, comparator bits, 2:1 muxes (AO22 with a spare inverter on the select),
@@ -36,10 +39,14 @@ set tile 10.0
 set tile_threshold 5
 set group_square 40.0
 
-proc unit_points {prefix} {
+proc unit_points {prefix excludes} {
   set points {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock] || [string first $prefix $name] != 0} {
+      continue
+    }
+    if {[lsearch -exact [lmap exclude $excludes {expr {[string first $exclude $name] == 0}}] 1] >= 0} {
       continue
     }
     set box [$inst getBBox]
@@ -124,8 +131,8 @@ proc new_cell {name master x y} {
 set report [open $report_dir/spares.txt w]
 set anchors {}
 set spares {}
-foreach {region prefix} $spare_units {
-  set points [unit_points $prefix]
+foreach {region prefix excludes} $spare_units {
+  set points [unit_points $prefix $excludes]
   if {[llength $points] == 0} {
     error "no placed register of $prefix"
   }
