@@ -19,6 +19,7 @@ source flow/read_group.tcl
 raise_late_gates
 
 trim_scheduled_pins
+trim_loop_groups
 report_scene_slack "after the tree"
 
 # setup, then hold
@@ -26,7 +27,7 @@ set before_repair [instance_names]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
-set hold_buffers [repair_hold $before_repair]
+set hold_buffers [repair_hold $before_repair $hold_margin]
 # hold buffers on long wires can break the slew limit
 repair_design
 detailed_placement

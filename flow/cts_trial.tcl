@@ -10,6 +10,7 @@ estimate_parasitics -placement
 source flow/read_group.tcl
 raise_late_gates
 trim_scheduled_pins
+trim_loop_groups
 
 # merge loop and read address of every bank at the slow corner
 set read_data [get_pins -hierarchical */rdata_out*]

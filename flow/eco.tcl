@@ -120,7 +120,7 @@ foreach line $trim_lines {
 # few ps, most on the input-port paths whose margin the open timer's reading sets. Resizing keeps each cell's
 # footprint, since every old cell stays where it stands.
 report_scene_slack "before the hold eco"
-set eco_hold [repair_hold [instance_names] -match_cell_footprint]
+set eco_hold [repair_hold [instance_names] $hold_margin -match_cell_footprint]
 lappend hold_buffers {*}$eco_hold
 foreach name $eco_hold {
   foreach iterm [[$block findInst $name] getITerms] {

@@ -55,7 +55,7 @@ proc apply_hold_margins {} {
 # hold repair, with the kit's delay cells, which the flow's list of barred cells keeps from every other repair.
 # Returns every hold buffer made since the instances in $before: the setup repair pads hold too, by its own
 # margin, and its hold buffers count as well.
-proc repair_hold {before args} {
+proc repair_hold {before margin args} {
   set delay_cells [get_lib_cells $::hold_delay_cells]
   if {$::hold_delay_cells ne "" && [llength $delay_cells] == 0} {
     error "no library cell matches $::hold_delay_cells"
@@ -63,7 +63,7 @@ proc repair_hold {before args} {
   if {[llength $delay_cells]} {
     unset_dont_use $delay_cells
   }
-  repair_timing -hold -hold_margin $::hold_margin {*}$args
+  repair_timing -hold -hold_margin $margin {*}$args
   if {[llength $delay_cells]} {
     set_dont_use $delay_cells
   }

@@ -141,3 +141,42 @@ proc trim_scheduled_pins {} {
     puts [format "schedule trim %s: %s, %.1f ps from plan" $name [expr {$chosen eq "" ? "none" : $chosen}] [deviation $name $group]]
   }
 }
+
+# a bank's forward registers, which no trim at a macro pin reaches, get one buffer ahead of the group when the
+# gate above them left them early
+proc trim_loop_groups {} {
+  set mean [core_mean]
+  set banks [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+    set name [get_full_name $pin]
+    if {[schedule_group $name] eq "bank_loop" && [regexp {^(g_bank\[[0-9]+\])\.} $name -> bank]} {
+      dict lappend banks $bank $pin
+    }
+  }
+  set trims 0
+  dict for {bank pins} $banks {
+    set best [group_deviation $pins bank_loop $mean]
+    if {$best >= -$::schedule_trim} {
+      continue
+    }
+    set chosen ""
+    foreach cell $::trim_buffers {
+      set tag loop_trim_[incr trims]
+      set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $tag -net_name ${tag}_net]]
+      estimate_parasitics -placement
+      set trial [group_deviation $pins bank_loop $mean]
+      if {abs($trial) < abs($best)} {
+        if {$chosen ne ""} {
+          remove_trim $chosen
+        }
+        set best $trial
+        set chosen $buffer
+      } else {
+        remove_trim $buffer
+      }
+      estimate_parasitics -placement
+    }
+    puts [format "loop trim %s: %s, %.1f ps from plan" $bank [expr {$chosen eq "" ? "none" : $chosen}] $best]
+  }
+}
+

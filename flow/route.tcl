@@ -21,7 +21,7 @@ report_scene_slack "after global route"
 global_route -start_incremental
 set before_repair [instance_names]
 repair_timing -setup -setup_margin $setup_margin
-lappend hold_buffers {*}[repair_hold $before_repair]
+lappend hold_buffers {*}[repair_hold $before_repair $route_hold_margin]
 # hold buffers on long wires can break the slew limit
 repair_design
 detailed_placement

@@ -148,6 +148,10 @@ set trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_AS
 
 # repair after the tree: hold margins from the correlation with sign-off and the open timer (flow/hold_margins.tcl)
 set hold_margin 5
+# on the global routes hold is repaired only to 0 ps: with a margin the repair also pads every endpoint that
+# meets hold narrowly, up to 0.6% of the area (939 to 1,106 buffers in the grade's first routed runs), and the
+# eco stage repairs hold to the margin on the extracted wires
+set route_hold_margin -0.001
 set shift_port_hold_margin 6
 # the kit's hold cells: one of them holds as much delay as two or three buffers
 set hold_delay_cells [env_or HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
