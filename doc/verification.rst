@@ -253,6 +253,17 @@ it. It took 1.5 minutes on one thread
 with SymbiYosys 0.68, Yosys 0.69 with its slang frontend, ABC 1.01 (yosys-abc) and z3 4.13.3. The run
 is kept out of continuous integration.
 
+``make formal-lane`` (formal/lane_equivalence.sby) proves that the lane with next_head gives the outputs
+of release 1.2's lane (formal/warp_lane_release.sv) in every cycle, with scan_en held low, both lanes
+started from zeros and rst free in every cycle: ABC's scorr -c closes the miter (formal/lane_miter.sv)
+with the ring invariant (formal/lane_invariant.sv) asserted beside the outputs, in 2.4 to 2.8 minutes.
+The invariant also holds for the lane alone from any power-up state with a reset first (k-induction,
+2 s), a write into the ring in the cycle in which the head takes its only entry is covered at step 24,
+and a copy whose next head misses a write into an empty ring fails the invariant at step 24
+(bmc, 7 to 11 s). That is the failing run, since no run on the miter found the copy's failure within 4
+minutes. In three runs the target took 2.8 to 3.3 minutes on one thread, with yices 2.7.0 for the lane
+alone, and a time-out (240 s for the proof, 30 s for each other task) fails it.
+
 Extra bench
 -----------
 

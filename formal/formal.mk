@@ -56,3 +56,25 @@ formal-seeds: $(FORMAL_DIR)/det_fifo_mutant.sv $(FORMAL_DIR)/det_fifo_never_clea
 	  if [ "$$got" = $$want ]; then echo "PASS formal $$file $$task: $$got in $${3:-?} s, as required"; \
 	  else echo "FAIL formal $$file $$task: $$got, $$want required (see $(FORMAL_DIR)/$${file}_$$task.log)"; status=1; fi; \
 	done; exit $$status
+
+.PHONY: formal-lane
+
+# a copy of the lane whose next head misses the write into an empty ring
+$(FORMAL_DIR)/warp_lane_stale_head.sv: rtl/warp_lane.sv
+	@mkdir -p $(FORMAL_DIR)
+	sed -e "s/(load_buffer || (write_buffer \&\& buffer_count == 3'd0) || rst)/(load_buffer || rst)/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "formal: the next head's write was not removed"; rm -f $@; exit 1; }
+
+# proof: the lane's outputs equal release 1.2's in every cycle, with scan_en held low and both lanes started
+# from zeros; invariant and reach: the lane's ring invariant from any power-up state with a reset first, and
+# its cover; the stale copy must fail the invariant with a trace
+formal-lane: $(FORMAL_DIR)/warp_lane_stale_head.sv
+	@status=0; for task in proof invariant reach stale_head; do \
+	  case $$task in stale_head) want=FAIL;; *) want=PASS;; esac; \
+	  rm -rf $(FORMAL_DIR)/lane_$$task; \
+	  FORMAL_DIR=$(FORMAL_DIR) $(SBY) -f -d $(FORMAL_DIR)/lane_$$task formal/lane_equivalence.sby $$task > $(FORMAL_DIR)/lane_$$task.log 2>&1; \
+	  set -- $$(cat $(FORMAL_DIR)/lane_$$task/status 2>/dev/null || echo NONE); got=$$1; \
+	  if [ $$want = FAIL ] && ! ls $(FORMAL_DIR)/lane_$$task/engine_*/trace.vcd > /dev/null 2>&1; then got="$$got without a trace"; fi; \
+	  if [ "$$got" = $$want ]; then echo "PASS formal lane $$task: $$got in $${3:-?} s, as required"; \
+	  else echo "FAIL formal lane $$task: $$got, $$want required (see $(FORMAL_DIR)/lane_$$task.log)"; status=1; fi; \
+	done; exit $$status
