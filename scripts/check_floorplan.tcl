@@ -428,7 +428,7 @@ proc through_buffers {net} {
     }
     set iterm [lindex $driver 1]
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {^INV} $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       incr inversions
     } elseif {![regexp {^(BUF|HB)} $master]} {
       return [list $driver $inversions]
