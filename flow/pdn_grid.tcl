@@ -1,7 +1,8 @@
 # named sets of strap sizes, where a size given in the environment wins over the set
 set grid_sets {
   release {}
-  grade {GRID_M7_EAST_OFFSET 79.196 GRID_M7_EAST_PITCH 2.16 GRID_BANK_M5_WIDTH 0.216 GRID_BANK_M6_WIDTH 0.544}
+  grade {GRID_M7_EAST_OFFSET 79.196 GRID_M7_EAST_PITCH 2.16 GRID_BANK_M5_WIDTH 0.216 GRID_BANK_M6_WIDTH 0.544
+    GRID_M8_VDD_END 170.752 GRID_M8_VSS_END 168.592}
 }
 # The grade's dense M7 begins east of the tables and of the wiring that crowds M7 beside them, and its
 # offset puts each VDD strap wholly over the ends of the core M6 straps west of banks 0 and 1, where at the
@@ -106,4 +107,33 @@ foreach {grid masters grid_m5_width grid_m5_pitch grid_m6_width grid_m6_pitch} $
 }
 
 pdngen
+
+# The released M8 straps end at the last released M7 strap of their net. The grade keeps those ends, so that
+# its abstract shows release 1.2's M8 shapes, and its denser M7 east of them joins M8 no more.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {net end} [list VDD [grid_size GRID_M8_VDD_END 0] VSS [grid_size GRID_M8_VSS_END 0]] {
+  if {$end <= 0} {
+    continue
+  }
+  set limit [expr {round($end * $dbu)}]
+  set trimmed 0
+  set removed 0
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        if {[lsearch $layers M8] >= 0 && [$box xMax] > $limit} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M8" && [$box xMax] > $limit} {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] $limit [$box yMax] STRIPE
+        odb::dbSBox_destroy $box
+        incr trimmed
+      }
+    }
+  }
+  puts "M8 of $net ends at $end um: $trimmed straps trimmed, $removed via arrays on M8 removed"
+}
 global_connect
