@@ -184,3 +184,26 @@ handoff-selftest: $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(HANDOFF_DIR)/$(DESIGN).lef $
 	@grep '^FAIL' $(LOGS)/check_views_selftest.log
 	@grep -q '^FAIL lib_pins: .*det_valid' $(LOGS)/check_views_selftest.log || { echo "selftest: the missing pin was not reported"; exit 1; }
 	@echo "selftest: the view check failed on a Liberty view without det_valid, as it must"
+
+# the abstract against release 1.2's: outline, every signal pin, the M8 and M9 straps and the bump sites
+RELEASED_LEF ?= releases/1.2/$(DESIGN).lef
+BUMPS_FILE ?= signoff/bia_slice.bumps.toml
+handoff: $(HANDOFF_WORK)/lef_release.txt
+$(HANDOFF_WORK)/lef_release.txt: scripts/compare_lef.py $(RELEASED_LEF) $(BUMPS_FILE) $(HANDOFF_DIR)/$(DESIGN).lef
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF_DIR)/$(DESIGN).lef $(RELEASED_LEF) $(BUMPS_FILE) > $@.new; status=$$?; \
+	cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else exit 1; fi
+
+# the comparison must fail on a copy with fs_valid moved by one track
+.PHONY: handoff-lef-selftest
+handoff-lef-selftest: $(HANDOFF_DIR)/$(DESIGN).lef
+	@mkdir -p $(HANDOFF_WORK)/selftest
+	awk '/^ *PIN fs_valid$$/ { pin = 1 } pin && /^ *RECT / && !moved { $$3 = sprintf("%.3f", $$3 + 0.144); $$5 = sprintf("%.3f", $$5 + 0.144); moved = 1 } \
+	  /^ *END fs_valid$$/ { pin = 0 } { print }' $< > $(HANDOFF_WORK)/selftest/moved_pin.lef
+	@if cmp -s $< $(HANDOFF_WORK)/selftest/moved_pin.lef; then echo "selftest: no pin was moved"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF_WORK)/selftest/moved_pin.lef $(RELEASED_LEF) $(BUMPS_FILE) \
+	  > $(HANDOFF_WORK)/selftest/lef_release.log 2>&1; then echo "selftest: the LEF comparison passed a moved pin"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_WORK)/selftest/lef_release.log
+	@grep -q '^FAIL signal pins with other layers or shapes: 1: fs_valid' $(HANDOFF_WORK)/selftest/lef_release.log \
+	  || { echo "selftest: the moved pin was not reported"; exit 1; }
+	@echo "selftest: the LEF comparison failed on fs_valid moved by one track, as it must"
