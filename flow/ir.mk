@@ -85,3 +85,26 @@ $(IR_GRADE_DIR)/locked/report.json: signoff/bia_slice.bumps.toml $(IR_GRADE_DEF)
 	-signoff run signoff/bia_slice.toml -D build=$(IR_GRADE_DIR)/layout --only ir --out $(IR_GRADE_DIR)/locked \
 	  -j $(IR_JOBS) > $(IR_GRADE_DIR)/locked.log 2>&1
 	@test -f $@ || { tail -n 5 $(IR_GRADE_DIR)/locked.log; exit 1; }
+
+# the grade's own routed layout with the macro figures scaled to the clock: the worst offsets of both rails
+# and their neighbours, those around 10.4 um by 6.8 um among them, each run held to the ir check's limit
+IR_FINAL_DIR := $(BUILD_DIR)/ir_final
+IR_FINAL_OFFSETS ?= $(IR_GRADE_OFFSETS) 9_6.8 12_6.8 15_6.8 10.4_5 10.4_8.5 12_5 12_8.5 9_5 9_8.5
+IR_FINAL_REPORTS := $(addprefix $(IR_FINAL_DIR)/,$(addsuffix /report.json,$(IR_FINAL_OFFSETS)))
+
+.PHONY: ir-final
+ir-final: $(IR_FINAL_DIR)/study.txt
+
+$(IR_FINAL_DIR)/%/report.json: scripts/bump_sources.py $(IR_GRADE_DIR)/grade_ir.toml $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(IR_FINAL_DIR)
+	$(PYTHON_EXE) scripts/bump_sources.py --offset $(subst _, ,$*) $(FINAL_DIR)/$(DESIGN).def > $(IR_FINAL_DIR)/bumps_$*.toml
+	-signoff run $(IR_GRADE_DIR)/grade_ir.toml -D build=$(BUILD_DIR) -D bumps=$(IR_FINAL_DIR)/bumps_$*.toml \
+	  --only ir --out $(IR_FINAL_DIR)/$* -j $(IR_JOBS) > $(IR_FINAL_DIR)/$*.log 2>&1
+	@test -f $@ || { tail -n 5 $(IR_FINAL_DIR)/$*.log; exit 1; }
+
+$(IR_FINAL_DIR)/study.txt: scripts/ir_table.py $(IR_FINAL_REPORTS)
+	@$(PYTHON_EXE) scripts/ir_table.py $(IR_FINAL_REPORTS) > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new
+	@failed=$$(awk 'NF >= 5 && $$5 == "fail"' $@.new | wc -l); \
+	if [ $$failed != 0 ]; then echo "FAIL ir-final: $$failed of $(words $(IR_FINAL_OFFSETS)) offsets over the limit"; exit 1; fi; \
+	echo "PASS ir-final: $(words $(IR_FINAL_OFFSETS)) offsets within the limit"; mv $@.new $@
