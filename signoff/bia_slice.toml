@@ -7,6 +7,11 @@ bumps = "signoff/bia_slice.bumps.toml"
 # the power check's corner; make leakage-ss sets SS
 power_corner = "TT"
 
+# the grade runs clk_core at 833 ps, so a run at a slower clock cannot pass as the grade
+[[goal]]
+figure = "period_clk_core_ns"
+max = 0.833
+
 [files]
 synth = "$build/synth/bia_slice.v"
 def = "$build/final/bia_slice.def"
