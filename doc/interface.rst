@@ -64,6 +64,10 @@ beats of one row pair leave in a free order. A pixel value is the normalized acc
 and 0 where the weight is 0. Each row is cleared as it is read, so a later scan starts from zero. fs_valid
 stays low while rst_core_n is in effect.
 
+The writer must take the beats by the handshake alone, since their timing is not part of the interface. In
+the 1.2 GHz grade each normalizer has one more register stage, so a drained row pair's beats leave one core
+cycle later than in release 1.2. Their order, content and rate are unchanged.
+
 Register ring
 -------------
 

@@ -592,8 +592,11 @@ cycles of leaving its lane (two crossbar stages and the merge stage, three cycle
    three steps between the registers ahead of steps 2 and 5, and the row buffer takes the output of steps
    5 to 7. The grade adds a fourth stage, with registers ahead of steps 2, 4 and 6 (CUT = 8'b0101_0100),
    so that two steps stand between registers and the row buffer takes steps 6 and 7 alone. The rounding
-   add and the saturate compare move into tile_bank ahead of ``clr_data``, whose leg from the bank keeps
-   +147 ps on the trial tree, so that the first stage holds steps 0 and 1 alone. A drained pair's beats
+   add moves into tile_bank ahead of ``clr_data``, whose leg from the bank keeps +147 ps on the trial tree,
+   so that the first stage holds steps 0 and 1 alone, and ``clr_data`` carries the 21-bit rounded sum and
+   the weight of each half (66 bits a bank). The saturate compare stays in the first stage, where it runs
+   beside steps 0 and 1: in the bank it put the forward select, the add and the compare in one path, which
+   missed by 5.4 ps on the trial tree. A drained pair's beats
    leave fs_* one core cycle later than in release 1.2. The row buffers need no change, because a buffer
    is released only after both its beats are sent, and a beat is sent only when all its words are written.
    The stage adds about 570 flip-flops (the remainder, dividend, divisor and flags of 16 halves, and each
@@ -670,6 +673,27 @@ buffer that the tree puts behind each ICGx4 is left out, which gives about 51 ps
 26.5 ps and the gate's buffer of 24.9 ps on the first trial's tree). The tree stage then trims each rclk pin
 to its plan with the one buffer that brings it nearest, as it does today for a pin that lands early. The
 trial tree is built with that edit before the tree itself.
+
+As built (flow/clock_tree.tcl, flow/read_group.tcl), the edit gave 11 to 32 ps on the grade's first trial
+tree, because the gate then drives rclk and its wire alone. Each bank's gate of every group therefore
+climbs the tree one level at a time while its pins land more than 5 ps late and the climb brings them
+nearer their plan, in up to three passes, since a raised gate loads the net above it. A macro clock pin
+left early gets the trim buffer that lands it nearest, from BUFx2 to BUFx16f, and a bank's forward
+registers, which no macro trim reaches, get one buffer ahead of the 32 of them. The first routed run,
+with the read gates alone raised, left the write and loop groups of banks 0, 2 and 3 up to 19 ps late at
+SS, and the second, with every gate raised but no loop trim, the loop group 16 ps early.
+
+Retiming as built
+~~~~~~~~~~~~~~~~~
+
+The first two changes were built in that order (runs/grade_retiming.rst). The normalizers' fourth stage
+took the drain's worst path on the trial tree from -14.7 ps to +21.8 ps, and the lanes' next-head register
+took the queue read out of the products' path. The trial trees left the paths that nothing had changed
+under the bar as well (the lanes' issue gate and run setup multiply, -4.8 and -3.8 ps), because the
+placement's setup repair aimed at 0 ps with ideal clocks while the trees took up to 35 ps from it. Setup
+repair at placement therefore aims at +40 ps. With all three the placed WNS at SS is +52.8 ps and the trial
+tree's +35.8 ps, and the reserves stay unbuilt: ``point_index_high`` keeps +86.2 ps, ``bound_line`` +75.0 ps
+and ``bound_product`` +64.8 ps on the trial tree.
 
 Exit rule
 ~~~~~~~~~
