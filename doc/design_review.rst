@@ -8,7 +8,10 @@ clock gates, the bump assumption and the grid) was reviewed the same way, with t
 (specification, section 1.2 GHz grade), with the rows F1 to F15, by a reviewer with no part in it. A
 second reviewer with no part in it then took the grade's power grid (specification, section Power grid of
 the grade, and runs/grid_grade.rst) through the trial DEFs, the grid generator's log and the routing
-tracks, with the rows W1 to W8. Each
+tracks, with the rows W1 to W8. The changes that the grade's closure made beyond its reviewed plan (the
+normalizers' compare, the placement margin, the tree edits and trims, the hold split and the M8 ends) were
+reviewed only after they were built, not before building as the requirements ask, by a third reviewer with
+no part in them, with the rows C1 to C8. Each
 finding below has the failing case, its severity, the fix in the specification, and the test or run that
 covers it. Bench runs are named by their +test argument.
 
@@ -311,3 +314,43 @@ covers it. Bench runs are named by their +test argument.
      - The plan quoted the write-port hold-cell count and the configuration's slack from the first trial, not from the trial repeated on the released outline.
      - Corrected to the repeated trial: 195 to 305 hold cells for 20 ps of late wclk, and +111.3 ps for the pixel_count increment.
      - none needed (text)
+   * - C1
+     - minor
+     - The plan (row F2) moved the rounding add and the saturate compare into tile_bank. As built (c140cd3) only the add moved, and clr_data carries 66 bits a bank. Rows 1 and 2 of runs/grade_retiming.rst, which held the compare in the bank, were built from sources that were never committed, although the record says that every step ran on its committed sources. The commit message gives the drain +40.5 ps on the trial tree, a figure that no record holds. The specification gives the drain's gain from row 2 (+21.8 ps), and for the clr_data leg it keeps the plan's +147 ps, which was timed before the add stood in that leg.
+     - Open: the record marks rows 1 and 2 as built from uncommitted sources and gives row 4's slack by unit, and the specification gives the leg as built. On the routed layout of run D the leg through the add keeps +86.1 ps at SS and the normalizers' first stage +35.6 ps. The function is answered, since the compare reads the rounded sum from the register and the bench and the model agree.
+     - make bench-periods (32 of 32 runs at every step); bench edges (rounding, saturation, the 255 clamp); make model-compare (rows 3 and 5)
+   * - C2
+     - minor
+     - Setup repair at placement aims at +40 ps with ideal clocks, and the record gives its cost as 55 um2 (9,299.9 to 9,354.9 um2 placed). 9,299.9 um2 is the placed area of row 0, which has release 1.2's normalizers, and the fourth normalizer stage alone is planned at about 210 um2, so the figure is not the margin's cost. The repair of run D's placement resized 14,850 cells, 12,926 of them by threshold voltage, and the leakage that this moves enters the grade's IR figure, which kept 0.168 points of margin on release 1.2's layout. The exit rule in the specification still says that placement aims at +10 ps.
+     - Open: the margin's cost in area, SLVT share and leakage is read from one RTL placed at 0 ps and at +40 ps, and the exit rule states the aim of +40 ps. The trial tree's bar is answered by row 5 of runs/grade_retiming.rst (+35.8 ps against +15 ps).
+     - runs/grade_retiming.rst (row 5); make check-shares (SLVT 14.1% of the cells on run D, limit 32%)
+   * - C3
+     - moderate
+     - The trim list now starts with BUFx2, BUFx3 and BUFx4 in RVT, against the rule that clock cells are SLVT (specification, section Clock structure and skew schedule), and a trial trim is kept by its arrival at SS alone, with no slew check. On a macro clock pin of 25 fF at SS a BUFx2 in RVT gives about 195 ps of rise transition and 110 ps of delay by the library's tables, close to the macro view's 227 ps limit of row P1, and ahead of a bank's 32 forward registers (about 15 fF of clock pins and their wire) about 150 ps. An RVT trim also scales from SS to FF unlike the SLVT tree around it, so a pin trimmed to its plan at SS can stand off it at FF. The specification names the range as BUFx2 to BUFx16f without the threshold voltage.
+     - Open: the trims are taken from SLVT buffers alone (the kit has BUFx2 to BUFx4 in SLVT as well), or a trial is refused when it breaks the pin's slew limit at SS, and the specification names the cells. In run D no RVT trim was chosen. The tree stage put in BUFx6f to BUFx16f in SLVT and the eco stage BUFx8 to BUFx16f.
+     - sign-off clocks (clock slew), not yet run on the grade; make clocks (arrivals only)
+   * - C4
+     - moderate
+     - The tree stage reads the mean of the other clk_core sinks once, before its passes, while each raised gate loads the net above it and moves every sink on that net, and it stops after three passes even when the third still moved a gate. A level moves a group by 25 to 30 ps, five or six times the 5 ps at which a gate climbs, so a climb can overshoot. In run D's tree stage bank 0's loop group moved from -0.4 to +10.1 ps and bank 2's write group from +2.1 to +17.2 ps between passes without being raised. The passes left the write groups of banks 2 and 3 17.2 and 18.1 ps late, the third pass raised bank 0's loop gate with nothing read after it, and after the trims five rclk pins stood 16.3 to 20.5 ps early, all by the stage's own estimate and outside the 15 ps tolerance.
+     - Answered on run D by the routed layout and the eco stage's trims of seven rclk pins. Every group lands within 11.4 ps of its plan at SS, TT and FF in both modes, and the 12,622 unscheduled clk_core sinks stay within 51.9 ps of each other at SS (limit 80). Open: the stage reads the mean again after each raise, runs until no gate moves, and reports any group left outside the tolerance, so that a miss shows before routing.
+     - make clocks on run D
+   * - C5
+     - moderate
+     - With hold repaired only to -0.001 ps on the global routes, the 5 ps margin that correlates the flow with sign-off (runs/hold_census.rst) rests on the eco stage alone. In run D the route stage left shift FF at +0.3 ps, and the eco stage put in 668 of the 1,689 hold buffers on the routed database, repaired against the route stage's extraction and placed with every older cell locked, and then routed their nets again. Nothing in the flow fails when the eco's hold, read after that routing, falls under the margin, and sign-off's slack check has not been run on the grade, so an end padded to 5 ps that the routing moves by a few ps could pass the flow and miss at sign-off. The documents say 0 ps, and flow/eco.tcl still describes the route stage as the one that pads.
+     - Answered on run D, whose eco stage reads +7.9 ps at FF in both modes on its own extraction, 2.9 ps over the margin, with the hold buffers at 1.10% of the cell area. Open: the eco stage fails when its final hold is under the margin, the documents give the setting of -0.001 ps, and sign-off's slack check is run on the grade's routed layout.
+     - eco stage report (run D); make check-shares; sign-off slack, not yet run on the grade
+   * - C6
+     - moderate
+     - The cut ends M8 at x = 170.752 um (VDD) and 168.592 um (VSS) and removes the 20 V7 arrays of the easternmost M7 strap of each net, at x = 170.996 um (VDD) and 169.916 um (VSS). Both straps lie over banks 3 and 7 (x = 163.12 to 171.48 um), and bank 7 holds the worst VSS node, so their current now reaches M8 through the banks' M6 straps and V6 arrays and the M7 strap of the same net 2.16 um to the west. Every IR figure of the grade (runs/grid_grade.rst) was read on release 1.2's layout without the cut, the commit names routing and timing alone, and the specification's section Power grid of the grade does not mention the M8 ends.
+     - Open: make ir-final is run on the grade's routed layout, which carries the cut, and recorded at its 34 offsets, with sign-off's own ir check at the locked figures beside it, and the cut's cost is read at the worst VSS offset (50 um by 33.1 um) with and without the cut. The specification gives the M8 ends. The cut itself answers a drop-in case, since the abstract leaves the space above M7 to the chip outside the M8 and M9 pins, and longer M8 straps would put new supply shapes there.
+     - make ir-final (no record yet); flow stage pdn (every shape of VDD and VSS connected); make handoff (lef_supply)
+   * - C7
+     - minor
+     - The cut removes every via east of the end that has M8 among its layers, the V8 arrays included, and no check fails when one goes. Today the last M9 strap of each net (x = 169.16 um for VDD, 166.16 um for VSS) keeps its V8 arrays, whose M8 enclosure ends at 170.149 and 167.149 um, 0.60 and 1.44 um inside the cut, so the 20 arrays removed for each net are V7 arrays, and the VDD end stops 28 nm over the M7 strap at 170.996 um without a via, which is legal. An end set inside an M9 strap would take that strap's V8 arrays, which the bumps feed, and only the connectivity check would notice a strap left with no join at all.
+     - Open: the cut removes V7 arrays alone and fails on any V8 array that reaches past the end. The M8 ends are release 1.2's own and the router reports no violation on run D, but sign-off's DRC, which checks a sample of windows, has not been run on the grade, and its sample should hold the east ends of the M8 straps.
+     - flow stage pdn (20 straps trimmed and 20 arrays removed a net, every shape connected); the router's check (no violation); sign-off drc, not yet run on the grade
+   * - C8
+     - minor
+     - runs/grade_route.rst says that the eco stage trimmed the rclk pins of banks 4 to 7 to within 2 ps of the plan. The eco stage's report trims banks 0 to 3 and 5 to 7, leaves bank 4 untrimmed, and ends banks 6 and 7 3.7 and 3.6 ps early. The record's row for the other clk_core sinks (12,495 sinks, mean 260.6 ps, skew 38.4 ps) differs from make clocks on the same layout (mean 262.3 ps over 12,894 sinks, skew 51.9 ps among the 12,622 unscheduled ones at SS). The record and commit 94e8354 say that every group is within 10 ps in both modes, while bank_loop reads 11.4 ps in mode shift at SS. The specification puts the loop group's 16 ps at the second routed run, which was run C, the third.
+     - Open: the record and the specification are corrected to the eco stage's report and to make clocks of run D. None of these figures changes a verdict, since each stays within its limit.
+     - none needed (text); make clocks on run D

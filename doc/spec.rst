@@ -592,7 +592,8 @@ cycles of leaving its lane (two crossbar stages and the merge stage, three cycle
    three steps between the registers ahead of steps 2 and 5, and the row buffer takes the output of steps
    5 to 7. The grade adds a fourth stage, with registers ahead of steps 2, 4 and 6 (CUT = 8'b0101_0100),
    so that two steps stand between registers and the row buffer takes steps 6 and 7 alone. The rounding
-   add moves into tile_bank ahead of ``clr_data``, whose leg from the bank keeps +147 ps on the trial tree,
+   add moves into tile_bank ahead of ``clr_data``, whose leg from the bank kept +147 ps on the trial tree
+   before it (+86.1 ps at SS with the add in it on the routed layout of release 2.0),
    so that the first stage holds steps 0 and 1 alone, and ``clr_data`` carries the 21-bit rounded sum and
    the weight of each half (66 bits a bank). The saturate compare stays in the first stage, where it runs
    beside steps 0 and 1: in the bank it put the forward select, the add and the compare in one path, which
@@ -681,7 +682,7 @@ nearer their plan, in up to three passes, since a raised gate loads the net abov
 left early gets the trim buffer that lands it nearest, from BUFx2 to BUFx16f, and a bank's forward
 registers, which no macro trim reaches, get one buffer ahead of the 32 of them. The first routed run,
 with the read gates alone raised, left the write and loop groups of banks 0, 2 and 3 up to 19 ps late at
-SS, and the second, with every gate raised but no loop trim, the loop group 16 ps early.
+SS, and the third, with every gate raised but no loop trim, the loop group 16 ps early.
 
 Retiming as built
 ~~~~~~~~~~~~~~~~~
@@ -755,8 +756,10 @@ Spare cells of the grade
 The grade keeps the groups of section Spare cells and adds one of the same kinds for the configuration
 registers, placed among u_cfg's 262 global, status and access registers (every register of u_cfg but the
 beamlet and staging registers). The spares stage selects a unit by the name prefix of its registers, so it
-takes u_cfg with the beamlet and staging prefixes left out. With the drain's five groups of the trial
-placement, the grade has 17 groups, about 990 cells and 132 um2. Release 1.2's STATUS change had to take
+takes u_cfg with the beamlet and staging prefixes left out. The number of groups follows each unit's
+placed area, so it moves with the placement: release 2.0 has 18 groups (lanes 4 and 5, crossbar 2,
+drain 5, ring node 1, configuration 1), 936 spare cells and 108 tie cells, 140.1 um2 and 1.50% of the
+standard-cell area (build/bia_slice/reports/spares.txt). Release 1.2's STATUS change had to take
 its cells 15 to 20 um away, from a lane's group.
 
 A spare near the logic shortens the new wires, but it does not by itself lower the number of masks that a

@@ -276,9 +276,11 @@ fy), high_rows (rows above 65535 with the issue gate closed), late_retire (runs 
 pair after the scan's last beat, at 32 delays) and shift_mode (clk_scan on every domain, det_ready
 exactly 135 clk_scan edges after rst_core_n, ring frames, register access and one short scan). It is the
 only bench that toggles clk_scan. ``make formal-seeds`` proves three more survivors equivalent, each
-beside a variant that must fail with a trace, and runs/mutants_seeds.rst gives the table of all 13 and
-the written arguments for the last four. With it, seed 2 catches 29 of 30 and 17 of 20, and seed 3 30
-of 30 and 17 of 20, and the survivors left are the seven that change no output.
+beside a variant that must fail with a trace, and ``make formal-arguments`` proves three of the last four
+(mutants 92, 94 and 100). For mutant 107 it gives a counterexample in mode shift and no decision in mode
+func. runs/mutants_seeds.rst gives the table of all 13, the proofs and that counterexample. With the
+bench, seed 2 catches 29 of 30 and 17 of 20, and seed 3 30 of 30 and 17 of 20, and the survivors left are
+the six proved equivalent and mutant 107.
 
 STATUS.dropped
 --------------

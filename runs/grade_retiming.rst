@@ -6,7 +6,8 @@ exit rule was measured with::
 
   make placed-timing placed-trial THREADS=8
 
-on the committed sources of that step, from synthesis on, on release 1.2's outline and pins. Placed
+on the sources of that step, from synthesis on, on release 1.2's outline and pins. Rows 1 and 2 ran on
+sources that were not committed, with the saturate compare in the bank; the others on the commits named. Placed
 timing is at SS with ideal clocks and the schedule's offsets as clock latencies; the trial tree is timed
 on its propagated clocks at SS, before any repair. Every figure below is in ps. The first row is the
 state that part 1 of the grade left (commit 5f0afec), rebuilt with the same figures as run 11.
@@ -25,7 +26,7 @@ Row Change                                                    Placed  Trial  Loo
                                                                                     ``head_contribution``
 3   saturate compare back in the normalizer, setup repair at  +51.4   +31.0  +120.5 lane 1, pipe entry to
     placement to +40 ps                                                             ``head_contribution``
-4   row 3 with the gates raised and trimmed (c140cd3, 5c36fe0) +51.4  +33.5  +132.5 lane 0, queue read to
+4   row 3, gates raised and trimmed (c140cd3, 5c36fe0)        +51.4   +33.5  +132.5 lane 0, queue read to
                                                                                     ``head_contribution``
 5   lanes' next-head register, every group's gate raised      +52.8   +35.8  +115.6 lane 1, multiply operand
     (7bf0272, 41499a1)                                                              to ``product_low``
@@ -61,7 +62,8 @@ Rows 1 and 2 also showed lane paths that no change had touched under the bar: th
 ``active_gate_limit`` into the pipe's clock gate (-4.8 ps), ``line_product`` (-3.8 ps) and
 ``stage4_product_x`` (+0.8 ps). The placement's setup repair aimed at 0 ps with ideal clocks, and the trial
 trees took up to 35 ps from an endpoint. Aiming at +40 ps at placement (flow/settings.tcl) lifted every unit
-by 20 to 40 ps, for 55 um2 of cell area (9,299.9 to 9,354.9 um2 placed).
+by 20 to 40 ps. Row 3's placement has 9,354.9 um2 of cells against row 0's 9,299.9 um2, which holds the
+fourth normalizer stage as well, so the margin's own cost was not measured apart.
 
 The read group's edit moves each read gate's clock ahead of its leaf buffer and drops the buffer that the
 tree put behind the gate. On the trial tree of row 2 that gave 11 to 32 ps, not the planned 51 ps, so

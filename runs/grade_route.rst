@@ -11,18 +11,14 @@ Each run took about 12 minutes on eight threads from synthesis to GDS: tree stag
 minutes, the eco stage 2 minutes. Four runs decided something. Slacks are in ps from the eco stage's own
 report on its extraction, setup at func SS and hold at the worst of every scene (FF in every run).
 
-=== ====================================================== ====== ===== ====== ====== ==================================
-Run Change                                                 Setup  Hold  Hold   Cells  Clock report
-                                                                        buffers
-=== ====================================================== ====== ===== ====== ====== ==================================
-A   read gates raised, a spare group for u_cfg (e21b80b)   +14.9  +8.1  2,012  57,173 write and loop groups up to 19 ps
-                                                                                      late at SS, both modes
-B   every group's gate raised (41499a1), lanes unchanged   +15.0  +7.7  1,666  56,749 not run
-C   run B with the lanes' next-head register (7bf0272)     +12.7  +7.6  2,110  58,090 loop group 16 ps early at SS,
-                                                                                      both modes
-D   hold to 0 ps on the global routes, loop trims (94e8354) +15.6 +7.9  1,689  57,686 every group within 10 ps, every
-                                                                                      clock within its caps
-=== ====================================================== ====== ===== ====== ====== ==================================
+=== ======================================================= ===== ==== ============ ====== ============================================
+Run Change                                                  Setup Hold Hold buffers Cells  Clock report
+=== ======================================================= ===== ==== ============ ====== ============================================
+A   read gates raised, a spare group for u_cfg (e21b80b)    +14.9 +8.1 2,012        57,173 write and loop groups up to 19 ps late at SS
+B   every group's gate raised (41499a1)                     +15.0 +7.7 1,666        56,749 not run
+C   run B with the lanes' next-head register (7bf0272)      +12.7 +7.6 2,110        58,090 loop group 16 ps early at SS
+D   hold to 0 ps on the global routes, loop trims (94e8354) +15.6 +7.9 1,689        57,686 every group within 11.4 ps of its plan
+=== ======================================================= ===== ==== ============ ====== ============================================
 
 Every run ended with no violation left by the router.
 
@@ -46,11 +42,14 @@ Group             Sinks  Arrival, ps      Plan, ps   Worst deviation
 bank_read         8      219.3 to 223.6   223        3.7
 bank_write        8      255.3 to 272.9   263        9.9
 bank_loop         256    253.7 to 273.0   263        10.0
-clk_core, others  12,495 mean 260.6       263        skew 38.4
+clk_core, others  12,622 mean 262.4       263        skew 51.9
 ================= ====== ================ ========== ===============
 
-The trims of run D: the eco stage trimmed the rclk pins of banks 4 to 7 to within 2 ps of the plan, and
-the tree stage put loop trims ahead of the forward registers of banks 0 and 1.
+The worst insertion is 298.9 ps (clk_scan, shift SS) against the 350 ps cap, and the worst skew among
+unscheduled sinks 51.9 ps (clk_core and clk_scan at SS) against 80 ps; every group stays within 11.4 ps of
+its plan at SS, TT and FF in both modes (bank_loop, shift SS). The trims of run D: the eco stage trimmed the rclk pins of banks 0 to 3 and 5 to 7 with BUFx8 to BUFx16f
+(its own estimates 0.8 to 3.4 ps from the plan) and left bank 4's, and the tree stage put loop trims ahead
+of the forward registers of banks 0 and 1.
 
 Hold buffers
 ------------
@@ -58,7 +57,8 @@ Hold buffers
 With a margin, the hold repair on the global routes also pads every endpoint that meets hold narrowly, up
 to 0.6% of the cell area. In runs A, B and C the padding pass inserted 1,244, 939 and 1,106 buffers (after
 RSZ-9495 in the route log; 1,313 endpoints were named narrow in run B), which took runs A and C over the
-grade's 2,000. Run D repairs hold to 0 ps on the global routes
+grade's 2,000. Run D repairs hold with a margin of -0.001 ps on the global routes, which
+the repair takes as no margin and no padding,
 and leaves the 5 ps margin to the eco stage on the extracted wires:
 
 ====================== ====== ====== ====== ======

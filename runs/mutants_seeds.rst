@@ -4,9 +4,10 @@ Mutant draws with seeds 2 and 3
 Sign-off's mutants check draws 30 mutants over all modules and 20 in control logic. Two more draws of
 release 1.2's configuration, with ``--seed 2`` and ``--seed 3``, passed the bars but left 13 survivors,
 all in release 1.1's logic (runs/eco1.rst). Six of them change an output that the block's bench never
-drives into view, and a second bench of the same top now catches each. The other seven change no
-output under any input, which a proof or a written argument shows below. The RTL and the block's bench
-are unchanged.
+drives into view, and a second bench of the same top now catches each. Six of the other seven change no
+output under any input, which the proofs below show. The seventh, mutant 107, rested on a written
+argument, and its proof in mode shift ends in a counterexample (Proofs of the arguments). The RTL and the
+block's bench are unchanged.
 
 Extra bench
 -----------
@@ -52,11 +53,11 @@ Mutant    Unit    Why it survived                                  Answer       
                   from 65536, which no run reached
 2/31      lane 1  fy[0] lost from the low part of fx r fy moves a  run tables                    caught
                   weight only near a multiple of 2^16
-2/92      drain   a normalizer's valid after reset sets one fill   argument A                    equivalent
+2/92      drain   a normalizer's valid after reset sets one fill   proof normalizer_valid        proved
                   flag that the first start clears
 2/99      FIFO    the read side clears its pointer earlier, while  proof fifo_clear              proved
                   the write side is already halted
-2/100     bank 6  the merge gate always open; the extra loads are  argument B                    equivalent
+2/100     bank 6  the merge gate always open; the extra loads are  proof merge_gate              proved
                   read only with merge_valid
 2/103     drain   the next pair starts early only if the column    run late_retire               caught
                   buffer ahead is free while runs still fly
@@ -67,11 +68,11 @@ Mutant    Unit    Why it survived                                  Answer       
 3/18      reset   one stage of the core reset synchronizer lost    run shift_mode                caught
                   moves the release by one core cycle
 3/90      drain   an idle buffer never holds a whole unsent beat 0 proof pick                      proved
-3/94      bank 6  a clear report after reset sets one fill flag    argument A                    equivalent
+3/94      bank 6  a clear report after reset sets one fill flag    proof report_reset            proved
                   that the first start clears
-3/107     ring    the copy of the write data follows the held data argument C                    equivalent
-                  outside the start cycle, and the held data does
-                  not change while the core uses the copy
+3/107     ring    the copy of the write data follows the held data proofs copy_shift and         open
+                  outside the start cycle, and no run changes the  copy_func
+                  held data while the core reads the copy
 ========= ======= ================================================ ============================= ==========
 
 A mutant is given as draw/number. The run that caught each in the sign-off runs below is the one named.
@@ -108,8 +109,128 @@ complete and not sent, which the pick task shows is never reached. The FIFO proo
 from zeros, as sign-off's own proof does. The unpacker reads fifo_beat only under a pop of a valid beat,
 and the write sides take the same beats while det_ready agrees, so equal read pointers give equal beats.
 
+Proofs of the arguments
+-----------------------
+
+``make formal-arguments`` (formal/formal.mk) tries a proof of each of the four survivors that rested on
+the arguments below: the design and the mutant with shared free inputs, both from one power-up state and
+a reset in the first cycle. It fails unless each proof passes and each live variant fails with a trace.
+The run below was made on release 1.2's RTL and failed, on copy_shift and copy_func. On the retimed RTL
+of release 2.0 (normalizers at four stages, clr_data at 66 bits) the same tasks gave the same verdicts:
+merge_gate 12 s, normalizer_valid 63 s, report_reset 99 s, the live variants failing, copy_shift
+failing and copy_func stopped at its bound.
+
+The task normalizer_gate tries mutants 29 and 98 of sign-off's own draw on release 2.0, the clock gate
+of the normalizer's last stage held open, in bank 6's normalizer. It failed induction in 3 s, because the
+harness asserts every stage register of the two drains equal, which that mutant breaks in every idle
+cycle by design; no proof of those two mutants was made.
+
+===================== ================================================================ ==============
+Task                  Content                                                          Result, time
+===================== ================================================================ ==============
+merge_gate            tile bank and mutant 100; clr_valid, sat_pulse and sweep_busy    PASS, 8 s
+                      agree, clr_word and clr_data with clr_valid, and the register
+                      file's ports whenever enabled (abc pdr)
+merge_gate_live       a copy with the merge gate open that also forwards without       FAIL, 1 s
+                      merge_valid; sat_pulse differs at step 3
+normalizer_valid      two drains, bank 6's normalizer of the second with mutant 92,    PASS, 62 s
+                      every input free; the outputs agree, dr_word with dr_req and
+                      fs_data, fs_row and fs_column with fs_valid (smtbmc yices,
+                      2-induction)
+normalizer_valid_live the last stage's valid stays set after reset (smtbmc yices,      FAIL, 26 s
+                      depth 4)
+report_reset          the same drains with bank 6 as written and with mutant 94, the   PASS, 108 s
+                      other banks' read-outs free; the drains' outputs and the banks'
+                      sat_pulse and sweep_busy agree
+report_reset_live     merge_report stays set through the clear sweep after reset       FAIL, 30 s
+copy_shift            ring node and mutant 107 on one clock (mode shift), the ring     FAIL, 32 s
+                      reset through its synchronizer; the ring outputs and acc_valid
+                      agree, acc_we and acc_addr with acc_valid and acc_wdata where
+                      cfg_regs reads it (abc pdr)
+copy_func             the same on two clocks, a ring cycle holding 4 core edges at     TIMEOUT, 300 s
+                      least (mode func)
+copy_free             the same with both clocks, the resets and acc_done free          FAIL, 13 s
+copy_live             a copy whose write data copy loads only in the cycle that ends   FAIL, 3 s
+                      an access (mode shift)
+===================== ================================================================ ==============
+
+The ten tasks took 9.5 minutes on one thread. Each has a bound of 300 s, and a time-out counts as a
+failure. Both copies of each unit are read from rtl/ at each run. formal.mk makes the mutant by a
+parameter in a copy: the valid of the normalizer's last register stage, the stage with no bit of CUT
+above it, is set in reset (SET_LAST), merge_report is set in reset or the merge clock gate is enabled in
+every cycle (MUTATION), and the copy of the write data loads in every cycle but the start cycle of an
+access (COPY). Each edit fails unless it changed the lines it must. The same rules list every register
+and array of drain, tile_bank and ring_node as rtl/ holds them, and formal/register_pairs.awk writes
+checkers of the two copies from the lists: one for the power-up state, assumed in the first cycle, and one
+for the registers that the mutant leaves alone, asserted in every later cycle. The tasks read no line
+number and no stage index, so they run on the retimed normalizer and bank as well. After that retiming
+the harness's CLEAR_BITS must follow the wider clr_data.
+
+The proofs assert more than the outputs, since the outputs alone are not inductive. For mutants 92 and 94
+the harness counts the edges since the last reset and states where the copies may differ: a stage's valid
+in bank 6's normalizer only where the mutant's extra valid passes, that stage's registers only while the
+design's valid is clear, a fill flag of slot 10 or 14 only in an idle buffer and never before the extra
+write, a slot's pixels only while the design's flag is clear, fs_data only without fs_valid, and for 94
+merge_report in the cycle after the reset and clr_valid in the one after that. It states as well that
+both buffers stay idle for five edges after a reset (a run in flight, three bound stages and an open
+window come first), and
+that once a valid of the design has passed a stage, or a word has filled a slot of bank 6, the stages it
+passed and the bank's read-out agree again. The last holds with scan_en free, which opens the clock gates
+of the normalizer and of the slots, and which argument A does not mention. z3 proved report_reset in
+589 s with smtbmc's --stbv (build/bia_slice/formal/kind_stbv_rr) and did not finish in 600 s with
+--unroll (kind_unroll_rr), so the drain proofs run on yices.
+
+Both register files return one free word, which stands for two files of equal contents at power-up;
+merge_gate and report_reset assert that every enabled port carries the same access in both copies, which
+keeps them equal. An undefined value in the RTL takes 0 in both copies. The run queues' overflow checks are
+left out, as in the fill-flag proof. The live variants of the drain fail at step 2 on the stated
+differences. BMC of their outputs alone got no further than step 6 of the two drains within 300 s.
+
+The ring proofs rest on assumptions, each named and justified in formal/ring_copy.sv:
+
+=================== ========================================================================================
+Assumption          Content
+=================== ========================================================================================
+same_power_up       both copies start from one power-up state
+resets_first        rst_ring_n low and rst_core high until each side has seen two edges of its reset
+ring_func           a ring cycle holds at least 4 core edges (20 at 1 ns); copy_shift has one clock instead
+access_time         acc_done comes with the 3rd to the 8th core edge after the start, since a lane's grid
+                    fetch holds the table for at most four consecutive cycles
+table_after_reset   within 15 core edges of rst_core, with the 3rd or the 4th edge, since the banks' clear
+                    holds the FIFO, and so the lanes, for 128 cycles
+=================== ========================================================================================
+
+cfg_regs takes acc_wdata two cycles before acc_done, in the cycle of exec for a register and in the
+cycle of the table's write for a table word, and the harness compares it there. copy_free, without these
+assumptions, failed at step 36 with the ring side running several edges between two core edges.
+Earlier forms of the harness also failed on a core reset just after an access had been acknowledged: the
+core performs the access again while the ring side already takes the next frame, and access_time and
+table_after_reset come from those traces.
+
+copy_shift fails with a trace that meets every assumption. A ring reset clears ring_req while the core's
+synchronizer already holds it, so the core performs access A after the ring side has reset, and the ring
+side takes frame B meanwhile. A is a table write that waits four cycles for a grid fetch, so its
+acknowledge comes late, and B's last byte arrives while ack_seen still shows A's acknowledge. ring_req
+then falls at once, the ring side takes frame C, and the core performs B from the short request. C's
+bytes reach hold_wdata while B, a table write that also waits for a grid fetch, has not yet written the
+table, so the mutant's copy takes C's data and the design's keeps B's. The trace (38 steps) does not come
+from a bench run of the slice, and whether a run of the slice reaches it is not checked. copy_func
+stopped at its bound of 300 s, and a run with a bound of 900 s and 7 core edges a ring cycle
+(build/bia_slice/formal/ring_r7) stopped at its bound too. A run of an earlier form of the harness with a
+bound of 1200 s (build/bia_slice/formal/ring_func_long) proved mode func in 575 s of pdr. It compared
+acc_wdata in every cycle from the one after acc_valid to the seventh core edge, which takes in every cycle
+that the present check compares, but it is not part of the target and was not run again.
+
 Arguments
 ---------
+
+normalizer_valid, report_reset and merge_gate now prove mutants 92, 94 and 100, so arguments A and B stand
+only as the reasons behind those proofs' invariants. A leaves out scan_en, which the proofs cover. C is
+the only argument left for mutant 107, and copy_shift shows that it does not hold in mode shift: it misses
+the stale acknowledge above, and it leaves out the core reset that performs an access twice, which the
+harness rules out only through table_after_reset. In mode func, where the
+ring side takes 20 core edges for each byte, no tool decided it within the bound, and it stands only as
+an argument there.
 
 A (mutants 92 and 94). Mutant 92 makes stage_valid of stage 5 of bank 6's normalizer 1 in reset, and
 mutant 94 makes merge_report of bank 6 1 in reset, which gives clr_valid one cycle after the release.
@@ -145,7 +266,7 @@ comes three edges after the acceptance, so hold_wdata changes at least nine ring
 of the access. The core takes the table write at most seven core edges after the start, since a lane
 fetches grid points in at most four consecutive cycles (set-up steps 2 to 5), and every other access
 reads the copy at the second edge. A ring edge is never shorter than a core edge, also in mode shift,
-where both run on clk_scan. This argument rests on that count and is not checked by a tool.
+where both run on clk_scan. This argument rests on that count, which copy_shift refutes for mode shift.
 
 Sign-off runs
 -------------
@@ -175,8 +296,8 @@ Before is the run on release 1.2's patched copy (build/eco1_mut_seed2 and build/
 for the default draw the figures of runs/eco1.rst), after is the run with the extra bench. The runs took
 479, 435 and 323 s. The default draw's survivor is still mutant 100 of the drain (rtl/drain.sv line 390),
 which ``make formal`` proves equivalent (doc/verification.rst, Fill-flag proof). The survivors left by the runs after are exactly the seven
-answered by a proof or an argument (7, 92, 99 and 100 of seed 2; 90, 94 and 107 of seed 3), and
-sign-off still counts them, since its own proof of each stopped undecided.
+of the proofs above (7, 92, 99 and 100 of seed 2; 90, 94 and 107 of seed 3), and sign-off still counts
+them, since its own proof of each stopped undecided.
 
 Coverage with the extra bench reached 99.4% of lines (969 of 975) and 98.3% of branches (412 of 419),
 the same as the block's bench alone, so the new runs reach no line that the block's bench misses.
@@ -184,9 +305,12 @@ the same as the block's bench alone, so the new runs reach no line that the bloc
 Open
 ----
 
-- Sign-off still counts the seven equivalent mutants as survivors. The bars pass with them.
-- Mutants 92, 94, 100 and 107 rest on written arguments, not on a tool. For 107 the argument needs the
-  wait of a table access to stay below five ring cycles, which the lane's set-up sequence gives.
+- Sign-off still counts the six proved mutants and mutant 107 as survivors. The bars pass with them.
+- Mutant 107 is not shown equivalent. copy_shift gives a counterexample in mode shift that needs two
+  table writes, each held back by a lane's grid fetch, around a ring reset; no bench run tries it, so
+  whether the slice reaches it is open. copy_func, for mode func, stopped at its bound undecided.
+- ``make formal-arguments`` fails as long as copy_shift and copy_func do.
+- The drain proofs use yices, since z3 needs about 10 minutes for report_reset.
 - The FIFO proof starts from zeros, like sign-off's own proofs, and not from any state after a reset.
 - The sign-off runs were made at a core period of 1.0 ns, not at design.json's 0.833 ns.
 - The shift_mode run checks the reset latency in mode shift alone. In mode func the extra core cycle
