@@ -2,20 +2,50 @@ Dunlin-BIA slice integration notes
 ==================================
 
 bia_slice is delivered to chip integration as a hard block in ASAP7, one of the four slices (eight with
-LANES = 1) of the image processor. These notes describe release 1.2, a metal-only ECO of release 1.1
-that adds bit 3 of STATUS (section Release 1.2). The ECO changes wires and vias on M1 to M6 and nothing
-else, so the outline, pins, supply, placement, clock tree and port budgets are those of release 1.1.
-Unless a section names release 1.2, its figures come from release 1.1's layout, the one that ``make
-final`` builds at commit d12b587 and at the release commit 3c17bfc (run 8 of runs/runs.rst), and from
-the whole sign-off run SO-4 on that layout. Each section names the files that its figures were read from.
+LANES = 1) of the image processor. These notes describe release 2.0, the 1.2 GHz grade (section Release
+2.0), and the releases at 1.0 GHz before it. Release 2.0 keeps release 1.2's outline, pins, ports,
+register map and bump pattern, so it takes release 1.2's place in the chip; its clock, its timing views
+and the latency of its frame-store beats change. Sections that do not name release 2.0 give the figures
+of release 1.1's layout, the one that ``make final`` builds at commit d12b587 and at the release commit
+3c17bfc (run 8 of runs/runs.rst), and of the whole sign-off run SO-4 on that layout. Each section names
+the files that its figures were read from.
 
 Release 1.1 changes no RTL, port, pin, outline, supply or constraint of release 1.0. It re-orders the scan
 chains along the clock tree, repairs hold with measured margins, and has 5,716 hold buffers fewer
 (doc/release.rst).
 
-Every release is built from its own release commit (section Building a release). Later commits hold the
-1.2 GHz grade in preparation (section 1.2 GHz grade), whose sources carry release 1.2's function in the
-RTL itself and whose constraints run clk_core at 833 ps, so they build no released layout.
+Release 2.0
+-----------
+
+Release 2.0 runs clk_core at 833 ps. Its figures come from the layout that a clean clone of 4d13bf8
+builds (final DEF SHA-256 005d7ee5...) and from the whole sign-off run SO-6 on it. What chip integration
+sees change:
+
+======================== =============================================================================
+Item                     Release 2.0 against release 1.2
+======================== =============================================================================
+clk_core                 833 ps (1.2 GHz), the same uncertainties; clk_det, clk_ring and clk_scan as
+                         before
+fs_* beats               a drained row pair's beats leave one core cycle later; order, content and
+                         rate unchanged (doc/interface.rst, Frame-store output)
+Liberty views            new arcs of every mode and corner from the 2.0 layout
+                         (``build/bia_slice/handoff/bia_slice_*.lib``); port budgets of one core
+                         period follow the period
+clock insertion          clk_core 219.3 to 288.0 ps at SS, mean 262.4 ps; clk_scan up to 298.9 ps
+                         (section Clocks gives release 1.1's)
+skew schedule            bank_read 40 ps early at SS (31 at TT, 26 at FF), bank_write and bank_loop
+                         at the mean (``handoff/skew_schedule.csv``)
+power                    100.2 mW in steady traffic at TT with the grade's activity
+scan                     the same 16 ports and domains; the 13 chains of clk_core hold 990 or 991
+                         flip-flops (935 or 936 before), so a scan load is 55 shifts longer
+======================== =============================================================================
+
+What does not change: the outline (173.664 x 124.032 um), all 363 signal pins with their layers and
+shapes, the M8 and M9 straps and the 246 bump sites of the sign-off bump file, the ports and their
+protocols, the register map and the ring frame. ``make handoff`` compares the abstract with release 1.2's
+(releases/1.2/bia_slice.lef) and fails on any difference. Inside the block the grid is denser (M7 every
+2.16 um east of x = 79.2 um, wider M5 and M6 over the banks), and the easternmost M7 strap of each net,
+which lies beyond release 1.2's M8 ends, joins the mesh through M6 only.
 
 Release 1.2
 -----------
@@ -57,6 +87,8 @@ Each release is built in a clone checked out at its release commit, with ``build
 ======= ======= ===================================================================================
 Release Commit  Commands and results
 ======= ======= ===================================================================================
+2.0     @REL20@ ``make final``, ``make handoff``, ``make signoff`` and ``make ir-final`` build the 2.0
+                layout, its views and its checks in ``build/bia_slice/``
 1.2     7559243 ``make eco`` builds release 1.1's layout (``make final``) if needed, applies the ECO to
                 it and writes ``build/bia_slice_eco1/final/``; ``make handoff`` writes and checks the
                 views of both layouts; ``make signoff`` runs the sign-off of release 1.1 and then that of

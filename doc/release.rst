@@ -2,8 +2,74 @@ Releases
 ========
 
 Each release is built in a clean clone of its release commit (doc/integration.rst, Building a release).
-The commands below are those of that commit. Later commits hold the 1.2 GHz grade in preparation, with
-release 1.2's function in the RTL itself and clk_core at 833 ps, and build none of these layouts.
+The commands below are those of that commit.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade: clk_core runs at 833 ps, and the block keeps release 1.2's function,
+ports, register map, outline, signal pins and bump pattern, so it drops into the chip in release 1.2's
+place. It is a new implementation from the RTL, not an ECO: release 1.2's STATUS.dropped is part of the
+RTL, two pipelines are retimed, and the layout is built anew under a denser grid (doc/spec.rst, section
+1.2 GHz grade). The release commit is @REL20@; its figures come from the whole sign-off run SO-6 and the
+project's checks on the same layout (run 12 of runs/runs.rst, runs/signoff_2.0.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- Each word normalizer has four register stages instead of three, ahead of division steps 2, 4 and 6,
+  and the rounding add moves into the tile bank ahead of its report register, so that ``clr_data`` carries
+  the rounded sum and the weight (66 bits a bank). A drained row pair's beats leave fs_* one core cycle
+  later; their order, content and rate are unchanged.
+- Each warp lane reads its footprint queue one cycle ahead into a next-head register, which takes the
+  queue's read multiplexer out of the products' path. The lane's outputs are unchanged cycle for cycle
+  (``make formal-lane``).
+- The constraints of both modes take clk_core's period from one variable (833 ps), and every bound of one
+  core period follows it. signoff/bia_slice.toml holds a goal of at most 0.833 ns on clk_core's period.
+- Setup repair at placement aims at +40 ps, and hold repair on the global routes takes a margin of
+  -0.001 ps, which pads nothing, leaving the 5 ps margin to the eco stage on the extracted wires.
+- The clock tree clocks the banks' read ports 40 ps early at SS through a tree edit, and every bank's
+  gate of the scheduled groups is moved up the tree where it lands late, with trim buffers where it lands
+  early (flow/read_group.tcl).
+- The grid is the grade's (flow/pdn_grid.tcl, set grade): M7 every 2.16 um east of x = 79.2 um, wider M5
+  and M6 over the banks, and M8 and M9 as released.
+- A spare group serves u_cfg's global, status and access registers: 18 groups of the same kinds, 936
+  spare cells and 108 tie cells.
+
+Figures
+~~~~~~~
+
+================================== ========================== ========================== ============
+Figure                             Release 2.0 (SO-6, run 12) Release 1.2 (SO-5, run 9)  Source
+================================== ========================== ========================== ============
+Core clock                         833 ps                     1.0 ns                     goals
+Sustained workload                 1.777 pixels a cycle       1.777 pixels a cycle       bench
+Setup slack, SS, mode func         +23.9 ps                   +22.8 ps                   slack
+Hold slack, worst corner and mode  +7.9 ps (FF)               +6.9 ps (FF)               slack
+Clock insertion, worst sink        298.9 ps (clk_scan, SS)    274.5 ps (clk_scan, SS)    make clocks
+Skew among unscheduled sinks       51.9 ps (SS)               32.5 ps (SS)               make clocks
+Scheduled sinks against plan       11.4 ps (bank_loop, shift) 13.3 ps (bank_loop, shift) make clocks
+Hold buffers, SLVT share           1,689 (1.10%), 14.1%       1,408 (0.97%), 10.8%       check-shares
+Cells, synthesized and placed      50,982 and 57,686          50,478 and 54,282          size
+Power in steady traffic, TT        100.2 mW                   86.98 mW                   power
+Static IR drop at the worst offset 2.75% (19.2 mV)            2.91% (20.3 mV)            ir
+Coverage, lines and branches       99.4%, 98.6%               99.4%, 98.3%               coverage
+Mutants caught, all and control    29 of 30, 18 of 20         30 of 30, 19 of 20         mutants
+================================== ========================== ========================== ============
+
+Limitations
+~~~~~~~~~~~
+
+- The power, IR and timing figures of paths through the macros rest on typical-only macro views, as in
+  the releases before.
+- The macro figures scaled to the clock (3.6 mW a bank, 1.2 mW a table) are those of the grade's own IR
+  target (``make ir-final``); sign-off's ir check takes the requirements' figures.
+- ``make ir-final`` had run at 7 of its 34 offsets when this record was made (runs/signoff_2.0.rst).
+- The scan chains of clk_core are 55 flip-flops longer than in release 1.2, and the test patterns are not
+  generated; the scan shift through every chain is simulated.
+- Two control survivors of sign-off's mutant draw lie in the normalizer's new stage (its clock gate held
+  open) and are argued equivalent in writing, not proved (README, What is closed and what is open).
+- Sign-off's DRC checks a sample of windows; the router's own check covered the whole block.
 
 Release 1.2
 -----------

@@ -31,6 +31,10 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 11  grade_trial.rst           placement    +10.0  0     +23.4  n/a      n/a       9300   54,399  ac5cd07
 11  grade_trial.rst           trial tree   -14.7  -320  -45.6  n/a      n/a       9479   55,285  ac5cd07
 11  grade_trial.rst           tree stage   +14.4  0     +6.1   n/a      n/a       9542   55,888  ac5cd07
+12  grade_retiming.rst        placement    +52.8  0     +23.4  n/a      n/a       9476   54,610  41499a1
+12  grade_retiming.rst        trial tree   +35.8  0     -19.4  n/a      n/a       9679   55,683  41499a1
+12  grade_route.rst           eco          +15.6  0     +7.9   0        0         9810   57,686  94e8354
+12  signoff_2.0.rst           sign-off     +23.9  0     +7.9   0        0         9810   57,686  4d13bf8
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -63,6 +67,12 @@ retiming. Row 10 let the floorplan size the die from the netlist; row 11 holds r
 pins, and adds the tree stage with its repair. A placement row has ideal clocks and its hold the func SS
 scene; a trial tree row has propagated clocks before any repair, and its hold is the worst scene (shift
 SS). Row 11's TNS is -320.2 ps. No sign-off check ran on either.
+
+Row 12 is release 2.0, the 1.2 GHz grade: the retimed RTL of runs/grade_retiming.rst (its last step,
+with the lanes' next-head register) at placement and on the trial tree, and run D of runs/grade_route.rst
+through the tree, routing and the eco stage under the grade's grid. Placement and trial tree rows are
+read as those of row 11. Its sign-off row is SO-6, the whole run on the layout that a clean clone of
+the commit named built (runs/signoff_2.0.rst); runs/signoff.csv holds its figures under bia_slice.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,

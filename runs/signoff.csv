@@ -1,22 +1,22 @@
 name,figure,value
-bia_slice,bench_cycles,10750
+bia_slice,bench_cycles,10789
 bia_slice,bench_equal_origins_pixels_per_cycle,1.777
 bia_slice,bench_pixels_per_cycle,1.777
-bia_slice,bench_steady_end_ns,33604.5
-bia_slice,bench_steady_start_ns,28995.5
-bia_slice,cell_area_um2,9355.55
+bia_slice,bench_steady_end_ns,32659.7
+bia_slice,bench_steady_start_ns,28823.4
+bia_slice,cell_area_um2,9809.74
 bia_slice,core_area_um2,20255.2
 bia_slice,die_area_um2,21539.9
 bia_slice,excepted_endpoints,1474
 bia_slice,exceptions,14
-bia_slice,hold_slack_ns,0.006943
-bia_slice,max_delays_ns,1
-bia_slice,period_ns,1
-bia_slice,power_mw,86.9765
-bia_slice,setup_slack_ns,0.022834
-bia_slice,synth_cells,48680
-bia_slice,timed_endpoints,57404
-bia_slice,wire_length_um,336032
+bia_slice,hold_slack_ns,0.007889
+bia_slice,max_delays_ns,0.833
+bia_slice,period_ns,0.833
+bia_slice,power_mw,100.167
+bia_slice,setup_slack_ns,0.023928
+bia_slice,synth_cells,50982
+bia_slice,timed_endpoints,60272
+bia_slice,wire_length_um,360258
 bia_slice-eco1,bench_cycles,10750
 bia_slice-eco1,bench_equal_origins_pixels_per_cycle,1.777
 bia_slice-eco1,bench_pixels_per_cycle,1.777

@@ -1,0 +1,144 @@
+Sign-off of release 2.0
+=======================
+
+Release 2.0's layout was built in a clean clone of commit 4d13bf8 with ``make final THREADS=8``; its
+final DEF (SHA-256 005d7ee51a692880a31c6d2ad7d15670e0d37a2f84cb446ad387e45ac45a472b) is byte-identical with
+that of run D of runs/grade_route.rst rebuilt with the same commit in a second folder. In that clone::
+
+  signoff run signoff/bia_slice.toml --record -j 8
+
+ran every check (SO-6) and wrote runs/signoff.csv. The project's own checks (``make own-checks``) and
+``make ir-final`` ran in the second folder on the byte-identical layout, and ``make hold-census`` there
+too.
+
+SO-6
+----
+
+SO-6 ended ``SIGNOFF PASS bia_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record`` after 48 minutes on eight threads, beside other runs. runs/signoff_excerpt_2.0.txt holds its
+summary lines. Its main figures:
+
+============================================ ============================================
+Figure                                       SO-6
+============================================ ============================================
+Setup slack, SS, mode func, 5% OCV           +23.9 ps
+Hold slack, worst scene                      +7.9 ps (func and shift FF)
+Period of clk_core (goal at most 0.833 ns)   0.833 ns
+Sustained workload                           1.777 pixels a cycle
+Power in steady traffic, TT                  100.2 mW, 80.2 mW of it in the macro views and figures
+Leakage, TT                                  1.43 mW
+Static IR drop, the requirements' figures    2.75% (19.2 mV) at the bump offset of the configuration
+Coverage, lines and branches                 99.4%, 98.6%
+Mutants, all and control                     29 of 30, 18 of 20
+Faults of the flag's variants                10 of 10 caught
+DRC                                          0 violations in 47 of 234 windows
+============================================ ============================================
+
+The record check wrote 18 figures to runs/signoff.csv, since release 2.0's figures replace release 1.2's
+there. The mutants check's survivors are mutant 29 and control mutant 98, the stage-6 clock gate of
+normalizers 3 and 5 held open, and control mutant 101, the clear term of the drain's fill flags, which the
+releases before carried as well.
+
+A whole run on the layout before the M8 straps were cut at release 1.2's ends (the same cells, wires and
+timing, longer M8 straps) had passed every check but the record, which then still held release 1.2's
+figures, in 63 minutes.
+
+Project checks
+--------------
+
+``make own-checks`` on the byte-identical layout passed every check:
+
+================ ===========================================================================================
+Check            Result
+================ ===========================================================================================
+clocks           every clock within 350 ps (worst 298.9 ps, clk_scan, shift SS), skew among unscheduled sinks
+                 at most 51.9 ps, every scheduled group within 11.4 ps of its plan, at SS, TT and FF in both
+                 modes
+check-shares     outline 1.400; hold buffers 1,689, 1.10% of the cell area (limits 2,000 and 2%); SLVT 14.1%
+check-floorplan  outline, macros, pins of release 1.2 (363 of 363), 16 scan chains with their ports
+scan-shift       each chain's own pattern out after as many cycles as it has flip-flops, in its clock-tree
+                 order: 16 chains, 14,203 flip-flops
+flat-timing      every mode and corner with the clock gates opened: setup +15.8 ps (func SS), hold +7.9 ps
+                 (FF)
+xcheck           no control output unknown after reset
+handoff          every view written and read back, the constraints, the abstract against the block, and the
+                 abstract against release 1.2's (outline, 363 signal pins, 96 M8 and M9 shapes, 246 bump sites)
+================ ===========================================================================================
+
+``make handoff-lef-selftest`` failed the comparison on fs_valid moved by one track, as it must.
+
+IR drop with the macro figures scaled to the clock
+--------------------------------------------------
+
+``make ir-final`` runs sign-off's ir check with the macro figures scaled to the clock (3.6 mW a bank,
+1.2 mW a table) on the routed layout, one run an offset, 20 to 45 minutes each. When this record was made
+7 of its 34 offsets had run, each within the 3% limit:
+
+=========== ======== ====== ====== ====
+Offset, um  Worst, % VDD, % VSS, % ir
+=========== ======== ====== ====== ====
+50 x 33.1   2.906    1.582  2.906  pass
+47.4 x 33.1 2.886    1.530  2.886  pass
+48.5 x 33.1 2.886    1.582  2.886  pass
+10.4 x 33.1 2.848    2.848  1.779  pass
+10.4 x 6.8  2.795    2.795  1.657  pass
+9 x 8.5     1.635    1.569  1.635  pass
+9 x 5       1.470    1.346  1.470  pass
+=========== ======== ====== ====== ====
+
+On the layout before the M8 straps were cut, the offset 50 x 33.1 um read 2.853%, so the cut costs VSS
+about 0.05 points at bank 7.
+
+Hold buffers
+------------
+
+``make hold-census`` on the routed layout (build/bia_slice/reports/hold_census.txt), with each buffer's
+class and the ends' hold slack with every hold buffer taken out:
+
+================================== ======= ==== ====================== ============
+Class                              Buffers Ends Scenes needing most    Worst before
+================================== ======= ==== ====================== ============
+input ports                        755     300  shift FF 208, SS 92    -24.0
+functional, lanes                  386     366  func FF 366            -0.9
+functional, macro inputs in banks  208     202  func FF 202            -12.9
+functional, macro inputs in tables 165     134  func FF 134            -13.8
+shift Q-to-SI, across branches     37      34   func FF 34             +0.2
+functional, drain                  35      35   func FF 34, shift FF 1 +6.0
+shift, from scan_in                32      14   shift FF 12, SS 2      -17.2
+crossings                          25      18   shift FF 18            +3.3
+functional, banks                  19      19   func FF 19             +14.2
+shift Q-to-SI, across units        13      13   func FF 13             +5.8
+functional, crossbar               9       9    func FF 9              +6.0
+shift Q-to-SI, one gate branch     5       5    func FF 5              +4.0
+================================== ======= ==== ====================== ============
+
+No hold buffer lies on a scan path whose chain also drives a functional pin. The input ports take 755 of
+the 1,689 buffers, most of them for mode shift, where paths from the input ports carry 6 ps of margin
+more than the rest (flow/hold_margins.tcl).
+
+Before and after
+----------------
+
+========================= ===================== ================ ==================================
+Figure                    Release 2.0           Release 1.2      Cause
+========================= ===================== ================ ==================================
+Core clock                833 ps                1.0 ns           the grade
+Setup slack, SS           +23.9 ps              +22.8 ps         retiming, placement margin
+Hold slack, FF            +7.9 ps               +6.9 ps          eco stage's 5 ps margin
+Registers, synthesized    14,209                13,475 in chains fourth normalizer stage, next head
+Cells placed              57,686                54,282           registers, spares, margin repair
+Hold buffers              1,689 (1.10%)         1,408 (0.97%)    early read group, more registers
+Clock insertion, worst    298.9 ps              274.5 ps         denser grid, raised gates
+Power, TT                 100.2 mW              86.98 mW         clock 1.2 times faster
+IR drop, sign-off figures 2.75%                 2.91%            the grade's grid
+Chains of clk_core        990 or 991 flip-flops 935 or 936       added registers
+========================= ===================== ================ ==================================
+
+Not run
+-------
+
+- ``make ir-final`` at the offsets not listed above.
+- ``make leakage-ss`` and the worst paths of SO-6 by class (``make worst-paths``) at the time of this
+  record.
+- Sign-off's DRC beyond its 47 sampled windows; the router's own check covered the whole block.
+- Shift-mode power, since no run of the block's bench toggles clk_scan.

@@ -1,95 +1,93 @@
 # Dunlin-BIA slice
 
 bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor: 32
-beamlets, two warp lanes, ten SRAM macros and about 54,000 placed cells in ASAP7, released at a 1.0 GHz
-core clock, with a 1.2 GHz grade in preparation.
+beamlets, two warp lanes, ten SRAM macros and about 58,000 placed cells in ASAP7. Release 2.0 runs its core
+clock at 1.2 GHz (833 ps); releases 1.0 to 1.2 run it at 1.0 GHz.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
 and sign-off configuration in this repository take it from SystemVerilog to GDS and to the views that
 chip integration takes.
 
-![Routed layout: tables at the west, banks north and south in pin-to-pin pairs](doc/images/layout.png)
+![Routed layout of release 2.0: tables at the west, banks north and south in pin-to-pin pairs](doc/images/layout.png)
 
 ## Releases and what main holds
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
+| 2.0 | @REL20@ | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
 | 1.2 | 7559243 | STATUS bit 3, `dropped`, as a metal-only ECO on release 1.1's routed database (16 spares, 37 nets on M1 to M6) | SO-5 at 5c91f3e, run 9 |
 | 1.1 | 3c17bfc | hold and area recovery of release 1.0 (1,408 hold buffers instead of 7,124) | SO-4 at d12b587, run 8 |
 | 1.0 | 361d484 | the first release | SO-3 at 5b635b1, run 6 |
 
 Each release is built from its own release commit in a clean clone (doc/integration.rst, Building a
-release); runs/release.rst records those builds, each of which rebuilt its final DEF byte-identical, passed
-every project check and ended SIGNOFF PASS, with `signoff run --release` passing with nothing pending.
-doc/release.rst gives each release's changes, figures and limitations.
+release); runs/release.rst records those builds. Main holds release 2.0: its RTL, bench, constraints and
+flow build the 2.0 layout, and `make signoff` judges it. doc/release.rst gives each release's changes,
+figures and limitations.
 
-Main now holds the first part of the 1.2 GHz grade, which is not a release and is not signed off:
-release 1.2's function folded into the RTL, bench and model; constraints and design.json at 833 ps, with
-every bound of one core period following the period and a placement check that fails on a longer one; a
-bench that holds at 1.0 and 0.833 ns; the trials of the grade at 833 ps, the second on release
-1.2's outline and pins (runs 10 and 11, runs/grade_trial.rst);
-the grade's plan in doc/spec.rst (section 1.2 GHz grade) with its review rows in doc/design_review.rst;
-the grid trials of the grade (runs/grid_grade.rst); and the answers to the extra mutant draws
-(runs/mutants_seeds.rst). `make signoff` on main builds and judges the grade's layout, which has not been
-closed yet, so its run is not part of this state.
+## Targets and results
 
-### The 1.2 GHz grade at 833 ps
+Figures of each release, from the sign-off run and the runs named in the header. Release 2.0's come from
+SO-6, the whole sign-off run on the layout that a clean clone of 4d13bf8 built (final DEF SHA-256
+005d7ee5...), and from the project's checks on the same layout (runs/grade_route.rst, runs/signoff_2.0.rst).
 
-Figures of the trial on release 1.2's outline and pins (run 11, commit ac5cd07, runs/grade_trial.rst), of
-the grid trials (runs/grid_grade.rst) and of the bench and sign-off function checks on main; no layout of
-the grade was routed.
-
-| Target | Limit | Grade, trial | Status |
-|---|---|---|---|
-| Sustained workload | at least 1.6 pixels a cycle | 1.777 at 0.833 ns (sign-off's bench check) | met in simulation |
-| Setup at SS, placed, with the schedule's offsets (`make placed-timing`) | WNS at least 0 ps, aim +10 ps | +10.0 ps, no endpoint under 0 | met before retiming |
-| Setup at SS on the trial tree (`make placed-trial`) | WNS at least +15 ps (the grade's exit rule) | -14.7 ps, 44 endpoints under 0 (row buffer, normalizers, lanes) | open, the retiming of the plan |
-| Merge loop at SS on the trial tree (`make placed-trial`) | at least +41 ps at one cycle | +81.6 ps at the mean, +121.6 ps with the read group 40 ps early | met in the trial |
-| Setup and hold after the tree stage's repair | at least 0 ps | +14.4 ps setup, +6.1 ps hold (FF) | met before routing |
-| Hold buffers after the tree stage | at most 2,000 and under 2% of cell area | 571, 0.42% | met before routing |
-| Insertion delay, trial tree | at most 350 ps | 286.2 ps (clk_scan, SS) | met in the trial |
-| SLVT share of cells, trial tree | at most 32% | 15.8% | met in the trial |
-| Static IR drop per rail, worst bump offset | at most 3% | 2.832% (VSS) and 2.775% (VDD) with macro figures scaled to 1.2 GHz and the grade's grid (v15), over the worst offsets of both rails and 23 neighbours; 2.679% with the locked figures; release 1.2's grid reads 3.488% and 3.298% | met in the study, not yet routed |
-| Outline and pins (`make check-floorplan`) | release 1.2's | 173.664 x 124.032 um, 363 of 363 pins in place | met |
-| Cells | about 50,000 placed | 55,888 after the tree stage, 50,957 synthesized | at LANES = 2 |
-
-## Targets and results of the releases
-
-Figures of each release, from the sign-off run and the runs named in the header.
-
-| Target | Limit | Release 1.2 (SO-5, run 9) | Release 1.1 (SO-4, run 8) | Release 1.0 (SO-3, run 6) | Status |
+| Target | Limit | Release 2.0 (SO-6, run 12) | Release 1.2 (SO-5, run 9) | Release 1.1 (SO-4, run 8) | Status |
 |---|---|---|---|---|---|
+| Core clock | 1.0 GHz; 1.2 GHz for 2.0 | 833 ps (goal on period_clk_core_ns) | 1.0 ns | 1.0 ns | met |
 | Sustained workload | at least 1.6 pixels a cycle | 1.777 | 1.777 | 1.777 | met |
-| Setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +22.8 ps | +22.8 ps | +23.4 ps | met |
-| Hold, SS, TT and FF, both modes | slack at least 0 | +6.9 ps (FF) | +6.9 ps (FF) | +6.0 ps (shift, FF) | met |
-| Hold, flat, clock gates opened, every mode and corner (make flat-timing) | slack at least 0 | +7.0 ps; +16.9 ps at the scan inputs | +6.9 ps; +17.2 ps at the scan inputs | -1.3 ps at scan_in[12] | met in 1.1 and 1.2 |
-| Insertion delay, every sink of every clock (make clocks) | at most 350 ps | 274.5 ps (clk_scan, SS) | 274.0 ps (clk_scan, SS) | 274.6 ps | met |
-| Skew among unscheduled sinks (make clocks) | at most 80 ps | 32.5 ps (SS) | 32.4 ps (SS) | 31.7 ps | met |
-| Scheduled sinks against plan (make clocks) | within 15 ps | 13.3 ps (bank_loop, shift, SS) | 12.9 ps (bank_loop, shift, SS) | 13.5 ps | met |
-| Hold buffers, release 1.1 target | at most 2,000 and under 2% of cell area | 1,408, 0.97% | 1,408, 0.97% | 7,124, 5.58% | met |
-| Hold buffers, flow limit (check-shares) | under 8% of cell area | 0.97% | 0.97% | 5.58% | met |
-| SLVT share of cells (check-shares) | at most 32% | 10.8% | 10.8% | 8.7% | met |
-| Static IR drop per rail, worst bump offset | at most 3% | 2.91% (VSS, 20.3 mV) | 2.91% (VSS, 20.3 mV) | 2.91% (VSS, 20.4 mV) | met |
-| Outline | 1.4:1, at most 21,540 um2 | the same | 173.664 x 124.032 um (1.400, 21,540 um2) | the same | met |
-| Cells | about 50,000 placed | 54,282 placed (16 spares in use) | 54,282 placed, 48,680 synthesized | 60,008 placed | at LANES = 2 |
-| ECO, no cell added, removed, resized or moved (frozen, goals) | 0 of each | 0, 0, 0, 0; 37 nets rerouted | n/a | n/a | met |
-| ECO, base layers, pins, outline, clock tree but the flag's sink (frozen) | unchanged | unchanged; M1 to M6 change | n/a | n/a | met |
+| Setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +23.9 ps (func SS) | +22.8 ps | +22.8 ps | met |
+| Hold, SS, TT and FF, both modes | slack at least 0 | +7.9 ps (FF, both modes) | +6.9 ps (FF) | +6.9 ps (FF) | met |
+| Hold, flat, clock gates opened, every mode and corner (make flat-timing) | slack at least 0 | +7.9 ps hold (FF), +15.8 ps setup (func SS) | +7.0 ps; +16.9 ps at the scan inputs | +6.9 ps; +17.2 ps at the scan inputs | met |
+| Insertion delay, every sink of every clock (make clocks) | at most 350 ps | 298.9 ps (clk_scan, shift SS) | 274.5 ps (clk_scan, SS) | 274.0 ps (clk_scan, SS) | met |
+| Skew among unscheduled sinks (make clocks) | at most 80 ps | 51.9 ps (SS) | 32.5 ps (SS) | 32.4 ps (SS) | met |
+| Scheduled sinks against plan (make clocks) | within 15 ps | 11.4 ps (bank_loop, shift, SS); bank_read 40 ps early at SS | 13.3 ps (bank_loop, shift, SS) | 12.9 ps (bank_loop, shift, SS) | met |
+| Hold buffers (check-shares) | at most 2,000 and under 2% of cell area | 1,689, 1.10% | 1,408, 0.97% | 1,408, 0.97% | met |
+| SLVT share of cells (check-shares) | at most 32% | 14.1% | 10.8% | 10.8% | met |
+| Static IR drop per rail, sign-off's figures, worst bump offset | at most 3% | 2.75% (19.2 mV), VSS, 50 x 33.1 um offset | 2.91% (VSS, 20.3 mV) | 2.91% (VSS, 20.3 mV) | met |
+| Static IR drop per rail, macro figures scaled to 1.2 GHz (make ir-final) | at most 3% | 2.906% (VSS, 50 x 33.1 um) and 2.848% (VDD, 10.4 x 33.1 um) over the 7 offsets run of 34 | n/a | n/a | open, 7 of 34 offsets run |
+| Outline and signal pins (make handoff, LEF against release 1.2) | release 1.2's | 173.664 x 124.032 um, 363 pins, M8 and M9 straps and 246 bump sites as in release 1.2 | 173.664 x 124.032 um | the same | met |
+| Cells | about 50,000 placed | 57,686 placed, 50,982 synthesized | 54,282 placed | 54,282 placed, 48,680 synthesized | at LANES = 2 |
 
-Release 1.2's synthesized netlist, the patched RTL's, has 50,478 cells; it serves as the reference of
-the ECO's equivalence check, and the layout keeps release 1.1's cells. Release 1.0's hold-buffer count
-takes all 7,124 of its hold buffers; its flow list gave 6,959 (5.44%),
-missing those of the setup repair's own hold pass (runs/hold_census.rst). Power in steady traffic is
-87.0 mW at TT (87.2 in release 1.0), 71.3 mW of it in the macros, whose views are estimates; leakage is
-1.41 mW at TT and 2.11 mW at SS (doc/integration.rst, Power).
+Release 2.0's synthesized netlist has 50,982 cells, 14,209 of them registers: the normalizers' fourth
+stage and the lanes' next-head registers add about 700 flip-flops to release 1.2's logic. Spares (936
+spare cells and 108 tie cells in 18 groups), the clock tree, port buffers, repairs and 1,689 hold buffers take the placed count to
+57,686. Power in steady traffic is 100.2 mW at TT (87.0 mW in release 1.2), and leakage 1.43 mW at TT (not measured yet at SS)
+(doc/integration.rst, Power).
 
 ## What is closed and what is open
 
-The releases are closed, and the grade is open. For the grade, everything after the trial stays open:
-the retiming of the plan (normalizers, lanes, retire bound), the clock tree with the early read group,
-hold repair, routing, the grid of the grade in the flow, a whole sign-off run and the project's checks on
-its layout. Its part 1 is closed by CI (`make ci`, which now holds the grade's bench and constraints)
-and by the runs named above.
+Release 2.0 is closed by SO-6 (SIGNOFF PASS, 29 checks: those of SO-4 with the faults of the flag's variants and the goal on clk_core's period; coverage 99.4%, 98.6% of lines and branches, mutants 29 of 30, 18 of 20) and by the project's own checks on its layout (`make
+own-checks`, run 12): insertion, skew and the schedule of every clock at SS, TT and FF in both modes, the
+hold-buffer and SLVT shares, the outline and floorplan targets, the scan shift through all 16 chains in
+their clock-tree order, flat timing of every mode and corner with the clock gates opened, the four-state
+check, and the hand-off views with their constraints, the abstract against the block and the abstract
+against release 1.2's. `make ir-final`, the grade's own IR target with the macro figures scaled to the
+clock, had run at 7 of its 34 offsets when this record was made, all within 3% (runs/signoff_2.0.rst), and `signoff run --release` had not been run yet.
+
+The grade's RTL passes the locked bench at 0.833 ns and at 1.0 ns (32 of 32 runs of both benches, `make
+bench-periods`) and met the exit rule before the tree: placed WNS +52.8 ps, trial tree +35.8 ps, merge
+loop +115.6 ps (runs/grade_retiming.rst). `make formal-lane` proves the lane with its next-head register
+equal to release 1.2's lane.
+
+Open in release 2.0, as weaknesses:
+- Two control survivors of sign-off's draw are new in the retimed normalizer: the stage-6 clock gate of
+  normalizers 3 and 5 held open (mutants 29 and 98, rtl/word_normalizer.sv line 38). The stage's registers
+  then load in every cycle, and every read of them is qualified by the stage's valid flag, which the
+  mutant leaves alone, so they change no output; no bench can catch them, and the one proof tried
+  (task normalizer_gate of `make formal-arguments`) failed induction on a harness written for mutant 92,
+  so sign-off counts 29 of 30 and 18 of 20 (both bars met). The third, the clear term of the drain's fill
+  flags, is that of the releases below.
+- The draws with seeds 2 and 3 were not repeated on the retimed RTL; runs/mutants_seeds.rst holds those
+  of release 1.2's logic and their proofs, which `make formal-arguments` repeated on release 2.0's RTL.
+- The lanes' proof covers scan_en held low and a common start state only.
+- The chains keep their ports and domains; the 13 chains of clk_core hold 990 or 991 flip-flops against
+  935 or 936 in release 1.2, so a scan load is 55 shifts longer, and the test patterns are not generated.
+- The grade's M8 straps are cut at release 1.2's ends, which leaves the easternmost M7 strap of each net
+  joined to the mesh through M6 only: 20 M7 to M8 arrays a net fewer (flow/pdn_grid.tcl).
+- The bench-fault catch lines of clear_wins and counter_clear_loses name the sweep, not the meeting offset
+  (doc/verification.rst).
+- The early read group's edit raised gates one tree level at a time; a level is worth 25 to 30 ps, so
+  the groups sit 4 to 11 ps from their plans, not closer (runs/grade_route.rst).
 
 Release 1.2 is closed by SO-5 (SIGNOFF PASS, 30 checks: those of SO-4 below, and frozen against release
 1.1's final DEF and the ten faults of the flag's wrong-rule variants) and by the project's own checks on
@@ -123,23 +121,6 @@ M8 and M9 straps, denser M7, M6 over each macro), the macro port clock gates, po
 870 spare cells, plain SDC hand-off constraints and the model comparison in CI; rows P1 to P6 and G1 to
 G6 of doc/design_review.rst give the findings behind these points.
 
-Open in the grade's first part, as weaknesses:
-- The trial's figures come from placement and the tree stage, without routing; the grade's grid was
-  judged on release 1.2's routed layout for the ir check alone, and no routing under its straps was tried.
-  Of release 1.2's wires, 4.7 mm on M7 (995 um of it clock), 736 um on M6 and 202 um on M5 lie on tracks
-  that the grade's straps take (runs/grid_grade.rst, After the review).
-- The grade's grid figures before the review (2.855%) were read with 24 VDD via arrays left out; the
-  figures above are of the grid that replaced it. The offsets around 10.4 um by 6.8 um, where VDD reads
-  2.775%, were run only at 10.4 um by 10 um.
-- The early read group's clock-tree edit is planned but not built, so the trial trees clock the banks at
-  the mean and the clock report of the tree stage misses the read group's plan.
-- Slack moved by up to 55 ps between the two trial placements, so the plan keeps the run setup and retire
-  bound changes in reserve.
-- The bench-fault catch lines of clear_wins and counter_clear_loses name the sweep, not the meeting offset
-  (doc/verification.rst).
-- The sign-off faults check passed its ten faults at 0.833 ns in copies that lacked 748 built files over
-  1 MB; each fault runs the bench or the unit bench, which build from the sources.
-
 Open in the releases, as weaknesses rather than misses:
 - Release 1.2's router adds its branches on M1 to M6, since it routes anew a net with wires above its
   top layer and the nets that the flag taps reach M6; four attempts to hold it lower failed
@@ -148,9 +129,10 @@ Open in the releases, as weaknesses rather than misses:
   term of STATUS.dropped; the unit bench of cfg_regs checks it (doc/verification.rst).
 - Release 1.2's test patterns are not generated; the scan shift through its chains is simulated.
 - Two more draws of sign-off's mutants check (seeds 2 and 3) left 13 survivors in release 1.1's logic.
-  The extra bench tb/bia_extra_tb.sv catches six of them, `make formal-seeds` proves three equivalent and
-  runs/mutants_seeds.rst argues the last four in writing; sign-off still counts those seven as survivors,
-  since its own proofs stop undecided, and the four written arguments are checked by no tool.
+  The extra bench tb/bia_extra_tb.sv catches six of them, and `make formal-seeds` and
+  `make formal-arguments` prove six equivalent; sign-off still counts those six as survivors, since its
+  own proofs stop undecided. For the seventh, mutant 107, `make formal-arguments` gives a counterexample
+  in mode shift that no bench run has tried, and no decision in mode func (runs/mutants_seeds.rst).
 - Placed cells are 54,282 against about 50,000. The synthesized netlist has 48,680; spares, the clock
   tree, port buffers, repairs and 1,408 hold buffers add the rest, each held by a requirement, a check or a
   real hold miss (runs/hold_census.rst, Cells by kind).
@@ -202,7 +184,7 @@ failed`.
 | `make hold-census` | hold buffers by class, with the slack correlation against a sign-off run (`CENSUS_SIGNOFF`) and the open timer (`CENSUS_FLAT`) |
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
 | `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
-| `make formal`, `make formal-seeds` | the proofs that the surviving control mutant, and three survivors of the draws with seeds 2 and 3, change no output (SymbiYosys) |
+| `make formal`, `make formal-seeds`, `make formal-arguments` | the proofs that the surviving control mutant, and six survivors of the draws with seeds 2 and 3, change no output, and the counterexample of mutant 107 in mode shift (SymbiYosys) |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 | `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
 
