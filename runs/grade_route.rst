@@ -55,9 +55,8 @@ Hold buffers
 ------------
 
 With a margin, the hold repair on the global routes also pads every endpoint that meets hold narrowly, up
-to 0.6% of the cell area. In runs A, B and C the padding pass inserted 1,244, 939 and 1,106 buffers (after
-RSZ-9495 in the route log; 1,313 endpoints were named narrow in run B), which took runs A and C over the
-grade's 2,000. Run D repairs hold with a margin of -0.001 ps on the global routes, which
+to 0.6% of the cell area. In runs A, B and C the padding pass inserted 1,244, 939 and 1,106 buffers (1,313
+endpoints were named narrow in run B's route log), which took runs A and C over the grade's 2,000. Run D repairs hold with a margin of -0.001 ps on the global routes, which
 the repair takes as no margin and no padding,
 and leaves the 5 ps margin to the eco stage on the extracted wires:
 

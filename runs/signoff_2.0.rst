@@ -116,6 +116,31 @@ No hold buffer lies on a scan path whose chain also drives a functional pin. The
 the 1,689 buffers, most of them for mode shift, where paths from the input ports carry 6 ps of margin
 more than the rest (flow/hold_margins.tcl).
 
+Worst paths
+-----------
+
+Before closure the worst paths were read on the trial tree of runs/grade_retiming.rst (row 5, propagated
+clocks, no repair); after it, on sign-off's reports of the whole run on the layout before the M8 cut, whose
+slacks equal SO-6's (``make worst-paths WORST_RUN=build/signoff_d``). Slacks at SS for setup and at FF for
+hold, in ps:
+
+====================================== ================================= ===========
+Class                                  Worst path                        Slack
+====================================== ================================= ===========
+setup, lanes, trial tree               multiply operand to product_low   +35.8
+setup, drain, trial tree               division step 6 to the row buffer +38.2
+setup, normalizers, trial tree         step 2 to step 4                  +44.7
+setup, lanes, sign-off                 buffer_count to head_contribution +23.9
+setup, lanes' multiply, sign-off       operand_y to product_low          +24.3
+setup, pixel pipeline, sign-off        stage3_frac_y to stage4_product_y +25.3
+hold, scan Q to SI, sign-off (FF)      multiply result to product_low SI +7.9
+hold, scan Q to SI across units (FF)   lane setup_step to u_cfg SI       +8.4
+====================================== ================================= ===========
+
+The five worst setup paths at sign-off all lie in the lanes, with 20 to 22 cells and 988 ps of data
+arrival, so the lanes set the grade's margin, as the trial tree showed; the hold floor is set by scan
+steps of one cell, padded to the eco stage's 5 ps margin and read 2.9 ps above it.
+
 Before and after
 ----------------
 
@@ -138,7 +163,6 @@ Not run
 -------
 
 - ``make ir-final`` at the offsets not listed above.
-- ``make leakage-ss`` and the worst paths of SO-6 by class (``make worst-paths``) at the time of this
-  record.
+- ``make leakage-ss``, which was stopped to leave the machine to the release run.
 - Sign-off's DRC beyond its 47 sampled windows; the router's own check covered the whole block.
 - Shift-mode power, since no run of the block's bench toggles clk_scan.

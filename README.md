@@ -178,13 +178,17 @@ failed`.
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make placed-timing`, `make placed-trial` | placed timing at SS with the schedule's offsets as clock latencies (the grade's exit rule), and the trial tree by unit |
 | `make placed-sweep`, `make trial-timing`, `make stage-cells` | the bank offsets' sweep, the write-port hold with a late wclk, cells by kind |
+| `make bench-periods` | every run of the block's bench and the extra bench at 1.0 and 0.833 ns, with a summary |
+| `make ir-final` | sign-off's ir check with the macro figures scaled to 1.2 GHz on the routed layout, at the 34 offsets of the grade's target, each held to 3% |
+| `make handoff-lef-selftest` | the abstract comparison with release 1.2's, seen to fail on a moved pin |
+| `make formal-lane`, `make formal-arguments` | the lane's equivalence with release 1.2's lane, and the proofs of mutants 92, 94 and 100 with the counterexample of 107 |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
 | `make grade-grid`, `make grade-ir`, `make grade-ir-locked` | the grade's grid (`GRID_SET=grade`, flow/pdn_grid.tcl) rebuilt on a routed release 1.2 database given as `BUILD_DIR`, and sign-off's ir check at its 25 offsets with the macro figures scaled to 1.2 GHz, and with the locked figures; a study, never a sign-off |
 | `make hold-census` | hold buffers by class, with the slack correlation against a sign-off run (`CENSUS_SIGNOFF`) and the open timer (`CENSUS_FLAT`) |
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
 | `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
-| `make formal`, `make formal-seeds`, `make formal-arguments` | the proofs that the surviving control mutant, and six survivors of the draws with seeds 2 and 3, change no output, and the counterexample of mutant 107 in mode shift (SymbiYosys) |
+| `make formal`, `make formal-seeds` | the proofs that the surviving control mutant, and three survivors of the draws with seeds 2 and 3, change no output (SymbiYosys) |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 | `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
 
@@ -205,7 +209,9 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
 - doc/design_review.rst: the review findings and the test or run that covers each
 - doc/verification.rst: the bench runs, the models and what each check covers
 - doc/integration.rst: notes for chip integration and the hand-off views
-- doc/release.rst: releases 1.2, 1.1 and 1.0, their figures and their known limitations
+- doc/release.rst: releases 2.0, 1.2, 1.1 and 1.0, their figures and their known limitations
 - runs/runs.rst: the table of runs and a record of each run that decided something; runs/eco1.rst
   records release 1.2's ECO, runs/grade_trial.rst, runs/bench_periods.rst and runs/grid_grade.rst the
-  grade's first part
+  grade's first part, and runs/grade_retiming.rst, runs/grade_route.rst and runs/signoff_2.0.rst its
+  retiming, routed runs and sign-off
+- releases/1.2/bia_slice.lef: release 1.2's abstract, the reference of the grade's LEF comparison
