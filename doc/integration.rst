@@ -35,7 +35,8 @@ clock insertion          clk_core 219.3 to 288.0 ps at SS, mean 262.4 ps; clk_sc
                          (section Clocks gives release 1.1's)
 skew schedule            bank_read 40 ps early at SS (31 at TT, 26 at FF), bank_write and bank_loop
                          at the mean (``handoff/skew_schedule.csv``)
-power                    100.2 mW in steady traffic at TT with the grade's activity
+power                    100.2 mW in steady traffic at TT with the grade's activity; leakage
+                         1.43 mW at TT and 2.30 mW at SS
 scan                     the same 16 ports and domains; the 13 chains of clk_core hold 990 or 991
                          flip-flops (935 or 936 before), so a scan load is 55 shifts longer
 ======================== =============================================================================
@@ -87,7 +88,7 @@ Each release is built in a clone checked out at its release commit, with ``build
 ======= ======= ===================================================================================
 Release Commit  Commands and results
 ======= ======= ===================================================================================
-2.0     @REL20@ ``make final``, ``make handoff``, ``make signoff`` and ``make ir-final`` build the 2.0
+2.0     b20e509 ``make final``, ``make handoff``, ``make signoff`` and ``make ir-final`` build the 2.0
                 layout, its views and its checks in ``build/bia_slice/``
 1.2     7559243 ``make eco`` builds release 1.1's layout (``make final``) if needed, applies the ECO to
                 it and writes ``build/bia_slice_eco1/final/``; ``make handoff`` writes and checks the

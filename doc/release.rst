@@ -11,7 +11,7 @@ Release 2.0 is the 1.2 GHz grade: clk_core runs at 833 ps, and the block keeps r
 ports, register map, outline, signal pins and bump pattern, so it drops into the chip in release 1.2's
 place. It is a new implementation from the RTL, not an ECO: release 1.2's STATUS.dropped is part of the
 RTL, two pipelines are retimed, and the layout is built anew under a denser grid (doc/spec.rst, section
-1.2 GHz grade). The release commit is @REL20@; its figures come from the whole sign-off run SO-6 and the
+1.2 GHz grade). The release commit is b20e509; its figures come from the whole sign-off run SO-6 and the
 project's checks on the same layout (run 12 of runs/runs.rst, runs/signoff_2.0.rst).
 
 What changed

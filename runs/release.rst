@@ -1,3 +1,40 @@
+Release 2.0 from a clean clone
+==============================
+
+Release 2.0 is commit b20e509; the commits after it change documents only. The layout was built in a
+clean clone of commit 4d13bf8, whose RTL, bench, constraints, flow and sign-off configuration are those of
+the release commit, beside the project's locked limits with an empty build folder, and run in this order:
+``make final``, ``signoff run signoff/bia_slice.toml --record -j 8`` (SO-6), then, with the clone moved to
+the release commit (which adds runs/signoff.csv and documents), ``signoff run signoff/bia_slice.toml
+--release -j 8``. The project's checks and ``make ir-final`` ran in a second folder built from the same
+commit, whose final DEF is byte-identical (SHA-256 005d7ee5...). The machine ran other jobs beside each
+step, so the times are long.
+
+======================================== ============ ==========================================================
+Step                                     Time         Result
+======================================== ============ ==========================================================
+``make final THREADS=8``                 about 20 min final DEF byte-identical with the second folder's
+``signoff run ... --record -j 8``        48 min       SIGNOFF PASS, 29 checks, 18 figures recorded
+``signoff run ... --release -j 8``       51 min       SIGNOFF PASS, 30 checks, record 20 of 20, nothing pending
+``make own-checks`` (second folder)      about 60 min clocks, shares, floorplan, scan shift, flat timing, xcheck,
+                                                      handoff with the abstract against release 1.2's: all pass
+======================================== ============ ==========================================================
+
+Lines from the --release run:
+
+``PASS  slack        42 of 42 items passed, 1501 s``
+
+``PASS  goals        3 of 3 items passed, 0 s``
+
+``PASS  faults       10 of 10 items passed, 263 s``
+
+``PASS  record       20 of 20 items passed, 0 s``
+
+``SIGNOFF PASS bia_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
+
+Continuous integration (``.ci/run`` with an empty HOME) on a clean clone of the release commit ended
+``15 passed, 0 failed`` in about 15 minutes.
+
 Release 1.2 from a clean clone
 ==============================
 

@@ -26,7 +26,7 @@ Hold slack, worst scene                      +7.9 ps (func and shift FF)
 Period of clk_core (goal at most 0.833 ns)   0.833 ns
 Sustained workload                           1.777 pixels a cycle
 Power in steady traffic, TT                  100.2 mW, 80.2 mW of it in the macro views and figures
-Leakage, TT                                  1.43 mW
+Leakage, TT and SS                           1.43 mW and 2.30 mW (SS from make leakage-ss)
 Static IR drop, the requirements' figures    2.75% (19.2 mV) at the bump offset of the configuration
 Coverage, lines and branches                 99.4%, 98.6%
 Mutants, all and control                     29 of 30, 18 of 20
@@ -163,6 +163,5 @@ Not run
 -------
 
 - ``make ir-final`` at the offsets not listed above.
-- ``make leakage-ss``, which was stopped to leave the machine to the release run.
 - Sign-off's DRC beyond its 47 sampled windows; the router's own check covered the whole block.
 - Shift-mode power, since no run of the block's bench toggles clk_scan.

@@ -15,7 +15,7 @@ chip integration takes.
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
-| 2.0 | @REL20@ | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
+| 2.0 | b20e509 | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
 | 1.2 | 7559243 | STATUS bit 3, `dropped`, as a metal-only ECO on release 1.1's routed database (16 spares, 37 nets on M1 to M6) | SO-5 at 5c91f3e, run 9 |
 | 1.1 | 3c17bfc | hold and area recovery of release 1.0 (1,408 hold buffers instead of 7,124) | SO-4 at d12b587, run 8 |
 | 1.0 | 361d484 | the first release | SO-3 at 5b635b1, run 6 |
@@ -51,7 +51,7 @@ SO-6, the whole sign-off run on the layout that a clean clone of 4d13bf8 built (
 Release 2.0's synthesized netlist has 50,982 cells, 14,209 of them registers: the normalizers' fourth
 stage and the lanes' next-head registers add about 700 flip-flops to release 1.2's logic. Spares (936
 spare cells and 108 tie cells in 18 groups), the clock tree, port buffers, repairs and 1,689 hold buffers take the placed count to
-57,686. Power in steady traffic is 100.2 mW at TT (87.0 mW in release 1.2), and leakage 1.43 mW at TT (not measured yet at SS)
+57,686. Power in steady traffic is 100.2 mW at TT (87.0 mW in release 1.2), and leakage 1.43 mW at TT and 2.30 mW at SS (`make leakage-ss`)
 (doc/integration.rst, Power).
 
 ## What is closed and what is open
@@ -62,7 +62,8 @@ hold-buffer and SLVT shares, the outline and floorplan targets, the scan shift t
 their clock-tree order, flat timing of every mode and corner with the clock gates opened, the four-state
 check, and the hand-off views with their constraints, the abstract against the block and the abstract
 against release 1.2's. `make ir-final`, the grade's own IR target with the macro figures scaled to the
-clock, had run at 7 of its 34 offsets when this record was made, all within 3% (runs/signoff_2.0.rst), and `signoff run --release` had not been run yet.
+clock, had run at 7 of its 34 offsets when this record was made, all within 3% (runs/signoff_2.0.rst), and `signoff run --release` on the release commit ended SIGNOFF PASS with 30 checks and nothing pending
+(runs/release.rst).
 
 The grade's RTL passes the locked bench at 0.833 ns and at 1.0 ns (32 of 32 runs of both benches, `make
 bench-periods`) and met the exit rule before the tree: placed WNS +52.8 ps, trial tree +35.8 ps, merge
