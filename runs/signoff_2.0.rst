@@ -71,8 +71,9 @@ IR drop with the macro figures scaled to the clock
 --------------------------------------------------
 
 ``make ir-final`` runs sign-off's ir check with the macro figures scaled to the clock (3.6 mW a bank,
-1.2 mW a table) on the routed layout, one run an offset, 20 to 45 minutes each. When this record was made
-7 of its 34 offsets had run, each within the 3% limit:
+1.2 mW a table) on the routed layout, one run an offset, 20 to 45 minutes each beside the other runs.
+29 of its 34 offsets ran, each within the 3% limit; the other 5 (15 x 30, 15 x 35, 45 x 30, 15 x 6.8, 12 x 6.8 um) were not
+run in time:
 
 =========== ======== ====== ====== ====
 Offset, um  Worst, % VDD, % VSS, % ir
@@ -81,9 +82,31 @@ Offset, um  Worst, % VDD, % VSS, % ir
 47.4 x 33.1 2.886    1.530  2.886  pass
 48.5 x 33.1 2.886    1.582  2.886  pass
 10.4 x 33.1 2.848    2.848  1.779  pass
+12 x 33.1   2.848    2.848  1.889  pass
+51.5 x 33.1 2.818    1.450  2.818  pass
+53 x 33.1   2.818    1.448  2.818  pass
+10.4 x 30   2.803    2.803  1.760  pass
+12 x 30     2.803    2.803  1.855  pass
 10.4 x 6.8  2.795    2.795  1.657  pass
+15 x 33.1   2.778    2.778  1.870  pass
+50 x 30     2.775    1.425  2.775  pass
+47.4 x 30   2.756    1.389  2.756  pass
+10.4 x 8.5  2.733    2.733  1.614  pass
+12 x 8.5    2.733    2.733  1.719  pass
+10.4 x 10   2.709    2.709  1.596  pass
+55 x 33.1   2.613    1.566  2.613  pass
+55 x 30     2.483    1.381  2.483  pass
+10.4 x 5    1.952    1.952  1.472  pass
+12 x 5      1.952    1.952  1.518  pass
+10.4 x 35   1.824    1.824  1.509  pass
+12 x 35     1.824    1.824  1.535  pass
+50 x 35     1.762    1.206  1.762  pass
+9 x 6.8     1.679    1.593  1.679  pass
 9 x 8.5     1.635    1.569  1.635  pass
+45 x 33.1   1.531    1.531  1.470  pass
+55 x 35     1.523    1.505  1.523  pass
 9 x 5       1.470    1.346  1.470  pass
+45 x 35     1.290    1.170  1.290  pass
 =========== ======== ====== ====== ====
 
 On the layout before the M8 straps were cut, the offset 50 x 33.1 um read 2.853%, so the cut costs VSS
@@ -162,6 +185,6 @@ Chains of clk_core        990 or 991 flip-flops 935 or 936       added registers
 Not run
 -------
 
-- ``make ir-final`` at the offsets not listed above.
+- ``make ir-final`` at 15 x 30, 15 x 35, 45 x 30, 15 x 6.8, 12 x 6.8 um.
 - Sign-off's DRC beyond its 47 sampled windows; the router's own check covered the whole block.
 - Shift-mode power, since no run of the block's bench toggles clk_scan.

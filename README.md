@@ -44,7 +44,7 @@ SO-6, the whole sign-off run on the layout that a clean clone of 4d13bf8 built (
 | Hold buffers (check-shares) | at most 2,000 and under 2% of cell area | 1,689, 1.10% | 1,408, 0.97% | 1,408, 0.97% | met |
 | SLVT share of cells (check-shares) | at most 32% | 14.1% | 10.8% | 10.8% | met |
 | Static IR drop per rail, sign-off's figures, worst bump offset | at most 3% | 2.75% (19.2 mV), VSS, 50 x 33.1 um offset | 2.91% (VSS, 20.3 mV) | 2.91% (VSS, 20.3 mV) | met |
-| Static IR drop per rail, macro figures scaled to 1.2 GHz (make ir-final) | at most 3% | 2.906% (VSS, 50 x 33.1 um) and 2.848% (VDD, 10.4 x 33.1 um) over the 7 offsets run of 34 | n/a | n/a | open, 7 of 34 offsets run |
+| Static IR drop per rail, macro figures scaled to 1.2 GHz (make ir-final) | at most 3% | 2.906% (VSS, 50 x 33.1 um) and 2.848% (VDD, 10.4 x 33.1 um) over the 29 offsets run of 34 | n/a | n/a | 29 of 34 offsets run, each within 3%; 5 not run |
 | Outline and signal pins (make handoff, LEF against release 1.2) | release 1.2's | 173.664 x 124.032 um, 363 pins, M8 and M9 straps and 246 bump sites as in release 1.2 | 173.664 x 124.032 um | the same | met |
 | Cells | about 50,000 placed | 57,686 placed, 50,982 synthesized | 54,282 placed | 54,282 placed, 48,680 synthesized | at LANES = 2 |
 
@@ -61,9 +61,11 @@ own-checks`, run 12): insertion, skew and the schedule of every clock at SS, TT 
 hold-buffer and SLVT shares, the outline and floorplan targets, the scan shift through all 16 chains in
 their clock-tree order, flat timing of every mode and corner with the clock gates opened, the four-state
 check, and the hand-off views with their constraints, the abstract against the block and the abstract
-against release 1.2's. `make ir-final`, the grade's own IR target with the macro figures scaled to the
-clock, had run at 7 of its 34 offsets when this record was made, all within 3% (runs/signoff_2.0.rst), and `signoff run --release` on the release commit ended SIGNOFF PASS with 30 checks and nothing pending
-(runs/release.rst).
+against release 1.2's. `signoff run --release` on the release commit ended SIGNOFF PASS with 30
+checks and nothing pending (runs/release.rst). `make ir-final`, the grade's own IR target with the macro
+figures scaled to the clock, ran at 29 of its 34 offsets, each within 3% (worst 2.906% on VSS at 50 x
+33.1 um), and the other five (15 x 30, 15 x 35, 45 x 30, 15 x 6.8 and 12 x 6.8 um) were not run in time,
+so that target stays open (runs/signoff_2.0.rst).
 
 The grade's RTL passes the locked bench at 0.833 ns and at 1.0 ns (32 of 32 runs of both benches, `make
 bench-periods`) and met the exit rule before the tree: placed WNS +52.8 ps, trial tree +35.8 ps, merge
@@ -71,6 +73,15 @@ loop +115.6 ps (runs/grade_retiming.rst). `make formal-lane` proves the lane wit
 equal to release 1.2's lane.
 
 Open in release 2.0, as weaknesses:
+- `make ir-final` is not complete: five of its 34 offsets were not run, each run of sign-off's ir check
+  taking 20 to 45 minutes on this machine. The worst offsets of both rails and every neighbour of 10.4 x
+  6.8 um but 12 x 6.8 um ran.
+- Mutant 107 of the seed-3 draw (the ring node's copy of the write data) has a counterexample in mode
+  shift that no bench run has tried, so a stale acknowledge after a ring reset may let a table write take
+  the next frame's data; whether the slice reaches it is open (runs/mutants_seeds.rst).
+- Review rows C3, C4, C5 and C7 (doc/design_review.rst) are open: trims are not restricted to SLVT or
+  checked for slew, the tree stage does not re-read the mean between passes, the eco stage does not fail
+  under its hold margin, and the M8 cut may remove V8 arrays as well as V7.
 - Two control survivors of sign-off's draw are new in the retimed normalizer: the stage-6 clock gate of
   normalizers 3 and 5 held open (mutants 29 and 98, rtl/word_normalizer.sv line 38). The stage's registers
   then load in every cycle, and every read of them is qualified by the stage's valid flag, which the
