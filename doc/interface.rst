@@ -50,7 +50,8 @@ A beat carries one run of 16 pixels of beamlet det_beamlet on line det_start_y, 
 det_start_x. Within a scan the lines are non-decreasing in arrival order. The beamlets of one line may
 arrive in any order, and each beamlet sends at most one run of a given (u0, v). The beat with det_last
 set ends the scan. A beat with a beamlet number of 16 x LANES or more is dropped and counted in DROP_BEAT.
-With LANES = 2, lane l serves beamlets with b mod 2 = l. With LANES = 1 every beat goes to lane 0.
+A dropped beat with det_last set still ends the scan. With LANES = 2, lane l serves beamlets with
+b mod 2 = l. With LANES = 1 every beat goes to lane 0.
 
 det_ready is low while the FIFO of 8 beats is full, while either rst_det_n or rst_core_n is in effect
 (see Resets), and during the bank clear that follows a core reset.
@@ -119,7 +120,10 @@ Registers
 All registers are 32 bits wide and reset to 0 on rst_core_n. Unused bits read 0. Writes to unused
 addresses are accepted and ignored, and reads of them return 0.
 
-Beamlet registers, at address 8 x b + r for beamlet b = 0 to 31:
+Beamlet registers, at address 8 x b + r for beamlet b = 0 to 31. The slice holds the registers of
+beamlets 0 to 16 x LANES - 1. An access to a register of beamlet 16 x LANES to 31 is accepted and
+completes, changes nothing and reads 0, so that the host never retries it and it never reaches another
+beamlet's register.
 
 ==== ======== ======= =================================================================================
 r    Name     Bits    Field
@@ -160,9 +164,12 @@ after a beat is dropped for its beamlet number or a footprint pixel is dropped f
 not DROP_BEAT, DROP_X or DROP_Y is saturated, and whether or not a write clears that counter in the same
 cycle. It holds until a write of 1 to bit 3 or rst_core_n. A write of 0 to bit 3 leaves it, and so does
 a write of 1 to bit 0 alone, which clears saturated only. With LANES = 2 every beamlet number has a
-lane, so only drops for X and Y set it.
+lane, so only drops for X and Y set it. With LANES = 1 a beat of beamlet 16 to 31 sets it as well. Since
+footprint drops at the window's edges set the flag in normal operation, the host reads DROP_BEAT to tell
+that whole beats were lost.
 
 Distortion tables, at 0x8000 + 0x200 x l + 2 x word + half, for lane l, word 0 to 255 and half 0 or 1.
+With LANES = 1 the addresses of lane 1 are unmapped.
 Half 0 is bits 31:0 of the table word and half 1 bits 63:32. A write of half 0 is held in a staging
 register of the lane, and a write of half 1 writes the whole word from it and the new data. A read of
 either half reads the word. A table access waits for a cycle in which the lane fetches no grid point.
@@ -238,3 +245,21 @@ rst_ring_n  80 ns (4        The ring parser and the ring side of the access hand
 
 The registers of the held address, write data and read data have no reset, so a reset of either side never
 tears an access in flight.
+
+One-lane derivative
+-------------------
+
+bia_slice_one_lane is the slice with LANES = 1, for chips that carry eight slices of 16 beamlets. Its
+ports, clocks, budgets, register map, ring frame and resets are those of bia_slice, and clk_core runs at
+1.0 GHz. What differs is in the table.
+
+================================== ======================================================================
+Item                               bia_slice_one_lane
+================================== ======================================================================
+Beamlets served                    0 to 15, all on lane 0
+Beats of beamlets 16 to 31         dropped, counted in DROP_BEAT, STATUS.dropped set; det_last on such a
+                                   beat ends the scan
+Beamlet registers 16 to 31         accesses accepted and completed, no effect, read 0
+Table addresses 0x8200 to 0x83FF   unmapped, read 0
+Sustained workload                 16 beamlets at 50 Mpixel/s, 0.8 pixels a core cycle; peak 1.0
+================================== ======================================================================

@@ -770,3 +770,137 @@ release 1.2. A tapped net on M7 adds M7 and V6. M8, M9, V7 and V8 carry only the
 metal ECO, and neither do the base layers. Only a change whose tapped nets are local to the group (M1 to
 M3) keeps to M1 to M3, V1 and V2, and one that uses a spare flip-flop taps a leaf clock net on M5 or M6, so
 it changes M1 to M6.
+
+One-lane derivative
+-------------------
+
+bia_slice_one_lane is the slice with one warp lane (LANES = 1), for a chip that carries eight slices of
+16 beamlets on one spine. Its top module (rtl/bia_slice_one_lane.sv) holds one instance of bia_slice with
+LANES = 1, named u_slice, and no other logic. It keeps release 2.0's units and function, runs clk_core at
+the requirements' 1.0 GHz, and has its own outline. The clocks, modes, ports, port prefixes, pin edges and
+port budgets are those of bia_slice. The level has its own design file (design_one_lane.json), sign-off
+configuration (signoff/bia_slice_one_lane.toml) and build folder (build/bia_slice_one_lane). bia_slice
+stays on main as release 2.0 at 833 ps.
+
+Function at LANES = 1
+~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ========================================================================
+Item                                At LANES = 1
+=================================== ========================================================================
+Steering                            Every beat goes to lane 0.
+Beats of beamlets 16 to 31          Dropped at the pop, counted in DROP_BEAT, and STATUS.dropped is set
+                                    by the beat term in the cycle after the counter's step.
+det_last on a dropped beat          Ends the scan, as on any popped beat. Runs already popped finish, every
+                                    live row retires and drains, and the window opens again for the next
+                                    scan.
+Beamlet registers                   Held for 16 x LANES beamlets, so 16. The decode keeps all five beamlet
+                                    address bits (7:3). An access to a register of beamlet 16 to 31 is
+                                    accepted and completes like any other, changes no register, and reads
+                                    0. It never reaches beamlet b - 16.
+Table of lane 1 (0x8200 to 0x83FF)  Unmapped: accepted, ignored, read 0.
+Counters                            PIXELS, DROP_X and DROP_Y count lane 0 alone.
+=================================== ========================================================================
+
+A refused access would be retried by the host for ever, so an access to a beamlet that the slice does
+not serve completes. A beamlet that the slice serves sets STATUS.dropped when one of its footprint pixels
+falls outside the window, which the workload can do in normal operation, so the host reads DROP_BEAT to
+tell that whole beats were lost. At LANES = 2 the RTL is release 2.0's, and an equivalence run of the
+two-lane netlist against release 2.0's RTL shows it.
+
+Workload and legal range
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's workload places its 16 beamlets as 4 columns of 4: origin_x = 16 x (b / 4) and
+origin_y = b mod 4, with line_step = 4 and D = 4. One scan line of all 16 beamlets then fills a band of
+4 rows by 64 pixels, and successive lines fill the mosaic without gaps. The rule of section Window, retire
+and issue, (max origin_y - origin_y_min) + line_step + 2D + 2 <= 32, becomes line_step + 2D <= 27 for
+this spread of 3 rows. The workload uses 17 of the 32 rows, so a run never waits for the drain. With
+D = 4 line_step may reach 19, and with line_step = 4 D may reach 11.
+
+Throughput budget for one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target is 0.8 pixels a cycle: 16 beamlets at 50 Mpixel/s on a 1.0 GHz clock. Peak is 1.0. A pixel
+takes 4 of the 8 bank slots, so the drain finds free slots in every cycle of issue, and the lane's issue
+binds.
+
+=============== ==================================================================== =================
+Item            Mechanism                                                            Cost for 16 pixels
+=============== ==================================================================== =================
+Input           16 pixels at 250 MHz is 4 pixels a core cycle, for one lane.         none
+Lane collision  One lane, no collision.                                              none
+Drain           8 words; in the 4 slots a cycle that the footprint leaves free, or   0 to 1 whole
+                at worst in one whole cycle on a retired pair.                       cycle
+Grid fetch      6 table reads a run, prefetched during the previous run.             none
+Total           16 pixels in 16 to 17 cycles                                         0.94 to 1.0 pixels
+                                                                                     a cycle
+=============== ==================================================================== =================
+
+The target uses 80% to 85% of the lane. The testbench's workload run of the derivative prints FIGURE
+pixels_per_cycle, which must be at least 0.8 with DROP_BEAT at 0.
+
+Size
+~~~~
+
+Release 2.0's netlist has 50,982 cells and 14,209 registers, 5,056 of them in the two lanes and 2,406 in
+the configuration. One lane and the registers of 16 beamlets (16 x 65 bits) less give about 40,000
+synthesized cells and 6,100 um2 of standard cells. The macros are one fakeram_256x64 table (16.72 x
+42 um) and the eight fakeregfile_128x64 banks (8.36 x 33.6 um), 2,949 um2. At 53% starting utilization
+that is about 17,100 um2, near 155 x 110 um at 1.4:1. The outline is fixed at the derivative's RTL freeze
+from its synthesized netlist.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows bia_slice's data flow from west to east. The bank rows take about 71 um of a core
+about 106 um high, so the middle band between them is narrower than bia_slice's, and it is judged on the
+congestion map at placement.
+
+=============================== ======================================================================
+Region                          Contents
+=============================== ======================================================================
+West edge, middle               detector pins, clk_det, rst_det_n, the FIFO and unpacker
+North edge, west                the table flush north beside the lane, pins facing the lane; west of
+                                it the ring pins, clk_ring, rst_ring_n and the ring node
+West part of the middle band    the lane
+East part, north and south      banks 0 to 3 flush north and banks 4 to 7 flush south, each row as two
+                                pin-to-pin pairs (MY, then R0) across a 24 um channel that holds both
+                                banks' merge logic, the pairs back to back with the gap blocked
+Middle band                     crossbar from the lane east between the bank rows, drain at its east
+                                end
+East edge                       frame-store pins
+South edge, west of the banks   clk_core, rst_core_n, clk_scan, scan pins
+=============================== ======================================================================
+
+Each macro has a 2 um halo, and every channel between macros is at least 14 um wide or blocked. The
+west edge carries the 156 detector pins with clk_det and rst_det_n, and the east edge the 148
+frame-store pins, both on the layers and pitch of bia_slice's.
+
+Clocks, schedule and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock structure is bia_slice's. Every sink stays within 350 ps of insertion, unscheduled sinks of
+each clock within 80 ps of each other, and each scheduled group within 15 ps of its plan at SS, TT and
+FF in both modes. The schedule has the groups of bia_slice: bank_read early, bank_write and bank_loop at
+the mean. Its offsets are set from the derivative's own trial placement at 1.0 ns with the planned
+latencies, and written with their planned arrivals at each corner and their reasons before the tree
+is built. The scan has the same 16 chains and ports, each within one clock domain, stitched by placement
+and stitched again along the tree.
+
+Grid and IR
+~~~~~~~~~~~
+
+The grid is the grade's set (section Power grid of the grade): the denser M7 and the banks' M5 and M6
+over the bank rows, with the M8 and M9 mesh on the 40 um bump pitch, its M8 straps ending at the
+derivative's own outline. Sign-off's IR check takes 3 mW a bank and 1 mW the table, with the logic's
+power at the derivative's workload activity. The bump offset study covers the whole 80 x 80 um range of
+offsets on the derivative's outline, each rail at most 3%, and sign-off's configuration takes the worst
+offset.
+
+Targets
+~~~~~~~
+
+Every target of the requirements holds, with the throughput at 0.8 pixels a cycle: hold buffers under 8%
+of the standard-cell area and SLVT at most 32% of the cells. The project's own aim of releases 1.1 to
+2.0, hold buffers under 2% of the standard-cell area, stays an aim and is measured by make check-shares.
