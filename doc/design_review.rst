@@ -354,3 +354,76 @@ covers it. Bench runs are named by their +test argument.
      - runs/grade_route.rst says that the eco stage trimmed the rclk pins of banks 4 to 7 to within 2 ps of the plan. The eco stage's report trims banks 0 to 3 and 5 to 7, leaves bank 4 untrimmed, and ends banks 6 and 7 3.7 and 3.6 ps early. The record's row for the other clk_core sinks (12,495 sinks, mean 260.6 ps, skew 38.4 ps) differs from make clocks on the same layout (mean 262.3 ps over 12,894 sinks, skew 51.9 ps among the 12,622 unscheduled ones at SS). The record and commit 94e8354 say that every group is within 10 ps in both modes, while bank_loop reads 11.4 ps in mode shift at SS. The specification puts the loop group's 16 ps at the second routed run, which was run C, the third.
      - Open: the record and the specification are corrected to the eco stage's report and to make clocks of run D. None of these figures changes a verdict, since each stays within its limit.
      - none needed (text); make clocks on run D
+
+Review of the one-lane derivative
+---------------------------------
+
+The plan of the one-lane derivative (specification, section One-lane derivative) was reviewed by one
+reviewer with no part in it, who read the requirements and that section, with the rest of the
+specification and the interface specification for context, worked cases by hand and ran nothing. Rows D1
+to D4 were found by an earlier review of the same plan and are answered in the specification, and rows E1
+to E6 are new. The specification took the fixes of E1 to E5 before the RTL change was built. The hand checks of the pin counts and edges (the 158 west pins span about 19 um and the 148
+east pins about 30 um of the 34.8 um middle band), the size and outline (about 17,100 um2, 154.6 x
+110.4 um), the channel widths, the port budgets at 1.0 ns, the one-lane throughput budget with the drain,
+the legal range and the power density for IR (each bank keeps its 3 mW, and its ports run in at most
+about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet made are marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The configuration must hold 16 x LANES beamlets and decode all five beamlet address bits. With bit 7 dropped, a write to a register of beamlet 20 reaches beamlet 4.
+     - The configuration holds 16 beamlets and decodes bits 7:3. An access to a register of beamlet 16 to 31 is accepted and completes, changes no register and reads 0. It never reaches beamlet b - 16.
+     - bench run of the derivative (planned): writes to beamlets 16 to 31 leave 0 to 15 unchanged (beamlet 4 after a write to 20) and read 0; equivalence of the LANES = 2 RTL against release 2.0's (planned)
+   * - D2
+     - serious
+     - A dropped beat with det_last (beamlet 20) must still end the scan.
+     - det_last on a dropped beat ends the scan as on any popped beat. Runs already popped finish, every live row retires and drains, and the window opens again for the next scan.
+     - bench case at LANES = 1 (planned)
+   * - D3
+     - minor
+     - The plan gave hold buffers under 2% of the standard-cell area as the target, while the requirements ask under 8%.
+     - The target is under 8%. The 2% of releases 1.1 to 2.0 stays an aim.
+     - make check-shares (planned)
+   * - D4
+     - minor
+     - STATUS.dropped is also set by footprint drops at the window's edges in normal operation, so it cannot tell the host that whole beats were lost.
+     - The specification states it, and the host reads DROP_BEAT.
+     - bench case (planned): DROP_BEAT counts each dropped beat at LANES = 1 and stays 0 through the normal workload
+   * - E1
+     - moderate
+     - The grade's grid set puts the dense M7 east of x = 79.2 um, at the offset 79.196 um that places each VDD strap wholly over the ends of the core M6 straps west of banks 0 and 1 on release 2.0's outline (row W1). On a die about 154.6 um wide, with the 84.5 um bank rows flush east, banks 0 and 4 start near x = 67.9 um and lie under the released 4.32 um M7. The rows also move about 19.1 um west, which leaves 1.78 um over a multiple of the 2.16 um pitch, so at a moved start the M7 edges meet the M6 ends again as in W1 and the grid stage fails on the arrays left out.
+     - The derivative's section gives its own rule: the dense M7 starts at the west edge of banks 0 and 4, aligned so that each VDD strap lies wholly over the M6 ends west of banks 0 and 1, and the M8 straps end at the last M7 strap inside the outline. The grid stage finds both from the placed macros, and the floorplan's record gives the figures.
+     - flow stage pdn on the derivative's floorplan, with no array left out (planned); sign-off ir at the worst offset (planned)
+   * - E2
+     - moderate
+     - At LANES = 1 a scan can pop beats and issue no run, which release 2.0 cannot. Case: line_step 4, D 4, ORIGIN_MIN 0, and a scan of one beat of beamlet 20 on line 10 with det_last. The window opens with B0 = 36, but top, the highest yhi of the scan's runs, does not exist. The specification then gives neither the rows that leave (none, or the pair 36 and 37 as 8 beats) nor the window's close, which waits for the last pair to be cleared. If it waits, the next scan's window never opens and det_ready stays low once the FIFO fills. rst_det_n ending such a scan is the same case.
+     - A scan without a run sends only the pairs of the second set of section Window, retire and issue (none in this case, and rows 36 to 43 as 32 beats for beats on lines 10 and 12), and its window closes once its last beat has popped and those pairs are cleared.
+     - bench case at LANES = 1 (planned): a scan of dropped beats alone, on one line and on two, each followed by a normal scan, with the beat count checked
+   * - E3
+     - minor
+     - The derivative takes bank_read early from release 2.0, whose 833 ps loop needed it. At 1.0 ns the loop's forward end kept +100.7 ps on the trial tree at the mean (section Clock structure and skew schedule) against the bar of +41 ps, and that section plans no early group, because none is needed and an offset only adds hold exposure at FF. The early group also brings the grade's gate climbing, which left five rclk pins 16.3 to 20.5 ps early by the stage's own estimate (row C4).
+     - Every group is planned at the mean, unless the derivative's trial tree leaves the forward end under +41 ps. The read group is then planned early by the shortfall, with that reason.
+     - the derivative's trial tree and make clocks on its layout (planned)
+   * - E4
+     - minor
+     - The workload gives origin_y = b mod 4, so ORIGIN_MIN is 0 with D = 4, and it does not give its first line. From line 0, origin_y_min + v x line_step - D = -4, which breaks the interface's rule for the first line of a scan (row S4), so the throughput would be measured on a configuration under which the slice need not compute correct images.
+     - Each scan of the workload starts at line 1 or later (0 + 1 x 4 - 4 = 0), and the specification states it.
+     - bench workload of the derivative (planned)
+   * - E5
+     - minor
+     - The derivative's table sets STATUS.dropped "in the cycle after the counter's step". With DROP_BEAT saturated at 0xFFFF, or with a write to DROP_BEAT in the cycle of the drop of a beat of beamlet 20, the counter takes no step, so read literally the flag stays clear, while the interface sets it in both cases.
+     - The flag is set in the cycle after the drop, whether or not DROP_BEAT steps, as the interface states.
+     - bench case at LANES = 1 (planned): a beat of beamlet 20 dropped in the cycle of a write to DROP_BEAT sets STATUS.dropped and leaves DROP_BEAT at 0
+   * - E6
+     - minor
+     - The plan names no test for the unmapped table of lane 1, whose hazard is that of D1. With address bit 9 dropped, writes of A to 0x8000, B to 0x8200 and C to 0x8001 leave lane 0's word 0 as {C, B} instead of {C, A}, since the write to 0x8200 lands in lane 0's staging register, and a read of 0x8200 returns lane 0's word 0 instead of 0.
+     - The specification stands (unmapped, accepted, ignored, read 0), and the bench checks it.
+     - bench case at LANES = 1 (planned): the write sequence above, lane 0's word 0 read back as {C, A}, and reads of 0x8200 to 0x83FF give 0

@@ -789,8 +789,9 @@ Function at LANES = 1
 Item                                At LANES = 1
 =================================== ========================================================================
 Steering                            Every beat goes to lane 0.
-Beats of beamlets 16 to 31          Dropped at the pop, counted in DROP_BEAT, and STATUS.dropped is set
-                                    by the beat term in the cycle after the counter's step.
+Beats of beamlets 16 to 31          Dropped at the pop and counted in DROP_BEAT. STATUS.dropped is set
+                                    by the beat term in the cycle after the drop, whether or not
+                                    DROP_BEAT steps.
 det_last on a dropped beat          Ends the scan, as on any popped beat. Runs already popped finish, every
                                     live row retires and drains, and the window opens again for the next
                                     scan.
@@ -802,6 +803,11 @@ Table of lane 1 (0x8200 to 0x83FF)  Unmapped: accepted, ignored, read 0.
 Counters                            PIXELS, DROP_X and DROP_Y count lane 0 alone.
 =================================== ========================================================================
 
+A scan can pop beats and issue no run, when all of its beats are dropped. It then has no highest row
+(top in section Window, retire and issue), so it sends only the pairs of the second set of that
+section, none when its beats are all on one line, and its window closes once its last beat has popped and
+those pairs are cleared. The next scan then opens as usual.
+
 A refused access would be retried by the host for ever, so an access to a beamlet that the slice does
 not serve completes. A beamlet that the slice serves sets STATUS.dropped when one of its footprint pixels
 falls outside the window, which the workload can do in normal operation, so the host reads DROP_BEAT to
@@ -812,7 +818,8 @@ Workload and legal range
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's workload places its 16 beamlets as 4 columns of 4: origin_x = 16 x (b / 4) and
-origin_y = b mod 4, with line_step = 4 and D = 4. One scan line of all 16 beamlets then fills a band of
+origin_y = b mod 4, with line_step = 4 and D = 4, and each scan starts at line 1 or later, so that
+origin_y_min + v x line_step - D is not negative for its first line. One scan line of all 16 beamlets then fills a band of
 4 rows by 64 pixels, and successive lines fill the mosaic without gaps. The rule of section Window, retire
 and issue, (max origin_y - origin_y_min) + line_step + 2D + 2 <= 32, becomes line_step + 2D <= 27 for
 this spread of 3 rows. The workload uses 17 of the 32 rows, so a run never waits for the drain. With
@@ -882,18 +889,23 @@ Clocks, schedule and scan
 
 The clock structure is bia_slice's. Every sink stays within 350 ps of insertion, unscheduled sinks of
 each clock within 80 ps of each other, and each scheduled group within 15 ps of its plan at SS, TT and
-FF in both modes. The schedule has the groups of bia_slice: bank_read early, bank_write and bank_loop at
-the mean. Its offsets are set from the derivative's own trial placement at 1.0 ns with the planned
-latencies, and written with their planned arrivals at each corner and their reasons before the tree
-is built. The scan has the same 16 chains and ports, each within one clock domain, stitched by placement
+FF in both modes. The schedule has the groups of bia_slice (bank_read, bank_write and bank_loop), each
+planned at the mean insertion of clk_core, as at 1.0 ns in section Clock structure and skew schedule,
+because an offset adds hold exposure at FF and the loop met at the mean there. Only if the derivative's
+trial tree leaves the loop's forward end under +41 ps is bank_read planned early, by the shortfall. The
+planned arrivals at each corner and their reasons are written from the derivative's own trial placement
+and trial tree before the tree is built. The scan has the same 16 chains and ports, each within one clock domain, stitched by placement
 and stitched again along the tree.
 
 Grid and IR
 ~~~~~~~~~~~
 
 The grid is the grade's set (section Power grid of the grade): the denser M7 and the banks' M5 and M6
-over the bank rows, with the M8 and M9 mesh on the 40 um bump pitch, its M8 straps ending at the
-derivative's own outline. Sign-off's IR check takes 3 mW a bank and 1 mW the table, with the logic's
+over the bank rows, with the M8 and M9 mesh on the 40 um bump pitch. The grade's figures are tied to
+release 2.0's coordinates, so the derivative's grid takes its own: the dense M7 starts at the west edge
+of its banks 0 and 4, aligned so that each VDD strap lies wholly over the ends of the M6 straps west of
+banks 0 and 1, and its M8 straps end at the last M7 strap inside its outline. The grid stage finds both
+from the placed macros and fails on any via array left out. Sign-off's IR check takes 3 mW a bank and 1 mW the table, with the logic's
 power at the derivative's workload activity. The bump offset study covers the whole 80 x 80 um range of
 offsets on the derivative's outline, each rail at most 3%, and sign-off's configuration takes the worst
 offset.
