@@ -405,7 +405,7 @@ about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet m
    * - E2
      - moderate
      - At LANES = 1 a scan can pop beats and issue no run, which release 2.0 cannot. Case: line_step 4, D 4, ORIGIN_MIN 0, and a scan of one beat of beamlet 20 on line 10 with det_last. The window opens with B0 = 36, but top, the highest yhi of the scan's runs, does not exist. The specification then gives neither the rows that leave (none, or the pair 36 and 37 as 8 beats) nor the window's close, which waits for the last pair to be cleared. If it waits, the next scan's window never opens and det_ready stays low once the FIFO fills. rst_det_n ending such a scan is the same case.
-     - A scan without a run sends only the pairs of the second set of section Window, retire and issue (none in this case, and rows 36 to 43 as 32 beats for beats on lines 10 and 12), and its window closes once its last beat has popped and those pairs are cleared.
+     - A scan without a run opens no window and sends no row, on one line or on several, and the next scan opens as usual. The specification states it, and the reference model sends no row for such a scan.
      - bench case at LANES = 1 (planned): a scan of dropped beats alone, on one line and on two, each followed by a normal scan, with the beat count checked
    * - E3
      - minor

@@ -803,10 +803,9 @@ Table of lane 1 (0x8200 to 0x83FF)  Unmapped: accepted, ignored, read 0.
 Counters                            PIXELS, DROP_X and DROP_Y count lane 0 alone.
 =================================== ========================================================================
 
-A scan can pop beats and issue no run, when all of its beats are dropped. It then has no highest row
-(top in section Window, retire and issue), so it sends only the pairs of the second set of that
-section, none when its beats are all on one line, and its window closes once its last beat has popped and
-those pairs are cleared. The next scan then opens as usual.
+A scan can pop beats and issue no run, when all of its beats are dropped. Its window never opens, because
+no run of it is ever in flight, so no row leaves for it, whatever lines its beats name. The
+scan ends at its det_last beat or at rst_det_n as any scan does, and the next scan opens as usual.
 
 A refused access would be retried by the host for ever, so an access to a beamlet that the slice does
 not serve completes. A beamlet that the slice serves sets STATUS.dropped when one of its footprint pixels

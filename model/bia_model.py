@@ -328,9 +328,11 @@ class SliceModel:
         scan = self.scan
         scan_config = ScanConfig(self.scan_register)
         bound = self.origin_min + scan.last_line * scan_config.line_step - scan_config.bound
-        if closed:
-            last = bound - 1 if scan.top is None else max(scan.top, bound - 1)
-            last |= 1
+        if scan.top is None:
+            # every beat of the scan was dropped: its window never opens, so no row leaves
+            last = scan.base - 1
+        elif closed:
+            last = max(scan.top, bound - 1) | 1
         else:
             last = (bound & ~1) - 1
         beats = []
