@@ -1,6 +1,7 @@
 # static IR drop over offsets of the bump grid, one sign-off ir run an offset
 
 IR_STUDY_DIR := $(BUILD_DIR)/ir_study
+IR_CONFIG ?= signoff/$(DESIGN).toml
 # x and y offsets in um: a 40 um shift swaps the nets, so the distinct offsets fill 80 um by 40 um
 IR_X_STEPS ?= 0 10 20 30 40 50 60 70
 IR_Y_STEPS ?= 0 10 20 30
@@ -21,7 +22,7 @@ $(IR_STUDY_DIR)/%/report.json: scripts/bump_sources.py $(FINAL_DIR)/$(DESIGN).de
 	@mkdir -p $(IR_STUDY_DIR)
 	$(PYTHON_EXE) scripts/bump_sources.py --offset $(subst _, ,$*) $(FINAL_DIR)/$(DESIGN).def > $(IR_STUDY_DIR)/bumps_$*.toml
 	@# a drop over the limit fails the run but still gives its figure, which the table reads
-	-signoff run signoff/bia_slice.toml -D build=$(BUILD_DIR) -D bumps=$(IR_STUDY_DIR)/bumps_$*.toml \
+	-signoff run $(IR_CONFIG) -D build=$(BUILD_DIR) -D bumps=$(IR_STUDY_DIR)/bumps_$*.toml \
 	  --only ir --out $(IR_STUDY_DIR)/$* -j $(IR_JOBS) > $(IR_STUDY_DIR)/$*.log 2>&1
 	@test -f $@ || { tail -n 5 $(IR_STUDY_DIR)/$*.log; exit 1; }
 
@@ -32,7 +33,7 @@ $(IR_STUDY_DIR)/study.txt: scripts/ir_table.py $(IR_RUNS)
 # feed points of the worst offset for the sign-off configuration
 bumps: $(IR_STUDY_DIR)/study.txt
 	$(PYTHON_EXE) scripts/bump_sources.py --offset $$(awk '/^worst/ {print $$2, $$3}' $<) $(FINAL_DIR)/$(DESIGN).def \
-	  > signoff/bia_slice.bumps.toml
+	  > signoff/$(DESIGN).bumps.toml
 
 # the 1.2 GHz grade: a grid set rebuilt on a routed block, and sign-off's ir check around the worst offset
 # with the macro figures scaled to the clock; a study of the ir check, never a sign-off
