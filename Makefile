@@ -9,6 +9,11 @@ PINS_FILE ?= flow/pins.tcl
 GRID_SET ?= grade
 # the set and any strap size given in the environment (GRID_M7_PITCH and the like) enter every stage's sum
 STRAP_SIZES = $(foreach name,$(sort $(filter GRID_%,$(.VARIABLES))),$(name)=$($(name)))
+# choices of the tree and eco stages (flow/settings.tcl), left unset for bia_slice; any that is set enters every
+# stage's sum
+FLOW_CHOICE_NAMES := TRIM_SLEW_CHECK TREE_MEAN_REREAD TREE_RAISE_PASSES ECO_HOLD_FLOOR
+FLOW_CHOICES = $(foreach name,$(FLOW_CHOICE_NAMES),$(if $($(name)),$(name)=$($(name))))
+export $(FLOW_CHOICE_NAMES)
 THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -52,12 +57,14 @@ SPARES_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/spares.tcl $(BUILD
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl $(BUILD_DIR)/place.def
 CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE)
 TREE_SCRIPTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/clock_tree.tcl
-CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/read_group.tcl flow/cts_trial.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb
-CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/read_group.tcl flow/scan_domains.tcl flow/scan_restitch.tcl flow/cts.tcl $(CONSTRAINTS) \
-  $(BUILD_DIR)/spares.odb $(BUILD_DIR)/scan_chains.txt
+CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/clock_slew.tcl flow/read_group.tcl flow/cts_trial.tcl $(CONSTRAINTS) \
+  $(BUILD_DIR)/spares.odb
+CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/clock_slew.tcl flow/read_group.tcl flow/scan_domains.tcl flow/scan_restitch.tcl \
+  flow/cts.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb $(BUILD_DIR)/scan_chains.txt
 ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
-ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/eco.tcl $(CONSTRAINTS) \
-  $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
+ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/clock_slew.tcl flow/eco.tcl \
+  $(CONSTRAINTS) $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
+ECO_OUTPUTS := $(addprefix $(BUILD_DIR)/,eco.odb eco.def eco.v eco.spef eco_hold_buffers.txt)
 CLOCK_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/clock_report.tcl $(CONSTRAINTS)
 PICTURES_INPUTS := flow/pictures.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
@@ -66,7 +73,7 @@ GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 # The sum file is rewritten only when it differs, so its date moves with the content.
 define content_sum
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CTS_OPTIONS) $(STRAP_SIZES)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CTS_OPTIONS) $(STRAP_SIZES) $(FLOW_CHOICES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -79,7 +86,7 @@ define check_grid_log
 	fi
 endef
 
-# run a stage script, keep its log and time
+# run a stage script, keep its log and time, and remove the files given after the script if it fails
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "stage $(1)"
@@ -87,7 +94,7 @@ define run_stage
 	if $(2) flow/$(3) > $(LOGS)/$(1).log 2>&1; then \
 	  echo "stage $(1) took $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time; \
 	else \
-	  tail -n 20 $(LOGS)/$(1).log; echo "stage $(1) failed, see $(LOGS)/$(1).log"; exit 1; \
+	  tail -n 20 $(LOGS)/$(1).log; $(if $(4),rm -f $(4);) echo "stage $(1) failed, see $(LOGS)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -125,7 +132,7 @@ $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
 $(BUILD_DIR)/scan.odb: $(STAMPS)/scan.sum
 	$(call run_stage,scan,$(PNR_RUN),scan_swap.tcl)
 $(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn.sum
-	$(call run_stage,pdn,$(PNR_RUN),pdn.tcl)
+	$(call run_stage,pdn,$(PNR_RUN),pdn.tcl,$(BUILD_DIR)/pdn.odb $(BUILD_DIR)/pdn.def)
 	$(call check_grid_log,$(LOGS)/pdn.log,$(GRID_SET))
 $(BUILD_DIR)/stitch.odb: $(STAMPS)/stitch.sum
 	$(call run_stage,stitch,$(PNR_RUN),scan_stitch.tcl)
@@ -144,7 +151,7 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sum
 	$(call run_stage,route,$(PNR_RUN),route.tcl)
 	@cat $(BUILD_DIR)/reports/route.txt
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sum
-	$(call run_stage,eco,$(PNR_RUN),eco.tcl)
+	$(call run_stage,eco,$(PNR_RUN),eco.tcl,$(ECO_OUTPUTS))
 	@cat $(BUILD_DIR)/reports/eco.txt
 
 $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/scan.def $(BUILD_DIR)/pdn.def $(BUILD_DIR)/stitch.def $(BUILD_DIR)/place.def \

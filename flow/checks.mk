@@ -61,3 +61,56 @@ layout-picture: $(BUILD_DIR)/eco.def
 	PICTURE_STAGE=eco PICTURE_RESOLUTION=0.32 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
 	cp $(BUILD_DIR)/reports/eco.png doc/images/layout.png
 	cp $(BUILD_DIR)/reports/congestion.png doc/images/routing_use.png
+
+# clock trims of the final layout: one that is not SLVT must keep the slew limit of every pin it drives at SS
+.PHONY: check-trims check-trims-selftest clock-eco-selftest pdn-cut-selftest
+check-trims: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(LOGS)
+	@$(PNR_RUN) scripts/check_trims.tcl > $(LOGS)/check_trims.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|PASSED|FAILED)' $(LOGS)/check_trims.log || { echo "FAIL check-trims gave no result, see $(LOGS)/check_trims.log"; status=1; }; \
+	exit $$status
+
+# the check must fail on a loop trim swapped to an RVT hold cell, which breaks the registers' 320 ps, and on a
+# macro pin's trim swapped to RVT under a clock-path limit of 20 ps in the constraints
+TRIM_SELFTEST := $(BUILD_DIR)/selftest/trims
+check-trims-selftest: $(FINAL_DIR)/$(DESIGN).def
+	@rm -rf $(TRIM_SELFTEST); mkdir -p $(TRIM_SELFTEST)
+	@SWAP_INPUT=$(FINAL_DIR)/$(DESIGN).odb SWAP_OUTPUT=$(TRIM_SELFTEST)/weak_loop.odb SWAP_PATTERN='loop_trim_*' SWAP_CELL=HB1xp67_ASAP7_75t_R \
+	  $(PNR_RUN) scripts/swap_trim.tcl > $(TRIM_SELFTEST)/swap_loop.log 2>&1 || { tail -5 $(TRIM_SELFTEST)/swap_loop.log; exit 1; }
+	@loop=$$(sed -n 's/^swapped \([^ ]*\) .*/\1/p' $(TRIM_SELFTEST)/swap_loop.log); test -n "$$loop" || { echo "selftest: no loop trim was swapped"; exit 1; }; \
+	if CHECK_INPUT=$(TRIM_SELFTEST)/weak_loop.odb $(PNR_RUN) scripts/check_trims.tcl > $(TRIM_SELFTEST)/check_loop.log 2>&1; then \
+	  echo "selftest: the check passed $$loop as an RVT hold cell"; exit 1; fi; \
+	grep "^FAIL $$loop " $(TRIM_SELFTEST)/check_loop.log || { echo "selftest: $$loop was not reported"; exit 1; }
+	@SWAP_INPUT=$(FINAL_DIR)/$(DESIGN).odb SWAP_OUTPUT=$(TRIM_SELFTEST)/rvt_eco.odb SWAP_PATTERN='eco_trim*' SWAP_CELL=BUFx2_ASAP7_75t_R \
+	  $(PNR_RUN) scripts/swap_trim.tcl > $(TRIM_SELFTEST)/swap_eco.log 2>&1 || { tail -5 $(TRIM_SELFTEST)/swap_eco.log; exit 1; }
+	@{ cat $(SDC_FILE); echo 'set_max_transition -clock_path 20 [get_clocks clk_core]'; } > $(TRIM_SELFTEST)/func.sdc
+	@eco=$$(sed -n 's/^swapped \([^ ]*\) .*/\1/p' $(TRIM_SELFTEST)/swap_eco.log); test -n "$$eco" || { echo "selftest: no eco trim was swapped"; exit 1; }; \
+	if CHECK_INPUT=$(TRIM_SELFTEST)/rvt_eco.odb SDC_FILE=$(TRIM_SELFTEST)/func.sdc $(PNR_RUN) scripts/check_trims.tcl > $(TRIM_SELFTEST)/check_eco.log 2>&1; then \
+	  echo "selftest: the check passed $$eco in RVT over a 20 ps limit"; exit 1; fi; \
+	grep "^FAIL $$eco .*limit 20.0 ps" $(TRIM_SELFTEST)/check_eco.log || { echo "selftest: $$eco was not reported against 20 ps"; exit 1; }
+	@echo "selftest: the trim check failed on both bad layouts, as it must"
+
+# the eco stage must fail and leave no output when its hold is under the margin: the routed database of this
+# build, with the bar raised to 100 ps
+ECO_SELFTEST := $(BUILD_DIR)/selftest/eco
+clock-eco-selftest: $(BUILD_DIR)/route.odb
+	@rm -rf $(ECO_SELFTEST); mkdir -p $(ECO_SELFTEST)
+	@cp $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt $(ECO_SELFTEST)/
+	@if $(MAKE) --no-print-directory clock-eco BUILD_DIR=$(ECO_SELFTEST) ECO_HOLD_FLOOR=100 THREADS=$(THREADS) \
+	  -o $(ECO_SELFTEST)/route.odb -o $(ECO_SELFTEST)/route.spef -o $(ECO_SELFTEST)/route_hold_buffers.txt > $(ECO_SELFTEST)/make.log 2>&1; then \
+	  echo "selftest: the eco stage passed a hold margin of 100 ps"; exit 1; fi
+	@grep '^FAIL hold after the eco' $(ECO_SELFTEST)/reports/eco.txt || { echo "selftest: no hold failure, see $(ECO_SELFTEST)/make.log"; exit 1; }
+	@for file in eco.odb eco.def eco.v eco.spef; do \
+	  test ! -e $(ECO_SELFTEST)/$$file || { echo "selftest: the failed eco stage left $$file"; exit 1; }; done
+	@echo "selftest: the eco stage failed under its hold margin and removed its output, as it must"
+
+# the grid stage must fail on a VDD end of M8 inside the last M9 strap of VDD, whose V8 arrays reach past it
+PDN_SELFTEST := $(BUILD_DIR)/selftest/pdn
+pdn-cut-selftest: $(BUILD_DIR)/scan.odb
+	@rm -rf $(PDN_SELFTEST); mkdir -p $(PDN_SELFTEST)
+	@cp $< $(PDN_SELFTEST)/scan.odb
+	@if $(MAKE) --no-print-directory pdn BUILD_DIR=$(PDN_SELFTEST) GRID_M8_VDD_END=169.0 -o $(PDN_SELFTEST)/scan.odb \
+	  > $(PDN_SELFTEST)/make.log 2>&1; then echo "selftest: the grid stage passed an M8 end inside an M9 strap"; exit 1; fi
+	@grep 'V8 arrays reach past the M8 ends' $(PDN_SELFTEST)/logs/pdn.log || { echo "selftest: no V8 failure, see $(PDN_SELFTEST)/make.log"; exit 1; }
+	@test ! -e $(PDN_SELFTEST)/pdn.odb || { echo "selftest: the failed grid stage left pdn.odb"; exit 1; }
+	@echo "selftest: the grid stage failed on V8 arrays past the M8 end, as it must"

@@ -15,12 +15,15 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
+source flow/clock_slew.tcl
 source flow/read_group.tcl
 raise_late_gates
 
 trim_scheduled_pins
 trim_loop_groups
 report_scene_slack "after the tree"
+set group_lines [group_deviation_lines]
+puts [join $group_lines \n]
 
 # setup, then hold
 set before_repair [instance_names]
@@ -35,6 +38,7 @@ check_placement
 
 estimate_parasitics -placement
 set report [open $report_dir/cts.txt w]
+puts $report [join $group_lines \n]
 report_scene_slack "after repair" $report
 report_cell_shares $report $hold_buffers
 close $report

@@ -7,10 +7,13 @@ source flow/clock_tree.tcl
 set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
+source flow/clock_slew.tcl
 source flow/read_group.tcl
 raise_late_gates
 trim_scheduled_pins
 trim_loop_groups
+set group_lines [group_deviation_lines]
+puts [join $group_lines \n]
 
 # merge loop and read address of every bank at the slow corner
 set read_data [get_pins -hierarchical */rdata_out*]
@@ -27,6 +30,7 @@ report_checks -scenes func_ff -path_delay min -to $loop_ends -group_path_count 8
 report_checks -scenes func_ff -path_delay min -to [get_pins -hierarchical */raddr_in*] -group_path_count 8 -endpoint_path_count 1 -format end >> $loop_report
 
 set report [open $report_dir/cts_trial.txt w]
+puts $report [join $group_lines \n]
 report_scene_slack "trial tree" $report
 close $report
 

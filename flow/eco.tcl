@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/skew_schedule.tcl
 source flow/stage_report.tcl
 source flow/hold_margins.tcl
+source flow/clock_slew.tcl
 set ::clock_tree_built 1
 load_scenes route [dict keys $mode_sdc] $repair_corners
 source $platform/setRC.tcl
@@ -89,8 +90,9 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
   foreach cell $clock_buffers {
     set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name eco_trial -net_name eco_trial_net]]
     set trial [late_arrival $name func_ss]
+    set refused [trim_refused $cell [get_pins $name]]
     remove_trim $buffer
-    if {abs($trial - $aim) < abs($best - $aim)} {
+    if {abs($trial - $aim) < abs($best - $aim) && !$refused} {
       set best $trial
       set chosen $cell
     }
@@ -116,9 +118,9 @@ foreach line $trim_lines {
   puts $line
 }
 
-# hold on the extracted wires: the route stage pads hold on global routes, and detailed routing moves it by a
-# few ps, most on the input-port paths whose margin the open timer's reading sets. Resizing keeps each cell's
-# footprint, since every old cell stays where it stands.
+# hold on the extracted wires, which the margin rests on alone: the route stage repairs hold only to -0.001 ps
+# on the global routes, and detailed routing moves it by a few ps, most on the input-port paths whose margin the
+# open timer's reading sets. Resizing keeps each cell's footprint, since every old cell stays where it stands.
 report_scene_slack "before the hold eco"
 set eco_hold [repair_hold [instance_names] $hold_margin -match_cell_footprint]
 lappend hold_buffers {*}$eco_hold
@@ -185,8 +187,24 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 report_scene_slack "after the eco" $report
 puts $report "router violations $drc_count"
 report_cell_shares $report $hold_buffers
+
+# hold after the eco's own routing, held to the margin in both modes; ECO_HOLD_FLOOR moves the bar alone
+set hold_floor [env_or ECO_HOLD_FLOOR $hold_margin]
+set hold_misses 0
+foreach scene [scene_names] {
+  set slack [sta::worst_slack -min -scene $scene]
+  set verdict PASS
+  if {$slack < $hold_floor} {
+    set verdict FAIL
+    incr hold_misses
+  }
+  puts $report [format "%s hold after the eco %s: %.1f ps, margin %g ps" $verdict $scene $slack $hold_floor]
+}
 close $report
 foreach scene [scene_names] {
   report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/eco_${scene}_setup.rpt
   report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/eco_${scene}_hold.rpt
+}
+if {$hold_misses} {
+  error "hold after the eco is under the margin of $hold_floor ps in $hold_misses scenes (reports/eco.txt)"
 }

@@ -109,8 +109,13 @@ foreach {grid masters grid_m5_width grid_m5_pitch grid_m6_width grid_m6_pitch} $
 pdngen
 
 # The released M8 straps end at the last released M7 strap of their net. The grade keeps those ends, so that
-# its abstract shows release 1.2's M8 shapes, and its denser M7 east of them joins M8 no more.
+# its abstract shows release 1.2's M8 shapes, and its denser M7 east of them joins M8 no more. The ends are
+# the set's GRID_M8_VDD_END and GRID_M8_VSS_END in um, which a block of another outline gives in the
+# environment, and 0 leaves a net's M8 whole.
+# Only V7 arrays go with the cut. A V8 array past an end would join an M9 strap that the bumps feed, so the
+# stage fails on one rather than remove it.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cut_v8_arrays {}
 foreach {net end} [list VDD [grid_size GRID_M8_VDD_END 0] VSS [grid_size GRID_M8_VSS_END 0]] {
   if {$end <= 0} {
     continue
@@ -122,10 +127,20 @@ foreach {net end} [list VDD [grid_size GRID_M8_VDD_END 0] VSS [grid_size GRID_M8
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        if {[lsearch $layers M8] >= 0 && [$box xMax] > $limit} {
+        if {[$box xMax] <= $limit || [lsearch $layers M8] < 0} {
+          continue
+        }
+        if {$layers eq {M7 M8}} {
           odb::dbSBox_destroy $box
           incr removed
+        } else {
+          lappend cut_v8_arrays [format "%s %s array at x = %.3f to %.3f um, y = %.3f um, past the end at %s um" $net \
+            [join $layers -] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] $end]
         }
       } elseif {[[$box getTechLayer] getName] eq "M8" && [$box xMax] > $limit} {
         odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] $limit [$box yMax] STRIPE
@@ -134,6 +149,10 @@ foreach {net end} [list VDD [grid_size GRID_M8_VDD_END 0] VSS [grid_size GRID_M8
       }
     }
   }
-  puts "M8 of $net ends at $end um: $trimmed straps trimmed, $removed via arrays on M8 removed"
+  puts "M8 of $net ends at $end um: $trimmed straps trimmed, $removed V7 arrays removed"
+}
+if {[llength $cut_v8_arrays]} {
+  puts [join [lrange $cut_v8_arrays 0 4] \n]
+  error "[llength $cut_v8_arrays] V8 arrays reach past the M8 ends"
 }
 global_connect

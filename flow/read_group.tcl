@@ -49,14 +49,25 @@ proc raise_late_gates {} {
   }
   # a raised gate loads the net above it, which moves the banks already done, so the banks are taken again
   # until none moves
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved 0
+  for {set pass 1} {$pass <= $::tree_raise_passes} {incr pass} {
     set moved 0
     dict for {key pins} $groups {
+      if {$::tree_mean_reread} {
+        set mean [core_mean]
+      }
       incr moved [raise_gate $block $key $pins $mean $pass]
     }
     if {!$moved} {
       break
     }
+  }
+  if {$moved} {
+    set message "$moved gates still moved in pass $::tree_raise_passes, the last that TREE_RAISE_PASSES allows"
+    if {$::tree_mean_reread} {
+      error $message
+    }
+    puts "WARNING $message"
   }
 }
 
@@ -79,7 +90,11 @@ proc raise_gate {block key pins mean pass} {
     $clock_pin disconnect
     $clock_pin connect [[$driver findITerm A] getNet]
     estimate_parasitics -placement
-    set trial [group_deviation $pins $group $mean]
+    set trial_mean $mean
+    if {$::tree_mean_reread} {
+      set trial_mean [core_mean]
+    }
+    set trial [group_deviation $pins $group $trial_mean]
     if {abs($trial) >= abs($best)} {
       $clock_pin disconnect
       $clock_pin connect $current
@@ -87,6 +102,7 @@ proc raise_gate {block key pins mean pass} {
       break
     }
     set best $trial
+    set mean $trial_mean
     incr levels
   }
   puts [format "pass %d, %s gate of %s: %d levels up, %.1f ps from plan" $pass $group $bank $levels $best]
@@ -127,7 +143,7 @@ proc trim_scheduled_pins {} {
       set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name $tag -net_name ${tag}_net]]
       estimate_parasitics -placement
       set trial [deviation $name $group]
-      if {abs($trial) < abs($best)} {
+      if {abs($trial) < abs($best) && ![trim_refused $cell [get_pins $name]]} {
         if {$chosen ne ""} {
           remove_trim $chosen
         }
@@ -165,7 +181,7 @@ proc trim_loop_groups {} {
       set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $tag -net_name ${tag}_net]]
       estimate_parasitics -placement
       set trial [group_deviation $pins bank_loop $mean]
-      if {abs($trial) < abs($best)} {
+      if {abs($trial) < abs($best) && ![trim_refused $cell $pins]} {
         if {$chosen ne ""} {
           remove_trim $chosen
         }
@@ -180,3 +196,30 @@ proc trim_loop_groups {} {
   }
 }
 
+# every scheduled group against its plan by the stage's own estimate, so that a miss shows before routing
+proc group_deviation_lines {} {
+  set mean [core_mean]
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+    set name [get_full_name $pin]
+    set group [schedule_group $name]
+    if {$group ne "" && [regexp {^(g_bank\[[0-9]+\])\.} $name -> bank]} {
+      dict lappend groups "$group $bank" $pin
+    }
+  }
+  set lines {}
+  set outside 0
+  dict for {key pins} $groups {
+    lassign $key group bank
+    set deviation [group_deviation $pins $group $mean]
+    set verdict within
+    if {abs($deviation) > $::schedule_tolerance} {
+      set verdict OUTSIDE
+      incr outside
+    }
+    lappend lines [format "%s %s of %s: %+.1f ps from plan" $verdict $group $bank $deviation]
+  }
+  lappend lines [format "%s%d of %d groups outside the %g ps tolerance after the tree, mean of the other clk_core sinks %.1f ps" \
+    [expr {$outside ? "WARNING " : ""}] $outside [dict size $groups] $::schedule_tolerance $mean]
+  return $lines
+}

@@ -145,12 +145,19 @@ set schedule_tolerance 15
 # a scheduled macro clock pin further than this ahead of the mean plus its offset gets a trim buffer
 set schedule_trim 4
 set trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# A trial trim that is not SLVT is refused when a pin it drives breaks its slew limit at SS. Off for bia_slice:
+# a refused trial would change which later trials are timed, and so its layout.
+set trim_slew_check [env_or TRIM_SLEW_CHECK 0]
+# Raised gates: with the reread on, the mean of the unscheduled clk_core sinks is read again after every raise,
+# and the stage fails when the last pass allowed still moves a gate. bia_slice reads it once, in three passes.
+set tree_mean_reread [env_or TREE_MEAN_REREAD 0]
+set tree_raise_passes [env_or TREE_RAISE_PASSES 3]
 
 # repair after the tree: hold margins from the correlation with sign-off and the open timer (flow/hold_margins.tcl)
 set hold_margin 5
-# on the global routes hold is repaired only to 0 ps: with a margin the repair also pads every endpoint that
-# meets hold narrowly, up to 0.6% of the area (939 to 1,106 buffers in the grade's first routed runs), and the
-# eco stage repairs hold to the margin on the extracted wires
+# on the global routes hold is repaired to -0.001 ps, which pads nothing: with a margin the repair also pads
+# every endpoint that meets hold narrowly, up to 0.6% of the area (939 to 1,106 buffers in the grade's first
+# routed runs), and the eco stage repairs hold to the margin on the extracted wires and fails under it
 set route_hold_margin -0.001
 set shift_port_hold_margin 6
 # the kit's hold cells: one of them holds as much delay as two or three buffers
