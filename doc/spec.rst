@@ -679,8 +679,12 @@ As built (flow/clock_tree.tcl, flow/read_group.tcl), the edit gave 11 to 32 ps o
 tree, because the gate then drives rclk and its wire alone. Each bank's gate of every group therefore
 climbs the tree one level at a time while its pins land more than 5 ps late and the climb brings them
 nearer their plan, in up to three passes, since a raised gate loads the net above it. A macro clock pin
-left early gets the trim buffer that lands it nearest, from BUFx2 to BUFx16f, and a bank's forward
-registers, which no macro trim reaches, get one buffer ahead of the 32 of them. The first routed run,
+left early gets the trim buffer that lands it nearest, from BUFx2 to BUFx4 in RVT and BUFx4 to BUFx16f in
+SLVT, and a bank's forward registers, which no macro trim reaches, get one buffer ahead of the 32 of them.
+A trim that is not SLVT must keep the slew limit of every pin that it drives at SS (227 ps at a macro clock
+pin, 320 ps at a register), and ``make check-trims`` holds the final layout to that rule. The tree stage
+reports each group's deviation from its plan after the trims, so that a group outside the 15 ps tolerance
+shows before routing. The first routed run,
 with the read gates alone raised, left the write and loop groups of banks 0, 2 and 3 up to 19 ps late at
 SS, and the third, with every gate raised but no loop trim, the loop group 16 ps early.
 
@@ -733,6 +737,10 @@ at the kit's widest strap, 2.0 um, and the flow's DRC deck asks 1.0 um between l
 width, so 6.0 um is the tightest pitch for the two nets. The dense M7 starts where each VDD strap lies
 wholly over the ends of the core M6 straps west of banks 0 and 1, so that the grid generator places every
 M6 to M7 array; the grid stage fails on any array left out.
+
+M8 keeps release 1.2's east ends, x = 170.752 um on VDD and 168.592 um on VSS, so the grade's abstract
+shows release 1.2's M8 shapes. The cut removes the V7 arrays east of each end, and the grid stage fails on
+any V8 array that reaches past one, since that array would join an M9 strap that the bumps feed.
 
 On release 1.2's layout, with the scaled figures, the grid reads at most 2.832% (19.8 mV) on VSS, at the
 worst offset, and at most 2.775% on VDD over the 25 offsets, and sign-off's own check with the

@@ -11,14 +11,14 @@ Each run took about 12 minutes on eight threads from synthesis to GDS: tree stag
 minutes, the eco stage 2 minutes. Four runs decided something. Slacks are in ps from the eco stage's own
 report on its extraction, setup at func SS and hold at the worst of every scene (FF in every run).
 
-=== ======================================================= ===== ==== ============ ====== ============================================
-Run Change                                                  Setup Hold Hold buffers Cells  Clock report
-=== ======================================================= ===== ==== ============ ====== ============================================
-A   read gates raised, a spare group for u_cfg (e21b80b)    +14.9 +8.1 2,012        57,173 write and loop groups up to 19 ps late at SS
-B   every group's gate raised (41499a1)                     +15.0 +7.7 1,666        56,749 not run
-C   run B with the lanes' next-head register (7bf0272)      +12.7 +7.6 2,110        58,090 loop group 16 ps early at SS
-D   hold to 0 ps on the global routes, loop trims (94e8354) +15.6 +7.9 1,689        57,686 every group within 11.4 ps of its plan
-=== ======================================================= ===== ==== ============ ====== ============================================
+=== ======================================================== ===== ==== ============ ====== ============================================
+Run Change                                                   Setup Hold Hold buffers Cells  Clock report
+=== ======================================================== ===== ==== ============ ====== ============================================
+A   read gates raised, a spare group for u_cfg (e21b80b)     +14.9 +8.1 2,012        57,173 write and loop groups up to 19 ps late at SS
+B   every group's gate raised (41499a1)                      +15.0 +7.7 1,666        56,749 not run
+C   run B with the lanes' next-head register (7bf0272)       +12.7 +7.6 2,110        58,090 loop group 16 ps early at SS
+D   hold to -0.001 ps on global routes, loop trims (94e8354) +15.6 +7.9 1,689        57,686 every group within 11.4 ps of its plan
+=== ======================================================== ===== ==== ============ ====== ============================================
 
 Every run ended with no violation left by the router.
 

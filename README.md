@@ -79,9 +79,10 @@ Open in release 2.0, as weaknesses:
 - Mutant 107 of the seed-3 draw (the ring node's copy of the write data) has a counterexample in mode
   shift that no bench run has tried, so a stale acknowledge after a ring reset may let a table write take
   the next frame's data; whether the slice reaches it is open (runs/mutants_seeds.rst).
-- Review rows C3, C4, C5 and C7 (doc/design_review.rst) are open: trims are not restricted to SLVT or
-  checked for slew, the tree stage does not re-read the mean between passes, the eco stage does not fail
-  under its hold margin, and the M8 cut may remove V8 arrays as well as V7.
+- Review rows C3, C4, C5 and C7 (doc/design_review.rst) are answered in the flow, but the refusal of a
+  trial trim by its slew and the tree stage's reread of the mean are settings that bia_slice leaves off,
+  so that its layout stays as released. Release 2.0 holds no RVT trim (`make check-trims`), and sign-off's
+  clocks, slack and drc checks have not been run on the grade.
 - Two control survivors of sign-off's draw are new in the retimed normalizer: the stage-6 clock gate of
   normalizers 3 and 5 held open (mutants 29 and 98, rtl/word_normalizer.sv line 38). The stage's registers
   then load in every cycle, and every read of them is qualified by the stage's valid flag, which the
@@ -186,6 +187,8 @@ failed`.
 | `make spares` | spare cells for metal-only ECOs over the lanes, crossbar, drain and ring node |
 | `make final` | clock tree, routing, the clock ECO, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
 | `make clocks` | insertion, skew and schedule of every clock at SS, TT and FF in each mode |
+| `make check-trims`, `make check-trims-selftest` | every clock trim of the final layout that is not SLVT held to the slew limit of the pins that it drives at SS, and the check seen to fail on two bad layouts |
+| `make clock-eco-selftest`, `make pdn-cut-selftest` | the eco stage seen to fail under its hold margin, and the grid stage on a V8 array past an M8 end |
 | `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner, the schedule with its achieved arrivals and the spare-cell list, each checked |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make placed-timing`, `make placed-trial` | placed timing at SS with the schedule's offsets as clock latencies (the grade's exit rule), and the trial tree by unit |
@@ -206,6 +209,11 @@ failed`.
 
 Each stage reruns only when the content of its inputs changes. build/ may be a link to a cache folder.
 
+A derivative of the block can give make the settings TRIM_SLEW_CHECK=1, TREE_MEAN_REREAD=1 and
+TREE_RAISE_PASSES (flow/settings.tcl) and its own M8 ends as GRID_M8_VDD_END and GRID_M8_VSS_END in um
+(flow/pdn_grid.tcl). bia_slice leaves them at their defaults, and any that is given enters every stage's
+sum.
+
 ## Tools
 
 The project needs `signoff`, the sign-off command, which judges what the flow builds; only its verdict
@@ -225,5 +233,6 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
 - runs/runs.rst: the table of runs and a record of each run that decided something; runs/eco1.rst
   records release 1.2's ECO, runs/grade_trial.rst, runs/bench_periods.rst and runs/grid_grade.rst the
   grade's first part, and runs/grade_retiming.rst, runs/grade_route.rst and runs/signoff_2.0.rst its
-  retiming, routed runs and sign-off
+  retiming, routed runs and sign-off, and runs/review_flow.rst the flow's answer to review rows C3, C4, C5
+  and C7
 - releases/1.2/bia_slice.lef: release 1.2's abstract, the reference of the grade's LEF comparison
