@@ -117,11 +117,13 @@ module cfg_regs #(
   end
 
   // beamlet registers
+  localparam int BEAMLETS = 16 * LANES;
+
   logic [23:0] origin [32];
   logic [24:0] grid [32];
   logic [15:0] ramp [32];
 
-  for (genvar b = 0; b < 32; b++) begin : g_beamlet
+  for (genvar b = 0; b < BEAMLETS; b++) begin : g_beamlet
     logic        write_beamlet;
     logic        origin_clk;
     logic        grid_clk;
@@ -184,6 +186,18 @@ module cfg_regs #(
     assign cfg_origin_y[b*16 +: 16] = origin[b][23:8];
     assign cfg_grid[b*32 +: 32] = {grid[b][24:9], 5'd0, grid[b][8:6], 1'b0, grid[b][5:3], 1'b0, grid[b][2:0]};
     assign cfg_ramp[b*16 +: 16] = ramp[b];
+  end
+
+  // Beamlets BEAMLETS to 31 have no registers and read 0. Their entries stay in the arrays, so that the
+  // full five-bit beamlet number selects them and never aliases onto beamlet b - 16.
+  for (genvar b = BEAMLETS; b < 32; b++) begin : g_unserved
+    assign origin[b] = '0;
+    assign grid[b] = '0;
+    assign ramp[b] = '0;
+    assign cfg_origin_x[b*8 +: 8] = '0;
+    assign cfg_origin_y[b*16 +: 16] = '0;
+    assign cfg_grid[b*32 +: 32] = '0;
+    assign cfg_ramp[b*16 +: 16] = '0;
   end
 
   // global registers
