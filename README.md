@@ -197,6 +197,7 @@ failed`.
 | `make ir-final` | sign-off's ir check with the macro figures scaled to 1.2 GHz on the routed layout, at the 34 offsets of the grade's target, each held to 3% |
 | `make handoff-lef-selftest` | the abstract comparison with release 1.2's, seen to fail on a moved pin |
 | `make formal-lane`, `make formal-arguments` | the lane's equivalence with release 1.2's lane, and the proofs of mutants 92, 94 and 100 with the counterexample of 107 |
+| `make equivalence-release20` | the two-lane netlist proved equal to release 2.0's RTL, so that a change for LANES = 1 leaves LANES = 2 as released |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
 | `make grade-grid`, `make grade-ir`, `make grade-ir-locked` | the grade's grid (`GRID_SET=grade`, flow/pdn_grid.tcl) rebuilt on a routed release 1.2 database given as `BUILD_DIR`, and sign-off's ir check at its 25 offsets with the macro figures scaled to 1.2 GHz, and with the locked figures; a study, never a sign-off |
