@@ -64,8 +64,8 @@ Limitations
   the releases before.
 - The macro figures scaled to the clock (3.6 mW a bank, 1.2 mW a table) are those of the grade's own IR
   target (``make ir-final``); sign-off's ir check takes the requirements' figures.
-- ``make ir-final`` ran at 29 of its 34 offsets, each within 3% (worst 2.906% on VSS); the other
-  5 were not run (runs/signoff_2.0.rst).
+- ``make ir-final`` ran at all 34 of its offsets, each within 3% (worst 2.906% on VSS), the last 5 on
+  a clean rebuild of the release commit (runs/signoff_2.0.rst).
 - The scan chains of clk_core are 55 flip-flops longer than in release 1.2, and the test patterns are not
   generated; the scan shift through every chain is simulated.
 - Two control survivors of sign-off's mutant draw lie in the normalizer's new stage (its clock gate held

@@ -72,8 +72,10 @@ IR drop with the macro figures scaled to the clock
 
 ``make ir-final`` runs sign-off's ir check with the macro figures scaled to the clock (3.6 mW a bank,
 1.2 mW a table) on the routed layout, one run an offset, 20 to 45 minutes each beside the other runs.
-29 of its 34 offsets ran, each within the 3% limit; the other 5 (15 x 30, 15 x 35, 45 x 30, 15 x 6.8, 12 x 6.8 um) were not
-run in time:
+All 34 offsets ran, each within the 3% limit (study.txt: PASS ir-final: 34 offsets within the limit). 29 ran
+for release 2.0's records. The other 5 (15 x 30, 15 x 35, 45 x 30, 15 x 6.8, 12 x 6.8 um) ran later, on a
+clean clone of the release commit b20e509 whose ``make final`` rebuilt the final DEF byte-identically
+(SHA-256 005d7ee5...), about 35 minutes each with five runs side by side:
 
 =========== ======== ====== ====== ====
 Offset, um  Worst, % VDD, % VSS, % ir
@@ -88,16 +90,20 @@ Offset, um  Worst, % VDD, % VSS, % ir
 10.4 x 30   2.803    2.803  1.760  pass
 12 x 30     2.803    2.803  1.855  pass
 10.4 x 6.8  2.795    2.795  1.657  pass
+12 x 6.8    2.795    2.795  1.768  pass
 15 x 33.1   2.778    2.778  1.870  pass
 50 x 30     2.775    1.425  2.775  pass
 47.4 x 30   2.756    1.389  2.756  pass
 10.4 x 8.5  2.733    2.733  1.614  pass
 12 x 8.5    2.733    2.733  1.719  pass
+15 x 30     2.717    2.717  1.836  pass
+15 x 6.8    2.714    2.714  1.750  pass
 10.4 x 10   2.709    2.709  1.596  pass
 55 x 33.1   2.613    1.566  2.613  pass
 55 x 30     2.483    1.381  2.483  pass
 10.4 x 5    1.952    1.952  1.472  pass
 12 x 5      1.952    1.952  1.518  pass
+15 x 35     1.901    1.901  1.521  pass
 10.4 x 35   1.824    1.824  1.509  pass
 12 x 35     1.824    1.824  1.535  pass
 50 x 35     1.762    1.206  1.762  pass
@@ -106,6 +112,7 @@ Offset, um  Worst, % VDD, % VSS, % ir
 45 x 33.1   1.531    1.531  1.470  pass
 55 x 35     1.523    1.505  1.523  pass
 9 x 5       1.470    1.346  1.470  pass
+45 x 30     1.462    1.390  1.462  pass
 45 x 35     1.290    1.170  1.290  pass
 =========== ======== ====== ====== ====
 
@@ -185,6 +192,5 @@ Chains of clk_core        990 or 991 flip-flops 935 or 936       added registers
 Not run
 -------
 
-- ``make ir-final`` at 15 x 30, 15 x 35, 45 x 30, 15 x 6.8, 12 x 6.8 um.
 - Sign-off's DRC beyond its 47 sampled windows; the router's own check covered the whole block.
 - Shift-mode power, since no run of the block's bench toggles clk_scan.

@@ -44,7 +44,7 @@ SO-6, the whole sign-off run on the layout that a clean clone of 4d13bf8 built (
 | Hold buffers (check-shares) | at most 2,000 and under 2% of cell area | 1,689, 1.10% | 1,408, 0.97% | 1,408, 0.97% | met |
 | SLVT share of cells (check-shares) | at most 32% | 14.1% | 10.8% | 10.8% | met |
 | Static IR drop per rail, sign-off's figures, worst bump offset | at most 3% | 2.75% (19.2 mV), VSS, 50 x 33.1 um offset | 2.91% (VSS, 20.3 mV) | 2.91% (VSS, 20.3 mV) | met |
-| Static IR drop per rail, macro figures scaled to 1.2 GHz (make ir-final) | at most 3% | 2.906% (VSS, 50 x 33.1 um) and 2.848% (VDD, 10.4 x 33.1 um) over the 29 offsets run of 34 | n/a | n/a | 29 of 34 offsets run, each within 3%; 5 not run |
+| Static IR drop per rail, macro figures scaled to 1.2 GHz (make ir-final) | at most 3% | 2.906% (VSS, 50 x 33.1 um) and 2.848% (VDD, 10.4 x 33.1 um) over all 34 offsets | n/a | n/a | met, each of 34 offsets within 3% |
 | Outline and signal pins (make handoff, LEF against release 1.2) | release 1.2's | 173.664 x 124.032 um, 363 pins, M8 and M9 straps and 246 bump sites as in release 1.2 | 173.664 x 124.032 um | the same | met |
 | Cells | about 50,000 placed | 57,686 placed, 50,982 synthesized | 54,282 placed | 54,282 placed, 48,680 synthesized | at LANES = 2 |
 
@@ -63,9 +63,8 @@ their clock-tree order, flat timing of every mode and corner with the clock gate
 check, and the hand-off views with their constraints, the abstract against the block and the abstract
 against release 1.2's. `signoff run --release` on the release commit ended SIGNOFF PASS with 30
 checks and nothing pending (runs/release.rst). `make ir-final`, the grade's own IR target with the macro
-figures scaled to the clock, ran at 29 of its 34 offsets, each within 3% (worst 2.906% on VSS at 50 x
-33.1 um), and the other five (15 x 30, 15 x 35, 45 x 30, 15 x 6.8 and 12 x 6.8 um) were not run in time,
-so that target stays open (runs/signoff_2.0.rst).
+figures scaled to the clock, ran at all 34 of its offsets, each within 3% (worst 2.906% on VSS at 50 x
+33.1 um), the last five on a clean rebuild of the release commit (runs/signoff_2.0.rst).
 
 The grade's RTL passes the locked bench at 0.833 ns and at 1.0 ns (32 of 32 runs of both benches, `make
 bench-periods`) and met the exit rule before the tree: placed WNS +52.8 ps, trial tree +35.8 ps, merge
@@ -73,9 +72,6 @@ loop +115.6 ps (runs/grade_retiming.rst). `make formal-lane` proves the lane wit
 equal to release 1.2's lane.
 
 Open in release 2.0, as weaknesses:
-- `make ir-final` is not complete: five of its 34 offsets were not run, each run of sign-off's ir check
-  taking 20 to 45 minutes on this machine. The worst offsets of both rails and every neighbour of 10.4 x
-  6.8 um but 12 x 6.8 um ran.
 - Mutant 107 of the seed-3 draw (the ring node's copy of the write data) has a counterexample in mode
   shift that no bench run has tried, so a stale acknowledge after a ring reset may let a table write take
   the next frame's data; whether the slice reaches it is open (runs/mutants_seeds.rst).
