@@ -77,4 +77,4 @@ says = "UNIT FAIL"
 [[extra_bench]]
 top = "bia_extra_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_model.sv", "tb/bia_extra_tb.sv"]
-plusargs = ["+test=tables", "+test=high_rows", "+test=late_retire", "+test=shift_mode"]
+plusargs = ["+test=tables", "+test=high_rows", "+test=late_retire", "+test=shift_mode", "+test=ring_reset_table"]

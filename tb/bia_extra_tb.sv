@@ -419,6 +419,212 @@ module bia_extra_tb;
     check_counters();
   endtask
 
+  // ring reset in the middle of a table write that waits for grid fetches
+  localparam int RESET_ROUNDS = 24;
+  localparam real RING_RESET_NS = 100.0;
+
+  bit traffic_on = 1'b0;
+  int traffic_lines = 0;
+
+  // beamlets 0 and 1 on every line, so that each lane sets up a run, and fetches its grid, every 16 cycles
+  task automatic traffic();
+    int v;
+    v = 0;
+    while (traffic_on && v < 4000) begin
+      if (det_queue.size() < 8) begin
+        det_queue.push_back(beat(0, 0, v, 1'b0));
+        det_queue.push_back(beat(1, 0, v, 1'b0));
+        det_queue.push_back(beat(0, 16, v, 1'b0));
+        det_queue.push_back(beat(1, 16, v, 1'b0));
+        v++;
+      end else begin
+        @(posedge clk_det);
+      end
+    end
+    det_queue.push_back(beat(0, 0, v, 1'b0));
+    det_queue.push_back(beat(1, 0, v, 1'b0));
+    det_queue.push_back(beat(0, 16, v, 1'b0));
+    det_queue.push_back(beat(1, 16, v, 1'b1));
+    traffic_lines = v + 1;
+  endtask
+
+  function automatic void add_frame(ref int stream[$], input byte unsigned command, input bit [15:0] address,
+                                    input bit [31:0] data);
+    byte unsigned bytes[9];
+    bytes = '{8'h00, command, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0], 8'h00};
+    foreach (bytes[i]) stream.push_back(int'(bytes[i]));
+  endfunction
+
+  // seen[k] is what ring_out carried one cycle after stream[k] (-1 where ring_out_valid was low, and -1 in
+  // stream for an idle cycle). With cut_ns above 0, rst_ring_n falls that long after the edge that takes the
+  // last byte.
+  task automatic ring_stream(input int stream[$], input real cut_ns, output int seen[$]);
+    seen.delete();
+    @(posedge clk_ring);
+    foreach (stream[i]) begin
+      #0.101;
+      ring_in_valid = stream[i] >= 0;
+      ring_in_data = stream[i] >= 0 ? 8'(stream[i]) : 8'h00;
+      @(posedge clk_ring);
+      if (i > 0) seen.push_back(ring_out_valid === 1'b1 ? int'(ring_out_data) : -1);
+    end
+    #0.101;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    if (cut_ns > 0.0) begin
+      #(cut_ns - 0.101);
+      rst_ring_n = 1'b0;
+    end
+    @(posedge clk_ring);
+    seen.push_back(ring_out_valid === 1'b1 ? int'(ring_out_data) : -1);
+  endtask
+
+  // the frame at start must leave with its hop decremented and the other bytes unchanged, but for the
+  // status and the data of an accepted fetch. A status of -1 expects no byte 8, as after a ring reset.
+  function automatic void check_frame(string name, int stream[$], int seen[$], int start, int status,
+                                      bit [31:0] data);
+    int last;
+    int want;
+    last = status < 0 ? 7 : 8;
+    for (int p = 0; p <= 8; p++) begin
+      want = stream[start + p];
+      if (p == 0) want = (want + 255) % 256;
+      if (p == 8) want = status;
+      if (stream[start + 1] == 3 && status == 1 && p >= 4 && p <= 7) want = int'(data[8 * (7 - p) +: 8]);
+      if (p > last && seen[start + p] != -1) begin
+        fail($sformatf("%s: byte %0d forwarded as %h during rst_ring_n", name, p, seen[start + p]));
+      end else if (p <= last && seen[start + p] != want) begin
+        if (p == 8) fail($sformatf("%s: status %0d, expected %0d", name, seen[start + p], want));
+        else fail($sformatf("%s: byte %0d forwarded as %0d, expected %0d", name, p, seen[start + p], want));
+      end
+    end
+  endfunction
+
+  // one frame that must be accepted, after a gap that lets the previous access close
+  task automatic exact_frame(string name, byte unsigned command, bit [15:0] address, bit [31:0] data,
+                             bit [31:0] fetch_data);
+    int stream[$];
+    int seen[$];
+    repeat (8) @(posedge clk_ring);
+    add_frame(stream, command, address, data);
+    ring_stream(stream, 0.0, seen);
+    check_frame(name, stream, seen, 0, 1, fetch_data);
+    if (command == 8'h01) model.write(address, data);
+  endtask
+
+  function automatic bit [15:0] table_address(int lane, int word, int half);
+    return 16'h8000 + 16'(lane * 512 + word * 2 + half);
+  endfunction
+
+  task automatic test_ring_reset_table();
+    int stream[$];
+    int seen[$];
+    int lane;
+    bit [15:0] address_a;
+    bit [15:0] address_b;
+    bit [15:0] address_c;
+    bit [31:0] data_a;
+    bit [31:0] data_b;
+    bit [31:0] data_c;
+    bit [31:0] expected;
+    string name;
+
+    ring_write(16'h0100, scan_value(2, 1, 1'b1, 1'b0));
+    ring_write(16'h0101, 32'd2);
+    for (int b = 0; b < 2; b++) begin
+      ring_write(16'(8 * b), origin_value(32 * b, 2));
+      ring_write(16'(8 * b + 1), grid_value(4, 0, 0, 8'hff, 8'h30));
+      table_write(b, 8'h30, 64'h0);
+    end
+
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    while (det_taken < 16) @(posedge clk_det);
+
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      lane = round % 2;
+      name = $sformatf("round %0d", round);
+
+      // A, a table write cut by rst_ring_n after its last byte, while the core performs it
+      address_a = table_address(lane, 8'h40 + round, 1);
+      exact_frame({name, " staging of A"}, 8'h01, address_a - 16'd1, rng.word(), 32'h0);
+      data_a = rng.word();
+      stream.delete();
+      add_frame(stream, 8'h01, address_a, data_a);
+      repeat (8) @(posedge clk_ring);
+      ring_stream(stream, 4.5 + 0.25 * (round % 12), seen);
+      check_frame({name, " A"}, stream, seen, 0, -1, 32'h0);
+      model.write(address_a, data_a);
+      #(RING_RESET_NS);
+      rst_ring_n = 1'b1;
+      repeat (10) @(posedge clk_ring);
+
+      // B and C back to back: B is accepted and C, sent while B is open, is refused
+      stream.delete();
+      data_b = rng.word();
+      data_c = rng.word();
+      case (round % 3)
+        0: begin
+          address_b = table_address(lane, 8'h60 + round, 0);
+          address_c = address_b + 16'd1;
+          add_frame(stream, 8'h01, address_b, data_b);
+          stream.push_back(-1);
+          add_frame(stream, 8'h01, address_c, data_c);
+        end
+        1: begin
+          address_b = table_address(lane, 8'h60 + round, 1);
+          address_c = address_a;
+          add_frame(stream, 8'h01, address_b, data_b);
+          stream.push_back(-1);
+          add_frame(stream, 8'h02, address_c, 32'h0);
+        end
+        default: begin
+          address_b = 16'(8 * (2 + round) + 2);
+          address_c = address_b;
+          add_frame(stream, 8'h01, address_b, data_b);
+          stream.push_back(-1);
+          add_frame(stream, 8'h02, address_c, 32'h0);
+        end
+      endcase
+      ring_stream(stream, 0.0, seen);
+      check_frame({name, " B"}, stream, seen, 0, 1, 32'h0);
+      check_frame({name, " C"}, stream, seen, 10, 2, 32'h0);
+      model.write(address_b, data_b);
+
+      // C again, now accepted, and the fetch of a read
+      if (round % 3 == 0) begin
+        exact_frame({name, " C again"}, 8'h01, address_c, data_c, 32'h0);
+      end else begin
+        exact_frame({name, " C again"}, 8'h02, address_c, 32'h0, 32'h0);
+        void'(model.expect_read(address_c, expected));
+        exact_frame({name, " fetch of C"}, 8'h03, address_c, 32'h0, expected);
+      end
+    end
+
+    traffic_on = 1'b0;
+    wait_output(40000.0);
+
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      for (int half = 0; half < 2; half++) begin
+        check_read(table_address(round % 2, 8'h40 + round, half));
+        if (round % 3 != 2) check_read(table_address(round % 2, 8'h60 + round, half));
+      end
+      if (round % 3 == 2) check_read(16'(8 * (2 + round) + 2));
+    end
+    for (int l = 0; l < 2; l++) begin
+      check_read(table_address(l, 8'h30, 0));
+      check_read(table_address(l, 8'h30, 1));
+      check_read(16'(8 * l));
+      check_read(16'(8 * l + 1));
+    end
+    check_read(16'h0100);
+    check_read(16'h0101);
+    check_counters();
+    $display("run ring_reset_table: %0d lines of traffic, %0d rounds", traffic_lines, RESET_ROUNDS);
+  endtask
+
   // main
   initial begin
     real period;
@@ -478,6 +684,10 @@ module bia_extra_tb;
         test_late_retire();
       end
       "shift_mode": test_shift_mode();
+      "ring_reset_table": begin
+        start_run();
+        test_ring_reset_table();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

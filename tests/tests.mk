@@ -166,7 +166,7 @@ unit-faults: $(foreach name,clean $(DROPPED_VARIANTS),$(UNIT_FAULT_DIR)/$(name)/
 
 # every run of the block's bench and of the extra bench at both core periods, each in a folder of its own
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-EXTRA_RUNS := +test=tables +test=high_rows +test=late_retire +test=shift_mode
+EXTRA_RUNS := +test=tables +test=high_rows +test=late_retire +test=shift_mode +test=ring_reset_table
 EXTRA_FILES := tb/bia_frame.sv tb/bia_scan.sv tb/bia_random.sv tb/bia_model.sv tb/bia_extra_tb.sv
 PERIOD_WORK := build/bench_periods
 PERIOD_JOBS ?= 8
