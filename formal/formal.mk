@@ -169,7 +169,7 @@ $(FORMAL_DIR)/ring_registers.sv: $(FORMAL_DIR)/registers_ring_node.txt formal/re
 
 # mutants 92, 94, 100 and 107 of the draws with seeds 2 and 3: each proof must pass, and each variant that
 # changes an output must fail with a trace, as must copy_free, the ring node without the clock and access
-# assumptions
+# assumptions, and copy_func_live, the variant that copy_live is to mode func
 ARGUMENT_SOURCES := $(FORMAL_DIR)/word_normalizer_mutant.sv $(FORMAL_DIR)/drain_mutant.sv \
   $(FORMAL_DIR)/tile_bank_mutant.sv $(FORMAL_DIR)/ring_node_mutant.sv $(FORMAL_DIR)/drain_registers.sv \
   $(FORMAL_DIR)/bank_registers.sv $(FORMAL_DIR)/ring_registers.sv
@@ -177,7 +177,7 @@ ARGUMENT_SOURCES := $(FORMAL_DIR)/word_normalizer_mutant.sv $(FORMAL_DIR)/drain_
 formal-arguments: $(ARGUMENT_SOURCES)
 	@status=0; for run in bank_mutants:merge_gate bank_mutants:merge_gate_live bank_mutants:normalizer_valid bank_mutants:normalizer_gate \
 	  bank_mutants:normalizer_valid_live bank_mutants:report_reset bank_mutants:report_reset_live \
-	  ring_copy:copy_shift ring_copy:copy_func ring_copy:copy_free ring_copy:copy_live; do \
+	  ring_copy:copy_shift ring_copy:copy_func ring_copy:copy_free ring_copy:copy_live ring_copy:copy_func_live; do \
 	  file=$${run%%:*}; task=$${run#*:}; \
 	  case $$task in *_live|copy_free) want=FAIL;; *) want=PASS;; esac; \
 	  rm -rf $(FORMAL_DIR)/$${file}_$$task; \

@@ -3,11 +3,13 @@ copy_shift
 copy_func clocks
 copy_free clocks
 copy_live
+copy_func_live clocks
 
 [options]
 mode prove
 clocks: multiclock on
-timeout 300
+~copy_func: timeout 300
+copy_func: timeout 1500
 
 [engines]
 abc pdr
@@ -15,9 +17,10 @@ abc pdr
 [script]
 plugin -i slang
 copy_shift: read_slang --top ring_copy --single-unit -G COPY=1 -G CLOCKS=1 -G PROTOCOL=1 -F files.f
-copy_func: read_slang --top ring_copy --single-unit -G COPY=1 -G CLOCKS=2 -G PROTOCOL=1 -F files.f
+copy_func: read_slang --top ring_copy --single-unit -G COPY=1 -G CLOCKS=2 -G PROTOCOL=1 -G WINDOW=1 -F files.f
 copy_free: read_slang --top ring_copy --single-unit -G COPY=1 -G CLOCKS=0 -G PROTOCOL=0 -F files.f
 copy_live: read_slang --top ring_copy --single-unit -G COPY=2 -G CLOCKS=1 -G PROTOCOL=1 -F files.f
+copy_func_live: read_slang --top ring_copy --single-unit -G COPY=2 -G CLOCKS=2 -G PROTOCOL=1 -G WINDOW=1 -F files.f
 hierarchy -top ring_copy
 proc
 opt_clean

@@ -2,7 +2,8 @@
 module ring_copy #(
   parameter int COPY     = 1,
   parameter int CLOCKS   = 1,
-  parameter bit PROTOCOL = 1
+  parameter bit PROTOCOL = 1,
+  parameter bit WINDOW   = 0
 ) (
   input  logic        clk_ring,
   input  logic        clk_core,
@@ -166,6 +167,8 @@ module ring_copy #(
   logic [3:0] age = 4'd0;
   logic       short_access = 1'b0;
   logic [3:0] done_end;
+  logic [3:0] read_end;
+  logic       read_window;
   logic [1:0] wdata_differ = 2'd0;
 
   always_ff @(posedge clk_core) begin
@@ -192,6 +195,12 @@ module ring_copy #(
 
   assign done_end = short_access ? 4'd4 : 4'd8;
 
+  // read window: with WINDOW set, acc_we, acc_addr and acc_wdata are also compared in every cycle from
+  // acc_valid to the sixth core edge (the second in the short window), which holds each cycle that cfg_regs
+  // reads. pdr proves mode func with this stronger check in 6 to 9 minutes, and in 42 without it.
+  assign read_end = short_access ? 4'd2 : 4'd6;
+  assign read_window = design_acc_valid || (age != 4'd0 && age <= read_end);
+
   if (PROTOCOL) begin : g_access_time
     always_comb begin
       if (acc_done) begin
@@ -213,6 +222,10 @@ module ring_copy #(
       same = 1'b0;
     end
     if (acc_done && age != 4'd0 && wdata_differ[1]) begin
+      same = 1'b0;
+    end
+    if (WINDOW && read_window && (mutant_acc_we != design_acc_we || mutant_acc_addr != design_acc_addr
+        || mutant_acc_wdata != design_acc_wdata)) begin
       same = 1'b0;
     end
     if (started) begin
