@@ -270,17 +270,33 @@ Extra bench
 tb/bia_extra_tb.sv is a second bench of the block, which signoff/bia_slice.toml declares as an extra
 bench, so it counts for coverage and mutants but not at a release. It answers the survivors of two more
 mutant draws (seeds 2 and 3) that change an output the block's bench never brings into view, and it
-predicts every frame-store beat and counter with the model of tb/bia_model.sv. Its four runs pass at 1.0
+predicts every frame-store beat and counter with the model of tb/bia_model.sv. Its five runs pass at 1.0
 and 0.833 ns: tables (every address bit of both tables, and two pixels whose weights show a lost bit of
 fy), high_rows (rows above 65535 with the issue gate closed), late_retire (runs that land in the next
-pair after the scan's last beat, at 32 delays) and shift_mode (clk_scan on every domain, det_ready
-exactly 135 clk_scan edges after rst_core_n, ring frames, register access and one short scan). It is the
-only bench that toggles clk_scan. ``make formal-seeds`` proves three more survivors equivalent, each
-beside a variant that must fail with a trace, and ``make formal-arguments`` proves three of the last four
-(mutants 92, 94 and 100). For mutant 107 it gives a counterexample in mode shift and no decision in mode
-func. runs/mutants_seeds.rst gives the table of all 13, the proofs and that counterexample. With the
-bench, seed 2 catches 29 of 30 and 17 of 20, and seed 3 30 of 30 and 17 of 20, and the survivors left are
-the six proved equivalent and mutant 107.
+pair after the scan's last beat, at 32 delays), shift_mode (clk_scan on every domain, det_ready
+exactly 135 clk_scan edges after rst_core_n, ring frames, register access and one short scan) and
+ring_reset_table. It is the only bench that toggles clk_scan. ``make formal-seeds`` proves three more
+survivors equivalent, each beside a variant that must fail with a trace, and ``make formal-arguments``
+proves three of the last four (mutants 92, 94 and 100). For mutant 107 it proves equivalence in mode
+func (task copy_func) and gives a counterexample in mode shift (copy_shift). runs/mutants_seeds.rst gives
+the table of all 13, the proofs and that counterexample. With the bench, seed 2 catches 29 of 30 and 17
+of 20, and seed 3 30 of 30 and 17 of 20, and the survivors left are the six proved equivalent and mutant
+107.
+
+ring_reset_table runs the slice at its functional clocks with beamlets 0 and 1 on every line, so that
+both lanes fetch grid points in four of every 16 core cycles, and repeats one round 24 times. A table
+write (half 1 of a word) is sent, and rst_ring_n falls 4.5 to 7.25 ns after the ring edge that takes its
+last byte, while the core performs the write, and stays low for 100 ns. The frame must leave with bytes 0
+to 7 and no status, and the write must land, since the core has seen it (interface specification,
+Resets). Ten ring cycles after the release two frames follow with one idle cycle between them: the
+first must be accepted and the second refused, since the first's access is still open. The second is
+then sent again and must be accepted, and a read must return its data. The pairs are two halves of a new
+table word, a table write and a read, or a beamlet register's write and read. Table words and registers
+are read back at the end. The bench cannot see at its ports whether a write was held back, so a probe in
+a scratch copy of the bench counted the rounds in which the reset met a write that waited for a grid
+fetch: 9 of 24 at 1.0 ns and 6 of 24 at 0.833 ns. The run passes on the RTL and on a copy with mutant
+107, which copy_func predicts. It fails on a copy whose ring node accepts a frame while its request is
+up (the second frame of each pair accepted).
 
 STATUS.dropped
 --------------

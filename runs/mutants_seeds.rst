@@ -6,8 +6,8 @@ release 1.2's configuration, with ``--seed 2`` and ``--seed 3``, passed the bars
 all in release 1.1's logic (runs/eco1.rst). Six of them change an output that the block's bench never
 drives into view, and a second bench of the same top now catches each. Six of the other seven change no
 output under any input, which the proofs below show. The seventh, mutant 107, rested on a written
-argument, and its proof in mode shift ends in a counterexample (Proofs of the arguments). The RTL and the
-block's bench are unchanged.
+argument. Its proof in mode func now passes, and its proof in mode shift ends in a counterexample (Proofs
+of the arguments). The RTL and the block's bench are unchanged.
 
 Extra bench
 -----------
@@ -15,29 +15,35 @@ Extra bench
 tb/bia_extra_tb.sv (top bia_extra_tb) drives the same ports as the block's bench, predicts every
 frame-store beat and the counters with the reference model of tb/bia_model.sv, and ends each run with
 BENCH PASS or BENCH FAIL. signoff/bia_slice.toml declares it as an extra bench, so it counts for coverage
-and mutants but not at a release. Its four runs passed at a core period of 0.833 ns and of 1.0 ns in
-Verilator, and took 1.2, 0.23, 0.35 and 0.01 s at 0.833 ns.
+and mutants but not at a release. Its first four runs passed at a core period of 0.833 ns and of 1.0 ns
+in Verilator, and took 1.2, 0.23, 0.35 and 0.01 s at 0.833 ns. The fifth, ring_reset_table, came with the
+proof of mutant 107 in mode func (Ring reset during a held table write).
 
-=========== =========================================================================================
-Run         Content
-=========== =========================================================================================
-tables      Words 0, 255, 2^k and 255 - 2^k of both tables written with distinct data and read back,
-            so that every address bit is tried both ways. Then one pixel each of beamlets 1 and 3,
-            isolated by the ramp (field_last 0), at fx 2, fy 127, r 254 and at fx 7, fy 219, r 253,
-            where w10 is 0 and becomes 1 if bit 0 of fy is lost from the product fx r fy.
-high_rows   Beamlets 1 and 3 at origin_y 65530, line_step 4, D 1, ten lines, with fs_ready low for
-            4 us. Lines 7 and up must wait at the issue gate, and line 8 would land on the storage of
-            line 0's rows. fs_row carries the low 16 bits of the row, which the bench unwraps.
-late_retire Line 0 on lane 0, then three runs of line 1 on lane 1 and one on lane 0, whose footprints
-            (dx +0.5, dy -1 row, D 2) reach the pair above the base while the scan has already ended.
-            Line 1 is sent at 32 delays in steps of 1.3 ns after line 0, because the next pair starts
-            in the cycle that ends a pair only when the other column buffer has already been sent.
-shift_mode  scan_mode 1 with clk_scan at 10 ns on every domain. det_ready must rise exactly 135
-            clk_scan edges after rst_core_n: 2 of the reset synchronizer, 128 of the bank clear, 1 of
-            the FIFO's hold register, 1 of halt_req, 2 of the halt synchronizer on the write side and
-            1 of write_run. A frame for another slice must pass with its hop decremented, and a
-            register write, its read and one scan of two beats must work.
-=========== =========================================================================================
+================ =========================================================================================
+Run              Content
+================ =========================================================================================
+tables           Words 0, 255, 2^k and 255 - 2^k of both tables written with distinct data and read back,
+                 so that every address bit is tried both ways. Then one pixel each of beamlets 1 and 3,
+                 isolated by the ramp (field_last 0), at fx 2, fy 127, r 254 and at fx 7, fy 219, r 253,
+                 where w10 is 0 and becomes 1 if bit 0 of fy is lost from the product fx r fy.
+high_rows        Beamlets 1 and 3 at origin_y 65530, line_step 4, D 1, ten lines, with fs_ready low for
+                 4 us. Lines 7 and up must wait at the issue gate, and line 8 would land on the storage of
+                 line 0's rows. fs_row carries the low 16 bits of the row, which the bench unwraps.
+late_retire      Line 0 on lane 0, then three runs of line 1 on lane 1 and one on lane 0, whose footprints
+                 (dx +0.5, dy -1 row, D 2) reach the pair above the base while the scan has already ended.
+                 Line 1 is sent at 32 delays in steps of 1.3 ns after line 0, because the next pair starts
+                 in the cycle that ends a pair only when the other column buffer has already been sent.
+shift_mode       scan_mode 1 with clk_scan at 10 ns on every domain. det_ready must rise exactly 135
+                 clk_scan edges after rst_core_n: 2 of the reset synchronizer, 128 of the bank clear, 1 of
+                 the FIFO's hold register, 1 of halt_req, 2 of the halt synchronizer on the write side and
+                 1 of write_run. A frame for another slice must pass with its hop decremented, and a
+                 register write, its read and one scan of two beats must work.
+ring_reset_table Beamlets 0 and 1 on every line keep both lanes fetching grid points. In each of 24
+                 rounds rst_ring_n falls 4.5 to 7.25 ns after the edge that takes the last byte of a table
+                 write, so the core performs the write during the reset, and then two frames go back to
+                 back. The write must land, the first frame must be accepted and the second refused, and
+                 every table word and register written must read back exactly.
+================ =========================================================================================
 
 The shift_mode run is the only one that toggles clk_scan. design.json gives clk_scan no period because
 no run of the block's bench toggles it, and the extra bench is not part of the design check.
@@ -70,8 +76,9 @@ Mutant    Unit    Why it survived                                  Answer       
 3/90      drain   an idle buffer never holds a whole unsent beat 0 proof pick                      proved
 3/94      bank 6  a clear report after reset sets one fill flag    proof report_reset            proved
                   that the first start clears
-3/107     ring    the copy of the write data follows the held data proofs copy_shift and         open
-                  outside the start cycle, and no run changes the  copy_func
+3/107     ring    the copy of the write data follows the held data proofs copy_shift and         func proved,
+                  outside the start cycle, and no run changes the  copy_func, run                shift open
+                                                                   ring_reset_table
                   held data while the core reads the copy
 ========= ======= ================================================ ============================= ==========
 
@@ -115,10 +122,11 @@ Proofs of the arguments
 ``make formal-arguments`` (formal/formal.mk) tries a proof of each of the four survivors that rested on
 the arguments below: the design and the mutant with shared free inputs, both from one power-up state and
 a reset in the first cycle. It fails unless each proof passes and each live variant fails with a trace.
-The run below was made on release 1.2's RTL and failed, on copy_shift and copy_func. On the retimed RTL
-of release 2.0 (normalizers at four stages, clr_data at 66 bits) the same tasks gave the same verdicts:
-merge_gate 12 s, normalizer_valid 63 s, report_reset 99 s, the live variants failing, copy_shift
-failing and copy_func stopped at its bound.
+The run of the first table below was made on release 1.2's RTL and failed, on copy_shift and copy_func.
+On the retimed RTL of release 2.0 (normalizers at four stages, clr_data at 66 bits) the same tasks gave
+the same verdicts: merge_gate 12 s, normalizer_valid 63 s, report_reset 99 s, the live variants failing,
+copy_shift failing and copy_func stopped at its bound. copy_func now compares through the read window as
+well, and passes (Mode func).
 
 The task normalizer_gate tries mutants 29 and 98 of sign-off's own draw on release 2.0, the clock gate
 of the normalizer's last stage held open, in bank 6's normalizer. It failed induction in 3 s, because the
@@ -165,6 +173,52 @@ checkers of the two copies from the lists: one for the power-up state, assumed i
 for the registers that the mutant leaves alone, asserted in every later cycle. The tasks read no line
 number and no stage index, so they run on the retimed normalizer and bank as well. After that retiming
 the harness's CLEAR_BITS must follow the wider clr_data.
+
+Mode func
+~~~~~~~~~
+
+copy_func compares acc_we, acc_addr and acc_wdata in every cycle of the read window as well (WINDOW in
+formal/ring_copy.sv): from acc_valid to the sixth core edge after the start, and to the second in an
+access that starts within 15 core edges of a core reset. cfg_regs reads acc_wdata two cycles before
+acc_done, that is from the first to the sixth edge (the second in the short window), so the window holds
+every cycle of the narrower check, which stays asserted beside it. A pass of the wider check is a pass of
+the narrower one. It is the comparison of the earlier form of the harness that proved mode func in 575 s
+(build/bia_slice/formal/ring_func_long). With only the narrower check, pdr did not decide copy_func in
+300 s, nor in 900 s with 7 core edges a ring cycle, and a run on release 2.0's RTL with a bound of
+2,700 s proved it in 2,521 s. Mode func is thus proved with either check, and the target keeps the read
+window for its time.
+
+copy_func has a bound of 1,500 s, and the other tasks keep 300 s. On release 2.0's RTL and the same
+loaded machine it proved in 356 s within the run of the table below, in 533 s within a second run of
+the target (15.0 minutes in all) and in 509 s alone, and the earlier form proved in 702 s. A time-out prints FAIL, as a run with the bound set to 20 s showed
+(``FAIL formal ring_copy copy_func: TIMEOUT, PASS required``). copy_func_live, the variant of copy_live
+on the two clocks of mode func with the same check, must fail with a trace, so the check is seen to catch
+a copy that does change the written data.
+
+========================= ============================================================ ==============
+Task                      Content                                                      Result, time
+========================= ============================================================ ==============
+merge_gate                tile bank and mutant 100                                     PASS, 20 s
+merge_gate_live           merge gate open, forwarding without merge_valid              FAIL, 3 s
+normalizer_valid          two drains, mutant 92 in bank 6 (smtbmc yices)               PASS, 147 s
+normalizer_gate           mutants 29 and 98 in bank 6 (smtbmc yices)                   UNKNOWN, 78 s,
+                                                                                       induction failed
+normalizer_valid_live     the last stage's valid stays set after reset                 FAIL, 43 s
+report_reset              two drains, mutant 94 in bank 6                              PASS, 148 s
+report_reset_live         merge_report set through the clear sweep                     FAIL, 52 s
+copy_shift                ring node and mutant 107 on one clock (mode shift)           FAIL, 49 s,
+                                                                                       step 40
+copy_func                 the same on two clocks (mode func), with the read window     PASS, 356 s
+copy_free                 the same with the clocks, resets and acc_done free           FAIL, 17 s,
+                                                                                       step 37
+copy_live                 the copy loads only at the end of an access (mode shift)     FAIL, 6 s
+copy_func_live            the same in mode func, with the read window                  FAIL, 63 s,
+                                                                                       step 153
+========================= ============================================================ ==============
+
+The run took 16.7 minutes on one thread, on release 2.0's RTL.
+normalizer_gate and copy_shift fail as before, so ``make formal-arguments`` still ends in a failure.
+Both stand under Open.
 
 The proofs assert more than the outputs, since the outputs alone are not inductive. For mutants 92 and 94
 the harness counts the edges since the last reset and states where the copies may differ: a stage's valid
@@ -213,13 +267,67 @@ side takes frame B meanwhile. A is a table write that waits four cycles for a gr
 acknowledge comes late, and B's last byte arrives while ack_seen still shows A's acknowledge. ring_req
 then falls at once, the ring side takes frame C, and the core performs B from the short request. C's
 bytes reach hold_wdata while B, a table write that also waits for a grid fetch, has not yet written the
-table, so the mutant's copy takes C's data and the design's keeps B's. The trace (38 steps) does not come
-from a bench run of the slice, and whether a run of the slice reaches it is not checked. copy_func
-stopped at its bound of 300 s, and a run with a bound of 900 s and 7 core edges a ring cycle
-(build/bia_slice/formal/ring_r7) stopped at its bound too. A run of an earlier form of the harness with a
-bound of 1200 s (build/bia_slice/formal/ring_func_long) proved mode func in 575 s of pdr. It compared
-acc_wdata in every cycle from the one after acc_valid to the seventh core edge, which takes in every cycle
-that the present check compares, but it is not part of the target and was not run again.
+table, so the mutant's copy takes C's data and the design's keeps B's. The trace (38 steps, 40 in the
+run on release 2.0) does not come from a bench run of the slice, and whether a run of the slice in mode
+shift reaches it is not checked. In mode func the ring side needs some five ring cycles after a reset,
+about 100 core edges, before it accepts a frame, so the stale acknowledge is gone by then, and copy_func
+proves that no such trace exists under the assumptions below.
+
+Ring reset during a held table write
+------------------------------------
+
+The extra bench's run ring_reset_table checks the slice at its functional clocks through a ring reset
+in the middle of a held table write. Beamlets 0 and 1 on every line keep both lanes setting up a
+run, and fetching its grid, every 16 core cycles, so that a table access waits whenever it meets one of
+the four fetch cycles. Each of 24 rounds, on lane 0 and lane 1 in turn, sends these frames and expects
+these outcomes (interface specification, Register ring, Resets):
+
+===================== ====================================================== =============================
+Frame                 Content                                                Expected at ring_out
+===================== ====================================================== =============================
+staging               write of half 0 of word 0x40 + round                   0x01
+A                     write of half 1 of that word; rst_ring_n falls 4.5 +   bytes 0 to 7 only, and the
+                      0.25 (round mod 12) ns after the edge that takes byte  write lands, since the core
+                      8 and stays low for 100 ns                             has seen it
+B, then C one idle    round mod 3 = 0: halves 0 and 1 of word 0x60 + round;  B 0x01, C 0x02, since B's
+cycle later           1: half 1 of word 0x60 + round, then a read of A's     access is still open
+                      word; 2: a write of RAMP of beamlet 2 + round, then
+                      its read
+C again               C after eight idle cycles, and the fetch of a read     0x01, and the data written
+===================== ====================================================== =============================
+
+B follows ten ring cycles after the release. Once the traffic has drained, every word and register
+written is read back, with the grid word 0x30 of both lanes, the beamlet, SCAN and ORIGIN_MIN registers,
+and the counters against the model, whose checks of every frame-store beat run throughout. The ports
+do not show whether a write waited, so a probe in a scratch copy of the bench (not committed) listed the
+rounds in which rst_ring was high in a core cycle where the table request waited for a fetch: rounds 5
+to 8, 15 and 17 to 20 at 1.0 ns (9 of 24) and rounds 2, 12 to 14, 18 and 19 at 0.833 ns (6 of 24). The
+writes took 4 to 8 core cycles from acc_valid to acc_done.
+
+==================================================== ===================== =====================
+Run of ring_reset_table                              1.0 ns                0.833 ns
+==================================================== ===================== =====================
+RTL, local simulator                                 BENCH PASS, 14.0 s    BENCH PASS, 20.4 s
+RTL, Verilator (own build)                           BENCH PASS, 6.0 s     BENCH PASS, 6.8 s
+RTL, Verilator (sign-off's coverage check)           not run               BENCH PASS
+mutant 107 (COPY 1 of formal.mk), local simulator    BENCH PASS            BENCH PASS
+mutant 107, Verilator (own build)                    BENCH PASS            BENCH PASS
+ring node accepting while ring_req is high           BENCH FAIL, 40 errors not run
+copy loaded only at the end of an access (COPY 2)    BENCH FAIL, watchdog  not run
+==================================================== ===================== =====================
+
+The slice passed, so the run found no fault. The run does not kill mutant 107, as copy_func predicts:
+after the reset the ring side accepts B only some five ring cycles after the release, long after the
+core has finished A, so the held data never changes while the core reads its copy. The two broken copies
+show that the run sees a wrong status and wrong written data. The first failed with ``round 0 C: status
+1, expected 2`` and the second, which writes the data of the previous frame, ran into the watchdog. The
+mutant and the broken copies were edits of a copy of rtl/ outside the repository.
+
+Sign-off's coverage check (``--only coverage``, 199 s with two cores) built the extra bench in Verilator
+and ran its five runs at 0.833 ns, each BENCH PASS. Lines reached 99.4% (973 of 979) and branches 98.6%
+(413 of 419), as with the block's bench alone, so the new run reaches no new line. Its bench check
+(``--only bench``, 156 s) runs the block's bench only and passed. Sign-off's mutants check and the gate
+simulations were not run with the new run.
 
 Arguments
 ---------
@@ -228,9 +336,8 @@ normalizer_valid, report_reset and merge_gate now prove mutants 92, 94 and 100, 
 only as the reasons behind those proofs' invariants. A leaves out scan_en, which the proofs cover. C is
 the only argument left for mutant 107, and copy_shift shows that it does not hold in mode shift: it misses
 the stale acknowledge above, and it leaves out the core reset that performs an access twice, which the
-harness rules out only through table_after_reset. In mode func, where the
-ring side takes 20 core edges for each byte, no tool decided it within the bound, and it stands only as
-an argument there.
+harness rules out only through table_after_reset. In mode func, where the ring side takes 20 core edges
+for each byte, copy_func now proves it under the assumptions of the ring proofs.
 
 A (mutants 92 and 94). Mutant 92 makes stage_valid of stage 5 of bank 6's normalizer 1 in reset, and
 mutant 94 makes merge_report of bank 6 1 in reset, which gives clr_valid one cycle after the release.
@@ -306,10 +413,14 @@ Open
 ----
 
 - Sign-off still counts the six proved mutants and mutant 107 as survivors. The bars pass with them.
-- Mutant 107 is not shown equivalent. copy_shift gives a counterexample in mode shift that needs two
-  table writes, each held back by a lane's grid fetch, around a ring reset; no bench run tries it, so
-  whether the slice reaches it is open. copy_func, for mode func, stopped at its bound undecided.
-- ``make formal-arguments`` fails as long as copy_shift and copy_func do.
+- Mutant 107 is shown equivalent in mode func only. copy_shift gives a counterexample in mode shift that
+  needs two table writes, each held back by a lane's grid fetch, around a ring reset; no bench run tries
+  it in mode shift, so whether the slice reaches it is open. ring_reset_table tries the same sequence in
+  mode func, where it passes on the slice and on the mutant.
+- copy_func's proof rests on the assumptions of the ring proofs (ring_func with 4 core edges a ring cycle,
+  access_time, table_after_reset). Its bound of 1,500 s is 2.8 times its longest time (533 s) and twice
+  that of the earlier form (702 s), all on a loaded machine.
+- ``make formal-arguments`` fails as long as copy_shift and normalizer_gate do.
 - The drain proofs use yices, since z3 needs about 10 minutes for report_reset.
 - The FIFO proof starts from zeros, like sign-off's own proofs, and not from any state after a reset.
 - The sign-off runs were made at a core period of 1.0 ns, not at design.json's 0.833 ns.

@@ -74,7 +74,10 @@ equal to release 1.2's lane.
 Open in release 2.0, as weaknesses:
 - Mutant 107 of the seed-3 draw (the ring node's copy of the write data) has a counterexample in mode
   shift that no bench run has tried, so a stale acknowledge after a ring reset may let a table write take
-  the next frame's data; whether the slice reaches it is open (runs/mutants_seeds.rst).
+  the next frame's data; whether the slice reaches it is open (runs/mutants_seeds.rst). In mode func
+  `make formal-arguments` proves it equivalent, and the extra bench's ring_reset_table run (a ring reset
+  during a table write held back by grid fetches, then two frames back to back) passes on the slice and
+  on the mutant.
 - Review rows C3, C4, C5 and C7 (doc/design_review.rst) are answered in the flow, but the refusal of a
   trial trim by its slew and the tree stage's reread of the mean are settings that bia_slice leaves off,
   so that its layout stays as released. Release 2.0 holds no RVT trim (`make check-trims`), and sign-off's
@@ -141,7 +144,7 @@ Open in the releases, as weaknesses rather than misses:
   The extra bench tb/bia_extra_tb.sv catches six of them, and `make formal-seeds` and
   `make formal-arguments` prove six equivalent; sign-off still counts those six as survivors, since its
   own proofs stop undecided. For the seventh, mutant 107, `make formal-arguments` gives a counterexample
-  in mode shift that no bench run has tried, and no decision in mode func (runs/mutants_seeds.rst).
+  in mode shift that no bench run has tried, and proves it equivalent in mode func (runs/mutants_seeds.rst).
 - Placed cells are 54,282 against about 50,000. The synthesized netlist has 48,680; spares, the clock
   tree, port buffers, repairs and 1,408 hold buffers add the rest, each held by a requirement, a check or a
   real hold miss (runs/hold_census.rst, Cells by kind).
@@ -192,7 +195,7 @@ failed`.
 | `make bench-periods` | every run of the block's bench and the extra bench at 1.0 and 0.833 ns, with a summary |
 | `make ir-final` | sign-off's ir check with the macro figures scaled to 1.2 GHz on the routed layout, at the 34 offsets of the grade's target, each held to 3% |
 | `make handoff-lef-selftest` | the abstract comparison with release 1.2's, seen to fail on a moved pin |
-| `make formal-lane`, `make formal-arguments` | the lane's equivalence with release 1.2's lane, and the proofs of mutants 92, 94 and 100 with the counterexample of 107 |
+| `make formal-lane`, `make formal-arguments` | the lane's equivalence with release 1.2's lane, and the proofs of mutants 92, 94 and 100, of 107 in mode func, and the counterexample of 107 in mode shift |
 | `make equivalence-release20` | the two-lane netlist proved equal to release 2.0's RTL, so that a change for LANES = 1 leaves LANES = 2 as released |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
