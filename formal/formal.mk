@@ -78,6 +78,7 @@ formal-lane: $(FORMAL_DIR)/warp_lane_stale_head.sv
 	  if [ $$want = FAIL ] && ! ls $(FORMAL_DIR)/lane_$$task/engine_*/trace.vcd > /dev/null 2>&1; then got="$$got without a trace"; fi; \
 	  if [ "$$got" = $$want ]; then echo "PASS formal lane $$task: $$got in $${3:-?} s, as required"; \
 	  else echo "FAIL formal lane $$task: $$got, $$want required (see $(FORMAL_DIR)/lane_$$task.log)"; status=1; fi; \
+	done; exit $$status
 
 .PHONY: formal-arguments
 
