@@ -86,6 +86,10 @@ $(CELL_MODELS): $(KIT_MODELS)
 sim: $(CELL_MODELS)
 	poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(SIM_FLAGS) $(addprefix -v ,$(SIM_MODELS)) $(RTL_FILES) $(BENCH_FILES)
 
+# flags of a run whose module $(1) starts from a random two-state value of its registers and memories,
+# drawn from SIM_SEED
+random_start = --two-state=random:$(SIM_SEED) --two-state-module $(1)
+
 GATESIM_NETLIST ?= $(SYNTH_NETLIST)
 gatesim: $(CELL_MODELS) $(GATESIM_NETLIST)
 	poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) -nospecify $(SIM_FLAGS) $(addprefix -v ,$(SIM_MODELS)) $(GATESIM_NETLIST) $(BENCH_FILES)
