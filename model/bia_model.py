@@ -126,7 +126,7 @@ class SliceModel:
         data &= 0xFFFFFFFF
         if address < 8 * BEAMLETS:
             beamlet, register = divmod(address, 8)
-            if register < 3:
+            if register < 3 and beamlet < 16 * self.lanes:
                 self.configuration_write_check(address)
                 self.beamlet_registers[beamlet][register] = data & BEAMLET_FIELD_MASKS[register]
         elif address == SCAN:
@@ -161,7 +161,9 @@ class SliceModel:
         address &= 0xFFFF
         if address < 8 * BEAMLETS:
             beamlet, register = divmod(address, 8)
-            return self.beamlet_registers[beamlet][register] if register < 3 else 0
+            if register < 3 and beamlet < 16 * self.lanes:
+                return self.beamlet_registers[beamlet][register]
+            return 0
         if address == SCAN:
             return self.scan_register
         if address == ORIGIN_MIN:

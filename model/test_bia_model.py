@@ -205,6 +205,19 @@ class Registers(unittest.TestCase):
         slice_model.write(model.TABLE_BASE + model.TABLE_LANE_STRIDE, 5)
         self.assertEqual(slice_model.read(model.TABLE_BASE + model.TABLE_LANE_STRIDE), 0)
 
+    def test_beamlets_without_a_lane(self):
+        slice_model = SliceModel(lanes=1)
+        slice_model.write(8 * 4, 0x00030010)
+        slice_model.write(8 * 20, 0x00070020)
+        slice_model.write(8 * 20 + 1, 0xFFFF0777)
+        self.assertEqual(slice_model.read(8 * 4), 0x00030010)
+        self.assertEqual(slice_model.read(8 * 20), 0)
+        self.assertEqual(slice_model.read(8 * 20 + 1), 0)
+        self.assertEqual(slice_model.beamlet_registers[20], [0, 0, 0])
+        two_lanes = SliceModel()
+        two_lanes.write(8 * 20, 0x00070020)
+        self.assertEqual(two_lanes.read(8 * 20), 0x00070020)
+
     def test_counters_saturate_and_clear(self):
         slice_model = SliceModel(lanes=1)
         slice_model.drop_beat = model.COUNTER_MAX

@@ -1,4 +1,5 @@
 class bia_model;
+  int lanes;
   bit [31:0] origin[32];
   bit [31:0] grid[32];
   bit [31:0] ramp[32];
@@ -17,6 +18,7 @@ class bia_model;
   bit [7:0] pair_seen;
 
   int unsigned cnt_pixels;
+  int cnt_drop_beat;
   int cnt_drop_x;
   int cnt_drop_x_zero;
   int cnt_drop_y;
@@ -32,7 +34,8 @@ class bia_model;
   int lost_window;
   int highest_row;
 
-  function new();
+  function new(int count = 2);
+    lanes = count;
     errors = 0;
     beats_checked = 0;
     pairs_checked = 0;
@@ -70,6 +73,7 @@ class bia_model;
     scan_open = 1'b0;
     pair_active = 1'b0;
     cnt_pixels = 0;
+    cnt_drop_beat = 0;
     cnt_drop_x = 0;
     cnt_drop_x_zero = 0;
     cnt_drop_y = 0;
@@ -89,6 +93,7 @@ class bia_model;
     int word;
     if (address < 16'h0100) begin
       b = int'(address[7:3]);
+      if (b >= 16 * lanes) return;
       case (address[2:0])
         3'd0: origin[b] = data & 32'hffff00ff;
         3'd1: grid[b] = data & 32'hffff0777;
@@ -105,6 +110,8 @@ class bia_model;
         cnt_sat_max = 1'b0;
       end
       if (data[3]) cnt_dropped = 1'b0;
+    end else if (address == 16'h0103) begin
+      cnt_drop_beat = 0;
     end else if (address == 16'h0104) begin
       cnt_drop_x = 0;
       cnt_drop_x_zero = 0;
@@ -112,7 +119,7 @@ class bia_model;
       cnt_drop_y = 0;
     end else if (address == 16'h0106) begin
       cnt_pixels = 0;
-    end else if (address >= 16'h8000 && address < 16'h8400) begin
+    end else if (address >= 16'h8000 && address < 16'h8000 + 16'(512 * lanes)) begin
       lane = int'(address[9]);
       word = int'(address[8:1]);
       if (!address[0]) begin
@@ -130,6 +137,7 @@ class bia_model;
     int word;
     value = 32'h0;
     if (address < 16'h0100) begin
+      if (int'(address[7:3]) >= 16 * lanes) return 1'b1;
       case (address[2:0])
         3'd0: value = origin[address[7:3]];
         3'd1: value = grid[address[7:3]];
@@ -147,7 +155,7 @@ class bia_model;
       return 1'b1;
     end
     if (address >= 16'h0102 && address <= 16'h0106) return 1'b0;
-    if (address >= 16'h8000 && address < 16'h8400) begin
+    if (address >= 16'h8000 && address < 16'h8000 + 16'(512 * lanes)) begin
       lane = int'(address[9]);
       word = int'(address[8:1]);
       if (!table_known[lane][word]) return 1'b0;
@@ -182,6 +190,10 @@ class bia_model;
 
   // warp arithmetic
 
+  function int lane_of(int b);
+    return lanes == 2 ? b & 1 : 0;
+  endfunction
+
   function bit [7:0] point_address(int b, int r, int k, output bit half);
     int n;
     bit [7:0] mask;
@@ -199,7 +211,7 @@ class bia_model;
     bit half;
     bit [7:0] a;
     int lane;
-    lane = b & 1;
+    lane = lane_of(b);
     a = point_address(b, r, k, half);
     if (!table_known[lane][a]) table_misses++;
     return half ? table_word[lane][a][63:32] : table_word[lane][a][31:0];
@@ -223,14 +235,14 @@ class bia_model;
     int g;
     bit half;
     bit [7:0] a;
-    if (!scan_reg[16]) return;
     b = int'(beat.beamlet);
+    if (!scan_reg[16] || b >= 16 * lanes) return;
     c0 = int'(beat.start_x) >> int'(grid[b][2:0]);
     g = int'(beat.start_y) >> int'(grid[b][6:4]);
     for (int r = 0; r < 2; r++) begin
       for (int k = 0; k < 3; k++) begin
         a = point_address(b, g + r, c0 + k, half);
-        list.push_back((b & 1) * 256 + int'(a));
+        list.push_back(lane_of(b) * 256 + int'(a));
       end
     end
   endfunction
@@ -280,6 +292,15 @@ class bia_model;
     b = int'(beat.beamlet);
     u0 = int'(beat.start_x);
     v = int'(beat.start_y);
+
+    // A beamlet without a lane is dropped at the pop. Its line still sets the scan's last reach, but a
+    // scan without a run sends no row.
+    if (b >= 16 * lanes) begin
+      f.drop_beat++;
+      f.v_last = v;
+      return;
+    end
+
     ls = line_step();
     bnd = bound();
     ox = int'($signed(origin[b][7:0]));
@@ -429,13 +450,14 @@ class bia_model;
       $display("scan %0d ended by rst_det_n: %0d of %0d beats were popped (%0d candidates left)", s.id, f.beats,
                s.beats.size(), s.candidates.size());
     cnt_pixels += f.pixels;
+    cnt_drop_beat += f.drop_beat;
     cnt_drop_x += f.drop_x;
     cnt_drop_x_zero += f.drop_x_zero;
     cnt_drop_y += f.drop_y;
     cnt_drop_y_negative += f.drop_y_negative;
     if (f.saturated) cnt_sat = 1'b1;
     if (f.touched_max) cnt_sat_max = 1'b1;
-    if (f.drop_x > 0 || f.drop_y > 0) cnt_dropped = 1'b1;
+    if (f.drop_beat > 0 || f.drop_x > 0 || f.drop_y > 0) cnt_dropped = 1'b1;
   endfunction
 
   function bit start_pair(int pair);
@@ -552,7 +574,8 @@ class bia_model;
     if (status[0] != cnt_sat && !(status[0] && cnt_sat_max))
       fail($sformatf("STATUS.saturated %0d, expected %0d", status[0], cnt_sat));
     if (status[3] != cnt_dropped) fail($sformatf("STATUS.dropped %0d, expected %0d", status[3], cnt_dropped));
-    if (drop_beat != 0) fail($sformatf("DROP_BEAT %0d, expected 0", drop_beat));
+    if (int'(drop_beat) != (cnt_drop_beat > 65535 ? 65535 : cnt_drop_beat))
+      fail($sformatf("DROP_BEAT %0d, expected %0d", drop_beat, cnt_drop_beat));
     // a footprint pixel of weight 0 is not sent, so it is not counted either
     expected_x = cnt_drop_x > 65535 ? 65535 : cnt_drop_x;
     if (int'(drop_x) != expected_x)
