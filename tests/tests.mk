@@ -186,3 +186,94 @@ bench-periods:
 	@cat $(PERIOD_WORK)/summary.txt
 	@total=$$(wc -l < $(PERIOD_WORK)/summary.txt); passed=$$(grep -c ': BENCH PASS$$' $(PERIOD_WORK)/summary.txt); \
 	echo "bench-periods: $$passed of $$total runs pass"; [ "$$total" -gt 0 ] && [ "$$passed" = "$$total" ]
+
+# the one-lane derivative's bench, every run in a folder of its own at its core period of 1.0 ns
+ONE_LANE_DESIGN := design_one_lane.json
+ONE_LANE_TOP := bia_slice_one_lane
+ONE_LANE_BENCH_TOP := bia_one_lane_tb
+ONE_LANE_BENCH_FILES := tb/bia_frame.sv tb/bia_scan.sv tb/bia_random.sv tb/bia_grid.sv tb/bia_model.sv tb/bia_one_lane_tb.sv
+ONE_LANE_RTL = $(DESIGN_RTL) rtl/bia_slice_one_lane.sv
+ONE_LANE_PERIOD := 1.0
+ONE_LANE_WORK := build/bench_one_lane
+ONE_LANE_JOBS ?= 4
+
+# the runs of the derivative's design file once it stands, else the same list
+ONE_LANE_DEFAULT_RUNS := +test=workload +test=drop_beat +test=last_dropped +test=dropped_lines +test=config_high \
+  +test=det_reset +test=core_reset +test=ring_reset \
+  +test=reset_min:+start=minimum:+verilator+rand+reset+2:+verilator+seed+7 \
+  +test=ring +test=edges +test=random:+seed=1
+ONE_LANE_RUNS = $(if $(wildcard $(ONE_LANE_DESIGN)),$(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") \
+  for a in json.load(open("$(ONE_LANE_DESIGN)"))["bench"]["plusargs"]))'),$(ONE_LANE_DEFAULT_RUNS))
+
+# A run with +start=minimum starts from a random state of the slice, drawn from its seed. Each line of
+# the summary gives the run's verdict and its wall-clock seconds.
+.PHONY: bench-one-lane
+bench-one-lane:
+	@rm -rf $(ONE_LANE_WORK); mkdir -p $(ONE_LANE_WORK)
+	@for run in $(ONE_LANE_RUNS); do echo "$$run"; done | xargs -P $(ONE_LANE_JOBS) -L 1 sh -c 'run=$$0; \
+	  tag=$$(echo $$run | sed "s/:.*//" | tr -c "a-z0-9\n" _); case $$run in *seed=[0-9]*) tag=$${tag}_$$(echo $$run | sed "s/.*seed=//;s/:.*//");; esac; \
+	  dir=$(ONE_LANE_WORK)/$$tag; start=$$(date +%s.%N); \
+	  case $$run in *+start=minimum*) random="$(call random_start,$(ONE_LANE_TOP))";; *) random=;; esac; \
+	  $(MAKE) --no-print-directory sim BUILD_DIR=$$dir BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" \
+	    RTL_FILES="$(ONE_LANE_RTL)" \
+	    SIM_FLAGS="$$random $$(echo $$run | tr : " ") +period_ns=$(ONE_LANE_PERIOD)" > $$dir.log 2>&1; \
+	  echo "$$run: $$(grep -E "^BENCH (PASS|FAIL)" $$dir.log | tail -n 1) ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"' \
+	  | sort > $(ONE_LANE_WORK)/summary.txt
+	@cat $(ONE_LANE_WORK)/summary.txt
+	@total=$$(wc -l < $(ONE_LANE_WORK)/summary.txt); passed=$$(grep -c ': BENCH PASS ' $(ONE_LANE_WORK)/summary.txt); \
+	echo "bench-one-lane: $$passed of $$total runs pass"; [ "$$total" -gt 0 ] && [ "$$passed" = "$$total" ]
+
+# the same runs built and run in Verilator, as sign-off runs them
+ONE_LANE_VERILATOR_DIR := $(ONE_LANE_WORK)_verilator
+
+.PHONY: bench-one-lane-verilator
+bench-one-lane-verilator:
+	@rm -rf $(ONE_LANE_VERILATOR_DIR); mkdir -p $(ONE_LANE_VERILATOR_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(ONE_LANE_BENCH_TOP) \
+	  --Mdir $(ONE_LANE_VERILATOR_DIR)/obj -o bench rtl/cell_models/*.v $(MACRO_MODELS) $(ONE_LANE_RTL) \
+	  $(ONE_LANE_BENCH_FILES) > $(ONE_LANE_VERILATOR_DIR)/build.log 2>&1 || { tail -n 20 $(ONE_LANE_VERILATOR_DIR)/build.log; exit 1; }
+	@for run in $(ONE_LANE_RUNS); do echo "$$run"; done | xargs -P $(ONE_LANE_JOBS) -L 1 sh -c 'run=$$0; \
+	  tag=$$(echo $$run | tr -c "a-z0-9\n" _); log=$(ONE_LANE_VERILATOR_DIR)/$$tag.log; start=$$(date +%s.%N); \
+	  $(ONE_LANE_VERILATOR_DIR)/obj/bench $$(echo $$run | tr : " ") +period_ns=$(ONE_LANE_PERIOD) > $$log 2>&1; \
+	  echo "$$run: $$(tail -n 20 $$log | grep -E "^BENCH (PASS|FAIL)" | tail -n 1)$$(grep -q "%Error" $$log && echo " error") ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"' \
+	  | sort > $(ONE_LANE_VERILATOR_DIR)/summary.txt
+	@cat $(ONE_LANE_VERILATOR_DIR)/summary.txt
+	@total=$$(wc -l < $(ONE_LANE_VERILATOR_DIR)/summary.txt); passed=$$(grep -c ': BENCH PASS (' $(ONE_LANE_VERILATOR_DIR)/summary.txt); \
+	echo "bench-one-lane-verilator: $$passed of $$total runs pass"; [ "$$total" -gt 0 ] && [ "$$passed" = "$$total" ]
+
+# With one lane a beat of beamlet 16 to 31 is dropped, so the drop_beat run must catch the variant
+# whose flag ignores the beat term, and pass on the clean copy.
+ONE_LANE_FAULT_DIR := $(FAULT_WORK)/one_lane
+ONE_LANE_FAULT_RUN := +test=drop_beat +period_ns=$(ONE_LANE_PERIOD)
+ONE_LANE_FAULTS := ignores_beat
+ONE_LANE_CATCH_ignores_beat := a dropped beat of beamlet 16
+
+$(ONE_LANE_FAULT_DIR)/clean/drop_beat.log: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	$(MAKE) --no-print-directory sim BUILD_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/,$(ONE_LANE_RTL))" \
+	  BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" SIM_FLAGS='$(ONE_LANE_FAULT_RUN)' > $@ 2>&1 || true
+
+$(ONE_LANE_FAULT_DIR)/%/drop_beat.log: $(DROPPED_FAULTS_DIR)/%.patch FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -p1 --no-backup-if-mismatch -s -d $(@D) < $<
+	$(MAKE) --no-print-directory sim BUILD_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/,$(ONE_LANE_RTL))" \
+	  BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" SIM_FLAGS='$(ONE_LANE_FAULT_RUN)' > $@ 2>&1 || true
+
+.PHONY: bench-one-lane-faults
+bench-one-lane-faults: $(foreach name,clean $(ONE_LANE_FAULTS),$(ONE_LANE_FAULT_DIR)/$(name)/drop_beat.log)
+	@status=0; log=$(ONE_LANE_FAULT_DIR)/clean/drop_beat.log; \
+	if [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then echo "passes   clean copy"; \
+	else echo "FAIL     clean copy: the drop_beat run did not pass, see $$log"; status=1; fi; \
+	for name in $(ONE_LANE_FAULTS); do \
+	  log=$(ONE_LANE_FAULT_DIR)/$$name/drop_beat.log; \
+	  case $$name in ignores_beat) catch='$(ONE_LANE_CATCH_ignores_beat)';; esac; \
+	  line=$$(grep '^ERROR' $$log | grep -m 1 -F "$$catch" | sed 's/^.*\.sv[h]*:[0-9]*: //'); \
+	  if grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then echo "caught   $$name: $$line"; \
+	  else echo "missed   $$name: no failure of '$$catch', see $$log"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "bench-one-lane-faults: every variant caught, the clean copy passes"; \
+	else echo "bench-one-lane-faults: FAIL"; fi; exit $$status
