@@ -1377,12 +1377,15 @@
   // to a constant of the design that the sweeps find. Every synchronizer samples on the first core edge
   // after its source edge, so the frame's edge, its request edge and the beat's edge are taken at least
   // 0.15 core cycles away from a core edge, and the drift of the ring and detector clocks cannot move
-  // them across one. Every trial has the same count of core edges between frame and request.
-  task automatic drop_trial(int offset, bit [15:0] address, bit [31:0] data, string when);
+  // them across one. Every trial has the same count of core edges between frame and request. With
+  // whole_beat the trial drops a beat of beamlet 20 at its pop instead, which has no pixel to shift the
+  // drop by, so the frame edge is waited for until the beat's own edge gives the offset.
+  task automatic drop_trial(int offset, bit [15:0] address, bit [31:0] data, string when, bit whole_beat = 1'b0);
     longint period;
     longint frame;
     longint take;
     longint took;
+    longint gap;
     int position;
     int taken;
     int tries;
@@ -1393,7 +1396,7 @@
     planned = 1'b0;
     tries = 0;
     while (!planned) begin
-      if (++tries > 400) begin
+      if (++tries > (whole_beat ? 2000 : 400)) begin
         fail($sformatf("bench: %s: no frame edge found for offset %0d", when, offset));
         return;
       end
@@ -1402,10 +1405,12 @@
       if (core_phase(frame) < 0.15 || core_phase(frame) > 0.85) continue;
       if (core_phase(frame + request_ps) < 0.15 || core_phase(frame + request_ps) > 0.85) continue;
       if (core_edges(frame + request_ps) - core_edges(frame) != request_cycles) continue;
-      take = det_edge_ps + period * ((frame + drop_gap_ps - det_edge_ps + period - 1) / period);
+      gap = whole_beat ? (offset - 6) * longint'(core_half * 2000.0) : drop_gap_ps;
+      take = det_edge_ps + period * ((frame + gap - det_edge_ps + period - 1) / period);
       for (int k = 0; k < 5 && !planned; k++) begin
         position = offset - int'(core_edges(take) - core_edges(frame));
-        if (position >= 0 && position < 16 && core_phase(take) >= 0.15 && core_phase(take) <= 0.85) planned = 1'b1;
+        if (position >= 0 && position < (whole_beat ? 1 : 16) && core_phase(take) >= 0.15 && core_phase(take) <= 0.85)
+          planned = 1'b1;
         else take += period;
       end
     end
@@ -1414,7 +1419,7 @@
       ring_frame(8'h00, 8'h01, address, data, 1'b1, status, read_data);
       begin
         #((take - period - frame) * 0.001 + 0.05);
-        det_queue.push_back(drop_x_beat(position));
+        det_queue.push_back(whole_beat ? rng.beat(20, 0, 1, 1'b1) : drop_x_beat(position));
         while (det_taken == taken) begin
           @(posedge clk_det);
           #0.05;

@@ -39,7 +39,7 @@ module bia_one_lane_tb;
       check_register(16'h0102, 32'h0, $sformatf("STATUS cleared after beamlet %0d", b));
     end
 
-    // the flag holds through scans without a drop, and any write clears the counter
+    // a dropped beat ahead of three lines of runs, then a write that clears DROP_BEAT and leaves the flag
     beats.delete();
     beats.push_back(rng.beat(31, 0, 20 + WORKLOAD_FIRST_LINE, 1'b0));
     add_workload_lines(beats, 20, 22, 1'b1);
@@ -49,6 +49,47 @@ module bia_one_lane_tb;
     ring_write(16'h0103, 32'h0000_1234);
     check_drops(0, 0, 0, 1'b1, "a write that clears DROP_BEAT");
     check_counters();
+    ring_write(16'h0102, 32'h8);
+    beat_meets_clear();
+  endtask
+
+  // A write to DROP_BEAT against a dropped beat, searched over the offsets at which the counter goes
+  // from cleared to counted. Every trial must leave STATUS.dropped set, the trial at the last offset
+  // that leaves the counter at 0 included, where the drop meets the write.
+  task automatic beat_meets_clear();
+    int low;
+    int high;
+    int middle;
+    bit counted[int];
+    plan_drop_sweep();
+    low = request_cycles - 24;
+    high = request_cycles + 24;
+    beat_clear_trial(low, counted);
+    beat_clear_trial(high, counted);
+    if (counted[low] || !counted[high]) begin
+      fail($sformatf("bench: DROP_BEAT search: offsets %0d to %0d do not hold the write's cycle", low, high));
+      return;
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      beat_clear_trial(middle, counted);
+      if (counted[middle]) high = middle;
+      else low = middle;
+    end
+    $display("STATUS.dropped: a dropped beat at offset %0d meets the write to DROP_BEAT", low);
+  endtask
+
+  task automatic beat_clear_trial(int offset, ref bit counted[int]);
+    bit [31:0] count;
+    bit [31:0] status;
+    drop_trial(offset, 16'h0103, 32'h0, "DROP_BEAT search", 1'b1);
+    ring_read(16'h0103, count);
+    ring_read(16'h0102, status);
+    if (count > 1) fail($sformatf("DROP_BEAT search at offset %0d: DROP_BEAT %0d, expected 0 or 1", offset, count));
+    if (status != 32'h8) fail($sformatf("DROP_BEAT search at offset %0d: STATUS %h, expected 8", offset, status));
+    counted[offset] = count[0];
+    ring_write(16'h0103, 32'h0);
+    ring_write(16'h0102, 32'h8);
   endtask
 
   // Scans that end on dropped beats, each queued behind the one before, so that every next scan

@@ -242,11 +242,13 @@ bench-one-lane-verilator:
 	echo "bench-one-lane-verilator: $$passed of $$total runs pass"; [ "$$total" -gt 0 ] && [ "$$passed" = "$$total" ]
 
 # With one lane a beat of beamlet 16 to 31 is dropped, so the drop_beat run must catch the variant
-# whose flag ignores the beat term, and pass on the clean copy.
+# whose flag ignores the beat term and the one whose flag misses a drop in the cycle of its counter's
+# clear, and pass on the clean copy.
 ONE_LANE_FAULT_DIR := $(FAULT_WORK)/one_lane
 ONE_LANE_FAULT_RUN := +test=drop_beat +period_ns=$(ONE_LANE_PERIOD)
-ONE_LANE_FAULTS := ignores_beat
+ONE_LANE_FAULTS := ignores_beat counter_clear_loses
 ONE_LANE_CATCH_ignores_beat := a dropped beat of beamlet 16
+ONE_LANE_CATCH_counter_clear_loses := DROP_BEAT search at offset
 
 $(ONE_LANE_FAULT_DIR)/clean/drop_beat.log: FORCE
 	rm -rf $(@D)
@@ -263,17 +265,19 @@ $(ONE_LANE_FAULT_DIR)/%/drop_beat.log: $(DROPPED_FAULTS_DIR)/%.patch FORCE
 	$(MAKE) --no-print-directory sim BUILD_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/,$(ONE_LANE_RTL))" \
 	  BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" SIM_FLAGS='$(ONE_LANE_FAULT_RUN)' > $@ 2>&1 || true
 
+define one_lane_caught
+	log=$(ONE_LANE_FAULT_DIR)/$(1)/drop_beat.log; \
+	line=$$(grep '^ERROR' $$log | grep -m 1 -F '$(ONE_LANE_CATCH_$(1))' | sed 's/^.*\.svh*:[0-9]*: //'); \
+	if grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then echo "caught   $(1): $$line"; \
+	else echo "missed   $(1): no failure of '$(ONE_LANE_CATCH_$(1))', see $$log"; status=1; fi;
+endef
+
 .PHONY: bench-one-lane-faults
 bench-one-lane-faults: $(foreach name,clean $(ONE_LANE_FAULTS),$(ONE_LANE_FAULT_DIR)/$(name)/drop_beat.log)
 	@status=0; log=$(ONE_LANE_FAULT_DIR)/clean/drop_beat.log; \
-	if [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then echo "passes   clean copy"; \
+	if [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
+	  echo "passes   clean copy: $$(grep '^STATUS.dropped' $$log)"; \
 	else echo "FAIL     clean copy: the drop_beat run did not pass, see $$log"; status=1; fi; \
-	for name in $(ONE_LANE_FAULTS); do \
-	  log=$(ONE_LANE_FAULT_DIR)/$$name/drop_beat.log; \
-	  case $$name in ignores_beat) catch='$(ONE_LANE_CATCH_ignores_beat)';; esac; \
-	  line=$$(grep '^ERROR' $$log | grep -m 1 -F "$$catch" | sed 's/^.*\.sv[h]*:[0-9]*: //'); \
-	  if grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then echo "caught   $$name: $$line"; \
-	  else echo "missed   $$name: no failure of '$$catch', see $$log"; status=1; fi; \
-	done; \
-	if [ $$status = 0 ]; then echo "bench-one-lane-faults: every variant caught, the clean copy passes"; \
+	$(foreach name,$(ONE_LANE_FAULTS),$(call one_lane_caught,$(name))) \
+	if [ $$status = 0 ]; then echo "bench-one-lane-faults: all $(words $(ONE_LANE_FAULTS)) variants caught, the clean copy passes"; \
 	else echo "bench-one-lane-faults: FAIL"; fi; exit $$status
