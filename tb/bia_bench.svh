@@ -1126,7 +1126,6 @@
     byte unsigned bytes[$];
     bit [31:0] data;
     bit [31:0] expected;
-    bit [63:0] word;
 
     check_register(16'h0102, 32'h0, "after reset, before any drop");
 
@@ -1904,6 +1903,19 @@
 
     #0.001;
     start_run();
-    run_test();
+    case (test_name)
+      "workload": test_workload();
+      "det_reset": test_det_reset();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "reset_min": test_reset_min();
+      "backpressure": test_backpressure();
+      "edges": test_edges();
+      "top_edge": test_top_edge();
+      "ring": test_ring();
+      "random": test_random();
+      "xcheck": test_xcheck();
+      default: run_test();
+    endcase
     finish_run();
   end

@@ -188,20 +188,13 @@ module bia_one_lane_tb;
     check_counters();
   endtask
 
+  // the runs of the one-lane slice alone
   task automatic run_test();
     case (test_name)
-      "workload": test_workload();
       "drop_beat": test_drop_beat();
       "last_dropped": test_last_dropped();
       "dropped_lines": test_dropped_lines();
       "config_high": test_config_high();
-      "det_reset": test_det_reset();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "reset_min": test_reset_min();
-      "edges": test_edges();
-      "ring": test_ring();
-      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -75,21 +75,11 @@ module bia_slice_tb;
     check_counters();
   endtask
 
+  // the runs of the two-lane slice alone
   task automatic run_test();
     case (test_name)
-      "workload": test_workload();
-      "det_reset": test_det_reset();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "reset_min": test_reset_min();
-      "backpressure": test_backpressure();
       "equal_origins": test_equal_origins();
-      "edges": test_edges();
-      "top_edge": test_top_edge();
       "word_distance": test_word_distance();
-      "ring": test_ring();
-      "random": test_random();
-      "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

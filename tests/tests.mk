@@ -211,7 +211,7 @@ ONE_LANE_RUNS = $(if $(wildcard $(ONE_LANE_DESIGN)),$(shell python3 -c 'import j
 bench-one-lane:
 	@rm -rf $(ONE_LANE_WORK); mkdir -p $(ONE_LANE_WORK)
 	@for run in $(ONE_LANE_RUNS); do echo "$$run"; done | xargs -P $(ONE_LANE_JOBS) -L 1 sh -c 'run=$$0; \
-	  tag=$$(echo $$run | sed "s/:.*//" | tr -c "a-z0-9\n" _); case $$run in *seed=[0-9]*) tag=$${tag}_$$(echo $$run | sed "s/.*seed=//;s/:.*//");; esac; \
+	  tag=$$(echo $$run | sed "s/^+test=//;s/:.*//" | tr -c "a-z0-9\n" _); case $$run in *seed=[0-9]*) tag=$${tag}_$$(echo $$run | sed "s/.*seed=//;s/:.*//");; esac; \
 	  dir=$(ONE_LANE_WORK)/$$tag; start=$$(date +%s.%N); \
 	  case $$run in *+start=minimum*) random="$(call random_start,$(ONE_LANE_TOP))";; *) random=;; esac; \
 	  $(MAKE) --no-print-directory sim BUILD_DIR=$$dir BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" \
@@ -233,7 +233,7 @@ bench-one-lane-verilator:
 	  --Mdir $(ONE_LANE_VERILATOR_DIR)/obj -o bench rtl/cell_models/*.v $(MACRO_MODELS) $(ONE_LANE_RTL) \
 	  $(ONE_LANE_BENCH_FILES) > $(ONE_LANE_VERILATOR_DIR)/build.log 2>&1 || { tail -n 20 $(ONE_LANE_VERILATOR_DIR)/build.log; exit 1; }
 	@for run in $(ONE_LANE_RUNS); do echo "$$run"; done | xargs -P $(ONE_LANE_JOBS) -L 1 sh -c 'run=$$0; \
-	  tag=$$(echo $$run | tr -c "a-z0-9\n" _); log=$(ONE_LANE_VERILATOR_DIR)/$$tag.log; start=$$(date +%s.%N); \
+	  tag=$$(echo $$run | sed "s/^+test=//" | tr -c "a-z0-9\n" _); log=$(ONE_LANE_VERILATOR_DIR)/$$tag.log; start=$$(date +%s.%N); \
 	  $(ONE_LANE_VERILATOR_DIR)/obj/bench $$(echo $$run | tr : " ") +period_ns=$(ONE_LANE_PERIOD) > $$log 2>&1; \
 	  echo "$$run: $$(tail -n 20 $$log | grep -E "^BENCH (PASS|FAIL)" | tail -n 1)$$(grep -q "%Error" $$log && echo " error") ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"' \
 	  | sort > $(ONE_LANE_VERILATOR_DIR)/summary.txt
