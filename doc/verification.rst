@@ -119,7 +119,7 @@ across a core reset may be performed twice.
 Testbench
 ---------
 
-tb/bia_slice_tb.sv drives the four clocks (clk_det at 4.004 ns and clk_ring at 20.012 ns, so that
+tb/bia_slice_tb.sv, with the drivers, monitors, ring host and shared runs of tb/bia_bench.svh, drives the four clocks (clk_det at 4.004 ns and clk_ring at 20.012 ns, so that
 their phases drift against clk_core), the resets, the detector stream, the frame-store ready and a
 ring host, and predicts every frame-store beat with its scoreboard. The twelve runs below passed on the
 RTL in Verilator and in the four-state simulator. Times are the wall-clock seconds that Verilator
@@ -170,7 +170,7 @@ reset, and fails.
 
 The review's M6 (one operation per bank per cycle) is not visible at the ports. It follows from the
 crossbar's structure, which gives each bank one operation port, and the bit-true sums of every run
-would show a lost update. M4 (LANES = 1) is not run, since LANES stays at its planned 2.
+would show a lost update. M4 (LANES = 1) is run by the one-lane bench below.
 
 Sign-off's function checks
 --------------------------
@@ -298,6 +298,52 @@ fetch: 9 of 24 at 1.0 ns and 6 of 24 at 0.833 ns. The run passes on the RTL and 
 107, which copy_func predicts. It fails on a copy whose ring node accepts a frame while its request is
 up (the second frame of each pair accepted).
 
+One-lane bench
+--------------
+
+tb/bia_one_lane_tb.sv is the bench of bia_slice_one_lane. It takes the two-lane bench's drivers,
+monitors, ring host and shared runs from tb/bia_bench.svh with LANES = 1, runs clk_core at 1.0 ns and
+checks every frame-store beat, register read and counter against the scoreboard at LANES = 1, which
+reads 0 for beamlets 16 to 31 and for the table of lane 1 and counts dropped beats in DROP_BEAT. Its
+workload is that of the specification, section Workload and legal range, from line 1. ``make
+bench-one-lane`` runs the twelve runs in the local simulator, ``make bench-one-lane-verilator`` in
+Verilator, and ``make bench-one-lane-faults`` the variants. runs/one_lane_bench.rst records the runs.
+
+================== =====================================================================================
+Run                Content
+================== =====================================================================================
+workload           16 beamlets as 4 columns of 4, two scans; FIGURE pixels_per_cycle, DROP_BEAT 0 (D4, E4)
+drop_beat          each beamlet of 16 to 31 dropped and counted, STATUS.dropped set by the beat alone,
+                   and a write to DROP_BEAT searched across a dropped beat (D4, E5)
+last_dropped       det_last on beamlet 20 and the next scan on the rows that it held, and scans of
+                   dropped beats alone on one line and on two, each followed by a normal scan (D2, E2)
+dropped_lines      a scan whose first line, and one whose last line, holds dropped beats alone
+config_high        every register of beamlets 16 to 31 written and read 0, beamlet 4 read after a
+                   write to beamlet 20, the table of lane 1 and its staging register (D1, E6)
+det_reset          the two-lane run with 16 beamlets
+core_reset         the two-lane run with 16 beamlets
+ring_reset         the two-lane run with 16 beamlets
+reset_min          the two-lane sweeps with beamlets 0 to 15, after a start at every minimum reset
+                   length from a random state of the slice
+ring               the two-lane run; beamlets 16 and 17 and lane 1's table read 0
+edges              the two-lane run with the one-lane workload where it takes it
+random (seed 1)    random configurations and traffic over beamlets 0 to 31
+================== =====================================================================================
+
+A run with ``+start=minimum`` releases rst_det_n after 64 ns, rst_ring_n after 80 ns and rst_core_n
+after 100 ns from the start, and in the local simulator the slice then starts from random two-state
+values (``make bench-one-lane``). Sign-off's runs take ``+verilator+rand+reset+2`` for the same.
+
+The drop_beat run catches ignores_beat at its first dropped beat and counter_clear_loses at the
+meeting offset of its DROP_BEAT search, and the clean copy passes (``make bench-one-lane-faults``).
+The search moves a frame to a write of DROP_BEAT against a beat of beamlet 20 one offset at a time
+until the counter turns from 0 to 1, and STATUS.dropped must read 1 after every trial. A beat drop
+has no pixel position, so each trial waits for a frame edge whose detector edge gives the offset
+exactly.
+
+dropped_lines, config_high and ring fail on the RTL of this commit, as runs/one_lane_bench.rst
+describes.
+
 STATUS.dropped
 --------------
 
@@ -367,10 +413,11 @@ The bench has these limits:
 
 - With LANES = 2 every five-bit beamlet number has a lane, so no beat can be dropped, and the DROP_BEAT
   term of the flag is out of reach at the ports. A tenth variant, ignores_beat, passes every run.
-  ``make bench-faults`` runs it and reports it as unseen. The model's case with LANES = 1 and the
-  unit bench below cover the rule.
-- Only DROP_X is swept against its clearing write at the ports. Writes to DROP_Y and DROP_BEAT in the
-  cycle of a drop are tried by the unit bench alone.
+  ``make bench-faults`` runs it and reports it as unseen. The model's case with LANES = 1, the unit
+  bench below and the drop_beat run of the one-lane bench cover the rule.
+- Only DROP_X is swept against its clearing write at the two-lane ports. A write to DROP_Y in the cycle
+  of a drop is tried by the unit bench alone, and a write to DROP_BEAT by the unit bench and the
+  one-lane bench.
 - The sweeps find the meeting offset only within their seven offsets. A change in the latency of the
   ring write or of the lane that moves it outside fails the ring run, so it cannot pass unchecked.
 - The catch lines of clear_wins and counter_clear_loses name the sweep, not the meeting offset, so a
