@@ -243,41 +243,49 @@ bench-one-lane-verilator:
 
 # With one lane a beat of beamlet 16 to 31 is dropped, so the drop_beat run must catch the variant
 # whose flag ignores the beat term and the one whose flag misses a drop in the cycle of its counter's
-# clear, and pass on the clean copy.
+# clear. The ring run must catch the other variants with the two-lane bench's checks, and both runs must
+# pass on the clean copy. Each run of each copy has a folder of its own.
 ONE_LANE_FAULT_DIR := $(FAULT_WORK)/one_lane
-ONE_LANE_FAULT_RUN := +test=drop_beat +period_ns=$(ONE_LANE_PERIOD)
-ONE_LANE_FAULTS := ignores_beat counter_clear_loses
+ONE_LANE_BEAT_FAULTS := ignores_beat counter_clear_loses
 ONE_LANE_CATCH_ignores_beat := a dropped beat of beamlet 16
 ONE_LANE_CATCH_counter_clear_loses := DROP_BEAT search at offset
+ONE_LANE_FAULT_LOGS := $(foreach name,clean $(ONE_LANE_BEAT_FAULTS),$(ONE_LANE_FAULT_DIR)/drop_beat/$(name)/run.log) \
+  $(foreach name,clean $(BENCH_FAULTS),$(ONE_LANE_FAULT_DIR)/ring/$(name)/run.log)
 
-$(ONE_LANE_FAULT_DIR)/clean/drop_beat.log: FORCE
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl $(@D)/
-	$(MAKE) --no-print-directory sim BUILD_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/,$(ONE_LANE_RTL))" \
-	  BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" SIM_FLAGS='$(ONE_LANE_FAULT_RUN)' > $@ 2>&1 || true
+# $(1) is the run, $(2) the variant or clean
+define one_lane_fault_rule
+$(ONE_LANE_FAULT_DIR)/$(1)/$(2)/run.log: $(if $(filter clean,$(2)),,$(DROPPED_FAULTS_DIR)/$(2).patch) FORCE
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp -r rtl $$(@D)/
+	$(if $(filter clean,$(2)),,patch -p1 --no-backup-if-mismatch -s -d $$(@D) < $(DROPPED_FAULTS_DIR)/$(2).patch)
+	$$(MAKE) --no-print-directory sim BUILD_DIR=$$(@D) RTL_FILES="$$(addprefix $$(@D)/,$$(ONE_LANE_RTL))" \
+	  BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" \
+	  SIM_FLAGS='+test=$(1) +period_ns=$(ONE_LANE_PERIOD)' > $$@ 2>&1 || true
+endef
+$(foreach name,clean $(ONE_LANE_BEAT_FAULTS),$(eval $(call one_lane_fault_rule,drop_beat,$(name))))
+$(foreach name,clean $(BENCH_FAULTS),$(eval $(call one_lane_fault_rule,ring,$(name))))
 
-$(ONE_LANE_FAULT_DIR)/%/drop_beat.log: $(DROPPED_FAULTS_DIR)/%.patch FORCE
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl $(@D)/
-	patch -p1 --no-backup-if-mismatch -s -d $(@D) < $<
-	$(MAKE) --no-print-directory sim BUILD_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/,$(ONE_LANE_RTL))" \
-	  BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" SIM_FLAGS='$(ONE_LANE_FAULT_RUN)' > $@ 2>&1 || true
-
+# $(1) is the run, $(2) the variant, $(3) the check that must fail
 define one_lane_caught
-	log=$(ONE_LANE_FAULT_DIR)/$(1)/drop_beat.log; \
-	line=$$(grep '^ERROR' $$log | grep -m 1 -F '$(ONE_LANE_CATCH_$(1))' | sed 's/^.*\.svh*:[0-9]*: //'); \
-	if grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then echo "caught   $(1): $$line"; \
-	else echo "missed   $(1): no failure of '$(ONE_LANE_CATCH_$(1))', see $$log"; status=1; fi;
+	log=$(ONE_LANE_FAULT_DIR)/$(1)/$(2)/run.log; \
+	line=$$(grep '^ERROR' $$log | grep -m 1 -F '$(3)' | sed 's/^.*\.svh*:[0-9]*: //'); \
+	if grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then echo "caught   $(2) in $(1): $$line"; \
+	else echo "missed   $(2) in $(1): no failure of '$(3)', see $$log"; status=1; fi;
+endef
+
+define one_lane_clean
+	log=$(ONE_LANE_FAULT_DIR)/$(1)/clean/run.log; \
+	if [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
+	  echo "passes   clean copy in $(1)"; \
+	else echo "FAIL     clean copy: the $(1) run did not pass, see $$log"; status=1; fi;
 endef
 
 .PHONY: bench-one-lane-faults
-bench-one-lane-faults: $(foreach name,clean $(ONE_LANE_FAULTS),$(ONE_LANE_FAULT_DIR)/$(name)/drop_beat.log)
-	@status=0; log=$(ONE_LANE_FAULT_DIR)/clean/drop_beat.log; \
-	if [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
-	  echo "passes   clean copy: $$(grep '^STATUS.dropped' $$log)"; \
-	else echo "FAIL     clean copy: the drop_beat run did not pass, see $$log"; status=1; fi; \
-	$(foreach name,$(ONE_LANE_FAULTS),$(call one_lane_caught,$(name))) \
-	if [ $$status = 0 ]; then echo "bench-one-lane-faults: all $(words $(ONE_LANE_FAULTS)) variants caught, the clean copy passes"; \
+bench-one-lane-faults: $(ONE_LANE_FAULT_LOGS)
+	@status=0; \
+	$(call one_lane_clean,drop_beat) $(call one_lane_clean,ring) \
+	$(foreach name,$(ONE_LANE_BEAT_FAULTS),$(call one_lane_caught,drop_beat,$(name),$(ONE_LANE_CATCH_$(name)))) \
+	$(foreach name,$(BENCH_FAULTS),$(call one_lane_caught,ring,$(name),$(BENCH_CATCH_$(name)))) \
+	if [ $$status = 0 ]; then echo "bench-one-lane-faults: every variant caught, the clean copy passes"; \
 	else echo "bench-one-lane-faults: FAIL"; fi; exit $$status
