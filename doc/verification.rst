@@ -335,14 +335,22 @@ after 100 ns from the start, and in the local simulator the slice then starts fr
 values (``make bench-one-lane``). Sign-off's runs take ``+verilator+rand+reset+2`` for the same.
 
 The drop_beat run catches ignores_beat at its first dropped beat and counter_clear_loses at the
-meeting offset of its DROP_BEAT search, and the clean copy passes (``make bench-one-lane-faults``).
+meeting offset of its DROP_BEAT search, the ring run catches the other nine variants of STATUS.dropped
+with the checks of the two-lane bench, and the clean copy passes both (``make bench-one-lane-faults``).
 The search moves a frame to a write of DROP_BEAT against a beat of beamlet 20 one offset at a time
 until the counter turns from 0 to 1, and STATUS.dropped must read 1 after every trial. A beat drop
 has no pixel position, so each trial waits for a frame edge whose detector edge gives the offset
 exactly.
 
-dropped_lines, config_high and ring fail on the RTL of this commit, as runs/one_lane_bench.rst
-describes.
+dropped_lines fails on the RTL. A scan whose first line holds dropped beats alone takes B0 from the
+line of its first run, and one whose last line holds dropped beats alone leaves out the pairs below
+that line's reach, where the specification and the reference model take the lines of every popped
+beat (runs/one_lane_bench.rst).
+
+Without dropped_lines, sign-off's checks on a scratch design file of the derivative reached 99.4% of
+lines and 98.5% of branches, and caught 29 of 30 mutants over all modules and 14 of 20 in control
+logic. The seven survivors change the timing of frame-store beats or nothing that the specification
+binds (runs/one_lane_bench.rst, Coverage and mutants).
 
 STATUS.dropped
 --------------

@@ -4,48 +4,48 @@ Bench of the one-lane derivative
 bia_slice_one_lane is checked by tb/bia_one_lane_tb.sv, a top of its own over the two-lane bench's
 drivers, monitors, ring host and shared runs, which now stand in tb/bia_bench.svh and are sized by
 LANES. Every frame-store beat, ring read and counter of its twelve runs is checked against the
-scoreboard of tb/bia_model.sv at LANES = 1. The runs were made in the local
-simulator (``make bench-one-lane``) and in Verilator 5.046 (``make bench-one-lane-verilator``) at
-clk_core 1.0 ns, on the RTL of main at 3de6374, whose configuration still keeps the registers of
-beamlets 16 to 31 at LANES = 1.
+scoreboard of tb/bia_model.sv at LANES = 1. The runs were made in the local simulator (``make
+bench-one-lane``) and in Verilator 5.046 (``make bench-one-lane-verilator``) at clk_core 1.0 ns, on the
+RTL of main at 248c811, whose configuration holds the registers of 16 beamlets at LANES = 1 (d7fa87c).
+They were first made on the RTL of 3de6374, from before that change.
 
 Runs
 ----
 
-Times are wall-clock seconds with four runs side by side. The local simulator's reset_min run takes
-the slice's random two-state start, which costs most of its 122 s.
+Times are wall-clock seconds with four runs side by side, on the RTL of 248c811. The local
+simulator's reset_min run takes the slice's random two-state start, which costs most of its 38 s.
 
 ================== ========= ======= ========= ======== ======================================================
 Run                Simulated Local   Verilator Result   Content
                    (us)      (s)     (s)
 ================== ========= ======= ========= ======== ======================================================
-workload           27.6      8.7     0.95      pass     the derivative's workload from line 1, two scans of 24
+workload           27.6      3.1     0.76      pass     the derivative's workload from line 1, two scans of 24
                                                         and 12 lines; pixels_per_cycle, DROP_BEAT 0
-drop_beat          125.7     11.0    2.85      pass     beamlets 16 to 31 one beat each, STATUS.dropped from
+drop_beat          125.7     2.8     2.44      pass     beamlets 16 to 31 one beat each, STATUS.dropped from
                                                         the beat alone, cleared before each; the DROP_BEAT
                                                         search against a dropped beat
-last_dropped       22.2      8.7     0.84      pass     det_last on beamlet 20, the next scan on its rows, two
+last_dropped       22.2      2.2     0.57      pass     det_last on beamlet 20, the next scan on its rows, two
                                                         scans of dropped beats alone, each with a normal scan
-dropped_lines      55.6      11.7    0.32      fail     a first line and a last line of dropped beats alone
-config_high        136.7     12.1    1.88      fail     beamlets 16 to 31 written and read, beamlet 4 after
+dropped_lines      55.6      2.4     0.39      fail     a first line and a last line of dropped beats alone
+config_high        136.7     2.8     2.56      pass     beamlets 16 to 31 written and read, beamlet 4 after
                                                         beamlet 20, lane 1's table and staging register, a scan
-det_reset          23.8      9.0     0.89      pass     rst_det_n in mid-line and at a line's end, a beat in
+det_reset          23.8      2.9     0.65      pass     rst_det_n in mid-line and at a line's end, a beat in
                                                         the first cycle after it
-core_reset         42.5      13.4    0.97      pass     rst_core_n in mid-traffic, frames during it, a write
+core_reset         42.5      2.7     1.23      pass     rst_core_n in mid-traffic, frames during it, a write
                                                         in the first ring cycle after it
-ring_reset         42.1      14.0    1.14      pass     rst_ring_n in each phase of a frame and an access, an
+ring_reset         42.1      3.2     1.14      pass     rst_ring_n in each phase of a frame and an access, an
                                                         access in the first ring cycle after it
-reset_min          121.7     121.6   3.89      pass     minimum-length start from a random state, then every
+reset_min          121.7     38.5    2.66      pass     minimum-length start from a random state, then every
                                                         reset at its minimum length, alone and together,
                                                         across FIFO transfers and ring handshakes
-ring               121.6     15.1    0.90      fail     register access rules, tables, broken frames, the
+ring               121.6     3.1     2.63      pass     register access rules, tables, broken frames, the
                                                         STATUS.dropped sweeps
-edges              67.9      12.3    2.10      pass     west and east edges, both accumulators saturated, rows
+edges              67.9      2.7     1.73      pass     west and east edges, both accumulators saturated, rows
                                                         above 4095, rows above row 0
-random (seed 1)    47.6      10.1    1.46      pass     random configurations and traffic over beamlets 0 to 31
+random (seed 1)    47.6      2.0     1.74      pass     random configurations and traffic over beamlets 0 to 31
 ================== ========= ======= ========= ======== ======================================================
 
-The twelve Verilator runs took 18.2 s together, within sign-off's 40 s. A failing run stops at its first
+The twelve Verilator runs took 18.5 s together, within sign-off's 40 s. A failing run stops at its first
 error in Verilator, so its time there is shorter.
 
 The workload prints, in both simulators::
@@ -76,31 +76,54 @@ that fault at 3.7 us (scan 15, whose first four beats, on line 9, were of beamle
 Wrong-rule variants
 -------------------
 
-``make bench-one-lane-faults`` applies each patch to a copy of rtl/ under build/faults/one_lane/ and
-runs drop_beat on it. The clean copy passes.
+``make bench-one-lane-faults`` applies each patch of tests/cases/dropped/ to a copy of rtl/ under
+build/faults/one_lane/ and runs drop_beat or ring on it. Both runs pass on the clean copy, and every
+variant fails:
 
-=================== =================================================================================
-Variant             First failing check
-=================== =================================================================================
-ignores_beat        a dropped beat of beamlet 16: read of 0102 returned 00000000, expected 00000008
-counter_clear_loses DROP_BEAT search at offset 180: STATUS 00000000, expected 8
-=================== =================================================================================
+=================== ========== =========================================================================
+Variant             Run        First failing check
+=================== ========== =========================================================================
+ignores_beat        drop_beat  a dropped beat of beamlet 16: read of 0102 returned 00000000, expected
+                               00000008
+counter_clear_loses drop_beat  DROP_BEAT search at offset 180: STATUS 00000000, expected 8
+ignores_x           ring       a drop for X alone: read of 0102 returned 00000000, expected 00000008
+ignores_y           ring       a drop for Y alone: read of 0102 returned 00000000, expected 00000008
+not_sticky          ring       a drop for X alone: read of 0102 returned 00000000, expected 00000008
+any_write_clears    ring       a write of 0 to STATUS: read of 0102 returned 00000000, expected 00000008
+bit0_clears         ring       a write of 1 to STATUS.saturated: read of 0102 returned 00000000,
+                               expected 00000008
+clear_wins          ring       STATUS sweep at offset 158: STATUS 00000000, expected 00000008
+counter_clear_loses ring       DROP_X sweep at offset 158: STATUS 00000000, expected 8
+no_reset            ring       rst_core_n in mid-traffic: read of 0102 returned 00000008, expected
+                               00000000
+wrong_bit           ring       a drop for X alone: read of 0102 returned 00000010, expected 00000008
+=================== ========== =========================================================================
 
-ignores_beat passes every run of the two-lane bench, and the one-lane bench now catches it at the
-block's ports.
+ignores_beat passes every run of the two-lane bench, and the one-lane bench catches it at the block's
+ports. On the RTL of 3de6374 the ring run failed on its own (row D1 below), and drop_beat caught
+ignores_beat and counter_clear_loses there too.
 
 Failures
 --------
 
-config_high and ring fail on review row D1, which the configuration change will answer. A register of
-beamlet 16 to 31 keeps what is written and reads it back::
+On the RTL of 3de6374 config_high and ring failed on review row D1: a register of beamlet 16 to 31
+kept what was written and read it back. All 48 errors of config_high were such reads, while beamlet
+4 read back correctly after the writes to beamlet 20, the scan's pixels matched, and the table of lane
+1 read 0 with lane 0's staging register untouched::
 
    ERROR: tb/bia_bench.svh:62: ring read of 0080 returned 000d0005, expected 00000000
    ERROR: tb/bia_bench.svh:62: ring read of 0088 returned 00110033, expected 00000000
 
-All 48 errors of config_high are such reads. Beamlet 4 read back correctly after the writes to
-beamlet 20, the scan's pixels matched, and the table of lane 1 read 0 with lane 0's staging register
-untouched.
+d7fa87c sized the beamlet registers to the lanes, and both runs pass on it:
+
+============ ============================== ==================
+Run          3de6374                        248c811
+============ ============================== ==================
+config_high  fail, 48 reads of beamlets     pass
+             16 to 31
+ring         fail, reads of beamlets 16     pass
+             and 17
+============ ============================== ==================
 
 dropped_lines fails on two rules of the specification, section Window, retire and issue, with which
 the reference model agrees (``compare_stream.py --lanes 1``: ``rtl sent pair 24 where the model expects
@@ -175,14 +198,104 @@ simulator, but for the file names of the messages. The two-lane bench builds in 
 design.json's files, without rtl/bia_slice_one_lane.sv, and sign-off's design and bench checks of
 signoff/bia_slice.toml pass on it (18 of 18 bench items, bench_pixels_per_cycle 1.777).
 
+Bench entry
+-----------
+
+The derivative's design file takes this bench entry, and ``make bench-one-lane`` reads its runs from
+there once the file stands::
+
+   "bench": {
+     "top": "bia_one_lane_tb",
+     "files": ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv",
+               "tb/bia_model.sv", "tb/bia_one_lane_tb.sv"],
+     "inc": [],
+     "data": [],
+     "seconds": 40,
+     "plusargs": ["+test=workload", "+test=drop_beat", "+test=last_dropped", "+test=dropped_lines",
+                  "+test=config_high", "+test=det_reset", "+test=core_reset", "+test=ring_reset",
+                  "+test=reset_min +start=minimum +verilator+rand+reset+2 +verilator+seed+7",
+                  "+test=ring", "+test=edges", "+test=random +seed=1"]
+   }
+
+tb/bia_bench.svh is included from the project's root as ``tb/bia_bench.svh``, so the entry needs no
+include folder, as the two-lane bench's does not.
+
+Coverage and mutants
+--------------------
+
+design_one_lane.json and signoff/bia_slice_one_lane.toml were not on main, so sign-off's bench,
+coverage and mutants checks ran on a scratch copy of both under build/scratch, which is not committed:
+design.json with top bia_slice_one_lane, rtl/bia_slice_one_lane.sv added, clk_core at 1.0 ns and the
+bench entry below, and a configuration that includes signoff/bia_slice_one_lane.limits.toml and the
+two macro models. dropped_lines was left out of that run, because the mutants check needs every run to
+pass without a mutant. All three checks passed::
+
+   PASS  bench        17 of 17 items passed, 57 s
+   PASS  coverage     3 of 3 items passed, 57 s
+   PASS  mutants      2 of 2 items passed, 221 s
+
+========================= ================================= ========================================
+Item                      Figure                            Bar
+========================= ================================= ========================================
+lines                     99.38%, 963 of 969                90%
+branches                  98.55%, 407 of 413                90%
+mutants, all modules      29 of 30 (one more proved         26 of 30
+                          equivalent)
+mutants, control logic    14 of 20                          14 of 20
+========================= ================================= ========================================
+
+The lines and branches not reached are the saturation of DROP_X and DROP_Y at 65,535 and the else of
+DROP_BEAT's (rtl/cfg_regs.sv lines 334 to 353), one branch of the FIFO's read side (rtl/det_fifo.sv
+line 196) and the two arms of the table's state after an answer (rtl/dist_table.sv lines 35 and 36).
+
+The control draw meets its bar with no margin. None of its six survivors, nor the one of the whole
+draw, got a new test, because none changes the content of an output that the specification binds:
+
+========== =========================================== ==================================================
+Mutant     Change                                      Why no run fails
+========== =========================================== ==================================================
+3 and 102  rtl/drain.sv line 391, a fill flag set       the change of release 2.0's fill-flag survivor
+           instead of cleared at reset and at a         (section Fill-flag proof of doc/verification.rst);
+           column's start                               a beat leaves only with its later words, which
+                                                        come after the flag's own, not proved here
+92         rtl/drain.sv line 158, a lane's idle count   the drain then takes a whole cycle for every
+           never cleared                                retired pair; with the drain in two states the
+                                                        workload ran at 0.941, which is the budget's worst
+                                                        case of one whole cycle for 16 pixels
+99         rtl/unpacker.sv line 94, push inverted in    the head takes the FIFO's output in the cycles
+           the head's load of the beat queue            before a pop, which already shows the next beat.
+                                                        It loses a beat only on pops in two consecutive
+                                                        core cycles into an empty queue, which a FIFO
+                                                        written every 4 ns never gives; runs with 75% and
+                                                        85% detector gaps passed with it
+105        rtl/tile_bank.sv line 74, bank 7's           the flag is wrong only in the first cycle after
+           merge_report reset to 1                      rst_core_n, during the bank clear, when no column
+                                                        is open
+106        rtl/det_fifo.sv line 158, bit 3 of the       the synchronizer takes the cleared pointer two
+           write pointer's synchronizer not cleared     cycles later, while both sides are still halted
+           with the read side
+109        rtl/drain.sv line 346, no whole drain        only the timing of frame-store beats changes; the
+           cycles                                       workload ran at 1.000 with it, and the
+                                                        specification sets no wait that the ports could
+                                                        hold the drain to
+========== =========================================== ==================================================
+
+The runs of 92, 109 and 99 were made in the local simulator on copies of rtl/ with the change made by
+hand. Mutant 92 fails the workload in four states, since the idle count is then unknown for ever, so its
+figure comes from a run with the drain in two states starting at 0.
+
+With all twelve runs the scratch copy passes the design check and fails the bench check on
+dropped_lines alone::
+
+   FAIL  bench        17 of 18 items passed, 48 s
+           fail run/test=dropped_lines: %Error: bia_model.sv:57: Assertion failed in $unit.bia_model.fail:
+           fs row pair 24 out of order: scan 0 expects pair 16 next
+
 Not run
 -------
 
-- Sign-off's bench, coverage and mutants checks of the derivative: design_one_lane.json and
-  signoff/bia_slice_one_lane.toml were not on main, so coverage at LANES = 1 and the survivors of its
-  draw are not known.
-- The configuration change of review row D1 had not landed, so config_high and ring were not seen to
-  pass.
+- Sign-off's checks on the derivative's own design file and configuration, which were not on main,
+  and the faults check of its [[fault]] entries.
 - Gate-level runs of the derivative, which need its netlists.
 - Seeds of random other than 1, and the two-state start at seeds other than 1.
 - The two-lane backpressure run, which holds fs_ready low for several line times, is left out of the
