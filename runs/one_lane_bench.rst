@@ -66,11 +66,11 @@ first edge, and STATUS.dropped reads 1 after every trial of the search::
 The DROP_X sweep of the ring run meets at 158, as at two lanes, where the offset also counts the
 dropped pixel's position.
 
-reset_min starts from random values at seed 1 in the local simulator (``--two-state=random:1`` on
-bia_slice_one_lane, through ``random_start`` of tools/tools.mk), and Verilator takes
+reset_min starts from random values of every register and memory of bia_slice_one_lane, drawn from
+seed 1 in the local simulator (``random_start`` of tools/tools.mk), and Verilator takes
 ``+verilator+rand+reset+2 +verilator+seed+7`` from the run's own plusargs. Its traffic draws beamlets 0
-to 15 only, because a scan whose first line holds dropped beats alone meets the first fault below, which
-the dropped_lines run shows on its own. With beamlets 0 to 27 the run from the minimum start failed on
+to 15 only, because a scan whose first line holds dropped beats alone meets the first fault of
+dropped_lines below, which that run shows on its own. With beamlets 0 to 27 the run from the minimum start failed on
 that fault at 3.7 us (scan 15, whose first four beats, on line 9, were of beamlets 19 to 26).
 
 Wrong-rule variants
