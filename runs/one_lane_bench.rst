@@ -140,6 +140,11 @@ pair 16 of scan 0``, then ``pair 12 where the model expects pair 46 of scan 2``)
   leaves as well (8 beats of zeros), and the RTL ends the scan at pair 44, as if v_last were the line
   of the last run.
 
+Both come from one place. The unpacker tells the drain of a popped beat by trk_push, which it sets from
+``steered`` (rtl/unpacker.sv line 138), so a dropped beat never reaches the drain's run queue or
+``newest_line`` (rtl/drain.sv lines 170 to 174 and 257 to 258), from which the drain takes B0 and the
+scan's last line.
+
 After the second fault the scoreboard takes the next scan's pairs as the missing pair's scan, so the
 other 92 errors of the local run (pixels, the rows left waiting and the counters) follow from it.
 last_dropped, whose scans end on dropped beats on a line with runs or hold no run at all, passes.
