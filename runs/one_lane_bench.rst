@@ -68,7 +68,9 @@ dropped pixel's position.
 
 reset_min starts from random values of every register and memory of bia_slice_one_lane, drawn from
 seed 1 in the local simulator (``random_start`` of tools/tools.mk), and Verilator takes
-``+verilator+rand+reset+2 +verilator+seed+7`` from the run's own plusargs. Its traffic draws beamlets 0
+``+verilator+rand+reset+2 +verilator+seed+7`` from the run's own plusargs. A module of one register
+built as sign-off builds the bench (``--binary --timing``) starts that register at 0 without these
+plusargs and at a value drawn from the seed with them (3f4ce5ba at seed 7, a04e0636 at 9). Its traffic draws beamlets 0
 to 15 only, because a scan whose first line holds dropped beats alone meets the first fault of
 dropped_lines below, which that run shows on its own. With beamlets 0 to 27 the run from the minimum start failed on
 that fault at 3.7 us (scan 15, whose first four beats, on line 9, were of beamlets 19 to 26).
