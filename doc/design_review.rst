@@ -427,3 +427,8 @@ about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet m
      - The plan names no test for the unmapped table of lane 1, whose hazard is that of D1. With address bit 9 dropped, writes of A to 0x8000, B to 0x8200 and C to 0x8001 leave lane 0's word 0 as {C, B} instead of {C, A}, since the write to 0x8200 lands in lane 0's staging register, and a read of 0x8200 returns lane 0's word 0 instead of 0.
      - The specification stands (unmapped, accepted, ignored, read 0), and the bench checks it.
      - bench case at LANES = 1 (planned): the write sequence above, lane 0's word 0 read back as {C, A}, and reads of 0x8200 to 0x83FF give 0
+   * - E7
+     - moderate
+     - Found by the derivative's bench run dropped_lines after the review. The specification took v_first and v_last from every popped beat, dropped ones included, while the RTL's drain learns a scan's lines only from beats steered to a lane. With dropped beats alone on line 5 and runs from line 7, the specification sent rows 16 to 23 and the RTL started at pair 24. With dropped beats alone on the last line 13 and runs reaching row 44, the specification sent pair (46, 47) and the RTL stopped at pair 44. Both models followed the specification, so the run failed.
+     - The specification follows the RTL: a beat dropped for its beamlet number carries no pixels and moves neither the window's base nor its retire bound, so the lines of a scan are those of its steered beats, as row E2 already has it for a scan of dropped beats alone. Rows that no run can reach are not sent. At LANES = 2 no beat is dropped for its beamlet number, so nothing changes there.
+     - bench dropped_lines of the derivative, with both models following the specification

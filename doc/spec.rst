@@ -128,7 +128,9 @@ for the next scan at the later of the close and the pop of that scan's first bea
 v_first x line_step - D) rounded down to even. The rows that leave for a scan are therefore every pair
 from B0 through the pair holding top, the highest yhi of the scan, together with every pair (2k, 2k + 1)
 with 2k + 1 < origin_y_min + v_last x line_step - D, where v_last is its last popped line. The second
-set adds a pair only when the last line's beats were all dropped.
+set adds a pair only when the last line's beats were all dropped. A beat dropped for its beamlet number
+(LANES = 1, section One-lane derivative) is not a popped beat here, since it never reaches the drain's
+bookkeeping, so v_pop, v_first and v_last are taken over the beats steered to a lane.
 
 Legal range. The rows that the runs of one line can reach span (max origin_y - origin_y_min) +
 2D + 2 rows, and rows below R stay live until they drain, which is up to line_step rows below the lowest
@@ -811,8 +813,12 @@ Table of lane 1 (0x8200 to 0x83FF)  Unmapped: accepted, ignored, read 0.
 Counters                            PIXELS, DROP_X and DROP_Y count lane 0 alone.
 =================================== ========================================================================
 
-A scan can pop beats and issue no run, when all of its beats are dropped. Its window never opens, because
-no run of it is ever in flight, so no row leaves for it, whatever lines its beats name. The
+Beats dropped for their beamlet number carry no pixels and move neither the window's base nor its retire
+bound, so the lines of a scan are those of its steered beats. A scan whose first lines hold only dropped
+beats takes B0 from its first steered beat, and one whose last lines hold only dropped beats ends with
+the pair holding top. A scan can also pop beats and issue no run, when all of its beats are dropped. Its
+window never opens, because no run of it is ever in flight, so no row leaves for it, whatever lines its
+beats name. The
 scan ends at its det_last beat or at rst_det_n as any scan does, and the next scan opens as usual.
 
 A refused access would be retried by the host for ever, so an access to a beamlet that the slice does
