@@ -89,10 +89,11 @@ class ScanResult:
 
 
 class OpenScan:
-    def __init__(self, base, first_line):
-        self.base = base
-        self.first_line = first_line
-        self.last_line = first_line
+    def __init__(self, first_line):
+        self.base = None
+        self.first_line = None
+        self.last_line = None
+        self.newest_line = first_line
         self.top = None
         self.accumulators = {}
         self.origins_y = set()
@@ -240,19 +241,25 @@ class SliceModel:
     def push(self, beat):
         scan_config = ScanConfig(self.scan_register)
         if self.scan is None:
-            reach = self.origin_min + beat.start_y * scan_config.line_step - scan_config.bound
-            if reach < 0:
-                self.warn("first line %d reaches below row 0" % beat.start_y)
-            self.scan = OpenScan(max(0, reach) & ~1, beat.start_y)
+            self.scan = OpenScan(beat.start_y)
         scan = self.scan
-        if beat.start_y < scan.last_line:
-            self.warn("line %d after line %d in one scan" % (beat.start_y, scan.last_line))
-        scan.last_line = beat.start_y
+        if beat.start_y < scan.newest_line:
+            self.warn("line %d after line %d in one scan" % (beat.start_y, scan.newest_line))
+        scan.newest_line = beat.start_y
 
+        # A beat dropped for its beamlet number never reaches the drain, so only steered beats set the
+        # base and the last line.
         if beat.beamlet >= 16 * self.lanes:
             self.drop_beat = min(COUNTER_MAX, self.drop_beat + 1)
             self.dropped = True
         else:
+            if scan.base is None:
+                reach = self.origin_min + beat.start_y * scan_config.line_step - scan_config.bound
+                if reach < 0:
+                    self.warn("first line %d reaches below row 0" % beat.start_y)
+                scan.base = max(0, reach) & ~1
+                scan.first_line = beat.start_y
+            scan.last_line = beat.start_y
             self.run(beat, scan_config)
 
         if beat.last:
@@ -329,11 +336,12 @@ class SliceModel:
     def close_scan(self, closed):
         scan = self.scan
         scan_config = ScanConfig(self.scan_register)
-        bound = self.origin_min + scan.last_line * scan_config.line_step - scan_config.bound
         if scan.top is None:
             # every beat of the scan was dropped: its window never opens, so no row leaves
-            last = scan.base - 1
-        elif closed:
+            self.scan = None
+            return ScanResult(0, -1, [], scan.accumulators, closed)
+        bound = self.origin_min + scan.last_line * scan_config.line_step - scan_config.bound
+        if closed:
             last = max(scan.top, bound - 1) | 1
         else:
             last = (bound & ~1) - 1

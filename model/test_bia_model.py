@@ -153,17 +153,40 @@ class Rows(unittest.TestCase):
         self.assertEqual(len(result.beats), 16 * 4)
         self.assertEqual([b.row for b in result.beats[::4]], list(range(2, 18)))
 
-    def test_last_line_bound_beats_top(self):
+    def test_dropped_last_line_ends_at_top(self):
         slice_model = SliceModel(lanes=1)
         slice_model.write(model.SCAN, scan_register(8, 2))
         slice_model.write(model.ORIGIN_MIN, 5)
         configure(slice_model, 0, 0, 5)
         beats = [beat(0, 0, 1), beat(0, 1, 2), beat(20, 3, 3, last=True)]
         (result,) = slice_model.process(beats)
-        # line 3 leaves R - 1 = 5 + 24 - 2 - 1 = 26 above top = 16, so the pair (26, 27) is last
-        self.assertEqual((result.first_row, result.last_row), (2, 27))
+        # the dropped beat on line 3 ends the scan but leaves v_last at 1, so top = 16 gives the last pair
+        self.assertTrue(result.closed)
+        self.assertEqual((result.first_row, result.last_row), (2, 17))
         self.assertEqual(slice_model.drop_beat, 1)
         self.assertEqual(slice_model.pixels_issued, 32)
+
+    def test_dropped_lines_move_neither_base_nor_bound(self):
+        slice_model = SliceModel(lanes=1)
+        slice_model.write(model.SCAN, scan_register(4, 4))
+        configure(slice_model, 0, 0, 0)
+        beats = [beat(b, 5, 9) for b in range(16, 32, 3)]
+        beats += [beat(0, line, 10 + line, last=(line == 8)) for line in (7, 8)]
+        beats += [beat(0, line, 20 + line) for line in range(5, 10)]
+        beats += [beat(b, 13, 9, last=(b == 31)) for b in range(16, 32)]
+        beats += [beat(20, 2, 9), beat(21, 3, 9, last=True)]
+        beats += [beat(0, 1, 30, last=True)]
+        first, second, dropped_only, after = slice_model.process(beats)
+        # B0 = 7 x 4 - 4 = 24 from the first steered line, not 16 from line 5
+        self.assertEqual((first.first_row, first.last_row), (24, 37))
+        # top = 9 x 4 + 5 = 41 is the last row, and line 13 adds no pair (46, 47)
+        self.assertEqual((second.first_row, second.last_row), (16, 41))
+        self.assertTrue(dropped_only.closed)
+        self.assertEqual(dropped_only.beats, [])
+        self.assertEqual((after.first_row, after.last_row), (0, 9))
+        self.assertEqual(slice_model.drop_beat, 6 + 16 + 2)
+        self.assertEqual(slice_model.pixels_issued, 16 * 8)
+        self.assertEqual(slice_model.read(model.STATUS), 8)
 
     def test_open_scan_leaves_retired_pairs_only(self):
         slice_model = SliceModel()

@@ -293,11 +293,10 @@ class bia_model;
     u0 = int'(beat.start_x);
     v = int'(beat.start_y);
 
-    // A beamlet without a lane is dropped at the pop. Its line still sets the scan's last reach, but a
-    // scan without a run sends no row.
+    // A beamlet without a lane is dropped at the pop. The drain never sees it, so its line moves neither
+    // the scan's base nor its last reach, and a scan without a run sends no row.
     if (b >= 16 * lanes) begin
       f.drop_beat++;
-      f.v_last = v;
       return;
     end
 
@@ -386,12 +385,17 @@ class bia_model;
     bia_scan s;
     int limit;
     if (!scan_open) begin
-      s = new(scan_count, first_pair(int'(beat.start_y)));
+      // no pair can match until a steered beat sets the base
+      s = new(scan_count, -2);
       scan_count++;
       scans.push_back(s);
       scan_open = 1'b1;
     end
     s = scans[scans.size() - 1];
+    if (s.running.beats == 0 && int'(beat.beamlet) < 16 * lanes) begin
+      s.b0 = first_pair(int'(beat.start_y));
+      s.next_pair = s.b0;
+    end
     s.beats.push_back(beat);
     s.running.lowest_row = 32'h7fffffff;
     splat(s.running, beat);

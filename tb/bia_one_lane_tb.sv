@@ -122,9 +122,9 @@ module bia_one_lane_tb;
     check_counters();
   endtask
 
-  // Scans whose first or last line holds dropped beats alone, each followed by a normal scan. The
-  // first scan's window takes B0 from its first popped line, and the second's reach at its last line
-  // retires the pairs above the highest row of its runs, which leave as rows of zeros.
+  // Scans whose first or last line holds dropped beats alone, each followed by a normal scan. Dropped
+  // beats never reach the drain, so the first scan's B0 comes from its first line of runs and the second
+  // scan ends at the pair holding its top. No row of zeros leaves for the dropped lines.
   task automatic test_dropped_lines();
     bia_beat_t beats[$];
     workload_config();
