@@ -381,12 +381,12 @@ about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet m
      - serious
      - The configuration must hold 16 x LANES beamlets and decode all five beamlet address bits. With bit 7 dropped, a write to a register of beamlet 20 reaches beamlet 4.
      - The configuration holds 16 beamlets and decodes bits 7:3. An access to a register of beamlet 16 to 31 is accepted and completes, changes no register and reads 0. It never reaches beamlet b - 16.
-     - bench run of the derivative (planned): writes to beamlets 16 to 31 leave 0 to 15 unchanged (beamlet 4 after a write to 20) and read 0; equivalence of the LANES = 2 RTL against release 2.0's (planned)
+     - bench runs config_high and ring of the derivative, pass: writes to beamlets 16 to 31 leave 0 to 15 unchanged (beamlet 4 read after a write to 20) and read 0. Both failed on the RTL before d7fa87c. make equivalence-release20 proves the two-lane netlist equivalent to release 2.0's RTL (runs/one_lane_rtl.rst)
    * - D2
      - serious
      - A dropped beat with det_last (beamlet 20) must still end the scan.
      - det_last on a dropped beat ends the scan as on any popped beat. Runs already popped finish, every live row retires and drains, and the window opens again for the next scan.
-     - bench case at LANES = 1 (planned)
+     - bench run last_dropped of the derivative, pass: det_last on beamlet 20 ends the scan and the next scan runs on its rows. drop_beat, pass, also ends five scans on a dropped beat with det_last
    * - D3
      - minor
      - The plan gave hold buffers under 2% of the standard-cell area as the target, while the requirements ask under 8%.
@@ -396,7 +396,7 @@ about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet m
      - minor
      - STATUS.dropped is also set by footprint drops at the window's edges in normal operation, so it cannot tell the host that whole beats were lost.
      - The specification states it, and the host reads DROP_BEAT.
-     - bench case (planned): DROP_BEAT counts each dropped beat at LANES = 1 and stays 0 through the normal workload
+     - bench runs of the derivative, pass: drop_beat counts one beat for each of beamlets 16 to 31 in DROP_BEAT, and workload reads DROP_BEAT 0 at its end
    * - E1
      - moderate
      - The grade's grid set puts the dense M7 east of x = 79.2 um, at the offset 79.196 um that places each VDD strap wholly over the ends of the core M6 straps west of banks 0 and 1 on release 2.0's outline (row W1). On a die about 154.6 um wide, with the 84.5 um bank rows flush east, banks 0 and 4 start near x = 67.9 um and lie under the released 4.32 um M7. The rows also move about 19.1 um west, which leaves 1.78 um over a multiple of the 2.16 um pitch, so at a moved start the M7 edges meet the M6 ends again as in W1 and the grid stage fails on the arrays left out.
@@ -406,7 +406,7 @@ about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet m
      - moderate
      - At LANES = 1 a scan can pop beats and issue no run, which release 2.0 cannot. Case: line_step 4, D 4, ORIGIN_MIN 0, and a scan of one beat of beamlet 20 on line 10 with det_last. The window opens with B0 = 36, but top, the highest yhi of the scan's runs, does not exist. The specification then gives neither the rows that leave (none, or the pair 36 and 37 as 8 beats) nor the window's close, which waits for the last pair to be cleared. If it waits, the next scan's window never opens and det_ready stays low once the FIFO fills. rst_det_n ending such a scan is the same case.
      - A scan without a run opens no window and sends no row, on one line or on several, and the next scan opens as usual. The specification states it, and the reference model sends no row for such a scan.
-     - bench case at LANES = 1 (planned): a scan of dropped beats alone, on one line and on two, each followed by a normal scan, with the beat count checked
+     - bench run last_dropped of the derivative, pass: a scan of one beat of beamlet 20 with det_last and a scan of dropped beats alone on two lines, each followed by a normal scan, with the counters checked. No run ends such a scan with rst_det_n
    * - E3
      - minor
      - The derivative takes bank_read early from release 2.0, whose 833 ps loop needed it. At 1.0 ns the loop's forward end kept +100.7 ps on the trial tree at the mean (section Clock structure and skew schedule) against the bar of +41 ps, and that section plans no early group, because none is needed and an offset only adds hold exposure at FF. The early group also brings the grade's gate climbing, which left five rclk pins 16.3 to 20.5 ps early by the stage's own estimate (row C4).
@@ -416,19 +416,19 @@ about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet m
      - minor
      - The workload gives origin_y = b mod 4, so ORIGIN_MIN is 0 with D = 4, and it does not give its first line. From line 0, origin_y_min + v x line_step - D = -4, which breaks the interface's rule for the first line of a scan (row S4), so the throughput would be measured on a configuration under which the slice need not compute correct images.
      - Each scan of the workload starts at line 1 or later (0 + 1 x 4 - 4 = 0), and the specification states it.
-     - bench workload of the derivative (planned)
+     - bench run workload of the derivative, pass: two scans from line 1, pixels_per_cycle 0.977
    * - E5
      - minor
      - The derivative's table sets STATUS.dropped "in the cycle after the counter's step". With DROP_BEAT saturated at 0xFFFF, or with a write to DROP_BEAT in the cycle of the drop of a beat of beamlet 20, the counter takes no step, so read literally the flag stays clear, while the interface sets it in both cases.
      - The flag is set in the cycle after the drop, whether or not DROP_BEAT steps, as the interface states.
-     - bench case at LANES = 1 (planned): a beat of beamlet 20 dropped in the cycle of a write to DROP_BEAT sets STATUS.dropped and leaves DROP_BEAT at 0
+     - bench run drop_beat of the derivative, pass: a beat of beamlet 20 dropped in the cycle of a write to DROP_BEAT (offset 180) sets STATUS.dropped and leaves DROP_BEAT at 0, and the variant counter_clear_loses fails there. No bench run saturates DROP_BEAT, and the unit bench of cfg_regs checks the flag with the counter at 0xFFFF (make unit, pass)
    * - E6
      - minor
      - The plan names no test for the unmapped table of lane 1, whose hazard is that of D1. With address bit 9 dropped, writes of A to 0x8000, B to 0x8200 and C to 0x8001 leave lane 0's word 0 as {C, B} instead of {C, A}, since the write to 0x8200 lands in lane 0's staging register, and a read of 0x8200 returns lane 0's word 0 instead of 0.
      - The specification stands (unmapped, accepted, ignored, read 0), and the bench checks it.
-     - bench case at LANES = 1 (planned): the write sequence above, lane 0's word 0 read back as {C, A}, and reads of 0x8200 to 0x83FF give 0
+     - bench run config_high of the derivative, pass: the write sequence above on every table word that its scan reads, lane 0's words read back as {C, A} and lane 1's as 0. Of 0x8200 to 0x83FF only those words, 0x8200 and 0x83FF are read
    * - E7
      - moderate
      - Found by the derivative's bench run dropped_lines after the review. The specification took v_first and v_last from every popped beat, dropped ones included, while the RTL's drain learns a scan's lines only from beats steered to a lane. With dropped beats alone on line 5 and runs from line 7, the specification sent rows 16 to 23 and the RTL started at pair 24. With dropped beats alone on the last line 13 and runs reaching row 44, the specification sent pair (46, 47) and the RTL stopped at pair 44. Both models followed the specification, so the run failed.
      - The specification follows the RTL: a beat dropped for its beamlet number carries no pixels and moves neither the window's base nor its retire bound, so the lines of a scan are those of its steered beats, as row E2 already has it for a scan of dropped beats alone. Rows that no run can reach are not sent. At LANES = 2 no beat is dropped for its beamlet number, so nothing changes there.
-     - bench dropped_lines of the derivative, with both models following the specification
+     - bench run dropped_lines of the derivative, pass with both models following the specification. It fails on a copy of the scoreboard with the old rule, and the unit case test_dropped_lines_move_neither_base_nor_bound fails on the old Python model

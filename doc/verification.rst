@@ -317,7 +317,7 @@ drop_beat          each beamlet of 16 to 31 dropped and counted, STATUS.dropped 
                    and a write to DROP_BEAT searched across a dropped beat (D4, E5)
 last_dropped       det_last on beamlet 20 and the next scan on the rows that it held, and scans of
                    dropped beats alone on one line and on two, each followed by a normal scan (D2, E2)
-dropped_lines      a scan whose first line, and one whose last line, holds dropped beats alone
+dropped_lines      a scan whose first line, and one whose last line, holds dropped beats alone (E7)
 config_high        every register of beamlets 16 to 31 written and read 0, beamlet 4 read after a
                    write to beamlet 20, the table of lane 1 and its staging register (D1, E6)
 det_reset          the two-lane run with 16 beamlets
@@ -342,10 +342,13 @@ until the counter turns from 0 to 1, and STATUS.dropped must read 1 after every 
 has no pixel position, so each trial waits for a frame edge whose detector edge gives the offset
 exactly.
 
-dropped_lines fails on the RTL. A scan whose first line holds dropped beats alone takes B0 from the
-line of its first run, and one whose last line holds dropped beats alone leaves out the pairs below
-that line's reach, where the specification and the reference model take the lines of every popped
-beat (runs/one_lane_bench.rst).
+Both models take a scan's lines from its steered beats alone, as the specification does (review row
+E7). A scan whose first lines hold dropped beats alone takes B0 from its first line of runs, and one
+whose last lines hold dropped beats alone ends at the pair holding its top. The dropped beats are still
+counted, and det_last on one of them ends the scan. The unit case
+test_dropped_lines_move_neither_base_nor_bound of model/test_bia_model.py holds both shapes of
+dropped_lines and fails on a model that takes the lines of every popped beat. dropped_lines fails on
+such a copy of the scoreboard with 94 errors, the first at pair 24 of the first scan.
 
 Without dropped_lines, sign-off's checks on a scratch design file of the derivative reached 99.4% of
 lines and 98.5% of branches, and caught 29 of 30 mutants over all modules and 14 of 20 in control

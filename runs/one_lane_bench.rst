@@ -7,7 +7,8 @@ LANES. Every frame-store beat, ring read and counter of its twelve runs is check
 scoreboard of tb/bia_model.sv at LANES = 1. The runs were made in the local simulator (``make
 bench-one-lane``) and in Verilator 5.046 (``make bench-one-lane-verilator``) at clk_core 1.0 ns, on the
 RTL of main at 248c811, whose configuration holds the registers of 16 beamlets at LANES = 1 (d7fa87c).
-They were first made on the RTL of 3de6374, from before that change.
+They were first made on the RTL of 3de6374, from before that change. All twelve were made again on the
+same RTL at 641ca8c, after both models took the rule of review row E7 (section Dropped lines below).
 
 Runs
 ----
@@ -26,7 +27,7 @@ drop_beat          125.7     2.8     2.44      pass     beamlets 16 to 31 one be
                                                         search against a dropped beat
 last_dropped       22.2      2.2     0.57      pass     det_last on beamlet 20, the next scan on its rows, two
                                                         scans of dropped beats alone, each with a normal scan
-dropped_lines      55.6      2.4     0.39      fail     a first line and a last line of dropped beats alone
+dropped_lines      20.5      3.1     0.67      pass     a first line and a last line of dropped beats alone
 config_high        136.7     2.8     2.56      pass     beamlets 16 to 31 written and read, beamlet 4 after
                                                         beamlet 20, lane 1's table and staging register, a scan
 det_reset          23.8      2.9     0.65      pass     rst_det_n in mid-line and at a line's end, a beat in
@@ -45,8 +46,9 @@ edges              67.9      2.7     1.73      pass     west and east edges, bot
 random (seed 1)    47.6      2.0     1.74      pass     random configurations and traffic over beamlets 0 to 31
 ================== ========= ======= ========= ======== ======================================================
 
-The twelve Verilator runs took 18.5 s together, within sign-off's 40 s. A failing run stops at its first
-error in Verilator, so its time there is shorter.
+The dropped_lines row is from the RTL of 641ca8c with the models of row E7. Before that change the run failed
+after 55.6 us, in 2.4 s locally and 0.39 s in Verilator, where a failing run stops at its first error.
+The twelve Verilator runs took 18.5 s together, within sign-off's 40 s.
 
 The workload prints, in both simulators::
 
@@ -71,9 +73,10 @@ seed 1 in the local simulator (``random_start`` of tools/tools.mk), and Verilato
 ``+verilator+rand+reset+2 +verilator+seed+7`` from the run's own plusargs. A module of one register
 built as sign-off builds the bench (``--binary --timing``) starts that register at 0 without these
 plusargs and at a value drawn from the seed with them (3f4ce5ba at seed 7, a04e0636 at 9). Its traffic draws beamlets 0
-to 15 only, because a scan whose first line holds dropped beats alone meets the first fault of
+to 15 only, because a scan whose first line holds dropped beats alone met the first fault of
 dropped_lines below, which that run shows on its own. With beamlets 0 to 27 the run from the minimum start failed on
-that fault at 3.7 us (scan 15, whose first four beats, on line 9, were of beamlets 19 to 26).
+that fault at 3.7 us (scan 15, whose first four beats, on line 9, were of beamlets 19 to 26). That
+run was not made again with the models of row E7.
 
 Wrong-rule variants
 -------------------
@@ -127,19 +130,19 @@ ring         fail, reads of beamlets 16     pass
              and 17
 ============ ============================== ==================
 
-dropped_lines fails on two rules of the specification, section Window, retire and issue, with which
-the reference model agrees (``compare_stream.py --lanes 1``: ``rtl sent pair 24 where the model expects
+dropped_lines failed on two rules of the first specification, section Window, retire and issue, with
+which the reference model agreed (``compare_stream.py --lanes 1``: ``rtl sent pair 24 where the model expects
 pair 16 of scan 0``, then ``pair 12 where the model expects pair 46 of scan 2``):
 
 - B0 of a scan whose first line holds dropped beats alone. Beats of beamlets 16, 19, 22, 25, 28 and 31
   on line 5 open the scan, and its runs start on line 7 (line_step 4, D 4, origin_y_min 0). The
   specification gives B0 = max(0, 0 + 5 x 4 - 4) = 16, from the pop of the scan's first beat, and the
-  RTL starts at pair 24, from the line of the first run. Rows 16 to 23 (32 beats of zeros) do not
-  leave. The specification's sentence that a scan without a run never opens its window reads the
-  other way, so either text or RTL must change.
+  RTL starts at pair 24, from the line of the first run. Rows 16 to 23 (32 beats of zeros) did not
+  leave. The specification's sentence that a scan without a run never opens its window read the
+  other way, so either text or RTL had to change.
 - The pairs below a last line of dropped beats alone. Runs on lines 5 to 9 reach row 44, and beamlets 16
   to 31 on line 13 end the scan. With v_last = 13, R = 0 + 13 x 4 - 4 = 48, so the pair (46, 47)
-  leaves as well (8 beats of zeros), and the RTL ends the scan at pair 44, as if v_last were the line
+  left as well (8 beats of zeros), and the RTL ended the scan at pair 44, as if v_last were the line
   of the last run.
 
 Both come from one place. The unpacker tells the drain of a popped beat by trk_push, which it sets from
@@ -147,9 +150,71 @@ Both come from one place. The unpacker tells the drain of a popped beat by trk_p
 ``newest_line`` (rtl/drain.sv lines 170 to 174 and 257 to 258), from which the drain takes B0 and the
 scan's last line.
 
-After the second fault the scoreboard takes the next scan's pairs as the missing pair's scan, so the
-other 92 errors of the local run (pixels, the rows left waiting and the counters) follow from it.
-last_dropped, whose scans end on dropped beats on a line with runs or hold no run at all, passes.
+After the second fault the scoreboard took the next scan's pairs as the missing pair's scan, so the
+other 92 errors of the local run (pixels, the rows left waiting and the counters) followed from it.
+last_dropped, whose scans end on dropped beats on a line with runs or hold no run at all, passed.
+
+Dropped lines
+-------------
+
+Review row E7 (doc/design_review.rst) settled the fault in favour of the RTL. A beat dropped for its
+beamlet number carries no pixels and moves neither the window's base nor its retire bound, so v_pop,
+v_first and v_last are taken over the beats steered to a lane (specification, sections Window, retire
+and issue and One-lane derivative). It is still counted in DROP_BEAT and STATUS.dropped, and det_last
+on it still ends the scan.
+
+Both models now follow that rule. In tb/bia_model.sv a scan is opened by its first beat of any kind,
+but its B0 and first expected pair are set by its first steered beat, and a dropped beat no longer sets
+v_last. Until then the scan expects pair -2, which no row can match. model/bia_model.py does the same,
+and its scan of dropped beats alone gives an empty result. At LANES = 2 every beat is steered, so both
+models give the same results there as before.
+
+The unit case test_dropped_last_line_ends_at_top of model/test_bia_model.py had asserted the old rule
+(last pair 27 from a dropped beat on line 3) and now asserts pair (16, 17). The new case
+test_dropped_lines_move_neither_base_nor_bound holds both shapes of dropped_lines, a scan of dropped
+beats alone between them and a normal scan after it. With the old model both cases fail::
+
+   AssertionError: Tuples differ: (2, 27) != (2, 17)
+   AssertionError: Tuples differ: (16, 37) != (24, 37)
+
+With the new one all 28 cases pass. dropped_lines checks the same two scans as before, and the bench
+now expects B0 = 24 for the first and pair 44 as the last of the second::
+
+   run dropped_lines seed 1: 416 fs beats checked in 52 row pairs, 278 detector beats (0 discarded by
+   rst_core_n), 49 ring accesses (0 refused, 0 lost, 0 bursts not forwarded), 20524 core cycles, time
+   20523.5 ns
+   BENCH PASS
+
+A scratch copy of the scoreboard with the old rule (tb/bia_model.sv of 641ca8c, under build/, not
+committed) still fails the run on the RTL, with the same 94 errors as before::
+
+   ERROR: build/scratch_old_rule/tb/bia_model.sv:57: fs row pair 24 out of order: scan 0 expects pair 16 next
+   ERROR: build/scratch_old_rule/tb/bia_model.sv:57: fs row pair 12 out of order: scan 2 expects pair 46 next
+   BENCH FAIL (94 errors)
+
+The streams of dropped_lines and last_dropped (``+dump``) agree with the Python model at LANES = 1::
+
+   PASS dropped_lines seed 1: 416 fs beats in 52 row pairs of 4 scans, 5 reads, all equal
+   PASS last_dropped seed 1: 512 fs beats in 64 row pairs of 6 scans, 5 reads, all equal
+
+The Python model of 641ca8c gives 53 differences on the same dropped_lines stream, the first where the
+RTL sent pair 24 and the model expected pair 16 of scan 0.
+
+=============================== ================================== ==================================
+Check                           Models of the first specification  Models of row E7
+=============================== ================================== ==================================
+dropped_lines, local simulator  fail, 94 errors, first at pair 24  pass, 52 row pairs
+dropped_lines, Verilator        fail at pair 24                    pass
+one-lane runs, local simulator  11 of 12                           12 of 12
+one-lane runs, Verilator        11 of 12                           12 of 12
+bench-one-lane-faults           all ten variants caught, clean     all ten variants caught, clean
+                                copy passes                        copy passes
+Python unit cases               27 of 27                           28 of 28
+=============================== ================================== ==================================
+
+The two-lane results did not change. ``make bench-periods`` passed 34 of 34 runs (the twelve runs of
+the block bench and the five of the extra bench, at 0.833 and 1.0 ns), and ``make model-compare``
+passed its four streams with all beats and reads equal.
 
 Reference model
 ---------------
@@ -192,10 +257,10 @@ tb/bia_slice_tb.sv      2,000 to 87   The two-lane top: LANES = 2, the include, 
                                       and equal_origins and word_distance, which need two lanes
 tb/bia_one_lane_tb.sv   new, 202      The one-lane top: LANES = 1, ``bia_slice_one_lane dut (.*)`` and
                                       drop_beat, last_dropped, dropped_lines and config_high
-tb/bia_model.sv         +31 -8        lanes (2 unless given), lane_of, DROP_BEAT counted and cleared by a
+tb/bia_model.sv         +36 -9        lanes (2 unless given), lane_of, DROP_BEAT counted and cleared by a
                                       write, beamlets from 16 x lanes and tables of lanes from lanes
-                                      ignored and read 0, a beat without a lane dropped at the pop with
-                                      its line kept as the scan's last
+                                      ignored and read 0, a beat without a lane dropped at the pop, and
+                                      B0 and v_last taken from steered beats alone (row E7)
 tb/bia_frame.sv         +2            drop_beat, the dropped beats of a candidate
 ======================= ============= ===================================================================
 
@@ -291,8 +356,8 @@ The runs of 92, 109 and 99 were made in the local simulator on copies of rtl/ wi
 hand. Mutant 92 fails the workload in four states, since the idle count is then unknown for ever, so its
 figure comes from a run with the drain in two states starting at 0.
 
-With all twelve runs the scratch copy passes the design check and fails the bench check on
-dropped_lines alone::
+Before the models took the rule of row E7, the scratch copy with all twelve runs passed the design
+check and failed the bench check on dropped_lines alone::
 
    FAIL  bench        17 of 18 items passed, 48 s
            fail run/test=dropped_lines: %Error: bia_model.sv:57: Assertion failed in $unit.bia_model.fail:
@@ -309,3 +374,7 @@ Not run
   twelve. The one-lane runs hold fs_ready low only at random (random, last_dropped and the reset runs).
 - A read of every address from 0x8200 to 0x83FF: the runs read the words that the scans use, 0x8200
   and 0x83FF.
+- Sign-off's bench, coverage and mutants checks on the scratch copy with dropped_lines included, since
+  the models took the rule of row E7.
+- reset_min with traffic over beamlets 0 to 27, which failed on the first fault of dropped_lines before
+  that change.
