@@ -262,9 +262,12 @@ tb/bia_model.sv         +36 -9        lanes (2 unless given), lane_of, DROP_BEAT
                                       ignored and read 0, a beat without a lane dropped at the pop, and
                                       B0 and v_last taken from steered beats alone (row E7)
 tb/bia_frame.sv         +2            drop_beat, the dropped beats of a candidate
+tb/bia_extra_tb.sv      +210          the two-lane extra bench's run ring_reset_table (a ring reset while
+                                      a table write waits for grid fetches, then two frames back to back),
+                                      for mutant 107 of release 2.0 (runs/mutants_seeds.rst)
 ======================= ============= ===================================================================
 
-bia_scan.sv, bia_random.sv, bia_grid.sv, bia_extra_tb.sv and cfg_regs_dropped_tb.sv are unchanged.
+bia_scan.sv, bia_random.sv, bia_grid.sv and cfg_regs_dropped_tb.sv are unchanged.
 The twelve two-lane runs at 0.833 ns gave logs equal line for line to those of 3de6374 in the local
 simulator, but for the file names of the messages. The two-lane bench builds in Verilator from
 design.json's files, without rtl/bia_slice_one_lane.sv, and sign-off's design and bench checks of
