@@ -1,6 +1,9 @@
-lassign $argv out_dir file_list sdc_file
+lassign $argv out_dir file_list sdc_file top
 if {$sdc_file eq ""} {
   set sdc_file constraints/func.sdc
+}
+if {$top eq ""} {
+  set top bia_slice
 }
 file mkdir $out_dir
 set_thread_count 4
@@ -31,20 +34,20 @@ foreach line [split [read $list_channel] "\n"] {
   }
 }
 close $list_channel
-read_rtl -top bia_slice {*}$sources
+read_rtl -top $top {*}$sources
 
 # registers keep their names and polarity for the equivalence checks
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-link_design bia_slice
+link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort medium -stages $out_dir/stages
 
 # results
-write_netlist $out_dir/bia_slice.v
+write_netlist $out_dir/$top.v
 report_results > $out_dir/results.rpt
 report_estimate -path_count 10 > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

@@ -1,8 +1,9 @@
-TOP ?= bia_slice
+TOP ?= $(or $(DESIGN),bia_slice)
 BUILD_DIR ?= build/$(TOP)
 THREADS ?= 4
+DESIGN_JSON ?= design.json
 
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(wildcard rtl/*.sv))
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -20,13 +21,13 @@ synth: $(SYNTH_NETLIST)
 # synthesis reruns when the content of its inputs changes, not their dates
 $(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo 'top $(TOP) core period $(CORE_PERIOD)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of synthesis changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(TOP) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/results.rpt
 
@@ -66,8 +67,8 @@ eqcheck: $(EQ_NETLIST)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
 
 # simulator, with the kit's cell models copied for every flavour, since the kit has RVT models only
-BENCH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
-BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 SIM_SEED ?= 1
 SIM_THREADS ?= 1
 SIM_FLAGS ?=
