@@ -1,5 +1,6 @@
 # clocks
-set core_period 833
+# clk_core's period in ps is the design's own, which the flow and sign-off give as CORE_PERIOD, and else the grade's
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 833}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_det -period 4000 [get_ports clk_det]
 create_clock -name clk_ring -period 20000 [get_ports clk_ring]

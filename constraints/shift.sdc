@@ -44,7 +44,7 @@ set_output_delay {*}$scan_clock -min 0 $functional_outputs
 
 # resets
 # the resets are asserted asynchronously and released through reset_sync, so they keep the bound of func, one core period, in place of an input delay
-set core_period 833
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 833}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_det_n rst_ring_n}]
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_core_n rst_det_n rst_ring_n}]
