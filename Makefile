@@ -1,10 +1,27 @@
-DESIGN := bia_slice
+DESIGN ?= bia_slice
+
+# designs
+# the derivative has no released outline or pins yet, so the floorplan derives both
+ifeq ($(DESIGN),bia_slice)
+DESIGN_JSON := design.json
+OUTLINE_FILE ?= flow/outline.tcl
+PINS_FILE ?= flow/pins.tcl
+SCHEDULE_FILE ?= flow/skew_schedule.tcl
+else ifeq ($(DESIGN),bia_slice_one_lane)
+DESIGN_JSON := design_one_lane.json
+OUTLINE_FILE ?=
+PINS_FILE ?=
+SCHEDULE_FILE ?= flow/skew_schedule_one_lane.tcl
+else
+$(error unknown design $(DESIGN), not bia_slice or bia_slice_one_lane)
+endif
+# clk_core's period in ps, which the constraints read
+CORE_PERIOD ?= $(shell python3 -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
+
 BUILD_DIR ?= build/$(DESIGN)
 NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 SDC_FILE ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
-OUTLINE_FILE ?= flow/outline.tcl
-PINS_FILE ?= flow/pins.tcl
 # the supply grid's named set of strap sizes in flow/pdn_grid.tcl
 GRID_SET ?= grade
 # the set and any strap size given in the environment (GRID_M7_PITCH and the like) enter every stage's sum
@@ -23,7 +40,7 @@ include tools/pnr.mk
 
 .DEFAULT_GOAL := place
 
-export BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE OUTLINE_FILE PINS_FILE GRID_SET
+export DESIGN CORE_PERIOD BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE OUTLINE_FILE PINS_FILE SCHEDULE_FILE GRID_SET
 
 STAMPS := $(BUILD_DIR)/stamps
 FINAL_DIR := $(BUILD_DIR)/final
@@ -57,15 +74,15 @@ SPARES_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/spares.tcl $(BUILD
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl $(BUILD_DIR)/place.def
 CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE)
 TREE_SCRIPTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/clock_tree.tcl
-CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/clock_slew.tcl flow/read_group.tcl flow/cts_trial.tcl $(CONSTRAINTS) \
+CTS_TRIAL_INPUTS := $(TREE_SCRIPTS) $(SCHEDULE_FILE) flow/clock_slew.tcl flow/read_group.tcl flow/cts_trial.tcl $(CONSTRAINTS) \
   $(BUILD_DIR)/spares.odb
-CTS_INPUTS := $(TREE_SCRIPTS) flow/skew_schedule.tcl flow/clock_slew.tcl flow/read_group.tcl flow/scan_domains.tcl flow/scan_restitch.tcl \
+CTS_INPUTS := $(TREE_SCRIPTS) $(SCHEDULE_FILE) flow/clock_slew.tcl flow/read_group.tcl flow/scan_domains.tcl flow/scan_restitch.tcl \
   flow/cts.tcl $(CONSTRAINTS) $(BUILD_DIR)/spares.odb $(BUILD_DIR)/scan_chains.txt
 ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD_DIR)/cts.odb
-ECO_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/clock_slew.tcl flow/eco.tcl \
+ECO_INPUTS := flow/settings.tcl $(SCHEDULE_FILE) flow/stage_report.tcl flow/hold_margins.tcl flow/clock_slew.tcl flow/eco.tcl \
   $(CONSTRAINTS) $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
 ECO_OUTPUTS := $(addprefix $(BUILD_DIR)/,eco.odb eco.def eco.v eco.spef eco_hold_buffers.txt)
-CLOCK_INPUTS := flow/settings.tcl flow/skew_schedule.tcl flow/clock_report.tcl $(CONSTRAINTS)
+CLOCK_INPUTS := flow/settings.tcl $(SCHEDULE_FILE) flow/clock_report.tcl $(CONSTRAINTS)
 PICTURES_INPUTS := flow/pictures.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 
@@ -73,7 +90,7 @@ GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 # The sum file is rewritten only when it differs, so its date moves with the content.
 define content_sum
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CTS_OPTIONS) $(STRAP_SIZES) $(FLOW_CHOICES)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(THREADS) $(BUILD_DIR) $(NETLIST) $(SDC_FILE) $(CORE_PERIOD) $(CTS_OPTIONS) $(STRAP_SIZES) $(FLOW_CHOICES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -209,25 +226,27 @@ $(BUILD_DIR)/reports/place.png: $(STAMPS)/picture.sum
 check-floorplan: $(BUILD_DIR)/spares.odb
 	$(PNR) -exit scripts/check_floorplan.tcl
 
-# the check must fail on a layout with one bank rotated
+# the check must fail on a layout with one bank rotated, and on one with a pin moved, which leaves the released
+# pins or, where the design has none yet, its side
 SELFTEST_DIR := $(BUILD_DIR)/selftest
+MOVED_PIN_FAILURE := $(if $(PINS_FILE),released_pins: .*moved: fs_valid,pin_side: .*misplaced: .*fs_valid)
 check-floorplan-selftest: $(BUILD_DIR)/spares.def
 	@mkdir -p $(SELFTEST_DIR)
-	sed -e '/^ *- g_bank\\\[1\\\]\.u_bank\.u_ram\.u_macro / s/ ) N / ) S /' $< > $(SELFTEST_DIR)/rotated.def
+	sed -e '/^ *- \([A-Za-z0-9_]*\.\)\{0,1\}g_bank\\\[1\\\]\.u_bank\.u_ram\.u_macro / s/ ) N / ) S /' $< > $(SELFTEST_DIR)/rotated.def
 	@if cmp -s $< $(SELFTEST_DIR)/rotated.def; then echo "selftest: no macro was rotated"; exit 1; fi
 	@if CHECK_INPUT=$(SELFTEST_DIR)/rotated.def $(PNR) -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check.log 2>&1; then \
 	  echo "selftest: the check passed a rotated bank"; exit 1; \
 	fi
 	@grep '^FAIL' $(SELFTEST_DIR)/check.log
-	@grep -q '^FAIL macro_orientation: g_bank\\\[1\\\]' $(SELFTEST_DIR)/check.log || { echo "selftest: the rotation was not reported"; exit 1; }
+	@grep -q '^FAIL macro_orientation: \([A-Za-z0-9_]*\.\)\{0,1\}g_bank\\\[1\\\]' $(SELFTEST_DIR)/check.log || { echo "selftest: the rotation was not reported"; exit 1; }
 	@echo "selftest: the check failed on the rotated bank, as it must"
 	sed -e '/^    - fs_valid + NET fs_valid /,/PLACED/ s/+ PLACED ( \([0-9]*\) \([0-9]*\) )/+ PLACED ( \1 1\2 )/' $< > $(SELFTEST_DIR)/moved_pin.def
 	@if cmp -s $< $(SELFTEST_DIR)/moved_pin.def; then echo "selftest: no pin was moved"; exit 1; fi
 	@if CHECK_INPUT=$(SELFTEST_DIR)/moved_pin.def $(PNR) -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check_pin.log 2>&1; then \
 	  echo "selftest: the check passed a moved pin"; exit 1; \
 	fi
-	@grep '^FAIL released_pins' $(SELFTEST_DIR)/check_pin.log
-	@grep -q '^FAIL released_pins: .*moved: fs_valid' $(SELFTEST_DIR)/check_pin.log || { echo "selftest: the moved pin was not reported"; exit 1; }
+	@grep '^FAIL' $(SELFTEST_DIR)/check_pin.log
+	@grep -q '^FAIL $(MOVED_PIN_FAILURE)' $(SELFTEST_DIR)/check_pin.log || { echo "selftest: the moved pin was not reported"; exit 1; }
 	@echo "selftest: the check failed on the moved pin, as it must"
 
 include flow/checks.mk

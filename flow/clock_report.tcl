@@ -1,5 +1,5 @@
 source flow/settings.tcl
-source flow/skew_schedule.tcl
+source $schedule_file
 
 set stage [env_or CLOCK_STAGE cts]
 set mode [env_or CLOCK_MODE func]

@@ -59,7 +59,7 @@ proc net_driver {net} {
 
 set read_gate_list {}
 foreach inst [$block getInsts] {
-  if {[string match {g_bank*.u_bank.u_ram.u_read_gate.u_icg} [$inst getName]]} {
+  if {[string match {*g_bank*.u_bank.u_ram.u_read_gate.u_icg} [$inst getName]]} {
     lappend read_gate_list $inst
   }
 }

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-source flow/skew_schedule.tcl
+source $schedule_file
 source flow/stage_report.tcl
 source flow/hold_margins.tcl
 load_scenes spares [dict keys $mode_sdc] $repair_corners

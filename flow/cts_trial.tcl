@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/stage_report.tcl
-source flow/skew_schedule.tcl
+source $schedule_file
 load_scenes spares [dict keys $mode_sdc] $repair_corners
 source flow/clock_tree.tcl
 

@@ -76,8 +76,8 @@ foreach inst [$block getInsts] {
     error "macro $name of $master has no place in the floorplan"
   }
 }
-if {[dict size $tables] != 2 || [dict size $banks] != 8} {
-  error "expected 2 tables and 8 banks, found [dict size $tables] and [dict size $banks]"
+if {[dict size $tables] != $lane_count || [dict size $banks] != 8} {
+  error "expected $lane_count tables and 8 banks, found [dict size $tables] and [dict size $banks]"
 }
 
 proc place_fixed {inst x y orientation} {
@@ -93,13 +93,15 @@ set table_width [expr {[[[dict get $tables 0] getMaster] getWidth] / double($dbu
 set bank_height [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]
 set bank_width [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}]
 
-# tables west, pins facing east
+# tables west, lane 0's flush north and lane 1's flush south, pins facing east
 set table_x [snap_up [expr {max($table_west_offset, $core_left + $macro_halo + $min_channel)}] $track]
-if {$core_top - $core_bottom - 2 * $table_height < 2 * $macro_halo + $min_channel} {
+if {$lane_count == 2 && $core_top - $core_bottom - 2 * $table_height < 2 * $macro_halo + $min_channel} {
   error "core of [expr {$core_top - $core_bottom}] um leaves no channel between the tables"
 }
 place_fixed [dict get $tables 0] $table_x [snap_down [expr {$core_top - $table_height}] $track] MY
-place_fixed [dict get $tables 1] $table_x $core_bottom MY
+if {$lane_count == 2} {
+  place_fixed [dict get $tables 1] $table_x $core_bottom MY
+}
 
 # bank pairs east, flush north and south
 set pair_pitch [snap_up [expr {2 * $bank_width + $bank_pin_channel + $bank_pair_gap}] $track]
@@ -150,7 +152,9 @@ proc ports_matching {patterns} {
   return $names
 }
 
-set west_low [expr {$core_bottom + $table_height + $macro_halo}]
+# with one lane the detector pins keep to the band between the bank rows
+set south_height [expr {$lane_count == 2 ? $table_height : $bank_height}]
+set west_low [expr {$core_bottom + $south_height + $macro_halo}]
 set west_high [expr {$core_top - $table_height - $macro_halo}]
 set det_ports [ports_matching {det_* clk_det rst_det_n}]
 set_io_pin_constraint -pin_names $det_ports -region left:$west_low-$west_high

@@ -8,7 +8,7 @@ PLACED_MIN_SLACK ?= 0
 PLACED_SWEEP ?= {read0 0 0 0} {read60 -60 0 0} {read80 -80 0 0} {read100 -100 0 0} {read120 -120 0 0} {read80_write20 -80 20 0}
 PLACED_UNIT_CASE ?= read0
 
-# placed WNS at SS of at least PLACED_MIN_SLACK with the offsets of flow/skew_schedule.tcl
+# placed WNS at SS of at least PLACED_MIN_SLACK with the offsets of the design's skew schedule
 placed-timing: $(BUILD_DIR)/spares.odb
 	@mkdir -p $(LOGS) $(PLACED_REPORT_DIR)
 	@PLACED_OUT=$(PLACED_REPORT_DIR) PLACED_MIN_SLACK=$(PLACED_MIN_SLACK) PLACED_UNIT_CASE=schedule \

@@ -58,11 +58,11 @@ $(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(HANDOFF_SCRIPTS) 
 
 # arrivals of the scheduled pins, one session a corner, then the schedule against its plan
 SCHEDULE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/schedule_$(corner).csv)
-$(SCHEDULE_ARRIVALS): $(HANDOFF_WORK)/schedule_%.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(SDC_FILE) $(FINAL_DIR)/$(DESIGN).def
+$(SCHEDULE_ARRIVALS): $(HANDOFF_WORK)/schedule_%.csv: $(HANDOFF_SCRIPTS) $(SCHEDULE_FILE) $(SDC_FILE) $(FINAL_DIR)/$(DESIGN).def
 	@mkdir -p $(@D)
 	$(call run_stage,handoff_schedule_$*,HANDOFF_VIEW=schedule_$* $(HANDOFF_RUN),handoff.tcl)
 
-$(HANDOFF_DIR)/skew_schedule.csv: $(HANDOFF_SCRIPTS) flow/skew_schedule.tcl $(SCHEDULE_ARRIVALS)
+$(HANDOFF_DIR)/skew_schedule.csv: $(HANDOFF_SCRIPTS) $(SCHEDULE_FILE) $(SCHEDULE_ARRIVALS)
 	$(call run_stage,handoff_schedule,HANDOFF_VIEW=schedule $(HANDOFF_RUN),handoff.tcl)
 	@grep -E '^(PASS|FAIL)' $(LOGS)/handoff_schedule.log
 $(HANDOFF_DIR)/skew_schedule_summary.csv: $(HANDOFF_DIR)/skew_schedule.csv ;

@@ -7,7 +7,7 @@ file mkdir $handoff_dir
 
 if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
   # routed arrival of every scheduled pin at one corner, under the project's constraints of mode func
-  source flow/skew_schedule.tcl
+  source $schedule_file
   read_db $final_dir/$design.odb
   foreach lib [concat [cell_libs $corner] $macro_libs] {
     read_liberty $lib
@@ -43,7 +43,7 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
   puts "$corner: [llength $rows] scheduled pins"
 } elseif {$view eq "schedule"} {
   # every scheduled pin against its plan at each corner, and the worst deviation of each group
-  source flow/skew_schedule.tcl
+  source $schedule_file
   set tolerance [env_or SCHEDULE_TOLERANCE $schedule_tolerance]
   set input_dir [env_or SCHEDULE_WORK $build_dir/handoff_work]
   set pins [open $handoff_dir/skew_schedule.csv.new w]

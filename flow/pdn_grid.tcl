@@ -1,9 +1,10 @@
 # named sets of strap sizes, where a size given in the environment wins over the set
 set grid_sets {
   release {}
-  grade {GRID_M7_EAST_OFFSET 79.196 GRID_M7_EAST_PITCH 2.16 GRID_BANK_M5_WIDTH 0.216 GRID_BANK_M6_WIDTH 0.544
+  grade {GRID_M7_EAST_PITCH 2.16 GRID_BANK_M5_WIDTH 0.216 GRID_BANK_M6_WIDTH 0.544
     GRID_M8_VDD_END 170.752 GRID_M8_VSS_END 168.592}
 }
+dict set grid_sets grade GRID_M7_EAST_OFFSET $grade_m7_east_offset
 # The grade's dense M7 begins east of the tables and of the wiring that crowds M7 beside them, and its
 # offset puts each VDD strap wholly over the ends of the core M6 straps west of banks 0 and 1, where at the
 # released offset an M7 edge overlapped them by 8 and 24 nm, too little for a V6 array. The banks' M5 straps

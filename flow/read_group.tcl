@@ -43,7 +43,7 @@ proc raise_late_gates {} {
   foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
     set name [get_full_name $pin]
     set group [schedule_group $name]
-    if {$group ne "" && [regexp {^(g_bank\[[0-9]+\])\.} $name -> bank]} {
+    if {$group ne "" && [regexp {^((?:[A-Za-z0-9_]+\.)?g_bank\[[0-9]+\])\.} $name -> bank]} {
       dict lappend groups "$group $bank" $pin
     }
   }
@@ -165,7 +165,7 @@ proc trim_loop_groups {} {
   set banks [dict create]
   foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
     set name [get_full_name $pin]
-    if {[schedule_group $name] eq "bank_loop" && [regexp {^(g_bank\[[0-9]+\])\.} $name -> bank]} {
+    if {[schedule_group $name] eq "bank_loop" && [regexp {^((?:[A-Za-z0-9_]+\.)?g_bank\[[0-9]+\])\.} $name -> bank]} {
       dict lappend banks $bank $pin
     }
   }

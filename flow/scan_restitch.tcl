@@ -36,7 +36,7 @@ proc restitch::parent_net {net} {
   }
   set inst [[lindex $driver 1] getInst]
   set master [[$inst getMaster] getName]
-  if {[string match u_clkmux_* [$inst getName]]} {
+  if {[string match *u_clkmux_* [$inst getName]]} {
     return ""
   }
   if {[string match ICG* $master]} {
@@ -53,7 +53,7 @@ proc restitch::gate_of {net} {
     set driver [driver_of $walk]
     if {[lindex $driver 0] eq "pin"} {
       set inst [[lindex $driver 1] getInst]
-      if {[string match ICG* [[$inst getMaster] getName]] || [string match u_clkmux_* [$inst getName]]} {
+      if {[string match ICG* [[$inst getMaster] getName]] || [string match *u_clkmux_* [$inst getName]]} {
         return [$inst getName]
       }
     }

@@ -1,4 +1,3 @@
-set design bia_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc env_or {name default} {
@@ -8,11 +7,38 @@ proc env_or {name default} {
   return $default
 }
 
+# designs
+# The one-lane derivative holds the slice as u_slice, so its instance names carry that prefix. Until its
+# outline and pins are released, the floorplan derives both.
+set design [env_or DESIGN bia_slice]
+switch $design {
+  bia_slice {
+    set slice_path ""
+    set lane_count 2
+    set released_outline flow/outline.tcl
+    set released_pins flow/pins.tcl
+    set default_schedule flow/skew_schedule.tcl
+    set grade_m7_east_offset 79.196
+  }
+  bia_slice_one_lane {
+    set slice_path u_slice.
+    set lane_count 1
+    set released_outline ""
+    set released_pins ""
+    set default_schedule flow/skew_schedule_one_lane.tcl
+    set grade_m7_east_offset 58.892
+  }
+  default {
+    error "unknown design $design"
+  }
+}
+
 set build_dir [env_or BUILD_DIR build/$design]
 set netlist [env_or NETLIST $build_dir/synth/$design.v]
 set sdc_file [env_or SDC_FILE constraints/func.sdc]
-set outline_file [env_or OUTLINE_FILE flow/outline.tcl]
-set pins_file [env_or PINS_FILE flow/pins.tcl]
+set outline_file [env_or OUTLINE_FILE $released_outline]
+set pins_file [env_or PINS_FILE $released_pins]
+set schedule_file [env_or SCHEDULE_FILE $default_schedule]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# units where fixes are likeliest, by the name prefix that synthesis keeps on their registers and the
-# prefixes left out. The configuration group serves the global, status and access registers, not the
+# units where fixes are likeliest, by the name prefix within the slice that synthesis keeps on their registers
+# and the prefixes left out. The configuration group serves the global, status and access registers, not the
 # beamlet and staging registers that fill most of u_cfg.
 set spare_units {
   lane0 g_lane[0].u_lane. {}
@@ -132,7 +132,10 @@ set report [open $report_dir/spares.txt w]
 set anchors {}
 set spares {}
 foreach {region prefix excludes} $spare_units {
-  set points [unit_points $prefix $excludes]
+  if {[regexp {^lane([0-9]+)$} $region -> lane] && $lane >= $lane_count} {
+    continue
+  }
+  set points [unit_points $slice_path$prefix [lmap exclude $excludes {string cat $slice_path $exclude}]]
   if {[llength $points] == 0} {
     error "no placed register of $prefix"
   }

@@ -1,7 +1,7 @@
 # the tile banks' macros and the merge loop's pins, on a loaded design
 set bank_macros {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^g_bank\[[0-9]+\]\.u_bank\.u_ram\.u_macro$} [string map {\\ {}} [$inst getName]]]} {
+  if {[[$inst getMaster] isBlock] && [regexp {^(?:[A-Za-z0-9_]+\.)?g_bank\[[0-9]+\]\.u_bank\.u_ram\.u_macro$} [string map {\\ {}} [$inst getName]]]} {
     lappend bank_macros [$inst getName]
   }
 }
@@ -26,7 +26,7 @@ proc macro_pins {pattern} {
 set read_data [macro_pins {^rdata_out}]
 set write_port [macro_pins {^(wen_in|waddr_in|wdata_in|wmask_in)}]
 set read_port [macro_pins {^(ren_in|raddr_in)}]
-set forward_registers [get_cells -hierarchical -filter "ref_name =~ SDF*" g_bank*forward_data*]
+set forward_registers [get_cells -hierarchical -filter "ref_name =~ SDF*" *g_bank*forward_data*]
 set forward_outputs [get_pins -of_objects $forward_registers -filter "direction == output"]
 set forward_inputs [get_pins -of_objects $forward_registers -filter "lib_pin_name == D"]
 set loop_ends [concat $write_port $forward_inputs]

@@ -134,8 +134,8 @@ foreach inst $macros {
     dict set banks $bank $inst
   }
 }
-check macro_count [expr {[dict size $tables] == 2 && [dict size $banks] == 8 && [llength $macros] == 10}] \
-  "[dict size $tables] tables, [dict size $banks] banks, [llength $macros] macros"
+check macro_count [expr {[dict size $tables] == $lane_count && [dict size $banks] == 8 && [llength $macros] == $lane_count + 8}] \
+  "[dict size $tables] tables, [dict size $banks] banks, [llength $macros] macros, $lane_count and 8 expected"
 
 proc expect_orient {inst orient} {
   check macro_orientation [expr {[$inst getOrient] eq $orient}] "[$inst getName] [$inst getOrient], expected $orient"
@@ -151,11 +151,11 @@ proc expect_flush {inst side} {
   check macro_flush [expr {$gap >= 0 && $gap <= $::tolerance}] "[$inst getName] [format %.3f [um $gap]] um from the $side core edge"
 }
 
-if {[dict size $tables] == 2 && [dict size $banks] == 8} {
-  foreach lane {0 1} side {north south} {
+if {[dict size $tables] == $lane_count && [dict size $banks] == 8} {
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
     set inst [dict get $tables $lane]
     expect_orient $inst MY
-    expect_flush $inst $side
+    expect_flush $inst [lindex {north south} $lane]
     set west [um [expr {[[$inst getBBox] xMin] - $die_x0}]]
     check macro_position [expr {abs($west - $table_west_offset) <= 2.0}] \
       "[$inst getName] [format %.3f $west] um from the west edge, about $table_west_offset"
@@ -314,14 +314,14 @@ foreach row [$block getRows] {
 check row_length [expr {$short_rows == 0}] "$short_rows rows shorter than $min_channel um"
 
 # pins by side
+# with one lane the detector pins keep to the band between the bank rows
 set table_north [dict get $tables 0]
-set table_south [dict get $tables 1]
-set middle_low [[$table_south getBBox] yMax]
-set middle_high [[$table_north getBBox] yMin]
 set bank_low [[[dict get $banks 4] getBBox] yMax]
 set bank_high [[[dict get $banks 0] getBBox] yMin]
+set middle_low [expr {$lane_count == 2 ? [[[dict get $tables 1] getBBox] yMax] : $bank_low}]
+set middle_high [[$table_north getBBox] yMin]
 set south_banks_west [[[dict get $banks 4] getBBox] xMin]
-set table_east [[$table_south getBBox] xMax]
+set table_east [[$table_north getBBox] xMax]
 set west_part [expr {$die_x0 + (1.0 - $bank_region_share) * ($die_x1 - $die_x0)}]
 set rules [list \
   {det_* clk_det rst_det_n} west $middle_low $middle_high \

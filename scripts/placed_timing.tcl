@@ -1,5 +1,5 @@
 source flow/settings.tcl
-source flow/skew_schedule.tcl
+source $schedule_file
 
 set stage [env_or PLACED_STAGE spares]
 set out_dir [env_or PLACED_OUT $report_dir]

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-source flow/skew_schedule.tcl
+source $schedule_file
 
 set stage [env_or TRIAL_STAGE cts_trial]
 set out_dir [env_or TRIAL_OUT $report_dir]
