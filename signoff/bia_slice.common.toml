@@ -1,4 +1,4 @@
-# modes, macros, inserted scan, crossings and power: the same for every layout of the block
+# modes, crossings and power: the same for every layout of the two-lane block
 
 [[mode]]
 name = "func"
@@ -7,22 +7,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macro_models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macro_models/fakeregfile_128x64.sv"]
-
-# scan is inserted by the layout flow
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
 
 # clock-domain crossings, functional mode
 [[crossing]]

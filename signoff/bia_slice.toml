@@ -1,4 +1,4 @@
-include = ["signoff/bia_slice.limits.toml", "$bumps", "signoff/bia_slice.common.toml"]
+include = ["signoff/bia_slice.limits.toml", "$bumps", "signoff/bia_slice.common.toml", "signoff/bia_slice.macros.toml"]
 design = "design.json"
 
 [vars]
