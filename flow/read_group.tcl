@@ -203,7 +203,7 @@ proc group_deviation_lines {} {
   foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
     set name [get_full_name $pin]
     set group [schedule_group $name]
-    if {$group ne "" && [regexp {^(g_bank\[[0-9]+\])\.} $name -> bank]} {
+    if {$group ne "" && [regexp {^((?:[A-Za-z0-9_]+\.)?g_bank\[[0-9]+\])\.} $name -> bank]} {
       dict lappend groups "$group $bank" $pin
     }
   }
