@@ -4,7 +4,16 @@ set grid_sets {
   grade {GRID_M7_EAST_PITCH 2.16 GRID_BANK_M5_WIDTH 0.216 GRID_BANK_M6_WIDTH 0.544
     GRID_M8_VDD_END 170.752 GRID_M8_VSS_END 168.592}
 }
-dict set grid_sets grade GRID_M7_EAST_OFFSET $grade_m7_east_offset
+# the grade's dense M7 starts at a fixed distance west of banks 0 and 4, which puts each VDD strap over the M6
+# ends west of banks 0 and 1 on either outline
+set bank_west Inf
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
+  }
+}
+set bank_west [expr {$bank_west / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+dict set grid_sets grade GRID_M7_EAST_OFFSET [format %.3f [expr {$bank_west - $dense_m7_lead}]]
 # The grade's dense M7 begins east of the tables and of the wiring that crowds M7 beside them, and its
 # offset puts each VDD strap wholly over the ends of the core M6 straps west of banks 0 and 1, where at the
 # released offset an M7 edge overlapped them by 8 and 24 nm, too little for a V6 array. The banks' M5 straps

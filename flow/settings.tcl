@@ -18,7 +18,6 @@ switch $design {
     set released_outline flow/outline.tcl
     set released_pins flow/pins.tcl
     set default_schedule flow/skew_schedule.tcl
-    set grade_m7_east_offset 79.196
   }
   bia_slice_one_lane {
     set slice_path u_slice.
@@ -26,7 +25,6 @@ switch $design {
     set released_outline ""
     set released_pins ""
     set default_schedule flow/skew_schedule_one_lane.tcl
-    set grade_m7_east_offset 58.892
   }
   default {
     error "unknown design $design"
@@ -81,6 +79,8 @@ set table_west_offset 20.0
 set bank_pin_channel 24.0
 set bank_pair_gap [expr {2 * $macro_halo}]
 set bank_region_share 0.6
+# the grade's dense M7 starts this far west of banks 0 and 4, at 79.196 um on release 2.0's outline
+set dense_m7_lead 6.772
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
