@@ -53,6 +53,15 @@ check-place-selftest: $(BUILD_DIR)/spares.odb
 	$(call place_selftest_case,func,SDC_FILE=$(PLACE_SELFTEST)/func_unknown.sdc,unknown,FAIL func: 1 constraints written by the timer not understood)
 	@echo "PASS check-place fails on every bad constraint set"
 
+# global routes of the placed design with its spare cells: use and overflow by layer
+.PHONY: congestion
+congestion: $(BUILD_DIR)/spares.odb
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@$(PNR_RUN) scripts/place_congestion.tcl > $(LOGS)/place_congestion.log 2>&1 || { tail -n 20 $(LOGS)/place_congestion.log; exit 1; }
+	@grep -A 12 'Final congestion report' $(LOGS)/place_congestion.log > $(BUILD_DIR)/reports/place_congestion.txt \
+	  || { echo "no congestion table in $(LOGS)/place_congestion.log"; exit 1; }
+	@cat $(BUILD_DIR)/reports/place_congestion.txt
+
 ci:
 	bash flow/ci.sh
 

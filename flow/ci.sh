@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# every landing: function checks, the model against the bench, the wrong-rule variants at both core periods, the
-# flow through the spare cells and its checks, equivalence, early sign-off
+# every landing: function checks, the model against the bench, the wrong-rule variants at both core periods, and
+# for the slice and its one-lane derivative the flow through the spare cells and its checks, equivalence and early
+# sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -61,6 +62,17 @@ step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step equivalence make equivalence EQ_NETLIST=build/bia_slice/place.v THREADS=8
 step early signoff_step signoff/bia_slice.toml build/ci/early --early build/bia_slice/spares.def -j 8
+
+# the one-lane derivative through its spare cells, with the same checks
+one_lane=DESIGN=bia_slice_one_lane
+step place-one-lane make place $one_lane THREADS=8
+step spares-one-lane make spares $one_lane THREADS=8
+step check-place-one-lane make check-place $one_lane THREADS=8
+step check-place-selftest-one-lane make check-place-selftest $one_lane THREADS=8
+step check-floorplan-one-lane make check-floorplan $one_lane
+step check-floorplan-selftest-one-lane make check-floorplan-selftest $one_lane
+step equivalence-one-lane make equivalence $one_lane EQ_NETLIST=build/bia_slice_one_lane/place.v THREADS=8
+step early-one-lane signoff_step signoff/bia_slice_one_lane.toml build/ci/early_one_lane --early build/bia_slice_one_lane/spares.def -j 8
 
 wait $function_job
 for name in function; do
