@@ -57,9 +57,11 @@ proc net_driver {net} {
   return ""
 }
 
+# a schedule with the read group at the mean leaves the read gates where the tree put them
+set read_early [expr {[dict get $skew_schedule bank_read offset SS] < 0}]
 set read_gate_list {}
 foreach inst [$block getInsts] {
-  if {[string match {*g_bank*.u_bank.u_ram.u_read_gate.u_icg} [$inst getName]]} {
+  if {$read_early && [string match {*g_bank*.u_bank.u_ram.u_read_gate.u_icg} [$inst getName]]} {
     lappend read_gate_list $inst
   }
 }
@@ -96,7 +98,7 @@ foreach inst $read_gate_list {
   }
   incr read_gates
 }
-if {$read_gates != 8} {
+if {$read_early && $read_gates != 8} {
   error "read gates moved ahead of their leaf buffers: $read_gates of 8"
 }
 puts "read gates moved ahead of their leaf buffers: $read_gates"
