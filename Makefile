@@ -12,6 +12,9 @@ DESIGN_JSON := design_one_lane.json
 OUTLINE_FILE ?=
 PINS_FILE ?=
 SCHEDULE_FILE ?= flow/skew_schedule_one_lane.tcl
+# a new layout takes the tree stage's slew check of trims and its reread of the mean
+TRIM_SLEW_CHECK ?= 1
+TREE_MEAN_REREAD ?= 1
 else
 $(error unknown design $(DESIGN), not bia_slice or bia_slice_one_lane)
 endif
