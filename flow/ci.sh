@@ -73,6 +73,7 @@ step check-floorplan-one-lane make check-floorplan $one_lane
 step check-floorplan-selftest-one-lane make check-floorplan-selftest $one_lane
 step equivalence-one-lane make equivalence $one_lane EQ_NETLIST=build/bia_slice_one_lane/place.v THREADS=8
 step early-one-lane signoff_step signoff/bia_slice_one_lane.toml build/ci/early_one_lane --early build/bia_slice_one_lane/spares.def -j 8
+step bench-one-lane signoff_step signoff/bia_slice_one_lane.toml build/ci/bench_one_lane --only lock,design,bench -j 8
 
 wait $function_job
 for name in function; do
