@@ -35,6 +35,8 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 12  grade_retiming.rst        trial tree   +35.8  0     -19.4  n/a      n/a       9679   55,683  41499a1
 12  grade_route.rst           eco          +15.6  0     +7.9   0        0         9810   57,686  94e8354
 12  signoff_2.0.rst           sign-off     +23.9  0     +7.9   0        0         9810   57,686  4d13bf8
+13  one_lane_trial.rst        placement    +91.7  0     +23.8  0        n/a       6531   39,118  229d810
+13  one_lane_trial.rst        trial tree   +76.3  0     -39.2  n/a      n/a       6660   39,778  229d810
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -73,6 +75,11 @@ with the lanes' next-head register) at placement and on the trial tree, and run 
 through the tree, routing and the eco stage under the grade's grid. Placement and trial tree rows are
 read as those of row 11. Its sign-off row is SO-6, the whole run on the layout that a clean clone of
 the commit named built (runs/signoff_2.0.rst); runs/signoff.csv holds its figures under bia_slice.
+
+Row 13 is the one-lane derivative bia_slice_one_lane at 1.0 ns (runs/one_lane_trial.rst), with its
+configuration sized to 16 beamlets, on an outline that the floorplan derives from its netlist. Its
+placement row's overflow is that of the global routes of ``make congestion``, and its rows are read as
+those of row 11. No sign-off check but the early run ran on it.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,

@@ -176,8 +176,17 @@ cfg_regs and the wrong-rule variants of STATUS.dropped at 1.0 and 0.833 ns, the 
 reference model with the bench's streams, the flow through the spare cells with its checks (constraints
 that match nothing, unconstrained endpoints, bounds longer than the core period, macros, supplies, the
 floorplan and scan targets, each seen to fail on a bad input), the equivalence of the placed netlist with
-the RTL, and the early sign-off on the placed DEF with the spare cells. It ends with a line `N passed, N
-failed`.
+the RTL, and the early sign-off on the placed DEF with the spare cells. The flow, its checks, the
+equivalence and the early sign-off run for the one-lane derivative too, with sign-off's design and bench
+checks on its own configuration. It ends with a line `N passed, N failed`.
+
+Every flow target builds bia_slice unless `DESIGN=bia_slice_one_lane` is given. The derivative is the
+slice with LANES = 1 under the top bia_slice_one_lane (rtl/bia_slice_one_lane.sv), with clk_core at 1.0 ns,
+its own design file (design_one_lane.json), sign-off configuration (signoff/bia_slice_one_lane.toml), skew
+schedule (flow/skew_schedule_one_lane.tcl) and build folder (build/bia_slice_one_lane). Its settings are
+the per-design part of flow/settings.tcl, and its outline and pins are derived at the floorplan until they
+are released. The constraints take clk_core's period from `CORE_PERIOD`, which the Makefile reads from the
+design file (runs/one_lane_trial.rst).
 
 | Target | Result |
 |---|---|
@@ -202,6 +211,7 @@ failed`.
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
 | `make grade-grid`, `make grade-ir`, `make grade-ir-locked` | the grade's grid (`GRID_SET=grade`, flow/pdn_grid.tcl) rebuilt on a routed release 1.2 database given as `BUILD_DIR`, and sign-off's ir check at its 25 offsets with the macro figures scaled to 1.2 GHz, and with the locked figures; a study, never a sign-off |
 | `make hold-census` | hold buffers by class, with the slack correlation against a sign-off run (`CENSUS_SIGNOFF`) and the open timer (`CENSUS_FLAT`) |
+| `make congestion` | global routes of the placed design with its spare cells, use and overflow by layer |
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
 | `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
 | `make formal`, `make formal-seeds` | the proofs that the surviving control mutant, and three survivors of the draws with seeds 2 and 3, change no output (SymbiYosys) |
@@ -234,6 +244,6 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
 - runs/runs.rst: the table of runs and a record of each run that decided something; runs/eco1.rst
   records release 1.2's ECO, runs/grade_trial.rst, runs/bench_periods.rst and runs/grid_grade.rst the
   grade's first part, and runs/grade_retiming.rst, runs/grade_route.rst and runs/signoff_2.0.rst its
-  retiming, routed runs and sign-off, and runs/review_flow.rst the flow's answer to review rows C3, C4, C5
-  and C7
+  retiming, routed runs and sign-off, runs/review_flow.rst the flow's answer to review rows C3, C4, C5
+  and C7, and runs/one_lane_trial.rst the one-lane derivative's first flow through its trial tree
 - releases/1.2/bia_slice.lef: release 1.2's abstract, the reference of the grade's LEF comparison
