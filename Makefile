@@ -19,7 +19,9 @@ else
 $(error unknown design $(DESIGN), not bia_slice or bia_slice_one_lane)
 endif
 # clk_core's period in ps, which the constraints read
-CORE_PERIOD ?= $(shell python3 -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
+ifndef CORE_PERIOD
+CORE_PERIOD := $(shell python3 -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
+endif
 
 BUILD_DIR ?= build/$(DESIGN)
 NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
