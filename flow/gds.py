@@ -5,7 +5,7 @@ import sys
 
 import klayout.db as db
 
-design = "bia_slice"
+design = os.environ.get("DESIGN", "bia_slice")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 build_dir = os.environ.get("BUILD_DIR", os.path.join("build", design))
 def_file = os.path.join(build_dir, "final", design + ".def")
