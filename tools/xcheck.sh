@@ -5,6 +5,7 @@ cd "$root"
 # XCHECK_SOURCES names a copy that holds rtl/ and tb/, such as an ECO's patched copy
 src=${XCHECK_SOURCES:-.}
 work=${XCHECK_WORK:-$root/build/xcheck}
+bench=${XCHECK_BENCH:-bia_slice_tb}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -67,8 +68,8 @@ EOF
 fi
 
 printf '%s\n' "${sources[@]}" $src/tb/bia_frame.sv $src/tb/bia_scan.sv $src/tb/bia_random.sv $src/tb/bia_grid.sv \
-  $src/tb/bia_model.sv $src/tb/bia_slice_tb.sv > "$work/files.f"
-poppy sim -f "$work/files.f" --top bia_slice_tb --seed 1 +test=xcheck +period_ns=1.0 > "$work/sim.log" 2>&1
+  $src/tb/bia_model.sv $src/tb/$bench.sv > "$work/files.f"
+poppy sim -f "$work/files.f" --top $bench --seed 1 +test=xcheck +period_ns=1.0 > "$work/sim.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$work/sim.log"; then
   grep -m 5 -E 'unknown|ERROR|rror' "$work/sim.log"
