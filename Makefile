@@ -4,11 +4,13 @@ DESIGN ?= bia_slice
 # the derivative has no released outline or pins yet, so the floorplan derives both
 ifeq ($(DESIGN),bia_slice)
 DESIGN_JSON := design.json
+BENCH_TOP := bia_slice_tb
 OUTLINE_FILE ?= flow/outline.tcl
 PINS_FILE ?= flow/pins.tcl
 SCHEDULE_FILE ?= flow/skew_schedule.tcl
 else ifeq ($(DESIGN),bia_slice_one_lane)
 DESIGN_JSON := design_one_lane.json
+BENCH_TOP := bia_one_lane_tb
 OUTLINE_FILE ?=
 PINS_FILE ?=
 SCHEDULE_FILE ?= flow/skew_schedule_one_lane.tcl

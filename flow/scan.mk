@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(BUILD_DIR)/place.v
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 SCAN_SIM_DIR ?= $(BUILD_DIR)/scan_sim
 SCAN_JOBS ?= 4
-SCAN_SHIFT := $(PYTHON_EXE) scripts/scan_shift.py --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --jobs $(SCAN_JOBS)
+SCAN_SHIFT := $(PYTHON_EXE) scripts/scan_shift.py --top $(DESIGN) --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --jobs $(SCAN_JOBS)
 
 scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_SIM_DIR)

@@ -1,6 +1,6 @@
 # the whole sign-off: the layout from a clean checkout, sign-off's own run, and the project's checks
 
-.PHONY: check-shares check-shares-selftest xcheck own-checks signoff
+.PHONY: check-shares check-shares-selftest xcheck xcheck-selftest own-checks signoff signoff-levels
 
 # outline ratio, hold-buffer share and SLVT share of the routed block
 check-shares: $(BUILD_DIR)/eco.odb
@@ -14,9 +14,16 @@ check-shares-selftest: $(BUILD_DIR)/eco.odb
 
 # no control output unknown after reset, in four states
 xcheck:
-	bash tools/xcheck.sh
+	XCHECK_BENCH=$(BENCH_TOP) XCHECK_WORK=$(BUILD_DIR)/xcheck bash tools/xcheck.sh
 
-OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck handoff
+# fs_valid behind a register without reset must fail the check
+xcheck-selftest:
+	@if XCHECK_BENCH=$(BENCH_TOP) XCHECK_WORK=$(BUILD_DIR)/xcheck_selftest bash tools/xcheck.sh --broken; then \
+	  echo "FAIL xcheck-selftest: the check passed an unknown fs_valid"; exit 1; fi
+	@echo "PASS xcheck-selftest: the check fails on an unknown fs_valid"
+
+# the derivative's hand-off views come with its release
+OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck $(if $(filter bia_slice,$(DESIGN)),handoff)
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
@@ -28,5 +35,11 @@ own-checks:
 signoff: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(LOGS)
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/bia_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	exit $$status
+
+# every level, one after the other
+LEVELS := bia_slice bia_slice_one_lane
+
+signoff-levels:
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory signoff DESIGN=$$level || status=1; done; exit $$status
