@@ -96,3 +96,56 @@ workload = "test=workload"
 # sustained traffic only, without the ring programming ahead of it
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# each wrong rule of STATUS.dropped must fail the derivative's bench; at one lane a beat of beamlet 16 to 31 is
+# dropped, so the bench catches the beat term too
+
+[[fault]]
+name = "dropped_ignores_beat"
+patch = "tests/cases/dropped/ignores_beat.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_ignores_x"
+patch = "tests/cases/dropped/ignores_x.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_ignores_y"
+patch = "tests/cases/dropped/ignores_y.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_not_sticky"
+patch = "tests/cases/dropped/not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_any_write_clears"
+patch = "tests/cases/dropped/any_write_clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_bit0_clears"
+patch = "tests/cases/dropped/bit0_clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_clear_wins"
+patch = "tests/cases/dropped/clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_counter_clear_loses"
+patch = "tests/cases/dropped/counter_clear_loses.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_no_reset"
+patch = "tests/cases/dropped/no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_wrong_bit"
+patch = "tests/cases/dropped/wrong_bit.patch"
+fails = "bench"
