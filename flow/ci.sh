@@ -47,6 +47,12 @@ signoff_step() {
   echo $? > build/ci/function_status
 } &
 function_job=$!
+{
+  signoff_step signoff/bia_slice_one_lane.toml build/ci/function_one_lane --only lock,design,bench,coverage,mutants -j 4 \
+    > build/ci/function_one_lane_step.log 2>&1
+  echo $? > build/ci/function_one_lane_status
+} &
+function_one_lane_job=$!
 
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step unit make unit
@@ -73,10 +79,10 @@ step check-floorplan-one-lane make check-floorplan $one_lane
 step check-floorplan-selftest-one-lane make check-floorplan-selftest $one_lane
 step equivalence-one-lane make equivalence $one_lane EQ_NETLIST=build/bia_slice_one_lane/place.v THREADS=8
 step early-one-lane signoff_step signoff/bia_slice_one_lane.toml build/ci/early_one_lane --early build/bia_slice_one_lane/spares.def -j 8
-step bench-one-lane signoff_step signoff/bia_slice_one_lane.toml build/ci/bench_one_lane --only lock,design,bench -j 8
+step bench-one-lane-faults make -j 3 bench-one-lane-faults
 
-wait $function_job
-for name in function; do
+wait $function_job $function_one_lane_job
+for name in function function_one_lane; do
   echo "=== $name"
   if [ "$(cat build/ci/${name}_status 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))
