@@ -328,17 +328,17 @@ covers it. Bench runs are named by their +test argument.
      - moderate
      - The trim list now starts with BUFx2, BUFx3 and BUFx4 in RVT, against the rule that clock cells are SLVT (specification, section Clock structure and skew schedule), and a trial trim is kept by its arrival at SS alone, with no slew check. On a macro clock pin of 25 fF at SS a BUFx2 in RVT gives about 195 ps of rise transition and 110 ps of delay by the library's tables, close to the macro view's 227 ps limit of row P1, and ahead of a bank's 32 forward registers (about 15 fF of clock pins and their wire) about 150 ps. An RVT trim also scales from SS to FF unlike the SLVT tree around it, so a pin trimmed to its plan at SS can stand off it at FF. The specification names the range as BUFx2 to BUFx16f without the threshold voltage.
      - A trial trim that is not SLVT is refused when a pin that it drives breaks its slew limit at SS: the pin's own max_transition in the slow Liberty, else the library's default (227 ps at a macro clock pin, 320 ps at a register), or a clock-path limit of the constraints where that is lower (flow/clock_slew.tcl). The refusal is the setting TRIM_SLEW_CHECK, off for bia_slice, because a refused trial changes which trials are timed after it and so the layout. Release 2.0's layout holds no RVT trim: the tree stage put in BUFx6f to BUFx16f in SLVT and the eco stage BUFx8 to BUFx16f. make check-trims fails on any clock trim of the final layout that is not SLVT and breaks the limit of a pin that it drives at SS in either mode, and the specification names the cells. Open: the kit's SLVT BUFx2 and BUFx3 are not in the trim list.
-     - make check-trims on release 2.0's layout rebuilt at 90de912 (19 trims, all SLVT, PASS); make check-trims-selftest; sign-off clocks (clock slew), not yet run on the grade (runs/review_flow.rst)
+     - make check-trims on release 2.0's layout rebuilt at 9c12d5c (19 trims, all SLVT, PASS); make check-trims-selftest; sign-off clocks (clock slew), not yet run on the grade (runs/review_flow.rst)
    * - C4
      - moderate
      - The tree stage reads the mean of the other clk_core sinks once, before its passes, while each raised gate loads the net above it and moves every sink on that net, and it stops after three passes even when the third still moved a gate. A level moves a group by 25 to 30 ps, five or six times the 5 ps at which a gate climbs, so a climb can overshoot. In run D's tree stage bank 0's loop group moved from -0.4 to +10.1 ps and bank 2's write group from +2.1 to +17.2 ps between passes without being raised. The passes left the write groups of banks 2 and 3 17.2 and 18.1 ps late, the third pass raised bank 0's loop gate with nothing read after it, and after the trims five rclk pins stood 16.3 to 20.5 ps early, all by the stage's own estimate and outside the 15 ps tolerance.
      - Answered on run D by the routed layout and the eco stage's trims of seven rclk pins. Every group lands within 11.4 ps of its plan at SS, TT and FF in both modes, and the 12,622 unscheduled clk_core sinks stay within 51.9 ps of each other at SS (limit 80). The tree stage now reports every group's deviation from its plan after the trims (reports/cts.txt) and names each group outside the tolerance, so that a miss shows before routing. With TREE_MEAN_REREAD=1 it reads the mean again after every raise and repeats its passes until no gate moves, and it fails when the last pass that TREE_RAISE_PASSES allows still moves one. bia_slice keeps one reading and three passes, which built release 2.0, and its log warns when the third pass still moves a gate.
-     - make clocks on run D; the tree stage's report on release 2.0's layout rebuilt at 90de912 (5 of 24 groups outside, the rclk pins that the eco stage trims); the reread, run only in part (runs/review_flow.rst)
+     - make clocks on run D; the tree stage's report on release 2.0's layout rebuilt at 9c12d5c (5 of 24 groups outside, the rclk pins that the eco stage trims); the reread, run only in part (runs/review_flow.rst)
    * - C5
      - moderate
      - With hold repaired only to -0.001 ps on the global routes, the 5 ps margin that correlates the flow with sign-off (runs/hold_census.rst) rests on the eco stage alone. In run D the route stage left shift FF at +0.3 ps, and the eco stage put in 668 of the 1,689 hold buffers on the routed database, repaired against the route stage's extraction and placed with every older cell locked, and then routed their nets again. Nothing in the flow fails when the eco's hold, read after that routing, falls under the margin, and sign-off's slack check has not been run on the grade, so an end padded to 5 ps that the routing moves by a few ps could pass the flow and miss at sign-off. The documents say 0 ps, and flow/eco.tcl still describes the route stage as the one that pads.
      - Answered on run D, whose eco stage reads +7.9 ps at FF in both modes on its own extraction, 2.9 ps over the margin, with the hold buffers at 1.10% of the cell area. The eco stage now reads hold in every scene after its own routing and extraction and fails under the margin in either mode, removing its database, DEF, netlist and SPEF. flow/settings.tcl, flow/eco.tcl and runs/grade_route.rst give the route stage's setting of -0.001 ps. Open: sign-off's slack check on the grade's routed layout.
-     - eco stage report on release 2.0's layout rebuilt at 90de912 (PASS in all four scenes, +7.9 ps at FF); make clock-eco-selftest; make check-shares; sign-off slack, not yet run on the grade (runs/review_flow.rst)
+     - eco stage report on release 2.0's layout rebuilt at 9c12d5c (PASS in all four scenes, +7.9 ps at FF); make clock-eco-selftest; make check-shares; sign-off slack, not yet run on the grade (runs/review_flow.rst)
    * - C6
      - moderate
      - The cut ends M8 at x = 170.752 um (VDD) and 168.592 um (VSS) and removes the 20 V7 arrays of the easternmost M7 strap of each net, at x = 170.996 um (VDD) and 169.916 um (VSS). Both straps lie over banks 3 and 7 (x = 163.12 to 171.48 um), and bank 7 holds the worst VSS node, so their current now reaches M8 through the banks' M6 straps and V6 arrays and the M7 strap of the same net 2.16 um to the west. Every IR figure of the grade (runs/grid_grade.rst) was read on release 1.2's layout without the cut, the commit names routing and timing alone, and the specification's section Power grid of the grade does not mention the M8 ends.

@@ -2,7 +2,7 @@ Beamlet registers of the one-lane derivative
 ============================================
 
 The specification (section One-lane derivative, table Function at LANES = 1) asks that the
-configuration hold the registers of 16 x LANES beamlets. Until commit 167cb1a cfg_regs held all 32 at
+configuration hold the registers of 16 x LANES beamlets. Until commit d7fa87c cfg_regs held all 32 at
 either setting, so the one-lane slice carried 16 beamlets of origin, grid and ramp registers that no lane
 reads. cfg_regs now generates the registers and their clock gates for beamlets 0 to BEAMLETS - 1
 (BEAMLETS = 16 x LANES). The entries of beamlets BEAMLETS to 31 stay in the arrays as constant 0, and the
@@ -29,8 +29,8 @@ Block bench, the 12 runs of design.json          BENCH PASS in each, 30 s on fou
 Equivalence with release 2.0's RTL (LANES = 2)   proved in 29 s (44 s on the first run)
 ================================================ ======================================================
 
-``make equivalence-release20`` (commit f5490fe) proves the two-lane netlist synthesized from commit
-167cb1a against the RTL of release 2.0 (commit b20e509), with all four clocks, scan_en held at 0 and the
+``make equivalence-release20`` (commit 8a28a7c) proves the two-lane netlist synthesized from commit
+d7fa87c against the RTL of release 2.0 (commit b20e509), with all four clocks, scan_en held at 0 and the
 ten macros compared at their pins. The verdict was EQUIVALENT with exit 0. The two-lane netlist is also
 byte for byte the one that release 2.0's RTL gives with the same synthesis script (50,992 cells, 14,209
 registers). The specification's figure of 50,982 cells for release 2.0 came from an earlier synthesis.

@@ -27,10 +27,10 @@ the third pass still moves a gate.
 Build
 -----
 
-A fresh ``make final THREADS=8`` in a clone at commit 90de912 built bia_slice from synthesis on.
+A fresh ``make final THREADS=8`` in a clone at commit 9c12d5c built bia_slice from synthesis on.
 
 =================================== ====================================== =======================================
-Figure                              Release 2.0 (4d13bf8)                  90de912
+Figure                              Release 2.0 (4d13bf8)                  9c12d5c
 =================================== ====================================== =======================================
 Final DEF SHA-256                   005d7ee5...                            005d7ee5..., the same
 Hold after the eco, FF, both modes  +7.9 ps                                +7.9 ps, PASS against 5 ps
