@@ -66,10 +66,12 @@ ci:
 	bash flow/ci.sh
 
 # the README's layout picture, from the routed DEF
+PICTURE_NAME := $(if $(filter bia_slice,$(DESIGN)),layout,layout_one_lane)
+
 layout-picture: $(BUILD_DIR)/eco.def
 	PICTURE_STAGE=eco PICTURE_RESOLUTION=0.32 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
-	cp $(BUILD_DIR)/reports/eco.png doc/images/layout.png
-	cp $(BUILD_DIR)/reports/congestion.png doc/images/routing_use.png
+	cp $(BUILD_DIR)/reports/eco.png doc/images/$(PICTURE_NAME).png
+	cp $(BUILD_DIR)/reports/congestion.png doc/images/$(subst layout,routing_use,$(PICTURE_NAME)).png
 
 # clock trims of the final layout: one that is not SLVT must keep the slew limit of every pin it drives at SS
 .PHONY: check-trims check-trims-selftest clock-eco-selftest pdn-cut-selftest
