@@ -929,3 +929,16 @@ Targets
 Every target of the requirements holds, with the throughput at 0.8 pixels a cycle: hold buffers under 8%
 of the standard-cell area and SLVT at most 32% of the cells. The project's own aim of releases 1.1 to
 2.0, hold buffers under 2% of the standard-cell area, stays an aim and is measured by make check-shares.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit d7fa87c, which sizes the configuration to 16 x LANES beamlets.
+Its netlist at 1.0 ns has 34,468 cells, 10,149 of them registers, and 5,491.3 um2 of standard cells, 14%
+fewer cells and 10% less area than the estimate of section Size. The estimate took the removed logic in
+proportion to the registers removed, and the difference has not been broken down by unit. Nothing was
+added to reach the estimate. The floorplan stage takes
+the outline from that netlist at 53% starting utilization and 1.4:1. With 2,949.4 um2 of macros
+(build/bia_slice_one_lane/reports/floorplan.txt) the die is 149.472 x 106.656 um, 15,942 um2 (52.9% and a
+ratio of 1.401), with a core of 145.152 x 102.330 um. A later RTL change of the derivative needs a reason
+from a report, a design review finding or a failing test.

@@ -37,6 +37,8 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 12  signoff_2.0.rst           sign-off     +23.9  0     +7.9   0        0         9810   57,686  4d13bf8
 13  one_lane_trial.rst        placement    +91.7  0     +23.8  0        n/a       6531   39,118  a9a2994
 13  one_lane_trial.rst        trial tree   +76.3  0     -39.2  n/a      n/a       6660   39,778  a9a2994
+14  one_lane_pass1.rst        eco          +29.5  0     +8.8   0        0         6642   38,114  a225113
+14  one_lane_pass1.rst        sign-off     +39.5  0     +8.8   0        0         6642   38,114  a225113
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
