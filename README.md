@@ -2,7 +2,8 @@
 
 bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor: 32
 beamlets, two warp lanes, ten SRAM macros and about 58,000 placed cells in ASAP7. Release 2.0 runs its core
-clock at 1.2 GHz (833 ps); releases 1.0 to 1.2 run it at 1.0 GHz.
+clock at 1.2 GHz (833 ps); releases 1.0 to 1.2 run it at 1.0 GHz. Its one-lane derivative,
+bia_slice_one_lane, serves 16 beamlets at 1.0 GHz and has reached RTL freeze and a first full pass.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
@@ -21,9 +22,44 @@ chip integration takes.
 | 1.0 | 361d484 | the first release | SO-3 at 5b635b1, run 6 |
 
 Each release is built from its own release commit in a clean clone (doc/integration.rst, Building a
-release); runs/release.rst records those builds. Main holds release 2.0: its RTL, bench, constraints and
-flow build the 2.0 layout, and `make signoff` judges it. doc/release.rst gives each release's changes,
-figures and limitations.
+release); runs/release.rst records those builds. Main holds release 2.0 and the one-lane derivative
+below: its RTL, bench, constraints and flow build the 2.0 layout (`make final`), and `make signoff`
+judges it. doc/release.rst gives each release's changes, figures and limitations.
+
+## One-lane derivative
+
+bia_slice_one_lane is the slice with one warp lane (LANES = 1): 16 beamlets, nine SRAM macros and about
+38,000 placed cells at the requirements' 1.0 GHz, for a chip that carries eight slices on one spine. Its
+top holds bia_slice with LANES = 1 and no other logic, and it keeps release 2.0's function with the
+configuration sized to its beamlets (doc/spec.rst, section One-lane derivative). Its RTL is frozen at
+d7fa87c with an outline of 149.472 x 106.656 um, and it has had its first full pass (run 14,
+runs/one_lane_pass1.rst). It is not signed off and not released: the record check of sign-off is open,
+and part 2 (closure, views and release 3.0) follows.
+
+![Routed layout of the one-lane derivative: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
+
+Figures of run 14 (final DEF SHA-256 eec63d66..., built at commit a225113): the whole sign-off run and
+the project's own checks on that layout, and the bench at the frozen RTL.
+
+| Target | Limit | Run 14 | Status |
+|---|---|---|---|
+| Sustained workload, 16 beamlets (sign-off bench) | at least 0.8 pixels a cycle | 0.977, DROP_BEAT 0 | met |
+| Setup and hold, SS and FF, both modes (sign-off slack) | slack at least 0 | setup +39.5 ps (func SS), hold +8.8 ps (FF) | met |
+| Insertion delay, every sink (make clocks) | at most 350 ps | 260.8 ps (clk_scan, shift SS) | met |
+| Skew among unscheduled sinks (make clocks) | at most 80 ps | 27.7 ps (SS) | met |
+| Scheduled sinks against plan, every group at the mean (make clocks) | within 15 ps | 9.3 ps (bank_loop, SS) | met |
+| Hold buffers (check-shares) | under 8% of standard-cell area; aim under 2% | 922, 0.91% | met |
+| SLVT share of cells (check-shares) | at most 32% | 14.3% | met |
+| Static IR drop per rail, 3 mW a bank, 1 mW the table | at most 3% | 1.06% at offset 0 x 0 um (sign-off ir); the offset study is in runs/one_lane_pass1.rst | met at the offsets run |
+| Outline | 1.4:1 at 53% | 149.472 x 106.656 um, 1.401, 52.9% | met |
+| Cells | at most 80,000 (limit); about 40,000 synthesized (estimate) | 34,459 synthesized, 38,114 placed | 14% under the estimate |
+| Sign-off | SIGNOFF PASS | 29 checks passed; record failed (no row in runs/signoff.csv yet) | open |
+
+The derivative's bench (tb/bia_one_lane_tb.sv, twelve runs against both reference models at LANES = 1)
+passes in both simulators and in sign-off, with coverage of 99.4% of lines and 98.5% of branches,
+mutants 96.7% and 70.0% in control logic, and the ten wrong rules of STATUS.dropped caught
+(runs/one_lane_bench.rst). Open for the derivative: the record check, `make check-trims`, which finds no
+trim on its layout and fails with nothing to judge, and the hand-off views.
 
 ## Targets and results
 
@@ -177,8 +213,12 @@ reference model with the bench's streams, the flow through the spare cells with 
 that match nothing, unconstrained endpoints, bounds longer than the core period, macros, supplies, the
 floorplan and scan targets, each seen to fail on a bad input), the equivalence of the placed netlist with
 the RTL, and the early sign-off on the placed DEF with the spare cells. The flow, its checks, the
-equivalence and the early sign-off run for the one-lane derivative too, with sign-off's design and bench
-checks on its own configuration. It ends with a line `N passed, N failed`.
+equivalence and the early sign-off run for the one-lane derivative too, with sign-off's function checks
+(lock, design, bench, coverage, mutants) on its own configuration and its wrong-rule variants. It ends
+with a line `N passed, N failed`. CI leaves out the tree, routing and everything after them, sign-off's
+layout checks on the routed block, the project's own checks on the routed layout, the proofs of `make
+formal-lane` and `make formal-arguments`, the Murphi models and the IR studies, which `make signoff`,
+`make signoff-levels` and the named targets run.
 
 Every flow target builds bia_slice unless `DESIGN=bia_slice_one_lane` is given. The derivative is the
 slice with LANES = 1 under the top bia_slice_one_lane (rtl/bia_slice_one_lane.sv), with clk_core at 1.0 ns,
@@ -198,7 +238,10 @@ design file (runs/one_lane_trial.rst).
 | `make check-trims`, `make check-trims-selftest` | every clock trim of the final layout that is not SLVT held to the slew limit of the pins that it drives at SS, and the check seen to fail on two bad layouts |
 | `make clock-eco-selftest`, `make pdn-cut-selftest` | the eco stage seen to fail under its hold margin, and the grid stage on a V8 array past an M8 end |
 | `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner, the schedule with its achieved arrivals and the spare-cell list, each checked |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | the whole sign-off run and the project's own checks, for the level that `DESIGN` names |
+| `make signoff-levels` | `make signoff` for bia_slice and then for bia_slice_one_lane |
+| `make xcheck`, `make xcheck-selftest` | the four-state check of the level's bench (no control output unknown after reset), and the check seen to fail on an fs_valid without reset |
+| `make layout-picture` | the layout and routing pictures in doc/images (layout_one_lane.png with `DESIGN=bia_slice_one_lane`) |
 | `make placed-timing`, `make placed-trial` | placed timing at SS with the schedule's offsets as clock latencies (the grade's exit rule), and the trial tree by unit |
 | `make placed-sweep`, `make trial-timing`, `make stage-cells` | the bank offsets' sweep, the write-port hold with a late wclk, cells by kind |
 | `make bench-periods` | every run of the block's bench and the extra bench at 1.0 and 0.833 ns, with a summary |
