@@ -343,7 +343,7 @@ covers it. Bench runs are named by their +test argument.
      - moderate
      - The cut ends M8 at x = 170.752 um (VDD) and 168.592 um (VSS) and removes the 20 V7 arrays of the easternmost M7 strap of each net, at x = 170.996 um (VDD) and 169.916 um (VSS). Both straps lie over banks 3 and 7 (x = 163.12 to 171.48 um), and bank 7 holds the worst VSS node, so their current now reaches M8 through the banks' M6 straps and V6 arrays and the M7 strap of the same net 2.16 um to the west. Every IR figure of the grade (runs/grid_grade.rst) was read on release 1.2's layout without the cut, the commit names routing and timing alone, and the specification's section Power grid of the grade does not mention the M8 ends.
      - Open: make ir-final is run on the grade's routed layout, which carries the cut, and recorded at its 34 offsets, with sign-off's own ir check at the locked figures beside it, and the cut's cost is read at the worst VSS offset (50 um by 33.1 um) with and without the cut. The specification gives the M8 ends. The cut itself answers a drop-in case, since the abstract leaves the space above M7 to the chip outside the M8 and M9 pins, and longer M8 straps would put new supply shapes there.
-     - make ir-final (no record yet); flow stage pdn (every shape of VDD and VSS connected); make handoff (lef_supply)
+     - make ir-final on the grade's routed layout with the cut, all 34 offsets within 3% (worst 2.906% on VSS at 50 x 33.1 um, runs/signoff_2.0.rst); flow stage pdn (every shape of VDD and VSS connected); make handoff (lef_supply)
    * - C7
      - minor
      - The cut removes every via east of the end that has M8 among its layers, the V8 arrays included, and no check fails when one goes. Today the last M9 strap of each net (x = 169.16 um for VDD, 166.16 um for VSS) keeps its V8 arrays, whose M8 enclosure ends at 170.149 and 167.149 um, 0.60 and 1.44 um inside the cut, so the 20 arrays removed for each net are V7 arrays, and the VDD end stops 28 nm over the M7 strap at 170.996 um without a via, which is legal. An end set inside an M9 strap would take that strap's V8 arrays, which the bumps feed, and only the connectivity check would notice a strap left with no join at all.

@@ -80,6 +80,26 @@ g_lane[1].u_lane.active_low[0], so chain 4 has 936 flip-flops in release 1.2, an
 chain 4 vectors gain a bit after position 250, chain 4 no longer inverts from scan_in[4] to scan_out[4],
 and the test patterns must be generated again, since the capture logic of STATUS changed too.
 
+One-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+bia_slice_one_lane is the slice with one warp lane for a chip of eight slices. It has not been released,
+and no views are delivered for it yet. Its first full pass (run 14, runs/one_lane_pass1.rst) gives the
+figures below, which chip planning can take as preliminary.
+
+======================== ======================================================================
+Item                     bia_slice_one_lane, run 14
+======================== ======================================================================
+Outline                  149.472 x 106.656 um, fixed at the derivative's RTL freeze
+Ports and edges          those of bia_slice: det_ west, fs_ east, ring_ north, clocks, resets and
+                         scan_ south; pin positions are derived by the floorplan until release
+Beamlets                 0 to 15; beats of 16 to 31 are dropped and counted in DROP_BEAT
+clk_core                 1.0 GHz; mean insertion 235.8 ps at SS, every sink within 260.8 ps
+Power                    60.7 mW at TT on the sustained workload (0.977 pixels a cycle)
+Bumps                    the 40 um pitch of bia_slice, VDD and VSS alternating; 1.06% of IR drop
+                         at offset 0 x 0 um, with the offset study in runs/one_lane_pass1.rst
+======================== ======================================================================
+
 Building a release
 ~~~~~~~~~~~~~~~~~~
 
