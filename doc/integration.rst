@@ -91,8 +91,8 @@ figures below, which chip planning can take as preliminary.
 Item                     bia_slice_one_lane, run 14
 ======================== ======================================================================
 Outline                  149.472 x 106.656 um, fixed at the derivative's RTL freeze
-Ports and edges          those of bia_slice: det_ west, fs_ east, ring_ north, clocks, resets and
-                         scan_ south; pin positions are derived by the floorplan until release
+Ports and edges          those of bia_slice: ``det_`` west, ``fs_`` east, ``ring_`` north, clocks,
+                         resets and ``scan_`` south; pin positions are derived until release
 Beamlets                 0 to 15; beats of 16 to 31 are dropped and counted in DROP_BEAT
 clk_core                 1.0 GHz; mean insertion 235.8 ps at SS, every sink within 260.8 ps
 Power                    60.7 mW at TT on the sustained workload (0.977 pixels a cycle)
