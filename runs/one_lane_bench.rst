@@ -366,13 +366,98 @@ check and failed the bench check on dropped_lines alone::
            fail run/test=dropped_lines: %Error: bia_model.sv:57: Assertion failed in $unit.bia_model.fail:
            fs row pair 24 out of order: scan 0 expects pair 16 next
 
+Survivors of sign-off's draw
+----------------------------
+
+Sign-off's mutants check on the derivative (``signoff run signoff/bia_slice_one_lane.toml``, whose draw
+is fixed) left the seven survivors below. None is killed by a run of the bench. Six cannot change the
+values or order of frame-store beats, det_ready or a ring response, and mutant 99 can, in a case that
+no run reaches yet.
+
+========== =========================================== =====================================================
+Mutant     Change                                      Answer
+========== =========================================== =====================================================
+3 and 102  rtl/drain.sv line 391, a fill flag set       A flag is read only through its beat's ready bit,
+           instead of cleared at reset and at a         which needs all eight flags. At reset both buffers
+           column's start                               are idle (runs/mutants_seeds.rst, argument A). After
+                                                        a start the beat still waits for the bank's second
+                                                        word, which comes after the first (section Fill-flag
+                                                        proof of doc/verification.rst). Not proved for this
+                                                        flag
+92         rtl/drain.sv line 158, a lane's idle count   gate_wait then holds, so the drain takes a whole
+           never cleared                                cycle for every retired pair. That changes the
+                                                        timing of frame-store beats and det_ready alone,
+                                                        which the specification leaves free. The workload
+                                                        ran at 0.941 with it, above the bar of 0.8
+99         rtl/unpacker.sv line 94, push inverted in    not killed, see below
+           the head's load of the beat queue
+105        rtl/tile_bank.sv line 74, bank 7's           the family of release 2.0's mutant 94 (bank 6),
+           merge_report reset to 1                      proved by report_reset and merge_gate
+                                                        (runs/mutants_seeds.rst). One extra clear report
+                                                        reaches a slot of an idle buffer, whose flags the
+                                                        next start clears
+106        rtl/det_fifo.sv line 158, bit 3 of the       write_clear zeroes write_gray in the det edge that
+           write pointer's synchronizer not cleared     raises write_done, and both cross in two-stage
+           by read_clear                                synchronizers, so bit 3 is already 0 when read_clear
+                                                        rises. fifo_valid also needs read_run, which rises
+                                                        only after halt_req falls and write_done_seen falls
+109        rtl/drain.sv line 346, no whole drain        The drain then takes only the bank slots that the
+           cycles                                       lane leaves free. One lane uses 4 of the 8 slots, and
+                                                        none while its gate is closed, so every retired pair
+                                                        still drains, and only the timing changes. The
+                                                        workload ran at 1.000 with it
+========== =========================================== =====================================================
+
+Mutant 99 loads the head of the beat queue when no beat is pushed and keeps it in the cycle of a push.
+An empty head therefore follows the FIFO's output and already holds a beat when it is pushed, unless the
+FIFO's output changed in that cycle. The first case looked for was a dropped beat popped in the cycle
+before a steered beat is pushed into an empty queue, which would leave the dropped beat in the head. It
+cannot occur at clk_core 1.0 ns and clk_det 4.0 ns. The read side sees at most one new beat every four
+core cycles, so two pops in consecutive cycles need a backlog, and a backlog forms only behind a steered
+beat that waits for room with the queue's tail full. One take frees the tail, the waiting beat fills it,
+and the lane takes at most one beat in 14 cycles (its run setup), so the queue is never empty while a
+steered beat waits in the FIFO.
+
+A probe of the unpacker (a scratch copy of the bench, not committed) counted over the twelve runs:
+
+============== ======================= ========================== =======================
+Run            Pops in consecutive     Dropped pop, then a push   Take and push with an
+               cycles                  into an empty queue        empty tail
+============== ======================= ========================== =======================
+last_dropped   48                      0                          0
+dropped_lines  7                       0                          0
+random seed 1  151                     0                          0
+other nine     0                       0                          0
+============== ======================= ========================== =======================
+
+The mutant does change an output in the last column's case. When the lane takes the queue's only beat
+in the same cycle that a new steered beat is pushed, the head keeps the beat just taken, so the lane
+runs it twice and the new beat is lost. In Verilator the random run met it once in seeds 2 to 25, at
+seed 24 in core cycle 20057, and failed with the mutant::
+
+   %Error: bia_model.sv:57: Assertion failed in $unit.bia_model.fail: DROP_X 2259, expected 2310 (76 more
+   footprint pixels of weight 0 fell outside)
+
+The local simulator draws another stream from seed 24 (45,659 core cycles against 48,700), and the run
+passes there with the mutant, so the seed was not taken into the bench. A scratch extension of
+dropped_lines sent lines in which every steered beat is followed by three dropped ones, so that steered
+beats arrive at the lane's own rate of one in 16 cycles. It never met the case with fs_ready at 30% to
+100% and detector gaps of 0% to 50%. The lane then takes each beat one cycle before the next arrives, and
+only a stall of exactly one cycle in a run with the tail empty moves the take onto the arrival. A test
+needs a way to place such a stall, and none was found, so mutant 99 stays a survivor.
+
+The scratch runs were made on a copy of rtl/ under build/m99 with line 94 changed by hand, in
+Verilator 5.046 for the probe and the seeds and in both simulators for seed 24. No file of the bench was
+changed, so its twelve runs are as recorded above.
+
 Not run
 -------
 
 - Sign-off's checks on the derivative's own design file and configuration, which were not on main,
   and the faults check of its [[fault]] entries.
 - Gate-level runs of the derivative, which need its netlists.
-- Seeds of random other than 1, and the two-state start at seeds other than 1.
+- Seeds of random other than 1 in the local simulator, and the two-state start at seeds other than 1.
+- A test that kills mutant 99, which needs a one-cycle stall of the lane placed on a beat's arrival.
 - The two-lane backpressure run, which holds fs_ready low for several line times, is left out of the
   twelve. The one-lane runs hold fs_ready low only at random (random, last_dropped and the reset runs).
 - A read of every address from 0x8200 to 0x83FF: the runs read the words that the scans use, 0x8200
