@@ -1,5 +1,17 @@
 DESIGN ?= bia_slice
 
+# paths and choices that a make run of one level exports to its stages must not reach a make run of the other
+# level that it starts (make ci, make signoff-levels)
+LEVEL_VARIABLES := BUILD_DIR NETLIST OUTLINE_FILE PINS_FILE SCHEDULE_FILE CORE_PERIOD \
+  TRIM_SLEW_CHECK TREE_MEAN_REREAD TREE_RAISE_PASSES ECO_HOLD_FLOOR
+ifneq ($(origin FLOW_LEVEL),undefined)
+ifneq ($(FLOW_LEVEL),$(DESIGN))
+$(foreach name,$(LEVEL_VARIABLES),$(if $(filter environment,$(origin $(name))),$(eval undefine $(name))))
+endif
+endif
+FLOW_LEVEL := $(DESIGN)
+export FLOW_LEVEL
+
 # designs
 # the derivative has no released outline or pins yet, so the floorplan derives both
 ifeq ($(DESIGN),bia_slice)
