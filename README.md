@@ -58,8 +58,12 @@ the project's own checks on that layout, and the bench at the frozen RTL.
 The derivative's bench (tb/bia_one_lane_tb.sv, twelve runs against both reference models at LANES = 1)
 passes in both simulators and in sign-off, with coverage of 99.4% of lines and 98.5% of branches,
 mutants 96.7% and 70.0% in control logic, and the ten wrong rules of STATUS.dropped caught
-(runs/one_lane_bench.rst). Open for the derivative: the record check, `make check-trims`, which finds no
-trim on its layout and fails with nothing to judge, and the hand-off views.
+(runs/one_lane_bench.rst). Open for the derivative: the record check; `make check-trims`, which finds no
+trim on its layout and fails with nothing to judge; the hand-off views; and mutant 99 of sign-off's draw
+(the beat queue's head load), which changes an output when the lane takes the queue's only beat in the
+cycle of a new push. A random run in Verilator met that case once in 24 seeds, and no committed run
+catches it yet, since it needs a one-cycle stall of the lane that the bench cannot yet place. The other
+six survivors are argued not to change any output that the specification binds.
 
 ## Targets and results
 
