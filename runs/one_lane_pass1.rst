@@ -92,6 +92,69 @@ check-trims         FAIL: the check finds no trim on the layout and refuses to p
                     judge. The tree stage left every group within tolerance, so no trim was put in
 =================== ===============================================================================
 
+Bump offset study
+-----------------
+
+``make ir-study DESIGN=bia_slice_one_lane`` runs sign-off's ir check of the derivative's configuration
+(3 mW a bank, 1 mW the table, the logic's power on the derivative's workload) once for each offset of
+the assumed 40 um bump grid, with VDD and VSS alternating, on the final layout of this run. A shift of
+40 um swaps the nets, so offsets of 0 to 70 um in x and 0 to 30 um in y on a 10 um grid cover the whole
+80 x 80 um range, and 8 more offsets refine the two worst points of that grid (30 and 70 um by 30 um) by
+5 um. All 40 runs pass, the worst being 1.717% (12.0 mV) on VSS at 65 x 30 um and 1.615% on VDD at 70 x
+30 um, against the limit of 3%. The drop moves by up to 0.8 points between neighbouring offsets 5 um
+apart, where a bump row or column starts or stops feeding the straps along the block's edges, and the
+offsets between the samples were not run. The bump file of the sign-off configuration now takes 65 x 30
+um (signoff/bia_slice_one_lane.bumps.toml, written by scripts/bump_sources.py).
+
+The runs shared the machine with the sign-off run. Fifteen of them were run again, because a full disk
+had left their reports empty or stopped their compile, or because two runs had met in one folder. The
+table below is printed by scripts/ir_table.py from the 40 reports::
+
+   dx um  dy um  drop %  drop mV  ir     VDD %   VSS %  worst node
+       0      0   1.062     7.43  pass   1.062   0.806  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+       0     10   0.907     6.35  pass   0.907   0.758  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+       0     20   1.067     7.47  pass   1.067   0.808  u_slice.g_bank[7].u_bank.u_ram.u_macro, VDD
+       0     30   1.332     9.32  pass   1.318   1.332  clkbuf_0__10871_, VSS
+      10      0   0.855     5.99  pass   0.855   0.745  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+      10     10   0.748     5.23  pass   0.748   0.692  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+      10     20   0.868     6.08  pass   0.868   0.741  u_slice.g_bank[7].u_bank.u_ram.u_macro, VDD
+      10     30   1.133     7.93  pass   1.063   1.133  clkbuf_0__10871_, VSS
+      20      0   0.810     5.67  pass   0.810   0.759  clkbuf_leaf_31__10727_, VDD
+      20     10   0.762     5.33  pass   0.762   0.689  clkbuf_leaf_31__10727_, VDD
+      20     20   0.763     5.34  pass   0.763   0.756  _52782_, VDD
+      20     30   0.920     6.44  pass   0.920   0.919  u_slice.g_bank[7].u_bank.u_ram.u_macro, VDD
+      25     30   1.667    11.67  pass   0.864   1.667  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+      30      0   1.375     9.63  pass   0.876   1.375  clkbuf_0__10871_, VSS
+      30     10   1.231     8.61  pass   0.807   1.231  clkbuf_0__10871_, VSS
+      30     20   1.365     9.55  pass   0.799   1.365  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+      30     25   1.382     9.68  pass   0.897   1.382  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+      30     30   1.584    11.09  pass   1.584   1.511  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+      30     35   1.427     9.99  pass   1.427   0.847  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+      35     30   1.489    10.42  pass   1.439   1.489  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+      40      0   1.140     7.98  pass   0.924   1.140  clkbuf_0__10871_, VSS
+      40     10   1.041     7.29  pass   0.848   1.041  clkbuf_0__10871_, VSS
+      40     20   1.130     7.91  pass   0.768   1.130  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+      40     30   1.301     9.11  pass   1.301   1.296  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+      50      0   0.961     6.73  pass   0.820   0.961  clkbuf_0__10871_, VSS
+      50     10   0.868     6.08  pass   0.784   0.868  clkbuf_0__10871_, VSS
+      50     20   0.946     6.62  pass   0.752   0.946  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+      50     30   1.103     7.72  pass   1.046   1.103  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+      60      0   0.782     5.48  pass   0.678   0.782  u_slice.g_bank[3].u_bank.u_ram.u_macro, VSS
+      60     10   0.724     5.07  pass   0.663   0.724  u_slice.g_bank[3].u_bank.u_ram.u_macro, VSS
+      60     20   0.789     5.52  pass   0.715   0.789  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+      60     30   0.930     6.51  pass   0.930   0.922  clkbuf_leaf_31__10727_, VDD
+      65     30   1.717    12.02  pass   0.994   1.717  clkbuf_0__10871_, VSS
+      70      0   1.364     9.54  pass   1.364   0.770  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+      70     10   1.211     8.48  pass   1.211   0.728  u_slice.g_bank[3].u_bank.u_ram.u_macro, VDD
+      70     20   1.376     9.63  pass   1.376   0.773  u_slice.g_bank[7].u_bank.u_ram.u_macro, VDD
+      70     25   1.487    10.41  pass   1.487   0.856  u_slice.g_bank[7].u_bank.u_ram.u_macro, VDD
+      70     30   1.615    11.31  pass   1.615   1.575  u_slice.g_bank[7].u_bank.u_ram.u_macro, VDD
+      70     35   1.444    10.11  pass   1.031   1.444  clkbuf_0__10871_, VSS
+      75     30   1.535    10.74  pass   1.463   1.535  clkbuf_0__10871_, VSS
+  rail VDD at 70 30: 1.615
+  rail VSS at 65 30: 1.717
+  worst 65 30 1.717 12.02
+
 Survivors of the mutant draw
 ----------------------------
 

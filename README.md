@@ -24,7 +24,9 @@ chip integration takes.
 Each release is built from its own release commit in a clean clone (doc/integration.rst, Building a
 release); runs/release.rst records those builds. Main holds release 2.0 and the one-lane derivative
 below: its RTL, bench, constraints and flow build the 2.0 layout (`make final`), and `make signoff`
-judges it. doc/release.rst gives each release's changes, figures and limitations.
+judges it. The two-lane build of main stays byte-identical with release 2.0's layout: `make final` in a
+clean clone of commit 5cad400 gave the release's final DEF (SHA-256 005d7ee5...), so release 2.0 is not
+signed off again. doc/release.rst gives each release's changes, figures and limitations.
 
 ## One-lane derivative
 
