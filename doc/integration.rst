@@ -96,8 +96,8 @@ Ports and edges          those of bia_slice: ``det_`` west, ``fs_`` east, ``ring
 Beamlets                 0 to 15; beats of 16 to 31 are dropped and counted in DROP_BEAT
 clk_core                 1.0 GHz; mean insertion 235.8 ps at SS, every sink within 260.8 ps
 Power                    60.7 mW at TT on the sustained workload (0.977 pixels a cycle)
-Bumps                    the 40 um pitch of bia_slice, VDD and VSS alternating; 1.06% of IR drop
-                         at offset 0 x 0 um, with the offset study in runs/one_lane_pass1.rst
+Bumps                    the 40 um pitch of bia_slice, VDD and VSS alternating; at most 1.717% of
+                         IR drop over 40 offsets of the whole range (runs/one_lane_pass1.rst)
 ======================== ======================================================================
 
 Building a release

@@ -42,7 +42,7 @@ Sign-off
 --------
 
 ``signoff run signoff/bia_slice_one_lane.toml`` ran every check on the final layout in 47 minutes beside
-the bump offset study. It ended SIGNOFF FAIL with 29 checks passed and one failed: the record check,
+the bump offset study. This first run ended SIGNOFF FAIL with 29 checks passed and one failed: the record check,
 because runs/signoff.csv had no row for the level yet. Frozen, antenna, rebuilt and levels did not apply.
 
 =============== ====================================================================================
@@ -64,8 +64,12 @@ size            34,459 synthesized cells, 10,149 registers, 38,114 placed
 record          ERROR, no row for bia_slice_one_lane in runs/signoff.csv
 =============== ====================================================================================
 
-The record check is the only miss, and it stands in signoff/pending. It is answered by a run with
-``--record`` once the bump file takes the worst offset of the study below.
+The record check was the only miss. After the bump offset study below, the bump file took its worst
+offset, 65 x 30 um, and a second whole run on the same layout with ``--record`` (SO-7,
+``signoff run signoff/bia_slice_one_lane.toml --record -j 8``, 47 minutes) ended SIGNOFF PASS with 29
+checks passed and wrote the derivative's rows of runs/signoff.csv; frozen, antenna, rebuilt, levels and
+record did not apply. Its figures equal those of the first run but for the IR drop, 1.717% (12.0 mV) on
+VSS and 0.994% on VDD at that offset. runs/signoff_excerpt_one_lane.txt holds its verdict lines.
 
 Own checks
 ----------

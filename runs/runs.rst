@@ -39,6 +39,7 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 13  one_lane_trial.rst        trial tree   +76.3  0     -39.2  n/a      n/a       6660   39,778  a9a2994
 14  one_lane_pass1.rst        eco          +29.5  0     +8.8   0        0         6642   38,114  a225113
 14  one_lane_pass1.rst        sign-off     +39.5  0     +8.8   0        0         6642   38,114  a225113
+14  one_lane_pass1.rst        SO-7         +39.5  0     +8.8   0        0         6642   38,114  a225113
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28

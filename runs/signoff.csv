@@ -35,3 +35,20 @@ bia_slice-eco1,setup_slack_ns,0.022834
 bia_slice-eco1,synth_cells,50478
 bia_slice-eco1,timed_endpoints,57408
 bia_slice-eco1,wire_length_um,336330
+bia_slice_one_lane,bench_cycles,9798
+bia_slice_one_lane,bench_pixels_per_cycle,0.977
+bia_slice_one_lane,bench_steady_end_ns,20150.5
+bia_slice_one_lane,bench_steady_start_ns,15958.5
+bia_slice_one_lane,cell_area_um2,6641.9
+bia_slice_one_lane,core_area_um2,14853.4
+bia_slice_one_lane,die_area_um2,15942.1
+bia_slice_one_lane,excepted_endpoints,854
+bia_slice_one_lane,exceptions,14
+bia_slice_one_lane,hold_slack_ns,0.008761
+bia_slice_one_lane,max_delays_ns,1
+bia_slice_one_lane,period_ns,1
+bia_slice_one_lane,power_mw,60.6775
+bia_slice_one_lane,setup_slack_ns,0.039493
+bia_slice_one_lane,synth_cells,34459
+bia_slice_one_lane,timed_endpoints,43724
+bia_slice_one_lane,wire_length_um,213423

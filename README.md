@@ -34,14 +34,15 @@ bia_slice_one_lane is the slice with one warp lane (LANES = 1): 16 beamlets, nin
 38,000 placed cells at the requirements' 1.0 GHz, for a chip that carries eight slices on one spine. Its
 top holds bia_slice with LANES = 1 and no other logic, and it keeps release 2.0's function with the
 configuration sized to its beamlets (doc/spec.rst, section One-lane derivative). Its RTL is frozen at
-d7fa87c with an outline of 149.472 x 106.656 um, and it has had its first full pass (run 14,
-runs/one_lane_pass1.rst). It is not signed off and not released: the record check of sign-off is open,
-and part 2 (closure, views and release 3.0) follows.
+d7fa87c with an outline of 149.472 x 106.656 um, and its first full pass (run 14,
+runs/one_lane_pass1.rst) ended SIGNOFF PASS in the whole sign-off run SO-7 on its own outline, with the
+bumps at the worst offset of its study. It is not released: its outline is not yet locked, no hand-off
+views are written for it, and part 2 (closure, views and release 3.0) follows.
 
 ![Routed layout of the one-lane derivative: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
 
-Figures of run 14 (final DEF SHA-256 eec63d66..., built at commit a225113): the whole sign-off run and
-the project's own checks on that layout, and the bench at the frozen RTL.
+Figures of run 14 (final DEF SHA-256 eec63d66..., built at commit a225113): SO-7, the whole sign-off
+run on that layout, the project's own checks on it, and the bench at the frozen RTL.
 
 | Target | Limit | Run 14 | Status |
 |---|---|---|---|
@@ -52,15 +53,15 @@ the project's own checks on that layout, and the bench at the frozen RTL.
 | Scheduled sinks against plan, every group at the mean (make clocks) | within 15 ps | 9.3 ps (bank_loop, SS) | met |
 | Hold buffers (check-shares) | under 8% of standard-cell area; aim under 2% | 922, 0.91% | met |
 | SLVT share of cells (check-shares) | at most 32% | 14.3% | met |
-| Static IR drop per rail, 3 mW a bank, 1 mW the table | at most 3% | 1.06% at offset 0 x 0 um (sign-off ir); the offset study is in runs/one_lane_pass1.rst | met at the offsets run |
+| Static IR drop per rail, 3 mW a bank, 1 mW the table (sign-off ir, make ir-study) | at most 3% | 1.717% (VSS, 12.0 mV) at the worst of 40 bump offsets over the whole 80 x 80 um range, 65 x 30 um; VDD 1.615% at 70 x 30 um | met |
 | Outline | 1.4:1 at 53% | 149.472 x 106.656 um, 1.401, 52.9% | met |
 | Cells | at most 80,000 (limit); about 40,000 synthesized (estimate) | 34,459 synthesized, 38,114 placed | 14% under the estimate |
-| Sign-off | SIGNOFF PASS | 29 checks passed; record failed (no row in runs/signoff.csv yet) | open |
+| Sign-off (SO-7) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
 
 The derivative's bench (tb/bia_one_lane_tb.sv, twelve runs against both reference models at LANES = 1)
 passes in both simulators and in sign-off, with coverage of 99.4% of lines and 98.5% of branches,
 mutants 96.7% and 70.0% in control logic, and the ten wrong rules of STATUS.dropped caught
-(runs/one_lane_bench.rst). Open for the derivative: the record check; `make check-trims`, which finds no
+(runs/one_lane_bench.rst). Open for the derivative: `make check-trims`, which finds no
 trim on its layout and fails with nothing to judge; the hand-off views; and mutant 99 of sign-off's draw
 (the beat queue's head load), which changes an output when the lane takes the queue's only beat in the
 cycle of a new push. A random run in Verilator met that case once in 24 seeds, and no committed run
