@@ -26,7 +26,10 @@ release); runs/release.rst records those builds. Main holds release 2.0 and the 
 below: its RTL, bench, constraints and flow build the 2.0 layout (`make final`), and `make signoff`
 judges it. The two-lane build of main stays byte-identical with release 2.0's layout: `make final` in a
 clean clone of commit 5cad400 gave the release's final DEF (SHA-256 005d7ee5...), so release 2.0 is not
-signed off again. doc/release.rst gives each release's changes, figures and limitations.
+signed off again. Its sign-off configuration now takes the macros and inserted scan from
+signoff/bia_slice.macros.toml, which the derivative shares; on the release layout that configuration
+passed lock, design, structure, crossings, macros, placement, grid, sdc, constrained and exceptions
+(`--only`, commit 5b20f30), and CI ran its function checks. doc/release.rst gives each release's changes, figures and limitations.
 
 ## One-lane derivative
 
