@@ -289,3 +289,47 @@ bench-one-lane-faults: $(ONE_LANE_FAULT_LOGS)
 	$(foreach name,$(BENCH_FAULTS),$(call one_lane_caught,ring,$(name),$(BENCH_CATCH_$(name)))) \
 	if [ $$status = 0 ]; then echo "bench-one-lane-faults: every variant caught, the clean copy passes"; \
 	else echo "bench-one-lane-faults: FAIL"; fi; exit $$status
+
+# unit bench of the unpacker's beat queue at LANES = 1, on rtl/ or on a copy with mutant 99 of sign-off's
+# draw, which loads the head on no push and must fail the bench
+UNPACKER_TOP := unpacker_queue_tb
+UNPACKER_BENCH := tb/unpacker_queue_tb.sv
+UNPACKER_DIR := build/unit_unpacker
+UNPACKER_MUTANT_DIR := $(FAULT_WORK)/unpacker_mutant99
+UNPACKER_MUTANT_LINE := 94
+UNPACKER_MUTANT_CATCH := take of the only beat meets a push
+
+# $(1) holds rtl/, $(2) is the work folder, which receives unit.log and unit.rc
+define unpacker_run
+$(MAKE) --no-print-directory sim BUILD_DIR=$(2) RTL_FILES="$(1)rtl/unpacker.sv" \
+  BENCH_FILES=$(UNPACKER_BENCH) BENCH_TOP=$(UNPACKER_TOP) MACRO_MODELS= SIM_FLAGS= > $(2)/unit.log 2>&1; \
+  echo $$? > $(2)/unit.rc
+endef
+
+.PHONY: unit-unpacker unit-unpacker-mutant
+
+unit-unpacker:
+	rm -rf $(UNPACKER_DIR)
+	mkdir -p $(UNPACKER_DIR)
+	$(call unpacker_run,,$(UNPACKER_DIR))
+	@grep -e '^ERROR' -e '^unit:' -e '^UNIT' -e '^watchdog' $(UNPACKER_DIR)/unit.log; \
+	if $(call unit_passes,$(UNPACKER_DIR)); then echo "unit-unpacker: PASS"; \
+	else echo "unit-unpacker: FAIL, see $(UNPACKER_DIR)/unit.log"; exit 1; fi
+
+# the change must apply to exactly the head's load, and the first error must be the named check
+unit-unpacker-mutant:
+	rm -rf $(UNPACKER_MUTANT_DIR)
+	mkdir -p $(UNPACKER_MUTANT_DIR)/rtl
+	sed '$(UNPACKER_MUTANT_LINE)s/end else if (push\[l\] && (take || !head_valid)) begin/end else if (!push[l] \&\& (take || !head_valid)) begin/' \
+	  rtl/unpacker.sv > $(UNPACKER_MUTANT_DIR)/rtl/unpacker.sv
+	@if [ "$$(diff rtl/unpacker.sv $(UNPACKER_MUTANT_DIR)/rtl/unpacker.sv | grep -c '^[<>]')" != 2 ]; then \
+	  echo "unit-unpacker-mutant: FAIL, line $(UNPACKER_MUTANT_LINE) of rtl/unpacker.sv is not the head's load"; exit 1; fi
+	diff rtl/unpacker.sv $(UNPACKER_MUTANT_DIR)/rtl/unpacker.sv || true
+	$(call unpacker_run,$(UNPACKER_MUTANT_DIR)/,$(UNPACKER_MUTANT_DIR))
+	@log=$(UNPACKER_MUTANT_DIR)/unit.log; \
+	first=$$(grep -m 1 '^ERROR' $$log | sed 's/^.*\.sv:[0-9]*: //'); \
+	grep -e '^unit:' -e '^UNIT' $$log; \
+	if [ "$$(cat $(UNPACKER_MUTANT_DIR)/unit.rc)" != 0 ] && grep -q '^UNIT FAIL' $$log; then \
+	  case "$$first" in "$(UNPACKER_MUTANT_CATCH)"*) echo "caught   mutant 99: $$first"; echo "unit-unpacker-mutant: PASS";; \
+	    *) echo "unit-unpacker-mutant: FAIL, the first error is not '$(UNPACKER_MUTANT_CATCH)', see $$log"; exit 1;; esac; \
+	else echo "unit-unpacker-mutant: FAIL, the bench passes with mutant 99, see $$log"; exit 1; fi
