@@ -450,6 +450,13 @@ The scratch runs were made on a copy of rtl/ under build/m99 with line 94 change
 Verilator 5.046 for the probe and the seeds and in both simulators for seed 24. No file of the bench was
 changed, so its twelve runs are as recorded above.
 
+Mutant 99 is now caught by the unit bench of the unpacker at LANES = 1 (tb/unpacker_queue_tb.sv), which
+places the take of the queue's only beat in the cycle of a push directly and checks every beat taken
+against the order of the pops. ``make unit-unpacker`` passes on rtl/ (16,068 cycles, 979 dropped beats, 0
+errors), and ``make unit-unpacker-mutant`` sees it fail on a copy with line 94 changed, first on ``take of
+the only beat meets a push (stall 0): lane took beamlet 8, beat 1, expected beamlet 10, beat 2``. Sign-off's
+draw still counts the mutant as a survivor, since its mutants check runs the block's bench alone.
+
 Not run
 -------
 
@@ -457,7 +464,8 @@ Not run
   and the faults check of its [[fault]] entries.
 - Gate-level runs of the derivative, which need its netlists.
 - Seeds of random other than 1 in the local simulator, and the two-state start at seeds other than 1.
-- A test that kills mutant 99, which needs a one-cycle stall of the lane placed on a beat's arrival.
+- A run of the block's bench that kills mutant 99, which needs a one-cycle stall of the lane placed on a
+  beat's arrival.
 - The two-lane backpressure run, which holds fs_ready low for several line times, is left out of the
   twelve. The one-lane runs hold fs_ready low only at random (random, last_dropped and the reset runs).
 - A read of every address from 0x8200 to 0x83FF: the runs read the words that the scans use, 0x8200

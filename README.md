@@ -67,8 +67,8 @@ mutants 96.7% and 70.0% in control logic, and the ten wrong rules of STATUS.drop
 (runs/one_lane_bench.rst). Open for the derivative: `make check-trims`, which finds no
 trim on its layout and fails with nothing to judge; the hand-off views; and mutant 99 of sign-off's draw
 (the beat queue's head load), which changes an output when the lane takes the queue's only beat in the
-cycle of a new push. A random run in Verilator met that case once in 24 seeds, and no committed run
-catches it yet, since it needs a one-cycle stall of the lane that the bench cannot yet place. The other
+cycle of a new push. The block's bench cannot yet place that cycle, so sign-off's draw still counts the
+mutant, and the unit bench of the unpacker (`make unit-unpacker-mutant`) catches it. The other
 six survivors are argued not to change any output that the specification binds.
 
 ## Targets and results
@@ -260,6 +260,7 @@ design file (runs/one_lane_trial.rst).
 | `make formal-lane`, `make formal-arguments` | the lane's equivalence with release 1.2's lane, and the proofs of mutants 92, 94 and 100, of 107 in mode func, and the counterexample of 107 in mode shift |
 | `make equivalence-release20` | the two-lane netlist proved equal to release 2.0's RTL, so that a change for LANES = 1 leaves LANES = 2 as released |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
+| `make unit-unpacker`, `make unit-unpacker-mutant` | the unit bench of the unpacker's beat queue at LANES = 1, and the bench seen to fail on mutant 99 of sign-off's draw |
 | `make bench-one-lane`, `make bench-one-lane-verilator`, `make bench-one-lane-faults` | the twelve runs of the one-lane derivative's bench in the local simulator and in Verilator, and the ten wrong-rule variants of STATUS.dropped that it must catch (runs/one_lane_bench.rst) |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
 | `make grade-grid`, `make grade-ir`, `make grade-ir-locked` | the grade's grid (`GRID_SET=grade`, flow/pdn_grid.tcl) rebuilt on a routed release 1.2 database given as `BUILD_DIR`, and sign-off's ir check at its 25 offsets with the macro figures scaled to 1.2 GHz, and with the locked figures; a study, never a sign-off |
