@@ -86,3 +86,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.8
+
+# outline fixed at RTL freeze: 149.472 x 106.656 um at 1.4:1 from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15942.1
