@@ -9,8 +9,11 @@ IR_Y_STEPS ?= 0 10 20 30
 # where a bump row or column starts to feed the straps along the block's edges (y 6.8 and 33.1 um,
 # x 10.4 and 47.4 um), and along x at the worst of them
 ifeq ($(DESIGN),bia_slice_one_lane)
-# the derivative: 5 um around the two worst points of the 10 um grid (30 and 70 um by 30 um)
-IR_REFINE ?= 30_35 70_35 30_25 70_25 25_30 35_30 65_30 75_30
+# the derivative: 5 um around the two worst points of the 10 um grid (30 and 70 um by 30 um), then
+# 2.5 um around the two worst of those (65 and 25 um by 30 um)
+IR_REFINE ?= 30_35 70_35 30_25 70_25 25_30 35_30 65_30 75_30 \
+  62.5_27.5 62.5_30 62.5_32.5 65_27.5 65_32.5 67.5_27.5 67.5_30 67.5_32.5 \
+  22.5_27.5 22.5_30 22.5_32.5 25_27.5 25_32.5 27.5_27.5 27.5_30 27.5_32.5
 else
 IR_REFINE ?= 45_25 45_30 45_35 50_25 50_35 55_25 55_30 55_35 \
   47.4_33.1 47.4_6.8 50_33.1 50_6.8 47.4_30 47.4_10 10.4_33.1 10.4_6.8 48.5_33.1 51.5_33.1 53_33.1
