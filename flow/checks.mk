@@ -73,33 +73,69 @@ layout-picture: $(BUILD_DIR)/eco.def
 	cp $(BUILD_DIR)/reports/eco.png doc/images/$(PICTURE_NAME).png
 	cp $(BUILD_DIR)/reports/congestion.png doc/images/$(subst layout,routing_use,$(PICTURE_NAME)).png
 
-# clock trims of the final layout: one that is not SLVT must keep the slew limit of every pin it drives at SS
+# clock trims of the final layout: one that is not SLVT must keep the slew limit of every pin it drives at SS.
+# The tree stage's log, the eco stage's report and the final DEF must name the same trims, and a layout with
+# none in all three is not applicable rather than passed.
+TRIM_LOG ?= $(LOGS)/cts.log
+TRIM_ECO_REPORT ?= $(BUILD_DIR)/reports/eco.txt
+TRIM_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+define trim_check
+$(PYTHON_EXE) scripts/trim_sources.py --tree-log $(1) --eco-report $(2) --def $(3); status=$$?; \
+if [ $$status = 2 ]; then exit 0; elif [ $$status != 0 ]; then exit 1; fi; \
+$(4) $(PNR_RUN) scripts/check_trims.tcl; status=$$?; exit $$status
+endef
+
 .PHONY: check-trims check-trims-selftest clock-eco-selftest pdn-cut-selftest
 check-trims: $(FINAL_DIR)/$(DESIGN).def
 	@mkdir -p $(LOGS)
-	@$(PNR_RUN) scripts/check_trims.tcl > $(LOGS)/check_trims.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|PASSED|FAILED)' $(LOGS)/check_trims.log || { echo "FAIL check-trims gave no result, see $(LOGS)/check_trims.log"; status=1; }; \
+	@( $(call trim_check,$(TRIM_LOG),$(TRIM_ECO_REPORT),$(TRIM_DEF)) ) > $(LOGS)/check_trims.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|PASSED|FAILED|NOT APPLICABLE)' $(LOGS)/check_trims.log || { echo "FAIL check-trims gave no result, see $(LOGS)/check_trims.log"; status=1; }; \
 	exit $$status
 
-# the check must fail on a loop trim swapped to an RVT hold cell, which breaks the registers' 320 ps, and on a
-# macro pin's trim swapped to RVT under a clock-path limit of 20 ps in the constraints
+# the check must fail on a tree log cut short, on a DEF with a trim that no source names, on a log that names a
+# trim missing from the DEF, and on an RVT trim over a clock-path limit of 20 ps: an existing trim swapped to
+# RVT, or on a layout without trims, one inserted ahead of a bank's read clock with a log line naming it
 TRIM_SELFTEST := $(BUILD_DIR)/selftest/trims
+ifeq ($(DESIGN),bia_slice_one_lane)
+TRIM_SELFTEST_PIN ?= u_slice.g_bank[0].u_bank.u_ram.u_macro/rclk
+else
+TRIM_SELFTEST_PIN ?= g_bank[0].u_bank.u_ram.u_macro/rclk
+endif
+define trim_selftest_case
+	@if ( $(call trim_check,$(2),$(3),$(4),$(5)) ) > $(TRIM_SELFTEST)/$(1).log 2>&1; then \
+	  echo "selftest: the trim check passed $(1)"; exit 1; fi; \
+	grep -E '^FAIL' $(TRIM_SELFTEST)/$(1).log | head -n 3; \
+	grep -qE '^FAIL $(6)' $(TRIM_SELFTEST)/$(1).log || { echo "selftest: $(1) did not fail with '$(6)'"; exit 1; }
+endef
 check-trims-selftest: $(FINAL_DIR)/$(DESIGN).def
 	@rm -rf $(TRIM_SELFTEST); mkdir -p $(TRIM_SELFTEST)
-	@SWAP_INPUT=$(FINAL_DIR)/$(DESIGN).odb SWAP_OUTPUT=$(TRIM_SELFTEST)/weak_loop.odb SWAP_PATTERN='loop_trim_*' SWAP_CELL=HB1xp67_ASAP7_75t_R \
-	  $(PNR_RUN) scripts/swap_trim.tcl > $(TRIM_SELFTEST)/swap_loop.log 2>&1 || { tail -5 $(TRIM_SELFTEST)/swap_loop.log; exit 1; }
-	@loop=$$(sed -n 's/^swapped \([^ ]*\) .*/\1/p' $(TRIM_SELFTEST)/swap_loop.log); test -n "$$loop" || { echo "selftest: no loop trim was swapped"; exit 1; }; \
-	if CHECK_INPUT=$(TRIM_SELFTEST)/weak_loop.odb $(PNR_RUN) scripts/check_trims.tcl > $(TRIM_SELFTEST)/check_loop.log 2>&1; then \
-	  echo "selftest: the check passed $$loop as an RVT hold cell"; exit 1; fi; \
-	grep "^FAIL $$loop " $(TRIM_SELFTEST)/check_loop.log || { echo "selftest: $$loop was not reported"; exit 1; }
-	@SWAP_INPUT=$(FINAL_DIR)/$(DESIGN).odb SWAP_OUTPUT=$(TRIM_SELFTEST)/rvt_eco.odb SWAP_PATTERN='eco_trim*' SWAP_CELL=BUFx2_ASAP7_75t_R \
-	  $(PNR_RUN) scripts/swap_trim.tcl > $(TRIM_SELFTEST)/swap_eco.log 2>&1 || { tail -5 $(TRIM_SELFTEST)/swap_eco.log; exit 1; }
+	@sed -e '/^after the tree /,$$d' $(TRIM_LOG) > $(TRIM_SELFTEST)/cut.log
+	$(call trim_selftest_case,cut_log,$(TRIM_SELFTEST)/cut.log,$(TRIM_ECO_REPORT),$(TRIM_DEF),,.*no .after the tree. slack line)
+	@awk '!done && /^    - [^ ]+ BUF[A-Za-z0-9]+_ASAP7_75t_(R|L|SL) / && $$2 !~ /trim/ { sub(/- [^ ]+ /, "- trim_0_99 "); done = 1 } { print }' \
+	  $(TRIM_DEF) > $(TRIM_SELFTEST)/extra_trim.def
+	@if cmp -s $(TRIM_DEF) $(TRIM_SELFTEST)/extra_trim.def; then echo "selftest: no cell was renamed"; exit 1; fi
+	$(call trim_selftest_case,extra_trim,$(TRIM_LOG),$(TRIM_ECO_REPORT),$(TRIM_SELFTEST)/extra_trim.def,,trim_0_99 .* is in the DEF and not in the tree)
+	@sed -e '0,/^after the tree /s||schedule trim $(TRIM_SELFTEST_PIN): trim_0_98, 1.0 ps from plan\n&|' $(TRIM_LOG) > $(TRIM_SELFTEST)/named_trim.log
+	@grep -q '^schedule trim .*trim_0_98,' $(TRIM_SELFTEST)/named_trim.log || { echo "selftest: no trim line was added"; exit 1; }
+	$(call trim_selftest_case,missing_trim,$(TRIM_SELFTEST)/named_trim.log,$(TRIM_ECO_REPORT),$(TRIM_DEF),,trim_0_98 is named by the tree stage.s log and not in the DEF)
+	@SWAP_INPUT=$(FINAL_DIR)/$(DESIGN).odb SWAP_OUTPUT=$(TRIM_SELFTEST)/rvt.odb SWAP_DEF=$(TRIM_SELFTEST)/rvt.def SWAP_PATTERN='trim_*' \
+	  SWAP_CELL=BUFx2_ASAP7_75t_R SWAP_INSERT_PIN='$(TRIM_SELFTEST_PIN)' \
+	  $(PNR_RUN) scripts/swap_trim.tcl > $(TRIM_SELFTEST)/swap.log 2>&1 || { tail -5 $(TRIM_SELFTEST)/swap.log; exit 1; }
+	@grep -E '^(swapped|inserted) ' $(TRIM_SELFTEST)/swap.log
+	@if grep -q '^inserted ' $(TRIM_SELFTEST)/swap.log; then \
+	  name=$$(sed -n 's/^inserted \([^ ]*\) .*/\1/p' $(TRIM_SELFTEST)/swap.log); \
+	  sed -e "0,/^after the tree /s||schedule trim $(TRIM_SELFTEST_PIN): $$name, 1.0 ps from plan\n&|" $(TRIM_LOG) > $(TRIM_SELFTEST)/rvt.log; \
+	else cp $(TRIM_LOG) $(TRIM_SELFTEST)/rvt.log; fi
 	@{ cat $(SDC_FILE); echo 'set_max_transition -clock_path 20 [get_clocks clk_core]'; } > $(TRIM_SELFTEST)/func.sdc
-	@eco=$$(sed -n 's/^swapped \([^ ]*\) .*/\1/p' $(TRIM_SELFTEST)/swap_eco.log); test -n "$$eco" || { echo "selftest: no eco trim was swapped"; exit 1; }; \
-	if CHECK_INPUT=$(TRIM_SELFTEST)/rvt_eco.odb SDC_FILE=$(TRIM_SELFTEST)/func.sdc $(PNR_RUN) scripts/check_trims.tcl > $(TRIM_SELFTEST)/check_eco.log 2>&1; then \
-	  echo "selftest: the check passed $$eco in RVT over a 20 ps limit"; exit 1; fi; \
-	grep "^FAIL $$eco .*limit 20.0 ps" $(TRIM_SELFTEST)/check_eco.log || { echo "selftest: $$eco was not reported against 20 ps"; exit 1; }
-	@echo "selftest: the trim check failed on both bad layouts, as it must"
+	$(call trim_selftest_case,rvt_trim,$(TRIM_SELFTEST)/rvt.log,$(TRIM_ECO_REPORT),$(TRIM_SELFTEST)/rvt.def,CHECK_INPUT=$(TRIM_SELFTEST)/rvt.odb SDC_FILE=$(TRIM_SELFTEST)/func.sdc,[^ ]*trim[^ ]* \(BUFx2_ASAP7_75t_R. not SLVT\).*limit 20.0 ps)
+	@SWAP_INPUT=$(FINAL_DIR)/$(DESIGN).odb SWAP_OUTPUT=$(TRIM_SELFTEST)/weak_loop.odb SWAP_DEF=$(TRIM_SELFTEST)/weak_loop.def SWAP_PATTERN='loop_trim_*' \
+	  SWAP_CELL=HB1xp67_ASAP7_75t_R $(PNR_RUN) scripts/swap_trim.tcl > $(TRIM_SELFTEST)/swap_loop.log 2>&1; \
+	if grep -q '^swapped ' $(TRIM_SELFTEST)/swap_loop.log; then \
+	  if ( $(call trim_check,$(TRIM_LOG),$(TRIM_ECO_REPORT),$(TRIM_SELFTEST)/weak_loop.def,CHECK_INPUT=$(TRIM_SELFTEST)/weak_loop.odb) ) \
+	    > $(TRIM_SELFTEST)/weak_loop.log 2>&1; then echo "selftest: the trim check passed a loop trim as an RVT hold cell"; exit 1; fi; \
+	  grep -E '^FAIL loop_trim_' $(TRIM_SELFTEST)/weak_loop.log || { echo "selftest: the weak loop trim was not reported"; exit 1; }; \
+	else echo "no loop trim on this layout, so the case of one swapped to an RVT hold cell is not run"; fi
+	@echo "selftest: the trim check failed on a cut log, an unnamed trim, a missing trim and an RVT trim, as it must"
 
 # the eco stage must fail and leave no output when its hold is under the margin: the routed database of this
 # build, with the bar raised to 100 ps
