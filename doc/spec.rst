@@ -934,8 +934,9 @@ RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's RTL is frozen at commit d7fa87c, which sizes the configuration to 16 x LANES beamlets.
-Its netlist at 1.0 ns has 34,468 cells, 10,149 of them registers, and 5,491.3 um2 of standard cells, 14%
-fewer cells and 10% less area than the estimate of section Size. The estimate took the removed logic in
+Its netlist at 1.0 ns has 34,459 standard cells, 10,149 of them registers, and 5,491.3 um2 of standard
+cells, 14% fewer cells and 10% less area than the estimate of section Size. Synthesis counts 34,468 cells,
+since it counts the nine macros as well. The estimate took the removed logic in
 proportion to the registers removed, and the difference has not been broken down by unit. Nothing was
 added to reach the estimate. The floorplan stage takes
 the outline from that netlist at 53% starting utilization and 1.4:1. With 2,949.4 um2 of macros

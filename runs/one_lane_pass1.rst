@@ -92,8 +92,10 @@ flat-timing         every mode and corner with the clock gates opened: setup +29
                     hold +8.8 ps (FF)
 xcheck              no control output unknown after reset (and ``make xcheck-selftest`` fails on an
                     fs_valid without reset, as it must)
-check-trims         FAIL: the check finds no trim on the layout and refuses to pass with nothing to
-                    judge. The tree stage left every group within tolerance, so no trim was put in
+check-trims         FAIL at this pass: the check found no trim on the layout and refused to pass with
+                    nothing to judge. The tree stage left every group within tolerance, so no trim was
+                    put in. The check now reads the tree stage's log, the eco stage's report and the
+                    final DEF, and on this layout prints NOT APPLICABLE (section Cell counts and trims)
 =================== ===============================================================================
 
 Bump offset study
@@ -158,6 +160,26 @@ table below is printed by scripts/ir_table.py from the 40 reports::
   rail VDD at 70 30: 1.615
   rail VSS at 65 30: 1.717
   worst 65 30 1.717 12.02
+
+Cell counts and trims
+---------------------
+
+Two cell counts of the same netlist appear in the records. Synthesis reports 34,468 cells
+(build/bia_slice_one_lane/synth/results.rpt), which counts every instance of the netlist, the nine SRAM
+macros included (eight fakeregfile_128x64 banks and one fakeram_256x64 table). Sign-off's figure
+synth_cells, 34,459 in SO-7, is nine fewer, the count of standard cells alone. The same difference of one
+a macro holds for release 2.0, with 50,992 instances against sign-off's 50,982 and ten macros. The
+README and the release notes use sign-off's count, synthesized standard cells without the macros.
+
+``make check-trims DESIGN=bia_slice_one_lane`` on this layout prints::
+
+   NOT APPLICABLE: no clock trim in build/bia_slice_one_lane/logs/cts.log, build/bia_slice_one_lane/reports/eco.txt and build/bia_slice_one_lane/final/bia_slice_one_lane.def, so no trim slew is judged
+
+and exits 0. ``make check-trims-selftest DESIGN=bia_slice_one_lane`` fails the check on a tree log cut
+before its slack report, on a DEF with a buffer renamed trim_0_99, on a log that names trim_0_98, and on
+an RVT BUFx2 inserted ahead of bank 0's read clock under a clock-path limit of 20 ps (136.4 ps of slew).
+On release 2.0's layout the check passes its 19 SLVT trims, 12 from the tree and 7 from the eco, and the
+selftest fails on the same cases and on a loop trim swapped to an RVT hold cell.
 
 Survivors of the mutant draw
 ----------------------------
