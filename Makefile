@@ -13,7 +13,6 @@ FLOW_LEVEL := $(DESIGN)
 export FLOW_LEVEL
 
 # designs
-# the derivative has no released outline or pins yet, so the floorplan derives both
 ifeq ($(DESIGN),bia_slice)
 DESIGN_JSON := design.json
 BENCH_TOP := bia_slice_tb
@@ -23,8 +22,8 @@ SCHEDULE_FILE ?= flow/skew_schedule.tcl
 else ifeq ($(DESIGN),bia_slice_one_lane)
 DESIGN_JSON := design_one_lane.json
 BENCH_TOP := bia_one_lane_tb
-OUTLINE_FILE ?=
-PINS_FILE ?=
+OUTLINE_FILE ?= flow/outline_one_lane.tcl
+PINS_FILE ?= flow/pins_one_lane.tcl
 SCHEDULE_FILE ?= flow/skew_schedule_one_lane.tcl
 # a new layout takes the tree stage's slew check of trims and its reread of the mean
 TRIM_SLEW_CHECK ?= 1

@@ -8,8 +8,8 @@ proc env_or {name default} {
 }
 
 # designs
-# The one-lane derivative holds the slice as u_slice, so its instance names carry that prefix. Until its
-# outline and pins are released, the floorplan derives both.
+# The one-lane derivative holds the slice as u_slice, so its instance names carry that prefix. Each level's
+# outline and pins are those of its last release.
 set design [env_or DESIGN bia_slice]
 switch $design {
   bia_slice {
@@ -22,8 +22,8 @@ switch $design {
   bia_slice_one_lane {
     set slice_path u_slice.
     set lane_count 1
-    set released_outline ""
-    set released_pins ""
+    set released_outline flow/outline_one_lane.tcl
+    set released_pins flow/pins_one_lane.tcl
     set default_schedule flow/skew_schedule_one_lane.tcl
   }
   default {
