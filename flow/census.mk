@@ -50,7 +50,7 @@ cell-kinds: $(BUILD_DIR)/eco.odb
 # leakage at SS: sign-off's power check with the slow corner in place of its typical one, in a folder of its own
 POWER_SS_OUT ?= $(BUILD_DIR)/power_ss
 leakage-ss: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
-	signoff run signoff/bia_slice.toml -D build=$(BUILD_DIR) -D power_corner=SS --only power --out $(POWER_SS_OUT) \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -D power_corner=SS --only power --out $(POWER_SS_OUT) \
 	  -j $(THREADS) > $(LOGS)/leakage_ss.log 2>&1 || { tail -n 20 $(LOGS)/leakage_ss.log; exit 1; }
 	$(PYTHON_EXE) -c "import json, sys; f = json.load(open('$(POWER_SS_OUT)/report.json'))['figures']; \
 	  print('power at SS: total %.3f mW, leakage %.3f mW' % (f['power_mw'], f['leakage_power_mw']))"

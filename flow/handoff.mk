@@ -9,11 +9,12 @@ HANDOFF_RUN := $(PNR) -threads $(HANDOFF_THREADS) -exit
 VIEW_READER := $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_shift_$(corner).lib)
 HANDOFF_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS := $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_DIR)/$(view).sdc)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).lef \
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).lef \
   $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/skew_schedule.csv $(HANDOFF_DIR)/skew_schedule_summary.csv \
   $(HANDOFF_DIR)/spare_cells.csv
 VIEW_SDCS := $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_WORK)/shift_views.sdc
@@ -31,6 +32,10 @@ $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(FINAL_DIR)/$(DESIGN)
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$(@F) $@
+
+# the kit has one set of extraction rules, so every corner's file holds the same extraction
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $< $@
 
 # plain constraints of both modes, one file a corner, since each corner resolves its own reference registers.
 # They are written in the open timer because the router's session picked other registers than sign-off's.
@@ -56,9 +61,9 @@ $(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(HANDOFF_SCRIPTS) 
   $(HANDOFF_WORK)/shift_views.sdc
 	$(call run_stage,handoff_shift_$*,HANDOFF_VIEW=shift_$* VIEW_SDC=$(HANDOFF_WORK)/shift_views.sdc VIEW_HOOK=$(VIEW_HOOK) $(HANDOFF_RUN),handoff.tcl)
 
-# arrivals of the scheduled pins, one session a corner, then the schedule against its plan
-SCHEDULE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/schedule_$(corner).csv)
-$(SCHEDULE_ARRIVALS): $(HANDOFF_WORK)/schedule_%.csv: $(HANDOFF_SCRIPTS) $(SCHEDULE_FILE) $(SDC_FILE) $(FINAL_DIR)/$(DESIGN).def
+# arrivals of the scheduled pins, one session a mode and corner, then the schedule against its plan
+SCHEDULE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/schedule_$(corner).csv $(HANDOFF_WORK)/schedule_shift_$(corner).csv)
+$(SCHEDULE_ARRIVALS): $(HANDOFF_WORK)/schedule_%.csv: $(HANDOFF_SCRIPTS) $(SCHEDULE_FILE) $(CONSTRAINTS) $(FINAL_DIR)/$(DESIGN).def
 	@mkdir -p $(@D)
 	$(call run_stage,handoff_schedule_$*,HANDOFF_VIEW=schedule_$* $(HANDOFF_RUN),handoff.tcl)
 
@@ -71,14 +76,14 @@ $(HANDOFF_DIR)/skew_schedule_summary.csv: $(HANDOFF_DIR)/skew_schedule.csv ;
 SCHEDULE_SELFTEST := $(HANDOFF_WORK)/selftest/schedule
 handoff-schedule-selftest: $(SCHEDULE_ARRIVALS)
 	@mkdir -p $(SCHEDULE_SELFTEST) $(LOGS)
-	cp $(HANDOFF_WORK)/schedule_SS.csv $(HANDOFF_WORK)/schedule_TT.csv $(SCHEDULE_SELFTEST)/
+	cp $(HANDOFF_WORK)/schedule_SS.csv $(HANDOFF_WORK)/schedule_TT.csv $(HANDOFF_WORK)/schedule_shift_*.csv $(SCHEDULE_SELFTEST)/
 	awk -F, -v OFS=, '!done && $$1 == "bank_read" { $$3 = sprintf("%.1f", $$3 + 20); done = 1 } { print }' \
 	  $(HANDOFF_WORK)/schedule_FF.csv > $(SCHEDULE_SELFTEST)/schedule_FF.csv
 	@if cmp -s $(HANDOFF_WORK)/schedule_FF.csv $(SCHEDULE_SELFTEST)/schedule_FF.csv; then echo "selftest: no arrival was moved"; exit 1; fi
 	@if HANDOFF_VIEW=schedule SCHEDULE_WORK=$(SCHEDULE_SELFTEST) HANDOFF_DIR=$(SCHEDULE_SELFTEST) $(HANDOFF_RUN) flow/handoff.tcl \
 	  > $(LOGS)/handoff_schedule_selftest.log 2>&1; then echo "selftest: the schedule check passed a pin 20 ps late"; exit 1; fi
 	@grep '^FAIL' $(LOGS)/handoff_schedule_selftest.log
-	@grep -q '^FAIL bank_read FF' $(LOGS)/handoff_schedule_selftest.log || { echo "selftest: the late pin was not reported"; exit 1; }
+	@grep -q '^FAIL bank_read func FF' $(LOGS)/handoff_schedule_selftest.log || { echo "selftest: the late pin was not reported"; exit 1; }
 	@if [ -e $(SCHEDULE_SELFTEST)/skew_schedule.csv ]; then echo "selftest: a failing schedule was written as the hand-off file"; exit 1; fi
 	@echo "selftest: the schedule check failed on a read clock pin 20 ps late, as it must"
 
@@ -185,9 +190,14 @@ handoff-selftest: $(HANDOFF_DIR)/$(DESIGN)_SS.lib $(HANDOFF_DIR)/$(DESIGN).lef $
 	@grep -q '^FAIL lib_pins: .*det_valid' $(LOGS)/check_views_selftest.log || { echo "selftest: the missing pin was not reported"; exit 1; }
 	@echo "selftest: the view check failed on a Liberty view without det_valid, as it must"
 
-# the abstract against release 1.2's: outline, every signal pin, the M8 and M9 straps and the bump sites
+# the abstract against the level's last release: outline, every signal pin, the M8 and M9 straps and the
+# bump sites
+ifeq ($(DESIGN),bia_slice_one_lane)
+RELEASED_LEF ?= releases/3.0/$(DESIGN).lef
+else
 RELEASED_LEF ?= releases/1.2/$(DESIGN).lef
-BUMPS_FILE ?= signoff/bia_slice.bumps.toml
+endif
+BUMPS_FILE ?= signoff/$(DESIGN).bumps.toml
 handoff: $(HANDOFF_WORK)/lef_release.txt
 $(HANDOFF_WORK)/lef_release.txt: scripts/compare_lef.py $(RELEASED_LEF) $(BUMPS_FILE) $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(@D)

@@ -5,8 +5,15 @@ set handoff_dir [env_or HANDOFF_DIR $build_dir/handoff]
 set final_dir $build_dir/final
 file mkdir $handoff_dir
 
-if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
-  # routed arrival of every scheduled pin at one corner, under the project's constraints of mode func
+proc schedule_arrivals {mode corner} {
+  return [expr {$mode eq "func" ? "schedule_$corner.csv" : "schedule_${mode}_$corner.csv"}]
+}
+
+if {[regexp {^schedule_(?:(shift)_)?(SS|TT|FF)$} $view -> mode corner]} {
+  # routed arrival of every scheduled pin at one mode and corner, under the project's constraints
+  if {$mode eq ""} {
+    set mode func
+  }
   source $schedule_file
   read_db $final_dir/$design.odb
   foreach lib [concat [cell_libs $corner] $macro_libs] {
@@ -14,7 +21,7 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
   }
   read_spef $final_dir/$design.spef
   set ::clock_tree_built 1
-  read_sdc $sdc_file
+  read_sdc [dict get $mode_sdc $mode]
 
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -33,26 +40,26 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
     }
   }
   set rows [lsort -unique -index 1 $rows]
-  set table [open [env_or SCHEDULE_WORK $build_dir/handoff_work]/schedule_$corner.csv w]
+  set table [open [env_or SCHEDULE_WORK $build_dir/handoff_work]/[schedule_arrivals $mode $corner] w]
   puts $table "group,pin,achieved_ps"
   foreach row $rows {
     lassign $row group name arrival
     puts $table [format "%s,%s,%.1f" $group $name $arrival]
   }
   close $table
-  puts "$corner: [llength $rows] scheduled pins"
+  puts "$mode $corner: [llength $rows] scheduled pins"
 } elseif {$view eq "schedule"} {
-  # every scheduled pin against its plan at each corner, and the worst deviation of each group
+  # every scheduled pin against its plan at each mode and corner, and the worst deviation of each group
   source $schedule_file
   set tolerance [env_or SCHEDULE_TOLERANCE $schedule_tolerance]
   set input_dir [env_or SCHEDULE_WORK $build_dir/handoff_work]
   set pins [open $handoff_dir/skew_schedule.csv.new w]
   set summary [open $handoff_dir/skew_schedule_summary.csv.new w]
-  puts $pins "group,pin,corner,planned_ps,achieved_ps,deviation_ps"
-  puts $summary "group,corner,pins,planned_ps,earliest_ps,latest_ps,worst_deviation_ps,worst_pin,tolerance_ps,result"
+  puts $pins "group,pin,mode,corner,planned_ps,achieved_ps,deviation_ps"
+  puts $summary "group,mode,corner,pins,planned_ps,earliest_ps,latest_ps,worst_deviation_ps,worst_pin,tolerance_ps,result"
   set failures 0
-  foreach corner {SS TT FF} {
-    set channel [open $input_dir/schedule_$corner.csv]
+  foreach {mode corner} {func SS func TT func FF shift SS shift TT shift FF} {
+    set channel [open $input_dir/[schedule_arrivals $mode $corner]]
     gets $channel
     set rows [dict create]
     while {[gets $channel line] >= 0} {
@@ -61,9 +68,9 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
     }
     close $channel
     dict for {group entry} $skew_schedule {
-      set planned [planned_arrival $group $corner]
+      set planned [planned_arrival $group $corner $mode]
       if {![dict exists $rows $group]} {
-        puts "FAIL $group $corner: no pin matches [dict get $entry pins]"
+        puts "FAIL $group $mode $corner: no pin matches [dict get $entry pins]"
         incr failures
         continue
       }
@@ -73,7 +80,7 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
       foreach row [lsort -dictionary -index 0 [dict get $rows $group]] {
         lassign $row name arrival
         set deviation [expr {$arrival - $planned}]
-        puts $pins [format "%s,%s,%s,%.1f,%.1f,%.1f" $group $name $corner $planned $arrival $deviation]
+        puts $pins [format "%s,%s,%s,%s,%.1f,%.1f,%.1f" $group $name $mode $corner $planned $arrival $deviation]
         lappend arrivals $arrival
         if {$worst_pin eq "" || abs($deviation) > abs($worst)} {
           set worst $deviation
@@ -85,10 +92,10 @@ if {[regexp {^schedule_(SS|TT|FF)$} $view -> corner]} {
         incr failures
       }
       set result [expr {$pass ? "PASS" : "FAIL"}]
-      puts $summary [format "%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s,%g,%s" $group $corner [llength $arrivals] $planned \
+      puts $summary [format "%s,%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s,%g,%s" $group $mode $corner [llength $arrivals] $planned \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $worst $worst_pin $tolerance $result]
-      puts [format "%s %s %s: %d pins, %.1f to %.1f ps, plan %.1f, worst deviation %+.1f ps at %s, tolerance %g" \
-        $result $group $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      puts [format "%s %s %s %s: %d pins, %.1f to %.1f ps, plan %.1f, worst deviation %+.1f ps at %s, tolerance %g" \
+        $result $group $mode $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
         $planned $worst $worst_pin $tolerance]
     }
   }
