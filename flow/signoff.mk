@@ -22,8 +22,7 @@ xcheck-selftest:
 	  echo "FAIL xcheck-selftest: the check passed an unknown fs_valid"; exit 1; fi
 	@echo "PASS xcheck-selftest: the check fails on an unknown fs_valid"
 
-# the derivative's hand-off views come with its release
-OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck $(if $(filter bia_slice,$(DESIGN)),handoff)
+OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck check-trims handoff
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
