@@ -1,6 +1,6 @@
 # hold-buffer census, slack correlation, flat timing of the tester's condition, and the worst paths
 
-.PHONY: hold-census flat-timing flat-timing-selftest worst-paths cell-kinds leakage-ss
+.PHONY: hold-census flat-timing flat-timing-selftest worst-paths crossing-paths crossing-paths-selftest cell-kinds leakage-ss
 
 CENSUS_DIR := $(BUILD_DIR)/reports/census_eco
 # a sign-off run's folder for the correlation; empty leaves the correlation out
@@ -37,10 +37,33 @@ flat-timing-selftest: $(FINAL_DIR)/$(DESIGN).def
 	@grep -q '^FAIL shift_FF: hold' $(LOGS)/flat_selftest.log || { echo "selftest: no shift hold failure"; exit 1; }
 	@echo "selftest: the flat timing check failed on a bar of 10 ps, as it must"
 
-# the worst paths of a sign-off run, from its reports
+# the worst paths of a sign-off run, from its reports, and with WORST_CROSSINGS those of make crossing-paths
 WORST_RUN ?= build/signoff/$(DESIGN)
+WORST_CROSSINGS ?=
 worst-paths:
-	$(PYTHON_EXE) scripts/worst_paths.py --run $(WORST_RUN) --label "$(CENSUS_LABEL)"
+	$(PYTHON_EXE) scripts/worst_paths.py --run $(WORST_RUN) --label "$(CENSUS_LABEL)" $(if $(WORST_CROSSINGS),--crossings $(WORST_CROSSINGS))
+
+# the worst path of every bounded clock pair, reset and static output at SS in the open timer, one mode a
+# session. A bound that yields no path fails.
+CROSSING_MODES := func shift
+CROSSING_DIR := $(BUILD_DIR)/reports/crossings
+crossing-paths:
+	@mkdir -p $(LOGS) $(CROSSING_DIR)
+	@status=0; for mode in $(CROSSING_MODES); do \
+	  CROSSING_MODE=$$mode CROSSING_OUT=$(CROSSING_DIR) $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+	    scripts/crossing_paths.tcl > $(LOGS)/crossing_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(LOGS)/crossing_$$mode.log || { echo "FAIL $$mode: no result, see $(LOGS)/crossing_$$mode.log"; status=1; }; \
+	done; exit $$status
+
+# the check must fail on a bounded pair without a path and on a clock that does not exist
+crossing-paths-selftest:
+	@mkdir -p $(LOGS)
+	@if CROSSING_PAIRS="clk_det clk_ring clk_det clk_none" CROSSING_OUT=$(BUILD_DIR)/selftest/crossings \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/crossing_paths.tcl > $(LOGS)/crossing_selftest.log 2>&1; then \
+	  echo "selftest: the crossing check passed a pair without a path"; exit 1; fi
+	@grep -q '^FAIL func clk_det_to_clk_ring: no path' $(LOGS)/crossing_selftest.log || { echo "selftest: no failure on the pair without a path"; exit 1; }
+	@grep -q '^FAIL func clk_det_to_clk_none: no such clock' $(LOGS)/crossing_selftest.log || { echo "selftest: no failure on the missing clock"; exit 1; }
+	@echo "selftest: the crossing check failed on a pair without a path and on a missing clock, as it must"
 
 # placed cells by kind, at synthesis and after routing
 cell-kinds: $(BUILD_DIR)/eco.odb
