@@ -268,6 +268,7 @@ design file (runs/one_lane_trial.rst).
 | `make congestion` | global routes of the placed design with its spare cells, use and overflow by layer |
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
 | `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
+| `make crossing-paths`, `make crossing-paths-selftest` | the worst path of every bounded clock pair, reset and static scan output at SS in the open timer, failing on a bound without a path, and the check seen to fail on a pair without a path and on a clock that does not exist (runs/worst_paths_one_lane.rst) |
 | `make formal`, `make formal-seeds` | the proofs that the surviving control mutant, and three survivors of the draws with seeds 2 and 3, change no output (SymbiYosys) |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
 | `make model-compare` | the workload, random and edges runs with their streams dumped, compared with the reference model |
@@ -299,5 +300,6 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
   records release 1.2's ECO, runs/grade_trial.rst, runs/bench_periods.rst and runs/grid_grade.rst the
   grade's first part, and runs/grade_retiming.rst, runs/grade_route.rst and runs/signoff_2.0.rst its
   retiming, routed runs and sign-off, runs/review_flow.rst the flow's answer to review rows C3, C4, C5
-  and C7, and runs/one_lane_trial.rst the one-lane derivative's first flow through its trial tree
+  and C7, runs/one_lane_trial.rst the one-lane derivative's first flow through its trial tree, and
+  runs/worst_paths_one_lane.rst its worst paths and crossings at SO-7
 - releases/1.2/bia_slice.lef: release 1.2's abstract, the reference of the grade's LEF comparison
