@@ -181,6 +181,47 @@ an RVT BUFx2 inserted ahead of bank 0's read clock under a clock-path limit of 2
 On release 2.0's layout the check passes its 19 SLVT trims, 12 from the tree and 7 from the eco, and the
 selftest fails on the same cases and on a loop trim swapped to an RVT hold cell.
 
+Offsets between the samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 10 um grid and its 5 um refinement left the offsets between samples unrun, while the drop moved by up
+to 0.8 points between neighbours 5 um apart. ``make ir-study`` now adds 16 offsets 2.5 um around the two
+worst samples, 65 x 30 um and 25 x 30 um (flow/ir.mk), and all 56 runs pass on the same layout (the 40
+earlier reports and 16 new ones, on a second build folder whose final DEF is the same, SHA-256
+eec63d66...). The worst is now 1.765% (12.4 mV) on VSS at 25 x 32.5 um, under bank 7, and VDD stays
+at 1.615% at 70 x 30 um. The new points, from the table of scripts/ir_table.py::
+
+    dx um  dy um  drop %  drop mV  ir     VDD %   VSS %  worst node
+     22.5   27.5   0.798     5.58  pass   0.798   0.797  _52782_, VDD
+     22.5     30   0.938     6.57  pass   0.880   0.938  u_slice.g_bank[3].u_bank.u_ram.u_macro, VSS
+     22.5   32.5   0.921     6.45  pass   0.847   0.921  u_slice.g_bank[3].u_bank.u_ram.u_macro, VSS
+       25   27.5   1.639    11.47  pass   0.829   1.639  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+       25     30   1.667    11.67  pass   0.864   1.667  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+       25   32.5   1.765    12.36  pass   0.870   1.765  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+     27.5   27.5   1.613    11.29  pass   0.886   1.613  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+     27.5     30   1.649    11.54  pass   1.568   1.649  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+     27.5   32.5   1.733    12.13  pass   1.466   1.733  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+     62.5   27.5   0.875     6.12  pass   0.817   0.875  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+     62.5     30   0.944     6.61  pass   0.916   0.944  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+     62.5   32.5   0.968     6.78  pass   0.883   0.968  u_slice.g_bank[7].u_bank.u_ram.u_macro, VSS
+       65   27.5   1.254     8.78  pass   0.792   1.254  u_slice.g_bank[3].u_bank.u_ram.u_macro, VSS
+       65     30   1.717    12.02  pass   0.994   1.717  clkbuf_0__10871_, VSS
+       65   32.5   1.702    11.91  pass   0.953   1.702  clkbuf_0__10871_, VSS
+     67.5   27.5   1.495    10.46  pass   1.495   1.313  u_slice.g_bank[7].u_bank.u_ram.u_macro, VDD
+     67.5     30   1.688    11.82  pass   1.604   1.688  clkbuf_0__10871_, VSS
+     67.5   32.5   1.674    11.72  pass   1.600   1.674  clkbuf_0__10871_, VSS
+     rail VDD at 70 30: 1.615
+     rail VSS at 25 32.5: 1.765
+     worst 25 32.5 1.765 12.36
+
+The largest step between neighbours 2.5 um apart is 0.84 points (0.921% at 22.5 x 32.5 um against
+1.765% at 25 x 32.5 um), where a bump column starts to feed the straps west of bank 7. A point between
+two samples lies within 1.25 um of one of them, and no step of 2.5 um moved the drop by more than 0.84
+points, so the drop at any offset of the range is taken as at most the worst sample plus that step,
+1.765 + 0.84 = 2.61%, under the limit of 3%. The bound rests on the steps seen, not on a proof that the
+drop is monotonic between samples. The bump file of the sign-off configuration takes the new worst
+offset, 25 x 32.5 um (``make bumps``).
+
 Survivors of the mutant draw
 ----------------------------
 
