@@ -214,12 +214,11 @@ at 1.615% at 70 x 30 um. The new points, from the table of scripts/ir_table.py::
      rail VSS at 25 32.5: 1.765
      worst 25 32.5 1.765 12.36
 
-The largest step between neighbours 2.5 um apart is 0.84 points (0.921% at 22.5 x 32.5 um against
-1.765% at 25 x 32.5 um), where a bump column starts to feed the straps west of bank 7. A point between
-two samples lies within 1.25 um of one of them, and no step of 2.5 um moved the drop by more than 0.84
-points, so the drop at any offset of the range is taken as at most the worst sample plus that step,
-1.765 + 0.84 = 2.61%, under the limit of 3%. The bound rests on the steps seen, not on a proof that the
-drop is monotonic between samples. The bump file of the sign-off configuration takes the new worst
+The largest step between neighbouring samples of the whole study, at any spacing, is 0.84 points
+(0.921% at 22.5 x 32.5 um against 1.765% at 25 x 32.5 um), where a bump column starts to feed the straps
+west of bank 7. The drop at an offset between samples is therefore taken as at most the worst sample
+plus that step, 1.765 + 0.84 = 2.61%, under the limit of 3%. The bound rests on the steps seen, not on a
+proof that the drop moves no faster between samples than across them. The bump file of the sign-off configuration takes the new worst
 offset, 25 x 32.5 um (``make bumps``).
 
 Survivors of the mutant draw
