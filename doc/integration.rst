@@ -48,6 +48,294 @@ protocols, the register map and the ring frame. ``make handoff`` compares the ab
 2.16 um east of x = 79.2 um, wider M5 and M6 over the banks), and the easternmost M7 strap of each net,
 which lies beyond release 1.2's M8 ends, joins the mesh through M6 only.
 
+Release 3.0, the one-lane derivative
+------------------------------------
+
+Release 3.0 is bia_slice_one_lane, the slice with one warp lane (LANES = 1), which serves 16 beamlets
+with clk_core at 1.0 GHz. It is a block for a chip of eight slices on one spine. Its ports, port edges,
+protocols, register map, ring frame, resets and port budgets are those of bia_slice (interface
+specification, section One-lane derivative), so sections Port budgets and Resets hold for it as they
+stand. Its outline, pin positions, clock insertion, power and views differ and are given here. The
+figures come from the layout of run 14, built at commit a225113 (final DEF SHA-256 eec63d66...), and from
+the whole sign-off run SO-7 on that layout, which ended SIGNOFF PASS (runs/one_lane_pass1.rst). Its
+build folder is ``build/bia_slice_one_lane/``.
+
+Outline and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 149.472 um by 106.656 um, with its origin at the lower left corner. It has
+bia_slice's 363 signal pins, each 24 nm wide and 84 nm deep, on M4 along the west and east edges and on
+M5 along the north and south edges, at new positions. The pin groups below were read from
+``flow/pins_one_lane.tcl``. The span gives the first and last pin centre along the edge, from the lower
+left corner.
+
+===== ===== ===== ============= ============================================================================
+Edge  Layer Pins  Span (um)     Ports
+===== ===== ===== ============= ============================================================================
+West  M4    158   37.8 to 60.4  det_valid, det_ready, det_data, det_beamlet, det_start_x, det_start_y,
+                                det_last, clk_det, rst_det_n
+East  M4    148   43.8 to 59.0  fs_valid, fs_ready, fs_data, fs_row, fs_column
+North M5    20    15.0 to 18.0  ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, clk_ring,
+                                rst_ring_n
+South M5    37    38.8 to 59.7  clk_core, rst_core_n, clk_scan, scan_mode, scan_en, scan_in, scan_out
+===== ===== ===== ============= ============================================================================
+
+The outline and the pin positions are fixed at release 3.0. ``scripts/release_pins.py`` wrote them from
+run 14's final DEF to ``flow/outline_one_lane.tcl`` and ``flow/pins_one_lane.tcl``, and the floorplan of
+each later revision of the derivative reads them from there, so a rebuild must keep each pin on its
+layer, shape and place. ``make handoff`` compares the rebuilt abstract with release 3.0's
+(releases/3.0/bia_slice_one_lane.lef, committed with the release) and fails on any difference. The
+abstract obstructs M1 to M7 over the whole block and carries VDD and VSS on its M8 and M9 straps, 24 M9
+and 17 M8 shapes of each net (``build/bia_slice_one_lane/handoff_work/check.txt``).
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clocks`` on run 14's layout writes ``build/bia_slice_one_lane/reports/eco_clocks.txt``, from which
+the table was read. It gives the latest rising arrival at the sinks in ps, with the derates of the
+constraints. In mode shift clk_scan reaches all three domains, so it is the only clock of that mode. The
+pin column gives the edge and the centre of each clock pin along it, from ``flow/pins_one_lane.tcl``.
+
+======== ===== =============== ====== ======================= ======================= =======================
+Clock    Mode  Pin (um)        Sinks  SS (min / mean / max)   TT (min / mean / max)   FF (min / mean / max)
+======== ===== =============== ====== ======================= ======================= =======================
+clk_core func  south, x 39.084 8833   221.0 / 235.8 / 248.5   169.1 / 181.4 / 192.6   140.9 / 152.6 / 163.6
+clk_det  func  west, y 40.908  1256   167.2 / 170.3 / 173.3   125.1 / 128.1 / 130.8   102.2 / 105.6 / 109.0
+clk_ring func  north, x 17.484 77     128.9 / 131.2 / 132.7   97.0 / 99.2 / 100.7     79.7 / 81.9 / 83.3
+clk_scan shift south, x 38.988 10166  233.1 / 248.3 / 260.8   176.5 / 190.4 / 201.8   145.3 / 159.5 / 171.0
+======== ===== =============== ====== ======================= ======================= =======================
+
+Every sink lies within the 350 ps of the specification, the latest at 260.8 ps (clk_scan at SS), and the
+unscheduled sinks of each clock lie within 27.7 ps of each other, against 80 ps. The mean insertion of
+clk_core at SS is 235.8 ps, against the plan of at most 280 ps (specification, section Clock structure
+and skew schedule).
+
+The spine brings clk_core to the clk_core pin of each of the eight slices, and it must give all eight
+pins the same arrival. The eight slices are copies of one layout, so the registers of each slice then see
+the clock at that arrival plus the block's insertion, on average 235.8 ps later at SS, 181.4 ps at TT and
+152.6 ps at FF. The port budgets count from a register at the mean arrival (section Port budgets), so the
+chip balances its own registers that meet the slices' ports, the frame-store writer's among them, against
+the spine's arrival at the slice pins plus the block's mean insertion of the corner. clk_det, clk_ring
+and, for the tester, clk_scan are balanced in the same way against their means. The Liberty views carry
+the block's earliest and latest clock arrival, nominal, as ``min_clock_tree_path`` and
+``max_clock_tree_path``, but not the mean (section Timing models), so the mean must be taken from the
+table above.
+
+Skew schedule of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/skew_schedule_one_lane.tcl`` plans the three groups, bank_read, bank_write and bank_loop, at the
+mean insertion of clk_core on the derivative's trial tree with an offset of 0 ps, for the reasons of the
+specification, section One-lane derivative. Unlike release 2.0, bank_read is not early. clk_scan reaches
+the same pins later through the clock multiplexers, so mode shift has separate planned means. Each
+scheduled pin must land within 15 ps of its plan, and the tree stage placed all groups within that, so no
+trim buffer was inserted (runs/one_lane_pass1.rst). The table gives the plan and the worst deviation of
+each group, achieved less planned arrival, in ps, read from ``eco_clocks.txt``.
+
+=========== ====== ===== =============== ======= ======= =======
+Group       Pins   Mode  Plan SS/TT/FF   SS      TT      FF
+=========== ====== ===== =============== ======= ======= =======
+bank_read   8      func  243 / 187 / 157 -8.3    -5.8    +4.3
+bank_write  8      func  243 / 187 / 157 -8.1    -5.6    +4.0
+bank_loop   256    func  243 / 187 / 157 -9.3    -8.1    -7.0
+bank_read   8      shift 256 / 196 / 164 -9.0    -5.6    +4.7
+bank_write  8      shift 256 / 196 / 164 -8.8    -5.4    +4.4
+bank_loop   256    shift 256 / 196 / 164 -10.0   -7.9    -6.5
+=========== ====== ===== =============== ======= ======= =======
+
+bank_read holds the rclk pins of the eight banks, bank_write their wclk pins and bank_loop the
+forward_data registers of each bank. The worst pin lies 9.3 ps from its plan in mode func and 10.0 ps in
+mode shift, both of bank_loop at SS.
+
+The ring of eight slices
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integration's convention, which the specifications do not set, is a single ring: the host drives
+ring_in of the first slice, each slice's ring_out drives ring_in of the next, and ring_out of the eighth
+returns to the host. Slice k, for k = 0 to 7, is the slice that a frame with hop count k addresses, since
+every slice forwards the hop count decremented by one. A frame therefore comes back with its hop count
+less 8 (modulo 256) and with the status byte of the slice that it addressed. A write, read or fetch that
+comes back with status 0x00 addressed no slice.
+
+A frame is 9 bytes, each slice forwards each byte one clk_ring cycle later, and clk_ring runs at 20 ns
+(specification, section Clocks, and ``constraints/func.sdc``). The figures below assume that no register
+stands between the slices or between the ring and the host, and that the host sends its next frame in the
+cycle after the status byte of the last one has come back. They count from the host's first byte to the
+last byte back and do not depend on the addressed slice, because each frame passes all eight slices.
+
+================ =============== ======= ================================================================
+Access           clk_ring cycles Time    What is counted
+================ =============== ======= ================================================================
+write            17              340 ns  9 bytes and 8 slice latencies; the status byte tells the host
+                                         that the write was accepted
+read and fetch   34              680 ns  the read frame, then the fetch frame, which brings the data
+================ =============== ======= ================================================================
+
+The addressed slice's core completes an access within 32 core cycles of seeing it, a table access
+included, which waits for at most one run's grid fetch (specification, section Resets, Ring handshake).
+At 1.0 GHz that is, with the request's synchronizer, inside two clk_ring cycles, so a write is done at
+most two cycles after its byte 8 has passed the addressed slice. With the acknowledge's synchronizer as
+well, a fetch sent once the read has come back finds the data, and the next frame to a slice sent once
+the previous one has come back finds no access of it still open. A fetch sent with one
+idle cycle after the read frame reaches the slice before the data and returns status 0x02, and the host
+retries it. Frames to different slices need only the idle cycle between them, because each slice holds
+its own access, so a register that all slices have, such as SCAN, is written in all eight with eight
+frames 10 cycles apart, 87 cycles (1.74 us) in all.
+
+Each slice has a set of registers and a table at the addresses of the interface specification:
+
+================================= ========================== ================================================
+Item                              Address at slice k         Effect
+================================= ========================== ================================================
+beamlet registers, b = 0 to 15    8 x b + r, 0x0000 to       those of local beamlet b
+                                  0x007F
+beamlet registers, b = 16 to 31   0x0080 to 0x00FF           accepted and completed, no effect, read 0
+global registers                  0x0100 to 0x0106           that slice's SCAN, ORIGIN_MIN, STATUS and
+                                                             counters
+distortion table                  0x8000 + 2 x word + half,  the table of the slice's lane
+                                  0x8000 to 0x81FF
+table addresses of lane 1         0x8200 to 0x83FF           unmapped: accepted, ignored, read 0
+================================= ========================== ================================================
+
+The chip's 128 beamlets map onto the eight slices by the integration's convention, not by the
+specification: slice k, addressed with hop count k, serves the chip's beamlets 16k to 16k + 15 as its
+local beamlets 0 to 15. The chip's host software therefore reaches a register of chip beamlet B with hop
+count B / 16 (integer division) at address 8 x (B mod 16) + r, and the chip's readout delivers the beats
+of beamlet B to that slice with det_beamlet = B mod 16.
+
+Bumps and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump pattern is that of bia_slice: flip-chip bumps on a 40 um pitch, VDD and VSS alternating in both
+directions, with 16 um pads on the block's M9 straps of their net (section Supply). The chip need not
+align the bump grid to the slices, because the drop was judged over the whole 80 x 80 um range of bump
+offsets on the derivative's outline (runs/one_lane_pass1.rst, section Bump offset study). Sign-off's ir
+check ran at 40 offsets: 0 to 70 um in x by 0 to 30 um in y on a 10 um grid, and 8 more at 5 um around
+the two worst points of that grid (30 and 70 um by 30 um). Every offset passed, and the worst drop was
+1.717% (12.0 mV) on VSS at 65 x 30 um, with 1.615% on VDD at 70 x 30 um. The drop moves by up to 0.8
+points between offsets 5 um apart, and the offsets between the samples were not run. Sixteen more
+offsets, at 2.5 um around the two worst samples (65 and 25 um by 30 um), are being run, and their results
+are given in runs/one_lane_pass1.rst, section Bump offset study.
+
+The sign-off configuration feeds the grid at the worst offset, 65 x 30 um
+(``signoff/bia_slice_one_lane.bumps.toml``, written by ``scripts/bump_sources.py``). SO-7 read 1.717%
+(12.0 mV) on VSS and 0.994% on VDD there, against the limit of 3% (21 mV at 0.7 V), counted from the bump
+pads as for bia_slice.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is given for mode func at TT (0.70 V, 25 C) with clk_core at 1.0 GHz. The activity comes from the
+derivative's workload run on the final netlist, 16 beamlets at 0.977 pixels a cycle, between its FIGURE
+lines steady_start_ns and steady_end_ns (15,958.5 to 20,150.5 ns). The figures are those of sign-off run
+SO-7 on run 14's layout (runs/one_lane_pass1.rst and its power figures).
+
+================================== ========= ==================================================
+Part                               Power     Contents
+================================== ========= ==================================================
+Macros                             50.45 mW  the views of the eight banks and the table, and the
+                                             requirements' 3 mW a bank and 1 mW for the table
+                                             (25.0 mW), which sign-off adds to each view
+                                             (``signoff/bia_slice_one_lane.limits.toml``)
+Clock network                      2.76 mW   clock buffers, multiplexers and clock gates
+Registers                          4.98 mW   flip-flops
+Logic                              2.49 mW   combinational cells, hold buffers included
+Total                              60.68 mW
+================================== ========= ==================================================
+
+====== ================================================= ===============================================
+Corner Leakage                                           Source
+====== ================================================= ===============================================
+TT     1.25 mW, included in the table above              SO-7
+SS     given in doc/release.rst, section Release 3.0     ``make leakage-ss DESIGN=bia_slice_one_lane``
+====== ================================================= ===============================================
+
+As for bia_slice, shift-mode power is not measured (section Power).
+
+Rules for the chip
+~~~~~~~~~~~~~~~~~~
+
+The programming rules of the interface specification hold for the derivative unchanged, and its legal
+range is given in the specification, section One-lane derivative, Workload and legal range. The chip
+must also keep these rules:
+
+- det_beamlet carries the slice's local beamlet number, 0 to 15. A beat of beamlet 16 to 31 yields no
+  pixel: it is dropped at the pop, counted in DROP_BEAT and sets STATUS.dropped. It moves neither the
+  window's base nor its retire bound, det_last on it still ends the scan, and a scan of such beats
+  alone sends no row.
+- Beamlet registers 16 to 31 (0x0080 to 0x00FF) and table addresses 0x8200 to 0x83FF take no effect.
+  An access there is accepted with status 0x01 and reads 0, so a write there is lost without an error
+  status.
+- clk_core runs at 1.0 GHz at most, the period of sign-off and of the views, and not at release 2.0's
+  833 ps. clk_det, clk_ring and clk_scan run at 250, 50 and 100 MHz, and the three functional clocks are
+  asynchronous to each other.
+- Each reset lasts at least its minimum length of section Resets, in any order. Ring writes and reads
+  are refused with status 0x02 until the core is out of reset, and det_ready stays low through the bank
+  clear of 128 core cycles after rst_core_n.
+- scan_mode and scan_en are static, both 0 in mode func and both 1 in mode shift. A scan test overwrites
+  every register, and the macros' contents are not kept across it (specification, section Power), so
+  the slice must be reset and programmed again after one, its table included.
+
+The scan has bia_slice's 16 chains, ports and domains, with 10,143 flip-flops in all. Their lengths were
+read from ``build/bia_slice_one_lane/cts_scan_chains.txt`` of run 14. Every stage inverts, so a bit leaves
+the chains of odd length complemented.
+
+========================= ======== ======
+Chains                    Domain   Length
+========================= ======== ======
+0 to 12                   clk_core 678
+13, 14                    clk_det  627
+15                        clk_ring 75
+========================= ======== ======
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff DESIGN=bia_slice_one_lane THREADS=8`` writes the views below to
+``build/bia_slice_one_lane/handoff/`` and reads each back in a fresh session, as sections Constraints,
+Hand-off views, Timing models and Abstract against the block describe for bia_slice. ``THREADS`` must be
+that of the routed run, 8 for run 14, or the layout is rebuilt first. The release record (doc/release.rst,
+section Release 3.0) names the run and commit that made each view.
+
+=================================== ======================================================================
+File                                Contents
+=================================== ======================================================================
+bia_slice_one_lane.gds              the layout, a copy of the final GDS
+bia_slice_one_lane.lef              abstract: signal pins, obstructions on M1 to M7, VDD and VSS pins on
+                                    the M8 and M9 straps
+bia_slice_one_lane_SS.lib           timing model of mode func at SS (0.63 V, 100 C)
+bia_slice_one_lane_TT.lib           timing model of mode func at TT (0.70 V, 25 C)
+bia_slice_one_lane_FF.lib           timing model of mode func at FF (0.77 V, 0 C)
+bia_slice_one_lane_shift_CORNER.lib timing models of mode shift at SS, TT and FF, with the clk_scan arcs
+                                    of the scan and functional ports
+bia_slice_one_lane.v                routed netlist, tap and fill cells included
+bia_slice_one_lane_CORNER.spef      routed parasitics, one file for each corner (bia_slice_one_lane_SS.spef,
+                                    _TT.spef and _FF.spef). The three hold one extraction, because the kit
+                                    has one set of extraction rules
+func_CORNER.sdc                     constraints of mode func at SS, TT and FF, in plain SDC
+shift_CORNER.sdc                    constraints of mode shift at SS, TT and FF, in plain SDC
+skew_schedule.csv                   every scheduled pin in both modes at SS, TT and FF, with a mode
+                                    column, its planned and achieved arrival and the deviation, in ps
+skew_schedule_summary.csv           each group in each mode and corner with its pin count, plan, earliest
+                                    and latest arrival, worst deviation and its pin, the tolerance and the
+                                    result
+spare_cells.csv                     name, kind, master, origin in um and whether it is free, of each of
+                                    the 638 spare cells
+=================================== ======================================================================
+
+The view check of section Timing models, on the func views of run 14 with a propagated clock of no
+latency at the block's clock pin, ideal input slew and 10 fF of load, read these figures
+(``build/bia_slice_one_lane/handoff_work/check.txt``). The clock-to-output includes the block's own
+insertion delay.
+
+====== =========================== ================= ================
+Corner fs_valid clock-to-output    det_valid setup   det_valid hold
+====== =========================== ================= ================
+SS     417.6 ps                    300.8 ps          23.9 ps
+TT     299.9 ps                    181.8 ps          32.3 ps
+FF     233.8 ps                    120.3 ps          35.4 ps
+====== =========================== ================= ================
+
 Release 1.2
 -----------
 
@@ -79,26 +367,6 @@ g_lane[1].u_lane.active_low[0], so chain 4 has 936 flip-flops in release 1.2, an
 935 or 936 (section Modes and scan). The number of shift cycles of a scan load is unchanged, but the
 chain 4 vectors gain a bit after position 250, chain 4 no longer inverts from scan_in[4] to scan_out[4],
 and the test patterns must be generated again, since the capture logic of STATUS changed too.
-
-One-lane derivative
-~~~~~~~~~~~~~~~~~~~
-
-bia_slice_one_lane is the slice with one warp lane for a chip of eight slices. It has not been released,
-and no views are delivered for it yet. Its first full pass (run 14, runs/one_lane_pass1.rst) gives the
-figures below, which chip planning can take as preliminary.
-
-======================== ======================================================================
-Item                     bia_slice_one_lane, run 14
-======================== ======================================================================
-Outline                  149.472 x 106.656 um, fixed at the derivative's RTL freeze
-Ports and edges          those of bia_slice: ``det_`` west, ``fs_`` east, ``ring_`` north, clocks,
-                         resets and ``scan_`` south; pin positions are derived until release
-Beamlets                 0 to 15; beats of 16 to 31 are dropped and counted in DROP_BEAT
-clk_core                 1.0 GHz; mean insertion 235.8 ps at SS, every sink within 260.8 ps
-Power                    60.7 mW at TT on the sustained workload (0.977 pixels a cycle)
-Bumps                    the 40 um pitch of bia_slice, VDD and VSS alternating; at most 1.717% of
-                         IR drop over 40 offsets of the whole range (runs/one_lane_pass1.rst)
-======================== ======================================================================
 
 Building a release
 ~~~~~~~~~~~~~~~~~~
