@@ -210,17 +210,16 @@ The bump pattern is that of bia_slice: flip-chip bumps on a 40 um pitch, VDD and
 directions, with 16 um pads on the block's M9 straps of their net (section Supply). The chip need not
 align the bump grid to the slices, because the drop was judged over the whole 80 x 80 um range of bump
 offsets on the derivative's outline (runs/one_lane_pass1.rst, section Bump offset study). Sign-off's ir
-check ran at 40 offsets: 0 to 70 um in x by 0 to 30 um in y on a 10 um grid, and 8 more at 5 um around
-the two worst points of that grid (30 and 70 um by 30 um). Every offset passed, and the worst drop was
-1.717% (12.0 mV) on VSS at 65 x 30 um, with 1.615% on VDD at 70 x 30 um. The drop moves by up to 0.8
-points between offsets 5 um apart, and the offsets between the samples were not run. Sixteen more
-offsets, at 2.5 um around the two worst samples (65 and 25 um by 30 um), are being run, and their results
-are given in runs/one_lane_pass1.rst, section Bump offset study.
+check ran at 56 offsets: 0 to 70 um in x by 0 to 30 um in y on a 10 um grid, 8 more at 5 um around the
+two worst points of that grid (30 and 70 um by 30 um), and 16 at 2.5 um around the two worst of those (65
+and 25 um by 30 um). Every offset passed. The worst drop is 1.765% (12.4 mV) on VSS at 25 x 32.5 um, and
+1.615% on VDD at 70 x 30 um. The largest step between neighbouring samples is 0.84 points, so an offset
+between samples is taken to drop at most 2.61% (section Offsets between the samples of the same record).
 
-The sign-off configuration feeds the grid at the worst offset, 65 x 30 um
-(``signoff/bia_slice_one_lane.bumps.toml``, written by ``scripts/bump_sources.py``). SO-7 read 1.717%
-(12.0 mV) on VSS and 0.994% on VDD there, against the limit of 3% (21 mV at 0.7 V), counted from the bump
-pads as for bia_slice.
+The sign-off configuration feeds the grid at the worst offset, 25 x 32.5 um
+(``signoff/bia_slice_one_lane.bumps.toml``, written by ``scripts/bump_sources.py``), against the limit
+of 3% (21 mV at 0.7 V), counted from the bump pads as for bia_slice. Release 3.0's sign-off figure at that
+offset is in doc/release.rst, section Release 3.0.
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

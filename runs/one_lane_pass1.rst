@@ -83,7 +83,8 @@ Check               Result
 =================== ===============================================================================
 clocks              every sink within 350 ps (worst 260.8 ps, clk_scan, shift SS); clk_core mean
                     235.8 ps at SS against the plan of 280; unscheduled skew at most 27.7 ps; every
-                    group within 9.3 ps of its plan (bank_loop, SS) at SS, TT and FF in both modes
+                    group within 10.0 ps of its plan (bank_loop, shift SS) at SS, TT and FF in both
+                    modes (9.3 ps in func)
 check-shares        outline 149.472 x 106.656 um, ratio 1.401; 922 hold buffers, 0.91% of the
                     standard-cell area (target under 8%, aim under 2%); SLVT 14.3% of the cells
 check-floorplan     134 checks passed, none failed
