@@ -53,6 +53,9 @@
   real core_period = 1.0;
   real core_half = 0.5;
   real det_half = 2.002;
+  // A run may lengthen one low phase of clk_det by this many picoseconds, an even count, to move every
+  // later detector edge against clk_core. The generator clears it once used.
+  longint det_stretch_ps = 0;
   real ring_half = 10.006;
   real ring_period = 20.012;
   longint core_cycles = 0;
@@ -1887,7 +1890,13 @@
       forever #(core_half) clk_core = ~clk_core;
       begin
         #0.306;
-        forever #(det_half) clk_det = ~clk_det;
+        forever begin
+          #(det_half) clk_det = ~clk_det;
+          if (!clk_det && det_stretch_ps > 0) begin
+            #(det_stretch_ps * 0.001);
+            det_stretch_ps = 0;
+          end
+        end
       end
       begin
         #1.234;

@@ -139,7 +139,76 @@ module bia_one_lane_tb;
     send(beats);
     wait_drained(40000.0);
     if (model.pairs_checked < 50) fail($sformatf("bench: only %0d row pairs left in four scans", model.pairs_checked));
+    take_meets_push_sweep();
     check_counters();
+  endtask
+
+  // take of the queue's only beat against a push
+  localparam int MEET_LINE = 2;
+  localparam int MEET_FIRST = 13;
+  localparam int MEET_LAST = 34;
+
+  // Scans of one line, each a beat of beamlet 0, one of beamlet 5, dropped beats and one of beamlet 10
+  // with det_last. The lane takes beamlet 5, the queue's only beat, on the last pixel of beamlet 0.
+  // Beamlet 10 crosses the detector port offset core cycles after beamlet 0, so its push moves over the
+  // 16 pixels of beamlet 0 and three cycles on either side, and one scan pushes it in the cycle of that
+  // take. At clk_core 1.0 ns a detector clock of 4.004 ns puts two beats 4n or 4n + 1 core cycles apart,
+  // so the bench lengthens one low phase of clk_det to reach the other cycles.
+  task automatic take_meets_push_sweep();
+    bia_beat_t beats[$];
+    int pairs;
+    workload_config();
+    apply_config();
+    for (int b = 0; b < BEAMLETS; b++) beats.push_back(rng.beat(b, 0, MEET_LINE + WORKLOAD_FIRST_LINE, 1'b0));
+    prepare_tables(beats);
+    pairs = model.pairs_checked;
+    for (int offset = MEET_FIRST; offset <= MEET_LAST; offset++) take_meets_push(offset);
+    $display("take meets push: beamlet 10 at %0d to %0d core cycles after beamlet 0, %0d row pairs",
+             MEET_FIRST, MEET_LAST, model.pairs_checked - pairs);
+  endtask
+
+  task automatic take_meets_push(int offset);
+    bia_beat_t beats[$];
+    int line;
+    int fill;
+    int taken;
+    longint cycle;
+    longint period;
+    longint first;
+    longint stretch;
+    line = MEET_LINE + WORKLOAD_FIRST_LINE;
+    cycle = longint'(core_half * 2000.0);
+    period = longint'(det_half * 2000.0);
+    fill = int'(offset * cycle / period) - 2;
+    stretch = offset * cycle - (fill + 2) * period;
+    beats.push_back(rng.beat(0, 0, line, 1'b0));
+    beats.push_back(rng.beat(5, 0, line, 1'b0));
+    for (int i = 0; i < fill; i++) beats.push_back(rng.beat(16 + i % 16, 0, line, 1'b0));
+    beats.push_back(rng.beat(10, 0, line, 1'b1));
+
+    // first beat in the middle of a core cycle
+    @(posedge clk_det);
+    #0.05;
+    first = det_edge_ps + period;
+    det_stretch_ps = ((longint'(core_half * 1000.0) + cycle / 2 - first) % cycle + cycle) % cycle;
+    first += det_stretch_ps;
+    taken = det_taken;
+    send(beats);
+
+    // the stretch after beamlet 5 places beamlet 10
+    while (det_taken < taken + 2) begin
+      @(posedge clk_det);
+      #0.05;
+    end
+    det_stretch_ps = stretch;
+    while (det_taken < taken + beats.size()) begin
+      @(posedge clk_det);
+      #0.05;
+    end
+    if (det_taken != taken + beats.size() || det_edge_ps != first + offset * cycle)
+      fail($sformatf("bench: take meets push at offset %0d: beamlet 10 taken at %0d ps, planned at %0d ps",
+                     offset, det_edge_ps, first + offset * cycle));
+    wait_drained(20000.0);
   endtask
 
   // Accesses to beamlets 16 to 31 and to the table of lane 1 complete, change nothing and read 0.
