@@ -298,6 +298,7 @@ UNPACKER_DIR := build/unit_unpacker
 UNPACKER_MUTANT_DIR := $(FAULT_WORK)/unpacker_mutant99
 UNPACKER_MUTANT_LINE := 94
 UNPACKER_MUTANT_CATCH := take of the only beat meets a push
+UNPACKER_MUTANT_EDIT := $(UNPACKER_MUTANT_LINE)s/end else if (push\[l\] && (take || !head_valid)) begin/end else if (!push[l] \&\& (take || !head_valid)) begin/
 
 # $(1) holds rtl/, $(2) is the work folder, which receives unit.log and unit.rc
 define unpacker_run
@@ -320,8 +321,7 @@ unit-unpacker:
 unit-unpacker-mutant:
 	rm -rf $(UNPACKER_MUTANT_DIR)
 	mkdir -p $(UNPACKER_MUTANT_DIR)/rtl
-	sed '$(UNPACKER_MUTANT_LINE)s/end else if (push\[l\] && (take || !head_valid)) begin/end else if (!push[l] \&\& (take || !head_valid)) begin/' \
-	  rtl/unpacker.sv > $(UNPACKER_MUTANT_DIR)/rtl/unpacker.sv
+	sed '$(UNPACKER_MUTANT_EDIT)' rtl/unpacker.sv > $(UNPACKER_MUTANT_DIR)/rtl/unpacker.sv
 	@if [ "$$(diff rtl/unpacker.sv $(UNPACKER_MUTANT_DIR)/rtl/unpacker.sv | grep -c '^[<>]')" != 2 ]; then \
 	  echo "unit-unpacker-mutant: FAIL, line $(UNPACKER_MUTANT_LINE) of rtl/unpacker.sv is not the head's load"; exit 1; fi
 	diff rtl/unpacker.sv $(UNPACKER_MUTANT_DIR)/rtl/unpacker.sv || true
@@ -333,3 +333,29 @@ unit-unpacker-mutant:
 	  case "$$first" in "$(UNPACKER_MUTANT_CATCH)"*) echo "caught   mutant 99: $$first"; echo "unit-unpacker-mutant: PASS";; \
 	    *) echo "unit-unpacker-mutant: FAIL, the first error is not '$(UNPACKER_MUTANT_CATCH)', see $$log"; exit 1;; esac; \
 	else echo "unit-unpacker-mutant: FAIL, the bench passes with mutant 99, see $$log"; exit 1; fi
+
+# the derivative's block bench on a copy of rtl/ with mutant 99, where the dropped_lines run must fail on a
+# frame-store beat of its sweep of the take of the queue's only beat against a push
+ONE_LANE_MUTANT_DIR := $(FAULT_WORK)/one_lane_mutant99
+ONE_LANE_MUTANT_RUN := dropped_lines
+ONE_LANE_MUTANT_CATCH := fs mismatch at row
+
+.PHONY: bench-one-lane-mutant99
+bench-one-lane-mutant99:
+	rm -rf $(ONE_LANE_MUTANT_DIR)
+	mkdir -p $(ONE_LANE_MUTANT_DIR)
+	cp -r rtl $(ONE_LANE_MUTANT_DIR)/
+	sed '$(UNPACKER_MUTANT_EDIT)' rtl/unpacker.sv > $(ONE_LANE_MUTANT_DIR)/rtl/unpacker.sv
+	@if [ "$$(diff rtl/unpacker.sv $(ONE_LANE_MUTANT_DIR)/rtl/unpacker.sv | grep -c '^[<>]')" != 2 ]; then \
+	  echo "bench-one-lane-mutant99: FAIL, line $(UNPACKER_MUTANT_LINE) of rtl/unpacker.sv is not the head's load"; exit 1; fi
+	diff rtl/unpacker.sv $(ONE_LANE_MUTANT_DIR)/rtl/unpacker.sv || true
+	$(MAKE) --no-print-directory sim BUILD_DIR=$(ONE_LANE_MUTANT_DIR) RTL_FILES="$(addprefix $(ONE_LANE_MUTANT_DIR)/,$(ONE_LANE_RTL))" \
+	  BENCH_TOP=$(ONE_LANE_BENCH_TOP) BENCH_FILES="$(ONE_LANE_BENCH_FILES)" \
+	  SIM_FLAGS='+test=$(ONE_LANE_MUTANT_RUN) +period_ns=$(ONE_LANE_PERIOD)' > $(ONE_LANE_MUTANT_DIR)/run.log 2>&1 || true
+	@log=$(ONE_LANE_MUTANT_DIR)/run.log; \
+	first=$$(grep -m 1 '^ERROR' $$log | sed 's/^.*\.svh*:[0-9]*: //'); \
+	grep -e '^take meets push' -e '^run ' -e '^BENCH' $$log; \
+	if grep -q '^BENCH FAIL' $$log; then \
+	  case "$$first" in "$(ONE_LANE_MUTANT_CATCH)"*) echo "caught   mutant 99 in $(ONE_LANE_MUTANT_RUN): $$first"; echo "bench-one-lane-mutant99: PASS";; \
+	    *) echo "bench-one-lane-mutant99: FAIL, the first error is not '$(ONE_LANE_MUTANT_CATCH)', see $$log"; exit 1;; esac; \
+	else echo "bench-one-lane-mutant99: FAIL, the $(ONE_LANE_MUTANT_RUN) run passes with mutant 99, see $$log"; exit 1; fi
