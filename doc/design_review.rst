@@ -366,7 +366,8 @@ to E6 are new. The specification took the fixes of E1 to E5 before the RTL chang
 east pins about 30 um of the 34.8 um middle band), the size and outline (about 17,100 um2, 154.6 x
 110.4 um), the channel widths, the port budgets at 1.0 ns, the one-lane throughput budget with the drain,
 the legal range and the power density for IR (each bank keeps its 3 mW, and its ports run in at most
-about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet made are marked as planned.
+about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet made are marked as planned. Rows E7 and F1 were found after the
+review, by the bench and by sign-off's mutant draw. This table's F1 is not the grade's row F1 above.
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +433,8 @@ about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet m
      - Found by the derivative's bench run dropped_lines after the review. The specification took v_first and v_last from every popped beat, dropped ones included, while the RTL's drain learns a scan's lines only from beats steered to a lane. With dropped beats alone on line 5 and runs from line 7, the specification sent rows 16 to 23 and the RTL started at pair 24. With dropped beats alone on the last line 13 and runs reaching row 44, the specification sent pair (46, 47) and the RTL stopped at pair 44. Both models followed the specification, so the run failed.
      - The specification follows the RTL: a beat dropped for its beamlet number carries no pixels and moves neither the window's base nor its retire bound, so the lines of a scan are those of its steered beats, as row E2 already has it for a scan of dropped beats alone. Rows that no run can reach are not sent. At LANES = 2 no beat is dropped for its beamlet number, so nothing changes there.
      - bench run dropped_lines of the derivative, pass with both models following the specification. It fails on a copy of the scoreboard with the old rule, and the unit case test_dropped_lines_move_neither_base_nor_bound fails on the old Python model
+   * - F1
+     - minor
+     - Found by sign-off's mutants check after the review. Mutant 99 (rtl/unpacker.sv line 94, push inverted in the head's load of the beat queue) survived every run of the derivative's bench, and the unit bench of the unpacker alone caught it. It changes an output only when the lane takes the queue's only beat in the core cycle that a new steered beat is pushed. The head then keeps the beat just taken, the lane runs it twice and the new beat is lost. No run placed that cycle, because at clk_det 4.004 ns two beats cross 4n or 4n + 1 core cycles apart, and the take falls 31 cycles after the push of the beat ahead of it.
+     - No change to the design or the specification. The run dropped_lines ends with 22 scans that sweep the arrival of a steered beat over the 16 pixels of the run before the take and the three cycles of the FIFO's crossing on either side, with one low phase of clk_det lengthened to reach every core cycle. make bench-one-lane-mutant99 requires the run to fail on a copy of rtl/ with the mutant.
+     - bench run dropped_lines of the derivative, pass in both simulators, with the take meeting the push in the scan at offset 31. It fails on mutant 99 at that scan (fs mismatch at row 13 column 1), and sign-off's mutants check counts the mutant caught, 15 of 20 in control logic against the bar of 14. make unit-unpacker-mutant still catches it (runs/one_lane_bench.rst)

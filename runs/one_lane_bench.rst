@@ -27,7 +27,9 @@ drop_beat          125.7     2.8     2.44      pass     beamlets 16 to 31 one be
                                                         search against a dropped beat
 last_dropped       22.2      2.2     0.57      pass     det_last on beamlet 20, the next scan on its rows, two
                                                         scans of dropped beats alone, each with a normal scan
-dropped_lines      20.5      3.1     0.67      pass     a first line and a last line of dropped beats alone
+dropped_lines      25.6      2.9     0.60      pass     a first line and a last line of dropped beats alone,
+                                                        then 22 scans that sweep a steered beat over the
+                                                        lane's take of the queue's only beat
 config_high        136.7     2.8     2.56      pass     beamlets 16 to 31 written and read, beamlet 4 after
                                                         beamlet 20, lane 1's table and staging register, a scan
 det_reset          23.8      2.9     0.65      pass     rst_det_n in mid-line and at a line's end, a beat in
@@ -46,9 +48,13 @@ edges              67.9      2.7     1.73      pass     west and east edges, bot
 random (seed 1)    47.6      2.0     1.74      pass     random configurations and traffic over beamlets 0 to 31
 ================== ========= ======= ========= ======== ======================================================
 
-The dropped_lines row is from the RTL of 641ca8c with the models of row E7. Before that change the run failed
-after 55.6 us, in 2.4 s locally and 0.39 s in Verilator, where a failing run stops at its first error.
-The twelve Verilator runs took 18.5 s together, within sign-off's 40 s.
+The dropped_lines row is from the run with the sweep of section Take of the queue's only beat, on the RTL
+of d7fa87c, which main still holds. Without the sweep it simulated 20.5 us, in 3.1 s locally and 0.67 s in
+Verilator, on the RTL of 641ca8c with the models of row E7. Before that change the run failed after 55.6
+us, in 2.4 s locally and 0.39 s in Verilator, where a failing run stops at its first error. The twelve
+Verilator runs took 18.5 s together before the sweep and 17.2 s with it, within sign-off's 40 s. A run
+without the sweep just before took 22.7 s on the same shared machine, so the difference is the machine's
+load and not the sweep.
 
 The workload prints, in both simulators::
 
@@ -372,7 +378,7 @@ Survivors of sign-off's draw
 Sign-off's mutants check on the derivative (``signoff run signoff/bia_slice_one_lane.toml``, whose draw
 is fixed) left the seven survivors below. None is killed by a run of the bench. Six cannot change the
 values or order of frame-store beats, det_ready or a ring response, and mutant 99 can, in a case that
-no run reaches yet.
+no run reached then. dropped_lines now kills it (section Take of the queue's only beat), and six remain.
 
 ========== =========================================== =====================================================
 Mutant     Change                                      Answer
@@ -389,8 +395,8 @@ Mutant     Change                                      Answer
                                                         timing of frame-store beats and det_ready alone,
                                                         which the specification leaves free. The workload
                                                         ran at 0.941 with it, above the bar of 0.8
-99         rtl/unpacker.sv line 94, push inverted in    not killed, see below
-           the head's load of the beat queue
+99         rtl/unpacker.sv line 94, push inverted in    caught by dropped_lines since its sweep, see
+           the head's load of the beat queue            below
 105        rtl/tile_bank.sv line 74, bank 7's           the family of release 2.0's mutant 94 (bank 6),
            merge_report reset to 1                      proved by report_reset and merge_gate
                                                         (runs/mutants_seeds.rst). One extra clear report
@@ -444,7 +450,7 @@ dropped_lines sent lines in which every steered beat is followed by three droppe
 beats arrive at the lane's own rate of one in 16 cycles. It never met the case with fs_ready at 30% to
 100% and detector gaps of 0% to 50%. The lane then takes each beat one cycle before the next arrives, and
 only a stall of exactly one cycle in a run with the tail empty moves the take onto the arrival. A test
-needs a way to place such a stall, and none was found, so mutant 99 stays a survivor.
+needs a way to place such a stall, and none was found then.
 
 The scratch runs were made on a copy of rtl/ under build/m99 with line 94 changed by hand, in
 Verilator 5.046 for the probe and the seeds and in both simulators for seed 24. No file of the bench was
@@ -455,7 +461,106 @@ places the take of the queue's only beat in the cycle of a push directly and che
 against the order of the pops. ``make unit-unpacker`` passes on rtl/ (16,068 cycles, 979 dropped beats, 0
 errors), and ``make unit-unpacker-mutant`` sees it fail on a copy with line 94 changed, first on ``take of
 the only beat meets a push (stall 0): lane took beamlet 8, beat 1, expected beamlet 10, beat 2``. Sign-off's
-draw still counts the mutant as a survivor, since its mutants check runs the block's bench alone.
+mutants check runs the block's bench alone, so its draw counted the mutant as a survivor until the sweep
+below.
+
+Take of the queue's only beat
+-----------------------------
+
+dropped_lines now places the cycle of mutant 99 from the block's ports. After its four scans it sends 22
+scans of one line (line 3 of the workload's configuration) into an idle lane. Each holds a beat of
+beamlet 0 (A), one of beamlet 5 (B), dropped beats of beamlets 16 and up, and a beat of beamlet 10 (C)
+with det_last. B is the queue's only beat when the lane takes it on A's last pixel. C crosses the detector
+port a set number of core cycles after A, from 13 to 34 in the 22 scans, so that its push moves over A's
+16 pixel cycles and the three cycles of the FIFO's crossing on either side. A scratch probe of the
+unpacker (a copy of the bench that reads the queue's take, push and tail, not committed, since sign-off
+allows no bench to reach inside the design) gave the same cycles in every scan, counted from A's push:
+
+============================================ ===================================
+Event                                        Core cycle after A's push
+============================================ ===================================
+B pushed into the tail                       4
+A taken, as its setup ends                   15
+A's pixels                                   16 to 31
+B taken on A's last pixel, the only beat     31
+C pushed, offsets 13 to 16                   16, on the first cycle with room
+C pushed, offsets 17 to 34                   the offset
+============================================ ===================================
+
+The scan at offset 31 (scan 22 of the run) pushes C in the cycle of B's take, and the probe counted that
+cycle once over the whole run in both simulators, at core cycle 21912.
+
+Without help the arrival misses the take. clk_det runs at 4.004 ns, so two detector beats n cycles apart
+cross 4n or 4n + 1 core cycles apart while n stays under 250, and C could follow A by 28, 29, 32 or 33
+cycles but never by 31. Only a stall of the lane moves the take, as in seed 24 of random above. The bench therefore lengthens one low phase of clk_det before A, which puts A's edge in the
+middle of a core cycle, and one after B, by up to 3.99 ns, which puts C's edge a whole number of core
+cycles after A's. Dropped beats fill the detector cycles between B and C, so det_valid stays high. Every
+scan checks that C crossed at its planned edge, and the model checks every frame-store beat and, at the
+run's end, the counters, as in the rest of the run. No check was relaxed. With the lengthened phases,
+sign-off's bench check finds clk_det applied at 4.004 and 4.006 ns, within its 1% of 4.0 ns, and passes.
+
+The run passes on rtl/ in both simulators, with the same lines::
+
+   take meets push: beamlet 10 at 13 to 34 core cycles after beamlet 0, 132 row pairs
+   run dropped_lines seed 1: 1472 fs beats checked in 184 row pairs, 416 detector beats (0 discarded by
+   rst_core_n), 49 ring accesses (0 refused, 0 lost, 0 bursts not forwarded), 25587 core cycles, time
+   25586.6 ns
+   BENCH PASS
+
+``make bench-one-lane-mutant99`` copies rtl/ under build/, changes line 94 of the unpacker as ``make
+unit-unpacker-mutant`` does, and runs dropped_lines in the local simulator. It fails unless the run fails
+with a frame-store mismatch as its first error. It passes::
+
+   ERROR: tb/bia_model.sv:57: fs mismatch at row 13 column 1 (scan 22): got 846b9fa55c7a6538071d3149d9c4642b expected 846b9fa55c7a6538071d3149d9c46448
+   ERROR: tb/bia_model.sv:57: fs mismatch at row 14 column 2 (scan 22): got 0000000000000000000000000000009b expected a18a309dd8c8e6ccc8d3cf960d55ad2c
+   BENCH FAIL (5 errors)
+   caught   mutant 99 in dropped_lines: fs mismatch at row 13 column 1 (scan 22): got 846b9fa55c7a6538071d3149d9c4642b expected 846b9fa55c7a6538071d3149d9c46448
+   bench-one-lane-mutant99: PASS
+
+Row 13 of column 1 holds B's pixels, which the lane ran twice, and rows 14 and 15 of column 2 should hold
+C's, which was lost. Verilator stops at the first error, which sign-off's run of mutant 99 gives as::
+
+   %Error: bia_model.sv:57: Assertion failed in $unit.bia_model.fail: fs mismatch at row 13 column 1 (scan 22): got 5e7a6435071f303b886a99dcd9c46411 expected 5e7a6435071f303b886a99dcd9c4641c
+
+Both new checks were seen to fail on a bad input. With a scratch copy of the bench whose clk_det ignores
+the lengthened phase, all 22 scans fail the placement check, the first with ``bench: take meets push at
+offset 13: beamlet 10 taken at 17756044 ps, planned at 17758000 ps``. With a scratch copy of
+tb/bia_one_lane_tb.sv without the sweep, ``make bench-one-lane-mutant99`` ends with
+``bench-one-lane-mutant99: FAIL, the dropped_lines run passes with mutant 99``.
+
+Sign-off's bench and mutants checks were run on the derivative with their own output folder::
+
+   signoff run signoff/bia_slice_one_lane.toml --only lock,design,bench,mutants --out build/so_mut -j 4
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        18 of 18 items passed, 88 s
+   PASS  mutants      2 of 2 items passed, 388 s
+   SIGNOFF PARTIAL bia_slice_one_lane (not signed off): 4 passed; not run: coverage, gatesim, ...
+
+Its mutants.csv gives ``99,control,caught,test=dropped_lines``. The bench check's twelve runs took 17.5 s
+of simulation, and the whole run took 6 min 30 s with four jobs.
+
+====================== ================================= =================================
+Item                   Before the sweep                  With the sweep
+====================== ================================= =================================
+Mutant 99              survivor                          caught by dropped_lines
+Survivors              3, 92, 99, 102, 105, 106, 109     3, 92, 102, 105, 106, 109
+Mutants, all modules   29 of 30 (96.7%), one more proved 29 of 30 (96.7%), one more proved
+                       equivalent                        equivalent
+Mutants, control logic 14 of 20 (70.0%), bar 14          15 of 20 (75.0%), bar 14
+dropped_lines          20.5 us, 52 row pairs             25.6 us, 184 row pairs
+Twelve Verilator runs  18.5 s, and 22.7 s under load     17.2 s
+====================== ================================= =================================
+
+Every other result stands. ``make bench-one-lane`` and ``make bench-one-lane-verilator`` pass 12 of 12
+runs, and in the local simulator the other eleven runs give logs equal line for line to those of the
+bench before the change, but for the commands. ``make bench-one-lane-faults`` catches
+all ten variants and passes the clean copy, ``make unit-unpacker`` and ``make unit-unpacker-mutant`` pass,
+and ``make bench-periods`` passes 34 of 34 two-lane runs. The twelve two-lane block runs at 1.0 ns gave
+logs equal line for line to those of the bench before the change, but for the commands.
 
 Not run
 -------
@@ -464,8 +569,10 @@ Not run
   and the faults check of its [[fault]] entries.
 - Gate-level runs of the derivative, which need its netlists.
 - Seeds of random other than 1 in the local simulator, and the two-state start at seeds other than 1.
-- A run of the block's bench that kills mutant 99, which needs a one-cycle stall of the lane placed on a
-  beat's arrival.
+- Sign-off's coverage, gatesim and faults checks with the sweep. The wrong-rule variants ran as ``make
+  bench-one-lane-faults`` instead.
+- The sweep at core periods other than 1.0 ns, with C's detector edge at another phase of the core cycle
+  than A's, and against a take by an idle lane as its setup ends.
 - The two-lane backpressure run, which holds fs_ready low for several line times, is left out of the
   twelve. The one-lane runs hold fs_ready low only at random (random, last_dropped and the reset runs).
 - A read of every address from 0x8200 to 0x83FF: the runs read the words that the scans use, 0x8200

@@ -63,13 +63,14 @@ run on that layout, the project's own checks on it, and the bench at the frozen 
 
 The derivative's bench (tb/bia_one_lane_tb.sv, twelve runs against both reference models at LANES = 1)
 passes in both simulators and in sign-off, with coverage of 99.4% of lines and 98.5% of branches,
-mutants 96.7% and 70.0% in control logic, and the ten wrong rules of STATUS.dropped caught
-(runs/one_lane_bench.rst). Open for the derivative: `make check-trims`, which finds no
-trim on its layout and fails with nothing to judge; the hand-off views; and mutant 99 of sign-off's draw
-(the beat queue's head load), which changes an output when the lane takes the queue's only beat in the
-cycle of a new push. The block's bench cannot yet place that cycle, so sign-off's draw still counts the
-mutant, and the unit bench of the unpacker (`make unit-unpacker-mutant`) catches it. The other
-six survivors are argued not to change any output that the specification binds.
+mutants 96.7% and 75.0% in control logic, and the ten wrong rules of STATUS.dropped caught
+(runs/one_lane_bench.rst). Mutant 99 of sign-off's draw (the beat queue's head load) changes an output
+only when the lane takes the queue's only beat in the cycle of a new push. The run dropped_lines places
+that cycle by sweeping a beat's arrival with a lengthened clk_det phase, and fails on the mutant
+(`make bench-one-lane-mutant99`), as does the unit bench of the unpacker (`make unit-unpacker-mutant`).
+The other six survivors are argued not to change any output that the specification binds. Open for the
+derivative: `make check-trims`, which finds no trim on its layout and fails with nothing to judge, and
+the hand-off views.
 
 ## Targets and results
 
@@ -261,6 +262,7 @@ design file (runs/one_lane_trial.rst).
 | `make equivalence-release20` | the two-lane netlist proved equal to release 2.0's RTL, so that a change for LANES = 1 leaves LANES = 2 as released |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
 | `make unit-unpacker`, `make unit-unpacker-mutant` | the unit bench of the unpacker's beat queue at LANES = 1, and the bench seen to fail on mutant 99 of sign-off's draw |
+| `make bench-one-lane-mutant99` | the derivative's dropped_lines run on a copy of rtl/ with mutant 99, which must fail on a frame-store beat |
 | `make bench-one-lane`, `make bench-one-lane-verilator`, `make bench-one-lane-faults` | the twelve runs of the one-lane derivative's bench in the local simulator and in Verilator, and the ten wrong-rule variants of STATUS.dropped that it must catch (runs/one_lane_bench.rst) |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
 | `make grade-grid`, `make grade-ir`, `make grade-ir-locked` | the grade's grid (`GRID_SET=grade`, flow/pdn_grid.tcl) rebuilt on a routed release 1.2 database given as `BUILD_DIR`, and sign-off's ir check at its 25 offsets with the macro figures scaled to 1.2 GHz, and with the locked figures; a study, never a sign-off |
