@@ -366,8 +366,9 @@ to E6 are new. The specification took the fixes of E1 to E5 before the RTL chang
 east pins about 30 um of the 34.8 um middle band), the size and outline (about 17,100 um2, 154.6 x
 110.4 um), the channel widths, the port budgets at 1.0 ns, the one-lane throughput budget with the drain,
 the legal range and the power density for IR (each bank keeps its 3 mW, and its ports run in at most
-about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet made are marked as planned. Rows E7 and F1 were found after the
-review, by the bench and by sign-off's mutant draw. This table's F1 is not the grade's row F1 above.
+about 56% of the cycles instead of 97%) found no fault. Tests and runs not yet made are marked as planned. Row E7 was found after the
+review by the bench. Rows F1 to F5 are the open points of the derivative's first full pass (run 14), each
+with its test or run. This table's rows F1 to F5 are not the grade's rows of the same names above.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +439,23 @@ review, by the bench and by sign-off's mutant draw. This table's F1 is not the g
      - Found by sign-off's mutants check after the review. Mutant 99 (rtl/unpacker.sv line 94, push inverted in the head's load of the beat queue) survived every run of the derivative's bench, and the unit bench of the unpacker alone caught it. It changes an output only when the lane takes the queue's only beat in the core cycle that a new steered beat is pushed. The head then keeps the beat just taken, the lane runs it twice and the new beat is lost. No run placed that cycle, because at clk_det 4.004 ns two beats cross 4n or 4n + 1 core cycles apart, and the take falls 31 cycles after the push of the beat ahead of it.
      - No change to the design or the specification. The run dropped_lines ends with 22 scans that sweep the arrival of a steered beat over the 16 pixels of the run before the take and the three cycles of the FIFO's crossing on either side, with one low phase of clk_det lengthened to reach every core cycle. make bench-one-lane-mutant99 requires the run to fail on a copy of rtl/ with the mutant.
      - bench run dropped_lines of the derivative, pass in both simulators, with the take meeting the push in the scan at offset 31. It fails on mutant 99 at that scan (fs mismatch at row 13 column 1), and sign-off's mutants check counts the mutant caught, 15 of 20 in control logic against the bar of 14. make unit-unpacker-mutant still catches it (runs/one_lane_bench.rst)
+   * - F2
+     - minor
+     - make check-trims judged the slew of clock trims only, and on the derivative's layout, which has none, it failed with nothing to judge. A check that finds nothing must say so rather than pass or fail on the layout's merit.
+     - The check reads the tree stage's log, the eco stage's report and the final DEF. When all three parse and hold no trim it prints NOT APPLICABLE with those sources and exits 0. A missing or cut-short source, a trim in the DEF that the sources do not name, or a named trim that the DEF lacks fails, as does a trim that is not SLVT over its pins' slew limit.
+     - make check-trims DESIGN=bia_slice_one_lane prints NOT APPLICABLE on run 14's layout. make check-trims-selftest fails it on a log cut before its slack report, a DEF with a buffer renamed trim_0_99, a log naming trim_0_98 and an RVT BUFx2 inserted ahead of bank 0's rclk under a 20 ps limit, on the derivative, and on the same cases and an RVT loop trim on release 2.0's layout, where the check passes 19 SLVT trims (runs/one_lane_pass1.rst, section Cell counts and trims)
+   * - F3
+     - minor
+     - The RTL freeze gave 34,468 synthesized cells and SO-7's figure synth_cells 34,459, with no definition of either.
+     - Synthesis counts every instance, the nine macros included. Sign-off counts standard cells, nine fewer, as for release 2.0 (50,992 against 50,982 with ten macros). The specification, the README and the release notes use the standard-cell count.
+     - build/bia_slice_one_lane/synth/results.rpt against SO-7's figures and the netlist's nine macro instances (runs/one_lane_pass1.rst, section Cell counts and trims)
+   * - F4
+     - moderate
+     - The IR study moved by up to 0.8 points between offsets 5 um apart, and the offsets between its 40 samples were not run, so the worst offset could lie between them.
+     - make ir-study adds 16 offsets 2.5 um around the two worst samples (65 and 25 um by 30 um). The worst offset found becomes the bump file's, and the drop between samples is bounded by the worst sample plus the largest step between neighbouring samples.
+     - make ir-study DESIGN=bia_slice_one_lane, 56 offsets, all pass: worst 1.765% (VSS) at 25 x 32.5 um, largest step 0.84 points, bound 2.61% against 3% (runs/one_lane_pass1.rst, section Offsets between the samples); the whole sign-off of release 3.0 at that offset
+   * - F5
+     - minor
+     - The derivative had no record of its worst paths, and sign-off's reports keep five paths a group, with every bounded crossing in the one group path delay.
+     - runs/worst_paths_one_lane.rst gives setup in func at SS, hold at FF in both modes, setup in shift at SS and the worst path of each bounded clock pair, reset and static scan output, with what limits each and what a faster grade would change first. make crossing-paths finds the worst path of each bound in the open timer and fails on a bound without a path.
+     - make worst-paths on SO-7 and make crossing-paths on run 14's netlist and parasitics: setup +39.5 ps in the lane's ramp weight, hold +8.8 ps on scan steps, the worst crossing clk_det into clk_core +399.3 ps (sign-off); make crossing-paths-selftest fails on a pair without a path and on a clock that does not exist
