@@ -447,7 +447,7 @@ with its test or run. This table's rows F1 to F5 are not the grade's rows of the
    * - F3
      - minor
      - The RTL freeze gave 34,468 synthesized cells and SO-7's figure synth_cells 34,459, with no definition of either.
-     - Synthesis counts every instance, the nine macros included. Sign-off counts standard cells, nine fewer, as for release 2.0 (50,992 against 50,982 with ten macros). The specification, the README and the release notes use the standard-cell count.
+     - Synthesis counts every instance, the nine macros included. Sign-off counts standard cells, nine fewer, as for release 2.0 (50,992 against 50,982 with ten macros). Sign-off's size item also prints 34,441, its count without the 16 buffers and two tie cells. The specification, the README and the release notes use the standard-cell count, synth_cells.
      - build/bia_slice_one_lane/synth/results.rpt against SO-7's figures and the netlist's nine macro instances (runs/one_lane_pass1.rst, section Cell counts and trims)
    * - F4
      - moderate

@@ -169,8 +169,10 @@ Two cell counts of the same netlist appear in the records. Synthesis reports 34,
 (build/bia_slice_one_lane/synth/results.rpt), which counts every instance of the netlist, the nine SRAM
 macros included (eight fakeregfile_128x64 banks and one fakeram_256x64 table). Sign-off's figure
 synth_cells, 34,459 in SO-7, is nine fewer, the count of standard cells alone. The same difference of one
-a macro holds for release 2.0, with 50,992 instances against sign-off's 50,982 and ten macros. The
-README and the release notes use sign-off's count, synthesized standard cells without the macros.
+a macro holds for release 2.0, with 50,992 instances against sign-off's 50,982 and ten macros. Sign-off's
+size item prints a third count, 34,441 cells "buffers and ties aside" (figure logic_cells, not
+recorded), which leaves out the netlist's 16 BUFx2 and its two tie cells. The README and the release
+notes use synth_cells, synthesized standard cells without the macros.
 
 ``make check-trims DESIGN=bia_slice_one_lane`` on this layout prints::
 
