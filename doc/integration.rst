@@ -57,8 +57,10 @@ protocols, register map, ring frame, resets and port budgets are those of bia_sl
 specification, section One-lane derivative), so sections Port budgets and Resets hold for it as they
 stand. Its outline, pin positions, clock insertion, power and views differ and are given here. The
 figures come from the layout of run 14, built at commit a225113 (final DEF SHA-256 eec63d66...), and from
-the whole sign-off run SO-7 on that layout, which ended SIGNOFF PASS (runs/one_lane_pass1.rst). Its
-build folder is ``build/bia_slice_one_lane/``.
+the whole sign-off run SO-7 on that layout, which ended SIGNOFF PASS (runs/one_lane_pass1.rst). Release
+3.0 rebuilds the same layout byte for byte with its outline and pins fixed, and the whole sign-off run
+SO-8 at commit f27a714 judged it with the locked outline goal and the bumps at the worst offset of the
+study (runs/release.rst). Its build folder is ``build/bia_slice_one_lane/``.
 
 Outline and pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,7 +248,7 @@ Total                              60.68 mW
 Corner Leakage                                           Source
 ====== ================================================= ===============================================
 TT     1.25 mW, included in the table above              SO-7
-SS     given in doc/release.rst, section Release 3.0     ``make leakage-ss DESIGN=bia_slice_one_lane``
+SS     1.79 mW, with 59.41 mW in all at SS               ``make leakage-ss DESIGN=bia_slice_one_lane``
 ====== ================================================= ===============================================
 
 As for bia_slice, shift-mode power is not measured (section Power).

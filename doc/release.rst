@@ -2,7 +2,90 @@ Releases
 ========
 
 Each release is built in a clean clone of its release commit (doc/integration.rst, Building a release).
-The commands below are those of that commit.
+The commands below are those of that commit. Release 3.0 is the one-lane derivative, and releases 1.0 to 2.0
+are the two-lane slice.
+
+Release 3.0
+-----------
+
+Release 3.0 is bia_slice_one_lane, the slice with one warp lane (LANES = 1) for a chip of eight slices: 16
+beamlets, nine SRAM macros and clk_core at 1.0 GHz. Its top holds bia_slice with LANES = 1 and no other
+logic, so it keeps release 2.0's function, ports, register map and ring frame, with the configuration
+sized to its beamlets (doc/spec.rst, section One-lane derivative). Its layout is that of run 14 (final DEF
+SHA-256 eec63d66...), which release 3.0's flow rebuilds byte for byte, and its figures come from the
+whole sign-off run SO-8 on that layout at commit f27a714, with the locked outline goal, and from the
+project's checks on it (runs/one_lane_pass1.rst, runs/release.rst). Release 2.0 is unchanged, and main's
+two-lane build still gives its final DEF.
+
+What changed from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- One warp lane and eight banks with one distortion table: beats of beamlets 16 to 31 are dropped and
+  counted in DROP_BEAT, det_last on such a beat still ends the scan, and a dropped beat moves neither the
+  window's base nor its retire bound (doc/interface.rst, section One-lane derivative).
+- The configuration holds 16 x LANES beamlets and decodes all five beamlet bits. Accesses to beamlets 16
+  to 31 and to the table words 0x8200 to 0x83FF complete, change nothing and read 0. At LANES = 2 the
+  netlist is proved equal to release 2.0's RTL (``make equivalence-release20``).
+- clk_core runs at 1.0 ns, read by the constraints from the level's design file.
+- A new outline of 149.472 x 106.656 um (15,942 um2, 1.4:1), derived at the RTL freeze at 53% starting
+  utilization and now a goal of the derivative's limits. Its outline and 363 signal pins are fixed for
+  later revisions (flow/outline_one_lane.tcl, flow/pins_one_lane.tcl), and the abstract is kept as
+  releases/3.0/bia_slice_one_lane.lef, against which ``make handoff`` compares a rebuild.
+- Every group of the skew schedule is planned at the mean, the tree stage refuses trims by their slew
+  and rereads the mean after each raise, and the grid's dense M7 start and M8 ends are found from the
+  placed banks.
+- Bumps at the worst offset of a study of 56 offsets over the whole 80 x 80 um range (25 x 32.5 um).
+- New checks: ``make check-trims`` reports NOT APPLICABLE on a layout without trims and fails when its
+  three sources disagree, ``make crossing-paths`` gives the worst path of every bounded clock pair, and
+  the block bench's run dropped_lines catches mutant 99 (``make bench-one-lane-mutant99``).
+- The hand-off views of the derivative, with SPEF named per corner and the skew schedule's arrivals in
+  both modes (doc/integration.rst, section Release 3.0).
+
+Figures
+~~~~~~~
+
+====================================== ============================================ ================
+Figure                                 Release 3.0 (SO-8 on run 14's layout)        Source
+====================================== ============================================ ================
+Core clock                             1.0 ns                                       slack
+Sustained workload, 16 beamlets        0.977 pixels a cycle (at least 0.8)          bench, goals
+Outline                                149.472 x 106.656 um, 15,942 um2 (goal at    goals
+                                       most 15,942.1)
+Setup slack, SS, mode func             +39.5 ps                                     slack
+Hold slack, worst corner and mode      +8.8 ps (FF)                                 slack
+Clock insertion, worst sink            260.8 ps (clk_scan, shift SS)                make clocks
+clk_core mean insertion, SS            235.8 ps (plan at most 280)                  make clocks
+Skew among unscheduled sinks           27.7 ps (clk_scan, SS)                       make clocks
+Scheduled sinks against plan           10.0 ps (bank_loop, shift SS)                make clocks
+Hold buffers, SLVT share               922 (0.91%), 14.3%                           check-shares
+Cells, synthesized and placed          34,459 standard cells and 38,114             size
+Power on the workload, TT              60.68 mW (macros 50.45 mW)                   power
+Leakage, TT and SS                     1.25 mW and 1.79 mW                          power, make
+                                                                                    leakage-ss
+Static IR drop at the worst offset     1.765% (12.4 mV), VSS, 25 x 32.5 um          ir, make ir-study
+Coverage, lines and branches           99.4%, 98.5%                                 coverage
+Mutants caught, all and control        29 of 30, 15 of 20                           mutants
+Wrong rules of STATUS.dropped caught   10 of 10                                     faults
+DRC and LVS                            0 violations, 7 of 7                         drc, lvs
+====================================== ============================================ ================
+
+Limitations
+~~~~~~~~~~~
+
+- Five control survivors of sign-off's draw (92, 102, 105, 106, 109) and one more of the whole draw (3)
+  are argued not to change an output that the specification binds, not proved (runs/one_lane_bench.rst).
+  Release 2.0's open points stand for its own logic: mutant 107's counterexample in mode shift and the
+  argued survivors 29 and 98 of the retimed normalizer.
+- The IR study sampled 56 offsets. Between samples the drop is bounded at 2.61% by the largest step seen,
+  not by a run at every offset.
+- The test patterns are not generated; the scan shift through all 16 chains is simulated.
+- Sign-off's DRC checks a sample of windows; the router's own check covered the whole block.
+- Power, IR and the timing of paths through the macros rest on typical-only macro views. Shift-mode power
+  is not measured.
+- The equivalence and RTL match checks compare mode func only, and the RTL match rests 192 of its 31,864
+  compare points on random cycles.
+- The open timer reads the crossings 6.7 to 7.2 ps under sign-off on the same paths, and the cause was not
+  checked (runs/worst_paths_one_lane.rst).
 
 Release 2.0
 -----------
