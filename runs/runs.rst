@@ -40,6 +40,7 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 14  one_lane_pass1.rst        eco          +29.5  0     +8.8   0        0         6642   38,114  a225113
 14  one_lane_pass1.rst        sign-off     +39.5  0     +8.8   0        0         6642   38,114  a225113
 14  one_lane_pass1.rst        SO-7         +39.5  0     +8.8   0        0         6642   38,114  a225113
+14  release.rst               SO-8         +39.5  0     +8.8   0        0         6642   38,114  f27a714
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -83,6 +84,12 @@ Row 13 is the one-lane derivative bia_slice_one_lane at 1.0 ns (runs/one_lane_tr
 configuration sized to 16 beamlets, on an outline that the floorplan derives from its netlist. Its
 placement row's overflow is that of the global routes of ``make congestion``, and its rows are read as
 those of row 11. No sign-off check but the early run ran on it.
+
+Row 14 is the derivative's first full pass (runs/one_lane_pass1.rst) and its whole sign-off runs SO-7
+and SO-8. Release 3.0 fixes its outline and pins in files that the floorplan places, and ``make final``
+at commit 6cd4b4e rebuilt the same final DEF (SHA-256 eec63d66...), so its SO-8 row, the whole run at
+commit f27a714 with the locked outline goal and the bumps at 25 x 32.5 um, judges the same layout
+(runs/release.rst).
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,

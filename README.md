@@ -3,7 +3,7 @@
 bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor: 32
 beamlets, two warp lanes, ten SRAM macros and about 58,000 placed cells in ASAP7. Release 2.0 runs its core
 clock at 1.2 GHz (833 ps); releases 1.0 to 1.2 run it at 1.0 GHz. Its one-lane derivative,
-bia_slice_one_lane, serves 16 beamlets at 1.0 GHz and has reached RTL freeze and a first full pass.
+bia_slice_one_lane, serves 16 beamlets at 1.0 GHz and is release 3.0.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
@@ -16,61 +16,80 @@ chip integration takes.
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
+| 3.0 | this commit | bia_slice_one_lane, the one-lane derivative at 1.0 GHz for a chip of eight slices, on its locked outline, with its hand-off views | SO-8 at f27a714 on run 14's layout |
 | 2.0 | b20e509 | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
 | 1.2 | 7559243 | STATUS bit 3, `dropped`, as a metal-only ECO on release 1.1's routed database (16 spares, 37 nets on M1 to M6) | SO-5 at 5c91f3e, run 9 |
 | 1.1 | 3c17bfc | hold and area recovery of release 1.0 (1,408 hold buffers instead of 7,124) | SO-4 at d12b587, run 8 |
 | 1.0 | 361d484 | the first release | SO-3 at 5b635b1, run 6 |
 
 Each release is built from its own release commit in a clean clone (doc/integration.rst, Building a
-release); runs/release.rst records those builds. Main holds release 2.0 and the one-lane derivative
-below: its RTL, bench, constraints and flow build the 2.0 layout (`make final`), and `make signoff`
-judges it. The two-lane build of main stays byte-identical with release 2.0's layout: `make final` in a
-clean clone of commit 5cad400 gave the release's final DEF (SHA-256 005d7ee5...), so release 2.0 is not
+release); runs/release.rst records those builds. Main holds release 2.0 and release 3.0: its RTL,
+bench, constraints and flow build the 2.0 layout (`make final`) and the 3.0 layout (`make final
+DESIGN=bia_slice_one_lane`), and `make signoff` judges the level that `DESIGN` names. The two-lane build
+of main stays byte-identical with release 2.0's layout: `make final` in a clean clone of commit e2d759e
+gave the release's final DEF (SHA-256 005d7ee5...), as one of 5cad400 did before, so release 2.0 is not
 signed off again. Its sign-off configuration now takes the macros and inserted scan from
 signoff/bia_slice.macros.toml, which the derivative shares; on the release layout that configuration
 passed lock, design, structure, crossings, macros, placement, grid, sdc, constrained and exceptions
 (`--only`, commit 5b20f30), and CI ran its function checks. doc/release.rst gives each release's changes, figures and limitations.
 
-## One-lane derivative
+## Release 3.0, the one-lane derivative
 
 bia_slice_one_lane is the slice with one warp lane (LANES = 1): 16 beamlets, nine SRAM macros and about
 38,000 placed cells at the requirements' 1.0 GHz, for a chip that carries eight slices on one spine. Its
 top holds bia_slice with LANES = 1 and no other logic, and it keeps release 2.0's function with the
-configuration sized to its beamlets (doc/spec.rst, section One-lane derivative). Its RTL is frozen at
-d7fa87c with an outline of 149.472 x 106.656 um, and its first full pass (run 14,
-runs/one_lane_pass1.rst) ended SIGNOFF PASS in the whole sign-off run SO-7 on its own outline, with the
-bumps at the worst offset of its study. It is not released: its outline is not yet locked, no hand-off
-views are written for it, and part 2 (closure, views and release 3.0) follows.
+configuration sized to its beamlets (doc/spec.rst, section One-lane derivative). Its RTL was frozen at
+d7fa87c with an outline of 149.472 x 106.656 um, which the derivative's limits now hold as a goal. The
+layout is that of run 14 (runs/one_lane_pass1.rst), which the release's flow rebuilds byte for byte with
+the outline and the 363 signal pins fixed (flow/outline_one_lane.tcl, flow/pins_one_lane.tcl). The whole
+sign-off run SO-8 on it, with the locked outline goal and the bumps at the worst offset of a 56-offset
+study, ended SIGNOFF PASS with 29 checks (runs/signoff_excerpt_one_lane_3.0.txt), and signoff/pending
+is empty. doc/release.rst gives the release's changes and limitations, doc/integration.rst its notes
+for chip integration and its hand-off views.
 
 ![Routed layout of the one-lane derivative: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
 
-Figures of run 14 (final DEF SHA-256 eec63d66..., built at commit a225113): SO-7, the whole sign-off
-run on that layout, the project's own checks on it, and the bench at the frozen RTL.
+Figures of release 3.0: run 14's layout (final DEF SHA-256 eec63d66..., built at commit a225113 and
+rebuilt at f27a714), the whole sign-off run SO-8 on it at commit f27a714, the project's own checks on it
+(runs/one_lane_pass1.rst) and the IR study (make ir-study, commit 37c354b). Cells are counted as sign-off's
+figure synth_cells counts them, synthesized standard cells without the macros.
 
-| Target | Limit | Run 14 | Status |
+| Target | Limit | Release 3.0 | Status |
 |---|---|---|---|
-| Sustained workload, 16 beamlets (sign-off bench) | at least 0.8 pixels a cycle | 0.977, DROP_BEAT 0 | met |
-| Setup and hold, SS and FF, both modes (sign-off slack) | slack at least 0 | setup +39.5 ps (func SS), hold +8.8 ps (FF) | met |
-| Insertion delay, every sink (make clocks) | at most 350 ps | 260.8 ps (clk_scan, shift SS) | met |
-| Skew among unscheduled sinks (make clocks) | at most 80 ps | 27.7 ps (SS) | met |
-| Scheduled sinks against plan, every group at the mean (make clocks) | within 15 ps | 9.3 ps (bank_loop, SS) | met |
-| Hold buffers (check-shares) | under 8% of standard-cell area; aim under 2% | 922, 0.91% | met |
-| SLVT share of cells (check-shares) | at most 32% | 14.3% | met |
-| Static IR drop per rail, 3 mW a bank, 1 mW the table (sign-off ir, make ir-study) | at most 3% | 1.717% (VSS, 12.0 mV) at the worst of 40 bump offsets over the whole 80 x 80 um range, 65 x 30 um; VDD 1.615% at 70 x 30 um | met |
-| Outline | 1.4:1 at 53% | 149.472 x 106.656 um, 1.401, 52.9% | met |
-| Cells | at most 80,000 (limit); about 40,000 synthesized (estimate) | 34,459 synthesized, 38,114 placed | 14% under the estimate |
-| Sign-off (SO-7) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
+| Sustained workload, 16 beamlets (SO-8 bench, goal) | at least 0.8 pixels a cycle | 0.977, DROP_BEAT 0 | met |
+| Outline (SO-8 goal, locked at RTL freeze) | at most 15,942.1 um2 | 149.472 x 106.656 um, 15,942 um2, 1.401, 52.9% | met |
+| Setup and hold, SS and FF, both modes (SO-8 slack) | slack at least 0 | setup +39.5 ps (func SS), hold +8.8 ps (FF) | met |
+| Insertion delay, every sink (make clocks, run 14) | at most 350 ps | 260.8 ps (clk_scan, shift SS); clk_core mean 235.8 ps at SS, plan at most 280 | met |
+| Skew among unscheduled sinks (make clocks, run 14) | at most 80 ps | 27.7 ps (clk_scan, SS) | met |
+| Scheduled sinks against plan, every group at the mean (make clocks, run 14) | within 15 ps | 10.0 ps (bank_loop, shift SS) | met |
+| Hold buffers (check-shares, run 14) | under 8% of standard-cell area; aim under 2% | 922, 0.91% | met |
+| SLVT share of cells (check-shares, run 14) | at most 32% | 14.3% | met |
+| Static IR drop per rail, 3 mW a bank, 1 mW the table (SO-8 ir, make ir-study) | at most 3% | 1.765% (VSS, 12.4 mV) at 25 x 32.5 um, the worst of 56 offsets over the whole 80 x 80 um range; 2.61% bound between samples | met |
+| Cells (SO-8 size) | at most 80,000 (limit); about 40,000 synthesized (estimate) | 34,459 synthesized, 38,114 placed | 14% under the estimate |
+| Power on the workload (SO-8 power; make leakage-ss) | none set | 60.68 mW at TT, leakage 1.25 mW at TT and 1.79 mW at SS | measured |
+| Coverage, mutants (SO-8) | 90% lines and branches; 85% all, 70% control | 99.4%, 98.5%; 29 of 30, 15 of 20 | met |
+| Sign-off (SO-8) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, nothing pending | met |
 
 The derivative's bench (tb/bia_one_lane_tb.sv, twelve runs against both reference models at LANES = 1)
-passes in both simulators and in sign-off, with coverage of 99.4% of lines and 98.5% of branches,
-mutants 96.7% and 75.0% in control logic, and the ten wrong rules of STATUS.dropped caught
+passes in both simulators and in sign-off, and the ten wrong rules of STATUS.dropped are caught
 (runs/one_lane_bench.rst). Mutant 99 of sign-off's draw (the beat queue's head load) changes an output
 only when the lane takes the queue's only beat in the cycle of a new push. The run dropped_lines places
 that cycle by sweeping a beat's arrival with a lengthened clk_det phase, and fails on the mutant
 (`make bench-one-lane-mutant99`), as does the unit bench of the unpacker (`make unit-unpacker-mutant`).
-The other six survivors are argued not to change any output that the specification binds. Open for the
-derivative: `make check-trims`, which finds no trim on its layout and fails with nothing to judge, and
-the hand-off views.
+The project's own checks on the layout pass: clocks, check-shares, check-floorplan, scan-shift,
+flat-timing, xcheck and the hand-off views with their constraints and abstract checks. `make
+check-trims` is not applicable to the derivative, since neither the tree stage nor the eco put a trim on
+its layout, and it prints NOT APPLICABLE with the three sources that it read; it is not counted as
+passed. Worst paths and crossings are in runs/worst_paths_one_lane.rst.
+
+Open in release 3.0, as weaknesses:
+- Six survivors of sign-off's draw (3, 92, 102, 105, 106, 109) are argued not to change an output that
+  the specification binds, not proved (runs/one_lane_bench.rst).
+- The IR drop between the 56 sampled offsets is bounded by the largest step seen (2.61%), not run.
+- The test patterns are not generated; the scan shift through all 16 chains is simulated.
+- Sign-off's DRC ran on sampled windows; the router's own check covered the whole block.
+- The open timer reads the crossings 6.7 to 7.2 ps under sign-off, for a cause that was not checked.
+- Power and IR rest on typical-only macro views, and shift-mode power is not measured.
 
 ## Targets and results
 
@@ -235,8 +254,8 @@ Every flow target builds bia_slice unless `DESIGN=bia_slice_one_lane` is given. 
 slice with LANES = 1 under the top bia_slice_one_lane (rtl/bia_slice_one_lane.sv), with clk_core at 1.0 ns,
 its own design file (design_one_lane.json), sign-off configuration (signoff/bia_slice_one_lane.toml), skew
 schedule (flow/skew_schedule_one_lane.tcl) and build folder (build/bia_slice_one_lane). Its settings are
-the per-design part of flow/settings.tcl, and its outline and pins are derived at the floorplan until they
-are released. The constraints take clk_core's period from `CORE_PERIOD`, which the Makefile reads from the
+the per-design part of flow/settings.tcl, and its outline and pins are those of release 3.0
+(flow/outline_one_lane.tcl, flow/pins_one_lane.tcl), as bia_slice's are release 1.2's. The constraints take clk_core's period from `CORE_PERIOD`, which the Makefile reads from the
 design file (runs/one_lane_trial.rst).
 
 | Target | Result |
@@ -246,10 +265,10 @@ design file (runs/one_lane_trial.rst).
 | `make spares` | spare cells for metal-only ECOs over the lanes, crossbar, drain and ring node |
 | `make final` | clock tree, routing, the clock ECO, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
 | `make clocks` | insertion, skew and schedule of every clock at SS, TT and FF in each mode |
-| `make check-trims`, `make check-trims-selftest` | every clock trim of the final layout that is not SLVT held to the slew limit of the pins that it drives at SS, and the check seen to fail on two bad layouts |
+| `make check-trims`, `make check-trims-selftest` | every clock trim of the final layout that is not SLVT held to the slew limit of the pins that it drives at SS, with the tree stage's log, the eco stage's report and the final DEF naming the same trims; NOT APPLICABLE where none of the three holds a trim; the check seen to fail on a cut log, an unnamed trim, a missing trim and an RVT trim |
 | `make clock-eco-selftest`, `make pdn-cut-selftest` | the eco stage seen to fail under its hold margin, and the grid stage on a V8 array past an M8 end |
-| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, plain SDC of both modes at each corner, the schedule with its achieved arrivals and the spare-cell list, each checked |
-| `make signoff` | the whole sign-off run and the project's own checks, for the level that `DESIGN` names |
+| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF (one extraction, named per corner), plain SDC of both modes at each corner, the schedule with its achieved arrivals in both modes and the spare-cell list, each checked |
+| `make signoff` | the layout from a clean checkout, the project's own checks (clocks, check-shares, check-floorplan, scan-shift, flat-timing, xcheck, check-trims, handoff) and the whole sign-off run, for the level that `DESIGN` names |
 | `make signoff-levels` | `make signoff` for bia_slice and then for bia_slice_one_lane |
 | `make xcheck`, `make xcheck-selftest` | the four-state check of the level's bench (no control output unknown after reset), and the check seen to fail on an fs_valid without reset |
 | `make layout-picture` | the layout and routing pictures in doc/images (layout_one_lane.png with `DESIGN=bia_slice_one_lane`) |
@@ -257,7 +276,7 @@ design file (runs/one_lane_trial.rst).
 | `make placed-sweep`, `make trial-timing`, `make stage-cells` | the bank offsets' sweep, the write-port hold with a late wclk, cells by kind |
 | `make bench-periods` | every run of the block's bench and the extra bench at 1.0 and 0.833 ns, with a summary |
 | `make ir-final` | sign-off's ir check with the macro figures scaled to 1.2 GHz on the routed layout, at the 34 offsets of the grade's target, each held to 3% |
-| `make handoff-lef-selftest` | the abstract comparison with release 1.2's, seen to fail on a moved pin |
+| `make handoff-lef-selftest` | the abstract comparison with the level's last release (1.2 for bia_slice, 3.0 for the derivative), seen to fail on a moved pin |
 | `make formal-lane`, `make formal-arguments` | the lane's equivalence with release 1.2's lane, and the proofs of mutants 92, 94 and 100, of 107 in mode func, and the counterexample of 107 in mode shift |
 | `make equivalence-release20` | the two-lane netlist proved equal to release 2.0's RTL, so that a change for LANES = 1 leaves LANES = 2 as released |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
@@ -304,4 +323,5 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
   retiming, routed runs and sign-off, runs/review_flow.rst the flow's answer to review rows C3, C4, C5
   and C7, runs/one_lane_trial.rst the one-lane derivative's first flow through its trial tree, and
   runs/worst_paths_one_lane.rst its worst paths and crossings at SO-7
-- releases/1.2/bia_slice.lef: release 1.2's abstract, the reference of the grade's LEF comparison
+- releases/1.2/bia_slice.lef and releases/3.0/bia_slice_one_lane.lef: the abstracts of releases 1.2 and
+  3.0, the references of each level's LEF comparison
