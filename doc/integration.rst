@@ -295,8 +295,8 @@ Hand-off views of the derivative
 ``make handoff DESIGN=bia_slice_one_lane THREADS=8`` writes the views below to
 ``build/bia_slice_one_lane/handoff/`` and reads each back in a fresh session, as sections Constraints,
 Hand-off views, Timing models and Abstract against the block describe for bia_slice. ``THREADS`` must be
-that of the routed run, 8 for run 14, or the layout is rebuilt first. The release record (doc/release.rst,
-section Release 3.0) names the run and commit that made each view.
+that of the routed run, 8 for run 14, or the layout is rebuilt first. manifest.txt names the commit and
+the final DEF that made the views, and runs/release.rst gives the run of that DEF.
 
 =================================== ======================================================================
 File                                Contents
@@ -322,6 +322,8 @@ skew_schedule_summary.csv           each group in each mode and corner with its 
                                     result
 spare_cells.csv                     name, kind, master, origin in um and whether it is free, of each of
                                     the 638 spare cells
+manifest.txt                        the design, the commit that wrote the views, the final DEF's SHA-256
+                                    and the SHA-256 of every view above
 =================================== ======================================================================
 
 The view check of section Timing models, on the func views of run 14 with a propagated clock of no

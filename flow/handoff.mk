@@ -24,7 +24,17 @@ SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(vie
 
 .PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-schedule-selftest handoff-abstract-selftest spares-list
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt $(HANDOFF_WORK)/abstract_check.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt $(HANDOFF_WORK)/abstract_check.txt \
+  $(HANDOFF_DIR)/manifest.txt
+
+# which commit and layout made the views, with a checksum of each, since the files carry no such line
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) FORCE
+	@{ echo "design $(DESIGN)"; \
+	  echo "commit $$(git rev-parse --short=7 HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with uncommitted changes')"; \
+	  echo "final DEF SHA-256 $$(sha256sum $(FINAL_DIR)/$(DESIGN).def | cut -d ' ' -f 1)"; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@head -n 3 $@
 
 # layout, netlist and parasitics of the routed run
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
