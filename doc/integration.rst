@@ -379,6 +379,9 @@ Each release is built in a clone checked out at its release commit, with ``build
 ======= ======= ===================================================================================
 Release Commit  Commands and results
 ======= ======= ===================================================================================
+3.0     9d85e6a ``make signoff DESIGN=bia_slice_one_lane`` builds the derivative's layout from synthesis
+                to GDS in ``build/bia_slice_one_lane/``, its views and checks, and its whole sign-off
+                run; ``make ir-study DESIGN=bia_slice_one_lane`` repeats the bump study
 2.0     b20e509 ``make final``, ``make handoff``, ``make signoff`` and ``make ir-final`` build the 2.0
                 layout, its views and its checks in ``build/bia_slice/``
 1.2     7559243 ``make eco`` builds release 1.1's layout (``make final``) if needed, applies the ECO to

@@ -1,3 +1,59 @@
+Release 3.0 from a clean clone
+==============================
+
+Release 3.0 is commit 9d85e6a, the one-lane derivative bia_slice_one_lane. Its layout is that of run 14
+(final DEF SHA-256 eec63d66...), judged by SO-8, the whole sign-off run with ``--record`` on the
+development build at commit f27a714 (runs/signoff_excerpt_one_lane_3.0.txt). A clean clone of commit
+0716eed, whose RTL, bench, constraints, flow and sign-off configuration are those of the release commit
+(the commits after it change documents and add the hand-off manifest), was made beside the project's
+locked limits with an empty build folder and run with ``make signoff DESIGN=bia_slice_one_lane``. The
+clone was then moved to the release commit, ``make handoff DESIGN=bia_slice_one_lane`` wrote the
+manifest, and ``signoff run signoff/bia_slice_one_lane.toml --release -j 8`` ran. The machine ran other
+jobs beside each step.
+
+=============================================== ============ ==================================================
+Step                                            Time         Result
+=============================================== ============ ==================================================
+``signoff run ... --record -j 8`` (SO-8)        31 min 43 s  SIGNOFF PASS, 29 checks, goals 2 of 2 (workload
+                                                             0.977, die 15,942 um2), 17 figures recorded,
+                                                             equal to SO-7's
+``make signoff DESIGN=bia_slice_one_lane``      56 min 13 s  the layout from synthesis to GDS, final DEF
+                                                             byte-identical (eec63d66...); every project check
+                                                             passed (clocks, check-shares, check-floorplan,
+                                                             scan-shift, flat-timing, xcheck, check-trims,
+                                                             handoff); SIGNOFF PASS, 30 checks, record 19 of 19
+``make handoff`` at the release commit          a few s      every view up to date; manifest.txt written
+``signoff run ... --release -j 8``              23 min 21 s  SIGNOFF PASS, 30 checks, release true, record
+                                                             19 of 19, nothing pending
+=============================================== ============ ==================================================
+
+check-trims printed NOT APPLICABLE, since the layout holds no trim, and exited 0. The hand-off checks of
+the clean build passed 20 items for the views, 24 for the plain constraints (701 boundary slacks in mode
+func and 71 in shift, each within 0.000 ps of the project's constraints) and 96 for the abstract, the
+largest difference 3.30 ps at scan_in[15] against the 8 ps allowed on the long scan inputs. The abstract
+equals releases/3.0/bia_slice_one_lane.lef in outline, 363 signal pins, 82 supply shapes and 136 bump
+sites, and abstract_summary.csv equals that of the development build to the byte. Every view but the GDS
+is byte-identical with the development build's; the GDS differs only in the dates of its 224 library and
+cell headers, and is identical with those zeroed. The skew schedule keeps every group within 10.0 ps of
+its plan (bank_loop, shift SS).
+
+Main's two-lane build was checked as well: ``make final THREADS=8`` in a clean clone of commit e2d759e,
+with the derivative's flow changes in, gave release 2.0's final DEF (SHA-256 005d7ee5...) in 7 min 47 s,
+so release 2.0 is not signed off again.
+
+Lines from the --release run:
+
+``PASS  goals        2 of 2 items passed, 0 s``
+
+``PASS  faults       10 of 10 items passed, 248 s``
+
+``PASS  record       19 of 19 items passed, 0 s``
+
+``SIGNOFF PASS bia_slice_one_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
+
+Continuous integration (``.ci/run`` with an empty HOME) on a clean clone of the release commit ended
+``28 passed, 0 failed`` in 11 min 38 s.
+
 Release 2.0 from a clean clone
 ==============================
 

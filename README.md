@@ -16,7 +16,7 @@ chip integration takes.
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
-| 3.0 | this commit | bia_slice_one_lane, the one-lane derivative at 1.0 GHz for a chip of eight slices, on its locked outline, with its hand-off views | SO-8 at f27a714 on run 14's layout |
+| 3.0 | 9d85e6a | bia_slice_one_lane, the one-lane derivative at 1.0 GHz for a chip of eight slices, on its locked outline, with its hand-off views | SO-8 at f27a714 on run 14's layout |
 | 2.0 | b20e509 | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
 | 1.2 | 7559243 | STATUS bit 3, `dropped`, as a metal-only ECO on release 1.1's routed database (16 spares, 37 nets on M1 to M6) | SO-5 at 5c91f3e, run 9 |
 | 1.1 | 3c17bfc | hold and area recovery of release 1.0 (1,408 hold buffers instead of 7,124) | SO-4 at d12b587, run 8 |
@@ -44,7 +44,10 @@ layout is that of run 14 (runs/one_lane_pass1.rst), which the release's flow reb
 the outline and the 363 signal pins fixed (flow/outline_one_lane.tcl, flow/pins_one_lane.tcl). The whole
 sign-off run SO-8 on it, with the locked outline goal and the bumps at the worst offset of a 56-offset
 study, ended SIGNOFF PASS with 29 checks (runs/signoff_excerpt_one_lane_3.0.txt), and signoff/pending
-is empty. doc/release.rst gives the release's changes and limitations, doc/integration.rst its notes
+is empty. From a clean clone with an empty build folder, `make signoff DESIGN=bia_slice_one_lane`
+rebuilt the final DEF byte for byte, passed every project check and ended SIGNOFF PASS with the record
+check passing against SO-8's figures, and `signoff run --release` on the release commit ended SIGNOFF PASS with 30 checks and nothing
+pending (runs/release.rst). doc/release.rst gives the release's changes and limitations, doc/integration.rst its notes
 for chip integration and its hand-off views.
 
 ![Routed layout of the one-lane derivative: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
