@@ -943,3 +943,66 @@ the outline from that netlist at 53% starting utilization and 1.4:1. With 2,949.
 (build/bia_slice_one_lane/reports/floorplan.txt) the die is 149.472 x 106.656 um, 15,942 um2 (52.9% and a
 ratio of 1.401), with a core of 145.152 x 102.330 um. A later RTL change of the derivative needs a reason
 from a report, a design review finding or a failing test.
+
+Power recovery
+--------------
+
+Release 3.1 of the derivative is release 3.0 with less power, on the same outline, pins, bumps, ports and
+register map. Its RTL differs from release 3.0's only behind the parameter LOW_POWER of bia_slice, which
+bia_slice_one_lane sets to 1 and the two-lane top leaves at 0, so that bia_slice still synthesizes to
+release 2.0's netlist. The report that reopens the derivative's RTL for it is the power census of release
+3.0 (runs/power_census.rst). Every port changes in the same cycle as in release 3.0, and the workload's
+figures (bench_cycles, the steady window) are release 3.0's exactly.
+
+Bank access skip
+~~~~~~~~~~~~~~~~
+
+In a raster run with a mosaic step near one pixel, a footprint's column X + 1 is the next pixel's
+column X, so consecutive operations of one bank often update the same word and half. The second of them
+takes its base from the forward register, and the macro read that it issues returns data that nothing
+uses. With LOW_POWER = 1 the bank changes only its macro enables:
+
+=============== ===================================================================================
+Port            Enabled in the cycle of an operation when
+=============== ===================================================================================
+Read (B1)       the operation is a clear, or an update that the forward register does not serve.
+                An update is served when the operation in B2 is valid, has the same word and
+                wrote the update's half (an update of that half, a clear or the reset sweep).
+Write (B2)      the operation in B2 is a clear or the reset sweep, or an update whose following
+                operation (now in B1) is not an update of the same word and half.
+=============== ===================================================================================
+
+An update whose write is left out is followed by an update of the same word and half, which takes the
+merged value from the forward register and writes the sum of both, so the macro holds every update's
+result once the last update of a run of hits has written. Every other operation keeps its read and its
+write: the reset sweep, the drain's read and clear, an update of the other half or of another word, and
+the last update of a run, which always writes. A clear after an update writes zeros to both halves and
+reports the update's half from the forward register, as before, and the update ahead of it keeps its
+write. A reset during a run starts the sweep, which writes every word. Because the write port's enable,
+and its clock gate's enable, now depend on the compare of the next operation's word, that path is timed
+at SS in the bank_write group.
+
+Clock gating of the free-running registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With LOW_POWER = 1 the crossbar's data registers and the unpacker's queue registers get clock gates.
+Each gate's enable includes the core reset, as every other gate's does, and its test enable is scan_en,
+so that every register shifts in mode shift.
+
+============= ===================================================== ====================================
+Unit          Gated registers and enable                            Stay on the free clock
+============= ===================================================== ====================================
+Crossbar      the 32-bit data register of each bank in each stage   the valid, clear and last registers
+              (16 gates), enabled by the valid that enters that
+              stage for that bank
+Unpacker      the head and tail beat registers (308 of 327), each   trk_push, trk_lane, trk_line,
+              by its own load condition                             trk_tag, trk_end, cnt_drop_beat,
+                                                                    the scan tag, scan_has_beats and
+                                                                    the queue's valid flags
+============= ===================================================== ====================================
+
+A gate enabled by a stage's own output valid would never clock that valid back to 0, so an isolated
+update would repeat in every cycle. The pulse and scan-state registers must return to 0 in the cycle after
+their event, and change on a detector reset with no beat in flight, so they stay free. A crossbar data
+register now holds its last value while its valid is low, and the banks read the operation fields only
+with op_valid high.
