@@ -63,6 +63,7 @@ step unit-faults make -j 3 unit-faults
 step bench-faults-periods make -j 3 bench-faults-periods
 step model-compare make model-compare
 step model-compare-selftest make model-compare-selftest
+step own-checks-selftest make own-checks-selftest
 step place make place THREADS=8
 step spares make spares THREADS=8
 step check-place make check-place THREADS=8

@@ -1,6 +1,6 @@
 # the whole sign-off: the layout from a clean checkout, sign-off's own run, and the project's checks
 
-.PHONY: check-shares check-shares-selftest xcheck xcheck-selftest own-checks signoff signoff-levels
+.PHONY: check-shares check-shares-selftest xcheck xcheck-selftest own-checks own-checks-selftest signoff signoff-levels
 
 # outline ratio, hold-buffer share and SLVT share of the routed block
 check-shares: $(BUILD_DIR)/eco.odb
@@ -24,11 +24,29 @@ xcheck-selftest:
 
 OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck check-trims handoff
 
+# each check's own verdict: PASS, NOT APPLICABLE (counted apart, never as passed) or FAIL, which is also
+# the verdict of a check that exits 0 and prints neither
 own-checks:
-	@status=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BUILD_DIR)/cts_scan_chains.txt > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; \
-	  else echo "FAIL $$check (see $(LOGS)/own_$$check.log)"; status=1; fi; \
-	done; exit $$status
+	@status=0; passed=0; not_applicable=0; failed=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BUILD_DIR)/cts_scan_chains.txt > $(LOGS)/own_$$check.log 2>&1; \
+	  line=$$(python3 scripts/check_verdict.py $$check $$? $(LOGS)/own_$$check.log); echo "$$line"; \
+	  case "$$line" in "PASS "*) passed=$$((passed + 1));; "NOT APPLICABLE "*) not_applicable=$$((not_applicable + 1));; \
+	    *) failed=$$((failed + 1)); status=1;; esac; \
+	done; echo "own checks of $(DESIGN): $$passed passed, $$not_applicable not applicable, $$failed failed"; exit $$status
+
+# a check that exits 0 with no verdict, one that says not applicable and one that fails must each get their own
+own-checks-selftest:
+	@mkdir -p $(BUILD_DIR)/own_checks_selftest
+	@dir=$(BUILD_DIR)/own_checks_selftest; \
+	printf 'done\n' > $$dir/silent.log; printf 'NOT APPLICABLE: nothing to judge\n' > $$dir/none.log; \
+	printf 'PASS one\nFAIL two\n' > $$dir/failing.log; printf 'PASS one\n' > $$dir/passing.log; \
+	python3 scripts/check_verdict.py silent 0 $$dir/silent.log | grep -q '^FAIL silent (no verdict' \
+	&& python3 scripts/check_verdict.py none 0 $$dir/none.log | grep -qx 'NOT APPLICABLE none' \
+	&& python3 scripts/check_verdict.py failing 0 $$dir/failing.log | grep -q '^FAIL failing' \
+	&& python3 scripts/check_verdict.py crashed 2 $$dir/passing.log | grep -q '^FAIL crashed (exit status 2' \
+	&& python3 scripts/check_verdict.py passing 0 $$dir/passing.log | grep -qx 'PASS passing' \
+	&& echo "PASS own-checks-selftest: silent, failing and crashed checks fail, not applicable is kept apart" \
+	|| { echo "FAIL own-checks-selftest"; exit 1; }
 
 # the layout from a clean checkout, then one whole sign-off run
 signoff: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
