@@ -97,6 +97,32 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
+# release 3.1's targets, set by the power recovery: 10% under release 3.0's 60.68 mW (SO-8), with the
+# workload's cycles and steady window exactly release 3.0's, so that the saving is in energy per pixel
+[[goal]]
+figure = "power_mw"
+max = 54.6
+
+[[goal]]
+figure = "bench_cycles"
+min = 9798
+max = 9798
+
+[[goal]]
+figure = "bench_steady_start_ns"
+min = 15958.5
+max = 15958.5
+
+[[goal]]
+figure = "bench_steady_end_ns"
+min = 20150.5
+max = 20150.5
+
+# pJ a pixel at the 1 ns core period
+[[goal]]
+figure = "energy_per_pixel_pj"
+value = "power_mw / bench_pixels_per_cycle"
+
 # each wrong rule of STATUS.dropped must fail the derivative's bench; at one lane a beat of beamlet 16 to 31 is
 # dropped, so the bench catches the beat term too
 
