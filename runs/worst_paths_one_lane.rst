@@ -279,6 +279,19 @@ the open timer's reports all read 0.6 to 8.7 ps higher in sign-off's table of ev
 open timer's flat timing of run 14 read setup 9.8 ps under sign-off in the same direction
 (runs/one_lane_pass1.rst).
 
+With sign-off's own parasitics of SO-8 loaded in place of the router's SPEF, the open timer gives sign-off's
+figures on every bound that sign-off reports: clk_det into clk_core +399.3 ps on the same path, and the
+reset paths +862.6, +920.2 and +990.6 ps in both modes. The gap is therefore the extraction alone. Why the
+router's extraction reads loads 2 to 6% above sign-off's was not traced net by net.
+
+::
+
+  CROSSING_SPEF=build/signoff/bia_slice_one_lane/parasitics/SS.spef \
+    make crossing-paths DESIGN=bia_slice_one_lane CROSSING_DIR=build/q2/crossings LOGS=build/q2/logs
+  PASS func clk_det_to_clk_core: slack 399.3 ps, from u_slice.u_fifo.g_entry[6].beat[132]$_DFF_P_/QN
+       to u_slice.u_unpacker.g_queue[0].head[62]$_SDFFE_PP0P_/D
+  PASS shift rst_core_n: slack 862.6 ps, from rst_core_n to u_slice.u_rst_core.stage[1]$_DFF_PN1_/SETN
+
 A faster speed grade
 --------------------
 
@@ -343,8 +356,9 @@ Failed or unchecked
   clock that does not exist (clk_none). It printed ``FAIL func clk_det_to_clk_ring: no path`` and
   ``FAIL func clk_det_to_clk_none: no such clock`` and exited 1 with two failures, as it must.
   scripts/worst_paths.py stops on a crossing folder without reports (``worst_paths: no crossing reports``).
-- That the extraction alone makes the 7 ps between the timers was not checked. Sign-off's parasitics were
-  not loaded into the open timer.
+- The router's extraction and sign-off's were not compared net by net, so why the router reads higher loads
+  is not known. That the extraction alone makes the 7 ps was checked by loading sign-off's SS parasitics
+  of SO-8 into the open timer, as above.
 - Sign-off's table names no clocks, so its worst path of each pair other than clk_det into clk_core is
   taken to be the open timer's, the lowest in sign-off's table among the pair's reported paths.
 - The open timer's reports keep the worst path of each of ten endpoints a bound. Hold across the clocks

@@ -91,7 +91,11 @@ Open in release 3.0, as weaknesses:
 - The IR drop between the 56 sampled offsets is bounded by the largest step seen (2.61%), not run.
 - The test patterns are not generated; the scan shift through all 16 chains is simulated.
 - Sign-off's DRC ran on sampled windows; the router's own check covered the whole block.
-- The open timer reads the crossings 6.7 to 7.2 ps under sign-off, for a cause that was not checked.
+- The open timer reads the crossings 6.7 to 7.2 ps under sign-off with the router's SPEF, whose loads on the
+  worst path are 2 to 6% above sign-off's extraction. With sign-off's own SS parasitics of SO-8 loaded, it
+  gives sign-off's figures exactly (+399.3 ps for clk_det into clk_core, and every reset path), so the gap
+  is the extraction. Why the router's extraction reads higher was not traced net by net
+  (runs/worst_paths_one_lane.rst).
 - Power and IR rest on typical-only macro views, and shift-mode power is not measured.
 
 ## Targets and results
