@@ -1,5 +1,6 @@
 module bia_slice #(
-  parameter int LANES = 2
+  parameter int LANES     = 2,
+  parameter int LOW_POWER = 0
 ) (
   input  logic         clk_core,
   input  logic         clk_det,
@@ -303,7 +304,7 @@ module bia_slice #(
   );
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
-    tile_bank u_bank (
+    tile_bank #(.LOW_POWER(LOW_POWER)) u_bank (
       .clk        (core_clock),
       .rst        (rst_core),
       .scan_en    (scan_en),

@@ -1,4 +1,6 @@
-module tile_bank (
+module tile_bank #(
+  parameter int LOW_POWER = 0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -48,6 +50,9 @@ module tile_bank (
   logic        merge_clock;
   logic        forward_clock;
   logic        report_clock;
+
+  logic        read_enable;
+  logic        write_enable;
 
   // clear sweep after reset
   always_ff @(posedge clk) begin
@@ -111,12 +116,34 @@ module tile_bank (
   assign {weight_carry, weight_total} = {1'b0, base[11:0]} + {5'd0, merge_weight};
   assign merged = {sum_total | {20{sum_carry}}, weight_total | {12{weight_carry}}};
 
+  // macro port enables
+  if (LOW_POWER != 0) begin : g_access_skip
+    logic forward_next;
+    logic merge_update;
+
+    // an update that the forward register serves takes forward_data as its base, so it skips its read
+    assign forward_next = next_update & (op_half ? next_hit_high : next_hit_low);
+    assign read_enable  = op_valid & ~forward_next;
+
+    // one mask for an update, both for a clear or the sweep
+    assign merge_update = mask_low ^ mask_high;
+
+    // an update leaves its write to the next update of the same word and half, whose sum includes it. No read
+    // returns the word in between: the next update skips its read, and the operation after it reads on the
+    // edge of that update's write, gets the old data and takes the forward register. In reset the next update
+    // never merges, so the write is kept.
+    assign write_enable = merge_valid & ~(merge_update & forward_next & ~rst);
+  end else begin : g_access_all
+    assign read_enable  = op_valid;
+    assign write_enable = merge_valid;
+  end
+
   sram_2p_128x64 u_ram (
     .clk           (clk),
-    .read_enable   (op_valid),
+    .read_enable   (read_enable),
     .read_address  (op_word),
     .read_data     (read_data),
-    .write_enable  (merge_valid),
+    .write_enable  (write_enable),
     .write_address (merge_word),
     .write_data    ({merged, merged}),
     .write_mask    ({{32{mask_high}}, {32{mask_low}}})
