@@ -1,9 +1,11 @@
 module bank_xbar #(
-  parameter int LANES  = 2,
-  parameter int STAGES = 2
+  parameter int LANES     = 2,
+  parameter int STAGES    = 2,
+  parameter int LOW_POWER = 0
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic [LANES-1:0]     fp_valid,
   input  logic [LANES*8-1:0]   fp_mask,
   input  logic [LANES*256-1:0] fp_upd,
@@ -121,10 +123,50 @@ module bank_xbar #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_data[0] <= granted_data;
-    for (int stage = 1; stage < STAGES; stage++) begin
-      stage_data[stage] <= stage_data[stage-1];
+  if (LOW_POWER == 0) begin : g_free_data
+    logic unused_scan;
+
+    assign unused_scan = scan_en;
+
+    always_ff @(posedge clk) begin
+      stage_data[0] <= granted_data;
+      for (int stage = 1; stage < STAGES; stage++) begin
+        stage_data[stage] <= stage_data[stage-1];
+      end
+    end
+  end else begin : g_gated_data
+    // each bank's data in each stage loads only with the valid that enters the stage. The flags stay on the
+    // free clock, since a flag behind a gate opened by its own value would never fall. While op_valid is low a
+    // bank's operation fields hold its last operation.
+    for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+      logic [7:0]         load;
+      logic [8*WIDTH-1:0] data_in;
+
+      if (stage == 0) begin : g_first
+        assign load    = lane_used | dr_grant;
+        assign data_in = granted_data;
+      end else begin : g_next
+        assign load    = stage_valid[stage-1];
+        assign data_in = stage_data[stage-1];
+      end
+
+      for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+        logic             data_clock;
+        logic [WIDTH-1:0] data;
+
+        clk_gate u_data_gate (
+          .clk         (clk),
+          .enable      (load[bank] | rst),
+          .test_enable (scan_en),
+          .gated_clk   (data_clock)
+        );
+
+        always_ff @(posedge data_clock) begin
+          data <= data_in[bank*WIDTH +: WIDTH];
+        end
+
+        assign stage_data[stage][bank*WIDTH +: WIDTH] = data;
+      end
     end
   end
 

@@ -280,9 +280,10 @@ module bia_slice #(
   end
 
   // crossbar and banks
-  bank_xbar #(.LANES(LANES)) u_xbar (
+  bank_xbar #(.LANES(LANES), .LOW_POWER(LOW_POWER)) u_xbar (
     .clk        (core_clock),
     .rst        (rst_core),
+    .scan_en    (scan_en),
     .fp_valid   (fp_valid),
     .fp_mask    (fp_mask),
     .fp_upd     (fp_upd),
