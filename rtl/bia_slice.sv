@@ -197,9 +197,10 @@ module bia_slice #(
     .det_reset_event (det_reset_event)
   );
 
-  unpacker #(.LANES(LANES)) u_unpacker (
+  unpacker #(.LANES(LANES), .LOW_POWER(LOW_POWER)) u_unpacker (
     .clk             (core_clock),
     .rst             (rst_core),
+    .scan_en         (scan_en),
     .fifo_valid      (fifo_valid),
     .fifo_pop        (fifo_pop),
     .fifo_beat       (fifo_beat),

@@ -1,8 +1,11 @@
 module unpacker #(
-  parameter int LANES = 2
+  parameter int LANES     = 2,
+  parameter int LOW_POWER = 0
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  // may be left open where no scan runs
+  input  logic                  scan_en = 1'b0,
 
   input  logic                  fifo_valid,
   output logic                  fifo_pop,
@@ -68,10 +71,35 @@ module unpacker #(
     logic [WIDTH-1:0] head;
     logic [WIDTH-1:0] tail;
     logic             take;
+    logic             head_clock;
+    logic             tail_clock;
 
     assign room[l] = !tail_valid;
     assign push[l] = steered && lane == 1'(l);
     assign take = head_valid && beat_ready[l];
+
+    // queue data clocks, gated by the loads below
+    if (LOW_POWER != 0) begin : g_data_gates
+      clk_gate u_head_gate (
+        .clk         (clk),
+        .enable      (rst || (take && tail_valid) || (push[l] && (take || !head_valid))),
+        .test_enable (scan_en),
+        .gated_clk   (head_clock)
+      );
+
+      clk_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (rst || (push[l] && head_valid && !(take && !tail_valid))),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clock)
+      );
+    end else begin : g_data_clock
+      logic unused_scan;
+
+      assign unused_scan = scan_en;
+      assign head_clock = clk;
+      assign tail_clock = clk;
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -86,7 +114,7 @@ module unpacker #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge head_clock) begin
       if (rst) begin
         head <= '0;
       end else if (take && tail_valid) begin
@@ -96,7 +124,7 @@ module unpacker #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tail_clock) begin
       if (rst) begin
         tail <= '0;
       end else if (push[l] && head_valid && !(take && !tail_valid)) begin
