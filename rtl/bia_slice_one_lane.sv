@@ -33,7 +33,8 @@ module bia_slice_one_lane (
 );
 
   bia_slice #(
-    .LANES (1)
+    .LANES     (1),
+    .LOW_POWER (1)
   ) u_slice (
     .clk_core       (clk_core),
     .clk_det        (clk_det),
