@@ -24,7 +24,7 @@ if [ "${1:-}" = "--broken" ]; then
   done
   sed 's/^module bia_slice\b/module bia_slice_inner/' $src/rtl/bia_slice.sv > "$work/rtl/bia_slice_inner.sv"
   cat > "$work/rtl/bia_slice.sv" <<'EOF'
-module bia_slice #(parameter int LANES = 2) (
+module bia_slice #(parameter int LANES = 2, parameter int LOW_POWER = 0) (
   input  logic         clk_core,
   input  logic         clk_det,
   input  logic         clk_ring,
@@ -56,7 +56,7 @@ module bia_slice #(parameter int LANES = 2) (
   logic fs_valid_inner;
   logic held;
 
-  bia_slice_inner #(.LANES(LANES)) u_inner (.*, .fs_valid(fs_valid_inner));
+  bia_slice_inner #(.LANES(LANES), .LOW_POWER(LOW_POWER)) u_inner (.*, .fs_valid(fs_valid_inner));
 
   // deliberately without reset: unknown until the first transfer
   always_ff @(posedge clk_core) if (fs_valid_inner && fs_ready) held <= 1'b0;
