@@ -16,10 +16,12 @@ check-shares-selftest: $(BUILD_DIR)/eco.odb
 xcheck:
 	XCHECK_BENCH=$(BENCH_TOP) XCHECK_WORK=$(BUILD_DIR)/xcheck bash tools/xcheck.sh
 
-# fs_valid behind a register without reset must fail the check
+# fs_valid behind a register without reset must fail the check, on that unknown and not on a broken build
 xcheck-selftest:
 	@if XCHECK_BENCH=$(BENCH_TOP) XCHECK_WORK=$(BUILD_DIR)/xcheck_selftest bash tools/xcheck.sh --broken; then \
 	  echo "FAIL xcheck-selftest: the check passed an unknown fs_valid"; exit 1; fi
+	@if ! grep -q 'fs_valid unknown' $(BUILD_DIR)/xcheck_selftest/sim.log; then \
+	  echo "FAIL xcheck-selftest: the check failed without finding the unknown fs_valid, see $(BUILD_DIR)/xcheck_selftest/sim.log"; exit 1; fi
 	@echo "PASS xcheck-selftest: the check fails on an unknown fs_valid"
 
 OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck check-trims handoff
