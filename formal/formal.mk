@@ -108,13 +108,13 @@ $(FORMAL_DIR)/drain_mutant.sv: rtl/drain.sv
 # and drops merge_valid from the forwarding compare
 $(FORMAL_DIR)/tile_bank_mutant.sv: rtl/tile_bank.sv
 	@mkdir -p $(FORMAL_DIR)
-	sed -e 's/^module tile_bank (/module tile_bank_mutant #(\n  parameter int MUTATION = 1\n) (/' \
+	sed -e 's/^module tile_bank #(/module tile_bank_mutant #(\n  parameter int MUTATION = 1,/' \
 	  -e "s/merge_report <= 1'b0;/merge_report <= MUTATION == 1 || MUTATION == 3;/" \
 	  -e '/merge_report <= MUTATION/!s/merge_report <= \(.*\);/merge_report <= (MUTATION == 3 \&\& sweep_busy) || (\1);/' \
 	  -e '/clk_gate u_merge_gate (/,/);/s/\.enable\( *\)(\(.*\)),/.enable\1(MUTATION == 2 || MUTATION == 4 || (\2)),/' \
 	  -e 's/assign same_word\( *\)= merge_valid \&/assign same_word\1= (merge_valid | MUTATION == 4) \&/' \
 	  $< > $@
-	@test "$$(diff $< $@ | grep -c '^>')" = 7 || { echo "formal: the tile bank mutant was not made"; rm -f $@; exit 1; }
+	@test "$$(diff $< $@ | grep -c '^>')" = 6 || { echo "formal: the tile bank mutant was not made"; rm -f $@; exit 1; }
 
 # ring_node_mutant: the copy of the write data loads in every cycle but the start cycle of an access (COPY 1,
 # mutant 107), or only in the cycle that ends an access (COPY 2)
