@@ -334,6 +334,46 @@ unit-unpacker-mutant:
 	    *) echo "unit-unpacker-mutant: FAIL, the first error is not '$(UNPACKER_MUTANT_CATCH)', see $$log"; exit 1;; esac; \
 	else echo "unit-unpacker-mutant: FAIL, the bench passes with mutant 99, see $$log"; exit 1; fi
 
+# unit benches of the bank and of the crossbar with its banks behind it. RTL_FILES given on the command
+# line replaces the four files of rtl/, so that a copy can be run.
+BANK_RTL = $(if $(filter command line,$(origin RTL_FILES)),$(RTL_FILES),rtl/clk_gate.sv rtl/sram_2p_128x64.sv rtl/tile_bank.sv rtl/bank_xbar.sv)
+BANK_MACRO_MODELS := rtl/macro_models/fakeregfile_128x64.sv
+BANK_DIR := build/unit_bank
+XBAR_DIR := build/unit_xbar
+
+# $(1) is the bench file, $(2) its top, $(3) the work folder, which receives unit.log and unit.rc
+define bank_unit_run
+rm -rf $(3)
+mkdir -p $(3)
+$(MAKE) --no-print-directory sim BUILD_DIR=$(3) RTL_FILES="$(BANK_RTL)" BENCH_FILES=$(1) BENCH_TOP=$(2) \
+  MACRO_MODELS=$(BANK_MACRO_MODELS) SIM_FLAGS= > $(3)/unit.log 2>&1; echo $$? > $(3)/unit.rc
+endef
+
+# $(1) is the top, $(2) the work folder
+define bank_unit_verdict
+grep -m 10 '^ERROR' $(2)/unit.log; grep -e '^unit:' -e '^UNIT' -e '^watchdog' $(2)/unit.log; \
+if $(call unit_passes,$(2)); then echo "$(1): PASS"; else echo "$(1): FAIL, see $(2)/unit.log"; status=1; fi;
+endef
+
+.PHONY: unit-bank unit-bank-plain unit-xbar
+
+# LOW_POWER = 1, with the bank's access skip
+unit-bank:
+	$(call bank_unit_run,tb/tile_bank_tb.sv,tile_bank_tb,$(BANK_DIR))
+	@status=0; $(call bank_unit_verdict,tile_bank_tb,$(BANK_DIR)) exit $$status
+
+# LOW_POWER = 0, where every operation reads and writes
+unit-bank-plain:
+	$(call bank_unit_run,tb/tile_bank_tb.sv,tile_bank_plain_tb,$(BANK_DIR)_plain)
+	@status=0; $(call bank_unit_verdict,tile_bank_plain_tb,$(BANK_DIR)_plain) exit $$status
+
+# LANES = 1 and 2, both at LOW_POWER = 1; both run when the first fails
+unit-xbar:
+	$(call bank_unit_run,tb/bank_xbar_tb.sv,bank_xbar_tb,$(XBAR_DIR))
+	$(call bank_unit_run,tb/bank_xbar_tb.sv,bank_xbar_two_lane_tb,$(XBAR_DIR)_two_lane)
+	@status=0; $(call bank_unit_verdict,bank_xbar_tb,$(XBAR_DIR)) \
+	$(call bank_unit_verdict,bank_xbar_two_lane_tb,$(XBAR_DIR)_two_lane) exit $$status
+
 # the derivative's block bench on a copy of rtl/ with mutant 99, where the dropped_lines run must fail on a
 # frame-store beat of its sweep of the take of the queue's only beat against a push
 ONE_LANE_MUTANT_DIR := $(FAULT_WORK)/one_lane_mutant99
