@@ -58,6 +58,10 @@ step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step unit make unit
 step unit-unpacker make unit-unpacker
 step unit-unpacker-mutant make unit-unpacker-mutant
+step unit-bank make unit-bank
+step unit-bank-plain make unit-bank-plain
+step unit-xbar make unit-xbar
+step unit-bank-faults make unit-bank-faults
 step bench-one-lane-mutant99 make bench-one-lane-mutant99
 step unit-faults make -j 3 unit-faults
 step bench-faults-periods make -j 3 bench-faults-periods

@@ -175,3 +175,23 @@ fails = "bench"
 name = "dropped_wrong_bit"
 patch = "tests/cases/dropped/wrong_bit.patch"
 fails = "bench"
+
+# the bank access skip changes only the macro's enables, so the bank's unit bench, which checks them
+# against a model of the forward hits, must catch each wrong skip
+[[fault]]
+name = "bank_skip_off"
+patch = "tests/cases/bank_skip/skip_off.patch"
+command = "make unit-bank"
+says = "read enable 1, expected 0"
+
+[[fault]]
+name = "bank_skip_other_half"
+patch = "tests/cases/bank_skip/other_half.patch"
+command = "make unit-bank"
+says = "expected 0"
+
+[[fault]]
+name = "bank_skip_clear_follows"
+patch = "tests/cases/bank_skip/clear_follows.patch"
+command = "make unit-bank"
+says = "write enable 0, expected 1"

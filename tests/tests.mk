@@ -374,6 +374,33 @@ unit-xbar:
 	@status=0; $(call bank_unit_verdict,bank_xbar_tb,$(XBAR_DIR)) \
 	$(call bank_unit_verdict,bank_xbar_two_lane_tb,$(XBAR_DIR)_two_lane) exit $$status
 
+# each planted fault of the bank's access skip, applied to a copy of rtl/, must fail the bank's unit bench with
+# its named error, and the bench must pass on the copy without a fault
+BANK_FAULTS := skip_off other_half clear_follows
+BANK_FAULT_WORK := build/bank_faults
+bank_fault_says_skip_off := read enable 1, expected 0
+bank_fault_says_other_half := expected 0
+bank_fault_says_clear_follows := write enable 0, expected 1
+
+.PHONY: unit-bank-faults
+unit-bank-faults:
+	@status=0; for fault in $(BANK_FAULTS); do \
+	  dir=$(BANK_FAULT_WORK)/$$fault; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  if ! (cd $$dir && patch -s -p1 < $(CURDIR)/tests/cases/bank_skip/$$fault.patch); then \
+	    echo "FAIL     $$fault: the patch does not apply"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory unit-bank BANK_DIR=$$dir/work \
+	    RTL_FILES="$$dir/rtl/clk_gate.sv $$dir/rtl/sram_2p_128x64.sv $$dir/rtl/tile_bank.sv $$dir/rtl/bank_xbar.sv" > $$dir/run.log 2>&1; \
+	  case $$fault in skip_off) says="$(bank_fault_says_skip_off)";; other_half) says="$(bank_fault_says_other_half)";; \
+	    clear_follows) says="$(bank_fault_says_clear_follows)";; esac; \
+	  first=$$(grep -m 1 '^ERROR' $$dir/work/unit.log | sed 's/^.*\.sv:[0-9]*: //'); \
+	  if ! { $(call unit_passes,$$dir/work); } && grep -q '^ERROR.*'"$$says" $$dir/work/unit.log; then echo "caught   $$fault: $$first"; \
+	  else echo "FAIL     $$fault: the bench did not fail with '$$says', see $$dir/work/unit.log"; status=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory unit-bank BANK_DIR=$(BANK_FAULT_WORK)/clean > $(BANK_FAULT_WORK)/clean.log 2>&1 \
+	  && echo "passes   clean copy" || { echo "FAIL     clean copy, see $(BANK_FAULT_WORK)/clean.log"; status=1; }; \
+	if [ $$status = 0 ]; then echo "unit-bank-faults: all $(words $(BANK_FAULTS)) faults caught, the clean copy passes"; \
+	else echo "unit-bank-faults: FAIL"; fi; exit $$status
+
 # the derivative's block bench on a copy of rtl/ with mutant 99, where the dropped_lines run must fail on a
 # frame-store beat of its sweep of the take of the queue's only beat against a push
 ONE_LANE_MUTANT_DIR := $(FAULT_WORK)/one_lane_mutant99
