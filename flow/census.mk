@@ -1,6 +1,7 @@
-# hold-buffer census, slack correlation, flat timing of the tester's condition, and the worst paths
+# hold-buffer census, slack correlation, flat timing of the tester's condition, the worst paths and the power census
 
-.PHONY: hold-census flat-timing flat-timing-selftest worst-paths crossing-paths crossing-paths-selftest cell-kinds leakage-ss
+.PHONY: hold-census flat-timing flat-timing-selftest worst-paths crossing-paths crossing-paths-selftest cell-kinds leakage-ss \
+  power-census power-census-selftest
 
 CENSUS_DIR := $(BUILD_DIR)/reports/census_eco
 # a sign-off run's folder for the correlation; empty leaves the correlation out
@@ -77,3 +78,48 @@ leakage-ss: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 	  -j $(THREADS) > $(LOGS)/leakage_ss.log 2>&1 || { tail -n 20 $(LOGS)/leakage_ss.log; exit 1; }
 	$(PYTHON_EXE) -c "import json, sys; f = json.load(open('$(POWER_SS_OUT)/report.json'))['figures']; \
 	  print('power at SS: total %.3f mW, leakage %.3f mW' % (f['power_mw'], f['leakage_power_mw']))"
+
+# where a sign-off run's power goes (runs/power_census.rst). The RTL workload run with scripts/power_probe.sv bound
+# in counts what the activity file cannot tell, in the run's own steady window, and the open timer prices each
+# register's clock pin on the run's netlist, parasitics and activity.
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_HOLD_BUFFERS ?= $(BUILD_DIR)/eco_hold_buffers.txt
+POWER_DIR := $(BUILD_DIR)/reports/power_census
+POWER_TABLES = $(PYTHON_EXE) scripts/power_census.py $(POWER_RUN) --counts $(POWER_DIR)/probe.log \
+  --clock-part $(POWER_DIR)/clock_part.tsv --hold-buffers $(POWER_HOLD_BUFFERS) --limits signoff/$(DESIGN).limits.toml
+
+$(POWER_DIR)/probe.log: $(POWER_RUN)/activity/run.log scripts/power_probe.sv $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(POWER_DIR)
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "steady_start_ns" {print $$3}' $(POWER_RUN)/activity/run.log); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "steady_end_ns" {print $$3}' $(POWER_RUN)/activity/run.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "no steady window in $(POWER_RUN)/activity/run.log"; exit 1; }; \
+	$(MAKE) --no-print-directory sim BENCH_FILES="$(BENCH_FILES) scripts/power_probe.sv" \
+	  SIM_FLAGS="+test=workload +power_from_ns=$$from +power_to_ns=$$to" > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(POWER_DIR)/clock_part.tsv: $(POWER_RUN)/activity/activity.tcl $(POWER_RUN)/layout/final.v scripts/power_clock_part.tcl
+	@mkdir -p $(POWER_DIR) $(LOGS)
+	POWER_RUN=$(POWER_RUN) POWER_CLOCK_OUT=$@.tmp $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+	  scripts/power_clock_part.tcl > $(LOGS)/power_clock_part.log 2>&1 || { tail -n 20 $(LOGS)/power_clock_part.log; exit 1; }
+	mv $@.tmp $@
+
+power-census: $(POWER_DIR)/probe.log $(POWER_DIR)/clock_part.tsv
+	$(POWER_TABLES) > $(POWER_DIR)/census.rst
+	cat $(POWER_DIR)/census.rst
+
+# the census must fail on a power table cut short, on a value that is not a number and on a missing column
+POWER_SELFTEST := $(BUILD_DIR)/selftest/power_census
+power-census-selftest: $(POWER_DIR)/probe.log $(POWER_DIR)/clock_part.tsv
+	@mkdir -p $(POWER_SELFTEST)
+	@head -n -5000 $(POWER_RUN)/power/instances.tsv > $(POWER_SELFTEST)/truncated.tsv
+	@awk -F '\t' -v OFS='\t' 'NR == 500 {$$5 = "0.0x1"} {print}' $(POWER_RUN)/power/instances.tsv > $(POWER_SELFTEST)/number.tsv
+	@sed '1s/leakage_w/leakage/' $(POWER_RUN)/power/instances.tsv > $(POWER_SELFTEST)/column.tsv
+	@status=0; for case in "truncated:lacks" "number:is not a number" "column:no column leakage_w"; do \
+	  file=$${case%%:*}; expected=$${case#*:}; \
+	  if $(POWER_TABLES) --instances $(POWER_SELFTEST)/$$file.tsv > $(POWER_SELFTEST)/$$file.log 2>&1; then \
+	    echo "selftest: the census passed the $$file table"; status=1; \
+	  elif ! grep -q "FAIL: .*$$expected" $(POWER_SELFTEST)/$$file.log; then \
+	    echo "selftest: the census failed on the $$file table without saying it"; cat $(POWER_SELFTEST)/$$file.log; status=1; \
+	  else echo "selftest: $$file table: $$(tail -n 1 $(POWER_SELFTEST)/$$file.log)"; fi; \
+	done; exit $$status
+	@echo "selftest: the census failed on each broken power table, as it must"
