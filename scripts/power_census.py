@@ -550,8 +550,8 @@ def census(arguments):
         rates[("unpacker", kind, 0)] = queue[f"{kind}_loads"] / queue["cycles"]
         rate_rows.append((f"unpacker {kind}", "", "", f"{queue[f'{kind}_loads']:,}", "", "", ""))
     table("Enables of the gates of measure (b)",
-          ("Registers", "Valid into stage 0 (duty)", "Valid into stage 1 (duty)", "Stage 0 or queue loads",
-           "Stage 1 loads", "Stage 0 toggles kept", "Stage 1 toggles kept"), rate_rows)
+          ("Registers", "Stage 0 valid (duty)", "Stage 1 valid (duty)", "Stage 0 or queue loads", "Stage 1 loads",
+           "Stage 0 toggles kept", "Stage 1 toggles kept"), rate_rows)
 
     gates = [(pin_activity(activity, name + ".GCLK")[0] / core_density, rows[name][4])
              for name, kind in kinds.items() if kind == "gate" and netlist[name][0].startswith("ICGx1")]
@@ -588,8 +588,8 @@ def census(arguments):
                             mw(entry["cost"]), mw(saving), percent(saving, entry["now"])))
     gating_saving = saving
     table("Measure (b): clock gates on the crossbar's and unpacker's data registers",
-          ("Registers", "Count", "Now (mW)", "Clock pins (mW)", "Enable rate", "Clock removed (mW)", "Data (mW)",
-           "Data removed (mW)", "New gates", "Gate cost (mW)", "Saving (mW)", "Share"), gating_rows)
+          ("Registers", "Count", "Now (mW)", "Clock pins (mW)", "Enable", "Clock removed (mW)", "Data (mW)",
+           "Data removed (mW)", "Gates", "Gate cost (mW)", "Saving (mW)", "Share"), gating_rows)
 
     # (c) clock buffers by what they drive
     measure = {name for names in groups.values() for name in names}
@@ -668,14 +668,14 @@ def census(arguments):
           ("Part", "SLVT cells", "Leakage (uW)", "With an LVT twin", "Their leakage (uW)", "Twins at LVT (uW)",
            "Cost of SLVT (uW)"), twin_rows)
 
-    measures = [("(a) bank access skip", skip_total["view"] + skip_total["buffers"]),
-                ("(b) clock gates on the crossbar's and unpacker's data registers", gating_saving),
-                ("(c) leaf buffers that then sit behind those gates", every["removed"]),
-                ("(d) LVT twins for the SLVT registers and logic, leakage", slvt_cost)]
-    summary_rows = [(label, mw(value), percent(value, total)) for label, value in measures]
-    summary_rows.append(("all four", mw(sum(value for _, value in measures)),
-                         percent(sum(value for _, value in measures), total)))
-    table("Savings of the planned measures", ("Measure", "Saving (mW)", "Of the run's figure"), summary_rows)
+    measures = [("a", "bank access skip", skip_total["view"] + skip_total["buffers"]),
+                ("b", "clock gates on the crossbar's and unpacker's data registers", gating_saving),
+                ("c", "leaf buffers that then sit behind those gates", every["removed"]),
+                ("d", "LVT twins for the SLVT registers and logic, leakage", slvt_cost)]
+    all_four = sum(value for _, _, value in measures)
+    summary_rows = [(letter, label, mw(value), percent(value, total)) for letter, label, value in measures]
+    summary_rows.append(("all", "", mw(all_four), percent(all_four, total)))
+    table("Savings of the planned measures", ("Measure", "Change", "Saving (mW)", "Of the run's figure"), summary_rows)
 
     REPORT.append(f"Window {window[0]} to {window[1]} ns: {cycles:,} cycles of clk_core at {frequency / 1e9:.3f} GHz. "
           f"Sign-off's figures: {figures['power_mw']:.3f} mW, leakage {figures['leakage_power_mw']:.3f} mW.")
