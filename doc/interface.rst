@@ -3,7 +3,7 @@ Dunlin-BIA slice interface
 
 The slice bia_slice has four clock domains and three port groups. Every port is a scalar or a packed
 vector. Inputs are sampled and outputs launched on the rising edge of the clock in the table. The sizing
-parameter LANES (1 or 2, planned 2) changes no port.
+parameter LANES (1 or 2, planned 2) and the parameter LOW_POWER (0 or 1, default 0) change no port.
 
 Ports
 -----

@@ -228,7 +228,8 @@ Every crossing keeps a bound (set_max_delay -ignore_clock_latency with set_false
 clock groups are declared. In mode shift (scan_mode = 1, scan_en = 1) the clk_mux at each domain's root
 selects clk_scan. Clock gates, which are ICG cells behind clk_gate with the test enable on scan_en, cover
 the lane pipelines, each bank's merge registers, the drain, the FIFO entries and the configuration
-groups. Each macro port's clock has a gate of its own in the macro's wrapper, with the test enable tied
+groups, and with LOW_POWER = 1 the crossbar's operation data and the beat queues' data as well (section
+Macro accesses and clock gates). Each macro port's clock has a gate of its own in the macro's wrapper, with the test enable tied
 low (section Power). Every other clock gate's enable includes its domain's reset, so gated registers see
 the reset, with the exception of the FIFO entries, which have no reset.
 
@@ -786,7 +787,7 @@ One-lane derivative
 
 bia_slice_one_lane is the slice with one warp lane (LANES = 1), for a chip that carries eight slices of
 16 beamlets on one spine. Its top module (rtl/bia_slice_one_lane.sv) holds one instance of bia_slice with
-LANES = 1, named u_slice, and no other logic. It keeps release 2.0's units and function, runs clk_core at
+LANES = 1 and LOW_POWER = 1, named u_slice, and no other logic. It keeps release 2.0's units and function, runs clk_core at
 the requirements' 1.0 GHz, and has its own outline. The clocks, modes, ports, port prefixes, pin edges and
 port budgets are those of bia_slice. The level has its own design file (design_one_lane.json), sign-off
 configuration (signoff/bia_slice_one_lane.toml) and build folder (build/bia_slice_one_lane). bia_slice
@@ -826,6 +827,35 @@ not serve completes. A beamlet that the slice serves sets STATUS.dropped when on
 falls outside the window, which the workload can do in normal operation, so the host reads DROP_BEAT to
 tell that whole beats were lost. At LANES = 2 the RTL is release 2.0's, and an equivalence run of the
 two-lane netlist against release 2.0's RTL shows it.
+
+Macro accesses and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+bia_slice's parameter LOW_POWER (0 or 1, default 0) leaves out macro accesses and register loads that
+change no output. The derivative sets it to 1. bia_slice keeps 0, at which its netlist is release 2.0's.
+At LOW_POWER = 1 every output keeps its value in every cycle, and the units differ as follows.
+
+============== ==========================================================================================
+Unit           At LOW_POWER = 1
+============== ==========================================================================================
+Tile bank      An update that the forward register serves does not enable the macro's read port. An
+               update in the merge stage does not enable the write port when the operation at the bank's
+               input is an update of the same word and half and rst_core is low, because that update
+               writes the sum of both. The last update of such a run, a clear and the clear sweep always
+               write.
+Crossbar       Each bank's operation data in each stage is clocked through a gate opened by the valid
+               that enters the stage. The valid, clear and last flags stay on the free clock, so a bank's
+               operation fields hold the last operation while op_valid is low.
+Beat queue     The head and tail data are clocked through gates opened by their own loads and by
+               rst_core. The valid flags, the scan tag and the tracking events stay on the free clock.
+============== ==========================================================================================
+
+A skipped write leaves the macro one write behind for one cycle, and no read returns the word in that
+cycle. The next update takes forward_data and skips its read. An operation one cycle later reads on the
+edge of that update's write, gets the old data and takes the forward register too. The new gates take
+scan_en as their test enable and rst_core in their enables, as the other gates do (section Clocks). The
+bank uses op_word, op_half, op_contrib and op_weight only with op_valid. Its merge stage's word, masks and
+hit flags can take held values in the clear sweep and in reset, where nothing reads them.
 
 Workload and legal range
 ~~~~~~~~~~~~~~~~~~~~~~~~
