@@ -229,7 +229,7 @@ clock groups are declared. In mode shift (scan_mode = 1, scan_en = 1) the clk_mu
 selects clk_scan. Clock gates, which are ICG cells behind clk_gate with the test enable on scan_en, cover
 the lane pipelines, each bank's merge registers, the drain, the FIFO entries and the configuration
 groups, and with LOW_POWER = 1 the crossbar's operation data and the beat queues' data as well (section
-Macro accesses and clock gates). Each macro port's clock has a gate of its own in the macro's wrapper, with the test enable tied
+Power recovery). Each macro port's clock has a gate of its own in the macro's wrapper, with the test enable tied
 low (section Power). Every other clock gate's enable includes its domain's reset, so gated registers see
 the reset, with the exception of the FIFO entries, which have no reset.
 
@@ -828,35 +828,6 @@ falls outside the window, which the workload can do in normal operation, so the 
 tell that whole beats were lost. At LANES = 2 the RTL is release 2.0's, and an equivalence run of the
 two-lane netlist against release 2.0's RTL shows it.
 
-Macro accesses and clock gates
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-bia_slice's parameter LOW_POWER (0 or 1, default 0) leaves out macro accesses and register loads that
-change no output. The derivative sets it to 1. bia_slice keeps 0, at which its netlist is release 2.0's.
-At LOW_POWER = 1 every output keeps its value in every cycle, and the units differ as follows.
-
-============== ==========================================================================================
-Unit           At LOW_POWER = 1
-============== ==========================================================================================
-Tile bank      An update that the forward register serves does not enable the macro's read port. An
-               update in the merge stage does not enable the write port when the operation at the bank's
-               input is an update of the same word and half and rst_core is low, because that update
-               writes the sum of both. The last update of such a run, a clear and the clear sweep always
-               write.
-Crossbar       Each bank's operation data in each stage is clocked through a gate opened by the valid
-               that enters the stage. The valid, clear and last flags stay on the free clock, so a bank's
-               operation fields hold the last operation while op_valid is low.
-Beat queue     The head and tail data are clocked through gates opened by their own loads and by
-               rst_core. The valid flags, the scan tag and the tracking events stay on the free clock.
-============== ==========================================================================================
-
-A skipped write leaves the macro one write behind for one cycle, and no read returns the word in that
-cycle. The next update takes forward_data and skips its read. An operation one cycle later reads on the
-edge of that update's write, gets the old data and takes the forward register too. The new gates take
-scan_en as their test enable and rst_core in their enables, as the other gates do (section Clocks). The
-bank uses op_word, op_half, op_contrib and op_weight only with op_valid. Its merge stage's word, masks and
-hit flags can take held values in the clear sweep and in reset, where nothing reads them.
-
 Workload and legal range
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1008,7 +979,11 @@ result once the last update of a run of hits has written. Every other operation 
 write: the reset sweep, the drain's read and clear, an update of the other half or of another word, and
 the last update of a run, which always writes. A clear after an update writes zeros to both halves and
 reports the update's half from the forward register, as before, and the update ahead of it keeps its
-write. A reset during a run starts the sweep, which writes every word. Because the write port's enable,
+write. While rst_core is high every update in B2 writes, since the update behind it never merges; the sweep that
+follows writes every word anyway. A skipped write leaves the macro one write behind for one cycle, and no
+read returns the word in that cycle: the next update takes the forward register and skips its read, and an
+operation one cycle later reads on the edge of that update's write, gets the old data and takes the forward
+register too. Because the write port's enable,
 and its clock gate's enable, now depend on the compare of the next operation's word, that path is timed
 at SS in the bank_write group.
 
