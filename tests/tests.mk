@@ -402,7 +402,9 @@ unit-bank-faults:
 	else echo "unit-bank-faults: FAIL"; fi; exit $$status
 
 # the derivative's block bench on a copy of rtl/ with mutant 99, where the dropped_lines run must fail on a
-# frame-store beat of its sweep of the take of the queue's only beat against a push
+# frame-store beat. With LOW_POWER = 1 the head's clock gate keeps the push term that the mutant removes
+# from the load, so no push reaches an empty head and the run fails in its first scan; the take of the
+# queue's only beat against a push is left to the unpacker's unit bench at LOW_POWER = 0
 ONE_LANE_MUTANT_DIR := $(FAULT_WORK)/one_lane_mutant99
 ONE_LANE_MUTANT_RUN := dropped_lines
 ONE_LANE_MUTANT_CATCH := fs mismatch at row
