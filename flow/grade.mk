@@ -93,3 +93,23 @@ grade-paths: $(BUILD_DIR)/spares.odb $(BUILD_DIR)/cts_trial.odb
 	    || { tail -n 20 $(LOGS)/grade_paths_$$stage.log; exit 1; }; \
 	  cat $(PLACED_REPORT_DIR)/paths/grade_paths_$$stage.txt; \
 	done
+
+# the bank write ports' enables at SS, which depend on the next operation's compare with LOW_POWER = 1: the
+# clock gate's ENA and the macro's wen_in of every bank, on the trial tree or on a routed stage
+WRITE_GATE_STAGE ?= cts_trial
+WRITE_GATE_MIN_SLACK ?= 0
+.PHONY: write-gate-timing write-gate-timing-selftest
+write-gate-timing: $(BUILD_DIR)/$(WRITE_GATE_STAGE).odb
+	@mkdir -p $(LOGS)
+	@WRITE_GATE_STAGE=$(WRITE_GATE_STAGE) WRITE_GATE_MIN_SLACK=$(WRITE_GATE_MIN_SLACK) $(PNR_RUN) scripts/write_gate_timing.tcl \
+	  > $(LOGS)/write_gate_timing_$(WRITE_GATE_STAGE).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(LOGS)/write_gate_timing_$(WRITE_GATE_STAGE).log || { echo "FAIL no result, see $(LOGS)/write_gate_timing_$(WRITE_GATE_STAGE).log"; status=1; }; \
+	exit $$status
+
+# a bar above the period must fail every pin
+write-gate-timing-selftest: $(BUILD_DIR)/$(WRITE_GATE_STAGE).odb
+	@if $(MAKE) --no-print-directory write-gate-timing WRITE_GATE_MIN_SLACK=1000 > $(LOGS)/write_gate_timing_selftest.log 2>&1; then \
+	  echo "FAIL write-gate-timing-selftest: a bar of 1000 ps passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL .*bar 1000 ps' $(LOGS)/write_gate_timing_selftest.log)" = 16 \
+	  && echo "PASS write-gate-timing-selftest: all 16 enables fail a bar of 1000 ps" \
+	  || { echo "FAIL write-gate-timing-selftest: not every enable failed, see $(LOGS)/write_gate_timing_selftest.log"; exit 1; }
