@@ -274,6 +274,7 @@ include flow/scan.mk
 include flow/signoff.mk
 include flow/ir.mk
 include flow/census.mk
+include flow/shift_power.mk
 
 include model/model.mk
 include formal/formal.mk
