@@ -1,5 +1,5 @@
-# power of mode shift: sign-off's power check on the scan shift bench, through a configuration and a design
-# file derived from the level's own
+# power and static IR drop of mode shift: sign-off's power and ir checks on the scan shift bench, through a
+# configuration and a design file derived from the level's own
 
 .PHONY: shift-power shift-power-selftest
 
@@ -14,6 +14,9 @@ SHIFT_POWER_OUT ?= $(BUILD_DIR)/so_shift_power
 SHIFT_POWER_CHAINS ?= $(BUILD_DIR)/cts_scan_chains.txt
 SHIFT_POWER_SEED ?= 1
 SHIFT_POWER_THREADS ?= 4
+# the ir check reads the power check's activity, so the static drop at the configuration's bump offset is that
+# of the shift; power alone takes about 6 minutes and ir 9 more
+SHIFT_POWER_CHECKS ?= power,ir
 SHIFT_POWER_FUNCTIONAL_MW ?= $(shell awk -F, '$$1 == "$(DESIGN)" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
 SHIFT_POWER_CONFIG = $(PYTHON_EXE) scripts/shift_power_config.py --config signoff/$(DESIGN).toml --chains $(SHIFT_POWER_CHAINS) \
   --seed $(SHIFT_POWER_SEED)
@@ -26,9 +29,9 @@ shift-power:
 	  || { echo "FAIL shift power: no final DEF or chain report in $(BUILD_DIR)"; exit 1; }
 	@mkdir -p $(LOGS)
 	$(SHIFT_POWER_CONFIG) --dir $(SHIFT_POWER_DIR)
-	-signoff run $(SHIFT_POWER_DIR)/shift_power.toml -D build=$(BUILD_DIR) --only power --out $(SHIFT_POWER_OUT) \
+	-signoff run $(SHIFT_POWER_DIR)/shift_power.toml -D build=$(BUILD_DIR) --only $(SHIFT_POWER_CHECKS) --out $(SHIFT_POWER_OUT) \
 	  -j $(SHIFT_POWER_THREADS) > $(LOGS)/shift_power.log 2>&1
-	@grep -E '^(PASS|FAIL|ERROR) +power|^ +(note|error)' $(LOGS)/shift_power.log || tail -n 5 $(LOGS)/shift_power.log
+	@grep -E '^(PASS|FAIL|ERROR) |^ +(note|error)' $(LOGS)/shift_power.log || tail -n 5 $(LOGS)/shift_power.log
 	@$(SHIFT_POWER_REPORT) --run $(SHIFT_POWER_OUT) > $(SHIFT_POWER_DIR)/figures.txt; status=$$?; cat $(SHIFT_POWER_DIR)/figures.txt; exit $$status
 
 # The bench must pass on the final netlist with the layout's chains and fail when chain 14 is given two flops

@@ -25,7 +25,8 @@ def main():
     options = parser.parse_args()
 
     run = Path(options.run)
-    check = read_report(run / "report.json").get("checks", {}).get("power")
+    checks = read_report(run / "report.json").get("checks", {})
+    check = checks.get("power")
     if not check:
         fail(f"{run / 'report.json'} has no power check")
     items = {item["name"]: item for item in check["items"]}
@@ -76,6 +77,14 @@ def main():
         print(f"{name:36s} {value:8.3f} mW")
     print(f"clock share of the simulated power: {100 * figures['clock_power_mw'] / simulated:.1f}%")
     print(f"window {figures['workload_ns']:.0f} ns, energy {figures['workload_energy_nj']:.1f} nJ")
+
+    # sign-off's ir check takes the power of the same configuration, so of the shift
+    drop = checks.get("ir")
+    if drop:
+        if drop["status"] != "pass":
+            fail("the ir check ended %s: %s" % (drop["status"], "; ".join(item["text"] for item in drop["items"])))
+        for item in drop["items"]:
+            print(f"ir {item['name']}: {item['text']}")
 
     if options.functional_mw:
         ratio = 100 * figures["power_mw"] / options.functional_mw
