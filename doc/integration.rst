@@ -251,7 +251,11 @@ TT     1.25 mW, included in the table above              SO-7
 SS     1.79 mW, with 59.41 mW in all at SS               ``make leakage-ss DESIGN=bia_slice_one_lane``
 ====== ================================================= ===============================================
 
-As for bia_slice, shift-mode power is not measured (section Power).
+In mode shift, with clk_scan at 100 MHz and random data on all 16 chains, sign-off's power check gives
+32.61 mW at TT, of which 25.00 mW are the requirements' macro figures and 1.23 mW leakage, and the static
+drop at the bump offset of sign-off is 0.97% on VSS and 0.48% on VDD (``make shift-power``,
+runs/shift_power.rst). The macro clocks run in about half of the shift cycles, since their gates' enables
+come from scan flip-flops. bia_slice's shift-mode power is not measured.
 
 Rules for the chip
 ~~~~~~~~~~~~~~~~~~

@@ -96,7 +96,9 @@ Open in release 3.0, as weaknesses:
   gives sign-off's figures exactly (+399.3 ps for clk_det into clk_core, and every reset path), so the gap
   is the extraction. Why the router's extraction reads higher was not traced net by net
   (runs/worst_paths_one_lane.rst).
-- Power and IR rest on typical-only macro views, and shift-mode power is not measured.
+- Power and IR rest on typical-only macro views. Mode shift draws 32.61 mW at TT with random data on all
+  16 chains, 25.00 mW of it the requirements' functional macro figures, and its IR drop is 0.97% (VSS),
+  for shift cycles alone, without capture (`make shift-power`, runs/shift_power.rst).
 
 ## Targets and results
 
@@ -296,6 +298,7 @@ design file (runs/one_lane_trial.rst).
 | `make congestion` | global routes of the placed design with its spare cells, use and overflow by layer |
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
 | `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
+| `make shift-power`, `make shift-power-selftest` | sign-off's power and ir checks in mode shift on the scan shift bench (tb/scan_shift_power_tb.sv) for the derivative, failing unless clk_scan ran at its period; the bench seen to fail on wrong chain lengths and parities, and the figures on a report without clk_scan's period or in mode func (runs/shift_power.rst) |
 | `make crossing-paths`, `make crossing-paths-selftest` | the worst path of every bounded clock pair, reset and static scan output at SS in the open timer, failing on a bound without a path, and the check seen to fail on a pair without a path and on a clock that does not exist (runs/worst_paths_one_lane.rst) |
 | `make formal`, `make formal-seeds` | the proofs that the surviving control mutant, and three survivors of the draws with seeds 2 and 3, change no output (SymbiYosys) |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
@@ -329,6 +332,7 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
   grade's first part, and runs/grade_retiming.rst, runs/grade_route.rst and runs/signoff_2.0.rst its
   retiming, routed runs and sign-off, runs/review_flow.rst the flow's answer to review rows C3, C4, C5
   and C7, runs/one_lane_trial.rst the one-lane derivative's first flow through its trial tree, and
-  runs/worst_paths_one_lane.rst its worst paths and crossings at SO-7
+  runs/worst_paths_one_lane.rst its worst paths and crossings at SO-7, and runs/shift_power.rst its
+  power and IR drop in mode shift
 - releases/1.2/bia_slice.lef and releases/3.0/bia_slice_one_lane.lef: the abstracts of releases 1.2 and
   3.0, the references of each level's LEF comparison
