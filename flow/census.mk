@@ -83,10 +83,13 @@ leakage-ss: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 # in counts what the activity file cannot tell, in the run's own steady window, and the open timer prices each
 # register's clock pin on the run's netlist, parasitics and activity.
 POWER_RUN ?= build/signoff/$(DESIGN)
+# with the measures built, POWER_PARTS_ONLY=1 leaves out the savings that the census projects
+POWER_PARTS_ONLY ?=
 POWER_HOLD_BUFFERS ?= $(BUILD_DIR)/eco_hold_buffers.txt
 POWER_DIR := $(BUILD_DIR)/reports/power_census
 POWER_TABLES = $(PYTHON_EXE) scripts/power_census.py $(POWER_RUN) --counts $(POWER_DIR)/probe.log \
-  --clock-part $(POWER_DIR)/clock_part.tsv --hold-buffers $(POWER_HOLD_BUFFERS) --limits signoff/$(DESIGN).limits.toml
+  --clock-part $(POWER_DIR)/clock_part.tsv --hold-buffers $(POWER_HOLD_BUFFERS) --limits signoff/$(DESIGN).limits.toml \
+  $(if $(POWER_PARTS_ONLY),--parts-only)
 
 $(POWER_DIR)/probe.log: $(POWER_RUN)/activity/run.log scripts/power_probe.sv $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(POWER_DIR)

@@ -487,6 +487,8 @@ def census(arguments):
     table("Bank updates served by the forward register",
           ("Bank", "Updates", "Read", "Forwarded", "Clears", "Forwarded share", "From the D pins' duty",
            "From the registers' duty"), forward_rows)
+    if arguments.parts_only:
+        return
 
     # (a) bank access skip
     skip_rows, skip_total = [], collections.Counter()
@@ -689,6 +691,8 @@ def main():
     parser.add_argument("--hold-buffers", required=True, help="the layout's list of hold buffers")
     parser.add_argument("--limits", required=True, help="the level's limits, with the macro figures")
     parser.add_argument("--instances", help="a power table in place of the run's power/instances.tsv")
+    parser.add_argument("--parts-only", action="store_true",
+                        help="stop after the parts, port activity and forward hits, for a run with the measures built")
     parser.add_argument("--clock-ports", nargs="+", default=["clk_core", "clk_det", "clk_ring", "clk_scan"])
     arguments = parser.parse_args()
     try:

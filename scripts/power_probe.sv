@@ -18,6 +18,8 @@ module power_probe_bank (
   input logic clk,
   input logic op_valid,
   input logic merge_valid,
+  input logic read_enable,
+  input logic write_enable,
   input logic select_low,
   input logic select_high,
   input logic select_forward,
@@ -26,14 +28,16 @@ module power_probe_bank (
 
   power_window window ();
 
-  longint cycles, reads, writes, read_updates, forwarded, forwarded_after_update, clears, sweeps;
+  longint cycles, operations, merges, reads, writes, read_updates, forwarded, forwarded_after_update, clears, sweeps;
   logic   last_update = 1'b0;
 
   always @(posedge clk) begin
     if (window.inside_window()) begin
       cycles++;
-      reads += op_valid;
-      writes += merge_valid;
+      operations += op_valid;
+      merges += merge_valid;
+      reads += read_enable;
+      writes += write_enable;
       if (merge_valid) begin
         if (select_low || select_high) read_updates++;
         else if (select_forward) begin
@@ -47,8 +51,8 @@ module power_probe_bank (
     last_update <= merge_valid && (select_low || select_high || select_forward);
   end
 
-  final $display("POWER_PROBE %m cycles=%0d reads=%0d writes=%0d read_updates=%0d forwarded=%0d forwarded_after_update=%0d clears=%0d sweeps=%0d",
-                 cycles, reads, writes, read_updates, forwarded, forwarded_after_update, clears, sweeps);
+  final $display("POWER_PROBE %m cycles=%0d operations=%0d merges=%0d reads=%0d writes=%0d read_updates=%0d forwarded=%0d forwarded_after_update=%0d clears=%0d sweeps=%0d",
+                 cycles, operations, merges, reads, writes, read_updates, forwarded, forwarded_after_update, clears, sweeps);
 endmodule
 
 module power_probe_xbar (
@@ -127,6 +131,8 @@ bind tile_bank power_probe_bank power_probe (
   .clk            (clk),
   .op_valid       (op_valid),
   .merge_valid    (merge_valid),
+  .read_enable    (read_enable),
+  .write_enable   (write_enable),
   .select_low     (select_low),
   .select_high    (select_high),
   .select_forward (select_forward),
