@@ -3,7 +3,7 @@ DESIGN ?= bia_slice
 # paths and choices that a make run of one level exports to its stages must not reach a make run of the other
 # level that it starts (make ci, make signoff-levels)
 LEVEL_VARIABLES := BUILD_DIR NETLIST OUTLINE_FILE PINS_FILE SCHEDULE_FILE CORE_PERIOD \
-  TRIM_SLEW_CHECK TREE_MEAN_REREAD TREE_RAISE_PASSES ECO_HOLD_FLOOR
+  TRIM_SLEW_CHECK TREE_MEAN_REREAD TREE_RAISE_PASSES ECO_HOLD_FLOOR VT_SWAP
 ifneq ($(origin FLOW_LEVEL),undefined)
 ifneq ($(FLOW_LEVEL),$(DESIGN))
 $(foreach name,$(LEVEL_VARIABLES),$(if $(filter environment,$(origin $(name))),$(eval undefine $(name))))
@@ -28,6 +28,8 @@ SCHEDULE_FILE ?= flow/skew_schedule_one_lane.tcl
 # a new layout takes the tree stage's slew check of trims and its reread of the mean
 TRIM_SLEW_CHECK ?= 1
 TREE_MEAN_REREAD ?= 1
+# and the threshold swap of data cells after the eco
+VT_SWAP ?= 1
 else
 $(error unknown design $(DESIGN), not bia_slice or bia_slice_one_lane)
 endif
@@ -45,10 +47,10 @@ GRID_SET ?= grade
 # the set and any strap size given in the environment (GRID_M7_PITCH and the like) enter every stage's sum
 STRAP_SIZES = $(foreach name,$(sort $(filter GRID_%,$(.VARIABLES))),$(name)=$($(name)))
 # choices of the tree and eco stages (flow/settings.tcl), left unset for bia_slice; any that is set enters every
-# stage's sum
+# stage's sum, as does the threshold swap after the eco
 FLOW_CHOICE_NAMES := TRIM_SLEW_CHECK TREE_MEAN_REREAD TREE_RAISE_PASSES ECO_HOLD_FLOOR
-FLOW_CHOICES = $(foreach name,$(FLOW_CHOICE_NAMES),$(if $($(name)),$(name)=$($(name))))
-export $(FLOW_CHOICE_NAMES)
+FLOW_CHOICES = $(foreach name,$(FLOW_CHOICE_NAMES),$(if $($(name)),$(name)=$($(name))))$(if $(VT_SWAP), VT_SWAP=$(VT_SWAP))
+export $(FLOW_CHOICE_NAMES) VT_SWAP
 THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -62,10 +64,12 @@ export DESIGN CORE_PERIOD BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE OUTLINE_FILE
 
 STAMPS := $(BUILD_DIR)/stamps
 FINAL_DIR := $(BUILD_DIR)/final
+# the last stage on the routed database, whose views are the final ones
+ROUTED_STAGE := $(if $(filter 1,$(VT_SWAP)),vt_swap,eco)
 LOGS := $(BUILD_DIR)/logs
 PNR_RUN := $(PNR) -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn stitch place spares picture cts-trial cts route clock-eco final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
+.PHONY: floorplan scan pdn stitch place spares picture cts-trial cts route clock-eco vt-swap final gds clocks clocks-selftest check-floorplan check-floorplan-selftest FORCE
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -78,9 +82,10 @@ cts-trial: $(BUILD_DIR)/cts_trial.odb $(BUILD_DIR)/reports/cts_trial_clocks.txt
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 clock-eco: $(BUILD_DIR)/eco.odb
+vt-swap: $(BUILD_DIR)/vt_swap.odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(BUILD_DIR)/reports/final.png
 gds: $(FINAL_DIR)/$(DESIGN).gds
-clocks: $(BUILD_DIR)/reports/eco_clocks.txt
+clocks: $(BUILD_DIR)/reports/$(ROUTED_STAGE)_clocks.txt
 
 # stage inputs
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(wildcard $(OUTLINE_FILE)) $(wildcard $(PINS_FILE))
@@ -100,6 +105,9 @@ ROUTE_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl fl
 ECO_INPUTS := flow/settings.tcl $(SCHEDULE_FILE) flow/stage_report.tcl flow/hold_margins.tcl flow/clock_slew.tcl flow/eco.tcl \
   $(CONSTRAINTS) $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt
 ECO_OUTPUTS := $(addprefix $(BUILD_DIR)/,eco.odb eco.def eco.v eco.spef eco_hold_buffers.txt)
+VT_SWAP_INPUTS := flow/settings.tcl flow/stage_report.tcl flow/hold_margins.tcl flow/vt_swap.tcl $(CONSTRAINTS) \
+  $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef $(BUILD_DIR)/eco_hold_buffers.txt
+VT_SWAP_OUTPUTS := $(addprefix $(BUILD_DIR)/,vt_swap.odb vt_swap.def vt_swap.v vt_swap.spef vt_swap_hold_buffers.txt)
 CLOCK_INPUTS := flow/settings.tcl $(SCHEDULE_FILE) flow/clock_report.tcl $(CONSTRAINTS)
 PICTURES_INPUTS := flow/pictures.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 GDS_INPUTS := flow/gds.py $(FINAL_DIR)/$(DESIGN).def
@@ -155,6 +163,8 @@ $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 	$(content_sum)
+$(STAMPS)/vt_swap.sum: $(VT_SWAP_INPUTS) FORCE
+	$(content_sum)
 $(STAMPS)/pictures.sum: $(PICTURES_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/gds.sum: $(GDS_INPUTS) FORCE
@@ -188,6 +198,9 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sum
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sum
 	$(call run_stage,eco,$(PNR_RUN),eco.tcl,$(ECO_OUTPUTS))
 	@cat $(BUILD_DIR)/reports/eco.txt
+$(BUILD_DIR)/vt_swap.odb: $(STAMPS)/vt_swap.sum
+	$(call run_stage,vt_swap,$(PNR_RUN),vt_swap.tcl,$(VT_SWAP_OUTPUTS))
+	@cat $(BUILD_DIR)/reports/vt_swap.txt
 
 $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/scan.def $(BUILD_DIR)/pdn.def $(BUILD_DIR)/stitch.def $(BUILD_DIR)/place.def \
   $(BUILD_DIR)/spares.def $(BUILD_DIR)/cts_trial.def $(BUILD_DIR)/cts.def $(BUILD_DIR)/route.def: $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
@@ -195,6 +208,7 @@ $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/stitch.odb ;
 $(BUILD_DIR)/cts_hold_buffers.txt $(BUILD_DIR)/cts_scan_chains.txt: $(BUILD_DIR)/cts.odb ;
 $(BUILD_DIR)/route.v $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_hold_buffers.txt: $(BUILD_DIR)/route.odb ;
 $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.spef $(BUILD_DIR)/eco_hold_buffers.txt: $(BUILD_DIR)/eco.odb ;
+$(BUILD_DIR)/vt_swap.def $(BUILD_DIR)/vt_swap.v $(BUILD_DIR)/vt_swap.spef $(BUILD_DIR)/vt_swap_hold_buffers.txt: $(BUILD_DIR)/vt_swap.odb ;
 
 # clocks: one session for each mode and corner, since a pin's arrival is the worst over every scene loaded
 CLOCK_VIEWS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
@@ -222,13 +236,14 @@ clocks-selftest: $(BUILD_DIR)/cts.odb
 	done
 	@echo "selftest: the clock check failed on a tightened schedule in both modes, as it must"
 
-# final views: the database after the clock ECO as the hand-off DEF, netlist and parasitics
-$(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/eco.odb
+# final views: the database after the clock ECO, or after the threshold swap, as the hand-off DEF, netlist and
+# parasitics
+$(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/$(ROUTED_STAGE).odb
 	@mkdir -p $(FINAL_DIR)
-	cp $(BUILD_DIR)/eco.def $@
-	cp $(BUILD_DIR)/eco.odb $(FINAL_DIR)/$(DESIGN).odb
-	cp $(BUILD_DIR)/eco.v $(FINAL_DIR)/$(DESIGN).v
-	cp $(BUILD_DIR)/eco.spef $(FINAL_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/$(ROUTED_STAGE).def $@
+	cp $(BUILD_DIR)/$(ROUTED_STAGE).odb $(FINAL_DIR)/$(DESIGN).odb
+	cp $(BUILD_DIR)/$(ROUTED_STAGE).v $(FINAL_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/$(ROUTED_STAGE).spef $(FINAL_DIR)/$(DESIGN).spef
 
 $(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum
 	$(call run_stage,gds,$(PYTHON_EXE),gds.py)

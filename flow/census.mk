@@ -11,9 +11,9 @@ CENSUS_LABEL ?= the routed layout
 CENSUS_FLAT ?=
 
 # facts of the routed layout in the router's timer, then the tables
-hold-census: $(BUILD_DIR)/eco.odb
+hold-census: $(BUILD_DIR)/$(ROUTED_STAGE).odb
 	@mkdir -p $(LOGS)
-	CENSUS_DIR=$(CENSUS_DIR) $(PNR_RUN) scripts/hold_census.tcl > $(LOGS)/hold_census.log 2>&1 || { tail -n 20 $(LOGS)/hold_census.log; exit 1; }
+	CENSUS_DIR=$(CENSUS_DIR) CENSUS_STAGE=$(ROUTED_STAGE) $(PNR_RUN) scripts/hold_census.tcl > $(LOGS)/hold_census.log 2>&1 || { tail -n 20 $(LOGS)/hold_census.log; exit 1; }
 	$(PYTHON_EXE) scripts/hold_census.py --census $(CENSUS_DIR) --label "$(CENSUS_LABEL)" \
 	  $(if $(CENSUS_SIGNOFF),--signoff $(CENSUS_SIGNOFF)) $(if $(CENSUS_FLAT),--flat $(CENSUS_FLAT)) > $(BUILD_DIR)/reports/hold_census.txt
 	cat $(BUILD_DIR)/reports/hold_census.txt
@@ -67,9 +67,9 @@ crossing-paths-selftest:
 	@echo "selftest: the crossing check failed on a pair without a path and on a missing clock, as it must"
 
 # placed cells by kind, at synthesis and after routing
-cell-kinds: $(BUILD_DIR)/eco.odb
+cell-kinds: $(BUILD_DIR)/$(ROUTED_STAGE).odb
 	@echo "synthesis"; $(PYTHON_EXE) scripts/cell_kinds.py $(NETLIST)
-	@echo "routed"; $(PYTHON_EXE) scripts/cell_kinds.py $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco_hold_buffers.txt
+	@echo "routed"; $(PYTHON_EXE) scripts/cell_kinds.py $(BUILD_DIR)/$(ROUTED_STAGE).v $(BUILD_DIR)/$(ROUTED_STAGE)_hold_buffers.txt
 
 # leakage at SS: sign-off's power check with the slow corner in place of its typical one, in a folder of its own
 POWER_SS_OUT ?= $(BUILD_DIR)/power_ss

@@ -204,3 +204,11 @@ foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set rc_rules $platform/rcx_patterns.rules
+
+# threshold swap on the routed database (flow/vt_swap.tcl), for a level that sets VT_SWAP=1. A data cell leaves
+# SLVT for the first flavour, then the next, where every path through it keeps the margin at SS. The margin is
+# over the schedule's 15 ps, so that a swapped path still meets when a later clock ECO moves a bank group within
+# its tolerance.
+set vt_swap [env_or VT_SWAP 0]
+set vt_swap_flavours {L R}
+set vt_swap_setup_margin 20

@@ -3,11 +3,11 @@
 .PHONY: check-shares check-shares-selftest xcheck xcheck-selftest own-checks own-checks-selftest signoff signoff-levels
 
 # outline ratio, hold-buffer share and SLVT share of the routed block
-check-shares: $(BUILD_DIR)/eco.odb
-	SHARES_STAGE=eco $(PNR_RUN) flow/check_shares.tcl
+check-shares: $(BUILD_DIR)/$(ROUTED_STAGE).odb
+	SHARES_STAGE=$(ROUTED_STAGE) $(PNR_RUN) flow/check_shares.tcl
 
-check-shares-selftest: $(BUILD_DIR)/eco.odb
-	@if SHARES_STAGE=eco HOLD_BUFFER_LIMIT=1 SLVT_LIMIT=1 $(PNR_RUN) flow/check_shares.tcl > $(LOGS)/check_shares_selftest.log 2>&1; then \
+check-shares-selftest: $(BUILD_DIR)/$(ROUTED_STAGE).odb
+	@if SHARES_STAGE=$(ROUTED_STAGE) HOLD_BUFFER_LIMIT=1 SLVT_LIMIT=1 $(PNR_RUN) flow/check_shares.tcl > $(LOGS)/check_shares_selftest.log 2>&1; then \
 	  echo "FAIL check-shares passed limits of 1%"; exit 1; fi
 	@grep -q '^FAIL hold buffers' $(LOGS)/check_shares_selftest.log && grep -q '^FAIL SLVT' $(LOGS)/check_shares_selftest.log \
 	  && echo "PASS check-shares fails on limits of 1%"
