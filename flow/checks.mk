@@ -161,3 +161,48 @@ pdn-cut-selftest: $(BUILD_DIR)/scan.odb
 	@grep 'V8 arrays reach past the M8 ends' $(PDN_SELFTEST)/logs/pdn.log || { echo "selftest: no V8 failure, see $(PDN_SELFTEST)/make.log"; exit 1; }
 	@test ! -e $(PDN_SELFTEST)/pdn.odb || { echo "selftest: the failed grid stage left pdn.odb"; exit 1; }
 	@echo "selftest: the grid stage failed on V8 arrays past the M8 end, as it must"
+
+# threshold swap: every cell whose master changed from the eco's DEF to the final one is listed as it changed, and
+# no listed cell has a pin on a clock net, by its net's type or by the timer's clock network in either mode
+VT_SWAP_LIST ?= $(BUILD_DIR)/reports/vt_swap_cells.csv
+VT_SWAP_BEFORE ?= $(BUILD_DIR)/eco.def
+VT_SWAP_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+define vt_swap_check
+$(PYTHON_EXE) scripts/vt_swap_sources.py --list $(1) --before $(VT_SWAP_BEFORE) --after $(2); status=$$?; \
+if [ $$status = 2 ]; then exit 0; elif [ $$status != 0 ]; then exit 1; fi; \
+VT_SWAP_LIST=$(1) $(3) $(PNR_RUN) scripts/check_vt_swap.tcl
+endef
+
+.PHONY: check-vt-swap check-vt-swap-selftest
+check-vt-swap: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(LOGS)
+	@( $(call vt_swap_check,$(VT_SWAP_LIST),$(VT_SWAP_DEF)) ) > $(LOGS)/check_vt_swap.log 2>&1; status=$$?; \
+	grep -m 20 -E '^(PASS|FAIL|NOT APPLICABLE)' $(LOGS)/check_vt_swap.log || { echo "FAIL check-vt-swap gave no result, see $(LOGS)/check_vt_swap.log"; status=1; }; \
+	exit $$status
+
+# the check must fail when the list names a leaf buffer of a functional clock, a clk_scan buffer or a register in SLVT that a
+# copy of the final database has swapped to LVT, and when that database has a swap that the list leaves out
+VT_SWAP_SELFTEST := $(BUILD_DIR)/selftest/vt_swap
+define vt_swap_selftest_case
+	@line=$$(grep -m 1 -E '$(2)' $(VT_SWAP_DEF)); name=$$(echo "$$line" | awk '{print $$2}'); master=$$(echo "$$line" | awk '{print $$3}'); \
+	test -n "$$name" || { echo "selftest: no cell for $(1) in $(VT_SWAP_DEF)"; exit 1; }; \
+	twin=$$(echo "$$master" | sed 's/_SL$$/_L/'); \
+	SWAP_INPUT=$(FINAL_DIR)/$(DESIGN).odb SWAP_OUTPUT=$(VT_SWAP_SELFTEST)/$(1).odb SWAP_DEF=$(VT_SWAP_SELFTEST)/$(1).def SWAP_NAME="$$name" \
+	  SWAP_CELL=$$twin $(PNR_RUN) scripts/swap_trim.tcl > $(VT_SWAP_SELFTEST)/$(1)_swap.log 2>&1 || { tail -5 $(VT_SWAP_SELFTEST)/$(1)_swap.log; exit 1; }; \
+	grep '^swapped ' $(VT_SWAP_SELFTEST)/$(1)_swap.log; \
+	{ cat $(VT_SWAP_LIST); echo "$$name,$$master,$$twin,0.0"; } > $(VT_SWAP_SELFTEST)/$(1).csv; \
+	if ( $(call vt_swap_check,$(VT_SWAP_SELFTEST)/$(1).csv,$(VT_SWAP_SELFTEST)/$(1).def,CHECK_INPUT=$(VT_SWAP_SELFTEST)/$(1).odb) ) \
+	  > $(VT_SWAP_SELFTEST)/$(1).log 2>&1; then echo "selftest: the swap check passed $(1)"; exit 1; fi; \
+	grep -E '^FAIL' $(VT_SWAP_SELFTEST)/$(1).log | head -n 3; \
+	grep -qF "$$name" $(VT_SWAP_SELFTEST)/$(1).log && grep -qE '^FAIL .* on the network of $(3) in mode $(4)' $(VT_SWAP_SELFTEST)/$(1).log \
+	  || { echo "selftest: $(1) did not fail on the network of $(3) in mode $(4)"; exit 1; }
+endef
+check-vt-swap-selftest: $(FINAL_DIR)/$(DESIGN).def
+	@rm -rf $(VT_SWAP_SELFTEST); mkdir -p $(VT_SWAP_SELFTEST)
+	$(call vt_swap_selftest_case,functional_leaf,^ +- clkbuf_leaf_[0-9]+__[0-9]+_ [A-Za-z0-9]+_ASAP7_75t_SL ,clk_(core|det|ring),func)
+	$(call vt_swap_selftest_case,scan_leaf,^ +- clkbuf_leaf_[0-9]+_clk_scan [A-Za-z0-9]+_ASAP7_75t_SL ,clk_scan,shift)
+	$(call vt_swap_selftest_case,register,^ +- [^ ]+ SDFH[A-Za-z0-9]+_ASAP7_75t_SL ,clk_[a-z]+,func)
+	@if ( $(call vt_swap_check,$(VT_SWAP_LIST),$(VT_SWAP_SELFTEST)/functional_leaf.def,CHECK_INPUT=$(VT_SWAP_SELFTEST)/functional_leaf.odb) ) \
+	  > $(VT_SWAP_SELFTEST)/unlisted.log 2>&1; then echo "selftest: the swap check passed an unlisted swap"; exit 1; fi
+	@grep -E '^FAIL .* is not listed$$' $(VT_SWAP_SELFTEST)/unlisted.log || { echo "selftest: the unlisted swap was not reported"; exit 1; }
+	@echo "selftest: the swap check failed on a leaf buffer of a functional clock, a buffer of clk_scan, a register and an unlisted swap, as it must"

@@ -25,6 +25,9 @@ xcheck-selftest:
 	@echo "PASS xcheck-selftest: the check fails on an unknown fs_valid"
 
 OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck check-trims handoff
+ifeq ($(VT_SWAP),1)
+OWN_CHECKS += check-vt-swap
+endif
 
 # each check's own verdict: PASS, NOT APPLICABLE (counted apart, never as passed) or FAIL, which is also
 # the verdict of a check that exits 0 and prints neither

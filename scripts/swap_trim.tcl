@@ -1,6 +1,8 @@
 source flow/settings.tcl
 
 set pattern [env_or SWAP_PATTERN {trim_*}]
+# an exact name, for names whose escapes a pattern would read
+set exact [env_or SWAP_NAME ""]
 set cell [env_or SWAP_CELL BUFx2_ASAP7_75t_R]
 read_db [env_or SWAP_INPUT $build_dir/final/$design.odb]
 
@@ -9,7 +11,7 @@ if {$master eq "NULL"} {
   error "no cell $cell"
 }
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $pattern [$inst getName]]} {
+  if {$exact eq "" ? [string match $pattern [$inst getName]] : [$inst getName] eq $exact} {
     puts "swapped [$inst getName] from [[$inst getMaster] getName] to $cell"
     $inst swapMaster $master
     write_db [env_or SWAP_OUTPUT $build_dir/selftest/swapped.odb]
