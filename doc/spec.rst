@@ -911,6 +911,28 @@ planned arrivals at each corner and their reasons are written from the derivativ
 and trial tree before the tree is built. The scan has the same 16 chains and ports, each within one clock domain, stitched by placement
 and stitched again along the tree.
 
+Threshold swap
+~~~~~~~~~~~~~~
+
+After the clock ECO the derivative's data cells leave SLVT where their paths allow it (flow/vt_swap.tcl,
+with the level's setting VT_SWAP=1, which bia_slice leaves off). The kit's three flavours of a cell share
+its footprint and pins and differ in the threshold implant alone, so a swap moves no wire. Each SLVT data
+cell is swapped to LVT, most setup slack first, and keeps LVT when every path through it still has 20 ps
+of setup at SS on the eco stage's extracted wires. A cell that keeps LVT is then tried at RVT by the same
+rule. Every scene is then timed again, and the swapped cells on a path under its floor return to SLVT.
+The floors are 20 ps of setup at SS in both modes, the eco stage's hold margin (5 ps, and 6 ps more on
+the registers fed from input ports in mode shift), and no new slew, capacitance or fanout violation. The
+setup margin is taken over the schedule's tolerance of 15 ps, so that a path through a swapped cell
+still meets when a later clock ECO moves a bank group within its tolerance.
+
+A cell with any pin in the clock network of a clock in either mode is never swapped. That leaves out the
+clock buffers, clock gates, clock multiplexers and trims, and the registers and macros that the clocks
+reach, those of the scheduled groups included, so insertion, skew and the schedule stay as the eco left
+them. Spare cells are dont_touch and keep their masters. The stage lists every swapped cell with its old
+and new master in reports/vt_swap_cells.csv. ``make check-vt-swap`` holds the list against every change
+of master between the eco stage's DEF and the final DEF, and fails on a listed cell with a pin on a clock
+net, by the net's type or by the clock networks of both modes.
+
 Grid and IR
 ~~~~~~~~~~~
 

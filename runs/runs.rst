@@ -41,6 +41,8 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 14  one_lane_pass1.rst        sign-off     +39.5  0     +8.8   0        0         6642   38,114  a225113
 14  one_lane_pass1.rst        SO-7         +39.5  0     +8.8   0        0         6642   38,114  a225113
 14  release.rst               SO-8         +39.5  0     +8.8   0        0         6642   38,114  f27a714
+15  vt_swap_one_lane.rst      swap         +20.0  0     +8.6   0        0         6642   38,114  1a7cae5
+15  vt_swap_one_lane.rst      sign-off     +21.2  0     +8.6   0        n/a       6642   38,114  1a7cae5
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -90,6 +92,10 @@ and SO-8. Release 3.0 fixes its outline and pins in files that the floorplan pla
 at commit 6cd4b4e rebuilt the same final DEF (SHA-256 eec63d66...), so its SO-8 row, the whole run at
 commit f27a714 with the locked outline goal and the bumps at 25 x 32.5 um, judges the same layout
 (runs/release.rst).
+
+Row 15 is the threshold swap on row 14's routed database (runs/vt_swap_one_lane.rst). Its sign-off row
+is sign-off's slack, electrical and clocks checks alone (``--only``, SIGNOFF PARTIAL, all passed), not a
+whole run.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,

@@ -272,12 +272,13 @@ design file (runs/one_lane_trial.rst).
 | `make synth` | synthesized netlist in build/bia_slice/synth |
 | `make place` | floorplan, scan swap, power grid, scan stitching, placement, each saved as a database |
 | `make spares` | spare cells for metal-only ECOs over the lanes, crossbar, drain and ring node |
-| `make final` | clock tree, routing, the clock ECO, GDS, final DEF, netlist and SPEF in build/bia_slice/final |
+| `make final` | clock tree, routing, the clock ECO, GDS, final DEF, netlist and SPEF in build/bia_slice/final; for the derivative the threshold swap of data cells after the clock ECO (`make vt-swap`) |
+| `make check-vt-swap`, `make check-vt-swap-selftest` | every cell whose master changed from the eco stage's DEF to the final DEF in the swap's list as it changed, and no listed cell with a pin on a clock net in either mode; the check seen to fail on a leaf buffer of a functional clock, a clk_scan buffer, a register and an unlisted swap |
 | `make clocks` | insertion, skew and schedule of every clock at SS, TT and FF in each mode |
 | `make check-trims`, `make check-trims-selftest` | every clock trim of the final layout that is not SLVT held to the slew limit of the pins that it drives at SS, with the tree stage's log, the eco stage's report and the final DEF naming the same trims; NOT APPLICABLE where none of the three holds a trim; the check seen to fail on a cut log, an unnamed trim, a missing trim and an RVT trim |
 | `make clock-eco-selftest`, `make pdn-cut-selftest` | the eco stage seen to fail under its hold margin, and the grid stage on a V8 array past an M8 end |
 | `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF (one extraction, named per corner), plain SDC of both modes at each corner, the schedule with its achieved arrivals in both modes and the spare-cell list, each checked |
-| `make signoff` | the layout from a clean checkout, the project's own checks (clocks, check-shares, check-floorplan, scan-shift, flat-timing, xcheck, check-trims, handoff) and the whole sign-off run, for the level that `DESIGN` names |
+| `make signoff` | the layout from a clean checkout, the project's own checks (clocks, check-shares, check-floorplan, scan-shift, flat-timing, xcheck, check-trims, handoff, and check-vt-swap where the level swaps) and the whole sign-off run, for the level that `DESIGN` names |
 | `make signoff-levels` | `make signoff` for bia_slice and then for bia_slice_one_lane |
 | `make xcheck`, `make xcheck-selftest` | the four-state check of the level's bench (no control output unknown after reset), and the check seen to fail on an fs_valid without reset |
 | `make layout-picture` | the layout and routing pictures in doc/images (layout_one_lane.png with `DESIGN=bia_slice_one_lane`) |
@@ -306,8 +307,8 @@ design file (runs/one_lane_trial.rst).
 
 Each stage reruns only when the content of its inputs changes. build/ may be a link to a cache folder.
 
-A derivative of the block can give make the settings TRIM_SLEW_CHECK=1, TREE_MEAN_REREAD=1 and
-TREE_RAISE_PASSES (flow/settings.tcl) and its own M8 ends as GRID_M8_VDD_END and GRID_M8_VSS_END in um
+A derivative of the block can give make the settings TRIM_SLEW_CHECK=1, TREE_MEAN_REREAD=1,
+TREE_RAISE_PASSES and VT_SWAP=1 (flow/settings.tcl) and its own M8 ends as GRID_M8_VDD_END and GRID_M8_VSS_END in um
 (flow/pdn_grid.tcl). bia_slice leaves them at their defaults, and any that is given enters every stage's
 sum.
 
