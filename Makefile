@@ -3,7 +3,7 @@ DESIGN ?= bia_slice
 # paths and choices that a make run of one level exports to its stages must not reach a make run of the other
 # level that it starts (make ci, make signoff-levels)
 LEVEL_VARIABLES := BUILD_DIR NETLIST OUTLINE_FILE PINS_FILE SCHEDULE_FILE CORE_PERIOD \
-  TRIM_SLEW_CHECK TREE_MEAN_REREAD TREE_RAISE_PASSES ECO_HOLD_FLOOR VT_SWAP
+  TRIM_SLEW_CHECK TREE_MEAN_REREAD TREE_RAISE_PASSES ECO_HOLD_FLOOR VT_SWAP TREE_ROOT_SIZED
 ifneq ($(origin FLOW_LEVEL),undefined)
 ifneq ($(FLOW_LEVEL),$(DESIGN))
 $(foreach name,$(LEVEL_VARIABLES),$(if $(filter environment,$(origin $(name))),$(eval undefine $(name))))
@@ -47,10 +47,11 @@ GRID_SET ?= grade
 # the set and any strap size given in the environment (GRID_M7_PITCH and the like) enter every stage's sum
 STRAP_SIZES = $(foreach name,$(sort $(filter GRID_%,$(.VARIABLES))),$(name)=$($(name)))
 # choices of the tree and eco stages (flow/settings.tcl), left unset for bia_slice; any that is set enters every
-# stage's sum, as does the threshold swap after the eco
+# stage's sum, as do the threshold swap after the eco and the sizing of the trees' roots
 FLOW_CHOICE_NAMES := TRIM_SLEW_CHECK TREE_MEAN_REREAD TREE_RAISE_PASSES ECO_HOLD_FLOOR
-FLOW_CHOICES = $(foreach name,$(FLOW_CHOICE_NAMES),$(if $($(name)),$(name)=$($(name))))$(if $(VT_SWAP), VT_SWAP=$(VT_SWAP))
-export $(FLOW_CHOICE_NAMES) VT_SWAP
+FLOW_CHOICES = $(foreach name,$(FLOW_CHOICE_NAMES),$(if $($(name)),$(name)=$($(name))))$(if $(VT_SWAP), VT_SWAP=$(VT_SWAP))$(if \
+  $(TREE_ROOT_SIZED), TREE_ROOT_SIZED=$(TREE_ROOT_SIZED))
+export $(FLOW_CHOICE_NAMES) VT_SWAP TREE_ROOT_SIZED
 THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3

@@ -1,7 +1,7 @@
 # hold-buffer census, slack correlation, flat timing of the tester's condition, the worst paths and the power census
 
 .PHONY: hold-census flat-timing flat-timing-selftest worst-paths crossing-paths crossing-paths-selftest cell-kinds leakage-ss \
-  power-census power-census-selftest
+  power-census power-census-selftest clock-power
 
 CENSUS_DIR := $(BUILD_DIR)/reports/census_eco
 # a sign-off run's folder for the correlation; empty leaves the correlation out
@@ -126,3 +126,11 @@ power-census-selftest: $(POWER_DIR)/probe.log $(POWER_DIR)/clock_part.tsv
 	  else echo "selftest: $$file table: $$(tail -n 1 $(POWER_SELFTEST)/$$file.log)"; fi; \
 	done; exit $$status
 	@echo "selftest: the census failed on each broken power table, as it must"
+# the timer's power of a stage at TT in mode func with default activity, and that of the clock cells by part of
+# the tree: gates, and trunk and leaf buffers ahead of the gates or behind them
+POWER_STAGE ?= $(ROUTED_STAGE)
+clock-power: $(BUILD_DIR)/$(POWER_STAGE).odb
+	@mkdir -p $(LOGS)
+	@POWER_STAGE=$(POWER_STAGE) $(PNR_RUN) scripts/clock_power.tcl > $(LOGS)/clock_power_$(POWER_STAGE).log 2>&1 \
+	  || { tail -n 20 $(LOGS)/clock_power_$(POWER_STAGE).log; exit 1; }
+	@cat $(BUILD_DIR)/reports/$(POWER_STAGE)_clock_power_tt.txt

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 puts "macro clock gates sized up: $macro_gates"
 
 # the tree sees both modes, so clk_scan reaches every domain through its clk_mux with the same insertion
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $tree_root_buffers -apply_ndr none {*}$clock_tree_options
 
 # the read group of the skew schedule runs early, which the tree builder cannot do: each bank's read gate takes its
 # clock from the input of its leaf buffer and drives rclk without the buffer that the tree put behind it

@@ -158,6 +158,10 @@ proc load_scenes {stage modes corners} {
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# With TREE_ROOT_SIZED=1 the root of every tree, those behind the clock gates included, is picked from the clock
+# buffers by its load, which can leave a small gated group ahead of a large one by up to the skew bound. Off by
+# default, so that every tree starts with BUFx16f.
+set tree_root_buffers [expr {[env_or TREE_ROOT_SIZED 0] ? $clock_buffers : [list $clock_root_buffer]}]
 set macro_clock_gate ICGx4_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_tree_layers M5-M6
