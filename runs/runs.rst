@@ -43,6 +43,8 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 14  release.rst               SO-8         +39.5  0     +8.8   0        0         6642   38,114  f27a714
 15  vt_swap_one_lane.rst      swap         +20.0  0     +8.6   0        0         6642   38,114  1a7cae5
 15  vt_swap_one_lane.rst      sign-off     +21.2  0     +8.6   0        n/a       6642   38,114  1a7cae5
+16  clock_power_one_lane.rst  tree stage   +23.9  0     +7.8   n/a      n/a       6576   37,492  ed4a279
+16  clock_power_one_lane.rst  eco          +11.1  0     +8.2   0        0         6596   37,856  ed4a279
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -96,6 +98,9 @@ commit f27a714 with the locked outline goal and the bumps at 25 x 32.5 um, judge
 Row 15 is the threshold swap on row 14's routed database (runs/vt_swap_one_lane.rst). Its sign-off row
 is sign-off's slack, electrical and clocks checks alone (``--only``, SIGNOFF PARTIAL, all passed), not a
 whole run.
+
+Row 16 is a trial of the trees' roots sized by their load (TREE_ROOT_SIZED=1) on row 14's placement
+(runs/clock_power_one_lane.rst), with the flow of that commit and the setting given to make.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,

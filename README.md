@@ -300,6 +300,7 @@ design file (runs/one_lane_trial.rst).
 | `make flat-timing` | every mode and corner in the open timer with the clock gates opened, held to 0 ps (a project check) |
 | `make worst-paths`, `make cell-kinds`, `make leakage-ss` | the worst sign-off paths, placed cells by kind, leakage at SS |
 | `make shift-power`, `make shift-power-selftest` | sign-off's power and ir checks in mode shift on the scan shift bench (tb/scan_shift_power_tb.sv) for the derivative, failing unless clk_scan ran at its period; the bench seen to fail on wrong chain lengths and parities, and the figures on a report without clk_scan's period or in mode func (runs/shift_power.rst) |
+| `make clock-power` | the timer's power of a stage (`POWER_STAGE`, the last routed stage by default) at TT with default activity, with the clock cells split into gates and trunk and leaf buffers ahead of the gates or behind them (runs/clock_power_one_lane.rst) |
 | `make crossing-paths`, `make crossing-paths-selftest` | the worst path of every bounded clock pair, reset and static scan output at SS in the open timer, failing on a bound without a path, and the check seen to fail on a pair without a path and on a clock that does not exist (runs/worst_paths_one_lane.rst) |
 | `make formal`, `make formal-seeds` | the proofs that the surviving control mutant, and three survivors of the draws with seeds 2 and 3, change no output (SymbiYosys) |
 | `make model` | the Murphi models of the bank pipeline and the ring handshake (needs Debian's rumur) |
@@ -308,7 +309,7 @@ design file (runs/one_lane_trial.rst).
 Each stage reruns only when the content of its inputs changes. build/ may be a link to a cache folder.
 
 A derivative of the block can give make the settings TRIM_SLEW_CHECK=1, TREE_MEAN_REREAD=1,
-TREE_RAISE_PASSES and VT_SWAP=1 (flow/settings.tcl) and its own M8 ends as GRID_M8_VDD_END and GRID_M8_VSS_END in um
+TREE_RAISE_PASSES, TREE_ROOT_SIZED=1 and VT_SWAP=1 (flow/settings.tcl) and its own M8 ends as GRID_M8_VDD_END and GRID_M8_VSS_END in um
 (flow/pdn_grid.tcl). bia_slice leaves them at their defaults, and any that is given enters every stage's
 sum.
 
