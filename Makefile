@@ -30,6 +30,9 @@ TRIM_SLEW_CHECK ?= 1
 TREE_MEAN_REREAD ?= 1
 # and the threshold swap of data cells after the eco
 VT_SWAP ?= 1
+# each tree's root sized by its load, so that a gate of 32 registers does not drive a BUFx16f
+# (runs/clock_power_one_lane.rst, runs/power_recovery.rst)
+TREE_ROOT_SIZED ?= 1
 else
 $(error unknown design $(DESIGN), not bia_slice or bia_slice_one_lane)
 endif
