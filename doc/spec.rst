@@ -1033,3 +1033,39 @@ update would repeat in every cycle. The pulse and scan-state registers must retu
 their event, and change on a detector reset with no beat in flight, so they stay free. A crossbar data
 register now holds its last value while its valid is low, and the banks read the operation fields only
 with op_valid high.
+
+Expected savings
+~~~~~~~~~~~~~~~~
+
+The census of release 3.0 (SO-8, 60.68 mW) gives each measure's saving from the run's own counts.
+
+=============================== ========================================================== ========
+Measure                         Cycles it changes                                          Expected
+=============================== ========================================================== ========
+Bank access skip                the read of each forwarded update and the write of the     9.91 mW
+                                update before it: 7,616 of 16,256 updates in the window,
+                                41.6% of the macro port edges
+Crossbar and unpacker gates     the data registers' clock in every cycle without a load:   0.68 mW
+                                the crossbar's stages load in 53 to 55% of the cycles, the
+                                queue's head and tail in 6.1%
+Tree roots by load              the BUFx16f behind each gate of 32 registers or fewer       0.2 mW
+Threshold swap                  none; SLVT data cells with slack leak less                 leakage
+=============================== ========================================================== ========
+
+Flow settings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's level sets, beside the tree stage's slew check of trims and its reread of the mean,
+VT_SWAP=1 (section Threshold swap) and TREE_ROOT_SIZED=1, which lets the tree builder choose the root of
+every tree, those behind the clock gates included, from the clock buffers by its load instead of the
+BUFx16f that starts the free trees. bia_slice sets neither, so its commands and its final DEF stay
+release 2.0's.
+
+RTL freeze of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen again at commit 57ce05e, which sets LOW_POWER = 1 in its top. Its netlist
+at 1.0 ns has 34,600 cells (nine macros included), 10,149 registers and 205 clock gates, 18 more than
+release 3.0's, with 5,509.4 um2 of standard cells. The outline, pins and grid are release 3.0's. A later
+RTL change of the derivative again needs a reason from a report, a review finding or a failing test; the
+power census (runs/power_census.rst) is the report that reopened it for release 3.1.
