@@ -459,3 +459,59 @@ with its test or run. This table's rows F1 to F5 are not the grade's rows of the
      - The derivative had no record of its worst paths, and sign-off's reports keep five paths a group, with every bounded crossing in the one group path delay.
      - runs/worst_paths_one_lane.rst gives setup in func at SS, hold at FF in both modes, setup in shift at SS and the worst path of each bounded clock pair, reset and static scan output, with what limits each and what a faster grade would change first. make crossing-paths finds the worst path of each bound in the open timer and fails on a bound without a path.
      - make worst-paths on SO-7 and make crossing-paths on run 14's netlist and parasitics: setup +39.5 ps in the lane's ramp weight, hold +8.8 ps on scan steps, the worst crossing clk_det into clk_core +399.3 ps (sign-off); make crossing-paths-selftest fails on a pair without a path and on a clock that does not exist
+
+Review of the derivative's power recovery
+-----------------------------------------
+
+The power recovery plan of the derivative (specification, section Power recovery) was reviewed by one
+reviewer with no part in it, who read the requirements, that section and the RTL of the bank, the
+crossbar and the unpacker, and worked operation sequences through them. The bank access skip held in
+every sequence worked (runs of hits, the other half, a run ending on a clear, a clear then an update, a
+one-cycle gap, saturation, a reset in mid-run), and the expected saving and the compare's timing were
+confirmed from the census. Rows P1 to P5 are the faults found, each fixed in the plan before the RTL
+change was built. Rows P6 and P7 were found while building it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - serious
+     - Gating the crossbar's stages by their own valid: after one grant to bank 3 and none after it, stage 1's gate stays shut from the next cycle, so stage_valid[1][3] is never clocked back to 0 and bank 3 repeats the update in every cycle, a forward hit each time with the sum growing, and land_last sticks so that the drain counts the landing again. One gate for all eight banks would be open in about 98% of the cycles and save nothing.
+     - The valid, clear and last registers stay on the free clock. The data registers get a gate for each bank in each stage (16 gates), enabled by the valid that enters that stage for that bank, with the reset and scan_en. The bank's compare stays qualified by next_update.
+     - make unit-xbar (tb/bank_xbar_tb.sv, LANES = 1 and 2, eight banks behind the crossbar): an isolated update and an isolated clear reach their bank exactly once at the two-stage latency, and the bank's macro writes once. It fails on copies with a data gate opened by its stage's own valid and with the valid register behind the gate. The locked bench passes on the gated crossbar in both simulators
+   * - P2
+     - serious
+     - Gating the unpacker by queue and beat activity: on rst_det_n with the FIFO and queues empty there is no pop, so scan_end is not clocked, the live rows never drain and the next scan's beats carry the old tag. trk_push, trk_end and cnt_drop_beat need a clock in the cycle after their event to return to 0, so after one dropped beat DROP_BEAT would step in every idle cycle.
+     - Only the head and tail data registers (308 of 327) are gated, each by its own load condition. The pulse and scan-state registers stay on the free clock.
+     - The locked bench's runs det_reset, drop_beat, last_dropped and dropped_lines at LANES = 1 on the gated unpacker, 12 of 12 in both simulators; make unit-unpacker on the ungated unpacker (LOW_POWER = 0)
+   * - P3
+     - minor
+     - "Cells on paths with slack go from SLVT to LVT or RVT" selects the clock network, since every clock gate's enable has hundreds of ps of slack. An LVT ICGx4 ahead of a macro clock pin raises insertion towards 350 ps, moves the bank groups off their 15 ps and slows the pin's slew.
+     - The swap (flow/vt_swap.tcl) takes data cells only: no cell with a pin on a clock network of either mode, so no buffer, gate, multiplexer, trim or register. Every path through a swapped cell keeps 20 ps of setup at SS, above the schedule's tolerance of 15 ps.
+     - make check-vt-swap reads every master that changed from the eco stage's DEF to the final DEF and fails on one that the swap's report omits or that has a pin on a clock net; its selftest fails on a listed clock buffer of clk_ring, a clk_scan buffer and a register. make clocks and make check-trims on the swapped layout
+   * - P4
+     - minor
+     - The clock tree and threshold measures are flow changes, and the flow's scripts serve both levels, so an RTL parameter alone does not keep main's two-lane build byte-identical with release 2.0.
+     - Each flow change is a setting of the derivative's level (VT_SWAP, TREE_ROOT_SIZED), off for bia_slice, whose commands stay release 2.0's.
+     - make final of bia_slice in a clean clone of commit 0e746a2, which has both settings and the RTL change, gave release 2.0's final DEF (SHA-256 005d7ee5...) in 6 min 49 s, with release 2.0's synthesized netlist (SHA-256 34c4b9e6...)
+   * - P5
+     - minor
+     - The plan claimed that the skip changes no port's cycle but checked only pixels per cycle of at least 0.967, so a run 1% slower would pass and lower power_mw by about 0.36 mW without saving energy.
+     - The workload's figures must equal release 3.0's exactly, bench_cycles 9,798 and the steady window 15,958.5 to 20,150.5 ns, as goals, with energy per pixel recorded.
+     - Sign-off's goals on the derivative's configuration
+   * - P6
+     - minor
+     - Found while building the skip. An update whose write is left out during reset is never written, because the update behind it never merges; the sweep clears the word, but the rule that the next update writes the sum of both would not hold.
+     - The write is kept while rst_core is high.
+     - make unit-bank checks the enables in reset cycles without an operation; the bank's formal arguments (make formal-arguments) still build and pass
+   * - P7
+     - minor
+     - Found while building the head's gate. Mutant 99 of the unpacker (push inverted in the head's load) becomes a coarser fault at LOW_POWER = 1, because the head's gate keeps the push term: no push reaches an empty head, and the derivative's run dropped_lines fails in its first scan rather than at the take that meets a push. The subtle form is then exercised only at LOW_POWER = 0.
+     - None in the design. make unit-unpacker-mutant keeps the subtle form at LOW_POWER = 0, and make bench-one-lane-mutant99 requires the derivative's failure.
+     - make unit-unpacker-mutant and make bench-one-lane-mutant99, both in CI
