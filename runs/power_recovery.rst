@@ -66,11 +66,18 @@ Timing of the new enables
 
 With the skip, each bank's write enable and the enable of its write port's clock gate depend on the
 compare of the next operation's word, which comes from the crossbar's last register at the bank's pins.
-``make write-gate-timing`` times the gate's ENA and the macro's wen_in of every bank at SS: on run 17's
-trial tree the worst is +238.1 ps (bank 4's gate, from the crossbar's stage 1 data), and on its routed
-eco stage +251.1 ps (bank 5's wen_in, from the core reset's synchronizer). The trial's exit rule held on
-run 17: placed WNS +70.6 ps, trial tree +60.9 ps against +15 ps, the merge loop +147.2 ps against
-+41 ps.
+``make write-gate-timing`` times the gate's ENA and the macro's wen_in of every bank at SS. On release
+3.1's flow (run 19's placement and trial tree) the worst is +228.5 ps (bank 4's gate), and after the
+threshold swap +191.3 ps (bank 3's wen_in), against +238.1 and +251.1 ps on run 17. The trial's exit
+rule held on release 3.1's flow: placed WNS +70.6 ps, trial tree +63.3 ps against +15 ps, the merge loop
++144.0 ps against +41 ps (``make placed-timing placed-trial``).
+
+Leakage
+-------
+
+``make leakage-ss`` (sign-off's power check at SS) gives 1.529 mW on release 3.1's layout, against
+1.79 mW for release 3.0 and 1.737 mW on run 17 before the swap. The swap took 2,585 cells off SLVT
+(4.5% of cells are SLVT after it, 11.2% before), and the macros' 1.16 mW is unchanged.
 
 What was left out
 -----------------
