@@ -39,16 +39,17 @@ bia_slice_one_lane,bench_cycles,9798
 bia_slice_one_lane,bench_pixels_per_cycle,0.977
 bia_slice_one_lane,bench_steady_end_ns,20150.5
 bia_slice_one_lane,bench_steady_start_ns,15958.5
-bia_slice_one_lane,cell_area_um2,6641.9
+bia_slice_one_lane,cell_area_um2,6661.97
 bia_slice_one_lane,core_area_um2,14853.4
 bia_slice_one_lane,die_area_um2,15942.1
-bia_slice_one_lane,excepted_endpoints,854
+bia_slice_one_lane,energy_per_pixel_pj,50.9294
+bia_slice_one_lane,excepted_endpoints,858
 bia_slice_one_lane,exceptions,14
-bia_slice_one_lane,hold_slack_ns,0.008761
+bia_slice_one_lane,hold_slack_ns,0.008154
 bia_slice_one_lane,max_delays_ns,1
 bia_slice_one_lane,period_ns,1
-bia_slice_one_lane,power_mw,60.6775
-bia_slice_one_lane,setup_slack_ns,0.039493
-bia_slice_one_lane,synth_cells,34459
-bia_slice_one_lane,timed_endpoints,43724
-bia_slice_one_lane,wire_length_um,213423
+bia_slice_one_lane,power_mw,49.758
+bia_slice_one_lane,setup_slack_ns,0.02189
+bia_slice_one_lane,synth_cells,34591
+bia_slice_one_lane,timed_endpoints,43760
+bia_slice_one_lane,wire_length_um,215986
