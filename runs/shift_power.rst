@@ -10,7 +10,7 @@ checks every scan_out bit in the window against scan_in delayed by its chain's l
 activity is that of chains that shift as the layout stitched them.
 
 The figures come from sign-off's own power and ir checks, through ``make shift-power`` at commit 737e378
-on the build folder /var/cache/dunlin-h4/bia_slice_one_lane (8 min 31 s, 4 threads). The target derives a
+on a copy of release 3.0's build folder (8 min 31 s, 4 threads). The target derives a
 configuration and a design file from signoff/bia_slice_one_lane.toml and design_one_lane.json in
 build/bia_slice_one_lane/shift_power, and ``BUILD_DIR`` points it at another layout, such as release
 3.1's.
@@ -99,6 +99,18 @@ Rail   Shift                    Func (SO-8)              Place
 VDD    0.477% (3.34 mV)         0.870% (6.09 mV)         bank 7's macro in shift, _52782_ in func
 VSS    0.969% (6.78 mV)         1.765% (12.4 mV)         bank 7's macro in both
 ====== ======================== ======================== ==========================================
+
+Release 3.1
+-----------
+
+``make shift-power DESIGN=bia_slice_one_lane THREADS=4`` on release 3.1's layout (run 19, final DEF
+SHA-256 0b1af80c..., commit a240495's files) gives 32.44 mW in mode shift at TT: 25.00 mW of the
+requirements' macro figures, 3.49 mW of macro views and 7.44 mW of simulated cells and wires
+(4.76 mW internal, 1.47 mW switching, 1.20 mW leakage, clock 0.73 mW). The shift now draws 65% of
+release 3.1's functional 49.76 mW, since the bank access skip and the new gates cut the functional figure
+and not the shift, in which every gate is open and the macro gates follow the scan data. The static drop
+at the sign-off offset is 0.966% (6.76 mV) on VSS and 0.476% on VDD, at bank 7's macro. The bench's
+check of every scan_out bit in the window passed inside sign-off's simulation, as on release 3.0.
 
 Checks of the target
 --------------------
