@@ -104,7 +104,7 @@ Release 3.1
 -----------
 
 ``make shift-power DESIGN=bia_slice_one_lane THREADS=4`` on release 3.1's layout (run 19, final DEF
-SHA-256 0b1af80c..., commit a240495's files) gives 32.44 mW in mode shift at TT: 25.00 mW of the
+SHA-256 0b1af80c..., commit 8fb612b's files) gives 32.44 mW in mode shift at TT: 25.00 mW of the
 requirements' macro figures, 3.49 mW of macro views and 7.44 mW of simulated cells and wires
 (4.76 mW internal, 1.47 mW switching, 1.20 mW leakage, clock 0.73 mW). The shift now draws 65% of
 release 3.1's functional 49.76 mW, since the bank access skip and the new gates cut the functional figure
