@@ -17,7 +17,7 @@ Runs
 Run Layout                                              Commit  Power     Setup SS  Hold FF    SLVT
 === =================================================== ======= ========= ========= ========== ==========
 14  release 3.0 (SO-8)                                  f27a714 60.678 mW +39.5 ps  +8.8 ps    14.3%
-17  LOW_POWER = 1: bank access skip and the 18 gates     5200d28 50.058 mW +32.3 ps  +10.1 ps   10.8%
+17  LOW_POWER = 1: bank access skip and the 18 gates    5200d28 50.058 mW +32.3 ps  +10.1 ps   10.8%
 18  run 17 with the threshold swap (VT_SWAP = 1)        4fae241 49.997 mW +20.0 ps  +10.1 ps   4.6%
 19  run 18 with each tree's root sized by its load      0e746a2 49.758 mW +20.0 ps  +8.4 ps    4.5%
 === =================================================== ======= ========= ========= ========== ==========

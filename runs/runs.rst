@@ -45,6 +45,11 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 15  vt_swap_one_lane.rst      sign-off     +21.2  0     +8.6   0        n/a       6642   38,114  1a7cae5
 16  clock_power_one_lane.rst  tree stage   +23.9  0     +7.8   n/a      n/a       6576   37,492  ed4a279
 16  clock_power_one_lane.rst  eco          +11.1  0     +8.2   0        0         6596   37,856  ed4a279
+17  power_recovery.rst        eco          +32.3  0     +10.1  0        0         6696   38,371  5200d28
+18  power_recovery.rst        swap         +20.0  0     +10.1  0        0         6696   38,371  4fae241
+19  power_recovery.rst        eco          +41.1  0     +8.5   0        0         6662   38,532  0e746a2
+19  power_recovery.rst        swap         +20.0  0     +8.4   0        0         6662   38,532  0e746a2
+19  power_recovery.rst        SO-9         +21.9  0     +8.2   0        0         6662   38,532  8fb612b
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -101,6 +106,12 @@ whole run.
 
 Row 16 is a trial of the trees' roots sized by their load (TREE_ROOT_SIZED=1) on row 14's placement
 (runs/clock_power_one_lane.rst), with the flow of that commit and the setting given to make.
+
+Rows 17 to 19 are release 3.1, the derivative's power recovery on release 3.0's outline, pins and grid
+(runs/power_recovery.rst): row 17 the RTL with LOW_POWER = 1 through release 3.0's flow, row 18 with the
+threshold swap after the eco, and row 19 with each tree's root sized by its load as well, whose layout
+(final DEF SHA-256 0b1af80c...) ``make final DESIGN=bia_slice_one_lane`` rebuilds at commit 89ad3ee. SO-9
+is the whole sign-off run with --record on row 19's layout.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,
