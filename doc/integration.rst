@@ -48,6 +48,74 @@ protocols, the register map and the ring frame. ``make handoff`` compares the ab
 2.16 um east of x = 79.2 um, wider M5 and M6 over the banks), and the easternmost M7 strap of each net,
 which lies beyond release 1.2's M8 ends, joins the mesh through M6 only.
 
+Release 3.1, the derivative at lower power
+------------------------------------------
+
+Release 3.1 of bia_slice_one_lane replaces release 3.0 in the chip. Its ports, protocols, register map,
+ring frame, outline, 363 signal pins, M8 and M9 straps and bump pattern are release 3.0's: the abstract
+that ``make handoff`` writes equals releases/3.0/bia_slice_one_lane.lef line for line but for the
+writer's first line, and every section on release 3.0 below holds for it except the figures given here.
+Every port changes in the same cycle as in release 3.0 (the workload's 9,798 cycles and steady window
+are release 3.0's). The figures come from run 19's layout (final DEF SHA-256 0b1af80c...), the whole
+sign-off run SO-9 on it at commit 8fb612b and the project's checks on it (runs/power_recovery.rst).
+
+Power drops from 60.68 to 49.76 mW at TT on the workload, 50.9 pJ a pixel against 62.1: the banks'
+macro ports are clocked in 31 to 36% of the cycles instead of 53 to 55% (specification, section Power
+recovery), so the chip's supply sees about 11 mW less a slice.
+
+================================== ================ ================ ========================================
+Figure                             Release 3.1      Release 3.0      Source
+================================== ================ ================ ========================================
+Power on the workload, TT          49.76 mW         60.68 mW         SO-9, SO-8 power
+Macros (views and fixed figures)   40.68 mW         50.45 mW         SO-9, SO-8 power
+Clock network                      2.42 mW          2.76 mW          SO-9, SO-8 power
+Leakage, TT                        1.21 mW          1.25 mW          SO-9, SO-8 power
+Leakage, SS                        1.53 mW          1.79 mW          ``make leakage-ss``
+Mode shift at TT, 100 MHz          32.44 mW         32.61 mW         ``make shift-power`` (runs/shift_power.rst)
+Static IR drop, sign-off offset    1.434% (VSS)     1.765% (VSS)     sign-off's ir check at the bump file's
+                                                                     offset
+Sign-off offset                    65 x 30 um       25 x 32.5 um     ``make ir-study``, ``make bumps``
+================================== ================ ================ ========================================
+
+The bump offset study ran again on run 19's layout (``make ir-study DESIGN=bia_slice_one_lane`` at
+commit 89ad3ee, the same 56 offsets over the whole 80 x 80 um range). Every offset passed; the worst drop
+is 1.434% (10.0 mV) on VSS at 65 x 30 um and 1.285% on VDD at 30 x 30 um, and the largest step between
+neighbouring samples is 0.69 points, so an offset between samples is taken to drop at most 2.12%. The
+bump file now feeds the grid at 65 x 30 um. The chip's bump grid may still take any offset.
+
+Clock arrivals change with the new tree, whose roots behind the clock gates are sized by their load
+(``make clocks`` on run 19, in ps; the clock is clk_core in mode func and clk_scan in mode shift, and the
+groups' plans are release 3.0's):
+
+=========== ======================== ======================= ======================================
+View        Clock min, mean, max     Groups' plan            Groups' arrivals (read, write, loop)
+=========== ======================== ======================= ======================================
+func SS     220.9, 236.3, 247.4      243                      241.1-245.7, 241.3-245.5, 236.3-244.7
+func TT     168.0, 179.2, 189.2      187                      183.4-187.7, 183.9-187.5, 179.2-186.9
+func FF     137.9, 148.5, 158.0      157                      151.8-156.5, 152.3-156.3, 147.9-156.1
+shift SS    227.1, 249.2, 260.6      256                      254.3-258.9, 254.5-258.7, 249.5-257.8
+shift TT    171.8, 188.6, 198.9      196                      193.1-197.4, 193.6-197.2, 188.8-196.6
+shift FF    141.5, 155.9, 165.8      164                      159.6-164.3, 160.0-164.1, 155.7-163.9
+=========== ======================== ======================= ======================================
+
+clk_det's sinks arrive at 164.9 to 172.8 ps and clk_ring's at 127.5 to 130.0 ps at func SS (release
+3.0: about 175 and 135 ps). The timing models change accordingly, so the chip's top must read release
+3.1's Liberty views.
+
+The views of release 3.1 (``make handoff DESIGN=bia_slice_one_lane``, manifest.txt at commit 8fb612b;
+the GDS's checksum changes with its header date on every build):
+
+=================================== ================================================================
+File                                SHA-256
+=================================== ================================================================
+bia_slice_one_lane.lef              e45e7d8319b3cad06fa8fd60e745f12a888db47aeb02a46309114c3d6c8922ef
+bia_slice_one_lane.v                2ecdf0a655cca0cce27049af2537988c22682c1fcce52133224508ac54bfd7a3
+bia_slice_one_lane_CORNER.spef      f9eac3a1d056cc78c0c8a84f65e7fe4d38070fbc42b8ae9cdaae30ffef6cbfe3
+bia_slice_one_lane_SS.lib           1eb7f3ac48646548315f4aafd62ee26e8ce1ccfdb5c815bfd9b6f50599e5329c
+bia_slice_one_lane_TT.lib           3ec78b3000aa996895b4b15ad85e520f30c1998aa0b729c06913a1ca354c0428
+bia_slice_one_lane_FF.lib           ddfa9b9c5adc795abaa9797894e61928b7e14f15edf9885e3f30efa597dbba44
+=================================== ================================================================
+
 Release 3.0, the one-lane derivative
 ------------------------------------
 

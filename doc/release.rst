@@ -2,8 +2,89 @@ Releases
 ========
 
 Each release is built in a clean clone of its release commit (doc/integration.rst, Building a release).
-The commands below are those of that commit. Release 3.0 is the one-lane derivative, and releases 1.0 to 2.0
-are the two-lane slice.
+The commands below are those of that commit. Releases 3.0 and 3.1 are the one-lane derivative, and releases
+1.0 to 2.0 are the two-lane slice.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 of bia_slice_one_lane with less power. It keeps release 3.0's function, ports,
+register map, outline, signal pins, M8 and M9 straps and bumps, so it drops into the chip in release
+3.0's place, and every port changes in the same cycle. Its RTL differs only behind bia_slice's parameter
+LOW_POWER, which the derivative's top sets, and its layout is new: run 19 (final DEF SHA-256
+0b1af80c...), judged by the whole sign-off run SO-9 at commit 8fb612b with release 3.1's goals
+(runs/power_recovery.rst, runs/signoff_excerpt_one_lane_3.1.txt).
+
+What changed from release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================== ===================================================== ==========
+Change                                   Rule                                                  Saving
+======================================== ===================================================== ==========
+Bank access skip                         no macro read for an update that the forward          9.76 mW
+                                         register serves, no write for an update that the
+                                         next update of the same word and half overwrites
+Crossbar and unpacker gates              16 gates on the crossbar's data registers, opened     0.64 mW
+                                         by the valid entering each stage for each bank, and
+                                         2 on the beat queue's head and tail, by their loads
+Tree roots by load (TREE_ROOT_SIZED=1)   each tree's root, behind the gates too, sized by its   0.24 mW
+                                         load instead of BUFx16f
+Threshold swap (VT_SWAP=1)               SLVT data cells with 20 ps of setup slack at SS to    0.06 mW
+                                         LVT or RVT after the eco, no clock-network cell
+======================================== ===================================================== ==========
+
+The savings are read by part from sign-off's power check on runs 14, 17 and 19 (runs/power_recovery.rst);
+the gates' figure is net of the 18 new gates. Leakage at SS fell from 1.74 mW on run 17 to 1.53 mW on
+run 19, the swap and the smaller roots together. Besides the measures:
+
+- The summary of ``make own-checks`` prints each check's own verdict and counts NOT APPLICABLE apart; a
+  check that exits 0 with no verdict fails.
+- New checks: ``make unit-bank`` and ``unit-bank-plain`` (the bank's enables and values against a model),
+  ``make unit-xbar``, ``make unit-bank-faults`` with the three faults in sign-off's list, ``make
+  write-gate-timing``, ``make check-vt-swap``, ``make power-census`` and ``make shift-power``.
+- The crossing gap between the open timer and sign-off is explained: with sign-off's SS parasitics the
+  open timer gives sign-off's figures exactly (runs/worst_paths_one_lane.rst).
+- Mode shift is measured: 32.44 mW at TT with random data on all 16 chains (runs/shift_power.rst).
+
+Figures
+~~~~~~~
+
+====================================== ============================================ ================
+Figure                                 Release 3.1 (SO-9 on run 19's layout)        Source
+====================================== ============================================ ================
+Power on the workload, TT              49.76 mW, 50.9 pJ a pixel (goal at most      power, goals
+                                       54.6 mW; release 3.0 60.68 mW)
+Workload                               0.977 pixels a cycle, 9,798 cycles, window   bench, goals
+                                       15,958.5 to 20,150.5 ns, as release 3.0
+Leakage, TT and SS                     1.21 mW and 1.53 mW                          power, make
+                                                                                    leakage-ss
+Mode shift at TT                       32.44 mW                                     make shift-power
+Setup slack, SS, mode func             +21.9 ps                                     slack
+Hold slack, worst corner and mode      +8.2 ps (FF)                                 slack
+Clock insertion, worst sink            260.6 ps (clk_scan, shift SS)                make clocks
+clk_core mean insertion, SS            236.3 ps (plan at most 280)                  make clocks
+Skew among unscheduled sinks           33.5 ps (clk_scan, shift SS)                 make clocks
+Scheduled sinks against plan           9.1 ps (bank_loop, func FF)                  make clocks
+Hold buffers, SLVT share               1,034 (1.00%), 4.5%                          check-shares
+Cells, synthesized and placed          34,591 standard cells and 38,532             size
+Static IR drop at the worst offset     1.434% (10.0 mV), VSS, 65 x 30 um; 2.12%     ir, make ir-study
+                                       bound between samples
+Coverage, lines and branches           99.4%, 98.1%                                 coverage
+Mutants caught, all and control        29 of 30, 15 of 20                           mutants
+Faults caught                          13 of 13                                     faults
+DRC and LVS                            0 violations, 7 of 7                         drc, lvs
+====================================== ============================================ ================
+
+Limitations
+~~~~~~~~~~~
+
+- Release 3.0's six argued survivors remain, and mutant 99's subtle form is caught at LOW_POWER = 0 only.
+- Two branch arms of the unpacker cannot be reached at LOW_POWER = 1 (branch coverage 98.1%).
+- The IR drop between the 56 sampled offsets is bounded at 2.12% by the largest step seen, not run.
+- The macro-port gates still drive a BUFx16f each ahead of the macro pin.
+- Power and IR rest on typical-only macro views, and glitches are not counted.
+- The test patterns are not generated, DRC checks sampled windows, and equivalence compares mode func
+  only.
 
 Release 3.0
 -----------

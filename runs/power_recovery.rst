@@ -79,6 +79,27 @@ Leakage
 1.79 mW for release 3.0 and 1.737 mW on run 17 before the swap. The swap took 2,585 cells off SLVT
 (4.5% of cells are SLVT after it, 11.2% before), and the macros' 1.16 mW is unchanged.
 
+IR drop
+-------
+
+``make ir-study DESIGN=bia_slice_one_lane`` ran sign-off's ir check on run 19's layout at the 56 offsets
+of release 3.0's study (the 10 um grid over 0 to 70 by 0 to 30 um and the 24 refinements around 3.0's
+worst points), at commit 89ad3ee, in 105 minutes beside other runs. Every offset passed:
+
+====================== =========================================
+Figure                 Value
+====================== =========================================
+Worst, VSS             1.434% (10.0 mV) at 65 x 30 um
+Worst, VDD             1.285% at 30 x 30 um
+Largest step           0.69 points (VSS, 62.5 to 65 um at 30 um)
+Bound between samples  2.12%, against the limit of 3%
+====================== =========================================
+
+The step is the largest difference of one rail between two samples on one line of x or y with no sample
+between them, read from the study's table (build/bia_slice_one_lane/ir_study/study.txt). ``make bumps``
+moved the bump file to 65 x 30 um, and sign-off's ir check there passed at 1.434%. The drop falls from
+release 3.0's 1.765% with the power.
+
 What was left out
 -----------------
 

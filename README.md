@@ -3,7 +3,8 @@
 bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor: 32
 beamlets, two warp lanes, ten SRAM macros and about 58,000 placed cells in ASAP7. Release 2.0 runs its core
 clock at 1.2 GHz (833 ps); releases 1.0 to 1.2 run it at 1.0 GHz. Its one-lane derivative,
-bia_slice_one_lane, serves 16 beamlets at 1.0 GHz and is release 3.0.
+bia_slice_one_lane, serves 16 beamlets at 1.0 GHz: release 3.0, and release 3.1, which draws 18% less
+power on the same outline, pins and ports.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
@@ -16,6 +17,7 @@ chip integration takes.
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
+| 3.1 | this commit | the derivative at lower power: bank access skip, gates on the crossbar's and unpacker's data registers, tree roots by load and a threshold swap, on release 3.0's outline, pins and bumps | SO-9 at 8fb612b on run 19's layout |
 | 3.0 | 9d85e6a | bia_slice_one_lane, the one-lane derivative at 1.0 GHz for a chip of eight slices, on its locked outline, with its hand-off views | SO-8 at f27a714 on run 14's layout |
 | 2.0 | b20e509 | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
 | 1.2 | 7559243 | STATUS bit 3, `dropped`, as a metal-only ECO on release 1.1's routed database (16 spares, 37 nets on M1 to M6) | SO-5 at 5c91f3e, run 9 |
@@ -23,15 +25,90 @@ chip integration takes.
 | 1.0 | 361d484 | the first release | SO-3 at 5b635b1, run 6 |
 
 Each release is built from its own release commit in a clean clone (doc/integration.rst, Building a
-release); runs/release.rst records those builds. Main holds release 2.0 and release 3.0: its RTL,
-bench, constraints and flow build the 2.0 layout (`make final`) and the 3.0 layout (`make final
-DESIGN=bia_slice_one_lane`), and `make signoff` judges the level that `DESIGN` names. The two-lane build
-of main stays byte-identical with release 2.0's layout: `make final` in a clean clone of commit e2d759e
-gave the release's final DEF (SHA-256 005d7ee5...), as one of 5cad400 did before, so release 2.0 is not
-signed off again. Its sign-off configuration now takes the macros and inserted scan from
+release); runs/release.rst records those builds. Main holds release 2.0 and release 3.1: its RTL,
+bench, constraints and flow build the 2.0 layout (`make final`) and the 3.1 layout (`make final
+DESIGN=bia_slice_one_lane`), and `make signoff` judges the level that `DESIGN` names. Release 3.0 builds
+from its release commit 9d85e6a. The two-lane build of main stays byte-identical with release 2.0's
+layout: `make final` in a clean clone of commit 0e746a2, which holds release 3.1's RTL and flow settings,
+gave the release's final DEF (SHA-256 005d7ee5...), as clones of e2d759e and 5cad400 did before, so
+release 2.0 is not signed off again. Its sign-off configuration now takes the macros and inserted scan from
 signoff/bia_slice.macros.toml, which the derivative shares; on the release layout that configuration
 passed lock, design, structure, crossings, macros, placement, grid, sdc, constrained and exceptions
 (`--only`, commit 5b20f30), and CI ran its function checks. doc/release.rst gives each release's changes, figures and limitations.
+
+## Release 3.1, power recovery of the derivative
+
+Release 3.1 is release 3.0 with less power, for the chip's slot of release 3.0: the same function,
+ports, register map, outline, 363 signal pins, M8 and M9 straps and bump pattern (its abstract equals
+releases/3.0/bia_slice_one_lane.lef but for the writer's first line). The census of release 3.0
+(runs/power_census.rst) found 24.7 mW of its 60.68 mW in the eight bank views' clock pins and 46.9% of the bank
+updates served by the forward register. Behind the parameter LOW_POWER of bia_slice, which the
+derivative's top sets and the two-lane top leaves off, a bank skips the macro read of an update that the
+forward register serves and the write of an update that the next update of the same word and half
+overwrites, and clock gates stop the crossbar's data registers and the unpacker's queue registers
+between loads (doc/spec.rst, section Power recovery). The derivative's flow sizes each tree's root by its
+load and swaps SLVT data cells with setup slack to LVT and RVT after the eco. Run 19's layout (final DEF
+SHA-256 0b1af80c...) draws 49.76 mW, 18.0% under release 3.0, with the workload's cycles and steady
+window unchanged (runs/power_recovery.rst). The whole sign-off run SO-9 on it ended SIGNOFF PASS with 29
+checks and the goals of release 3.1 (runs/signoff_excerpt_one_lane_3.1.txt), and signoff/pending is
+empty. doc/release.rst gives the release's changes and limitations, doc/integration.rst its figures for
+chip integration where they differ from release 3.0.
+
+![Routed layout of release 3.1: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
+
+Figures of release 3.1 come from run 19's layout, built at commit 0e746a2 with TREE_ROOT_SIZED=1 and
+rebuilt at 89ad3ee where it is the default, from SO-9 at commit 8fb612b and from the project's checks on
+that layout at 8fb612b (`make own-checks`, `make leakage-ss`, `make shift-power`) and the IR study
+(`make ir-study` at commit 89ad3ee). Release 3.0's come from run 14's layout (final DEF SHA-256 eec63d66...), SO-8 at
+f27a714, the project's checks on run 14 and the IR study at 37c354b. Cells are sign-off's synth_cells,
+synthesized standard cells without the macros.
+
+| Target | Limit or goal | Release 3.1 | Release 3.0 | Status |
+|---|---|---|---|---|
+| Sustained workload, 16 beamlets (bench, goals) | at least 0.8 pixels a cycle; 3.1: cycles and steady window of 3.0 | 0.977, 9,798 cycles, 15,958.5 to 20,150.5 ns | 0.977, 9,798 cycles, 15,958.5 to 20,150.5 ns | met |
+| Power on the workload, TT (power, goal) | 3.1: at most 54.6 mW, aim 51.6 mW | 49.76 mW, 50.9 pJ a pixel | 60.68 mW, 62.1 pJ a pixel | met, 18.0% under 3.0 |
+| Leakage at SS (make leakage-ss) | 3.1: not above 3.0's | 1.53 mW | 1.79 mW | met |
+| Outline (goal, locked at RTL freeze) | at most 15,942.1 um2 | 149.472 x 106.656 um, 15,942 um2 | the same | met |
+| Outline, pins, straps against release 3.0 (make handoff) | release 3.0's | equal: outline, 363 pins, 82 M8 and M9 shapes, 136 bump sites | n/a | met |
+| Setup and hold, SS, TT and FF, both modes (slack) | slack at least 0 | setup +21.9 ps (func SS), hold +8.2 ps (FF) | +39.5 ps, +8.8 ps | met |
+| Flat timing, clock gates opened (make flat-timing) | slack at least 0 | setup +20.2 ps (func SS), hold +8.4 ps (FF) | +29.7 ps, +8.8 ps | met |
+| Insertion delay, every sink (make clocks) | at most 350 ps | 260.6 ps (clk_scan, shift SS); clk_core mean 236.3 ps at SS | 260.8 ps; 235.8 ps | met |
+| Skew among unscheduled sinks (make clocks) | at most 80 ps | 33.5 ps (clk_scan, shift SS) | 27.7 ps | met |
+| Scheduled sinks against plan (make clocks) | within 15 ps | 9.1 ps (bank_loop, func FF) | 10.0 ps | met |
+| Hold buffers (check-shares) | under 8% of standard-cell area; aim under 2% | 1,034, 1.00% | 922, 0.91% | met |
+| SLVT share of cells (check-shares) | at most 32% | 4.5% | 14.3% | met |
+| Static IR drop per rail, 3 mW a bank, 1 mW the table (ir, make ir-study) | at most 3% | 1.434% (VSS, 10.0 mV) at 65 x 30 um, the worst of 56 offsets over the whole 80 x 80 um range; 2.12% bound between samples | 1.765% (VSS) at 25 x 32.5 um | met |
+| Cells (size) | about 40,000 synthesized (estimate) | 34,591 synthesized, 38,532 placed | 34,459, 38,114 | 14% under the estimate |
+| Coverage, mutants | 90% lines and branches; 85% all, 70% control | 99.4%, 98.1%; 29 of 30, 15 of 20 | 99.4%, 98.5%; 29 of 30, 15 of 20 | met |
+| Faults (wrong rules of STATUS.dropped, bank skip faults) | each caught | 13 of 13 | 10 of 10 | met |
+| Sign-off | SIGNOFF PASS | SO-9: SIGNOFF PASS, 29 checks, goals 9 of 9 | SO-8: SIGNOFF PASS, 29 checks | met |
+
+The bank skip changes only the macro's enables, which no port shows, so the unit bench of tile_bank
+(tb/tile_bank_tb.sv, `make unit-bank`) checks them every cycle against a model of the forward hits and
+the accumulators, through runs of hits, the other half, a run ending on a clear, a clear then an
+update, a gap, saturation and a reset in a run; it fails on each of the three planted faults in
+sign-off's faults list (`make unit-bank-faults`). The crossbar's bench (`make unit-xbar`) shows an
+isolated operation reaching its bank exactly once. The locked bench passes unchanged in both simulators.
+The project's own checks on run 19 pass: clocks, check-shares, check-floorplan, scan-shift, flat-timing,
+xcheck, handoff and check-vt-swap (2,585 swapped cells, none on a clock net); check-trims prints NOT
+APPLICABLE, since the layout has no trim, and the summary of `make own-checks` now prints it so and
+counts it apart (8 passed, 1 not applicable). The two-lane build of main is release 2.0's: `make final`
+in a clean clone of 0e746a2 gave its final DEF (SHA-256 005d7ee5...), and `make own-checks` there
+passed every check, check-trims with release 2.0's 19 trims.
+
+Open in release 3.1, as weaknesses:
+- The six survivors of release 3.0 remain (3, 92, 102, 105, 106, 109), argued, not proved. Mutant 99
+  is coarser at LOW_POWER = 1, since the head's gate keeps the push term; its subtle form is caught by
+  the unpacker's unit bench at LOW_POWER = 0 only.
+- Two branch arms of the unpacker (its head and tail holding their value) cannot be reached at
+  LOW_POWER = 1, so branch coverage fell from 98.5% to 98.1%.
+- The IR drop between the 56 sampled offsets is bounded by the largest step seen (2.12%), not run.
+- The macro-port gates still drive one BUFx16f each ahead of the macro pin; taking it out needs its own
+  trial against the schedule (runs/clock_power_one_lane.rst).
+- Power and IR rest on typical-only macro views, glitches are not counted, and mode shift draws 32.44 mW
+  with every gate open (runs/shift_power.rst).
+- The test patterns are not generated, sign-off's DRC ran on sampled windows, and equivalence compares
+  mode func only, as for release 3.0.
 
 ## Release 3.0, the one-lane derivative
 
@@ -50,28 +127,7 @@ check passing against SO-8's figures, and `signoff run --release` on the release
 pending (runs/release.rst). doc/release.rst gives the release's changes and limitations, doc/integration.rst its notes
 for chip integration and its hand-off views.
 
-![Routed layout of the one-lane derivative: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
-
-Figures of release 3.0: run 14's layout (final DEF SHA-256 eec63d66..., built at commit a225113 and
-rebuilt at f27a714), the whole sign-off run SO-8 on it at commit f27a714, the project's own checks on it
-(runs/one_lane_pass1.rst) and the IR study (make ir-study, commit 37c354b). Cells are counted as sign-off's
-figure synth_cells counts them, synthesized standard cells without the macros.
-
-| Target | Limit | Release 3.0 | Status |
-|---|---|---|---|
-| Sustained workload, 16 beamlets (SO-8 bench, goal) | at least 0.8 pixels a cycle | 0.977, DROP_BEAT 0 | met |
-| Outline (SO-8 goal, locked at RTL freeze) | at most 15,942.1 um2 | 149.472 x 106.656 um, 15,942 um2, 1.401, 52.9% | met |
-| Setup and hold, SS and FF, both modes (SO-8 slack) | slack at least 0 | setup +39.5 ps (func SS), hold +8.8 ps (FF) | met |
-| Insertion delay, every sink (make clocks, run 14) | at most 350 ps | 260.8 ps (clk_scan, shift SS); clk_core mean 235.8 ps at SS, plan at most 280 | met |
-| Skew among unscheduled sinks (make clocks, run 14) | at most 80 ps | 27.7 ps (clk_scan, SS) | met |
-| Scheduled sinks against plan, every group at the mean (make clocks, run 14) | within 15 ps | 10.0 ps (bank_loop, shift SS) | met |
-| Hold buffers (check-shares, run 14) | under 8% of standard-cell area; aim under 2% | 922, 0.91% | met |
-| SLVT share of cells (check-shares, run 14) | at most 32% | 14.3% | met |
-| Static IR drop per rail, 3 mW a bank, 1 mW the table (SO-8 ir, make ir-study) | at most 3% | 1.765% (VSS, 12.4 mV) at 25 x 32.5 um, the worst of 56 offsets over the whole 80 x 80 um range; 2.61% bound between samples | met |
-| Cells (SO-8 size) | at most 80,000 (limit); about 40,000 synthesized (estimate) | 34,459 synthesized, 38,114 placed | 14% under the estimate |
-| Power on the workload (SO-8 power; make leakage-ss) | none set | 60.68 mW at TT, leakage 1.25 mW at TT and 1.79 mW at SS | measured |
-| Coverage, mutants (SO-8) | 90% lines and branches; 85% all, 70% control | 99.4%, 98.5%; 29 of 30, 15 of 20 | met |
-| Sign-off (SO-8) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, nothing pending | met |
+Release 3.0's figures are in the table of section Release 3.1 beside release 3.1's.
 
 The derivative's bench (tb/bia_one_lane_tb.sv, twelve runs against both reference models at LANES = 1)
 passes in both simulators and in sign-off, and the ten wrong rules of STATUS.dropped are caught
@@ -291,6 +347,11 @@ design file (runs/one_lane_trial.rst).
 | `make equivalence-release20` | the two-lane netlist proved equal to release 2.0's RTL, so that a change for LANES = 1 leaves LANES = 2 as released |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
 | `make unit-unpacker`, `make unit-unpacker-mutant` | the unit bench of the unpacker's beat queue at LANES = 1, and the bench seen to fail on mutant 99 of sign-off's draw |
+| `make unit-bank`, `make unit-bank-plain`, `make unit-bank-faults` | the unit bench of tile_bank at LOW_POWER = 1 and 0, checking the macro's read and write enables against a model of the forward hits and the values read back, and the bench seen to fail on the three planted faults of the bank access skip (tests/cases/bank_skip) |
+| `make unit-xbar` | the crossbar's bench with eight banks behind it at LANES = 1 and 2, LOW_POWER = 1: an isolated operation reaches its bank exactly once |
+| `make write-gate-timing`, `make write-gate-timing-selftest` | setup at SS of every bank's write enable (the write gate's ENA and the macro's wen_in) on the trial tree or a routed stage, and the check seen to fail at a bar of 1000 ps |
+| `make power-census`, `make power-census-selftest` | where a sign-off run's power goes by part and unit, the macro ports' activity, the forward register's share of bank updates, and the savings it projects (POWER_PARTS_ONLY=1 for a run with the measures built), and the census seen to fail on broken power tables |
+| `make own-checks`, `make own-checks-selftest` | the project's checks on the final layout with each one's own verdict, NOT APPLICABLE counted apart, and the summary seen to fail a check that exits 0 without a verdict |
 | `make bench-one-lane-mutant99` | the derivative's dropped_lines run on a copy of rtl/ with mutant 99, which must fail on a frame-store beat |
 | `make bench-one-lane`, `make bench-one-lane-verilator`, `make bench-one-lane-faults` | the twelve runs of the one-lane derivative's bench in the local simulator and in Verilator, and the ten wrong-rule variants of STATUS.dropped that it must catch (runs/one_lane_bench.rst) |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
@@ -328,7 +389,7 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
 - doc/design_review.rst: the review findings and the test or run that covers each
 - doc/verification.rst: the bench runs, the models and what each check covers
 - doc/integration.rst: notes for chip integration and the hand-off views
-- doc/release.rst: releases 2.0, 1.2, 1.1 and 1.0, their figures and their known limitations
+- doc/release.rst: releases 3.1, 3.0, 2.0, 1.2, 1.1 and 1.0, their figures and their known limitations
 - runs/runs.rst: the table of runs and a record of each run that decided something; runs/eco1.rst
   records release 1.2's ECO, runs/grade_trial.rst, runs/bench_periods.rst and runs/grid_grade.rst the
   grade's first part, and runs/grade_retiming.rst, runs/grade_route.rst and runs/signoff_2.0.rst its
@@ -336,5 +397,8 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
   and C7, runs/one_lane_trial.rst the one-lane derivative's first flow through its trial tree, and
   runs/worst_paths_one_lane.rst its worst paths and crossings at SO-7, and runs/shift_power.rst its
   power and IR drop in mode shift
+- runs/power_census.rst: where release 3.0's power goes; runs/power_recovery.rst: release 3.1's measures
+  and their savings; runs/vt_swap_one_lane.rst and runs/clock_power_one_lane.rst: the threshold swap and
+  the clock tree's power on release 3.0's layout
 - releases/1.2/bia_slice.lef and releases/3.0/bia_slice_one_lane.lef: the abstracts of releases 1.2 and
   3.0, the references of each level's LEF comparison
