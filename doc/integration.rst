@@ -451,6 +451,9 @@ Each release is built in a clone checked out at its release commit, with ``build
 ======= ======= ===================================================================================
 Release Commit  Commands and results
 ======= ======= ===================================================================================
+3.1     4a32962 ``make signoff DESIGN=bia_slice_one_lane`` builds release 3.1's layout, views, checks
+                and whole sign-off as for 3.0; ``make shift-power DESIGN=bia_slice_one_lane`` gives the
+                power of mode shift
 3.0     9d85e6a ``make signoff DESIGN=bia_slice_one_lane`` builds the derivative's layout from synthesis
                 to GDS in ``build/bia_slice_one_lane/``, its views and checks, and its whole sign-off
                 run; ``make ir-study DESIGN=bia_slice_one_lane`` repeats the bump study

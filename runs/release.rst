@@ -1,3 +1,50 @@
+Release 3.1 from a clean clone
+==============================
+
+Release 3.1 is commit 4a32962, the one-lane derivative with the power recovery. Its layout is that of
+run 19 (final DEF SHA-256 0b1af80c...), judged by SO-9, the whole sign-off run with ``--record`` on the
+development build at commit 8fb612b (runs/signoff_excerpt_one_lane_3.1.txt). The bump file took the worst
+offset of the IR study afterwards, at commit 10a7dfe, whose RTL, bench, constraints, flow and sign-off
+configuration are those of the release commit (the release commit adds documents only). A clean clone of
+10a7dfe was made beside the project's locked limits with an empty build folder and run with ``make
+signoff DESIGN=bia_slice_one_lane``. The clone was then moved to the release commit, ``make handoff
+DESIGN=bia_slice_one_lane`` wrote the manifest, and ``signoff run signoff/bia_slice_one_lane.toml
+--release -j 12`` ran. The machine ran other jobs beside the first step.
+
+=============================================== ============ ==================================================
+Step                                            Time         Result
+=============================================== ============ ==================================================
+``signoff run ... --record -j 6`` (SO-9)        34 min 39 s  SIGNOFF PASS, 29 checks, goals 9 of 9 (power
+                                                             49.76 mW, cycles and steady window of release
+                                                             3.0), faults 13 of 13, 18 figures recorded
+``make ir-study``, then ``make bumps``          105 min      56 offsets, all pass, worst 1.434% (VSS) at 65 x
+                                                             30 um, which the bump file takes
+``make signoff DESIGN=bia_slice_one_lane``      55 min 46 s  the layout from synthesis to GDS, final DEF
+                                                             byte-identical (0b1af80c...); every project check
+                                                             passed (clocks, check-shares, check-floorplan,
+                                                             scan-shift, flat-timing, xcheck, handoff,
+                                                             check-vt-swap), check-trims NOT APPLICABLE;
+                                                             SIGNOFF PASS, 30 checks, ir at 65 x 30 um, record
+                                                             20 of 20
+``make handoff`` at the release commit          a few s      every view up to date; manifest.txt written
+``signoff run ... --release -j 12``             17 min 57 s  SIGNOFF PASS, 30 checks, release true, record
+                                                             20 of 20, goals 9 of 9, nothing pending
+=============================================== ============ ==================================================
+
+Every view of the clean build but the GDS is byte-identical with the development build's, and the GDS
+differs only in the dates of its library and cell headers (identical record by record with those left
+out). The abstract equals releases/3.0/bia_slice_one_lane.lef in outline, 363 signal pins, 82 supply
+shapes and 136 bump sites, and line for line but for the writer's first line.
+
+Main's two-lane build was checked as well: ``make final THREADS=8`` in a clean clone of commit 0e746a2,
+which holds release 3.1's RTL and the derivative's flow settings, gave release 2.0's final DEF (SHA-256
+005d7ee5...) in 6 min 49 s, and at the release commit the same clone had nothing to rebuild, since no
+stage's inputs changed. ``make own-checks`` on that layout passed all eight checks, check-trims with
+release 2.0's 19 trims.
+
+Continuous integration (``.ci/run`` with an empty HOME) on a clean clone of the release commit ended
+``33 passed, 0 failed`` in 10 min 45 s.
+
 Release 3.0 from a clean clone
 ==============================
 

@@ -17,7 +17,7 @@ chip integration takes.
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
-| 3.1 | this commit | the derivative at lower power: bank access skip, gates on the crossbar's and unpacker's data registers, tree roots by load and a threshold swap, on release 3.0's outline, pins and bumps | SO-9 at 8fb612b on run 19's layout |
+| 3.1 | 4a32962 | the derivative at lower power: bank access skip, gates on the crossbar's and unpacker's data registers, tree roots by load and a threshold swap, on release 3.0's outline, pins and bumps | SO-9 at 8fb612b on run 19's layout |
 | 3.0 | 9d85e6a | bia_slice_one_lane, the one-lane derivative at 1.0 GHz for a chip of eight slices, on its locked outline, with its hand-off views | SO-8 at f27a714 on run 14's layout |
 | 2.0 | b20e509 | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
 | 1.2 | 7559243 | STATUS bit 3, `dropped`, as a metal-only ECO on release 1.1's routed database (16 spares, 37 nets on M1 to M6) | SO-5 at 5c91f3e, run 9 |
@@ -51,7 +51,10 @@ load and swaps SLVT data cells with setup slack to LVT and RVT after the eco. Ru
 SHA-256 0b1af80c...) draws 49.76 mW, 18.0% under release 3.0, with the workload's cycles and steady
 window unchanged (runs/power_recovery.rst). The whole sign-off run SO-9 on it ended SIGNOFF PASS with 29
 checks and the goals of release 3.1 (runs/signoff_excerpt_one_lane_3.1.txt), and signoff/pending is
-empty. doc/release.rst gives the release's changes and limitations, doc/integration.rst its figures for
+empty. From a clean clone with an empty build folder, `make signoff DESIGN=bia_slice_one_lane` rebuilt
+the final DEF byte for byte, passed every project check and ended SIGNOFF PASS with the bumps at the
+study's worst offset and the record check passing against SO-9's figures, and `signoff run --release`
+on the release commit ended SIGNOFF PASS with 30 checks and nothing pending (runs/release.rst). doc/release.rst gives the release's changes and limitations, doc/integration.rst its figures for
 chip integration where they differ from release 3.0.
 
 ![Routed layout of release 3.1: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
