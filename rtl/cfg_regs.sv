@@ -365,6 +365,7 @@ module cfg_regs #(
   end
 
   // half-0 staging, one register a lane
+  // no reset, since a half-1 write held across rst_core_n is performed again after the release
   logic [31:0] staging [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_staging
@@ -373,17 +374,13 @@ module cfg_regs #(
 
     clk_gate u_gate (
       .clk         (clk),
-      .enable      (rst || (write_exec && op_table && !op_half && op_lane == 1'(l))),
+      .enable      (write_exec && op_table && !op_half && op_lane == 1'(l)),
       .test_enable (scan_en),
       .gated_clk   (staging_clk)
     );
 
     always_ff @(posedge staging_clk) begin
-      if (rst) begin
-        staging_q <= '0;
-      end else begin
-        staging_q <= acc_wdata;
-      end
+      staging_q <= acc_wdata;
     end
 
     assign staging[l] = staging_q;

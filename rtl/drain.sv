@@ -52,6 +52,8 @@ module drain #(
   logic             flying;
 
   logic [11:0]        newest_line;
+  logic [11:0]        popped_line [8];
+  logic [11:0]        opening_line;
   logic [11:0]        first_line;
   logic [11:0]        oldest_line;
   logic signed [20:0] top;
@@ -229,8 +231,19 @@ module drain #(
     end
   end
 
+  // newest line popped for each scan
+  // a scan's beats can all be popped before its window opens, while the previous scan drains
+  for (genvar number = 0; number < 8; number++) begin : g_popped
+    always_ff @(posedge clk) begin
+      if (trk_push && push_scan == 3'(number)) begin
+        popped_line[number] <= trk_line;
+      end
+    end
+  end
+
+  assign opening_line = trk_push && push_scan == open_scan ? trk_line : popped_line[open_scan];
+
   // window open and close
-  // newest_line restarts from the first line of the scan, which can only lower the bound
   assign open_now  = ~window_live & flying & bound_valid[2];
   assign skip_now  = ~window_live & ~flying & scan_ended;
   assign close_now = window_live & scan_ended & ~flying & ~retire_current & ~column_active & (column == 2'd0);
@@ -246,7 +259,7 @@ module drain #(
     end else if (open_now) begin
       window_live <= 1'b1;
       base        <= bound < 0 ? 20'd0 : {bound[19:1], 1'b0};
-      newest_line <= first_line;
+      newest_line <= opening_line;
       top         <= -21'sd1;
     end else if (skip_now | close_now) begin
       window_live <= 1'b0;

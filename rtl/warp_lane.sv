@@ -394,7 +394,7 @@ module warp_lane (
     active_row_base <= run_base[18:0];
     active_bound <= capture_bound;
     active_reach_high <= run_base + {16'd0, capture_bound} + 20'd1;
-    active_gate_limit <= $signed({1'b0, run_base}) + $signed({17'd0, capture_bound}) - 21'sd31;
+    active_gate_limit <= $signed({1'b0, run_base}) + $signed({17'd0, capture_bound}) - 21'sd32;
     active_tag <= capture_tag;
   end
 
@@ -409,6 +409,8 @@ module warp_lane (
   logic       run_start;
 
   assign credit_ok = outstanding < 4'(CREDITS);
+  // within the programming rules no footprint reaches yhi, so the gate counts rows up to yhi - 1. That
+  // spares the row that an odd R leaves below the pair-aligned base, which a line_step of 0 cannot cover.
   assign gate_open = win_open && win_tag == active_tag && active_gate_limit < $signed({1'b0, win_base});
   assign issue = active_valid && credit_ok && (active_started || gate_open);
   assign run_start = issue && !active_started;
@@ -440,6 +442,8 @@ module warp_lane (
   logic signed [20:0] base_gap;
   logic signed [8:0]  low_now;
   logic signed [8:0]  active_low;
+  logic               top_fits_now;
+  logic               active_top_fits;
 
   assign pixel_u = {1'b0, active_u0} + {5'd0, active_index};
   assign cell_sum = {1'b0, active_frac_u} + {4'd0, active_index};
@@ -460,9 +464,13 @@ module warp_lane (
     end
   end
 
+  // yhi is dropped where it meets the storage of the window base at issue
+  assign top_fits_now = active_gate_limit + 21'sd1 < $signed({1'b0, win_base});
+
   always_ff @(posedge clk) begin
     if (run_start) begin
       active_low <= low_now;
+      active_top_fits <= top_fits_now;
     end
   end
 
@@ -532,7 +540,7 @@ module warp_lane (
     stage1_ramp <= active_ramp;
     stage1_row <= active_row_base[4:0];
     stage1_low <= active_started ? active_low : low_now;
-    stage1_high <= {1'b0, active_bound} + 5'd1;
+    stage1_high <= {1'b0, active_bound} + 5'(active_started ? active_top_fits : top_fits_now);
   end
 
   logic signed [30:0] shifted [2];
