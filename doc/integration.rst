@@ -343,8 +343,9 @@ must also keep these rules:
   833 ps. clk_det, clk_ring and clk_scan run at 250, 50 and 100 MHz, and the three functional clocks are
   asynchronous to each other.
 - Each reset lasts at least its minimum length of section Resets, in any order. Ring writes and reads
-  are refused with status 0x02 until the core is out of reset, and det_ready stays low through the bank
-  clear of 128 core cycles after rst_core_n.
+  are refused with status 0x02 from at most two clk_ring cycles after rst_core_n asserts until the core
+  is out of reset, and one accepted before that is performed after the release. det_ready stays low
+  through the bank clear of 128 core cycles after rst_core_n.
 - scan_mode and scan_en are static, both 0 in mode func and both 1 in mode shift. A scan test overwrites
   every register, and the macros' contents are not kept across it (specification, section Power), so
   the slice must be reset and programmed again after one, its table included.
@@ -628,8 +629,8 @@ Functional (mode shift)   every det\_, fs\_ and ring\_ port                clk_s
 
 The table gives the minimum and maximum delay of each port. Inputs are driven by a BUFx4_ASAP7_75t_L and
 outputs load 10 fF. Setup uncertainty is 30 ps on clk_core, 120 ps on clk_det, 600 ps on clk_ring and 300
-ps on clk_scan, and hold uncertainty is 8 ps. The reset inputs are bounded to 1000 ps from the port
-without a hold check, and in mode func scan_out is bounded to 1000 ps in the same way.
+ps on clk_scan, and hold uncertainty is 8 ps. The reset inputs, and scan_out in mode func, are bounded
+to one core period from the port without a hold check.
 
 Resets
 ------
@@ -1033,50 +1034,6 @@ view written with the SS cells read after the FF ones, whose delays the router's
 off by up to 277 ps at det_ready and by 31 to 85 ps in clock insertion. An SS view written without the
 tools' setting for inputs on one net fails the hold of det_valid and ring_in_data[2] to [7] and the
 setup of fs_ready by 4.8 to 9.7 ps.
-
-1.2 GHz grade
--------------
-
-The 1.2 GHz grade is in preparation and has no routed layout or release yet. It is planned as a drop-in
-for the chip's slice position, and this section gives what an integrator can rely on now and what
-changes against release 1.2. Its plan is the specification's section 1.2 GHz grade.
-
-============================ ====================================== ==============================================
-Item                         Release 1.2                            1.2 GHz grade
-============================ ====================================== ==============================================
-clk_core                     1.0 GHz                                1.2 GHz (833 ps), 20 times a 60 MHz beamlet
-                                                                    pixel clock
-clk_det, clk_ring, clk_scan  250 MHz, 50 MHz, 100 MHz               unchanged
-Outline and signal pins      173.664 x 124.032 um, 363 pins         unchanged: the floorplan reads release 1.2's
-                                                                    outline and every pin from flow/outline.tcl
-                                                                    and flow/pins.tcl, and the floorplan check
-                                                                    holds them (run 11)
-Ports, register map          as doc/interface.rst                   unchanged, with STATUS.dropped in the RTL
-Bump pattern                 40 um pitch, 16 um pads                unchanged
-Port budgets                 section Port budgets                   unchanged in ns; the reset inputs and
-                                                                    scan_out are bounded to one core period
-                                                                    (833 ps)
-Frame-store latency          as release 1.2                         a drained pair's beats leave one core cycle
-                                                                    later (two if the reserve retire-bound
-                                                                    stage is taken); protocol and order unchanged
-Mean insertion of clk_core   247.8 / 191.2 / 161.4 ps (routed,      263 / 204 / 172 ps planned at SS / TT / FF
-                             SS / TT / FF)                          (trial tree, run 11)
-Bank schedule                every group at the mean                bank_read 40 / 31 / 26 ps early at SS / TT /
-                                                                    FF, the other groups at the mean
-Power, mode func, TT         87.0 mW (SO-4)                         99.1 mW on release 1.2's layout at 833 ps, the
-                                                                    requirements' macro figures included
-Static IR drop, worst offset 2.91% (SO-4)                           2.679% with the grade's grid (2.832% with the
-                                                                    macro figures scaled to the clock); the grade
-                                                                    adds M7 straps east of x = 79.2 um and wider
-                                                                    M5 and M6 straps over the banks, and the M8
-                                                                    and M9 pins and bumps are unchanged
-============================ ====================================== ==============================================
-
-The trial figures of runs/grade_trial.rst come from the flow up to the tree stage, without routing, and
-the power and IR figures from sign-off's ir check on release 1.2's layout at the grade's activity
-(runs/grid_grade.rst). None of them is a sign-off result of the grade. The grade's hand-off views, its
-timing models in particular, will differ from release 1.2's, and the top's clock spine must balance
-against the grade's own insertion.
 
 Estimates
 ---------

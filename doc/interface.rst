@@ -28,7 +28,7 @@ det_last       in        1     clk_det   west   this beat is the last of a scan
 fs_valid       out       1     clk_core  east   a mosaic beat is offered
 fs_ready       in        1     clk_core  east   the frame-store writer takes the beat
 fs_data        out       128   clk_core  east   16 pixels of one row, pixel i at X = 16 x fs_column + i, in bits 8i+7 to 8i
-fs_row         out       16    clk_core  east   mosaic row Y of the beat
+fs_row         out       16    clk_core  east   mosaic row Y of the beat, modulo 65536
 fs_column      out       2     clk_core  east   which 16-pixel quarter of the 64-pixel row
 ring_in_valid  in        1     clk_ring  north  ring byte valid; a frame is one unbroken burst
 ring_in_data   in        8     clk_ring  north  ring byte
@@ -63,7 +63,7 @@ Every row of a scan from its first row B0 (specification, section Window, retire
 row leaves as four beats, one per fs_column. Row pairs (2k, 2k+1) leave in ascending order. The eight
 beats of one row pair leave in a free order. A pixel value is the normalized accumulator: round(sum / weight), clamped to 255,
 and 0 where the weight is 0. Each row is cleared as it is read, so a later scan starts from zero. fs_valid
-stays low while rst_core_n is in effect.
+falls at the first clk_core edge after rst_core_n asserts and stays low until the release.
 
 The writer must take the beats by the handshake alone, since their timing is not part of the interface. In
 the 1.2 GHz grade each normalizer has one more register stage, so a drained row pair's beats leave one core
@@ -75,7 +75,8 @@ Register ring
 The ring carries frames of exactly 9 bytes. Each byte moves from ring_in to ring_out with a latency of
 one clk_ring cycle, and ring_out_valid follows ring_in_valid. Frames are separated by at least one idle
 cycle. Bytes after the ninth of a burst are forwarded unchanged and ignored. A burst of fewer than 9 bytes
-is a broken frame: it is forwarded as it came, and any access that it started is cancelled.
+is a broken frame. Its bytes are forwarded as those of a whole frame would be, any access that it started
+is cancelled, and read data that a broken fetch carried stays for the next fetch.
 
 ==== ============== ======================================================================
 Byte Field          Use
@@ -148,7 +149,7 @@ Address Name        Bits      Field
                     11:8      dist_bound D, in rows
                     16        warp_enable: 0 sets every offset to 0 and fetches no grid
                     17        ramp_enable: 0 sets every ramp weight to 255
-0x0101  ORIGIN_MIN  15:0      origin_y_min, at most every beamlet's origin_y
+0x0101  ORIGIN_MIN  15:0      origin_y_min, the lowest origin_y of the beamlets that send
 0x0102  STATUS      0         saturated: an accumulator saturated (sticky; write 1 to clear)
                     1         scan_active (read only)
                     2         clear_busy: the bank clear after reset is running (read only)
@@ -180,16 +181,19 @@ Programming rules
 The slice computes correct images only while these hold. Under a broken rule pixels may be dropped, and
 which are dropped then depends on timing.
 
-- Every offset stays within the distortion bound: the magnitude of dy stays below D rows and the offsets keep X inside the window
-  that the origins intend.
+- Every offset stays within the distortion bound: the magnitude of dy stays below D rows (dy is 0 where
+  D is 0), and the offsets keep X inside the window that the origins intend.
 - origin_y_min is at most every origin_y, and origin_y_min + v x line_step - D is not negative for the
   first line v of a scan.
 - (max origin_y - origin_y_min) + line_step + 2D + 2 is at most 32, so that every row that a run can
   reach fits in the window beside the rows that earlier lines still hold.
+- origin_y_min and max origin_y are taken over the beamlets that send in the scan.
 - Lines are non-decreasing within a scan.
-- Each beamlet's grid fits its table region, and su is at least 4.
-- Tables and beamlet registers are written only while no scan is active. A write during a scan takes
-  effect at a free point, and runs then in flight may use the old or the new value.
+- Each beamlet's grid fits its table region, and su is at least 4 for a beamlet that sends with
+  warp_enable = 1.
+- Tables, beamlet registers, SCAN and ORIGIN_MIN are written only while no scan is active. A write of a
+  table or a beamlet register during a scan takes effect at a free point, and runs then in flight may use
+  the old or the new value.
 
 Where requests meet
 -------------------
@@ -208,8 +212,11 @@ A ring access and a grid fetch at one table         The grid fetch goes first; t
                                                     table cycle.
 FIFO full                                           det_ready is low; no beat is lost.
 FIFO empty                                          The lanes idle; the frame-store port goes on draining retired rows.
-A ring frame during a core reset                    write and read are refused (0x02); fetch returns 0x02 with the
-                                                    data unchanged unless data from before the reset is waiting.
+A ring frame during a core reset                    write and read are refused (0x02) once the ring side sees the
+                                                    reset, at most two clk_ring cycles after it asserts; one
+                                                    accepted before that is performed after the release. fetch
+                                                    returns 0x02 with the data unchanged unless data from before
+                                                    the reset is waiting.
 A beat offered in the cycle that rst_det_n asserts  Not taken: det_ready falls with the assertion.
 A beat offered just after rst_core_n asserts        Beats taken in the first three clk_det cycles after the
                                                     assertion are discarded with the FIFO; det_ready is low after.
@@ -237,10 +244,11 @@ rst_core_n  100 ns (5       The core logic, configuration and registers clear; f
             clk_ring        clears on both sides once each side has stopped; det_ready falls within three clk_det
             cycles)         cycles. The ring refuses accesses while it sees the core in reset. After release the banks
                             clear in 128 cycles, during which det_ready stays low; the next scan places its window
-                            from its first beat's line.
+                            from its first beat's line. The distortion tables keep their contents.
 rst_ring_n  80 ns (4        The ring parser and the ring side of the access handshake clear; ring_out_valid is low.
-            clk_ring        The configuration is kept. An access that the core has seen completes. After release
-            cycles)         the ring side waits for the core's acknowledge to fall before it opens a new access.
+            clk_ring        The configuration is kept. An access that the core has seen completes. Read data that
+            cycles)         waits for its fetch is lost, and a fetch then returns 0x02. After release the ring
+                            side waits for the core's acknowledge to fall before it opens a new access.
 =========== =============== ========================================================================================
 
 The registers of the held address, write data and read data have no reset, so a reset of either side never

@@ -92,8 +92,8 @@ line, and with the beamlet's registers:
    The sum saturates at 2^20 - 1 and the weight at 4095; either saturation sets STATUS.saturated.
    Because every contribution is positive, the result of saturating additions does not depend on their
    order.
-8. Drops. A footprint pixel with weight 0 is not sent. One with X + j outside 0 to 63 is dropped and
-   counted in DROP_X. One with a row outside the run's reach [ylo, yhi], below 0 or below the window base
+8. Drops. A footprint pixel with weight 0 is not sent and is counted nowhere. One with X + j outside 0
+   to 63 is dropped and counted in DROP_X. One with a row outside the run's reach [ylo, yhi], below 0 or below the window base
    at the run's issue is dropped and counted in DROP_Y. A pixel outside in both X and Y counts in DROP_X
    only.
 
@@ -135,9 +135,9 @@ bookkeeping, so v_pop, v_first and v_last are taken over the beats steered to a 
 Legal range. The rows that the runs of one line can reach span (max origin_y - origin_y_min) +
 2D + 2 rows, and rows below R stay live until they drain, which is up to line_step rows below the lowest
 reachable row. The whole must fit the 32 rows of the window, which gives the rule (max origin_y -
-origin_y_min) + line_step + 2D + 2 <= 32. The reference workload (spread 7, line_step 8, D 4) uses 25.
-A run of the next line can wait for the drain when the rule is met with little room, and the throughput
-budget assumes no such wait in the reference workload.
+origin_y_min) + line_step + 2D + 2 <= 32. The reference workload of section Throughput budget (spread 7,
+line_step 8, D 4) uses 25. A run of the next line can wait for the drain when the rule is met with little
+room, and the throughput budget assumes no such wait in the reference workload.
 
 Bank pipeline
 -------------
@@ -186,8 +186,12 @@ the FIFO to det_ready.
 Throughput budget
 -----------------
 
-The target is 1.6 pixels a cycle: 32 beamlets at 50 Mpixel/s on a 1.0 GHz clock. Peak is 2.0, one
-pixel per lane per cycle. Bank slots bind. A pixel costs four slots for its footprint and half a slot for
+The target is 1.6 pixels a cycle: 32 beamlets at 50 Mpixel/s on a 1.0 GHz clock, in the reference
+workload. There beamlet b has origin_x = 16 x (b / 8) and origin_y = b mod 8 + 4, with line_step 8 and
+D 4. Every line carries the beamlets in order from u0 0, with su 4, sv 3, cw 2, warp_enable 1 and
+ramp_enable 0, and every control point's dx and dy lie between 0.125 and 0.875 pixels. The rate depends
+on the distortion, since larger and rougher offsets bring more lane collisions, and the target is
+claimed for this workload alone. Peak is 2.0, one pixel per lane per cycle. Bank slots bind. A pixel costs four slots for its footprint and half a slot for
 the drain (one read and clear for two pixels), so 8 slots a cycle carry at most 8 / 4.5 = 1.78 pixels a
 cycle, and the target uses 90% of every bank's slots. The budget is in core cycles, so it holds for the
 1.2 GHz grade too, whose input brings 3.33 pixels a core cycle.
@@ -833,7 +837,8 @@ Workload and legal range
 
 The derivative's workload places its 16 beamlets as 4 columns of 4: origin_x = 16 x (b / 4) and
 origin_y = b mod 4, with line_step = 4 and D = 4, and each scan starts at line 1 or later, so that
-origin_y_min + v x line_step - D is not negative for its first line. One scan line of all 16 beamlets then fills a band of
+origin_y_min + v x line_step - D is not negative for its first line. The beamlets, grid and control
+points are those of the reference workload (section Throughput budget). One scan line of all 16 beamlets then fills a band of
 4 rows by 64 pixels, and successive lines fill the mosaic without gaps. The rule of section Window, retire
 and issue, (max origin_y - origin_y_min) + line_step + 2D + 2 <= 32, becomes line_step + 2D <= 27 for
 this spread of 3 rows. The workload uses 17 of the 32 rows, so a run never waits for the drain. With
@@ -842,7 +847,8 @@ D = 4 line_step may reach 19, and with line_step = 4 D may reach 11.
 Throughput budget for one lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The target is 0.8 pixels a cycle: 16 beamlets at 50 Mpixel/s on a 1.0 GHz clock. Peak is 1.0. A pixel
+The target is 0.8 pixels a cycle: 16 beamlets at 50 Mpixel/s on a 1.0 GHz clock, in the derivative's
+workload (section Workload and legal range). Peak is 1.0. A pixel
 takes 4 of the 8 bank slots, so the drain finds free slots in every cycle of issue, and the lane's issue
 binds.
 
