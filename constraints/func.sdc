@@ -1,5 +1,5 @@
 # clocks
-# clk_core's period in ps is the design's own, which the flow and sign-off give as CORE_PERIOD, and else the grade's
+# clk_core's period in ps is the level's own, 833 for bia_slice and 1000 for bia_slice_one_lane
 set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 833}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_det -period 4000 [get_ports clk_det]

@@ -168,15 +168,17 @@ $(HANDOFF_WORK)/sdc_check.txt: scripts/check_sdc.tcl $(HANDOFF_SDCS) $(SDC_PROJE
 	  { echo "$$view"; grep -E '^(PASS|FAIL)' $(LOGS)/check_sdc_$$view.log || echo "FAIL no result, see $(LOGS)/check_sdc_$$view.log"; } >> $@.new; \
 	done; cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else echo "constraint checks failed, see $(LOGS)/check_sdc_*.log"; exit 1; fi
 
-# the constraint check must fail on a copy that sources a file, one that names a missing pin and one
-# whose port delays count from the clock port
+# the constraint check must fail on a copy that sources a file, one that takes clk_core's period from the
+# environment, one that names a missing pin and one whose port delays count from the clock port
 SDC_SELFTEST := $(HANDOFF_WORK)/selftest
+ENV_PERIOD := [expr {[info exists ::env(CORE_PERIOD)] ? $$::env(CORE_PERIOD) : 833}]
 handoff-sdc-selftest: $(HANDOFF_DIR)/func_SS.sdc $(SDC_CHECK_DIR)/func_SS_project.txt
 	@mkdir -p $(SDC_SELFTEST) $(LOGS)
 	{ echo 'source $(SDC_FILE)'; cat $<; } > $(SDC_SELFTEST)/sourcing.sdc
+	sed -e 's/^\(create_clock -name clk_core -period \)[0-9.]*/\1$(subst &,\&,$(ENV_PERIOD))/' $< > $(SDC_SELFTEST)/env_period.sdc
 	sed -e '0,/-reference_pin \[get_pins {\([^}]*\)}\]/s//-reference_pin [get_pins {\1_missing}]/' $< > $(SDC_SELFTEST)/missing_pin.sdc
 	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//g' $< > $(SDC_SELFTEST)/no_reference.sdc
-	@status=0; for case in sourcing:sdc_plain missing_pin:sdc_read no_reference:sdc_timing; do \
+	@status=0; for case in sourcing:sdc_plain env_period:sdc_plain missing_pin:sdc_read no_reference:sdc_timing; do \
 	  name=$${case%:*}; expected=$${case#*:}; log=$(LOGS)/check_sdc_selftest_$$name.log; \
 	  if cmp -s $< $(SDC_SELFTEST)/$$name.sdc; then echo "selftest: $$name.sdc is not changed"; status=1; continue; fi; \
 	  if SDC_VIEW=func_SS SDC_CHECKED=$(SDC_SELFTEST)/$$name.sdc SDC_TIMING=$(SDC_SELFTEST)/$$name.txt \

@@ -20,77 +20,118 @@ read_spef $final_dir/$design.spef
 
 # the project's constraints resolve their port references on the built tree
 set ::clock_tree_built 1
-set known_procs [info procs]
 read_sdc $project_sdc
-set added_procs {}
-foreach name [info procs] {
-  if {$name ni $known_procs} {
-    lappend added_procs $name
+
+# a design object as its kind, or nothing for a plain word
+proc object_kind {word} {
+  if {[regexp {^_[0-9a-f]+_p_(\w+)$} $word -> kind]} {
+    return $kind
   }
+  return ""
 }
 
-proc object_text {word} {
-  if {![regexp {^_[0-9a-f]+_p_(\w+)$} $word -> type]} {
-    return [list $word]
+# the objects of one kind as one query, with a whole bus of ports as name[*]
+proc object_query {kind objects} {
+  if {$kind eq "Clock"} {
+    return "\[get_clocks {[lmap object $objects {get_name $object}]}\]"
   }
-  switch -- $type {
-    Pin { return "\[get_pins {[get_full_name $word]}\]" }
-    Port { return "\[get_ports {[get_full_name $word]}\]" }
-    Instance { return "\[get_cells {[get_full_name $word]}\]" }
-    Net { return "\[get_nets {[get_full_name $word]}\]" }
-    Clock { return "\[get_clocks {[get_name $word]}\]" }
+  set commands {Pin get_pins Port get_ports Instance get_cells Net get_nets}
+  if {![dict exists $commands $kind]} {
+    error "no SDC form for the object kind $kind"
   }
-  error "no SDC form for the object $word"
-}
-
-proc uses_added_proc {text} {
-  foreach name $::added_procs {
-    if {[regexp "\\m${name}\\M" $text]} {
-      return 1
+  set names [lmap object $objects {get_full_name $object}]
+  if {$kind eq "Port"} {
+    set buses [dict create]
+    foreach name $names {
+      if {[regexp {^(\w+)\[\d+\]$} $name -> bus]} {
+        dict lappend buses $bus $name
+      }
+    }
+    dict for {bus bits} $buses {
+      if {[llength $bits] == [llength [get_ports "$bus\[*\]"]]} {
+        set first [lsearch -exact $names [lindex $bits 0]]
+        set names [lreplace $names $first $first "$bus\[*\]"]
+        set kept {}
+        foreach name $names {
+          if {$name ni $bits} {
+            lappend kept $name
+          }
+        }
+        set names $kept
+      }
     }
   }
-  return 0
+  return "\[[dict get $commands $kind] {[join $names]}\]"
 }
 
-# a variable that holds the words of a procedure sourced by the constraints is replaced by its value in
-# this session, and any other by the text that set it
+# a value as SDC words, with each run of objects of one kind as one query
+proc value_words {value} {
+  set words {}
+  set kind ""
+  set objects {}
+  foreach word $value {
+    set next [object_kind $word]
+    if {$kind ne "" && $next ne $kind} {
+      lappend words [object_query $kind $objects]
+      set objects {}
+    }
+    set kind $next
+    if {$kind eq ""} {
+      lappend words [list $word]
+    } else {
+      lappend objects $word
+    }
+  }
+  if {$kind ne ""} {
+    lappend words [object_query $kind $objects]
+  }
+  return $words
+}
+
+# every variable is written out as its value in this session, so that no hand-off command reads the
+# environment or a procedure of the sign-off install
 set substitutions [dict create]
 set notes {}
 
 proc resolve {name expression} {
-  if {![uses_added_proc $expression]} {
-    dict set ::substitutions $name $expression
-    return
-  }
   set value [uplevel #0 [list subst $expression]]
-  set words [lmap word $value {object_text $word}]
-  dict set ::substitutions $name [join $words]
+  dict set ::substitutions $name [value_words $value]
   set clock ""
   set reference ""
-  foreach {option argument} $value {
-    if {$option eq "-clock"} {
-      set clock $argument
-    } elseif {$option eq "-reference_pin"} {
-      set reference $argument
+  if {[llength $value] % 2 == 0} {
+    foreach {option argument} $value {
+      if {$option eq "-clock"} {
+        set clock $argument
+      } elseif {$option eq "-reference_pin"} {
+        set reference $argument
+      }
     }
   }
   if {$reference ne ""} {
     lappend ::notes [format "# %s delays count from %s, which the clock reaches at %.1f ps (early) to %.1f ps (late)" \
-      $clock [get_full_name $reference] [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
+      [expr {[object_kind $clock] eq "Clock" ? [get_name $clock] : $clock}] [get_full_name $reference] [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
   }
 }
 
+# {*}$name takes the value's words, and $name the value as one word
 proc substitute {text} {
   set spans {}
-  foreach {whole name} [regexp -all -indices -inline {(?:\{\*\})?\$(?:::)?(\w+)} $text] {
+  foreach {whole name} [regexp -all -inline -indices {(?:\{\*\})?\$(?:::)?(\w+)} $text] {
     set spans [linsert $spans 0 [list $whole $name]]
   }
   foreach span $spans {
     lassign $span whole name
     set key [string range $text {*}$name]
-    if {[dict exists $::substitutions $key]} {
-      set text [string replace $text {*}$whole [dict get $::substitutions $key]]
+    if {![dict exists $::substitutions $key]} {
+      error "no value for \$$key in: $text"
     }
+    set words [dict get $::substitutions $key]
+    if {[string match "\{\*\}*" [string range $text {*}$whole]] || [llength $words] == 1} {
+      set value [join $words]
+    } else {
+      set value "\[concat [join $words]\]"
+    }
+    set text [string replace $text {*}$whole $value]
   }
   return $text
 }

@@ -212,7 +212,12 @@ set top_sdc $work_dir/${view}_top.sdc
 set channel [open $top_sdc w]
 puts -nonewline $channel $text
 close $channel
+
+# read as a chip session reads the hand-off constraints, with an empty environment
+set saved_env [array get ::env]
+array unset ::env
 read_sdc $top_sdc
+array set ::env $saved_env
 
 set figures [port_figures]
 

@@ -40,14 +40,21 @@ if {$side eq "handoff"} {
   set channel [open $sdc]
   set number 0
   set sourcing {}
+  set variables {}
   while {[gets $channel line] >= 0} {
     incr number
     if {[regexp {(^|[;\[\{])\s*(source|package\s+require|load)\s} $line]} {
       lappend sourcing "line $number"
     }
+    # an object's name may hold a $ of its own
+    regsub -all {(get_\w+)\s+\{[^{}]*\}} $line {\1} bare
+    if {![regexp {^\s*#} $line] && [regexp {\$|\menv\M} $bare]} {
+      lappend variables "line $number"
+    }
   }
   close $channel
   check sdc_plain [expr {![llength $sourcing]}] "no line of [file tail $sdc] reads another file[listed $sourcing]"
+  check sdc_plain [expr {![llength $variables]}] "no command of [file tail $sdc] reads a variable[listed $variables]"
 }
 
 # routed netlist and parasitics at one corner
@@ -72,9 +79,15 @@ if {$side eq "project"} {
     error "the constraints source [lindex $args end]"
   }
 }
+# a chip session reads them with none of the project's variables in its environment
+set saved_env [array get ::env]
+if {$side ne "project"} {
+  array unset ::env
+}
 sta::redirect_string_begin
 set status [catch {read_sdc $sdc} message]
 set messages [sta::redirect_string_end]
+array set ::env $saved_env
 if {$side ne "project"} {
   rename ::source {}
   rename ::check_sdc_source ::source
