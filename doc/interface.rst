@@ -172,8 +172,10 @@ that whole beats were lost.
 Distortion tables, at 0x8000 + 0x200 x l + 2 x word + half, for lane l, word 0 to 255 and half 0 or 1.
 With LANES = 1 the addresses of lane 1 are unmapped.
 Half 0 is bits 31:0 of the table word and half 1 bits 63:32. A write of half 0 is held in a staging
-register of the lane, and a write of half 1 writes the whole word from it and the new data. A read of
-either half reads the word. A table access waits for a cycle in which the lane fetches no grid point.
+register of the lane, and a write of half 1 writes the whole word from it and the new data. The staging
+register has no reset, so it holds the last half-0 data written to its lane through rst_core_n, and a
+half-1 write open across a core reset writes the same whole word after the release. A read of either
+half reads the word. A table access waits for a cycle in which the lane fetches no grid point.
 
 Programming rules
 -----------------

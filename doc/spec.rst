@@ -93,9 +93,9 @@ line, and with the beamlet's registers:
    Because every contribution is positive, the result of saturating additions does not depend on their
    order.
 8. Drops. A footprint pixel with weight 0 is not sent and is counted nowhere. One with X + j outside 0
-   to 63 is dropped and counted in DROP_X. One with a row outside the run's reach [ylo, yhi], below 0 or below the window base
-   at the run's issue is dropped and counted in DROP_Y. A pixel outside in both X and Y counts in DROP_X
-   only.
+   to 63 is dropped and counted in DROP_X. One with a row outside the run's reach [ylo, yhi], below 0,
+   below the window base B at the run's issue, or at B + 32 or above, is dropped and counted in DROP_Y.
+   A pixel outside in both X and Y counts in DROP_X only.
 
 A run of 16 pixels with su of 4 or more spans at most two grid cells, so it needs at most the six points
 (g, c0 + k) and (g + 1, c0 + k) for k = 0 to 2, with c0 = u0 >> su. The lane fetches all six for every run,
@@ -111,8 +111,10 @@ A run of beamlet b on line v can reach the rows ylo = origin_y + v x line_step -
 yhi = origin_y + v x line_step + D + 1. The window has a base B (an even row), the lowest row whose
 storage is not yet cleared, so rows B to B + 31 may be live.
 
-Issue gate. A run issues only when its scan is the window's open scan and yhi < B + 32. Its rows then
-cannot meet storage that an older row still holds.
+Issue gate. A run issues only when its scan is the window's open scan and yhi <= B + 32. While the
+magnitude of dy stays below D, as the programming rules require, a footprint reaches rows ylo to
+yhi - 1, which then cannot meet storage that an older row still holds. A footprint at yhi, possible only
+under a broken rule, is dropped where yhi = B + 32 at the run's issue (section Warp arithmetic, step 8).
 
 Retire bound. A run is in flight from the pop of its beat from the FIFO until its banks have written its
 last footprint. With v_pop the line of the scan's newest popped beat and v_old the line of the oldest
@@ -132,10 +134,12 @@ set adds a pair only when the last line's beats were all dropped. A beat dropped
 (LANES = 1, section One-lane derivative) is not a popped beat here, since it never reaches the drain's
 bookkeeping, so v_pop, v_first and v_last are taken over the beats steered to a lane.
 
-Legal range. The rows that the runs of one line can reach span (max origin_y - origin_y_min) +
-2D + 2 rows, and rows below R stay live until they drain, which is up to line_step rows below the lowest
-reachable row. The whole must fit the 32 rows of the window, which gives the rule (max origin_y -
-origin_y_min) + line_step + 2D + 2 <= 32. The reference workload of section Throughput budget (spread 7,
+Legal range. The footprints of one line reach (max origin_y - origin_y_min) + 2D + 1 rows, one more
+row is live below them when R is odd and B is rounded down to the pair, and rows below R stay live until
+they drain, which is up to line_step rows below the lowest reachable row. The whole must fit the 32 rows
+of the window, which gives the rule (max origin_y - origin_y_min) + line_step + 2D + 2 <= 32. With the
+rule met, the oldest waiting run of the scan finds its rows free once the pairs below R have drained,
+whatever line_step, so the window never stalls for good. The reference workload of section Throughput budget (spread 7,
 line_step 8, D 4) uses 25. A run of the next line can wait for the drain when the rule is met with little
 room, and the throughput budget assumes no such wait in the reference workload.
 
@@ -235,7 +239,8 @@ the lane pipelines, each bank's merge registers, the drain, the FIFO entries and
 groups, and with LOW_POWER = 1 the crossbar's operation data and the beat queues' data as well (section
 Power recovery). Each macro port's clock has a gate of its own in the macro's wrapper, with the test enable tied
 low (section Power). Every other clock gate's enable includes its domain's reset, so gated registers see
-the reset, with the exception of the FIFO entries, which have no reset.
+the reset, with the exception of the FIFO entries and the table's staging registers, which have no
+reset.
 
 Resets
 ------
@@ -258,7 +263,8 @@ Ring handshake. The ring side holds address, write data and a write flag in regi
 raises a request. The core side sees the request through a synchronizer, copies address and data in the
 first cycle that it sees it, performs the access, holds any read data in a register without reset and
 raises an acknowledge. The ring side, seeing the acknowledge, drops the request, and the core drops the
-acknowledge. A reset of either side clears only its request or acknowledge and its state machine. After
+acknowledge. A reset of either side clears only its request or acknowledge and its state machine. The
+core keeps the staging register of each lane's half-0 table write, which a half-1 write reads. After
 a reset the ring side waits for the acknowledge to fall before it raises a new request, so an access that
 the core has seen completes, and one it has not seen is never torn. This holds because the core completes
 an access within 32 core cycles of first seeing it (a table access waits for at most one run's grid
