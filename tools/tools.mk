@@ -91,6 +91,9 @@ sim: $(CELL_MODELS)
 # drawn from SIM_SEED
 random_start = --two-state=random:$(SIM_SEED) --two-state-module $(1)
 
+# flag of a run that sets the define $(1)
+sim_define = +define+$(1)
+
 GATESIM_NETLIST ?= $(SYNTH_NETLIST)
 gatesim: $(CELL_MODELS) $(GATESIM_NETLIST)
 	poppy sim --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) -nospecify $(SIM_FLAGS) $(addprefix -v ,$(SIM_MODELS)) $(GATESIM_NETLIST) $(BENCH_FILES)
