@@ -1,0 +1,194 @@
+`timescale 1ns/1ps
+
+module bia_defects_tb;
+
+`ifdef ONE_LANE
+  localparam int LANES = 1;
+`else
+  localparam int LANES = 2;
+`endif
+
+  `include "tb/bia_bench.svh"
+
+`ifdef ONE_LANE
+  bia_slice_one_lane dut (.*);
+`else
+  bia_slice dut (.*);
+`endif
+
+  // A hang must end in BENCH FAIL well before the bench's own watchdog, which sign-off's time budget
+  // does not allow for.
+  localparam real DEFECTS_WATCHDOG_NS = 150000.0;
+
+  initial begin
+    #(DEFECTS_WATCHDOG_NS);
+    $display("watchdog: run %s did not finish by %0.0f ns", test_name, DEFECTS_WATCHDOG_NS);
+    $display("BENCH FAIL");
+    $finish(0);
+  end
+
+  // frame-store beats in arrival order, as 4 x row + column
+  int fs_order[$];
+
+  initial forever begin
+    @(posedge clk_core);
+    if (rst_core_n && fs_valid === 1'b1 && fs_ready) fs_order.push_back(4 * int'(fs_row) + int'(fs_column));
+  end
+
+  // rows first to last leave as whole pairs in ascending order, each pair's eight beats in any order
+  task automatic check_rows(string name, int first, int last);
+    int beat;
+    bit [7:0] seen;
+    for (int pair = first; pair < last; pair += 2) begin
+      seen = 8'h00;
+      for (int i = 0; i < 8; i++) begin
+        if (fs_order.size() == 0) begin
+          fail($sformatf("%s: rows %0d to %0d missing", name, pair, last));
+          return;
+        end
+        beat = fs_order.pop_front();
+        if (beat / 8 != pair / 2 || seen[beat % 8]) begin
+          fail($sformatf("%s: row %0d column %0d where pair %0d was expected", name, beat / 4, beat % 4, pair));
+          fs_order.delete();
+          return;
+        end
+        seen[beat % 8] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic check_no_more_rows(string name);
+    if (fs_order.size() > 0)
+      fail($sformatf("%s: %0d more beats, the first of row %0d", name, fs_order.size(), fs_order[0] / 4));
+    fs_order.delete();
+  endtask
+
+  task automatic uniform_config(int origin_y, int origin_min, int line_step, int bound);
+    for (int b = 0; b < 32; b++) begin
+      want_origin[b] = {16'(origin_y), 8'h0, 8'h0};
+      want_grid[b] = 32'h0;
+      want_ramp[b] = 32'h0;
+    end
+    want_scan = scan_value(line_step, bound, 1'b0, 1'b0);
+    want_origin_min = 32'(origin_min);
+    apply_config();
+  endtask
+
+  // Scan B's line 12 reaches B0 + 32, so it waits at the issue gate for pair 142 to retire, which needs
+  // the bound taken from line 12 once line 10 has landed.
+  task automatic test_stale_newest();
+    bia_beat_t beats[$];
+    uniform_config(105, 101, 5, 8);
+    beats.push_back(rng.beat(1, 0, 1, 1'b1));
+    beats.push_back(rng.beat(1, 0, 10, 1'b0));
+    beats.push_back(rng.beat(1, 0, 12, 1'b1));
+    send(beats);
+    wait_drained(20000.0);
+    check_rows("scan A", 98, 119);
+    check_rows("scan B", 142, 175);
+    check_no_more_rows("after scan B");
+    check_counters();
+  endtask
+
+  // half 1 of a table word written while rst_core_n asserts
+  localparam int STAGING_WORD = 42;
+  localparam int STAGING_OFFSETS = 13;
+
+  task automatic test_staging_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < STAGING_OFFSETS; k++) staging_round(lane, k);
+    end
+  endtask
+
+  // rst_core_n falls k + 0.5 ring cycles after byte 0 of the half-1 frame is driven
+  task automatic staging_round(int lane, int k);
+    int word;
+    bit [15:0] address;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] unused;
+    bit [63:0] value;
+    byte unsigned status;
+    bit refused;
+    string name;
+    word = STAGING_WORD + k;
+    address = 16'h8000 + 16'(512 * lane + 2 * word);
+    low = {16'h1236, 8'(lane), 8'(word - 40)};
+    high = {16'h5a5a, 8'(word - 40), 8'(2 + lane)};
+    name = $sformatf("lane %0d word %0d, rst_core_n %0d.5 ring cycles after byte 0 of half 1", lane, word, k);
+
+    ring_frame(8'h00, 8'h01, address, low, 1'b0, status, unused);
+    if (status != 8'h01) fail($sformatf("%s: half 0 write returned status %h", name, status));
+    ring_idle(12);
+    #0.101;
+    fork
+      ring_frame(8'h00, 8'h01, address + 16'd1, high, 1'b1, status, unused);
+      begin
+        #((k + 0.5) * ring_period - 0.101);
+        core_assert();
+        #100.0;
+        core_release();
+      end
+    join
+    refused = status == 8'h02 && k < 3;
+    if (status != 8'h01 && !refused) fail($sformatf("%s: half 1 write returned status %h", name, status));
+
+    // the bank clear holds det_ready low
+    @(posedge clk_det);
+    while (det_ready !== 1'b1) @(posedge clk_det);
+
+    // With k below 3 the reset asserts before byte 1 is forwarded, so the write may be refused. The host
+    // then writes the word again.
+    if (refused) begin
+      $display("%s: half 1 refused, written again", name);
+      table_write(lane, word, {high, low});
+    end
+    table_read(lane, word, value);
+    if (value != {high, low}) fail($sformatf("%s: word reads %h, expected %h", name, value, {high, low}));
+  endtask
+
+  // With line_step 0 and 2D + 2 = 32 a run reaches B0 + 32, since B0 is rounded down to even.
+  task automatic test_step_zero();
+    bia_beat_t beats[$];
+    uniform_config(32, 32, 0, 15);
+    beats.push_back(rng.beat(0, 0, 3, 1'b1));
+    send(beats);
+    wait_drained(20000.0);
+    check_rows("one beat at origin_y 32", 16, 49);
+    check_no_more_rows("after the first scan");
+
+    // a stuck window would fail every later scan as well
+    if (errors + model.errors > 0) return;
+
+    // several runs on one line
+    beats.delete();
+    for (int b = 0; b < 4; b++) begin
+      beats.push_back(rng.beat(b, 0, 7, 1'b0));
+      beats.push_back(rng.beat(b, 16, 7, b == 3));
+    end
+    send(beats);
+    wait_drained(20000.0);
+    check_rows("eight beats on line 7", 16, 49);
+    check_no_more_rows("after the second scan");
+
+    // one row lower, within the window as B0 rounds
+    uniform_config(31, 31, 0, 15);
+    beats.delete();
+    beats.push_back(rng.beat(0, 0, 3, 1'b1));
+    send(beats);
+    wait_drained(20000.0);
+    check_rows("one beat at origin_y 31", 16, 47);
+    check_no_more_rows("after the third scan");
+    check_counters();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "stale_newest": test_stale_newest();
+      "staging_reset": test_staging_reset();
+      "step_zero": test_step_zero();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+endmodule
