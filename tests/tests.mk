@@ -428,3 +428,64 @@ bench-one-lane-mutant99:
 	  case "$$first" in "$(ONE_LANE_MUTANT_CATCH)"*) echo "caught   mutant 99 in $(ONE_LANE_MUTANT_RUN): $$first"; echo "bench-one-lane-mutant99: PASS";; \
 	    *) echo "bench-one-lane-mutant99: FAIL, the first error is not '$(ONE_LANE_MUTANT_CATCH)', see $$log"; exit 1;; esac; \
 	else echo "bench-one-lane-mutant99: FAIL, the $(ONE_LANE_MUTANT_RUN) run passes with mutant 99, see $$log"; exit 1; fi
+
+# directed runs of three defects, each on both levels at its core period. DEFECTS_COPY, a folder that holds a
+# copy of rtl/ and ends in /, runs the copy instead.
+DEFECTS_TOP := bia_defects_tb
+DEFECTS_FILES := tb/bia_frame.sv tb/bia_scan.sv tb/bia_random.sv tb/bia_grid.sv tb/bia_model.sv tb/bia_defects_tb.sv
+DEFECTS_RUNS := +test=stale_newest +test=staging_reset +test=step_zero
+DEFECTS_LEVELS := two_lane one_lane
+DEFECTS_COPY ?=
+DEFECTS_WORK ?= build/bench_defects
+DEFECTS_JOBS ?= 6
+
+# $(1) is the level; sets rtl, period and define
+define defects_level
+case $(1) in \
+  one_lane) rtl="$(addprefix $(DEFECTS_COPY),$(ONE_LANE_RTL))"; period=$(ONE_LANE_PERIOD); define=ONE_LANE;; \
+  *) rtl="$(addprefix $(DEFECTS_COPY),$(DESIGN_RTL))"; period=$(DESIGN_CORE_PERIOD); define=;; \
+esac
+endef
+
+# a run passes when its last verdict is BENCH PASS and it printed no failure or error
+define defects_verdict
+if [ "$$(grep -E "^BENCH (PASS|FAIL)" $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e "^BENCH FAIL" -e "^ERROR" -e "%Error" $(1); \
+then verdict=PASS; else verdict="FAIL, see $(1)"; fi
+endef
+
+define defects_summary
+@cat $(1)/summary.txt
+@total=$$(wc -l < $(1)/summary.txt); passed=$$(grep -c ': PASS' $(1)/summary.txt); \
+echo "$(2): $$passed of $$total runs pass"; [ "$$total" = $$(( $(words $(DEFECTS_LEVELS)) * $(words $(DEFECTS_RUNS)) )) ] && [ "$$passed" = "$$total" ]
+endef
+
+.PHONY: bench-defects bench-defects-verilator
+bench-defects:
+	@rm -rf $(DEFECTS_WORK); mkdir -p $(DEFECTS_WORK)
+	@for level in $(DEFECTS_LEVELS); do for run in $(DEFECTS_RUNS); do echo "$$level $$run"; done; done \
+	  | xargs -P $(DEFECTS_JOBS) -L 1 sh -c 'level=$$0; run=$$1; log=$(DEFECTS_WORK)/$${level}_$${run#+test=}.log; \
+	  start=$$(date +%s.%N); $(call defects_level,$$level); \
+	  $(MAKE) --no-print-directory sim BUILD_DIR=$${log%.log} BENCH_TOP=$(DEFECTS_TOP) BENCH_FILES="$(DEFECTS_FILES)" \
+	    RTL_FILES="$$rtl" SIM_FLAGS="$${define:+$(call sim_define,$$define)} $$run +period_ns=$$period" > $$log 2>&1; \
+	  $(call defects_verdict,$$log); \
+	  echo "$$level $$run: $$verdict ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"' \
+	  | sort > $(DEFECTS_WORK)/summary.txt
+	$(call defects_summary,$(DEFECTS_WORK),bench-defects)
+
+# the same runs in Verilator, as sign-off builds and runs them
+DEFECTS_VERILATOR_DIR := $(DEFECTS_WORK)_verilator
+
+bench-defects-verilator:
+	@rm -rf $(DEFECTS_VERILATOR_DIR); mkdir -p $(DEFECTS_VERILATOR_DIR)
+	@for level in $(DEFECTS_LEVELS); do echo $$level; done | xargs -P 2 -L 1 sh -c 'level=$$0; $(call defects_level,$$level); \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 $${define:+-D$$define} --top-module $(DEFECTS_TOP) \
+	    --Mdir $(DEFECTS_VERILATOR_DIR)/$$level -o bench rtl/cell_models/*.v $(MACRO_MODELS) $$rtl $(DEFECTS_FILES) \
+	    > $(DEFECTS_VERILATOR_DIR)/$$level.build.log 2>&1 || { tail -n 20 $(DEFECTS_VERILATOR_DIR)/$$level.build.log; exit 1; }'
+	@for level in $(DEFECTS_LEVELS); do for run in $(DEFECTS_RUNS); do echo "$$level $$run"; done; done \
+	  | xargs -P $(DEFECTS_JOBS) -L 1 sh -c 'level=$$0; run=$$1; log=$(DEFECTS_VERILATOR_DIR)/$${level}_$${run#+test=}.log; \
+	  start=$$(date +%s.%N); $(call defects_level,$$level); \
+	  $(DEFECTS_VERILATOR_DIR)/$$level/bench $$run +period_ns=$$period > $$log 2>&1; \
+	  $(call defects_verdict,$$log); \
+	  echo "$$level $$run: $$verdict ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"' \
+	  | sort > $(DEFECTS_VERILATOR_DIR)/summary.txt
+	$(call defects_summary,$(DEFECTS_VERILATOR_DIR),bench-defects-verilator)
