@@ -489,3 +489,21 @@ bench-defects-verilator:
 	  echo "$$level $$run: $$verdict ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"' \
 	  | sort > $(DEFECTS_VERILATOR_DIR)/summary.txt
 	$(call defects_summary,$(DEFECTS_VERILATOR_DIR),bench-defects-verilator)
+
+# each defect restored in a copy of rtl/ must fail its own run on both levels; the other runs are listed too
+DEFECTS_FAULTS := stale_newest staging_reset step_zero
+DEFECTS_FAULT_WORK := build/defects_faults
+
+.PHONY: bench-defects-faults
+bench-defects-faults:
+	@status=0; for fault in $(DEFECTS_FAULTS); do \
+	  dir=$(DEFECTS_FAULT_WORK)/$$fault; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  if ! patch -p1 --no-backup-if-mismatch -s -d $$dir < tests/cases/defects/$$fault.patch; then \
+	    echo "FAIL     $$fault: the patch does not apply"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory bench-defects DEFECTS_COPY=$$dir/ DEFECTS_WORK=$$dir/work > $$dir/run.log 2>&1; \
+	  failed=$$(grep ': FAIL' $$dir/work/summary.txt | sed 's/: FAIL.*//; s/+test=//' | tr '\n' ' '); \
+	  if [ $$(grep -c "+test=$$fault: FAIL" $$dir/work/summary.txt) = $(words $(DEFECTS_LEVELS)) ]; then echo "caught   $$fault, failing: $$failed"; \
+	  else echo "missed   $$fault, failing: $$failed, see $$dir/work"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "bench-defects-faults: all $(words $(DEFECTS_FAULTS)) defects caught by their runs"; \
+	else echo "bench-defects-faults: FAIL"; fi; exit $$status
