@@ -78,3 +78,24 @@ says = "UNIT FAIL"
 top = "bia_extra_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_model.sv", "tb/bia_extra_tb.sv"]
 plusargs = ["+test=tables", "+test=high_rows", "+test=late_retire", "+test=shift_mode", "+test=ring_reset_table"]
+
+# directed runs of three defects of release 3.1, each restored by its fault below
+[[extra_bench]]
+top = "bia_defects_tb"
+files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv", "tb/bia_model.sv", "tb/bia_defects_tb.sv"]
+plusargs = ["+test=stale_newest", "+test=staging_reset", "+test=step_zero"]
+
+[[fault]]
+name = "defect_stale_newest"
+patch = "tests/cases/defects/stale_newest.patch"
+fails = "bench"
+
+[[fault]]
+name = "defect_staging_reset"
+patch = "tests/cases/defects/staging_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "defect_step_zero"
+patch = "tests/cases/defects/step_zero.patch"
+fails = "bench"

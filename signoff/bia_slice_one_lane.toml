@@ -176,6 +176,28 @@ name = "dropped_wrong_bit"
 patch = "tests/cases/dropped/wrong_bit.patch"
 fails = "bench"
 
+# directed runs of three defects of release 3.1 on this level, each restored by its fault below
+[[extra_bench]]
+top = "bia_defects_tb"
+files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv", "tb/bia_model.sv", "tb/bia_defects_tb.sv"]
+defines = ["ONE_LANE"]
+plusargs = ["+test=stale_newest", "+test=staging_reset", "+test=step_zero"]
+
+[[fault]]
+name = "defect_stale_newest"
+patch = "tests/cases/defects/stale_newest.patch"
+fails = "bench"
+
+[[fault]]
+name = "defect_staging_reset"
+patch = "tests/cases/defects/staging_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "defect_step_zero"
+patch = "tests/cases/defects/step_zero.patch"
+fails = "bench"
+
 # the bank access skip changes only the macro's enables, so the bank's unit bench, which checks them
 # against a model of the forward hits, must catch each wrong skip
 [[fault]]
