@@ -135,6 +135,9 @@ module bia_defects_tb;
         core_release();
       end
     join
+
+    // With k below 3 the reset asserts before byte 1 is forwarded, so the write may be refused. The host
+    // then writes the word again after the bank clear.
     refused = status == 8'h02 && k < 3;
     if (status != 8'h01 && !refused) fail($sformatf("%s: half 1 write returned status %h", name, status));
 
@@ -142,8 +145,6 @@ module bia_defects_tb;
     @(posedge clk_det);
     while (det_ready !== 1'b1) @(posedge clk_det);
 
-    // With k below 3 the reset asserts before byte 1 is forwarded, so the write may be refused. The host
-    // then writes the word again.
     if (refused) begin
       $display("%s: half 1 refused, written again", name);
       table_write(lane, word, {high, low});
