@@ -79,7 +79,8 @@ top = "bia_extra_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_model.sv", "tb/bia_extra_tb.sv"]
 plusargs = ["+test=tables", "+test=high_rows", "+test=late_retire", "+test=shift_mode", "+test=ring_reset_table"]
 
-# directed runs of three defects of release 3.1, each restored by its fault below
+# directed runs of three defects of release 3.1. The bench check runs the main bench alone, so each defect
+# restored below is caught by its own run of this bench in the simulator.
 [[extra_bench]]
 top = "bia_defects_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv", "tb/bia_model.sv", "tb/bia_defects_tb.sv"]
@@ -88,14 +89,17 @@ plusargs = ["+test=stale_newest", "+test=staging_reset", "+test=step_zero"]
 [[fault]]
 name = "defect_stale_newest"
 patch = "tests/cases/defects/stale_newest.patch"
-fails = "bench"
+command = "make bench-defects DEFECTS_LEVELS=two_lane DEFECTS_RUNS=+test=stale_newest"
+says = "two_lane +test=stale_newest: FAIL"
 
 [[fault]]
 name = "defect_staging_reset"
 patch = "tests/cases/defects/staging_reset.patch"
-fails = "bench"
+command = "make bench-defects DEFECTS_LEVELS=two_lane DEFECTS_RUNS=+test=staging_reset"
+says = "two_lane +test=staging_reset: FAIL"
 
 [[fault]]
 name = "defect_step_zero"
 patch = "tests/cases/defects/step_zero.patch"
-fails = "bench"
+command = "make bench-defects DEFECTS_LEVELS=two_lane DEFECTS_RUNS=+test=step_zero"
+says = "two_lane +test=step_zero: FAIL"

@@ -176,7 +176,8 @@ name = "dropped_wrong_bit"
 patch = "tests/cases/dropped/wrong_bit.patch"
 fails = "bench"
 
-# directed runs of three defects of release 3.1 on this level, each restored by its fault below
+# directed runs of three defects of release 3.1 on this level. The bench check runs the main bench alone, so
+# each defect restored below is caught by its own run of this bench in the simulator.
 [[extra_bench]]
 top = "bia_defects_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv", "tb/bia_model.sv", "tb/bia_defects_tb.sv"]
@@ -186,17 +187,20 @@ plusargs = ["+test=stale_newest", "+test=staging_reset", "+test=step_zero"]
 [[fault]]
 name = "defect_stale_newest"
 patch = "tests/cases/defects/stale_newest.patch"
-fails = "bench"
+command = "make bench-defects DEFECTS_LEVELS=one_lane DEFECTS_RUNS=+test=stale_newest"
+says = "one_lane +test=stale_newest: FAIL"
 
 [[fault]]
 name = "defect_staging_reset"
 patch = "tests/cases/defects/staging_reset.patch"
-fails = "bench"
+command = "make bench-defects DEFECTS_LEVELS=one_lane DEFECTS_RUNS=+test=staging_reset"
+says = "one_lane +test=staging_reset: FAIL"
 
 [[fault]]
 name = "defect_step_zero"
 patch = "tests/cases/defects/step_zero.patch"
-fails = "bench"
+command = "make bench-defects DEFECTS_LEVELS=one_lane DEFECTS_RUNS=+test=step_zero"
+says = "one_lane +test=step_zero: FAIL"
 
 # the bank access skip changes only the macro's enables, so the bank's unit bench, which checks them
 # against a model of the forward hits, must catch each wrong skip
