@@ -479,6 +479,37 @@ no_reset            reset, the flag reads unknown
 wrong_bit           read back, STATUS reads 0x17 for 0xf
 =================== ==========================================
 
+Defect bench
+------------
+
+tb/bia_defects_tb.sv builds either level (with the define ONE_LANE, bia_slice_one_lane) on the shared
+drivers, monitors and scoreboard of tb/bia_bench.svh, records every frame-store beat, and checks that each
+scan sends exactly its rows, in whole pairs and in ascending order. Its own watchdog ends a run at
+150 us. Each run carries the input of one defect of releases 2.0 and 3.1:
+
+============== ======================================================================================
+Run            Content
+============== ======================================================================================
+stale_newest   origin_y 105, ORIGIN_MIN 101, line_step 5, D 8; scan A (line 1), then scans B (lines 10
+               and 12) and C (lines 10 and 13), all popped while the scan ahead still drains. B's rows
+               142 to 175 and C's 142 to 179 must leave. C's line 13 waits at the issue gate until the
+               retire bound, taken from the newest line popped for the scan, has freed pair 142.
+staging_reset  a half-0 table write, 12 clk_ring cycles later a half-1 write, and rst_core_n for 100 ns
+               k + 0.5 clk_ring cycles after that frame's byte 0, for k = 0 to 12 on words of their own
+               and every lane; the whole word must read back after the bank clear
+step_zero      origin_y and ORIGIN_MIN 32, line_step 0, D 15 (2D + 2 = 32): one beat must send rows 16
+               to 49, eight beats on one line the same rows, and at origin_y 31 rows 16 to 47
+============== ======================================================================================
+
+Sign-off's bench check runs the design file's bench alone, whose twelve runs are those of the main bench,
+so both configurations declare this bench as an extra bench (coverage and mutants), and each defect, put
+back by a patch in tests/cases/defects, is a fault whose command is this bench's run of it in the
+simulator. ``make bench-defects`` and ``make bench-defects-verilator`` run the six runs (three a level),
+and ``make bench-defects-faults`` puts back each defect in a copy of rtl/ and requires its own run to fail
+on both levels. The first two and the last run in continuous integration. On the RTL of release 3.1 every
+run failed: stale_newest and step_zero sent no row of the scan that hung, and staging_reset read
+0x5A5A0202_00000000 for word 42 at k = 0, with the low half zero for k = 0 to 9 on both lanes.
+
 Checks that do not apply
 ------------------------
 
@@ -486,7 +517,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply, a
 check has nothing to judge. Sign-off also reports frozen (no frozen start is
 configured, since the clock ECO is a stage of the flow and not a change to a frozen design), antenna
 (the kit has no antenna rules) and rebuilt (no committed view) as not applicable. Its faults check plants
-the ten wrong-rule variants of STATUS.dropped: nine must fail the bench, and ignores_beat must fail
-``make unit``. The SDC sets no
+the ten wrong-rule variants of STATUS.dropped, of which nine must fail the bench and ignores_beat must fail
+``make unit``, and the three defects of section Defect bench. The SDC sets no
 clock-path slew limit, so no own slew measurement is needed. Sign-off's clocks check holds the clock
 pins to 60 ps at the typical corner and measured 27.4 ps in SO-3.

@@ -62,6 +62,8 @@ step unit-bank make unit-bank
 step unit-bank-plain make unit-bank-plain
 step unit-xbar make unit-xbar
 step unit-bank-faults make unit-bank-faults
+step bench-defects make bench-defects
+step bench-defects-faults make bench-defects-faults
 step bench-one-lane-mutant99 make bench-one-lane-mutant99
 step unit-faults make -j 3 unit-faults
 step bench-faults-periods make -j 3 bench-faults-periods
