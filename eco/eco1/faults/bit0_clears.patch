@@ -1,0 +1,12 @@
+deliberate test bug: a write of 1 to STATUS bit 0 clears STATUS.dropped instead of bit 3
+--- a/rtl/cfg_regs.sv
++++ b/rtl/cfg_regs.sv
+@@ -308,7 +308,7 @@
+       dropped <= 1'b0;
+     end else if (drop_seen) begin
+       dropped <= 1'b1;
+-    end else if (write_global[GLOBAL_STATUS] && acc_wdata[3]) begin
++    end else if (write_global[GLOBAL_STATUS] && acc_wdata[0]) begin
+       dropped <= 1'b0;
+     end
+   end
