@@ -76,8 +76,9 @@ module bia_defects_tb;
 
   // Every beat of scans B and C is popped while the window of the scan ahead is still open. Scan B's
   // line 12 reaches B0 + 32, so it waits at the issue gate for pair 142 to retire, which needs the bound
-  // taken from line 12 once line 10 has landed. Scan C's line 13 reaches B0 + 37, so it waits also at a
-  // gate that admits yhi = B + 32.
+  // taken from line 12 once line 10 has landed. Scan C's line 15 reaches B0 + 47, so it waits also at a
+  // gate that admits yhi = B + 32, until pair 156 has retired, which needs a bound from line 13 or later:
+  // the line popped last for scan B would not do.
   task automatic test_stale_newest();
     bia_beat_t beats[$];
     uniform_config(105, 101, 5, 8);
@@ -85,12 +86,12 @@ module bia_defects_tb;
     beats.push_back(rng.beat(1, 0, 10, 1'b0));
     beats.push_back(rng.beat(1, 0, 12, 1'b1));
     beats.push_back(rng.beat(1, 0, 10, 1'b0));
-    beats.push_back(rng.beat(1, 0, 13, 1'b1));
+    beats.push_back(rng.beat(1, 0, 15, 1'b1));
     send(beats);
     wait_drained(20000.0);
     check_rows("scan A", 98, 119);
     check_rows("scan B", 142, 175);
-    check_rows("scan C", 142, 179);
+    check_rows("scan C", 142, 189);
     check_no_more_rows("after scan C");
     check_counters();
   endtask
