@@ -85,6 +85,32 @@ if [ $$status = 2 ]; then exit 0; elif [ $$status != 0 ]; then exit 1; fi; \
 $(4) $(PNR_RUN) scripts/check_trims.tcl; status=$$?; exit $$status
 endef
 
+# the final DEF against that of the level's current release, whose checksum releases/ keeps
+RELEASE ?= $(if $(filter bia_slice_one_lane,$(DESIGN)),3.2,2.1)
+RELEASE_DEF_SUM ?= releases/$(RELEASE)/$(DESIGN).def.sha256
+
+.PHONY: release-def release-def-selftest release-def-record
+release-def: $(FINAL_DIR)/$(DESIGN).def
+	@test -f $(RELEASE_DEF_SUM) || { echo "FAIL release-def: no $(RELEASE_DEF_SUM)"; exit 1; }
+	@want=$$(grep -v '^#' $(RELEASE_DEF_SUM) | cut -d ' ' -f 1); have=$$(sha256sum $< | cut -d ' ' -f 1); \
+	if [ -n "$$want" ] && [ "$$want" = "$$have" ]; then echo "PASS release-def: the final DEF is release $(RELEASE)'s, $$have"; \
+	else echo "FAIL release-def: the final DEF is $$have, release $(RELEASE)'s is $${want:-missing}"; exit 1; fi
+
+# the check must fail on a checksum with one digit changed
+release-def-selftest: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(BUILD_DIR)/selftest
+	@sed -e '/^#/!s/^./x/' $(RELEASE_DEF_SUM) > $(BUILD_DIR)/selftest/release_def.sha256
+	@if $(MAKE) --no-print-directory release-def RELEASE_DEF_SUM=$(BUILD_DIR)/selftest/release_def.sha256; then \
+	  echo "FAIL release-def-selftest: the check passed a changed checksum"; exit 1; fi
+	@echo "PASS release-def-selftest: the check fails on a changed checksum"
+
+# written once, from the release's build
+release-def-record: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(dir $(RELEASE_DEF_SUM))
+	@{ echo "# final DEF of release $(RELEASE), written by make release-def-record"; \
+	  cd $(FINAL_DIR) && sha256sum $(DESIGN).def; } > $(RELEASE_DEF_SUM)
+	@cat $(RELEASE_DEF_SUM)
+
 .PHONY: check-trims check-trims-selftest clock-eco-selftest pdn-cut-selftest
 check-trims: $(FINAL_DIR)/$(DESIGN).def
 	@mkdir -p $(LOGS)

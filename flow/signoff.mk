@@ -24,7 +24,7 @@ xcheck-selftest:
 	  echo "FAIL xcheck-selftest: the check failed without finding the unknown fs_valid, see $(BUILD_DIR)/xcheck_selftest/sim.log"; exit 1; fi
 	@echo "PASS xcheck-selftest: the check fails on an unknown fs_valid"
 
-OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck check-trims handoff
+OWN_CHECKS := clocks check-shares check-floorplan scan-shift flat-timing xcheck check-trims handoff release-def
 ifeq ($(VT_SWAP),1)
 OWN_CHECKS += check-vt-swap
 endif
