@@ -102,22 +102,24 @@ gatesim: $(CELL_MODELS) $(GATESIM_NETLIST)
 .PHONY: equivalence
 equivalence: eqcheck
 
-# equivalence of the two-lane netlist with release 2.0's RTL. The check runs on copies of the netlist and
-# its stages, because the synthesized netlist's own rule would resynthesize it from the release's files.
-RELEASE20_REVISION ?= b20e509
-RELEASE20_DIR ?= $(shell mkdir -p $(BUILD_DIR) && readlink -f $(BUILD_DIR))/release20
+# equivalence of the level's netlist with the RTL of its current release (RELEASE), whose commit
+# releases/RELEASE/commit names. The check runs on copies of the netlist and its stages, because the
+# synthesized netlist's own rule would resynthesize it from the release's files.
+RELEASE_REVISION ?= $(shell cat releases/$(RELEASE)/commit 2>/dev/null)
+RELEASE_RTL_DIR ?= $(shell mkdir -p $(BUILD_DIR) && readlink -f $(BUILD_DIR))/release_rtl
 
-.PHONY: equivalence-release20
-equivalence-release20: $(SYNTH_NETLIST)
-	rm -rf $(RELEASE20_DIR)
-	mkdir -p $(RELEASE20_DIR)/net
-	git show $(RELEASE20_REVISION):design.json > $(RELEASE20_DIR)/design.json
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE20_DIR)/design.json > $(RELEASE20_DIR)/rtl.f
-	while read -r file; do mkdir -p $(RELEASE20_DIR)/$$(dirname $$file); git show $(RELEASE20_REVISION):$$file > $(RELEASE20_DIR)/$$file || exit 1; done < $(RELEASE20_DIR)/rtl.f
-	cp $(SYNTH_NETLIST) $(RELEASE20_DIR)/net/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(RELEASE20_DIR)/net/stages
+.PHONY: equivalence-release
+equivalence-release: $(SYNTH_NETLIST)
+	@if [ -z "$(RELEASE_REVISION)" ]; then echo "equivalence-release: FAIL, releases/$(RELEASE)/commit names no commit"; exit 1; fi
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)/net
+	git show $(RELEASE_REVISION):$(DESIGN_JSON) > $(RELEASE_RTL_DIR)/design.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_RTL_DIR)/design.json > $(RELEASE_RTL_DIR)/rtl.f
+	while read -r file; do mkdir -p $(RELEASE_RTL_DIR)/$$(dirname $$file); git show $(RELEASE_REVISION):$$file > $(RELEASE_RTL_DIR)/$$file || exit 1; done < $(RELEASE_RTL_DIR)/rtl.f
+	cp $(SYNTH_NETLIST) $(RELEASE_RTL_DIR)/net/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(RELEASE_RTL_DIR)/net/stages
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory eqcheck RTL_FILES="$$(sed 's|^|$(RELEASE20_DIR)/|' $(RELEASE20_DIR)/rtl.f | tr '\n' ' ')" \
-	  EQ_NETLIST=$(RELEASE20_DIR)/net/$(TOP).v EQ_HINTS=$(RELEASE20_DIR)/net/stages EQ_DIR=$(RELEASE20_DIR)/eqcheck; \
+	$(MAKE) --no-print-directory eqcheck RTL_FILES="$$(sed 's|^|$(RELEASE_RTL_DIR)/|' $(RELEASE_RTL_DIR)/rtl.f | tr '\n' ' ')" \
+	  EQ_NETLIST=$(RELEASE_RTL_DIR)/net/$(TOP).v EQ_HINTS=$(RELEASE_RTL_DIR)/net/stages EQ_DIR=$(RELEASE_RTL_DIR)/eqcheck; \
 	status=$$?; if [ $$status = 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "equivalence-release20: $$verdict after $$(( $$(date +%s) - start )) s against $(RELEASE20_REVISION)"; exit $$status
+	echo "equivalence-release: $$verdict after $$(( $$(date +%s) - start )) s against release $(RELEASE), $(RELEASE_REVISION)"; exit $$status
