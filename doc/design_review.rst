@@ -383,7 +383,7 @@ with its test or run. This table's rows F1 to F5 are not the grade's rows of the
      - serious
      - The configuration must hold 16 x LANES beamlets and decode all five beamlet address bits. With bit 7 dropped, a write to a register of beamlet 20 reaches beamlet 4.
      - The configuration holds 16 beamlets and decodes bits 7:3. An access to a register of beamlet 16 to 31 is accepted and completes, changes no register and reads 0. It never reaches beamlet b - 16.
-     - bench runs config_high and ring of the derivative, pass: writes to beamlets 16 to 31 leave 0 to 15 unchanged (beamlet 4 read after a write to 20) and read 0. Both failed on the RTL before d7fa87c. make equivalence-release20 proves the two-lane netlist equivalent to release 2.0's RTL (runs/one_lane_rtl.rst)
+     - bench runs config_high and ring of the derivative, pass: writes to beamlets 16 to 31 leave 0 to 15 unchanged (beamlet 4 read after a write to 20) and read 0. Both failed on the RTL before d7fa87c. the two-lane netlist of that commit was proved equivalent to release 2.0's RTL (runs/one_lane_rtl.rst)
    * - D2
      - serious
      - A dropped beat with det_last (beamlet 20) must still end the scan.

@@ -106,7 +106,7 @@ What changed from release 2.0
   window's base nor its retire bound (doc/interface.rst, section One-lane derivative).
 - The configuration holds 16 x LANES beamlets and decodes all five beamlet bits. Accesses to beamlets 16
   to 31 and to the table words 0x8200 to 0x83FF complete, change nothing and read 0. At LANES = 2 the
-  netlist is proved equal to release 2.0's RTL (``make equivalence-release20``).
+  netlist is proved equal to release 2.0's RTL (``make equivalence-release20`` at the release commit).
 - clk_core runs at 1.0 ns, read by the constraints from the level's design file.
 - A new outline of 149.472 x 106.656 um (15,942 um2, 1.4:1), derived at the RTL freeze at 53% starting
   utilization and now a goal of the derivative's limits. Its outline and 363 signal pins are fixed for
