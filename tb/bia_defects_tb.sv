@@ -189,11 +189,64 @@ module bia_defects_tb;
     check_counters();
   endtask
 
+  // Every grid point of beamlet 0 moves it 4.5 rows down with D = 4, so half of each footprint lands on
+  // yhi. A run that waits at the issue gate starts on the step of B and ends before the next one, so
+  // beamlet 2, a run without offset on the same line, goes first. Beamlet 0 then issues some 20 cycles
+  // after B has reached 56, and B moves on to 58 while it issues. Beamlet 4 opens the window at B0 = 38
+  // and sends nothing (ramp weight 0), so a fault in the first issue after reset cannot add to DROP_Y.
+  localparam int TOP_ROW_WORD = 8'h20;
+  localparam int TOP_ROW_FLAT = 8'h21;
+
+  task automatic test_top_row();
+    bia_beat_t beats[$];
+    bia_scan scan;
+    bit [31:0] drop_y;
+    int taken;
+    int top;
+    for (int b = 0; b < 32; b++) begin
+      want_origin[b] = b < 6 && b % 2 == 0 ? {16'd33, 16'h0} : 32'h0;
+      want_grid[b] = grid_value(4, 3, 2, 8'hff, b == 0 ? TOP_ROW_WORD : TOP_ROW_FLAT);
+      want_ramp[b] = b < 4 ? {16'h0, 8'd255, 8'd255} : 32'h0;
+    end
+    want_scan = scan_value(10, 4, 1'b1, 1'b1);
+    want_origin_min = 32'd33;
+    apply_config();
+    table_write(0, TOP_ROW_WORD, {32'h0480_0000, 32'h0480_0000});
+    table_write(0, TOP_ROW_FLAT, 64'h0);
+
+    beats.push_back(rng.beat(4, 0, 1, 1'b0));
+    beats.push_back(rng.beat(2, 16, 5, 1'b0));
+    beats.push_back(rng.beat(0, 0, 5, 1'b1));
+    taken = det_taken;
+    send(beats);
+    wait_det_count(taken + 3, 20000.0);
+
+    // The model has no window, so beamlet 0's footprints on row 88 are taken out of its frame and
+    // counted as drops. No pair may have left by then.
+    top = 33 + 5 * 10 + 4 + 1;
+    scan = model.scans.size() == 1 ? model.scans[0] : null;
+    if (scan == null || scan.next_pair != scan.b0 || model.pair_active) begin
+      fail("bench: rows left before the top row was taken out of the model");
+      return;
+    end
+    for (int i = 0; i < 16; i++) scan.running.acc.delete(top * 64 + i);
+    scan.running.drop_y += 16;
+
+    wait_drained(20000.0);
+    check_rows("lines 1 and 5", 38, 89);
+    check_no_more_rows("after the scan");
+    ring_read(16'h0105, drop_y);
+    $display("top row: DROP_Y %0d of the 16 footprint pixels on row %0d", drop_y, top);
+    if (drop_y == 0) fail("bench: beamlet 0 issued after B had left 56, so no footprint met the top row");
+    check_counters();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "stale_newest": test_stale_newest();
       "staging_reset": test_staging_reset();
       "step_zero": test_step_zero();
+      "top_row": test_top_row();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
