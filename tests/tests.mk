@@ -429,11 +429,11 @@ bench-one-lane-mutant99:
 	    *) echo "bench-one-lane-mutant99: FAIL, the first error is not '$(ONE_LANE_MUTANT_CATCH)', see $$log"; exit 1;; esac; \
 	else echo "bench-one-lane-mutant99: FAIL, the $(ONE_LANE_MUTANT_RUN) run passes with mutant 99, see $$log"; exit 1; fi
 
-# directed runs of three defects, each on both levels at its core period. DEFECTS_COPY, a folder that holds a
-# copy of rtl/ and ends in /, runs the copy instead.
+# directed runs of three defects and of the dropped top row, each on both levels at its core period.
+# DEFECTS_COPY, a folder that holds a copy of rtl/ and ends in /, runs the copy instead.
 DEFECTS_TOP := bia_defects_tb
 DEFECTS_FILES := tb/bia_frame.sv tb/bia_scan.sv tb/bia_random.sv tb/bia_grid.sv tb/bia_model.sv tb/bia_defects_tb.sv
-DEFECTS_RUNS := +test=stale_newest +test=staging_reset +test=step_zero
+DEFECTS_RUNS := +test=stale_newest +test=staging_reset +test=step_zero +test=top_row
 DEFECTS_LEVELS := two_lane one_lane
 DEFECTS_COPY ?=
 DEFECTS_WORK ?= build/bench_defects
