@@ -485,7 +485,8 @@ Defect bench
 tb/bia_defects_tb.sv builds either level (with the define ONE_LANE, bia_slice_one_lane) on the shared
 drivers, monitors and scoreboard of tb/bia_bench.svh, records every frame-store beat, and checks that each
 scan sends exactly its rows, in whole pairs and in ascending order. Its own watchdog ends a run at
-150 us. Each run carries the input of one defect of releases 2.0 and 3.1:
+150 us. The first three runs carry the input of one defect each of releases 2.0 and 3.1, and top_row
+that of the drop of a footprint at yhi = B + 32 (the specification, section Warp arithmetic, step 8):
 
 ============== ======================================================================================
 Run            Content
@@ -500,16 +501,28 @@ staging_reset  a half-0 table write, 12 clk_ring cycles later a half-1 write, an
                and every lane; the whole word must read back after the bank clear
 step_zero      origin_y and ORIGIN_MIN 32, line_step 0, D 15 (2D + 2 = 32): one beat must send rows 16
                to 49, eight beats on one line the same rows, and at origin_y 31 rows 16 to 47
+top_row        origin_y and ORIGIN_MIN 33, line_step 10, D 4, and a grid that moves beamlet 0 down by
+               4.5 rows, so half of each footprint lands on yhi. On line 5 (yhi 88) beamlet 0 follows
+               beamlet 2 and issues 20 cycles after B has reached 56, and B moves to 58 while it
+               issues. Rows 38 to 89 must leave with row 88 empty, and DROP_Y must read 16.
 ============== ======================================================================================
+
+The scoreboard has no window, so top_row takes beamlet 0's footprints on row 88 out of the model's frame
+and counts them as drops before any row leaves. A run that waits at the issue gate starts on a step of
+B and ends before the next one, because the drain moves B every 24 cycles and a run takes about 20,
+which is why beamlet 0 waits behind beamlet 2. A lane that takes the top-row flag in every cycle after
+the issue writes row 88 from the step onward and reads DROP_Y 1. The margin is 4 cycles. With beamlet 2
+four cycles slower, beamlet 0 would issue at B = 58 and the run would fail on the RTL with DROP_Y 0.
 
 Sign-off's bench check runs the design file's bench alone, whose twelve runs are those of the main bench,
 so both configurations declare this bench as an extra bench (coverage and mutants), and each defect, put
 back by a patch in tests/cases/defects, is a fault whose command is this bench's run of it in the
-simulator. ``make bench-defects`` and ``make bench-defects-verilator`` run the six runs (three a level),
-and ``make bench-defects-faults`` puts back each defect in a copy of rtl/ and requires its own run to fail
-on both levels. The first two and the last run in continuous integration. On the RTL of release 3.1 every
-run failed: stale_newest and step_zero sent no row of the scan that hung, and staging_reset read
-0x5A5A0202_00000000 for word 42 at k = 0, with the low half zero for k = 0 to 9 on both lanes.
+simulator. ``make bench-defects`` and ``make bench-defects-verilator`` run the eight runs (four a
+level), and ``make bench-defects-faults`` puts back each defect in a copy of rtl/ and requires its own
+run to fail on both levels. The first two and the last run in continuous integration. On the RTL of
+release 3.1 every defect's run failed: stale_newest and step_zero sent no row of the scan that hung, and
+staging_reset read 0x5A5A0202_00000000 for word 42 at k = 0, with the low half zero for k = 0 to 9 on
+both lanes. The step_zero defect fails top_row as well.
 
 Checks that do not apply
 ------------------------
