@@ -835,8 +835,8 @@ scan ends at its det_last beat or at rst_det_n as any scan does, and the next sc
 A refused access would be retried by the host for ever, so an access to a beamlet that the slice does
 not serve completes. A beamlet that the slice serves sets STATUS.dropped when one of its footprint pixels
 falls outside the window, which the workload can do in normal operation, so the host reads DROP_BEAT to
-tell that whole beats were lost. At LANES = 2 the RTL is release 2.0's, and an equivalence run of the
-two-lane netlist against release 2.0's RTL shows it.
+tell that whole beats were lost. The one-lane changes leave LANES = 2 as it was, which an equivalence run
+of the two-lane netlist against the RTL of the two-lane release shows (``make equivalence-release``).
 
 Workload and legal range
 ~~~~~~~~~~~~~~~~~~~~~~~~
