@@ -89,7 +89,10 @@ clock-eco: $(BUILD_DIR)/eco.odb
 vt-swap: $(BUILD_DIR)/vt_swap.odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(BUILD_DIR)/reports/final.png
 gds: $(FINAL_DIR)/$(DESIGN).gds
+
+# the report is printed again where it was already up to date, so that the check always gives its verdict
 clocks: $(BUILD_DIR)/reports/$(ROUTED_STAGE)_clocks.txt
+	@cat $<
 
 # stage inputs
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(wildcard $(OUTLINE_FILE)) $(wildcard $(PINS_FILE))

@@ -24,8 +24,11 @@ SDC_PROJECT_TIMING := $(foreach view,$(HANDOFF_SDC_VIEWS),$(SDC_CHECK_DIR)/$(vie
 
 .PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-schedule-selftest handoff-abstract-selftest spares-list
 
+# the verdicts are printed again where every view and check was already up to date
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt $(HANDOFF_WORK)/abstract_check.txt \
   $(HANDOFF_DIR)/manifest.txt
+	@grep -h -E '^(PASS|FAIL)' $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc_check.txt $(HANDOFF_WORK)/abstract_check.txt \
+	  $(HANDOFF_WORK)/lef_release.txt
 
 # which commit and layout made the views, with a checksum of each, since the files carry no such line
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) FORCE
