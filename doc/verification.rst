@@ -495,7 +495,7 @@ stale_newest   origin_y 105, ORIGIN_MIN 101, line_step 5, D 8; scan A (line 1), 
                and 12) and C (lines 10 and 15), all popped while the scan ahead still drains. B's rows
                142 to 175 and C's 142 to 189 must leave. C's line 15 waits at the issue gate until the
                retire bound, taken from the newest line popped for the scan, has freed pair 156, which
-               a bound from B's last line would not.
+               a bound from B's last line would not. Eight rounds give C every scan number.
 staging_reset  a half-0 table write, 12 clk_ring cycles later a half-1 write, and rst_core_n for 100 ns
                k + 0.5 clk_ring cycles after that frame's byte 0, for k = 0 to 12 on words of their own
                and every lane; the whole word must read back after the bank clear

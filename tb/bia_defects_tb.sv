@@ -79,20 +79,26 @@ module bia_defects_tb;
   // taken from line 12 once line 10 has landed. Scan C's line 15 reaches B0 + 47, so it waits also at a
   // gate that admits yhi = B + 32, until pair 156 has retired, which needs a bound from line 13 or later:
   // the line popped last for scan B would not do.
+  // The drain keeps one popped line for each of the eight scan numbers, and a round takes three, so
+  // eight rounds give scan C every number.
   task automatic test_stale_newest();
     bia_beat_t beats[$];
     uniform_config(105, 101, 5, 8);
-    beats.push_back(rng.beat(1, 0, 1, 1'b1));
-    beats.push_back(rng.beat(1, 0, 10, 1'b0));
-    beats.push_back(rng.beat(1, 0, 12, 1'b1));
-    beats.push_back(rng.beat(1, 0, 10, 1'b0));
-    beats.push_back(rng.beat(1, 0, 15, 1'b1));
-    send(beats);
-    wait_drained(20000.0);
-    check_rows("scan A", 98, 119);
-    check_rows("scan B", 142, 175);
-    check_rows("scan C", 142, 189);
-    check_no_more_rows("after scan C");
+    for (int round = 0; round < 8; round++) begin
+      beats.delete();
+      beats.push_back(rng.beat(1, 0, 1, 1'b1));
+      beats.push_back(rng.beat(1, 0, 10, 1'b0));
+      beats.push_back(rng.beat(1, 0, 12, 1'b1));
+      beats.push_back(rng.beat(1, 0, 10, 1'b0));
+      beats.push_back(rng.beat(1, 0, 15, 1'b1));
+      send(beats);
+      wait_drained(20000.0);
+      check_rows($sformatf("round %0d, scan A", round), 98, 119);
+      check_rows($sformatf("round %0d, scan B", round), 142, 175);
+      check_rows($sformatf("round %0d, scan C", round), 142, 189);
+      check_no_more_rows($sformatf("round %0d, after scan C", round));
+      if (errors + model.errors > 0) break;
+    end
     check_counters();
   endtask
 
