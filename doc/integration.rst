@@ -2,8 +2,9 @@ Dunlin-BIA slice integration notes
 ==================================
 
 bia_slice is delivered to chip integration as a hard block in ASAP7, one of the four slices (eight with
-LANES = 1) of the image processor. These notes describe release 2.0, the 1.2 GHz grade (section Release
-2.0), and the releases at 1.0 GHz before it. Release 2.0 keeps release 1.2's outline, pins, ports,
+LANES = 1) of the image processor. The current releases are 2.1 of bia_slice and 3.2 of the one-lane
+derivative (section Releases 2.1 and 3.2), which take the places of releases 2.0 and 3.1. These notes
+describe release 2.0, the 1.2 GHz grade (section Release 2.0), and the releases at 1.0 GHz before it. Release 2.0 keeps release 1.2's outline, pins, ports,
 register map and bump pattern, so it takes release 1.2's place in the chip; its clock, its timing views
 and the latency of its frame-store beats change. Sections that do not name release 2.0 give the figures
 of release 1.1's layout, the one that ``make final`` builds at commit d12b587 and at the release commit
@@ -13,6 +14,61 @@ the files that its figures were read from.
 Release 1.1 changes no RTL, port, pin, outline, supply or constraint of release 1.0. It re-orders the scan
 chains along the clock tree, repairs hold with measured margins, and has 5,716 hold buffers fewer
 (doc/release.rst).
+
+Releases 2.1 and 3.2
+--------------------
+
+Release 2.1 takes release 2.0's place and release 3.2 release 3.1's. Each keeps its predecessor's ports,
+protocols, register map, ring frame, clocks, outline, 363 signal pins, M8 and M9 straps and bump pattern:
+``make handoff`` compares each abstract with releases/1.2/bia_slice.lef and
+releases/3.0/bia_slice_one_lane.lef and finds them equal. The RTL mends three defects (doc/release.rst,
+section Releases 2.1 and 3.2), which change the function only where releases 2.0 and 3.1 hung or wrote a
+torn table word, and the workload's cycles are unchanged. What chip integration sees change:
+
+- A scan whose last beats were popped while the previous scan drained, a configuration with line_step 0
+  at the legal range's limit, and a half-1 table write open across rst_core_n now behave as the
+  interface specification states. After rst_core_n the host need not reload a table word whose half-1
+  write returned 0x01.
+- The hand-off constraints name clk_core's period as a number in create_clock and in every bound of one
+  core period: 833 ps in bia_slice's views, 1000 ps in the derivative's. The files of releases 2.0 to 3.1
+  read it from the environment variable CORE_PERIOD, with 833 ps where it was unset, so a chip session
+  must not take those files in place of these.
+- The layouts are new (run 20, final DEF SHA-256 713d9c35..., and run 21, 93f9d356...), so the timing
+  models, netlists, parasitics and clock arrivals are new and the top must read these releases' views.
+
+================================== ======================= ======================= =======================
+Figure                             Release 2.1             Release 3.2             Source
+================================== ======================= ======================= =======================
+Power on the workload, TT          100.25 mW (2.0: 100.2)  49.87 mW (3.1: 49.76)   SO-13, SO-14 power
+Leakage, SS                        2.15 mW (2.0: 2.30)     1.53 mW (3.1: 1.53)     ``make leakage-ss``
+Static IR drop, bump file offset   2.748% VSS (2.0: 2.75)  1.394% VSS (3.1: 1.434)  sign-off's ir check
+clk_core at SS, min, mean, max     215.0, 257.0, 275.6 ps  225.4, 241.7, 252.4 ps  ``make clocks``
+clk_core at FF, min, mean, max     138.7, 167.4, 180.8 ps  146.1, 157.2, 165.3 ps  ``make clocks``
+clk_scan, worst sink (shift SS)    288.0 ps                265.8 ps                ``make clocks``
+================================== ======================= ======================= =======================
+
+The views (``make handoff``, manifest.txt at the release commit, which names the final DEF; the GDS's
+checksum changes with its header date on every build). The derivative's abstract is release 3.1's to the
+byte.
+
+=================================== ================================================================
+File                                SHA-256
+=================================== ================================================================
+bia_slice.lef                       982319ce8a207fb15a24a0e23972e40e7a3d11b8f53d51c2bfaf71041a262e42
+bia_slice.v                         176ad33fdf2f5ba05beb8ed0e7f5ebf267fa3a10679a6b8459246b3102f25ee7
+bia_slice_CORNER.spef               7f370f9d2aaf40a2854f918a47f21372f0cda178bafafa40e0c98538a4307b41
+bia_slice_SS.lib                    6092653cfe57b1fc152169b0f74b561200bf51c67905c8d19cc4ab18aa49f8f7
+bia_slice_TT.lib                    464fa6037ce36053f63cf5108898a5aa90ce550e455a2e862c135e5e31dea9d2
+bia_slice_FF.lib                    6d977f49f92c6a9c0870f79038314009e48a7a802f94f953724c363694dbc50e
+func_SS.sdc (bia_slice)             3e80a77e01d36db5b745af0f836a62c97bc0e20fd1ec37efaed2a0272dd5dc34
+bia_slice_one_lane.lef              e45e7d8319b3cad06fa8fd60e745f12a888db47aeb02a46309114c3d6c8922ef
+bia_slice_one_lane.v                4cb157d237d64252a262c7bf6ccd876f2e4827391fc16503a4f0bedcff942bac
+bia_slice_one_lane_CORNER.spef      45690be50b0c18937dcf8fb787f9e9273f744220dd6b0ba6e9da24673cfb8d10
+bia_slice_one_lane_SS.lib           f67c51d6ca5aa51ddcf72f088e6770931856d5f2a0ccac07aef6ac4f543f7f80
+bia_slice_one_lane_TT.lib           7a254082fda7c5a00d4695de16c3d9dee32a1bb318cc587189a3ba256c5e3d75
+bia_slice_one_lane_FF.lib           b403b39b249519366fd2ec4404e3dd1fda484b14f868f1bdb63c06a520e40d31
+func_SS.sdc (bia_slice_one_lane)    0e0e96333401da0c05a1734c76667a71cfd7a5217b8cfa3aa07aa608626e3b9f
+=================================== ================================================================
 
 Release 2.0
 -----------

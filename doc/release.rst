@@ -2,8 +2,90 @@ Releases
 ========
 
 Each release is built in a clean clone of its release commit (doc/integration.rst, Building a release).
-The commands below are those of that commit. Releases 3.0 and 3.1 are the one-lane derivative, and releases
-1.0 to 2.0 are the two-lane slice.
+The commands below are those of that commit. Releases 3.0 to 3.2 are the one-lane derivative, and releases
+1.0 to 2.1 are the two-lane slice.
+
+Releases 2.1 and 3.2
+--------------------
+
+Release 2.1 of bia_slice and release 3.2 of bia_slice_one_lane mend three defects of the RTL that both
+levels build, and write the hand-off constraints with clk_core's period as a number. Each keeps its
+previous release's ports, register map, ring frame, clocks, outline, signal pins, M8 and M9 straps and
+bumps (release 2.0 for 2.1, release 3.1 for 3.2), so it drops into the chip in that release's place. The
+layouts are new, built from the RTL by the previous releases' flow: run 20 (final DEF SHA-256
+713d9c35...) and run 21 (93f9d356...), judged by the whole sign-off runs SO-13 and SO-14 at commit
+acfe000 (runs/defects.rst, runs/signoff_excerpt_2.1.txt, runs/signoff_excerpt_one_lane_3.2.txt).
+Both levels are released from one commit.
+
+What changed
+~~~~~~~~~~~~
+
+=================================== =================================================================
+Change                              Effect at the ports
+=================================== =================================================================
+Retire bound (rtl/drain.sv)         taken from the newest line popped for the scan, so a scan whose
+                                    last beats were popped while the previous scan drained no longer
+                                    hangs when its run waits at the issue gate
+Staging register (rtl/cfg_regs.sv)  without reset, so a half-1 table write open across rst_core_n
+                                    writes the whole word after the release, not zeros in its low half
+Issue gate (rtl/warp_lane.sv)       admits yhi <= B + 32, so a run with line_step 0 at the legal
+                                    range's limit issues; a footprint at B + 32, which only a broken
+                                    distortion rule brings, is dropped and counted in DROP_Y
+Hand-off constraints                every command holds clk_core's period as a number (833 or
+                                    1000 ps), not an expression on CORE_PERIOD
+=================================== =================================================================
+
+The workload's cycles and steady window are those of releases 2.0 and 3.1 on both levels. New checks:
+the defect bench (tb/bia_defects_tb.sv, ``make bench-defects``, its faults in sign-off's list and
+``make bench-defects-faults``), ``make release-def`` among the own checks, the constraint check's test
+of variables with the environment emptied, and ``make equivalence-release`` against the level's current
+release.
+
+Figures
+~~~~~~~
+
+====================================== ================================= ================================= ================
+Figure                                 Release 2.1 (SO-13, run 20)       Release 3.2 (SO-14, run 21)       Source
+====================================== ================================= ================================= ================
+Workload                               1.777 pixels a cycle, 10,789      0.977 pixels a cycle, 9,798       bench, goals
+                                       cycles, as release 2.0            cycles, as release 3.1
+Power on the workload, TT              100.25 mW                         49.87 mW, 51.0 pJ a pixel         power, goals
+Leakage, TT and SS                     1.41 mW and 2.15 mW               1.21 mW and 1.53 mW               power, make
+                                                                                                           leakage-ss
+Setup slack, SS, mode func             +20.5 ps                          +22.9 ps                          slack
+Hold slack, worst corner and mode      +7.3 ps (FF)                      +7.7 ps (FF)                      slack
+Clock insertion, worst sink            288.0 ps (clk_scan, shift SS)     265.8 ps (clk_scan, shift SS)     make clocks
+clk_core mean insertion, SS            257.0 ps                          241.7 ps                          make clocks
+Skew among unscheduled sinks           36.8 ps (clk_scan, shift SS)      39.9 ps (clk_scan, shift SS)      make clocks
+Scheduled sinks against plan           12.6 ps (bank_loop, shift SS)     9.5 ps (bank_write, shift SS)     make clocks
+Hold buffers, SLVT share               1,242 (0.79%), 10.5%              952 (0.91%), 4.1%                 check-shares
+Cells, synthesized and placed          51,313 and 56,930                 35,182 and 38,789                 size
+Static IR drop at the bump file's      2.748% (19.2 mV), VSS             1.394% (9.8 mV), VSS              ir
+offset
+Coverage, lines and branches           99.4%, 98.6%                      99.4%, 98.1%                      coverage
+Mutants caught, all and control        29 of 30, 18 of 20                29 of 30, 16 of 20                mutants
+Faults caught                          13 of 13                          16 of 16                          faults
+DRC and LVS                            0 violations, 7 of 7              0 violations, 7 of 7              drc, lvs
+====================================== ================================= ================================= ================
+
+Limitations
+~~~~~~~~~~~
+
+- Sign-off's bench check runs the design file's bench alone, whose twelve runs are the locked bench's, so
+  the defect bench runs in sign-off as an extra bench (coverage and mutants) and as the command of three
+  faults, and in continuous integration.
+- The IR studies over all bump offsets (``make ir-study``, ``make ir-final``) were not repeated on the
+  new layouts; sign-off's ir check passed at each level's bump file offset.
+- Mode shift power and the scan shift power figures of release 3.1 were not measured again.
+- The survivors of sign-off's draws are those of releases 2.0 and 3.1, argued and not proved: 29, 98
+  and 102 on bia_slice, and 3, 92, 103, 107 and 108 on the derivative (release 3.1's 3, 92, 102, 105 and
+  106 under the draw's new numbers). The new logic's survivors of the first runs are caught by the defect
+  bench (runs/defects.rst).
+- The top_row run, which catches the top-row flag's mutant, holds its case by a margin of four core
+  cycles; a change of the drain's or the lane's timing can make it fail on correct RTL, with a hint
+  that says so.
+- The limitations of releases 2.0 and 3.1 that concern test patterns, sampled DRC windows, typical-only
+  macro views and equivalence in mode func alone remain.
 
 Release 3.1
 -----------

@@ -50,6 +50,14 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 19  power_recovery.rst        eco          +41.1  0     +8.5   0        0         6662   38,532  0e746a2
 19  power_recovery.rst        swap         +20.0  0     +8.4   0        0         6662   38,532  0e746a2
 19  power_recovery.rst        SO-9         +21.9  0     +8.2   0        0         6662   38,532  8fb612b
+20  defects.rst               eco          +14.4  0     +7.6   0        0         9795   56,930  c254678
+20  defects.rst               SO-10        +20.5  0     +7.3   0        0         9795   56,930  ad14c3a
+21  defects.rst               eco          +41.2  0     +8.0   0        0         6708   38,789  c254678
+21  defects.rst               swap         +20.0  0     +7.9   0        0         6708   38,789  c254678
+21  defects.rst               SO-11        +22.9  0     +7.7   0        0         6708   38,789  f217dda
+20  defects.rst               SO-12        +20.5  0     +7.3   0        0         9795   56,930  6f342e3
+20  defects.rst               SO-13        +20.5  0     +7.3   0        0         9795   56,930  acfe000
+21  defects.rst               SO-14        +22.9  0     +7.7   0        0         6708   38,789  acfe000
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -112,6 +120,11 @@ Rows 17 to 19 are release 3.1, the derivative's power recovery on release 3.0's 
 threshold swap after the eco, and row 19 with each tree's root sized by its load as well, whose layout
 (final DEF SHA-256 0b1af80c...) ``make final DESIGN=bia_slice_one_lane`` rebuilds at commit 89ad3ee. SO-9
 is the whole sign-off run with --record on row 19's layout.
+
+Rows 20 and 21 are releases 2.1 and 3.2: the two levels laid out anew from the RTL with three defects
+mended, by the flow of releases 2.0 and 3.1 (runs/defects.rst). SO-10 to SO-14 are whole sign-off runs
+with --record on them; the defect bench changed after SO-10, SO-11 and SO-12 to catch survivors of their
+mutant draws, and SO-13 and SO-14 are the releases' runs.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,

@@ -1,22 +1,25 @@
 # Dunlin-BIA slice
 
 bia_slice is one slice of the beamlet image assembler of a multi-beam inspection image processor: 32
-beamlets, two warp lanes, ten SRAM macros and about 58,000 placed cells in ASAP7. Release 2.0 runs its core
-clock at 1.2 GHz (833 ps); releases 1.0 to 1.2 run it at 1.0 GHz. Its one-lane derivative,
-bia_slice_one_lane, serves 16 beamlets at 1.0 GHz: release 3.0, and release 3.1, which draws 18% less
-power on the same outline, pins and ports.
+beamlets, two warp lanes, ten SRAM macros and about 57,000 placed cells in ASAP7. Releases 2.0 and 2.1 run
+its core clock at 1.2 GHz (833 ps); releases 1.0 to 1.2 run it at 1.0 GHz. Its one-lane derivative,
+bia_slice_one_lane, serves 16 beamlets at 1.0 GHz: release 3.0, release 3.1, which draws 18% less power on
+the same outline, pins and ports, and release 3.2. Releases 2.1 and 3.2 mend three defects of the RTL
+that both levels build and the hand-off constraints' clock period, and are the current releases.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
 and sign-off configuration in this repository take it from SystemVerilog to GDS and to the views that
 chip integration takes.
 
-![Routed layout of release 2.0: tables at the west, banks north and south in pin-to-pin pairs](doc/images/layout.png)
+![Routed layout of release 2.1: tables at the west, banks north and south in pin-to-pin pairs](doc/images/layout.png)
 
 ## Releases and what main holds
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
+| 3.2 | the release commit | release 3.1 with the three RTL defects mended and the hand-off period as a number, laid out anew on release 3.1's outline, pins and bumps | SO-14 at acfe000 on run 21's layout |
+| 2.1 | the release commit | release 2.0 with the same mends, laid out anew on release 2.0's outline, pins and bumps | SO-13 at acfe000 on run 20's layout |
 | 3.1 | 4a32962 | the derivative at lower power: bank access skip, gates on the crossbar's and unpacker's data registers, tree roots by load and a threshold swap, on release 3.0's outline, pins and bumps | SO-9 at 8fb612b on run 19's layout |
 | 3.0 | 9d85e6a | bia_slice_one_lane, the one-lane derivative at 1.0 GHz for a chip of eight slices, on its locked outline, with its hand-off views | SO-8 at f27a714 on run 14's layout |
 | 2.0 | b20e509 | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
@@ -25,16 +28,89 @@ chip integration takes.
 | 1.0 | 361d484 | the first release | SO-3 at 5b635b1, run 6 |
 
 Each release is built from its own release commit in a clean clone (doc/integration.rst, Building a
-release); runs/release.rst records those builds. Main holds release 2.0 and release 3.1: its RTL,
-bench, constraints and flow build the 2.0 layout (`make final`) and the 3.1 layout (`make final
-DESIGN=bia_slice_one_lane`), and `make signoff` judges the level that `DESIGN` names. Release 3.0 builds
-from its release commit 9d85e6a. The two-lane build of main stays byte-identical with release 2.0's
-layout: `make final` in a clean clone of commit 0e746a2, which holds release 3.1's RTL and flow settings,
-gave the release's final DEF (SHA-256 005d7ee5...), as clones of e2d759e and 5cad400 did before, so
-release 2.0 is not signed off again. Its sign-off configuration now takes the macros and inserted scan from
-signoff/bia_slice.macros.toml, which the derivative shares; on the release layout that configuration
-passed lock, design, structure, crossings, macros, placement, grid, sdc, constrained and exceptions
-(`--only`, commit 5b20f30), and CI ran its function checks. doc/release.rst gives each release's changes, figures and limitations.
+release); runs/release.rst records those builds. Main holds releases 2.1 and 3.2: its RTL, bench,
+constraints and flow build the 2.1 layout (`make final`, final DEF SHA-256 713d9c35...) and the 3.2 layout
+(`make final DESIGN=bia_slice_one_lane`, 93f9d356...), and `make signoff` judges the level that `DESIGN`
+names. `make release-def`, one of the project's own checks, holds each level's final DEF to its release's
+checksum in releases/2.1 and releases/3.2, and `make equivalence-release` proves the level's synthesized
+netlist equal to its release's RTL. Releases 2.0 and 3.1 no longer build from main, whose RTL differs from
+theirs; they build from their release commits b20e509 and 4a32962, where a clean clone gave release 2.0's
+final DEF (005d7ee5...) and release 3.1's (0b1af80c...) again (runs/release.rst). Releases 3.0, 1.2,
+1.1 and 1.0 build from their release commits as before. Release 1.2's metal-only ECO, whose scripts and
+patches stay in eco/ outside the build and CI, runs at its release commit 7559243; the new layouts need no
+ECO script or metal change, since the flow of releases 2.0 and 3.1 built them from the RTL unchanged.
+doc/release.rst gives each release's changes, figures and limitations.
+
+## Releases 2.1 and 3.2, three defects mended
+
+Releases 2.0 and 3.1 share three defects of the RTL, each shown by a directed run that hangs the slice
+or reads back a wrong table word, and hand-off constraints whose clock period depends on the
+environment (runs/defects.rst):
+
+- A scan whose last beats were popped while the previous scan drained opened its window with the retire
+  bound's newest line at the scan's first line. A run waiting at the issue gate then waited for ever.
+  The drain now keeps the line popped last for each scan number.
+- A half-1 table write held across rst_core_n was performed after the release with its low half taken
+  from a staging register that the reset had cleared. The staging register now has no reset.
+- With line_step 0 at the legal range's limit, the pair-aligned base left one row below the retire
+  bound, and a run of 2D + 2 rows waited for a pair that could not retire. The issue gate now admits
+  yhi <= B + 32, since no footprint reaches yhi while |dy| < D, and a footprint at B + 32, which only a
+  broken distortion rule brings, is dropped and counted in DROP_Y.
+- The hand-off writer copied clk_core's period as the constraints' expression on CORE_PERIOD. It now
+  writes every variable as its value, and the constraint check fails on a command that reads a variable
+  and reads the files with an empty environment.
+
+Ports, register map, clocks, outline, signal pins, straps and bumps are those of releases 2.0 and 3.1,
+and the workload's cycles are unchanged. Both levels were laid out anew by the flow of releases 2.0 and
+3.1 (runs 20 and 21), and the whole sign-off runs SO-13 and SO-14 with --record ended SIGNOFF PASS with
+29 checks each (runs/signoff_excerpt_2.1.txt, runs/signoff_excerpt_one_lane_3.2.txt); signoff/pending is
+empty. The project's own checks pass on both layouts: clocks, check-shares, check-floorplan, scan-shift,
+flat-timing, xcheck, check-trims (NOT APPLICABLE on the derivative, which has no trim), handoff,
+check-vt-swap on the derivative, and release-def. A clean clone of acfe000 with an empty build folder
+rebuilt both final DEFs byte for byte in 4 min 54 s and 3 min 8 s (`make release-def`), and runs/release.rst
+records the builds of the release commit.
+
+![Routed layout of release 3.2: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
+
+Figures come from runs 20 and 21, SO-13 and SO-14 at commit acfe000, and the project's checks on the
+same layouts. Cells are sign-off's synth_cells, synthesized standard cells without the macros.
+
+| Target | Limit or goal | Release 2.1 | Release 3.2 | Status |
+|---|---|---|---|---|
+| Sustained workload (bench, goals) | at least 1.6 and 0.8 pixels a cycle; 3.2: cycles and window of 3.1 | 1.777, 10,789 cycles (2.0's) | 0.977, 9,798 cycles, 15,958.5 to 20,150.5 ns | met |
+| Core clock (goal on 2.1) | 833 ps and 1.0 ns | 833 ps | 1.0 ns | met |
+| Setup and hold, SS, TT and FF, both modes (slack) | slack at least 0 | setup +20.5 ps (func SS), hold +7.3 ps (FF) | +22.9 ps, +7.7 ps | met |
+| Flat timing, clock gates opened (make flat-timing) | slack at least 0 | setup +14.4 ps (func SS), hold +7.6 ps (FF) | +20.1 ps, +7.9 ps | met |
+| Power on the workload, TT (power, goal on 3.2) | 3.2: at most 54.6 mW | 100.25 mW | 49.87 mW, 51.0 pJ a pixel | met |
+| Leakage at SS (make leakage-ss) | 3.2: not above 3.0's 1.79 mW | 2.15 mW | 1.53 mW | met |
+| Insertion delay, every sink (make clocks) | at most 350 ps | 288.0 ps (clk_scan, shift SS) | 265.8 ps (clk_scan, shift SS) | met |
+| Skew among unscheduled sinks (make clocks) | at most 80 ps | 36.8 ps | 39.9 ps | met |
+| Scheduled sinks against plan (make clocks) | within 15 ps | 12.6 ps (bank_loop, shift SS) | 9.5 ps (bank_write, shift SS) | met |
+| Hold buffers, SLVT share (check-shares) | hold buffers under 2% of cell area; SLVT at most 32% | 1,242, 0.79%; 10.5% | 952, 0.91%; 4.1% | met |
+| Static IR drop per rail at the bump file's offset (ir) | at most 3% | 2.748% (VSS) | 1.394% (VSS) | met |
+| Outline, pins, straps, bumps (make handoff) | releases 1.2 and 3.0's abstracts | equal | equal | met |
+| Cells (size) | about 50,000 placed; the derivative about 40,000 synthesized (estimate) | 51,313 synthesized, 56,930 placed | 35,182 synthesized, 38,789 placed | at LANES = 2; 12% under the estimate |
+| Coverage, mutants | 90% lines and branches; 85% all, 70% control | 99.4%, 98.6%; 29 of 30, 18 of 20 | 99.4%, 98.1%; 29 of 30, 16 of 20 | met |
+| Faults (wrong rules of STATUS.dropped, bank skip, the three defects) | each caught | 13 of 13 | 16 of 16 | met |
+| Sign-off | SIGNOFF PASS | SO-13: SIGNOFF PASS, 29 checks | SO-14: SIGNOFF PASS, 29 checks, goals 9 of 9 | met |
+
+Open in releases 2.1 and 3.2, as weaknesses:
+- Sign-off's bench check runs the design file's bench alone, whose twelve runs (its limit) are the locked
+  bench's. The defect bench therefore runs in sign-off as an extra bench, which counts for coverage and
+  mutants, and as the command of three faults, and in CI (`make bench-defects`,
+  `make bench-defects-faults`), not in the bench check itself.
+- The survivors of sign-off's draws are those of releases 2.0 and 3.1, argued and not proved: 29, 98
+  and 102 on bia_slice (SO-13: 29 of 30, 18 of 20), and 3, 92, 103, 107 and 108 on the derivative
+  (SO-14: 29 of 30, 16 of 20; release 3.1's 3, 92, 102, 105 and 106 under the draw's new numbers). The
+  survivors that the new logic left in SO-10 to SO-12 (mutants 101 and 106) are caught by the defect
+  bench (runs/defects.rst).
+- The defect bench's top_row run holds its case, a run issued with yhi = B + 32 while B moves on, by a
+  margin of four core cycles; a change of the drain's or the lane's timing can make it fail on correct
+  RTL, and its message then says so.
+- The IR studies over all bump offsets (`make ir-study`, `make ir-final`) and the derivative's shift-mode
+  power were not repeated on the new layouts; sign-off's ir check passed at each bump file's offset.
+- The weaknesses of releases 2.0 and 3.1 below that concern test patterns, sampled DRC windows,
+  typical-only macro views and equivalence in mode func remain.
 
 ## Release 3.1, power recovery of the derivative
 
@@ -56,8 +132,6 @@ the final DEF byte for byte, passed every project check and ended SIGNOFF PASS w
 study's worst offset and the record check passing against SO-9's figures, and `signoff run --release`
 on the release commit ended SIGNOFF PASS with 30 checks and nothing pending (runs/release.rst). doc/release.rst gives the release's changes and limitations, doc/integration.rst its figures for
 chip integration where they differ from release 3.0.
-
-![Routed layout of release 3.1: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
 
 Figures of release 3.1 come from run 19's layout, built at commit 0e746a2 with TREE_ROOT_SIZED=1 and
 rebuilt at 89ad3ee where it is the default, from SO-9 at commit 8fb612b and from the project's checks on
@@ -95,7 +169,7 @@ isolated operation reaching its bank exactly once. The locked bench passes uncha
 The project's own checks on run 19 pass: clocks, check-shares, check-floorplan, scan-shift, flat-timing,
 xcheck, handoff and check-vt-swap (2,585 swapped cells, none on a clock net); check-trims prints NOT
 APPLICABLE, since the layout has no trim, and the summary of `make own-checks` now prints it so and
-counts it apart (8 passed, 1 not applicable). The two-lane build of main is release 2.0's: `make final`
+counts it apart (8 passed, 1 not applicable). At release 3.1 the two-lane build of main was release 2.0's: `make final`
 in a clean clone of 0e746a2 gave its final DEF (SHA-256 005d7ee5...), and `make own-checks` there
 passed every check, check-trims with release 2.0's 19 trims.
 
@@ -161,7 +235,8 @@ Open in release 3.0, as weaknesses:
 
 ## Targets and results
 
-Figures of each release, from the sign-off run and the runs named in the header. Release 2.0's come from
+Figures of each two-lane release before 2.1, whose figures are in section Releases 2.1 and 3.2, from the
+sign-off run and the runs named in the header. Release 2.0's come from
 SO-6, the whole sign-off run on the layout that a clean clone of 4d13bf8 built (final DEF SHA-256
 005d7ee5...), and from the project's checks on the same layout (runs/grade_route.rst, runs/signoff_2.0.rst).
 
@@ -189,6 +264,11 @@ spare cells and 108 tie cells in 18 groups), the clock tree, port buffers, repai
 (doc/integration.rst, Power).
 
 ## What is closed and what is open
+
+Releases 2.1 and 3.2 are closed by SO-13 and SO-14 (SIGNOFF PASS, 29 checks each) and by the project's
+own checks on their layouts, with the open points listed in section Releases 2.1 and 3.2.
+Nothing is pending: signoff/pending does not exist. The sections below give what closed the earlier
+releases.
 
 Release 2.0 is closed by SO-6 (SIGNOFF PASS, 29 checks: those of SO-4 with the faults of the flag's variants and the goal on clk_core's period; coverage 99.4%, 98.6% of lines and branches, mutants 29 of 30, 18 of 20) and by the project's own checks on its layout (`make
 own-checks`, run 12): insertion, skew and the schedule of every clock at SS, TT and FF in both modes, the
@@ -337,7 +417,7 @@ design file (runs/one_lane_trial.rst).
 | `make check-trims`, `make check-trims-selftest` | every clock trim of the final layout that is not SLVT held to the slew limit of the pins that it drives at SS, with the tree stage's log, the eco stage's report and the final DEF naming the same trims; NOT APPLICABLE where none of the three holds a trim; the check seen to fail on a cut log, an unnamed trim, a missing trim and an RVT trim |
 | `make clock-eco-selftest`, `make pdn-cut-selftest` | the eco stage seen to fail under its hold margin, and the grid stage on a V8 array past an M8 end |
 | `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF (one extraction, named per corner), plain SDC of both modes at each corner, the schedule with its achieved arrivals in both modes and the spare-cell list, each checked |
-| `make signoff` | the layout from a clean checkout, the project's own checks (clocks, check-shares, check-floorplan, scan-shift, flat-timing, xcheck, check-trims, handoff, and check-vt-swap where the level swaps) and the whole sign-off run, for the level that `DESIGN` names |
+| `make signoff` | the layout from a clean checkout, the project's own checks (clocks, check-shares, check-floorplan, scan-shift, flat-timing, xcheck, check-trims, handoff, release-def, and check-vt-swap where the level swaps) and the whole sign-off run, for the level that `DESIGN` names |
 | `make signoff-levels` | `make signoff` for bia_slice and then for bia_slice_one_lane |
 | `make xcheck`, `make xcheck-selftest` | the four-state check of the level's bench (no control output unknown after reset), and the check seen to fail on an fs_valid without reset |
 | `make layout-picture` | the layout and routing pictures in doc/images (layout_one_lane.png with `DESIGN=bia_slice_one_lane`) |
@@ -347,7 +427,9 @@ design file (runs/one_lane_trial.rst).
 | `make ir-final` | sign-off's ir check with the macro figures scaled to 1.2 GHz on the routed layout, at the 34 offsets of the grade's target, each held to 3% |
 | `make handoff-lef-selftest` | the abstract comparison with the level's last release (1.2 for bia_slice, 3.0 for the derivative), seen to fail on a moved pin |
 | `make formal-lane`, `make formal-arguments` | the lane's equivalence with release 1.2's lane, and the proofs of mutants 92, 94 and 100, of 107 in mode func, and the counterexample of 107 in mode shift |
-| `make equivalence-release20` | the two-lane netlist proved equal to release 2.0's RTL, so that a change for LANES = 1 leaves LANES = 2 as released |
+| `make equivalence-release` | the level's synthesized netlist proved equal to the RTL of its current release (releases/2.1/commit, releases/3.2/commit), so that a change for one level leaves the other as released |
+| `make release-def`, `make release-def-selftest` | the final DEF against its release's checksum (releases/2.1, releases/3.2; `make release-def-record` writes it), and the check seen to fail on a changed checksum |
+| `make bench-defects`, `make bench-defects-verilator`, `make bench-defects-faults` | the defect bench's runs on both levels in the local simulator and in Verilator, and each of the three defects put back in a copy of rtl/ failing its own run (tests/cases/defects) |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
 | `make unit-unpacker`, `make unit-unpacker-mutant` | the unit bench of the unpacker's beat queue at LANES = 1, and the bench seen to fail on mutant 99 of sign-off's draw |
 | `make unit-bank`, `make unit-bank-plain`, `make unit-bank-faults` | the unit bench of tile_bank at LOW_POWER = 1 and 0, checking the macro's read and write enables against a model of the forward hits and the values read back, and the bench seen to fail on the three planted faults of the bank access skip (tests/cases/bank_skip) |
@@ -392,7 +474,7 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
 - doc/design_review.rst: the review findings and the test or run that covers each
 - doc/verification.rst: the bench runs, the models and what each check covers
 - doc/integration.rst: notes for chip integration and the hand-off views
-- doc/release.rst: releases 3.1, 3.0, 2.0, 1.2, 1.1 and 1.0, their figures and their known limitations
+- doc/release.rst: releases 3.2 and 2.1, 3.1, 3.0, 2.0, 1.2, 1.1 and 1.0, their figures and their known limitations
 - runs/runs.rst: the table of runs and a record of each run that decided something; runs/eco1.rst
   records release 1.2's ECO, runs/grade_trial.rst, runs/bench_periods.rst and runs/grid_grade.rst the
   grade's first part, and runs/grade_retiming.rst, runs/grade_route.rst and runs/signoff_2.0.rst its
@@ -400,8 +482,12 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
   and C7, runs/one_lane_trial.rst the one-lane derivative's first flow through its trial tree, and
   runs/worst_paths_one_lane.rst its worst paths and crossings at SO-7, and runs/shift_power.rst its
   power and IR drop in mode shift
+- runs/defects.rst: the three RTL defects and the hand-off period, their tests and the layouts of releases
+  2.1 and 3.2 (runs 20 and 21)
 - runs/power_census.rst: where release 3.0's power goes; runs/power_recovery.rst: release 3.1's measures
   and their savings; runs/vt_swap_one_lane.rst and runs/clock_power_one_lane.rst: the threshold swap and
   the clock tree's power on release 3.0's layout
 - releases/1.2/bia_slice.lef and releases/3.0/bia_slice_one_lane.lef: the abstracts of releases 1.2 and
-  3.0, the references of each level's LEF comparison
+  3.0, the references of each level's LEF comparison; releases/2.1 and releases/3.2: the final DEF
+  checksums and release commits of the current releases
+- eco/: release 1.2's metal-only ECO, which runs at its release commit 7559243
