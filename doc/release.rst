@@ -15,7 +15,7 @@ bumps (release 2.0 for 2.1, release 3.1 for 3.2), so it drops into the chip in t
 layouts are new, built from the RTL by the previous releases' flow: run 20 (final DEF SHA-256
 713d9c35...) and run 21 (93f9d356...), judged by the whole sign-off runs SO-13 and SO-14 at commit
 acfe000 (runs/defects.rst, runs/signoff_excerpt_2.1.txt, runs/signoff_excerpt_one_lane_3.2.txt).
-Both levels are released from one commit.
+Both levels are released from one commit, 16781cc.
 
 What changed
 ~~~~~~~~~~~~

@@ -1,3 +1,51 @@
+Releases 2.1 and 3.2 from a clean clone
+=======================================
+
+Releases 2.1 (bia_slice) and 3.2 (bia_slice_one_lane) are commit 16781cc. Their layouts are those of
+runs 20 and 21 (final DEF SHA-256 713d9c35... and 93f9d356...), judged by SO-13 and SO-14, the whole
+sign-off runs with ``--record`` on the development builds at commit acfe000, whose RTL, bench,
+constraints, flow and sign-off configuration are those of the release commit, which adds documents and
+the runs' records only. A clean clone of acfe000 was made
+beside the project's locked limits with an empty build folder. ``make final`` built both levels and
+``make own-checks`` judged them there; the clone was then moved to the release commit, where no stage had
+anything to rebuild, and ``signoff run ... --release`` ran for each level. The machine ran other jobs
+beside the first steps.
+
+=============================================== ============ ==================================================
+Step                                            Time         Result
+=============================================== ============ ==================================================
+``make final THREADS=8``                        4 min 54 s   bia_slice from synthesis to GDS, final DEF
+                                                             byte-identical (713d9c35...), ``make
+                                                             release-def`` PASS
+``make final DESIGN=bia_slice_one_lane``        3 min 8 s    the derivative, final DEF byte-identical
+                                                             (93f9d356...), ``make release-def`` PASS
+``make own-checks THREADS=8``                   28 min 1 s   9 passed: clocks, check-shares, check-floorplan,
+                                                             scan-shift, flat-timing, xcheck, check-trims,
+                                                             handoff, release-def
+``make own-checks DESIGN=bia_slice_one_lane``   20 min 47 s  9 passed (check-vt-swap too), check-trims NOT
+                                                             APPLICABLE
+``signoff run ... --release -j 8`` (2.1)        24 min 46 s  SIGNOFF PASS, 30 checks, release true, record
+                                                             20 of 20, goals 3 of 3, faults 13 of 13,
+                                                             nothing pending
+``signoff run ... --release -j 8`` (3.2)        15 min 21 s  SIGNOFF PASS, 30 checks, release true, record
+                                                             20 of 20, goals 9 of 9, faults 16 of 16,
+                                                             nothing pending
+=============================================== ============ ==================================================
+
+Releases 2.0 and 3.1 still build from their release commits: ``make final THREADS=8`` in a clean clone
+of b20e509 gave release 2.0's final DEF (005d7ee5...) in 4 min 11 s, and ``make final
+DESIGN=bia_slice_one_lane THREADS=8`` in a clean clone of 4a32962 gave release 3.1's (0b1af80c...) in
+5 min 37 s. The locked bench files of those clones are today's, which no layout step reads.
+
+``make equivalence-release`` ran at the release commit on the development builds, whose synthesized
+netlists are byte-identical with the clean clone's: each level's netlist is equal to the release's RTL
+(13 s and 10 s). With ``RELEASE_REVISION=b20e509`` the two-lane netlist is NOT-EQUIVALENT to release
+2.0's RTL, as it must be. The hand-off views of the clean clone (manifest.txt at 16781cc) are
+byte-identical with the development builds' but for the GDS, whose header dates differ.
+
+Continuous integration (``.ci/run`` with an empty HOME) on a clean clone of the release commit ended
+``35 passed, 0 failed`` in 9 min 52 s.
+
 Release 3.1 from a clean clone
 ==============================
 

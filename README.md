@@ -18,8 +18,8 @@ chip integration takes.
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
-| 3.2 | the release commit | release 3.1 with the three RTL defects mended and the hand-off period as a number, laid out anew on release 3.1's outline, pins and bumps | SO-14 at acfe000 on run 21's layout |
-| 2.1 | the release commit | release 2.0 with the same mends, laid out anew on release 2.0's outline, pins and bumps | SO-13 at acfe000 on run 20's layout |
+| 3.2 | 16781cc | release 3.1 with the three RTL defects mended and the hand-off period as a number, laid out anew on release 3.1's outline, pins and bumps | SO-14 at acfe000 on run 21's layout |
+| 2.1 | 16781cc | release 2.0 with the same mends, laid out anew on release 2.0's outline, pins and bumps | SO-13 at acfe000 on run 20's layout |
 | 3.1 | 4a32962 | the derivative at lower power: bank access skip, gates on the crossbar's and unpacker's data registers, tree roots by load and a threshold swap, on release 3.0's outline, pins and bumps | SO-9 at 8fb612b on run 19's layout |
 | 3.0 | 9d85e6a | bia_slice_one_lane, the one-lane derivative at 1.0 GHz for a chip of eight slices, on its locked outline, with its hand-off views | SO-8 at f27a714 on run 14's layout |
 | 2.0 | b20e509 | the 1.2 GHz grade: release 1.2's function, outline, pins, ports, register map and bumps, retimed and laid out anew at 833 ps | SO-6 at 4d13bf8, run 12 |
@@ -67,8 +67,10 @@ and the workload's cycles are unchanged. Both levels were laid out anew by the f
 empty. The project's own checks pass on both layouts: clocks, check-shares, check-floorplan, scan-shift,
 flat-timing, xcheck, check-trims (NOT APPLICABLE on the derivative, which has no trim), handoff,
 check-vt-swap on the derivative, and release-def. A clean clone of acfe000 with an empty build folder
-rebuilt both final DEFs byte for byte in 4 min 54 s and 3 min 8 s (`make release-def`), and runs/release.rst
-records the builds of the release commit.
+rebuilt both final DEFs byte for byte in 4 min 54 s and 3 min 8 s (`make release-def`), and the project's
+own checks passed there on both levels. Moved to the release commit 16781cc, the clone ran `signoff run
+--release` for each level: SIGNOFF PASS with 30 checks, release true, record 20 of 20 and nothing pending
+on both (runs/release.rst). CI on the release commit ended 35 passed, 0 failed.
 
 ![Routed layout of release 3.2: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
 
@@ -266,7 +268,8 @@ spare cells and 108 tie cells in 18 groups), the clock tree, port buffers, repai
 ## What is closed and what is open
 
 Releases 2.1 and 3.2 are closed by SO-13 and SO-14 (SIGNOFF PASS, 29 checks each) and by the project's
-own checks on their layouts, with the open points listed in section Releases 2.1 and 3.2.
+own checks on their layouts, with the open points listed in section Releases 2.1 and 3.2. `signoff run
+--release` on the release commit 16781cc ended SIGNOFF PASS with 30 checks on both levels.
 Nothing is pending: signoff/pending does not exist. The sections below give what closed the earlier
 releases.
 
