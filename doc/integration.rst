@@ -508,6 +508,11 @@ Each release is built in a clone checked out at its release commit, with ``build
 ======= ======= ===================================================================================
 Release Commit  Commands and results
 ======= ======= ===================================================================================
+3.2     16781cc ``make signoff DESIGN=bia_slice_one_lane`` builds release 3.2's layout, views, checks
+                and whole sign-off; ``make release-def DESIGN=bia_slice_one_lane`` holds its final DEF
+                to the release's checksum
+2.1     16781cc ``make signoff`` builds release 2.1's layout, views, checks and whole sign-off in
+                ``build/bia_slice/``; ``make release-def`` holds its final DEF to the release's checksum
 3.1     4a32962 ``make signoff DESIGN=bia_slice_one_lane`` builds release 3.1's layout, views, checks
                 and whole sign-off as for 3.0; ``make shift-power DESIGN=bia_slice_one_lane`` gives the
                 power of mode shift

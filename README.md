@@ -388,9 +388,9 @@ The block's test command, which continuous integration runs through `.ci/run`, i
 
     make ci
 
-It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the unit bench of
-cfg_regs and the wrong-rule variants of STATUS.dropped at 1.0 and 0.833 ns, the comparison of the
-reference model with the bench's streams, the flow through the spare cells with its checks (constraints
+It runs the function checks of sign-off (lock, design, bench, coverage, mutants), the defect bench
+and its faults on both levels, the unit bench of cfg_regs and the wrong-rule variants of
+STATUS.dropped at 1.0 and 0.833 ns, the comparison of the reference model with the bench's streams, the flow through the spare cells with its checks (constraints
 that match nothing, unconstrained endpoints, bounds longer than the core period, macros, supplies, the
 floorplan and scan targets, each seen to fail on a bad input), the equivalence of the placed netlist with
 the RTL, and the early sign-off on the placed DEF with the spare cells. The flow, its checks, the
