@@ -79,8 +79,9 @@ top = "bia_extra_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_model.sv", "tb/bia_extra_tb.sv"]
 plusargs = ["+test=tables", "+test=high_rows", "+test=late_retire", "+test=shift_mode", "+test=ring_reset_table"]
 
-# directed runs of three defects of release 3.1 and of the dropped top row. The bench check runs the main
-# bench alone, so each defect restored below is caught by its own run of this bench in the simulator.
+# directed runs of three defects of releases 2.0 and 3.1, and of the dropped top row. The bench check
+# runs the main bench alone, so each defect restored below is caught by its own run of this bench in the
+# simulator.
 [[extra_bench]]
 top = "bia_defects_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv", "tb/bia_model.sv", "tb/bia_defects_tb.sv"]

@@ -176,8 +176,9 @@ name = "dropped_wrong_bit"
 patch = "tests/cases/dropped/wrong_bit.patch"
 fails = "bench"
 
-# directed runs of three defects of release 3.1 and of the dropped top row on this level. The bench check runs
-# the main bench alone, so each defect restored below is caught by its own run of this bench in the simulator.
+# directed runs of three defects of releases 2.0 and 3.1, and of the dropped top row, on this level. The
+# bench check runs the main bench alone, so each defect restored below is caught by its own run of this
+# bench in the simulator.
 [[extra_bench]]
 top = "bia_defects_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv", "tb/bia_model.sv", "tb/bia_defects_tb.sv"]
