@@ -177,8 +177,8 @@ logic, so it keeps release 2.0's function, ports, register map and ring frame, w
 sized to its beamlets (doc/spec.rst, section One-lane derivative). Its layout is that of run 14 (final DEF
 SHA-256 eec63d66...), which release 3.0's flow rebuilds byte for byte, and its figures come from the
 whole sign-off run SO-8 on that layout at commit f27a714, with the locked outline goal, and from the
-project's checks on it (runs/one_lane_pass1.rst, runs/release.rst). Release 2.0 is unchanged, and main's
-two-lane build still gives its final DEF.
+project's checks on it (runs/one_lane_pass1.rst, runs/release.rst). Release 2.0 was unchanged, and main's
+two-lane build then still gave its final DEF.
 
 What changed from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
