@@ -797,11 +797,11 @@ One-lane derivative
 
 bia_slice_one_lane is the slice with one warp lane (LANES = 1), for a chip that carries eight slices of
 16 beamlets on one spine. Its top module (rtl/bia_slice_one_lane.sv) holds one instance of bia_slice with
-LANES = 1 and LOW_POWER = 1, named u_slice, and no other logic. It keeps release 2.0's units and function, runs clk_core at
-the requirements' 1.0 GHz, and has its own outline. The clocks, modes, ports, port prefixes, pin edges and
-port budgets are those of bia_slice. The level has its own design file (design_one_lane.json), sign-off
-configuration (signoff/bia_slice_one_lane.toml) and build folder (build/bia_slice_one_lane). bia_slice
-stays on main as release 2.0 at 833 ps.
+LANES = 1 and LOW_POWER = 1, named u_slice, and no other logic. It keeps the two-lane slice's units and
+function, runs clk_core at the requirements' 1.0 GHz, and has its own outline. The clocks, modes, ports,
+port prefixes, pin edges and port budgets are those of bia_slice. The level has its own design file
+(design_one_lane.json), sign-off configuration (signoff/bia_slice_one_lane.toml) and build folder
+(build/bia_slice_one_lane). bia_slice stays on main at 833 ps, as release 2.1.
 
 Function at LANES = 1
 ~~~~~~~~~~~~~~~~~~~~~
