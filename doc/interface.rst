@@ -149,7 +149,7 @@ Address Name        Bits      Field
                     11:8      dist_bound D, in rows
                     16        warp_enable: 0 sets every offset to 0 and fetches no grid
                     17        ramp_enable: 0 sets every ramp weight to 255
-0x0101  ORIGIN_MIN  15:0      origin_y_min, the lowest origin_y of the beamlets that send
+0x0101  ORIGIN_MIN  15:0      origin_y_min, at most the lowest origin_y of the beamlets that send
 0x0102  STATUS      0         saturated: an accumulator saturated (sticky; write 1 to clear)
                     1         scan_active (read only)
                     2         clear_busy: the bank clear after reset is running (read only)
