@@ -124,6 +124,14 @@ module drain #(
 
   assign scan_ended = push_scan != open_scan;
 
+  // an eighth scan ended ahead of the open one would read as the open scan unended
+  always_ff @(posedge clk) begin
+    if (!rst && trk_end && !(skip_now || close_now)) begin
+      assert (push_scan + 3'd1 != open_scan)
+        else $error("drain scan numbers wrap");
+    end
+  end
+
   // runs in flight, per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic lane_push;

@@ -58,7 +58,12 @@ module unpacker #(
   assign lane = LANES > 1 ? beat_number[0] : 1'b0;
   assign fifo_pop = fifo_valid && (drop || room[lane]);
   assign steered = fifo_pop && !drop;
-  assign scan_end = (fifo_pop && beat_last) || (det_reset_event && (scan_has_beats || steered));
+
+  // A scan of dropped beats alone gives the drain nothing to place, so its end is not reported. Each scan
+  // that the drain counts then holds a run that waits for its window, at most three a lane, which keeps the
+  // drain's eight scan numbers from wrapping onto the open scan.
+  assign scan_end = (fifo_pop && beat_last && (scan_has_beats || !drop))
+                    || (det_reset_event && (scan_has_beats || steered));
 
   // beat queues, two beats a lane
   logic [WIDTH-1:0] incoming;

@@ -296,7 +296,7 @@ UNPACKER_TOP := unpacker_queue_tb
 UNPACKER_BENCH := tb/unpacker_queue_tb.sv
 UNPACKER_DIR := build/unit_unpacker
 UNPACKER_MUTANT_DIR := $(FAULT_WORK)/unpacker_mutant99
-UNPACKER_MUTANT_LINE := 122
+UNPACKER_MUTANT_LINE := 127
 UNPACKER_MUTANT_CATCH := take of the only beat meets a push
 UNPACKER_MUTANT_EDIT := $(UNPACKER_MUTANT_LINE)s/end else if (push\[l\] && (take || !head_valid)) begin/end else if (!push[l] \&\& (take || !head_valid)) begin/
 
