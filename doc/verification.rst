@@ -485,8 +485,9 @@ Defect bench
 tb/bia_defects_tb.sv builds either level (with the define ONE_LANE, bia_slice_one_lane) on the shared
 drivers, monitors and scoreboard of tb/bia_bench.svh, records every frame-store beat, and checks that each
 scan sends exactly its rows, in whole pairs and in ascending order. Its own watchdog ends a run at
-150 us. The first three runs carry the input of one defect each of releases 2.0 and 3.1, and top_row
-that of the drop of a footprint at yhi = B + 32 (the specification, section Warp arithmetic, step 8):
+150 us. The first three runs carry the input of one defect each of releases 2.0 and 3.1, top_row
+that of the drop of a footprint at yhi = B + 32 (the specification, section Warp arithmetic, step 8),
+and dropped_scans that of scans whose beats are all dropped at LANES = 1:
 
 ============== ======================================================================================
 Run            Content
@@ -505,6 +506,10 @@ top_row        origin_y and ORIGIN_MIN 33, line_step 10, D 4, and a grid that mo
                4.5 rows, so half of each footprint lands on yhi. On line 5 (yhi 88) beamlet 0 follows
                beamlet 2 and issues 20 cycles after B has reached 56, and B moves to 58 while it
                issues. Rows 38 to 89 must leave with row 88 empty, and DROP_Y must read 16.
+dropped_scans  line_step 4, D 2, ORIGIN_MIN 8, beamlets 0 to 3 at origin_y 8, 9, 8, 9 and origin_x 0 to
+               48. Each round sends scan A (lines 10 to 13), N scans of one beat (beamlet 16 + i mod
+               16, line i) and scan C (line 3, u0 16), for N = 7, 8, 15 and 23. A's rows 46 to 65 and
+               C's 18 to 25 must leave, DROP_Y must read 0 and DROP_BEAT N at one lane, 0 at two.
 ============== ======================================================================================
 
 The scoreboard has no window, so top_row takes beamlet 0's footprints on row 88 out of the model's frame
@@ -514,15 +519,30 @@ which is why beamlet 0 waits behind beamlet 2. A lane that takes the top-row fla
 the issue writes row 88 from the step onward and reads DROP_Y 1. The margin is 4 cycles. With beamlet 2
 four cycles slower, beamlet 0 would issue at B = 58 and the run would fail on the RTL with DROP_Y 0.
 
+A scan of dropped beats alone opens no window and sends no row, but it still ends, and the next scan
+opens as usual (the specification, section One-lane derivative). The drain numbers scans modulo 8, so
+an unpacker that reports the end of such a scan to the drain gives scan C the number of scan A after
+7, 15 or 23 of them, while A still drains. On the RTL of main the one-lane run fails in its first round:
+C sends no row, and DROP_Y reads 48, which is C's 64 pixels less the 16 of beamlet 3 that fall at X 64
+to 79 and count in DROP_X. A scratch copy of the run with four rounds of 8 passed on that RTL, and one
+with rounds of 15 or 23 failed as the run does. At two lanes beamlets 16 to 31 have a lane. The run
+gives them origin_x 0 and origin_y 8 + b mod 2, which keeps each one-beat scan within the programming
+rules, and one-beat scan i must send rows 4i + 6 to 4i + 11 for even i and to 4i + 13 for odd i between
+A and C. That level passes on main. A copy of rtl/ whose unpacker reports a scan end only for a scan
+that has steered a beat passes dropped_scans and the other four runs at both levels in both
+simulators, where the run ends after 21.2 us of simulated time at one lane and 29.6 us at two.
+
 Sign-off's bench check runs the design file's bench alone, whose twelve runs are those of the main bench,
 so both configurations declare this bench as an extra bench (coverage and mutants), and each defect, put
 back by a patch in tests/cases/defects, is a fault whose command is this bench's run of it in the
-simulator. ``make bench-defects`` and ``make bench-defects-verilator`` run the eight runs (four a
-level), and ``make bench-defects-faults`` puts back each defect in a copy of rtl/ and requires its own
+simulator. ``make bench-defects`` and ``make bench-defects-verilator`` run the first four runs on both
+levels, and ``make bench-defects-faults`` puts back each defect in a copy of rtl/ and requires its own
 run to fail on both levels. The first two and the last run in continuous integration. On the RTL of
 release 3.1 every defect's run failed: stale_newest and step_zero sent no row of the scan that hung, and
 staging_reset read 0x5A5A0202_00000000 for word 42 at k = 0, with the low half zero for k = 0 to 9 on
-both lanes. The step_zero defect fails top_row as well.
+both lanes. The step_zero defect fails top_row as well. dropped_scans is in neither the targets' default
+list nor the sign-off configurations, and no fault puts its defect back. It is run by name
+(``make bench-defects DEFECTS_RUNS=+test=dropped_scans``).
 
 Checks that do not apply
 ------------------------

@@ -247,12 +247,81 @@ module bia_defects_tb;
     check_counters();
   endtask
 
+  // settings of dropped_scans
+  localparam int DROPPED_MIN = 8;
+  localparam int DROPPED_STEP = 4;
+  localparam int DROPPED_BOUND = 2;
+
+  task automatic dropped_config();
+    for (int b = 0; b < 32; b++) begin
+      want_origin[b] = b < 4 || b >= 16 ? {16'(DROPPED_MIN + b % 2), 8'h0, 8'(b < 4 ? 16 * b : 0)} : 32'h0;
+      want_grid[b] = 32'h0;
+      want_ramp[b] = 32'h0;
+    end
+    want_scan = scan_value(DROPPED_STEP, DROPPED_BOUND, 1'b0, 1'b0);
+    want_origin_min = 32'(DROPPED_MIN);
+    apply_config();
+  endtask
+
+  // At LANES = 1 the one-beat scans are dropped whole and send no row. The drain numbers scans modulo 8,
+  // so 7, 15 or 23 of them would hand scan C the number of scan A, which still drains, if each took one.
+  task automatic test_dropped_scans();
+    int counts[4] = '{7, 8, 15, 23};
+    bia_beat_t beats[$];
+    bit [31:0] drop_y;
+    bit [31:0] drop_beat;
+    int expected_beats;
+    int base;
+    string name;
+    dropped_config();
+
+    foreach (counts[round]) begin
+      name = $sformatf("round %0d, %0d one-beat scans", round, counts[round]);
+      beats.delete();
+
+      // scan A
+      for (int v = 10; v <= 13; v++) begin
+        for (int b = 0; b < 4; b++) beats.push_back(rng.beat(b, 0, v, v == 13 && b == 3));
+      end
+
+      // one-beat scans on lines 0 up
+      for (int i = 0; i < counts[round]; i++) beats.push_back(rng.beat(16 + i % 16, 16 * (i % 4), i, 1'b1));
+
+      // scan C
+      for (int b = 0; b < 4; b++) beats.push_back(rng.beat(b, 16, 3, b == 3));
+
+      send(beats);
+      wait_drained(20000.0);
+      check_rows($sformatf("%s, scan A", name), 46, 65);
+      if (LANES == 2) begin
+        for (int i = 0; i < counts[round]; i++) begin
+          base = DROPPED_MIN + i * DROPPED_STEP;
+          check_rows($sformatf("%s, one-beat scan %0d", name, i), (base - DROPPED_BOUND) & ~1,
+                     (base + i % 2 + DROPPED_BOUND + 1) | 1);
+        end
+      end
+      check_rows($sformatf("%s, scan C", name), 18, 25);
+      check_no_more_rows($sformatf("%s, after scan C", name));
+
+      ring_read(16'h0105, drop_y);
+      ring_read(16'h0103, drop_beat);
+      expected_beats = LANES == 1 ? counts[round] : 0;
+      if (drop_y != 0) fail($sformatf("%s: DROP_Y %0d, expected 0", name, drop_y));
+      if (drop_beat != expected_beats)
+        fail($sformatf("%s: DROP_BEAT %0d, expected %0d", name, drop_beat, expected_beats));
+      check_counters();
+      if (errors + model.errors > 0) break;
+      ring_write(16'h0103, 32'h0);
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "stale_newest": test_stale_newest();
       "staging_reset": test_staging_reset();
       "step_zero": test_step_zero();
       "top_row": test_top_row();
+      "dropped_scans": test_dropped_scans();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
