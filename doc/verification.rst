@@ -520,29 +520,26 @@ the issue writes row 88 from the step onward and reads DROP_Y 1. The margin is 4
 four cycles slower, beamlet 0 would issue at B = 58 and the run would fail on the RTL with DROP_Y 0.
 
 A scan of dropped beats alone opens no window and sends no row, but it still ends, and the next scan
-opens as usual (the specification, section One-lane derivative). The drain numbers scans modulo 8, so
-an unpacker that reports the end of such a scan to the drain gives scan C the number of scan A after
-7, 15 or 23 of them, while A still drains. On the RTL of main the one-lane run fails in its first round:
-C sends no row, and DROP_Y reads 48, which is C's 64 pixels less the 16 of beamlet 3 that fall at X 64
-to 79 and count in DROP_X. A scratch copy of the run with four rounds of 8 passed on that RTL, and one
-with rounds of 15 or 23 failed as the run does. At two lanes beamlets 16 to 31 have a lane. The run
-gives them origin_x 0 and origin_y 8 + b mod 2, which keeps each one-beat scan within the programming
-rules, and one-beat scan i must send rows 4i + 6 to 4i + 11 for even i and to 4i + 13 for odd i between
-A and C. That level passes on main. A copy of rtl/ whose unpacker reports a scan end only for a scan
-that has steered a beat passes dropped_scans and the other four runs at both levels in both
-simulators, where the run ends after 21.2 us of simulated time at one lane and 29.6 us at two.
+opens as usual (the specification, section One-lane derivative). The drain numbers scans modulo 8, so an
+unpacker that reports the end of such a scan to the drain gives scan C the number of scan A after 7, 15
+or 23 of them, while A still drains, and with 8 both scans leave. On the RTL of release 3.2 the one-lane
+run fails in its first round: C sends no row, and DROP_Y reads 48, which is C's 64 pixels less the 16 of
+beamlet 3 that fall at X 64 to 79 and count in DROP_X. At two lanes beamlets 16 to 31 have a lane. The
+run gives them origin_x 0 and origin_y 8 + b mod 2, which keeps each one-beat scan within the
+programming rules, and one-beat scan i must send rows 4i + 6 to 4i + 11 for even i and to 4i + 13 for odd
+i between A and C. The run ends after 21.2 us of simulated time at one lane and 29.6 us at two.
 
 Sign-off's bench check runs the design file's bench alone, whose twelve runs are those of the main bench,
 so both configurations declare this bench as an extra bench (coverage and mutants), and each defect, put
 back by a patch in tests/cases/defects, is a fault whose command is this bench's run of it in the
-simulator. ``make bench-defects`` and ``make bench-defects-verilator`` run the first four runs on both
-levels, and ``make bench-defects-faults`` puts back each defect in a copy of rtl/ and requires its own
-run to fail on both levels. The first two and the last run in continuous integration. On the RTL of
-release 3.1 every defect's run failed: stale_newest and step_zero sent no row of the scan that hung, and
-staging_reset read 0x5A5A0202_00000000 for word 42 at k = 0, with the low half zero for k = 0 to 9 on
-both lanes. The step_zero defect fails top_row as well. dropped_scans is in neither the targets' default
-list nor the sign-off configurations, and no fault puts its defect back. It is run by name
-(``make bench-defects DEFECTS_RUNS=+test=dropped_scans``).
+simulator. The defect of dropped_scans needs beats dropped for their beamlet number, which LANES = 2
+never has, so only the derivative's configuration puts it back. ``make bench-defects`` and ``make
+bench-defects-verilator`` run the ten runs (five a level), and ``make bench-defects-faults`` puts back
+each defect in a copy of rtl/ and requires its own run to fail on both levels, or on the one-lane level
+for dropped_scans. ``make bench-defects`` and ``make bench-defects-faults`` run in continuous
+integration. On the RTL of release 3.1 every run of a defect of that release failed: stale_newest and
+step_zero sent no row of the scan that hung, and staging_reset read 0x5A5A0202_00000000 for word 42 at
+k = 0, with the low half zero for k = 0 to 9 on both lanes. The step_zero defect fails top_row as well.
 
 Checks that do not apply
 ------------------------
@@ -552,6 +549,6 @@ check has nothing to judge. Sign-off also reports frozen (no frozen start is
 configured, since the clock ECO is a stage of the flow and not a change to a frozen design), antenna
 (the kit has no antenna rules) and rebuilt (no committed view) as not applicable. Its faults check plants
 the ten wrong-rule variants of STATUS.dropped, of which nine must fail the bench and ignores_beat must fail
-``make unit``, and the three defects of section Defect bench. The SDC sets no
+``make unit``, and the defects of section Defect bench. The SDC sets no
 clock-path slew limit, so no own slew measurement is needed. Sign-off's clocks check holds the clock
 pins to 60 ps at the typical corner and measured 27.4 ps in SO-3.

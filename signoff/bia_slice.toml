@@ -79,13 +79,15 @@ top = "bia_extra_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_model.sv", "tb/bia_extra_tb.sv"]
 plusargs = ["+test=tables", "+test=high_rows", "+test=late_retire", "+test=shift_mode", "+test=ring_reset_table"]
 
-# directed runs of three defects of releases 2.0 and 3.1, and of the dropped top row. The bench check
-# runs the main bench alone, so each defect restored below is caught by its own run of this bench in the
-# simulator.
+# directed runs of four defects, three of releases 2.0 and 3.1 and one of release 3.2, and of the dropped
+# top row. The bench check runs the main bench alone, so each defect restored below is caught by its own
+# run of this bench in the simulator. Release 3.2's defect, the wrap of the drain's scan numbers, needs
+# beats dropped for their beamlet number, which LANES = 2 never has, so only the derivative's
+# configuration restores it; dropped_scans runs here with those beats steered.
 [[extra_bench]]
 top = "bia_defects_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv", "tb/bia_model.sv", "tb/bia_defects_tb.sv"]
-plusargs = ["+test=stale_newest", "+test=staging_reset", "+test=step_zero", "+test=top_row"]
+plusargs = ["+test=stale_newest", "+test=staging_reset", "+test=step_zero", "+test=top_row", "+test=dropped_scans"]
 
 [[fault]]
 name = "defect_stale_newest"

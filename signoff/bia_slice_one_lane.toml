@@ -176,14 +176,14 @@ name = "dropped_wrong_bit"
 patch = "tests/cases/dropped/wrong_bit.patch"
 fails = "bench"
 
-# directed runs of three defects of releases 2.0 and 3.1, and of the dropped top row, on this level. The
-# bench check runs the main bench alone, so each defect restored below is caught by its own run of this
-# bench in the simulator.
+# directed runs of four defects, three of releases 2.0 and 3.1 and one of release 3.2, and of the dropped
+# top row, on this level. The bench check runs the main bench alone, so each defect restored below is
+# caught by its own run of this bench in the simulator.
 [[extra_bench]]
 top = "bia_defects_tb"
 files = ["tb/bia_frame.sv", "tb/bia_scan.sv", "tb/bia_random.sv", "tb/bia_grid.sv", "tb/bia_model.sv", "tb/bia_defects_tb.sv"]
 defines = ["ONE_LANE"]
-plusargs = ["+test=stale_newest", "+test=staging_reset", "+test=step_zero", "+test=top_row"]
+plusargs = ["+test=stale_newest", "+test=staging_reset", "+test=step_zero", "+test=top_row", "+test=dropped_scans"]
 
 [[fault]]
 name = "defect_stale_newest"
@@ -202,6 +202,12 @@ name = "defect_step_zero"
 patch = "tests/cases/defects/step_zero.patch"
 command = "make bench-defects DEFECTS_LEVELS=one_lane DEFECTS_RUNS=+test=step_zero"
 says = "one_lane +test=step_zero: FAIL"
+
+[[fault]]
+name = "defect_dropped_scans"
+patch = "tests/cases/defects/dropped_scans.patch"
+command = "make bench-defects DEFECTS_LEVELS=one_lane DEFECTS_RUNS=+test=dropped_scans"
+says = "one_lane +test=dropped_scans: FAIL"
 
 # the bank access skip changes only the macro's enables, so the bank's unit bench, which checks them
 # against a model of the forward hits, must catch each wrong skip

@@ -429,11 +429,11 @@ bench-one-lane-mutant99:
 	    *) echo "bench-one-lane-mutant99: FAIL, the first error is not '$(ONE_LANE_MUTANT_CATCH)', see $$log"; exit 1;; esac; \
 	else echo "bench-one-lane-mutant99: FAIL, the $(ONE_LANE_MUTANT_RUN) run passes with mutant 99, see $$log"; exit 1; fi
 
-# directed runs of three defects and of the dropped top row, each on both levels at its core period.
+# directed runs of four defects and of the dropped top row, each on both levels at its core period.
 # DEFECTS_COPY, a folder that holds a copy of rtl/ and ends in /, runs the copy instead.
 DEFECTS_TOP := bia_defects_tb
 DEFECTS_FILES := tb/bia_frame.sv tb/bia_scan.sv tb/bia_random.sv tb/bia_grid.sv tb/bia_model.sv tb/bia_defects_tb.sv
-DEFECTS_RUNS := +test=stale_newest +test=staging_reset +test=step_zero +test=top_row
+DEFECTS_RUNS := +test=stale_newest +test=staging_reset +test=step_zero +test=top_row +test=dropped_scans
 DEFECTS_LEVELS := two_lane one_lane
 DEFECTS_COPY ?=
 DEFECTS_WORK ?= build/bench_defects
@@ -490,8 +490,10 @@ bench-defects-verilator:
 	  | sort > $(DEFECTS_VERILATOR_DIR)/summary.txt
 	$(call defects_summary,$(DEFECTS_VERILATOR_DIR),bench-defects-verilator)
 
-# each defect restored in a copy of rtl/ must fail its own run on both levels; the other runs are listed too
-DEFECTS_FAULTS := stale_newest staging_reset step_zero
+# each defect restored in a copy of rtl/ must fail its own run on both levels; the other runs are listed too.
+# A defect that only LANES = 1 can show is run on the one-lane level alone.
+DEFECTS_FAULTS := stale_newest staging_reset step_zero dropped_scans
+DEFECTS_ONE_LANE_FAULTS := dropped_scans
 DEFECTS_FAULT_WORK := build/defects_faults
 
 .PHONY: bench-defects-faults
@@ -500,9 +502,11 @@ bench-defects-faults:
 	  dir=$(DEFECTS_FAULT_WORK)/$$fault; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
 	  if ! patch -p1 --no-backup-if-mismatch -s -d $$dir < tests/cases/defects/$$fault.patch; then \
 	    echo "FAIL     $$fault: the patch does not apply"; status=1; continue; fi; \
-	  $(MAKE) --no-print-directory bench-defects DEFECTS_COPY=$$dir/ DEFECTS_WORK=$$dir/work > $$dir/run.log 2>&1; \
+	  levels="$(DEFECTS_LEVELS)"; case " $(DEFECTS_ONE_LANE_FAULTS) " in *" $$fault "*) levels=one_lane;; esac; \
+	  $(MAKE) --no-print-directory bench-defects DEFECTS_LEVELS="$$levels" DEFECTS_COPY=$$dir/ DEFECTS_WORK=$$dir/work \
+	    > $$dir/run.log 2>&1; \
 	  failed=$$(grep ': FAIL' $$dir/work/summary.txt | sed 's/: FAIL.*//; s/+test=//' | tr '\n' ' '); \
-	  if [ $$(grep -c "+test=$$fault: FAIL" $$dir/work/summary.txt) = $(words $(DEFECTS_LEVELS)) ]; then echo "caught   $$fault, failing: $$failed"; \
+	  if [ $$(grep -c "+test=$$fault: FAIL" $$dir/work/summary.txt) = $$(echo $$levels | wc -w) ]; then echo "caught   $$fault, failing: $$failed"; \
 	  else echo "missed   $$fault, failing: $$failed, see $$dir/work"; status=1; fi; \
 	done; \
 	if [ $$status = 0 ]; then echo "bench-defects-faults: all $(words $(DEFECTS_FAULTS)) defects caught by their runs"; \
