@@ -86,7 +86,7 @@ $(4) $(PNR_RUN) scripts/check_trims.tcl; status=$$?; exit $$status
 endef
 
 # the final DEF against that of the level's current release, whose checksum releases/ keeps
-RELEASE ?= $(if $(filter bia_slice_one_lane,$(DESIGN)),3.2,2.1)
+RELEASE ?= $(if $(filter bia_slice_one_lane,$(DESIGN)),3.3,2.1)
 RELEASE_DEF_SUM ?= releases/$(RELEASE)/$(DESIGN).def.sha256
 
 .PHONY: release-def release-def-selftest release-def-record
