@@ -39,17 +39,17 @@ bia_slice_one_lane,bench_cycles,9798
 bia_slice_one_lane,bench_pixels_per_cycle,0.977
 bia_slice_one_lane,bench_steady_end_ns,20150.5
 bia_slice_one_lane,bench_steady_start_ns,15958.5
-bia_slice_one_lane,cell_area_um2,6707.73
+bia_slice_one_lane,cell_area_um2,6717.08
 bia_slice_one_lane,core_area_um2,14853.4
 bia_slice_one_lane,die_area_um2,15942.1
-bia_slice_one_lane,energy_per_pixel_pj,51.0443
+bia_slice_one_lane,energy_per_pixel_pj,51.0359
 bia_slice_one_lane,excepted_endpoints,858
 bia_slice_one_lane,exceptions,14
-bia_slice_one_lane,hold_slack_ns,0.007676
+bia_slice_one_lane,hold_slack_ns,0.00877
 bia_slice_one_lane,max_delays_ns,1
 bia_slice_one_lane,period_ns,1
-bia_slice_one_lane,power_mw,49.8703
-bia_slice_one_lane,setup_slack_ns,0.022883
-bia_slice_one_lane,synth_cells,35182
+bia_slice_one_lane,power_mw,49.8621
+bia_slice_one_lane,setup_slack_ns,0.024045
+bia_slice_one_lane,synth_cells,35235
 bia_slice_one_lane,timed_endpoints,44148
-bia_slice_one_lane,wire_length_um,216246
+bia_slice_one_lane,wire_length_um,218365
