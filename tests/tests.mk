@@ -290,8 +290,8 @@ bench-one-lane-faults: $(ONE_LANE_FAULT_LOGS)
 	if [ $$status = 0 ]; then echo "bench-one-lane-faults: every variant caught, the clean copy passes"; \
 	else echo "bench-one-lane-faults: FAIL"; fi; exit $$status
 
-# unit bench of the unpacker's beat queue at LANES = 1, on rtl/ or on a copy with mutant 99 of sign-off's
-# draw, which loads the head on no push and must fail the bench
+# unit bench of the unpacker's beat queue at LANES = 1, on rtl/ or on a copy with the head-load mutant (99 of
+# release 3.0's draw, 100 of release 3.3's), which loads the head on no push and must fail the bench
 UNPACKER_TOP := unpacker_queue_tb
 UNPACKER_BENCH := tb/unpacker_queue_tb.sv
 UNPACKER_DIR := build/unit_unpacker
@@ -401,7 +401,7 @@ unit-bank-faults:
 	if [ $$status = 0 ]; then echo "unit-bank-faults: all $(words $(BANK_FAULTS)) faults caught, the clean copy passes"; \
 	else echo "unit-bank-faults: FAIL"; fi; exit $$status
 
-# the derivative's block bench on a copy of rtl/ with mutant 99, where the dropped_lines run must fail on a
+# the derivative's block bench on a copy of rtl/ with the head-load mutant, where the dropped_lines run must fail on a
 # frame-store beat. With LOW_POWER = 1 the head's clock gate keeps the push term that the mutant removes
 # from the load, so no push reaches an empty head and the run fails in its first scan; the take of the
 # queue's only beat against a push is left to the unpacker's unit bench at LOW_POWER = 0
