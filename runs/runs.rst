@@ -58,6 +58,10 @@ Run Record                    Stage        WNS    TNS   Hold   Overflow DRC coun
 20  defects.rst               SO-12        +20.5  0     +7.3   0        0         9795   56,930  6f342e3
 20  defects.rst               SO-13        +20.5  0     +7.3   0        0         9795   56,930  acfe000
 21  defects.rst               SO-14        +22.9  0     +7.7   0        0         6708   38,789  acfe000
+22  scan_numbers.rst          eco          +47.4  0     +9.2   0        0         6717   38,858  40a2355
+22  scan_numbers.rst          swap         +20.0  0     +9.1   0        0         6717   38,858  40a2355
+22  scan_numbers.rst          SO-15        +24.0  0     +8.8   0        0         6717   38,858  24ae8ab
+20  scan_numbers.rst          SO-16        +20.5  0     +7.3   0        0         9795   56,930  c5989d6
 === ========================= ============ ====== ===== ====== ======== ========= ====== ======= =======
 
 The whole sign-off run of row 3 (commit eb56e37, layout of commit 537a265) ended SIGNOFF PASS with 28
@@ -125,6 +129,11 @@ Rows 20 and 21 are releases 2.1 and 3.2: the two levels laid out anew from the R
 mended, by the flow of releases 2.0 and 3.1 (runs/defects.rst). SO-10 to SO-14 are whole sign-off runs
 with --record on them; the defect bench changed after SO-10, SO-11 and SO-12 to catch survivors of their
 mutant draws, and SO-13 and SO-14 are the releases' runs.
+
+Row 22 is release 3.3: the derivative laid out anew from the RTL with the unpacker's scan end mended, by
+the same flow on release 3.1's outline, pins and grid (runs/scan_numbers.rst). SO-15 is the whole
+sign-off run with --record on its layout. SO-16 is the two-lane configuration's whole run, with the new
+defect-bench run, on row 20's layout, which main still builds.
 
 On the first layout, ``make signoff`` from a clean clone of commit 21890e6 rebuilt the layout in about
 four minutes to a final DEF byte-identical with that of row 4, passed every project check (clocks,
