@@ -2,8 +2,9 @@ Dunlin-BIA slice integration notes
 ==================================
 
 bia_slice is delivered to chip integration as a hard block in ASAP7, one of the four slices (eight with
-LANES = 1) of the image processor. The current releases are 2.1 of bia_slice and 3.2 of the one-lane
-derivative (section Releases 2.1 and 3.2), which take the places of releases 2.0 and 3.1. These notes
+LANES = 1) of the image processor. The current releases are 2.1 of bia_slice (section Releases 2.1 and
+3.2) and 3.3 of the one-lane derivative (section Release 3.3), which take the places of releases 2.0 and
+3.2. These notes
 describe release 2.0, the 1.2 GHz grade (section Release 2.0), and the releases at 1.0 GHz before it. Release 2.0 keeps release 1.2's outline, pins, ports,
 register map and bump pattern, so it takes release 1.2's place in the chip; its clock, its timing views
 and the latency of its frame-store beats change. Sections that do not name release 2.0 give the figures
@@ -14,6 +15,45 @@ the files that its figures were read from.
 Release 1.1 changes no RTL, port, pin, outline, supply or constraint of release 1.0. It re-orders the scan
 chains along the clock tree, repairs hold with measured margins, and has 5,716 hold buffers fewer
 (doc/release.rst).
+
+Release 3.3
+-----------
+
+Release 3.3 takes release 3.2's place. It keeps release 3.2's ports, protocols, register map, ring frame,
+clocks, outline, 363 signal pins, M8 and M9 straps and bump pattern, and its abstract is release 3.2's to
+the byte: ``make handoff`` compares it with releases/3.0/bia_slice_one_lane.lef and finds them equal. The
+RTL mends the end of a scan whose beats are all dropped for their beamlet number (doc/release.rst,
+section Release 3.3). The function changes only where release 3.2 lost the rows of a scan that followed
+seven or more such scans, and the workload's cycles are unchanged. The layout is new (run 22, final DEF
+SHA-256 dbc1bd99...), so the timing models, netlist, parasitics and clock arrivals are new and the top
+must read this release's views. bia_slice stays at release 2.1, whose netlist the change leaves
+byte-identical.
+
+================================== ======================= =======================
+Figure                             Release 3.3             Source
+================================== ======================= =======================
+Power on the workload, TT          49.86 mW (3.2: 49.87)   SO-15 power
+Leakage, SS                        1.55 mW (3.2: 1.53)     ``make leakage-ss``
+Static IR drop, bump file offset   1.325% VSS (3.2: 1.394) sign-off's ir check
+clk_core at SS, min, mean, max     232.8, 247.5, 257.8 ps  ``make clocks``
+clk_core at FF, min, mean, max     147.6, 157.3, 165.5 ps  ``make clocks``
+clk_scan, worst sink (shift SS)    265.4 ps                ``make clocks``
+================================== ======================= =======================
+
+The views (``make handoff DESIGN=bia_slice_one_lane``, manifest.txt at the release commit, which names
+the final DEF; the GDS's checksum changes with its header date on every build):
+
+=================================== ================================================================
+File                                SHA-256
+=================================== ================================================================
+bia_slice_one_lane.lef              e45e7d8319b3cad06fa8fd60e745f12a888db47aeb02a46309114c3d6c8922ef
+bia_slice_one_lane.v                221a5629dc232e7dae5ad2564b09a273e7142b5ae3377fc97b72d8bbe9ac0f19
+bia_slice_one_lane_CORNER.spef      7a64d7baa4db68a92e3b698d236e7ade65d052c6a8d0d781ade920b4924f826f
+bia_slice_one_lane_SS.lib           ed2086eb6f60a840ab3cd676cafa2cc10ac2f5797acd333d4cd3682d316d2ddd
+bia_slice_one_lane_TT.lib           56c83c4bc6e34dd0e646abfd2780b53c96b2517964aeb4f757fb109154537be5
+bia_slice_one_lane_FF.lib           c7fc75c16e9a872472b2ed1fd31f3fac60dc5ad73ff73ad0be4393e400a54fee
+func_SS.sdc                         e0a36184143328c81f87d1421656d6db2edf14183e63d646fd366a02528152c1
+=================================== ================================================================
 
 Releases 2.1 and 3.2
 --------------------
@@ -508,6 +548,9 @@ Each release is built in a clone checked out at its release commit, with ``build
 ======= ======= ===================================================================================
 Release Commit  Commands and results
 ======= ======= ===================================================================================
+3.3     abd0787 ``make signoff DESIGN=bia_slice_one_lane`` builds release 3.3's layout, views, checks
+                and whole sign-off; ``make release-def DESIGN=bia_slice_one_lane`` holds its final DEF
+                to the release's checksum
 3.2     16781cc ``make signoff DESIGN=bia_slice_one_lane`` builds release 3.2's layout, views, checks
                 and whole sign-off; ``make release-def DESIGN=bia_slice_one_lane`` holds its final DEF
                 to the release's checksum

@@ -2,8 +2,72 @@ Releases
 ========
 
 Each release is built in a clean clone of its release commit (doc/integration.rst, Building a release).
-The commands below are those of that commit. Releases 3.0 to 3.2 are the one-lane derivative, and releases
+The commands below are those of that commit. Releases 3.0 to 3.3 are the one-lane derivative, and releases
 1.0 to 2.1 are the two-lane slice.
+
+Release 3.3
+-----------
+
+Release 3.3 of bia_slice_one_lane mends a defect of release 3.2 that only LANES = 1 can show: after seven
+scans of dropped beats alone, the rows of the next scan were lost, because each of those scans stepped
+the drain's three-bit scan count. It keeps release 3.2's ports, register map, ring frame, clocks,
+outline, signal pins, M8 and M9 straps and bumps, and its LEF is byte-identical with release 3.2's. The
+layout is new, built from the RTL by release 3.2's flow: run 22 (final DEF SHA-256 dbc1bd99...), judged
+by the whole sign-off run SO-15 at commit 24ae8ab (runs/scan_numbers.rst,
+runs/signoff_excerpt_one_lane_3.3.txt). The two-lane level is unchanged: its synthesized netlist is
+byte-identical with release 2.1's, so main still builds release 2.1's layout. Release 3.3 is commit
+abd0787.
+
+What changed
+~~~~~~~~~~~~
+
+=================================== =================================================================
+Change                              Effect at the ports
+=================================== =================================================================
+Scan end (rtl/unpacker.sv)          reported to the drain at a popped det_last only for a scan that
+                                    has steered a beat, so scans of dropped beats alone no longer
+                                    wrap the drain's scan numbers and the next scan's rows leave
+=================================== =================================================================
+
+New checks: the defect bench's run dropped_scans on both levels, its defect put back as a fault of the
+derivative's sign-off configuration and of ``make bench-defects-faults``, and an assertion in the drain
+that its scan numbers never wrap. The workload's cycles and steady window are those of release 3.2.
+
+Figures
+~~~~~~~
+
+====================================== ================================= ================
+Figure                                 Release 3.3 (SO-15, run 22)       Source
+====================================== ================================= ================
+Workload                               0.977 pixels a cycle, 9,798       bench, goals
+                                       cycles, as release 3.2
+Power on the workload, TT              49.86 mW, 51.0 pJ a pixel         power, goals
+Leakage, TT and SS                     1.21 mW and 1.55 mW               power, make
+                                                                         leakage-ss
+Setup slack, SS, mode func             +24.0 ps                          slack
+Hold slack, worst corner and mode      +8.8 ps (FF)                      slack
+Clock insertion, worst sink            265.4 ps (clk_scan, shift SS)     make clocks
+clk_core mean insertion, SS            247.5 ps                          make clocks
+Skew among unscheduled sinks           27.6 ps (clk_scan, shift SS)      make clocks
+Scheduled sinks against plan           14.8 ps (bank_read, func SS)      make clocks
+Hold buffers, SLVT share               827 (0.80%), 4.0%                 check-shares
+Cells, synthesized and placed          35,235 and 38,858                 size
+Static IR drop at the bump file's      1.325% (9.3 mV), VSS              ir
+offset
+Coverage, lines and branches           99.4%, 98.1%                      coverage
+Mutants caught, all and control        29 of 30, 16 of 20                mutants
+Faults caught                          17 of 17                          faults
+DRC and LVS                            0 violations, 7 of 7              drc, lvs
+====================================== ================================= ================
+
+Limitations
+~~~~~~~~~~~
+
+- The limitations listed for release 3.2 below hold for release 3.3 as well, with the mutant survivors
+  under the same numbers.
+- The scheduled bank_read sinks sit 14.8 ps from plan at SS in mode func, 0.2 ps inside the 15 ps
+  tolerance.
+- dropped_scans ran with one seed and was not run on a netlist.
 
 Releases 2.1 and 3.2
 --------------------

@@ -4,8 +4,9 @@ bia_slice is one slice of the beamlet image assembler of a multi-beam inspection
 beamlets, two warp lanes, ten SRAM macros and about 57,000 placed cells in ASAP7. Releases 2.0 and 2.1 run
 its core clock at 1.2 GHz (833 ps); releases 1.0 to 1.2 run it at 1.0 GHz. Its one-lane derivative,
 bia_slice_one_lane, serves 16 beamlets at 1.0 GHz: release 3.0, release 3.1, which draws 18% less power on
-the same outline, pins and ports, and release 3.2. Releases 2.1 and 3.2 mend three defects of the RTL
-that both levels build and the hand-off constraints' clock period, and are the current releases.
+the same outline, pins and ports, and releases 3.2 and 3.3. Releases 2.1 and 3.2 mend three defects of
+the RTL that both levels build and the hand-off constraints' clock period, and release 3.3 mends a
+defect that only the derivative can show. Releases 2.1 and 3.3 are the current releases.
 It takes 16-pixel raster runs from the detector readout, places every pixel in a 64 x 32 pixel mosaic
 window with sub-pixel accuracy through each beamlet's distortion grid, splats it into eight tile banks,
 and sends finished mosaic rows to the frame-store writer. The RTL, testbench, constraints, layout flow
@@ -18,6 +19,7 @@ chip integration takes.
 
 | Release | Commit | What it is | Figures |
 |---|---|---|---|
+| 3.3 | abd0787 | release 3.2 with the scan end of a scan of dropped beats alone mended, laid out anew on release 3.2's outline, pins and bumps | SO-15 at 24ae8ab on run 22's layout |
 | 3.2 | 16781cc | release 3.1 with the three RTL defects mended and the hand-off period as a number, laid out anew on release 3.1's outline, pins and bumps | SO-14 at acfe000 on run 21's layout |
 | 2.1 | 16781cc | release 2.0 with the same mends, laid out anew on release 2.0's outline, pins and bumps | SO-13 at acfe000 on run 20's layout |
 | 3.1 | 4a32962 | the derivative at lower power: bank access skip, gates on the crossbar's and unpacker's data registers, tree roots by load and a threshold swap, on release 3.0's outline, pins and bumps | SO-9 at 8fb612b on run 19's layout |
@@ -28,18 +30,76 @@ chip integration takes.
 | 1.0 | 361d484 | the first release | SO-3 at 5b635b1, run 6 |
 
 Each release is built from its own release commit in a clean clone (doc/integration.rst, Building a
-release); runs/release.rst records those builds. Main holds releases 2.1 and 3.2: its RTL, bench,
-constraints and flow build the 2.1 layout (`make final`, final DEF SHA-256 713d9c35...) and the 3.2 layout
-(`make final DESIGN=bia_slice_one_lane`, 93f9d356...), and `make signoff` judges the level that `DESIGN`
+release); runs/release.rst records those builds. Main holds releases 2.1 and 3.3: its RTL, bench,
+constraints and flow build the 2.1 layout (`make final`, final DEF SHA-256 713d9c35...) and the 3.3 layout
+(`make final DESIGN=bia_slice_one_lane`, dbc1bd99...), and `make signoff` judges the level that `DESIGN`
 names. `make release-def`, one of the project's own checks, holds each level's final DEF to its release's
-checksum in releases/2.1 and releases/3.2, and `make equivalence-release` proves the level's synthesized
-netlist equal to its release's RTL. Releases 2.0 and 3.1 no longer build from main, whose RTL differs from
-theirs; they build from their release commits b20e509 and 4a32962, where a clean clone gave release 2.0's
-final DEF (005d7ee5...) and release 3.1's (0b1af80c...) again (runs/release.rst). Releases 3.0, 1.2,
-1.1 and 1.0 build from their release commits as before. Release 1.2's metal-only ECO, whose scripts and
-patches stay in eco/ outside the build and CI, runs at its release commit 7559243; the new layouts need no
-ECO script or metal change, since the flow of releases 2.0 and 3.1 built them from the RTL unchanged.
-doc/release.rst gives each release's changes, figures and limitations.
+checksum in releases/2.1 and releases/3.3, and `make equivalence-release` proves the level's synthesized
+netlist equal to its release's RTL (releases/2.1/commit and releases/3.3/commit). Release 3.3's mend
+leaves bia_slice's synthesized netlist byte-identical with release 2.1's, so the two-lane layout stays
+release 2.1's. Releases 3.2, 3.1 and 2.0 no longer build from main, whose RTL differs from theirs; they
+build from their release commits 16781cc, 4a32962 and b20e509, where a clean clone gave their final DEFs
+again (93f9d356..., 0b1af80c... and 005d7ee5..., runs/release.rst). Releases 3.0, 1.2, 1.1 and 1.0
+build from their release commits as before. Release 1.2's metal-only ECO, whose scripts and patches stay
+in eco/ outside the build and CI, runs at its release commit 7559243; the layouts of releases 2.1 and 3.3
+need no ECO script or metal change, since the flow built them from the RTL unchanged. doc/release.rst
+gives each release's changes, figures and limitations.
+
+## Release 3.3, scan numbers that no longer wrap
+
+In release 3.2 a scan whose beats were all dropped for their beamlet number (beamlets 16 to 31 of the
+derivative) still stepped the drain's three-bit scan count at its det_last. After seven such scans
+behind a scan that was still draining, the next scan took that scan's number and every row of it was
+lost (runs/scan_numbers.rst). The unpacker now reports a scan's end to the drain only when the scan has
+steered a beat, so each scan that the drain counts holds a run that waits for its window, at most three a
+lane, and the eight scan numbers never wrap. The defect bench's run dropped_scans sends 7, 8, 15 and 23
+such scans between two scans on both levels; it fails on release 3.2's RTL and passes on main, and its
+defect, put back by tests/cases/defects/dropped_scans.patch, is a fault of the derivative's sign-off
+configuration and of `make bench-defects-faults`. A simulation assertion in the drain fails where its
+scan numbers would wrap.
+
+Ports, register map, clocks, outline, signal pins, straps and bumps are release 3.2's, the LEF is
+byte-identical with release 3.2's, and the workload's cycles are unchanged. The derivative was laid out
+anew by release 3.2's flow (run 22), and the whole sign-off run SO-15 with --record ended SIGNOFF PASS
+with 29 checks (runs/signoff_excerpt_one_lane_3.3.txt). The project's own checks pass on its layout (9
+passed, check-trims not applicable). At LANES = 2 no beat is dropped for its beamlet number, and
+synthesis of bia_slice gives a netlist byte-identical with release 2.1's; `make equivalence-release`
+proves it equal to release 2.1's RTL, and `make final` gives release 2.1's final DEF.
+
+![Routed layout of release 3.3: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
+
+Figures come from run 22, SO-15 at commit 24ae8ab, and the project's checks on the same layout.
+
+| Target | Limit or goal | Release 3.3 | Status |
+|---|---|---|---|
+| Sustained workload (bench, goals) | at least 0.8 pixels a cycle; cycles and window of 3.1 | 0.977, 9,798 cycles, 15,958.5 to 20,150.5 ns | met |
+| Core clock | 1.0 ns | 1.0 ns | met |
+| Setup and hold, SS, TT and FF, both modes (slack) | slack at least 0 | setup +24.0 ps (func SS), hold +8.8 ps (FF) | met |
+| Flat timing, clock gates opened (make flat-timing) | slack at least 0 | setup +20.2 ps (func SS), hold +9.1 ps (FF) | met |
+| Power on the workload, TT (power, goal) | at most 54.6 mW | 49.86 mW, 51.0 pJ a pixel | met |
+| Leakage at SS (make leakage-ss) | not above 3.0's 1.79 mW | 1.55 mW | met |
+| Insertion delay, every sink (make clocks) | at most 350 ps | 265.4 ps (clk_scan, shift SS) | met |
+| Skew among unscheduled sinks (make clocks) | at most 80 ps | 27.6 ps (clk_scan, shift SS) | met |
+| Scheduled sinks against plan (make clocks) | within 15 ps | 14.8 ps (bank_read, func SS) | met |
+| Hold buffers, SLVT share (check-shares) | hold buffers under 2% of cell area; SLVT at most 32% | 827, 0.80%; 4.0% | met |
+| Static IR drop per rail at the bump file's offset (ir) | at most 3% | 1.325% (VSS) | met |
+| Outline, pins, straps, bumps (make handoff) | release 3.0's abstract | equal | met |
+| Cells (size) | about 40,000 synthesized (estimate) | 35,235 synthesized, 38,858 placed | 12% under the estimate |
+| Coverage, mutants | 90% lines and branches; 85% all, 70% control | 99.4%, 98.1%; 29 of 30, 16 of 20 | met |
+| Faults (wrong rules of STATUS.dropped, bank skip, the four defects) | each caught | 17 of 17 | met |
+| Sign-off | SIGNOFF PASS | SO-15: SIGNOFF PASS, 29 checks, goals 9 of 9 | met |
+
+Open in release 3.3, as weaknesses:
+- The scheduled bank_read sinks are 14.8 ps from their plan at SS in mode func, 0.2 ps inside the
+  tolerance of 15 ps.
+- dropped_scans ran with one seed and not on a netlist, and, as every run of the defect bench, in
+  sign-off's extra bench and faults rather than in its bench check.
+- The survivors of sign-off's draw are those of release 3.2 under the same numbers (3, 92, 103, 107 and
+  108), argued and not proved.
+- The IR studies over all bump offsets and the shift-mode power were not repeated on run 22; sign-off's
+  ir check passed at the bump file's offset.
+- The weaknesses of release 3.2 below that concern the top_row run's margin, test patterns, sampled DRC
+  windows, typical-only macro views and equivalence in mode func remain.
 
 ## Releases 2.1 and 3.2, three defects mended
 
@@ -71,8 +131,6 @@ rebuilt both final DEFs byte for byte in 4 min 54 s and 3 min 8 s (`make release
 own checks passed there on both levels. Moved to the release commit 16781cc, the clone ran `signoff run
 --release` for each level: SIGNOFF PASS with 30 checks, release true, record 20 of 20 and nothing pending
 on both (runs/release.rst). CI on the release commit ended 35 passed, 0 failed.
-
-![Routed layout of release 3.2: the table at the north-west beside the lane, banks north and south in pin-to-pin pairs](doc/images/layout_one_lane.png)
 
 Figures come from runs 20 and 21, SO-13 and SO-14 at commit acfe000, and the project's checks on the
 same layouts. Cells are sign-off's synth_cells, synthesized standard cells without the macros.
@@ -267,11 +325,17 @@ spare cells and 108 tie cells in 18 groups), the clock tree, port buffers, repai
 
 ## What is closed and what is open
 
-Releases 2.1 and 3.2 are closed by SO-13 and SO-14 (SIGNOFF PASS, 29 checks each) and by the project's
-own checks on their layouts, with the open points listed in section Releases 2.1 and 3.2. `signoff run
---release` on the release commit 16781cc ended SIGNOFF PASS with 30 checks on both levels.
-Nothing is pending: signoff/pending does not exist. The sections below give what closed the earlier
-releases.
+Release 3.3 is closed by SO-15 (SIGNOFF PASS, 29 checks) and by the project's own checks on its layout,
+with the open points listed in section Release 3.3. A clean clone of its release commit abd0787 rebuilt
+both levels' final DEFs byte for byte, the project's own checks passed there on both, and `signoff run
+--release` ended SIGNOFF PASS with 30 checks, release true and nothing pending on both levels
+(runs/release.rst). SO-16 ran the two-lane configuration, with the defect bench's new run, on release
+2.1's layout: SIGNOFF PASS with SO-13's figures (runs/signoff_excerpt_2.1_main.txt).
+Release 2.1 is closed by SO-13 (SIGNOFF PASS, 29 checks) and by the project's own checks on its layout,
+and release 3.2 by SO-14 and the same checks, with the open points listed in section Releases 2.1 and
+3.2. `signoff run --release` on their release commit 16781cc ended SIGNOFF PASS with 30 checks on both
+levels. Nothing is pending: signoff/pending does not exist. The sections below give what closed the
+earlier releases.
 
 Release 2.0 is closed by SO-6 (SIGNOFF PASS, 29 checks: those of SO-4 with the faults of the flag's variants and the goal on clk_core's period; coverage 99.4%, 98.6% of lines and branches, mutants 29 of 30, 18 of 20) and by the project's own checks on its layout (`make
 own-checks`, run 12): insertion, skew and the schedule of every clock at SS, TT and FF in both modes, the
@@ -430,17 +494,17 @@ design file (runs/one_lane_trial.rst).
 | `make ir-final` | sign-off's ir check with the macro figures scaled to 1.2 GHz on the routed layout, at the 34 offsets of the grade's target, each held to 3% |
 | `make handoff-lef-selftest` | the abstract comparison with the level's last release (1.2 for bia_slice, 3.0 for the derivative), seen to fail on a moved pin |
 | `make formal-lane`, `make formal-arguments` | the lane's equivalence with release 1.2's lane, and the proofs of mutants 92, 94 and 100, of 107 in mode func, and the counterexample of 107 in mode shift |
-| `make equivalence-release` | the level's synthesized netlist proved equal to the RTL of its current release (releases/2.1/commit, releases/3.2/commit), so that a change for one level leaves the other as released |
-| `make release-def`, `make release-def-selftest` | the final DEF against its release's checksum (releases/2.1, releases/3.2; `make release-def-record` writes it), and the check seen to fail on a changed checksum |
-| `make bench-defects`, `make bench-defects-verilator`, `make bench-defects-faults` | the defect bench's runs on both levels in the local simulator and in Verilator, and each of the three defects put back in a copy of rtl/ failing its own run (tests/cases/defects) |
+| `make equivalence-release` | the level's synthesized netlist proved equal to the RTL of its current release (releases/2.1/commit, releases/3.3/commit), so that a change for one level leaves the other as released |
+| `make release-def`, `make release-def-selftest` | the final DEF against its release's checksum (releases/2.1, releases/3.3; `make release-def-record` writes it), and the check seen to fail on a changed checksum |
+| `make bench-defects`, `make bench-defects-verilator`, `make bench-defects-faults` | the defect bench's five runs on both levels in the local simulator and in Verilator, and each of the four defects put back in a copy of rtl/ failing its own run, on the one-lane level alone for dropped_scans (tests/cases/defects) |
 | `make unit`, `make unit-faults`, `make bench-faults-periods` | the unit bench of cfg_regs, and the wrong-rule variants of STATUS.dropped that it and the block's bench must catch |
-| `make unit-unpacker`, `make unit-unpacker-mutant` | the unit bench of the unpacker's beat queue at LANES = 1, and the bench seen to fail on mutant 99 of sign-off's draw |
+| `make unit-unpacker`, `make unit-unpacker-mutant` | the unit bench of the unpacker's beat queue at LANES = 1, and the bench seen to fail on the head-load mutant (99 in release 3.0's draw, 100 in release 3.3's) |
 | `make unit-bank`, `make unit-bank-plain`, `make unit-bank-faults` | the unit bench of tile_bank at LOW_POWER = 1 and 0, checking the macro's read and write enables against a model of the forward hits and the values read back, and the bench seen to fail on the three planted faults of the bank access skip (tests/cases/bank_skip) |
 | `make unit-xbar` | the crossbar's bench with eight banks behind it at LANES = 1 and 2, LOW_POWER = 1: an isolated operation reaches its bank exactly once |
 | `make write-gate-timing`, `make write-gate-timing-selftest` | setup at SS of every bank's write enable (the write gate's ENA and the macro's wen_in) on the trial tree or a routed stage, and the check seen to fail at a bar of 1000 ps |
 | `make power-census`, `make power-census-selftest` | where a sign-off run's power goes by part and unit, the macro ports' activity, the forward register's share of bank updates, and the savings it projects (POWER_PARTS_ONLY=1 for a run with the measures built), and the census seen to fail on broken power tables |
 | `make own-checks`, `make own-checks-selftest` | the project's checks on the final layout with each one's own verdict, NOT APPLICABLE counted apart, and the summary seen to fail a check that exits 0 without a verdict |
-| `make bench-one-lane-mutant99` | the derivative's dropped_lines run on a copy of rtl/ with mutant 99, which must fail on a frame-store beat |
+| `make bench-one-lane-mutant99` | the derivative's dropped_lines run on a copy of rtl/ with the head-load mutant, which must fail on a frame-store beat |
 | `make bench-one-lane`, `make bench-one-lane-verilator`, `make bench-one-lane-faults` | the twelve runs of the one-lane derivative's bench in the local simulator and in Verilator, and the ten wrong-rule variants of STATUS.dropped that it must catch (runs/one_lane_bench.rst) |
 | `make ir-study` | sign-off's ir check at every bump offset of the study, with a table; `make bumps` takes the worst |
 | `make grade-grid`, `make grade-ir`, `make grade-ir-locked` | the grade's grid (`GRID_SET=grade`, flow/pdn_grid.tcl) rebuilt on a routed release 1.2 database given as `BUILD_DIR`, and sign-off's ir check at its 25 offsets with the macro figures scaled to 1.2 GHz, and with the locked figures; a study, never a sign-off |
@@ -477,7 +541,7 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
 - doc/design_review.rst: the review findings and the test or run that covers each
 - doc/verification.rst: the bench runs, the models and what each check covers
 - doc/integration.rst: notes for chip integration and the hand-off views
-- doc/release.rst: releases 3.2 and 2.1, 3.1, 3.0, 2.0, 1.2, 1.1 and 1.0, their figures and their known limitations
+- doc/release.rst: releases 3.3, 3.2 and 2.1, 3.1, 3.0, 2.0, 1.2, 1.1 and 1.0, their figures and their known limitations
 - runs/runs.rst: the table of runs and a record of each run that decided something; runs/eco1.rst
   records release 1.2's ECO, runs/grade_trial.rst, runs/bench_periods.rst and runs/grid_grade.rst the
   grade's first part, and runs/grade_retiming.rst, runs/grade_route.rst and runs/signoff_2.0.rst its
@@ -486,11 +550,12 @@ KLayout, Verilator and Python 3 do the rest. The ASAP7 platform comes from the i
   runs/worst_paths_one_lane.rst its worst paths and crossings at SO-7, and runs/shift_power.rst its
   power and IR drop in mode shift
 - runs/defects.rst: the three RTL defects and the hand-off period, their tests and the layouts of releases
-  2.1 and 3.2 (runs 20 and 21)
+  2.1 and 3.2 (runs 20 and 21); runs/scan_numbers.rst: release 3.3's mend of the drain's scan numbers,
+  its test and layout (run 22)
 - runs/power_census.rst: where release 3.0's power goes; runs/power_recovery.rst: release 3.1's measures
   and their savings; runs/vt_swap_one_lane.rst and runs/clock_power_one_lane.rst: the threshold swap and
   the clock tree's power on release 3.0's layout
 - releases/1.2/bia_slice.lef and releases/3.0/bia_slice_one_lane.lef: the abstracts of releases 1.2 and
-  3.0, the references of each level's LEF comparison; releases/2.1 and releases/3.2: the final DEF
-  checksums and release commits of the current releases
+  3.0, the references of each level's LEF comparison; releases/2.1 and releases/3.3: the final DEF
+  checksums and release commits of the current releases, and releases/3.2 those of release 3.2
 - eco/: release 1.2's metal-only ECO, which runs at its release commit 7559243
