@@ -1,3 +1,46 @@
+Release 3.3 from a clean clone
+==============================
+
+Release 3.3 (bia_slice_one_lane) is commit abd0787, and main's two-lane level stays release 2.1. The
+derivative's layout is that of run 22 (final DEF SHA-256 dbc1bd99...), judged by SO-15, the whole
+sign-off run with ``--record`` on the development build at commit 24ae8ab, whose RTL, bench,
+constraints, flow and sign-off configuration are those of the release commit; the commits between them
+add the release checksum, the runs' records and a comment of tests/tests.mk. A clean clone of the release
+commit was made beside the project's locked limits with an empty build folder, and every step below ran
+there. The two levels' own checks ran side by side.
+
+=============================================== ============ ==================================================
+Step                                            Time         Result
+=============================================== ============ ==================================================
+``make final DESIGN=bia_slice_one_lane``        2 min 23 s   the derivative from synthesis to GDS, final DEF
+                                                             byte-identical (dbc1bd99...), ``make
+                                                             release-def`` PASS against releases/3.3
+``make final THREADS=8``                        3 min 13 s   bia_slice, final DEF byte-identical with release
+                                                             2.1's (713d9c35...), ``make release-def`` PASS
+``make own-checks DESIGN=bia_slice_one_lane``   18 min 57 s  9 passed (check-vt-swap too), check-trims NOT
+                                                             APPLICABLE
+``make own-checks THREADS=8``                   25 min 39 s  9 passed
+``signoff run ... --release -j 8`` (3.3)        12 min 20 s  SIGNOFF PASS, 30 checks, release true, record
+                                                             20 of 20, goals 9 of 9, faults 17 of 17,
+                                                             nothing pending
+``signoff run ... --release -j 8`` (2.1)        19 min 3 s   SIGNOFF PASS, 30 checks, release true, record
+                                                             20 of 20, goals 3 of 3, faults 13 of 13,
+                                                             nothing pending
+=============================================== ============ ==================================================
+
+The hand-off views of the clean clone (manifest.txt, commit abd0787) are byte-identical with those of the
+development build but for the GDS, whose header holds its date. Release 3.2 still builds from its release
+commit: ``make final DESIGN=bia_slice_one_lane THREADS=8`` in a clean clone of 16781cc gave its final
+DEF (93f9d356...) in 3 min 21 s.
+
+``make equivalence-release DESIGN=bia_slice_one_lane`` proved main's synthesized derivative equal to the
+RTL of abd0787 (EQUIVALENT, 12 s), and ``make equivalence-release`` bia_slice's equal to release 2.1's
+(15 s). Against release 3.2's RTL the derivative's check fails, as it must: the checker found no relation
+between the registers and ended INCONCLUSIVE when its budget ran out after 862 s.
+
+Continuous integration (``.ci/run`` with an empty HOME) on a clean clone of the release commit ended
+35 passed, 0 failed in 6 min 51 s.
+
 Releases 2.1 and 3.2 from a clean clone
 =======================================
 
