@@ -122,7 +122,9 @@ signoff/bia_slice.toml --record -j 8`` at commit c5989d6 on release 2.1's layout
 Not run
 -------
 
-The IR studies over all bump offsets and the derivative's shift-mode power were not repeated on run 22.
+The bound of 3 x LANES waiting runs is argued above and asserted in every simulation of the drain, not
+proved formally. The IR studies over all bump offsets and the derivative's shift-mode power were not
+repeated on run 22.
 dropped_scans ran with seed 1 alone and was not run on a netlist. Sign-off's bench check runs the locked
 bench alone, so dropped_scans runs in sign-off as an extra bench and as the command of the fault, not in
 the bench check.

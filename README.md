@@ -90,6 +90,8 @@ Figures come from run 22, SO-15 at commit 24ae8ab, and the project's checks on t
 | Sign-off | SIGNOFF PASS | SO-15: SIGNOFF PASS, 29 checks, goals 9 of 9 | met |
 
 Open in release 3.3, as weaknesses:
+- The bound that keeps the drain's scan numbers apart (at most three waiting runs a lane) is argued in
+  runs/scan_numbers.rst and asserted in every simulation, not proved formally.
 - The scheduled bank_read sinks are 14.8 ps from their plan at SS in mode func, 0.2 ps inside the
   tolerance of 15 ps.
 - dropped_scans ran with one seed and not on a netlist, and, as every run of the defect bench, in
